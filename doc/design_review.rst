@@ -1,0 +1,88 @@
+=================================
+Spoonsful-CFE design review
+=================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below was shown by a
+failing case and fixed in the plan or, where noted, in the specification
+that followed. Positions are 15 bits, four lap bits above an 11-bit slot.
+
+The findings are given in the following table. The last column names the
+test or run that covers each one, as listed in the verification plan.
+
+====  ==========================================  ========  ============================================  ===============================
+No.   Failing case                                Severity  Fix                                           Covered by
+====  ==========================================  ========  ============================================  ===============================
+R1    A subscriber exactly 2,048 behind reads     high      The log keeps a write position that advances  bench run ``lap``; log
+      its slot in the cycles between the bank               at slot assignment, and the lapped compare    pipeline model
+      write and the head's advance, and is sent             at each grant uses it.
+      the new entry as the old one.
+R2    A clear delayed behind a newer append of    high      The header stores the lap. A clear writes     bench run ``clear_race``; log
+      its key, one lap later on the same slot,              valid = 0 only if valid, key and lap match,   pipeline model
+      invalidates the newest entry.                         and is dropped if an append lands between
+                                                            its read and write.
+R3    A lane that loses bank arbitration has      high      Three-entry request queue per lane, a         bench run ``at_head``
+      nowhere to keep its request.                          registered hold, only the oldest entry
+                                                            competing, returns in order.
+R4    Two lanes of one reader want the output     high      A result buffer per lane as deep as its       bench run ``both_lanes``
+      in one cycle, and the loser replays.                  request window. A result that loses waits.
+R5    Results in flight after a lap are sent      high      A restart number per subscriber travels with  bench run ``lap``; message
+      after the resync marker.                              each request, and stale results are dropped.  model
+R6    The kit's macro models OR writes and start  high      The project's own macro models replace on     four-state reset run; bench
+      unknown, so table clears have no effect.              write and are used in every simulation.       run ``bypass``
+R7    Reset takes effect some edges after         medium    Reset is specified in cycles, with in_ready   bench run ``reset``
+      ``rst_n`` falls, and input is accepted                and record valids low from a stated edge.
+      and lost meanwhile.
+R8    The crossbar returns exceed the routing     high      Returns without position (563 bits), write    log global route record under
+      across the log.                                       data entering each group from the north, M6   runs/
+                                                            straps at half density.
+R9    Sparse M6 straps against the 0.8%           medium    M6 straps at half density, wider M5 over the  log IR estimate under runs/
+      partition share of IR drop.                           header and table macros.
+R10   A long clock trunk adds derate to every     medium    Trunk unbranched to the die centre, then a    flat timing at 666 and 694 ps
+      log-to-reader path.                                   balanced tree. Returns closed at 666 ps.
+R11   Bank ports left for lanes after appends     medium    Result buffers remove replay cost. Rates are  workload figures
+      and clears.                                           stated.
+R12   LANES = 3 does not fit the outline.         medium    The plan holds for LANES up to 2.             trial synthesis count
+R13   Subscribers fall behind under sustained     medium    None. This is the conflation the engine is    workload resync count
+      input.                                                for.
+R14   Die area and SLVT share misstated.          low       Corrected figures.                            none beyond the runs
+====  ==========================================  ========  ============================================  ===============================
+
+2 Cases found after the plan
+============================
+
+A second reading of the plan against the requirements gave the cases in
+the following table. Each held for the plan as written and was settled in
+the specification.
+
+====  ==========================================  ========  ============================================  ===============================
+No.   Failing case                                Severity  Fix                                           Covered by
+====  ==========================================  ========  ============================================  ===============================
+C1    A subscriber at its limit is disabled and   high      Credit is an outstanding count kept through   bench run ``credit``
+      enabled again, and its credit restarts at             disable and enable. A record is sent only
+      the limit while egress still holds its                while the count is below the limit.
+      records, so egress gets twice the limit.
+C2    The previous entries of a burst of keys     high      Clears wait in a shared queue from which each bench run ``clear_race`` (bank
+      all lie in bank 3. Each clear takes two               bank takes its own oldest entry. Its depth    burst)
+      bank operations, so 256 updates leave 16              is derived from the worst burst.
+      clears with no storage.
+C3    A lapped subscriber with no credit for      medium    One marker stays pending and further laps     bench run ``lap``; message
+      its marker is lapped again, and the                   are ignored. The head when the marker is      model
+      restart position is ambiguous.                        output is both its position and the new
+                                                            cursor.
+C4    The cursor of a subscriber at enable is     medium    Enable sets the cursor to the reader's head,  bench run ``config``
+      not defined.                                          with no marker. Re-enable does the same.
+====  ==========================================  ========  ============================================  ===============================
+
+3 Changes to the plan
+=====================
+
+The specification fixes a subscriber to lane s mod LANES instead of letting
+lanes pick any subscriber. A subscriber then never moves between lanes, so
+its records stay in order without a drain, and the restart for the loss of
+a lane never occurs. The cost is that one lane can idle while the other
+has work, which lowers the reader's record rate only when the busy
+subscribers share a lane. The workload reports each lane's slot rate.
