@@ -1,0 +1,37 @@
+# ============================================================================
+# tools.mk : command lines of the synthesis, layout, simulation and proof tools
+# ============================================================================
+# gatesyn 0.19.0 synthesizes, laypnr 0.25.0 places and routes, poppy
+# 2026-12-14 simulates and eqcheck 0.14.0 proves netlists equal to the RTL.
+
+THREADS ?= 8
+
+# Synthesis of one level: $(call synthesize,LEVEL)
+define synthesize
+	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) $(THREADS) > $(BUILD)/$(1)/synth.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+endef
+
+# One layout stage of one level: $(call layout_stage,LEVEL,STAGE)
+define layout_stage
+	LEVEL=$(1) RUN_DIR=$(BUILD)/$(1) laypnr -threads $(THREADS) -no_splash -exit \
+	  flow/scripts/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+# A partition's timing view at one corner: $(call layout_view,LEVEL,CORNER)
+define layout_view
+	LEVEL=$(1) RUN_DIR=$(BUILD)/$(1) CORNER=$(2) laypnr -threads $(THREADS) -no_splash -exit \
+	  flow/scripts/abstract.tcl > $(BUILD)/$(1)/abstract.$(2).log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/abstract.$(2).log; exit 1; }
+endef
+
+# Simulation of a file list: $(call simulate,FILELIST,TOP,SEED)
+define simulate
+	poppy sim -f $(1) --top $(2) --seed $(3)
+endef
+
+# Equivalence of a level's last netlist with its RTL: $(call prove,LEVEL)
+define prove
+	eqcheck --config $(BUILD)/$(1)/eqcheck/job.yaml
+endef
