@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile : build, layout, simulation and sign-off of the conflation engine
+# ============================================================================
+
+LEVELS     := cfe_log cfe_reader cfe_top
+PARTITIONS := cfe_log cfe_reader
+BUILD      := build
+CORNERS    := SS TT FF
+RTL        := $(sort $(wildcard rtl/*.sv))
+
+include tools/tools.mk
+
+.PHONY: all flow ci-flow sim model signoff early clean FORCE
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: flow
+
+# ----------------------------------------------------------------------------
+# Inputs of each stage, hashed into content stamps
+# ----------------------------------------------------------------------------
+
+CONSTRAINTS = constraints/cfe_clock.sdc constraints/$(1).ports.sdc \
+              constraints/$(1).func.sdc constraints/$(1).shift.sdc
+SETTINGS    = flow/platform.cfg.tcl flow/$(1).cfg.tcl flow/scripts/load.tcl
+VIEWS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract.lef \
+                  $(foreach corner,$(CORNERS),$(BUILD)/$(block)/abstract.$(corner).lib)) \
+                $(BUILD)/cfe_log/group_span.tcl
+
+STAGE_synth       = $(RTL) tools/synth.tcl tools/tools.mk
+STAGE_floorplan   = synth.v flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl
+STAGE_scan_swap   = 1_floorplan.odb flow/scripts/scan_swap.tcl
+STAGE_pdn         = 2_scan_swap.odb flow/scripts/pdn.tcl flow/scripts/pdn_top.tcl
+STAGE_place       = 3_pdn.odb flow/scripts/place.tcl
+STAGE_scan_stitch = 4_place.odb flow/scripts/scan_stitch.tcl
+STAGE_repair      = 5_scan_stitch.odb flow/scripts/repair.tcl
+STAGE_detail_place = 6_repair.odb flow/scripts/detail_place.tcl
+
+# Files of a stage: those of the level's folder get its path
+stage_inputs = $(foreach file,$(STAGE_$(2)),$(if $(findstring /,$(file)),$(file),$(BUILD)/$(1)/$(file))) \
+               $(call CONSTRAINTS,$(1)) $(call SETTINGS,$(1)) $(VIEWS_$(1))
+
+$(BUILD)/%/synth.stamp: FORCE
+	@scripts/stamp.sh $@ $(call stage_inputs,$*,synth)
+
+build_files = $(filter $(BUILD)/%,$(1))
+
+# ----------------------------------------------------------------------------
+# Synthesis, then layout stages, each from the checkpoint of the one before
+# ----------------------------------------------------------------------------
+
+STAGES := synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan_swap.odb pdn:3_pdn.odb \
+          place:4_place.odb scan_stitch:5_scan_stitch.odb repair:6_repair.odb \
+          detail_place:7_place.odb
+
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(call build_files,$(call stage_inputs,$(1),$(2))) FORCE
+	@scripts/stamp.sh $$@ $(call stage_inputs,$(1),$(2))
+
+$(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).stamp
+	$(if $(filter synth,$(2)),$$(call synthesize,$(1)),$$(call layout_stage,$(1),$(2)))
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
+  $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
+
+$(BUILD)/%/place.def: $(BUILD)/%/7_place.odb ;
+
+$(BUILD)/cfe_log/group_span.tcl: $(BUILD)/cfe_log/1_floorplan.odb ;
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/7_place.odb))
+
+flow: $(foreach level,$(LEVELS),place-$(level))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/abstract.lef: $(BUILD)/%/abstract.SS.lib ;
+
+$(BUILD)/%/abstract.SS.lib: $(BUILD)/%/7_place.odb flow/scripts/abstract.tcl
+	$(call layout_view,$*,SS)
+
+$(BUILD)/%/abstract.TT.lib: $(BUILD)/%/7_place.odb flow/scripts/abstract.tcl
+	$(call layout_view,$*,TT)
+
+$(BUILD)/%/abstract.FF.lib: $(BUILD)/%/7_place.odb flow/scripts/abstract.tcl
+	$(call layout_view,$*,FF)
+
+# ----------------------------------------------------------------------------
+# Pictures, early sign-off and checks
+# ----------------------------------------------------------------------------
+
+$(foreach level,$(LEVELS),$(eval picture-$(level): runs/$(level).place.png))
+
+runs/%.place.png: $(BUILD)/%/7_place.odb flow/scripts/picture.tcl
+	LEVEL=$* DEF=$(BUILD)/$*/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+$(foreach level,$(LEVELS),$(eval early-$(level): $(BUILD)/$(level)/early.done))
+
+$(BUILD)/%/early.done: $(BUILD)/%/7_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def
+	touch $@
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+ci-flow:
+	scripts/ci_flow.sh
+
+# ----------------------------------------------------------------------------
+# Simulation, models and sign-off
+# ----------------------------------------------------------------------------
+
+sim:
+	$(call simulate,tb/cfe_tb.f,cfe_tb,1)
+
+model:
+	$(MAKE) -C model
+
+signoff: flow
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

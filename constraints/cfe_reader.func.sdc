@@ -1,0 +1,8 @@
+# ============================================================================
+# cfe_reader.func.sdc : reader partition, functional mode at 694 ps
+# ============================================================================
+
+set ::period 694
+set ::mode   func
+source constraints/cfe_clock.sdc
+source constraints/cfe_reader.ports.sdc

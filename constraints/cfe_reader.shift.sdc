@@ -1,0 +1,8 @@
+# ============================================================================
+# cfe_reader.shift.sdc : reader partition, scan shift mode at 10 ns
+# ============================================================================
+
+set ::period 10000
+set ::mode   shift
+source constraints/cfe_clock.sdc
+source constraints/cfe_reader.ports.sdc

@@ -1,0 +1,8 @@
+# ============================================================================
+# cfe_top.func.sdc : top level, functional mode at 694 ps
+# ============================================================================
+
+set ::period 694
+set ::mode   func
+source constraints/cfe_clock.sdc
+source constraints/cfe_top.ports.sdc

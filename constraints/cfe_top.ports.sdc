@@ -1,0 +1,25 @@
+# ============================================================================
+# cfe_top.ports.sdc : top level port budgets by interface
+# ============================================================================
+
+# Reset
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+# rst_n is asynchronous and enters only the two-stage reset synchronizer,
+# so its wire gets a bound of one period in place of a budget.
+set_max_delay $::period -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizer's first stage may go metastable, so no hold check holds.
+set_false_path -hold -from [get_ports rst_n]
+
+# Update input, north edge
+input_budget  0.40 [get_ports {in_valid in_data[*]}]
+output_budget 0.45 [get_ports in_ready]
+
+# Record outputs, south edge
+output_budget 0.45 [get_ports {rec0_* rec1_* rec2_* rec3_*}]
+
+# Credit returns, south edge
+input_budget 0.50 [get_ports {cred0_* cred1_* cred2_* cred3_*}]
+
+# Scan, west end
+input_budget  0.50 [get_ports {scan_in[*]}]
+output_budget 0.50 [get_ports {scan_out[*]}]

@@ -1,0 +1,30 @@
+# ============================================================================
+# cfe_top.cfg.tcl : top level settings by stage
+# ============================================================================
+
+# Synthesis
+set hardened_blocks {cfe_log cfe_reader}
+
+# Floorplan
+# Derived in the floorplan document from the partitions' outlines.
+set die_width      1040.0
+set die_height     208.17
+set core_margin    1.08
+set channel        6.0
+set macro_halo     {1.0 1.0}
+
+# Pin layers
+set pin_layers_h   {M4 M6}
+set pin_layers_v   {M5 M7}
+
+# Power grid
+set grid_top_layer M9
+
+# Placement
+set place_density  0.60
+set routing_layers M2-M7
+
+# Scan, partitions' chains pass through top ports
+set scan_chains    2
+set chain_limit    1000
+set scan_first_own 92

@@ -1,0 +1,66 @@
+# ============================================================================
+# platform.cfg.tcl : ASAP7 views shared by every level and stage
+# ============================================================================
+
+# Kit folders
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+# Threshold flavours, first one gives flops and clock buffers
+set vt_list {R L SL}
+
+# Standard-cell Liberty by corner
+proc corner_libs {corner} {
+  global lib_dir vt_list
+  set files {}
+  foreach vt $vt_list {
+    set tag [dict get {R RVT L LVT SL SLVT} $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib*]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# SRAM macros, typical view only
+set macro_names {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set macro_libs  [lmap name $macro_names { string cat $lib_dir/$name.lib }]
+set macro_lefs  [lmap name $macro_names { string cat $lef_dir/$name.lef }]
+
+# Physical views
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_list { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set rc_file   $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set tracks_file $platform_dir/openRoad/make_tracks.tcl
+
+# Cells kept out of every netlist
+# DFFHQx4 has no scan twin, the xp and x1p sizes crowd pins, and scan
+# flops come in only by the swap after the floorplan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*}
+
+# Layout steps add no SLVT, so the share that synthesis left (under 24%
+# of cells) only falls as buffers come in.
+set layout_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+
+# Site, taps and fillers
+set site        asap7sc7p5t
+set tap_cell    TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Scan
+set plain_flop  DFFHQNx1_ASAP7_75t_R
+set scan_flop_of {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}

@@ -1,0 +1,92 @@
+# ============================================================================
+# pins.tcl : pin sides by interface for each level
+# ============================================================================
+
+# Names of the bits of a port bus, from the design
+proc bits {pattern} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  return $names
+}
+
+# Bits first to last of a bus, by index
+proc bus_range {bus first last} {
+  set names {}
+  for {set i $first} {$i <= $last} {incr i} { lappend names "$bus\[$i\]" }
+  return $names
+}
+
+proc pins_on {names region} {
+  if {[llength $names]} { set_io_pin_constraint -pin_names $names -region $region }
+}
+
+# Return and request bits of one lane
+proc lane_pins {lane} {
+  set names [list "req_valid\[$lane\]" "req_hold\[$lane\]" "ret_valid\[$lane\]" \
+    "ret_entry_valid\[$lane\]" "ret_lapped\[$lane\]"]
+  foreach {bus width} {req_pos 15 ret_type 4 ret_key 12 ret_seq 32 ret_record 512} {
+    lappend names {*}[bus_range $bus [expr {$lane * $width}] [expr {($lane + 1) * $width - 1}]]
+  }
+  return $names
+}
+
+# Log: update input on the north edge, record level k above group k, the
+# header fields, head and control above the centre; lanes of the west
+# readers on the west edge and of the east readers on the east edge, each
+# reader's pair of lanes in the half of the edge that faces it
+proc place_pins_cfe_log {} {
+  global die_height
+  foreach level {0 1 2 3} {
+    lassign $::group_span(S$level) left right
+    pins_on [bus_range upd_record [expr {128 * $level}] [expr {128 * $level + 127}]] top:$left-$right
+  }
+  lassign $::group_span(H) left right
+  pins_on [concat upd_valid upd_ready [bits upd_key*] [bits upd_seq*] [bits head*] \
+    clk rst_n scan_en [bits scan_in*] [bits scan_out*]] top:$left-$right
+
+  set quarter [expr {$die_height / 4.0}]
+  foreach {lane edge slot} {0 left 3 1 left 2 2 left 1 3 left 0 4 right 3 5 right 2 6 right 1 7 right 0} {
+    set low  [expr {$slot * $quarter}]
+    set high [expr {($slot + 1) * $quarter}]
+    pins_on [lane_pins $lane] $edge:$low-$high
+  }
+}
+
+# Reader: lanes, requests, head and configuration on the east edge, which
+# faces the log; records and credits on the south edge
+proc place_pins_cfe_reader {} {
+  global die_height
+  set half [expr {$die_height / 2.0}]
+  pins_on [lane_pins 0] right:$half-$die_height
+  pins_on [lane_pins 1] right:0-$half
+  pins_on [concat [bits head*] [bits cfg_*] ready clk rst_n scan_en [bits scan_in*] [bits scan_out*]] right:*
+  pins_on [concat rec_valid [bits rec_sub*] [bits rec_data*] cred_valid [bits cred_sub*]] bottom:*
+}
+
+# Top: update input on the north edge above the log, with record level k
+# above log group k; records and credits of reader N on the south edge
+# below reader N; clock, reset and scan on the west end
+proc place_pins_cfe_top {} {
+  global die_width
+  set log_left [microns [lindex [[[block] findInst u_log] getLocation] 0]]
+  source build/cfe_log/group_span.tcl
+  foreach level {0 1 2 3} {
+    lassign $group_span(S$level) left right
+    pins_on [bus_range in_data [expr {128 * $level}] [expr {128 * $level + 127}]] \
+      top:[expr {$log_left + $left}]-[expr {$log_left + $right}]
+  }
+  lassign $group_span(H) left right
+  pins_on [concat in_valid in_ready [bus_range in_data 512 575]] \
+    top:[expr {$log_left + $left}]-[expr {$log_left + $right}]
+
+  foreach reader {0 1 2 3} {
+    set inst [[block] findInst u_reader$reader]
+    set left  [microns [lindex [$inst getLocation] 0]]
+    set right [expr {$left + [microns [[$inst getMaster] getWidth]]}]
+    pins_on [concat rec${reader}_valid [bits rec${reader}_sub*] [bits rec${reader}_data*] \
+      cred${reader}_valid [bits cred${reader}_sub*]] bottom:$left-$right
+  }
+  pins_on [concat clk rst_n scan_en [bits scan_in*] [bits scan_out*]] left:*
+}
