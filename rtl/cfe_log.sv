@@ -4,7 +4,11 @@
 module cfe_log
   import cfe_pkg::*;
 #(
+  // The parameter takes the package's name on purpose, so the top can size
+  // the log with the same identifier.
+  /* verilator lint_off VARHIDDEN */
   parameter int LANES = cfe_pkg::LANES
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -38,5 +42,202 @@ module cfe_log
   output logic [READERS*LANES*SEQ_W-1:0]        ret_seq,
   output logic [READERS*LANES*RECORD_W-1:0]     ret_record
 );
+
+  localparam int LANE_COUNT = READERS * LANES;
+  localparam int LEVELS     = 4;
+  localparam int LEVEL_W    = RECORD_W / LEVELS;
+
+  // ------------------------------------------------------------------------
+  // Reset and scan
+  // ------------------------------------------------------------------------
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
+  // Chains are stitched after placement, which also connects scan_in.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LOG_CHAINS-1:0] scan_unused;
+  assign scan_unused = scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_out = '0;
+
+  // ------------------------------------------------------------------------
+  // Control
+  // ------------------------------------------------------------------------
+  logic                        load;
+  logic                        table_ready;
+  logic                        clear_near_full;
+  logic                        assign_valid;
+  logic [POS_W-1:0]            write_position;
+  logic                        append_valid;
+  logic [LANE_COUNT-1:0]       front_valid;
+  logic [LANE_COUNT*POS_W-1:0] front_position;
+  logic [LANE_COUNT*SLOT_W-1:0] front_slot;
+  logic [LANE_COUNT-1:0]       lane_grant;
+
+  cfe_log_control #(
+    .LANE_COUNT (LANE_COUNT)
+  ) u_control (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .upd_valid       (upd_valid),
+    .upd_ready       (upd_ready),
+    .table_ready     (table_ready),
+    .clear_near_full (clear_near_full),
+    .load            (load),
+    .assign_valid    (assign_valid),
+    .write_position  (write_position),
+    .append_valid    (append_valid),
+    .head            (head),
+    .front_position  (front_position),
+    .lane_grant      (lane_grant),
+    .ret_valid       (ret_valid),
+    .ret_lapped      (ret_lapped)
+  );
+
+  // ------------------------------------------------------------------------
+  // Lane request queues
+  // ------------------------------------------------------------------------
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_queue
+    cfe_log_queue u_queue (
+      .clk            (clk),
+      .reset_n        (reset_n),
+      .push           (req_valid[l]),
+      .push_position  (req_pos[l*POS_W +: POS_W]),
+      .pop            (lane_grant[l]),
+      .front_valid    (front_valid[l]),
+      .front_position (front_position[l*POS_W +: POS_W]),
+      .hold           (req_hold[l])
+    );
+
+    assign front_slot[l*SLOT_W +: SLOT_W] = front_position[l*POS_W +: SLOT_W];
+  end
+
+  // ------------------------------------------------------------------------
+  // Latest-slot table
+  // ------------------------------------------------------------------------
+  logic [KEY_W-1:0] key;
+  logic             candidate_valid;
+  logic [POS_W-1:0] candidate_position;
+  logic [KEY_W-1:0] candidate_key;
+
+  cfe_log_table u_table (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .lookup_valid       (assign_valid),
+    .key                (key),
+    .append_valid       (append_valid),
+    .append_position    (head),
+    .ready              (table_ready),
+    .candidate_valid    (candidate_valid),
+    .candidate_position (candidate_position),
+    .candidate_key      (candidate_key)
+  );
+
+  // ------------------------------------------------------------------------
+  // Clears
+  // ------------------------------------------------------------------------
+  logic [BANKS-1:0]       header_valid;
+  logic [BANKS*LAP_W-1:0] header_lap;
+  logic [BANKS*KEY_W-1:0] header_key;
+  logic [BANKS-1:0]       clear_access;
+  logic [BANKS-1:0]       clear_write;
+  logic [BANKS*ROW_W-1:0] clear_row;
+
+  cfe_log_clear u_clear (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .candidate_valid    (candidate_valid),
+    .candidate_position (candidate_position),
+    .candidate_key      (candidate_key),
+    .assign_valid       (assign_valid),
+    .write_position     (write_position),
+    .append_valid       (append_valid),
+    .append_slot        (head[SLOT_W-1:0]),
+    .header_valid       (header_valid),
+    .header_lap         (header_lap),
+    .header_key         (header_key),
+    .clear_access       (clear_access),
+    .clear_write        (clear_write),
+    .clear_row          (clear_row),
+    .near_full          (clear_near_full)
+  );
+
+  // ------------------------------------------------------------------------
+  // Header group
+  // ------------------------------------------------------------------------
+  cfe_log_header #(
+    .LANE_COUNT (LANE_COUNT)
+  ) u_header (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .load             (load),
+    .key_in           (upd_key),
+    .seq_in           (upd_seq),
+    .key              (key),
+    .append_valid     (append_valid),
+    .append_position  (head),
+    .front_valid      (front_valid),
+    .front_slot       (front_slot),
+    .lane_grant       (lane_grant),
+    .clear_access     (clear_access),
+    .clear_write      (clear_write),
+    .clear_row        (clear_row),
+    .header_valid     (header_valid),
+    .header_lap       (header_lap),
+    .header_key       (header_key),
+    .lane_entry_valid (ret_entry_valid),
+    .lane_type        (ret_type),
+    .lane_key         (ret_key),
+    .lane_seq         (ret_seq)
+  );
+
+  // ------------------------------------------------------------------------
+  // Record groups
+  // ------------------------------------------------------------------------
+  for (genvar k = 0; k < LEVELS; k++) begin : g_slice
+    logic [LANE_COUNT*LEVEL_W-1:0] lane_level;
+
+    cfe_log_slice #(
+      .LANE_COUNT (LANE_COUNT)
+    ) u_slice (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .scan_en      (scan_en),
+      .load         (load),
+      .level_in     (upd_record[k*LEVEL_W +: LEVEL_W]),
+      .assign_valid (assign_valid),
+      .assign_slot  (write_position[SLOT_W-1:0]),
+      .front_valid  (front_valid),
+      .front_slot   (front_slot),
+      .clear_busy   (clear_access),
+      .lane_level   (lane_level)
+    );
+
+    for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane
+      assign ret_record[l*RECORD_W + k*LEVEL_W +: LEVEL_W] = lane_level[l*LEVEL_W +: LEVEL_W];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+  // A request that enters an empty queue and meets no other requester and no
+  // append or clear on its bank returns three cycles after it is presented.
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
+    logic [BANK_W-1:0] bank;
+
+    assign bank = front_slot[l*SLOT_W +: BANK_W];
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+      $past(req_valid[l] && !front_valid[l], 3) && $past(u_header.u_arbiter.request[bank] == (LANE_COUNT'(1) << l), 2) |-> ret_valid[l]);
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+      lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l]);
+  end
 
 endmodule

@@ -1,0 +1,89 @@
+// ============================================================================
+// cfe_log_arbiter.sv : bank arbiter for the lane queue fronts
+// ============================================================================
+module cfe_log_arbiter
+  import cfe_pkg::*;
+#(
+  parameter int LANE_COUNT = READERS * LANES
+) (
+  input  logic                            clk,
+  input  logic                            reset_n,
+
+  input  logic [LANE_COUNT-1:0]           front_valid,
+  input  logic [LANE_COUNT*SLOT_W-1:0]    front_slot,
+  input  logic [BANKS-1:0]                bank_busy,
+
+  output logic [BANKS*LANE_COUNT-1:0]     bank_grant,
+  output logic [LANE_COUNT-1:0]           lane_grant
+);
+
+  localparam int POINTER_W = (LANE_COUNT > 1) ? $clog2(LANE_COUNT) : 1;
+
+  logic [BANKS-1:0][LANE_COUNT-1:0] request;
+  logic [BANKS-1:0][LANE_COUNT-1:0] upper;
+  logic [BANKS-1:0][LANE_COUNT-1:0] winner;
+  logic [POINTER_W-1:0]             pointer      [BANKS];
+  logic [POINTER_W-1:0]             pointer_next [BANKS];
+
+  function automatic logic [LANE_COUNT-1:0] first_set(input logic [LANE_COUNT-1:0] vector);
+    first_set = vector & (~vector + LANE_COUNT'(1));
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Requests and round-robin pick
+  // ------------------------------------------------------------------------
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANE_COUNT; l++)
+        request[b][l] = front_valid[l] & (front_slot[l*SLOT_W +: BANK_W] == BANK_W'(b)) & ~bank_busy[b];
+
+      upper[b] = request[b] & ~((LANE_COUNT'(1) << pointer[b]) - LANE_COUNT'(1));
+
+      if (upper[b] != '0)
+        winner[b] = first_set(upper[b]);
+      else
+        winner[b] = first_set(request[b]);
+    end
+  end
+
+  always_comb begin
+    lane_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_grant[b*LANE_COUNT +: LANE_COUNT] = winner[b];
+      lane_grant = lane_grant | winner[b];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Pointers
+  // ------------------------------------------------------------------------
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      pointer_next[b] = pointer[b];
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (winner[b][l])
+          pointer_next[b] = (l == LANE_COUNT - 1) ? '0 : POINTER_W'(l + 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!reset_n)
+        pointer[b] <= '0;
+      else
+        pointer[b] <= pointer_next[b];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    assert property (@(posedge clk) disable iff (!reset_n) $onehot0(winner[b]));
+
+    assert property (@(posedge clk) disable iff (!reset_n) (request[b] != '0) |-> $onehot(winner[b]));
+
+    assert property (@(posedge clk) disable iff (!reset_n) bank_busy[b] |-> (winner[b] == '0));
+  end
+
+endmodule

@@ -1,0 +1,203 @@
+// ============================================================================
+// cfe_log_header.sv : header group, clears and control arbiter
+// ============================================================================
+module cfe_log_header
+  import cfe_pkg::*;
+#(
+  parameter int LANE_COUNT = READERS * LANES
+) (
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic                            scan_en,
+
+  // Append
+  input  logic                            load,
+  input  logic [KEY_W-1:0]                key_in,
+  input  logic [SEQ_W-1:0]                seq_in,
+  output logic [KEY_W-1:0]                key,
+  input  logic                            append_valid,
+  input  logic [POS_W-1:0]                append_position,
+
+  // Lane queue fronts
+  input  logic [LANE_COUNT-1:0]           front_valid,
+  input  logic [LANE_COUNT*SLOT_W-1:0]    front_slot,
+  output logic [LANE_COUNT-1:0]           lane_grant,
+
+  // Clears
+  input  logic [BANKS-1:0]                clear_access,
+  input  logic [BANKS-1:0]                clear_write,
+  input  logic [BANKS*ROW_W-1:0]          clear_row,
+  output logic [BANKS-1:0]                header_valid,
+  output logic [BANKS*LAP_W-1:0]          header_lap,
+  output logic [BANKS*KEY_W-1:0]          header_key,
+
+  // Lane returns
+  output logic [LANE_COUNT-1:0]           lane_entry_valid,
+  output logic [LANE_COUNT*TYPE_W-1:0]    lane_type,
+  output logic [LANE_COUNT*KEY_W-1:0]     lane_key,
+  output logic [LANE_COUNT*SEQ_W-1:0]     lane_seq
+);
+
+  // Header word layout
+  localparam int HEADER_W  = 64;
+  localparam int VALID_AT  = 0;
+  localparam int LAP_AT    = 1;
+  localparam int TYPE_AT   = 5;
+  localparam int KEY_AT    = 9;
+  localparam int SEQ_AT    = 21;
+  localparam int RETURN_W  = 1 + TYPE_W + KEY_W + SEQ_W;
+
+  // ------------------------------------------------------------------------
+  // Key and sequence, held from the input edge to the bank write
+  // ------------------------------------------------------------------------
+  logic             fields_clk;
+  logic [KEY_W-1:0] key_q;
+  logic [SEQ_W-1:0] seq_q;
+
+  cfe_clock_gate u_fields_gate (
+    .clk     (clk),
+    .enable  (load | ~reset_n),
+    .scan_en (scan_en),
+    .gclk    (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (!reset_n) begin
+      key_q <= '0;
+      seq_q <= '0;
+    end else begin
+      key_q <= key_in;
+      seq_q <= seq_in;
+    end
+  end
+
+  assign key = key_q;
+
+  // ------------------------------------------------------------------------
+  // Append word
+  // ------------------------------------------------------------------------
+  logic [BANKS-1:0]    append_busy;
+  logic [HEADER_W-1:0] append_word;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      append_busy[b] = append_valid & (append_position[BANK_W-1:0] == BANK_W'(b));
+
+    append_word                         = '0;
+    append_word[SEQ_AT +: SEQ_W]        = seq_q;
+    append_word[KEY_AT +: KEY_W]        = key_q;
+    append_word[TYPE_AT +: TYPE_W]      = TYPE_BOOK;
+    append_word[LAP_AT +: LAP_W]        = append_position[POS_W-1:SLOT_W];
+    append_word[VALID_AT]               = 1'b1;
+  end
+
+  // ------------------------------------------------------------------------
+  // Arbiter copy shared with the lane queues
+  // ------------------------------------------------------------------------
+  logic [BANKS*LANE_COUNT-1:0] bank_grant;
+
+  cfe_log_arbiter #(
+    .LANE_COUNT (LANE_COUNT)
+  ) u_arbiter (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .front_valid (front_valid),
+    .front_slot  (front_slot),
+    .bank_busy   (append_busy | clear_access),
+    .bank_grant  (bank_grant),
+    .lane_grant  (lane_grant)
+  );
+
+  // ------------------------------------------------------------------------
+  // Bank ports
+  // ------------------------------------------------------------------------
+  logic [BANKS-1:0]    lane_read;
+  logic [ROW_W-1:0]    lane_row     [BANKS];
+  logic [ROW_W-1:0]    bank_address [BANKS];
+  logic [HEADER_W-1:0] write_word   [BANKS];
+  logic [HEADER_W-1:0] read_data    [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lane_read[b] = |bank_grant[b*LANE_COUNT +: LANE_COUNT];
+      lane_row[b]  = '0;
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (bank_grant[b*LANE_COUNT + l])
+          lane_row[b] = lane_row[b] | front_slot[l*SLOT_W + BANK_W +: ROW_W];
+
+      if (append_busy[b])
+        bank_address[b] = append_position[SLOT_W-1:BANK_W];
+      else if (clear_access[b])
+        bank_address[b] = clear_row[b*ROW_W +: ROW_W];
+      else
+        bank_address[b] = lane_row[b];
+
+      // A clear writes the word of the current append with the valid bit low.
+      // Only the valid bit of a cleared header is defined.
+      write_word[b]           = append_word;
+      write_word[b][VALID_AT] = append_busy[b];
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    cfe_sram_256x64 u_sram (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (append_busy[b] | clear_access[b] | lane_read[b]),
+      .we      (append_busy[b] | clear_write[b]),
+      .addr    (bank_address[b]),
+      .wdata   (write_word[b]),
+      .rdata   (read_data[b])
+    );
+
+    assign header_valid[b]                  = read_data[b][VALID_AT];
+    assign header_lap[b*LAP_W +: LAP_W]     = read_data[b][LAP_AT +: LAP_W];
+    assign header_key[b*KEY_W +: KEY_W]     = read_data[b][KEY_AT +: KEY_W];
+  end
+
+  // ------------------------------------------------------------------------
+  // Lane select and output registers
+  // ------------------------------------------------------------------------
+  logic [LANE_COUNT-1:0] select_valid;
+  logic [BANK_W-1:0]     select_bank [LANE_COUNT];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (!reset_n) begin
+        select_valid[l] <= 1'b0;
+        select_bank[l]  <= '0;
+      end else begin
+        select_valid[l] <= lane_grant[l];
+        select_bank[l]  <= front_slot[l*SLOT_W +: BANK_W];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane
+    logic                lane_clk;
+    logic [HEADER_W-1:0] selected;
+    logic [RETURN_W-1:0] lane_q;
+
+    assign selected = read_data[select_bank[l]];
+
+    cfe_clock_gate u_lane_gate (
+      .clk     (clk),
+      .enable  (select_valid[l] | ~reset_n),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!reset_n)
+        lane_q <= '0;
+      else
+        lane_q <= {selected[VALID_AT], selected[TYPE_AT +: TYPE_W], selected[KEY_AT +: KEY_W], selected[SEQ_AT +: SEQ_W]};
+    end
+
+    assign lane_entry_valid[l]              = lane_q[RETURN_W-1];
+    assign lane_type[l*TYPE_W +: TYPE_W]    = lane_q[KEY_W + SEQ_W +: TYPE_W];
+    assign lane_key[l*KEY_W +: KEY_W]       = lane_q[SEQ_W +: KEY_W];
+    assign lane_seq[l*SEQ_W +: SEQ_W]       = lane_q[SEQ_W-1:0];
+  end
+
+endmodule

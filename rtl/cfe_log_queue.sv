@@ -1,0 +1,93 @@
+// ============================================================================
+// cfe_log_queue.sv : lane request queue with registered hold
+// ============================================================================
+module cfe_log_queue
+  import cfe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+
+  input  logic             push,
+  input  logic [POS_W-1:0] push_position,
+  input  logic             pop,
+
+  output logic             front_valid,
+  output logic [POS_W-1:0] front_position,
+  output logic             hold
+);
+
+  localparam int DEPTH = 3;
+
+  // filled is a thermometer code: filled[i] is set while entry i holds a request.
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] shifted;
+  logic [DEPTH-1:0] filled_next;
+  logic [DEPTH-1:0] open_slot;
+  logic [POS_W-1:0] entry      [DEPTH];
+  logic [POS_W-1:0] above      [DEPTH];
+  logic [POS_W-1:0] entry_next [DEPTH];
+
+  // ------------------------------------------------------------------------
+  // Shift on pop, write behind the last entry
+  // ------------------------------------------------------------------------
+  always_comb begin
+    if (pop)
+      shifted = filled >> 1;
+    else
+      shifted = filled;
+
+    if (push)
+      filled_next = {shifted[DEPTH-2:0], 1'b1};
+    else
+      filled_next = shifted;
+
+    open_slot = ~shifted & {shifted[DEPTH-2:0], 1'b1};
+
+    for (int i = 0; i < DEPTH - 1; i++)
+      above[i] = entry[i+1];
+    above[DEPTH-1] = entry[DEPTH-1];
+
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && open_slot[i])
+        entry_next[i] = push_position;
+      else if (pop)
+        entry_next[i] = above[i];
+      else
+        entry_next[i] = entry[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      filled <= '0;
+      hold   <= 1'b0;
+    end else begin
+      filled <= filled_next;
+      // A lane that sees hold low loads one more request, which reaches the
+      // queue a cycle later, so hold also counts the request still on its way.
+      hold   <= filled_next[2] | (filled_next[1] & ~hold);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!reset_n)
+        entry[i] <= '0;
+      else
+        entry[i] <= entry_next[i];
+    end
+  end
+
+  assign front_valid    = filled[0];
+  assign front_position = entry[0];
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && filled[DEPTH-1]));
+
+  assert property (@(posedge clk) disable iff (!reset_n) pop |-> filled[0]);
+
+  assert property (@(posedge clk) disable iff (!reset_n) push && !filled[0] |=> front_valid && front_position == $past(push_position));
+
+endmodule

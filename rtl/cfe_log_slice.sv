@@ -1,0 +1,164 @@
+// ============================================================================
+// cfe_log_slice.sv : record group, one record level of every bank
+// ============================================================================
+module cfe_log_slice
+  import cfe_pkg::*;
+#(
+  parameter  int LANE_COUNT = READERS * LANES,
+  localparam int LEVEL_W    = RECORD_W / 4
+) (
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic                            scan_en,
+
+  // Append
+  input  logic                            load,
+  input  logic [LEVEL_W-1:0]              level_in,
+  input  logic                            assign_valid,
+  input  logic [SLOT_W-1:0]               assign_slot,
+
+  // Lane queue fronts and clears
+  input  logic [LANE_COUNT-1:0]           front_valid,
+  input  logic [LANE_COUNT*SLOT_W-1:0]    front_slot,
+  input  logic [BANKS-1:0]                clear_busy,
+
+  // Lane returns
+  output logic [LANE_COUNT*LEVEL_W-1:0]   lane_level
+);
+
+  // ------------------------------------------------------------------------
+  // Write data, held from the input edge to the bank write
+  // ------------------------------------------------------------------------
+  logic               level_clk;
+  logic [LEVEL_W-1:0] level_q;
+
+  cfe_clock_gate u_level_gate (
+    .clk     (clk),
+    .enable  (load | ~reset_n),
+    .scan_en (scan_en),
+    .gclk    (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    if (!reset_n)
+      level_q <= '0;
+    else
+      level_q <= level_in;
+  end
+
+  // ------------------------------------------------------------------------
+  // Slot of the append in its write cycle
+  // ------------------------------------------------------------------------
+  logic              append_valid;
+  logic [SLOT_W-1:0] append_slot;
+  logic [BANKS-1:0]  append_busy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      append_valid <= 1'b0;
+      append_slot  <= '0;
+    end else begin
+      append_valid <= assign_valid;
+      if (assign_valid)
+        append_slot <= assign_slot;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      append_busy[b] = append_valid & (append_slot[BANK_W-1:0] == BANK_W'(b));
+  end
+
+  // ------------------------------------------------------------------------
+  // Own arbiter copy
+  // ------------------------------------------------------------------------
+  logic [BANKS*LANE_COUNT-1:0] bank_grant;
+  logic [LANE_COUNT-1:0]       lane_grant;
+
+  cfe_log_arbiter #(
+    .LANE_COUNT (LANE_COUNT)
+  ) u_arbiter (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .front_valid (front_valid),
+    .front_slot  (front_slot),
+    .bank_busy   (append_busy | clear_busy),
+    .bank_grant  (bank_grant),
+    .lane_grant  (lane_grant)
+  );
+
+  // ------------------------------------------------------------------------
+  // Bank ports
+  // ------------------------------------------------------------------------
+  logic [BANKS-1:0] lane_read;
+  logic [ROW_W-1:0] lane_row     [BANKS];
+  logic [ROW_W-1:0] bank_address [BANKS];
+  logic [LEVEL_W-1:0] read_data  [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lane_read[b] = |bank_grant[b*LANE_COUNT +: LANE_COUNT];
+      lane_row[b]  = '0;
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (bank_grant[b*LANE_COUNT + l])
+          lane_row[b] = lane_row[b] | front_slot[l*SLOT_W + BANK_W +: ROW_W];
+
+      if (append_busy[b])
+        bank_address[b] = append_slot[SLOT_W-1:BANK_W];
+      else
+        bank_address[b] = lane_row[b];
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    cfe_sram_256x128 u_sram (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (append_busy[b] | lane_read[b]),
+      .we      (append_busy[b]),
+      .addr    (bank_address[b]),
+      .wdata   (level_q),
+      .rdata   (read_data[b])
+    );
+  end
+
+  // ------------------------------------------------------------------------
+  // Lane select and output registers
+  // ------------------------------------------------------------------------
+  logic [LANE_COUNT-1:0] select_valid;
+  logic [BANK_W-1:0]     select_bank [LANE_COUNT];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (!reset_n) begin
+        select_valid[l] <= 1'b0;
+        select_bank[l]  <= '0;
+      end else begin
+        select_valid[l] <= lane_grant[l];
+        select_bank[l]  <= front_slot[l*SLOT_W +: BANK_W];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane
+    logic               lane_clk;
+    logic [LEVEL_W-1:0] lane_q;
+
+    cfe_clock_gate u_lane_gate (
+      .clk     (clk),
+      .enable  (select_valid[l] | ~reset_n),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!reset_n)
+        lane_q <= '0;
+      else
+        lane_q <= read_data[select_bank[l]];
+    end
+
+    assign lane_level[l*LEVEL_W +: LEVEL_W] = lane_q;
+  end
+
+endmodule
