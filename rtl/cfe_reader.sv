@@ -4,14 +4,20 @@
 module cfe_reader
   import cfe_pkg::*;
 #(
+  // The sizing parameter keeps the name of the package default it overrides
+  /* verilator lint_off VARHIDDEN */
   parameter int LANES = cfe_pkg::LANES
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
 
   // Scan
   input  logic                                  scan_en,
+  // Scan chains are stitched in the layout, so scan_in has no load in RTL
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [READER_CHAINS-1:0]              scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [READER_CHAINS-1:0]              scan_out,
 
   // Head broadcast from the log
@@ -47,5 +53,301 @@ module cfe_reader
   input  logic                                  cred_valid,
   input  logic [SUB_W-1:0]                      cred_sub
 );
+
+  localparam int RESTART_W = 4;
+  localparam int DEPTH     = 8;
+
+  // ==========================================================================
+  // Reset, head and credit input registers
+  // ==========================================================================
+  logic             rst_n_q;
+  logic [POS_W-1:0] head_q;
+  logic [POS_W-1:0] head_minus_one;
+  logic             cred_valid_q;
+  logic [SUB_W-1:0] cred_sub_q;
+
+  // The reset register itself takes no reset
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      head_q       <= '0;
+      cred_valid_q <= 1'b0;
+      cred_sub_q   <= '0;
+    end else begin
+      head_q       <= head;
+      cred_valid_q <= cred_valid;
+      cred_sub_q   <= cred_sub;
+    end
+  end
+
+  assign head_minus_one = head_q - POS_W'(1);
+
+  // Scan chains
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Configuration and map clear
+  // ==========================================================================
+  logic                    map_we;
+  logic [ROW_W-1:0]        map_waddr;
+  logic [4*CFG_DATA_W-1:0] map_wdata;
+  logic [SUBS-1:0]         map_restart;
+  logic [SUBS-1:0]         enable_cmd;
+  logic [SUBS-1:0]         disable_cmd;
+  logic [SUBS-1:0]         limit_write;
+  logic [CREDIT_W-1:0]     limit_value;
+
+  cfe_reader_config u_config (
+    .clk         (clk),
+    .rst_n       (rst_n_q),
+    .scan_en     (scan_en),
+    .cfg_valid   (cfg_valid),
+    .cfg_kind    (cfg_kind),
+    .cfg_sub     (cfg_sub),
+    .cfg_row     (cfg_row),
+    .cfg_beat    (cfg_beat),
+    .cfg_data    (cfg_data),
+    .ready       (ready),
+    .map_we      (map_we),
+    .map_waddr   (map_waddr),
+    .map_wdata   (map_wdata),
+    .map_restart (map_restart),
+    .enable_cmd  (enable_cmd),
+    .disable_cmd (disable_cmd),
+    .limit_write (limit_write),
+    .limit_value (limit_value)
+  );
+
+  // ==========================================================================
+  // Subscribers
+  // ==========================================================================
+  logic [SUBS-1:0]                enabled;
+  logic [SUBS-1:0]                marker_pending;
+  logic [SUBS-1:0][RESTART_W-1:0] restart_number;
+  logic [SUBS-1:0][POS_W-1:0]     issue_cursor;
+  logic [SUBS-1:0][POS_W-1:0]     send_cursor;
+  logic [SUBS-1:0]                issue_ok;
+  logic [SUBS-1:0]                credit_ok;
+  logic [SUBS-1:0]                credit;
+
+  logic [LANES-1:0][SUBS-1:0]     lane_issue;
+  logic [LANES-1:0][SUBS-1:0]     lane_advance;
+  logic [LANES-1:0][SUBS-1:0]     lane_send;
+  logic [LANES-1:0][SUBS-1:0]     lane_restart;
+  logic [LANES-1:0][SUBS-1:0]     lane_lap;
+  logic [SUBS-1:0]                issue_event;
+  logic [SUBS-1:0]                advance_event;
+  logic [SUBS-1:0]                send_event;
+  logic [SUBS-1:0]                restart_event;
+  logic [SUBS-1:0]                lap_event;
+  logic [SUBS-1:0]                marker_event;
+
+  // Lanes drive events only for the subscribers they own
+  always_comb begin
+    issue_event   = '0;
+    advance_event = '0;
+    send_event    = '0;
+    restart_event = '0;
+    lap_event     = '0;
+    for (int l = 0; l < LANES; l++) begin
+      issue_event   = issue_event | lane_issue[l];
+      advance_event = advance_event | lane_advance[l];
+      send_event    = send_event | lane_send[l];
+      restart_event = restart_event | lane_restart[l];
+      lap_event     = lap_event | lane_lap[l];
+    end
+  end
+
+  for (genvar s = 0; s < SUBS; s++) begin : g_sub
+    assign credit[s] = cred_valid_q && ready && cred_sub_q == SUB_W'(s);
+
+    cfe_reader_subscriber #(
+      .RESTART_W (RESTART_W)
+    ) u_subscriber (
+      .clk            (clk),
+      .rst_n          (rst_n_q),
+      .head           (head_q),
+      .head_minus_one (head_minus_one),
+      .issue          (issue_event[s]),
+      .advance        (advance_event[s]),
+      .send           (send_event[s]),
+      .restart        (restart_event[s] || map_restart[s]),
+      .lap_result     (lap_event[s]),
+      .marker         (marker_event[s]),
+      .enable_cmd     (enable_cmd[s]),
+      .disable_cmd    (disable_cmd[s]),
+      .limit_write    (limit_write[s]),
+      .limit_value    (limit_value),
+      .credit         (credit[s]),
+      .enabled        (enabled[s]),
+      .marker_pending (marker_pending[s]),
+      .restart_number (restart_number[s]),
+      .issue_cursor   (issue_cursor[s]),
+      .send_cursor    (send_cursor[s]),
+      .issue_ok       (issue_ok[s]),
+      .credit_ok      (credit_ok[s])
+    );
+  end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+  logic [LANES-1:0]              lane_request;
+  logic [LANES-1:0]              lane_confirm;
+  logic [LANES-1:0]              lane_fresh;
+  logic [LANES-1:0][SUB_W-1:0]   lane_sub;
+  logic [LANES-1:0][WORD_W-2:0]  lane_word;
+  logic [LANES-1:0]              lane_grant;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    cfe_reader_lane #(
+      .LANE       (l),
+      .LANE_COUNT (LANES),
+      .RESTART_W  (RESTART_W),
+      .DEPTH      (DEPTH)
+    ) u_lane (
+      .clk             (clk),
+      .rst_n           (rst_n_q),
+      .scan_en         (scan_en),
+      .enabled         (enabled),
+      .issue_ok        (issue_ok),
+      .credit_ok       (credit_ok),
+      .restart_number  (restart_number),
+      .issue_cursor    (issue_cursor),
+      .issue_event     (lane_issue[l]),
+      .advance_event   (lane_advance[l]),
+      .send_event      (lane_send[l]),
+      .restart_event   (lane_restart[l]),
+      .lap_event       (lane_lap[l]),
+      .map_we          (map_we),
+      .map_waddr       (map_waddr),
+      .map_wdata       (map_wdata),
+      .req_valid       (req_valid[l]),
+      .req_pos         (req_pos[l*POS_W +: POS_W]),
+      .req_hold        (req_hold[l]),
+      .ret_valid       (ret_valid[l]),
+      .ret_entry_valid (ret_entry_valid[l]),
+      .ret_lapped      (ret_lapped[l]),
+      .ret_type        (ret_type[l*TYPE_W +: TYPE_W]),
+      .ret_key         (ret_key[l*KEY_W +: KEY_W]),
+      .ret_seq         (ret_seq[l*SEQ_W +: SEQ_W]),
+      .ret_record      (ret_record[l*RECORD_W +: RECORD_W]),
+      .out_request     (lane_request[l]),
+      .out_confirm     (lane_confirm[l]),
+      .out_fresh       (lane_fresh[l]),
+      .out_sub         (lane_sub[l]),
+      .out_word        (lane_word[l]),
+      .out_grant       (lane_grant[l])
+    );
+  end
+
+  // ==========================================================================
+  // Marker source and record output
+  // ==========================================================================
+  logic             marker_request;
+  logic [SUB_W-1:0] marker_sub;
+  logic             marker_grant;
+
+  cfe_reader_marker u_marker (
+    .clk            (clk),
+    .rst_n          (rst_n_q),
+    .marker_pending (marker_pending),
+    .credit_ok      (credit_ok),
+    .request        (marker_request),
+    .sub            (marker_sub),
+    .grant          (marker_grant),
+    .marker_event   (marker_event)
+  );
+
+  cfe_reader_output #(
+    .LANE_COUNT (LANES)
+  ) u_output (
+    .clk            (clk),
+    .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
+    .lane_request   (lane_request),
+    .lane_confirm   (lane_confirm),
+    .lane_sub       (lane_sub),
+    .lane_word      (lane_word),
+    .lane_grant     (lane_grant),
+    .marker_request (marker_request),
+    .marker_sub     (marker_sub),
+    .marker_pos     (head_q),
+    .marker_grant   (marker_grant),
+    .rec_valid      (rec_valid),
+    .rec_sub        (rec_sub),
+    .rec_data       (rec_data)
+  );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  logic [POS_W-1:0]  rec_pos;
+  logic [TYPE_W-1:0] rec_type;
+
+  assign rec_pos  = rec_data[TAG_LSB +: POS_W];
+  assign rec_type = rec_data[TYPE_LSB +: TYPE_W];
+
+  // A record leaves at its subscriber's send cursor, which then moves one
+  // on, and a marker leaves at the head, where both cursors then stand.
+  // With the send cursor moving only forward, the records of a subscriber
+  // leave in increasing position order, restarting at each marker.
+  a_record_order : assert property (
+    @(posedge clk) disable iff (!rst_n_q)
+    (rec_valid && rec_type != TYPE_RESYNC) |-> send_cursor[rec_sub] == rec_pos + POS_W'(1)
+  );
+
+  a_marker_position : assert property (
+    @(posedge clk) disable iff (!rst_n_q)
+    (rec_valid && rec_type == TYPE_RESYNC) |-> send_cursor[rec_sub] == rec_pos && issue_cursor[rec_sub] == rec_pos
+  );
+
+  // One marker a lap: a marker needs the pending flag, which it clears,
+  // and only a lap sets it.
+  a_marker_clears_pending : assert property (
+    @(posedge clk) disable iff (!rst_n_q)
+    (rec_valid && rec_type == TYPE_RESYNC) |-> !marker_pending[rec_sub]
+  );
+
+  a_marker_needs_pending : assert property (
+    @(posedge clk) disable iff (!rst_n_q)
+    marker_grant |-> marker_pending[marker_sub] && credit_ok[marker_sub]
+  );
+
+  // Only enabled subscribers are selected for output
+  a_marker_enabled : assert property (
+    @(posedge clk) disable iff (!rst_n_q)
+    marker_grant |-> enabled[marker_sub]
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : g_latency
+    // Uncontended lane path. A return that finds its buffer empty is at
+    // the head in the cycle after the lane input register (cycle 6), and
+    // from there a selected record with credit and no other requester is
+    // in the output register in cycle 7.
+    logic sole_request;
+
+    always_comb begin
+      sole_request = !marker_request;
+      for (int k = 0; k < LANES; k++) begin
+        if (k != l && lane_request[k])
+          sole_request = 1'b0;
+      end
+    end
+
+    a_lane_enabled : assert property (
+      @(posedge clk) disable iff (!rst_n_q)
+      lane_grant[l] |-> enabled[lane_sub[l]]
+    );
+
+    a_lane_latency : assert property (
+      @(posedge clk) disable iff (!rst_n_q)
+      (lane_fresh[l] && lane_request[l] && sole_request && lane_confirm[l])
+        |=> rec_valid && rec_sub == $past(lane_sub[l]) && rec_data[WORD_W-2:0] == $past(lane_word[l])
+    );
+  end
 
 endmodule

@@ -1,0 +1,399 @@
+// ============================================================================
+// cfe_reader_lane.sv : one scan lane, from request to result buffer head
+// ============================================================================
+module cfe_reader_lane
+  import cfe_pkg::*;
+#(
+  parameter int LANE      = 0,
+  parameter int LANE_COUNT     = cfe_pkg::LANES,
+  parameter int RESTART_W = 4,
+  parameter int DEPTH     = 8
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // Subscriber state
+  input  logic [SUBS-1:0]                  enabled,
+  input  logic [SUBS-1:0]                  issue_ok,
+  input  logic [SUBS-1:0]                  credit_ok,
+  input  logic [SUBS-1:0][RESTART_W-1:0]   restart_number,
+  input  logic [SUBS-1:0][POS_W-1:0]       issue_cursor,
+
+  // Subscriber events, only for subscribers this lane owns
+  output logic [SUBS-1:0]                  issue_event,
+  output logic [SUBS-1:0]                  advance_event,
+  output logic [SUBS-1:0]                  send_event,
+  output logic [SUBS-1:0]                  restart_event,
+  output logic [SUBS-1:0]                  lap_event,
+
+  // Interest-map write port
+  input  logic                             map_we,
+  input  logic [ROW_W-1:0]                 map_waddr,
+  input  logic [4*CFG_DATA_W-1:0]          map_wdata,
+
+  // Request to the log
+  output logic                             req_valid,
+  output logic [POS_W-1:0]                 req_pos,
+  input  logic                             req_hold,
+
+  // Return from the log
+  input  logic                             ret_valid,
+  input  logic                             ret_entry_valid,
+  input  logic                             ret_lapped,
+  input  logic [TYPE_W-1:0]                ret_type,
+  input  logic [KEY_W-1:0]                 ret_key,
+  input  logic [SEQ_W-1:0]                 ret_seq,
+  input  logic [RECORD_W-1:0]              ret_record,
+
+  // Buffer head to the output arbiter
+  output logic                             out_request,
+  output logic                             out_confirm,
+  output logic                             out_fresh,
+  output logic [SUB_W-1:0]                 out_sub,
+  output logic [WORD_W-2:0]                out_word,
+  input  logic                             out_grant
+);
+
+  localparam int INDEX_W   = $clog2(DEPTH);
+  localparam int RESERVE_W = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic                 cancel;
+    logic                 lapped;
+    logic                 valid;
+    logic [RESTART_W-1:0] restart;
+    logic [SUB_W-1:0]     sub;
+    logic [POS_W-1:0]     pos;
+    logic [TYPE_W-1:0]    kind;
+    logic [KEY_W-1:0]     key;
+    logic [SEQ_W-1:0]     seq;
+    logic [RECORD_W-1:0]  record;
+  } entry_t;
+
+  localparam int ENTRY_W = $bits(entry_t);
+
+  // ==========================================================================
+  // Ownership
+  // ==========================================================================
+  logic [SUBS-1:0] owned;
+
+  for (genvar s = 0; s < SUBS; s++) begin : g_owned
+    assign owned[s] = (s % LANE_COUNT) == LANE;
+  end
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+  logic [RESERVE_W-1:0] reserved_q;
+  logic [SUBS-1:0]      eligible;
+  logic [SUBS-1:0]      pick;
+  logic                 room;
+  logic                 issue;
+
+  assign eligible = owned & issue_ok & credit_ok;
+  assign room     = reserved_q < RESERVE_W'(DEPTH);
+  assign issue    = eligible != '0 && room && !req_hold;
+
+  cfe_reader_arbiter #(
+    .WIDTH (SUBS)
+  ) u_issue_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (eligible),
+    .advance (issue),
+    .grant   (pick)
+  );
+
+  // Picked subscriber
+  logic [POS_W-1:0]     issue_pos;
+  logic [SUB_W-1:0]     issue_sub;
+  logic [RESTART_W-1:0] issue_restart;
+
+  always_comb begin
+    issue_pos     = '0;
+    issue_sub     = '0;
+    issue_restart = '0;
+    for (int s = 0; s < SUBS; s++) begin
+      if (pick[s]) begin
+        issue_pos     = issue_pos | issue_cursor[s];
+        issue_sub     = issue_sub | SUB_W'(s);
+        issue_restart = issue_restart | restart_number[s];
+      end
+    end
+  end
+
+  assign issue_event = issue ? pick : '0;
+
+  // Request register
+  logic             req_valid_q;
+  logic [POS_W-1:0] req_pos_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+      req_pos_q   <= '0;
+    end else begin
+      req_valid_q <= issue;
+      req_pos_q   <= issue_pos;
+    end
+  end
+
+  assign req_valid = req_valid_q;
+  assign req_pos   = req_pos_q;
+
+  // ==========================================================================
+  // Requests in flight
+  // ==========================================================================
+  logic [SUB_W-1:0]     flight_sub_q     [DEPTH];
+  logic [RESTART_W-1:0] flight_restart_q [DEPTH];
+  logic [POS_W-1:0]     flight_pos_q     [DEPTH];
+  logic [INDEX_W-1:0]   flight_write_q;
+  logic [INDEX_W-1:0]   flight_read_q;
+  logic                 in_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_write_q <= '0;
+      flight_read_q  <= '0;
+    end else begin
+      if (issue)
+        flight_write_q <= flight_write_q + INDEX_W'(1);
+      if (in_valid_q)
+        flight_read_q <= flight_read_q + INDEX_W'(1);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_flight
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight_sub_q[i]     <= '0;
+        flight_restart_q[i] <= '0;
+        flight_pos_q[i]     <= '0;
+      end else if (issue && flight_write_q == INDEX_W'(i)) begin
+        flight_sub_q[i]     <= issue_sub;
+        flight_restart_q[i] <= issue_restart;
+        flight_pos_q[i]     <= issue_pos;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane input register
+  // ==========================================================================
+  logic                in_entry_valid_q;
+  logic                in_lapped_q;
+  logic [TYPE_W-1:0]   in_type_q;
+  logic [KEY_W-1:0]    in_key_q;
+  logic [SEQ_W-1:0]    in_seq_q;
+  logic [RECORD_W-1:0] in_record_q;
+  logic                in_load;
+  logic                in_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_valid_q <= 1'b0;
+    else
+      in_valid_q <= ret_valid;
+  end
+
+  assign in_load = ret_valid || !rst_n;
+
+  cfe_clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (in_load),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    if (!rst_n) begin
+      in_entry_valid_q <= 1'b0;
+      in_lapped_q      <= 1'b0;
+      in_type_q        <= '0;
+      in_key_q         <= '0;
+      in_seq_q         <= '0;
+      in_record_q      <= '0;
+    end else begin
+      in_entry_valid_q <= ret_entry_valid;
+      in_lapped_q      <= ret_lapped;
+      in_type_q        <= ret_type;
+      in_key_q         <= ret_key;
+      in_seq_q         <= ret_seq;
+      in_record_q      <= ret_record;
+    end
+  end
+
+  // ==========================================================================
+  // Stale check, buffer write and map lookup
+  // ==========================================================================
+  logic [SUB_W-1:0]     return_sub;
+  logic [RESTART_W-1:0] return_restart;
+  logic [POS_W-1:0]     return_pos;
+  logic                 return_stale;
+  logic                 return_drop;
+  logic                 accept;
+  entry_t               write_entry;
+
+  assign return_sub     = flight_sub_q[flight_read_q];
+  assign return_restart = flight_restart_q[flight_read_q];
+  assign return_pos     = flight_pos_q[flight_read_q];
+  assign return_stale   = !enabled[return_sub] || restart_number[return_sub] != return_restart;
+  assign return_drop    = in_valid_q && return_stale;
+  assign accept         = in_valid_q && !return_stale;
+
+  // A map write in the lookup cycle takes the macro, so the entry is
+  // marked and its subscriber restarts when it reaches the head.
+  assign write_entry.cancel  = map_we;
+  assign write_entry.lapped  = in_lapped_q;
+  assign write_entry.valid   = in_entry_valid_q;
+  assign write_entry.restart = return_restart;
+  assign write_entry.sub     = return_sub;
+  assign write_entry.pos     = return_pos;
+  assign write_entry.kind    = in_type_q;
+  assign write_entry.key     = in_key_q;
+  assign write_entry.seq     = in_seq_q;
+  assign write_entry.record  = in_record_q;
+
+  logic map_bit;
+
+  cfe_reader_map u_map (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .lookup     (in_valid_q),
+    .lookup_row ({return_sub, in_key_q[KEY_W-1:8]}),
+    .lookup_bit (in_key_q[7:0]),
+    .map_we     (map_we),
+    .map_waddr  (map_waddr),
+    .map_wdata  (map_wdata),
+    .map_bit    (map_bit)
+  );
+
+  // ==========================================================================
+  // Result buffer
+  // ==========================================================================
+  logic [ENTRY_W-1:0]   head_data;
+  entry_t               head;
+  logic                 head_valid;
+  logic                 head_live;
+  logic                 head_bit;
+  logic [RESERVE_W-1:0] count;
+  logic                 pop;
+
+  cfe_reader_buffer #(
+    .WIDTH (ENTRY_W),
+    .DEPTH (DEPTH)
+  ) u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (in_valid_q),
+    .accept     (accept),
+    .write_data (write_entry),
+    .live_bit   (map_bit),
+    .pop        (pop),
+    .head_data  (head_data),
+    .head_valid (head_valid),
+    .head_live  (head_live),
+    .head_bit   (head_bit),
+    .count      (count)
+  );
+
+  assign head = entry_t'(head_data);
+
+  // ==========================================================================
+  // Head action
+  // ==========================================================================
+  // Everything but the map bit of an entry accepted in the previous cycle
+  // comes from registers. That bit arrives late from the macro, so the
+  // output request is made before it is known and the bit only confirms
+  // the send.
+  logic interest;
+  logic head_stale;
+  logic head_credit;
+  logic usable;
+  logic classify;
+  logic wanted;
+  logic lap_action;
+  logic restart_action;
+  logic skip_action;
+  logic send_action;
+  logic drop_action;
+
+  assign interest    = head_live ? map_bit : head_bit;
+  assign head_stale  = !enabled[head.sub] || restart_number[head.sub] != head.restart;
+  assign head_credit = credit_ok[head.sub];
+
+  assign usable   = head_valid && !head_stale;
+  assign classify = usable && !head.lapped && !head.cancel;
+  assign wanted   = classify && head.valid;
+
+  assign drop_action    = head_valid && head_stale;
+  assign lap_action     = usable && head.lapped;
+  assign restart_action = (usable && !head.lapped && head.cancel) || (wanted && interest && !head_credit);
+  assign skip_action    = classify && (!head.valid || !interest);
+  assign send_action    = out_grant && interest;
+
+  assign pop = drop_action || lap_action || restart_action || skip_action || send_action;
+
+  assign out_request = wanted && head_credit && (head_live || head_bit);
+  assign out_confirm = interest;
+  assign out_fresh   = head_live;
+  assign out_sub     = head.sub;
+  assign out_word    = {head.pos, head.kind, head.key, head.seq, head.record};
+
+  // Subscriber events
+  logic [SUBS-1:0] head_select;
+
+  for (genvar s = 0; s < SUBS; s++) begin : g_event
+    assign head_select[s]   = owned[s] && head.sub == SUB_W'(s);
+    assign advance_event[s] = head_select[s] && (skip_action || send_action);
+    assign send_event[s]    = head_select[s] && send_action;
+    assign restart_event[s] = head_select[s] && restart_action;
+    assign lap_event[s]     = head_select[s] && lap_action;
+  end
+
+  // ==========================================================================
+  // Reservations
+  // ==========================================================================
+  // An entry is reserved from the request until it leaves the head, or until
+  // its return is found stale.
+  logic [RESERVE_W-1:0] reserved_base;
+
+  assign reserved_base = reserved_q + RESERVE_W'(issue) - RESERVE_W'(return_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserved_q <= '0;
+    else if (pop)
+      reserved_q <= reserved_base - RESERVE_W'(1);
+    else
+      reserved_q <= reserved_base;
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_reserved_bound : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    reserved_q <= RESERVE_W'(DEPTH) && count <= reserved_q
+  );
+
+  a_return_expected : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    in_valid_q |-> reserved_q > count
+  );
+
+  // Cycle 5 to cycle 6 with an empty buffer
+  a_empty_buffer_bypass : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (accept && count == '0) |=> head_live && head_valid
+  );
+
+  a_grant_requested : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    out_grant |-> out_request
+  );
+
+endmodule

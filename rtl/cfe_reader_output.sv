@@ -1,0 +1,127 @@
+// ============================================================================
+// cfe_reader_output.sv : output arbiter and record output register
+// ============================================================================
+module cfe_reader_output
+  import cfe_pkg::*;
+#(
+  parameter int LANE_COUNT = cfe_pkg::LANES
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // Lane buffer heads
+  input  logic [LANE_COUNT-1:0]                  lane_request,
+  input  logic [LANE_COUNT-1:0]                  lane_confirm,
+  input  logic [LANE_COUNT-1:0][SUB_W-1:0]       lane_sub,
+  input  logic [LANE_COUNT-1:0][WORD_W-2:0]      lane_word,
+  output logic [LANE_COUNT-1:0]                  lane_grant,
+
+  // Marker source
+  input  logic                              marker_request,
+  input  logic [SUB_W-1:0]                  marker_sub,
+  input  logic [POS_W-1:0]                  marker_pos,
+  output logic                              marker_grant,
+
+  // Record output
+  output logic                              rec_valid,
+  output logic [SUB_W-1:0]                  rec_sub,
+  output logic [WORD_W-1:0]                 rec_data
+);
+
+  // ==========================================================================
+  // Arbitration, marker source last
+  // ==========================================================================
+  logic [LANE_COUNT:0] request;
+  logic [LANE_COUNT:0] grant;
+  logic           any_grant;
+
+  assign request   = {marker_request, lane_request};
+  assign any_grant = grant != '0;
+
+  cfe_reader_arbiter #(
+    .WIDTH (LANE_COUNT + 1)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (request),
+    .advance (any_grant),
+    .grant   (grant)
+  );
+
+  assign lane_grant   = grant[LANE_COUNT-1:0];
+  assign marker_grant = grant[LANE_COUNT];
+
+  // ==========================================================================
+  // Output select
+  // ==========================================================================
+  // A lane can win with a result whose map bit turns out 0. The slot then
+  // goes unused and only rec_valid depends on the late bit.
+  logic [WORD_W-2:0] marker_word;
+  logic [WORD_W-2:0] word_next;
+  logic [SUB_W-1:0]  sub_next;
+  logic              valid_next;
+
+  assign marker_word = {marker_pos, TYPE_RESYNC, {(WORD_W-1-POS_W-TYPE_W){1'b0}}};
+
+  always_comb begin
+    word_next  = marker_grant ? marker_word : '0;
+    sub_next   = marker_grant ? marker_sub : '0;
+    valid_next = marker_grant;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (lane_grant[l]) begin
+        word_next  = word_next | lane_word[l];
+        sub_next   = sub_next | lane_sub[l];
+        valid_next = valid_next | lane_confirm[l];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  logic                valid_q;
+  logic [SUB_W-1:0]    sub_q;
+  logic [WORD_W-2:0]   word_q;
+  logic                word_load;
+  logic                word_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_q <= 1'b0;
+    else
+      valid_q <= valid_next;
+  end
+
+  assign word_load = any_grant || !rst_n;
+
+  cfe_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      sub_q  <= '0;
+      word_q <= '0;
+    end else begin
+      sub_q  <= sub_next;
+      word_q <= word_next;
+    end
+  end
+
+  assign rec_valid = valid_q;
+  assign rec_sub   = sub_q;
+  assign rec_data  = {1'b0, word_q};
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_one_grant : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot0(grant)
+  );
+
+endmodule

@@ -1,0 +1,235 @@
+// ============================================================================
+// cfe_reader_subscriber.sv : cursors, credit and restart state of one subscriber
+// ============================================================================
+module cfe_reader_subscriber
+  import cfe_pkg::*;
+#(
+  parameter int RESTART_W = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Head register and its predecessor
+  input  logic [POS_W-1:0]     head,
+  input  logic [POS_W-1:0]     head_minus_one,
+
+  // Events from the owning lane
+  input  logic                 issue,
+  input  logic                 advance,
+  input  logic                 send,
+  input  logic                 restart,
+  input  logic                 lap_result,
+
+  // Events from the marker source, configuration and credit
+  input  logic                 marker,
+  input  logic                 enable_cmd,
+  input  logic                 disable_cmd,
+  input  logic                 limit_write,
+  input  logic [CREDIT_W-1:0]  limit_value,
+  input  logic                 credit,
+
+  // State seen by the lanes and the marker source
+  output logic                 enabled,
+  output logic                 marker_pending,
+  output logic [RESTART_W-1:0] restart_number,
+  output logic [POS_W-1:0]     issue_cursor,
+  output logic [POS_W-1:0]     send_cursor,
+  output logic                 issue_ok,
+  output logic                 credit_ok
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  logic                 enabled_q;
+  logic                 pending_q;
+  logic [RESTART_W-1:0] restart_q;
+  logic [POS_W-1:0]     issue_q;
+  logic [POS_W-1:0]     send_q;
+  logic [CREDIT_W-1:0]  limit_q;
+  logic [CREDIT_W-1:0]  outstanding_q;
+  logic                 credit_ok_q;
+  logic                 issue_ok_q;
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  logic             turn_on;
+  logic             turn_off;
+  logic [POS_W-1:0] head_distance;
+  logic             far_behind;
+  logic             lap;
+  logic             new_restart;
+  logic             state_change;
+
+  assign turn_on  = enable_cmd && !enabled_q;
+  assign turn_off = disable_cmd && enabled_q;
+
+  // Lap check against the head, ignored while a marker is pending
+  assign head_distance = head - send_q;
+  assign far_behind    = head_distance > POS_W'(SLOTS);
+  assign lap           = enabled_q && !pending_q && (far_behind || lap_result);
+
+  assign new_restart  = turn_on || turn_off || lap || restart;
+  assign state_change = new_restart || marker;
+
+  // ==========================================================================
+  // Next state
+  // ==========================================================================
+  logic                 enabled_next;
+  logic                 pending_next;
+  logic [POS_W-1:0]     issue_next;
+  logic [POS_W-1:0]     send_next;
+  logic [CREDIT_W-1:0]  limit_next;
+  logic [CREDIT_W-1:0]  outstanding_next;
+  logic                 credit_ok_next;
+  logic                 issue_ok_next;
+
+  always_comb begin
+    enabled_next = enabled_q;
+    if (turn_on)
+      enabled_next = 1'b1;
+    else if (turn_off)
+      enabled_next = 1'b0;
+  end
+
+  always_comb begin
+    pending_next = pending_q;
+    if (turn_on || turn_off || marker)
+      pending_next = 1'b0;
+    else if (lap)
+      pending_next = 1'b1;
+  end
+
+  // Cursors
+  always_comb begin
+    issue_next = issue_q;
+    if (turn_on || marker)
+      issue_next = head;
+    else if (restart && advance)
+      issue_next = send_q + POS_W'(1);
+    else if (restart)
+      issue_next = send_q;
+    else if (issue)
+      issue_next = issue_q + POS_W'(1);
+  end
+
+  always_comb begin
+    send_next = send_q;
+    if (turn_on || marker)
+      send_next = head;
+    else if (advance)
+      send_next = send_q + POS_W'(1);
+  end
+
+  // Credit count
+  logic count_up;
+  logic count_down;
+
+  assign count_up   = send || marker;
+  assign count_down = credit && outstanding_q != '0;
+  assign limit_next = limit_write ? limit_value : limit_q;
+
+  always_comb begin
+    outstanding_next = outstanding_q;
+    if (count_up && !count_down)
+      outstanding_next = outstanding_q + CREDIT_W'(1);
+    else if (count_down && !count_up)
+      outstanding_next = outstanding_q - CREDIT_W'(1);
+  end
+
+  // Credit compares made ahead of the send, which arrives late from the
+  // interest-map read; the send only selects among them.
+  logic credit_if_same;
+  logic credit_if_up;
+  logic credit_if_down;
+
+  assign credit_if_same = outstanding_q < limit_next;
+  assign credit_if_up   = {1'b0, outstanding_q} + (CREDIT_W+1)'(1) < {1'b0, limit_next};
+  assign credit_if_down = outstanding_q <= limit_next;
+
+  always_comb begin
+    credit_ok_next = credit_if_same;
+    if (count_up && !count_down)
+      credit_ok_next = credit_if_up;
+    else if (count_down && !count_up)
+      credit_ok_next = credit_if_down;
+  end
+
+  // Issue flag for the next cycle. Any restart, lap, marker or enable
+  // clears it for one cycle, and the compare against this cycle's head is
+  // safe because the head never moves back.
+  logic cursor_behind;
+
+  always_comb begin
+    cursor_behind = issue_q != head;
+    if (issue)
+      cursor_behind = issue_q != head_minus_one;
+  end
+
+  assign issue_ok_next = enabled_q && !pending_q && !state_change && cursor_behind;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled_q     <= 1'b0;
+      pending_q     <= 1'b0;
+      restart_q     <= '0;
+      issue_q       <= '0;
+      send_q        <= '0;
+      limit_q       <= '0;
+      outstanding_q <= '0;
+      credit_ok_q   <= 1'b0;
+      issue_ok_q    <= 1'b0;
+    end else begin
+      enabled_q     <= enabled_next;
+      pending_q     <= pending_next;
+      restart_q     <= restart_q + RESTART_W'(new_restart);
+      issue_q       <= issue_next;
+      send_q        <= send_next;
+      limit_q       <= limit_next;
+      outstanding_q <= outstanding_next;
+      credit_ok_q   <= credit_ok_next;
+      issue_ok_q    <= issue_ok_next;
+    end
+  end
+
+  assign enabled        = enabled_q;
+  assign marker_pending = pending_q;
+  assign restart_number = restart_q;
+  assign issue_cursor   = issue_q;
+  assign send_cursor    = send_q;
+  assign issue_ok       = issue_ok_q;
+  assign credit_ok      = credit_ok_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_credit_at_send : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (send || marker) |-> outstanding_q < limit_q
+  );
+
+  a_credit_flag : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    credit_ok_q == (outstanding_q < limit_q)
+  );
+
+  a_send_cursor_forward : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (send_next != send_q) |-> (send_next == send_q + POS_W'(1) || turn_on || marker)
+  );
+
+  a_marker_pending : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    marker |-> pending_q && enabled_q
+  );
+
+  a_one_event_source : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    marker |-> !send && !advance && !restart && !lap_result && !issue
+  );
+
+endmodule
