@@ -24,8 +24,8 @@ all: flow
 CONSTRAINTS = constraints/cfe_clock.sdc constraints/$(1).ports.sdc \
               constraints/$(1).func.sdc constraints/$(1).shift.sdc
 SETTINGS    = flow/platform.cfg.tcl flow/$(1).cfg.tcl flow/scripts/load.tcl
-VIEWS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract.lef \
-                  $(foreach corner,$(CORNERS),$(BUILD)/$(block)/abstract.$(corner).lib)) \
+VIEWS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
+                  $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block).$(corner).lib)) \
                 $(BUILD)/cfe_log/group_span.tcl
 
 STAGE_synth       = $(RTL) tools/synth.tcl tools/tools.mk
@@ -36,10 +36,11 @@ STAGE_place       = 3_pdn.odb flow/scripts/place.tcl
 STAGE_scan_stitch = 4_place.odb flow/scripts/scan_stitch.tcl
 STAGE_repair      = 5_scan_stitch.odb flow/scripts/repair.tcl
 STAGE_detail_place = 6_repair.odb flow/scripts/detail_place.tcl
+STAGE_global_route = 7_place.odb flow/scripts/global_route.tcl
 
 # Files of a stage: those of the level's folder get its path
 stage_inputs = $(foreach file,$(STAGE_$(2)),$(if $(findstring /,$(file)),$(file),$(BUILD)/$(1)/$(file))) \
-               $(call CONSTRAINTS,$(1)) $(call SETTINGS,$(1)) $(VIEWS_$(1))
+               $(call CONSTRAINTS,$(1)) $(call SETTINGS,$(1)) $(if $(filter synth,$(2)),,$(VIEWS_$(1)))
 
 $(BUILD)/%/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(call stage_inputs,$*,synth)
@@ -52,7 +53,7 @@ build_files = $(filter $(BUILD)/%,$(1))
 
 STAGES := synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan_swap.odb pdn:3_pdn.odb \
           place:4_place.odb scan_stitch:5_scan_stitch.odb repair:6_repair.odb \
-          detail_place:7_place.odb
+          detail_place:7_place.odb global_route:8_global_route.odb
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(call build_files,$(call stage_inputs,$(1),$(2))) FORCE
@@ -72,6 +73,7 @@ $(BUILD)/cfe_log/group_span.tcl: $(BUILD)/cfe_log/1_floorplan.odb ;
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/7_place.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_global_route.odb))
 
 flow: $(foreach level,$(LEVELS),place-$(level))
 
@@ -79,16 +81,11 @@ flow: $(foreach level,$(LEVELS),place-$(level))
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/abstract.lef: $(BUILD)/%/abstract.SS.lib ;
+$(foreach block,$(PARTITIONS),$(eval $(BUILD)/$(block)/$(block).lef: $(BUILD)/$(block)/$(block).SS.lib ;))
 
-$(BUILD)/%/abstract.SS.lib: $(BUILD)/%/7_place.odb flow/scripts/abstract.tcl
-	$(call layout_view,$*,SS)
-
-$(BUILD)/%/abstract.TT.lib: $(BUILD)/%/7_place.odb flow/scripts/abstract.tcl
-	$(call layout_view,$*,TT)
-
-$(BUILD)/%/abstract.FF.lib: $(BUILD)/%/7_place.odb flow/scripts/abstract.tcl
-	$(call layout_view,$*,FF)
+$(foreach block,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval \
+  $(BUILD)/$(block)/$(block).$(corner).lib: $(BUILD)/$(block)/7_place.odb flow/scripts/abstract.tcl ; \
+	$$(call layout_view,$(block),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Pictures, early sign-off and checks

@@ -15,5 +15,5 @@ set ::port_drivers 0
 read_constraints
 estimate_parasitics -placement
 
-if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $run_dir/abstract.lef }
-write_timing_model -library_name ${level}_$corner $run_dir/abstract.$corner.lib
+if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $run_dir/$level.lef }
+write_timing_model -library_name ${level}_$corner $run_dir/$level.$corner.lib

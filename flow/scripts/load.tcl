@@ -13,7 +13,7 @@ proc read_lefs {} {
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
   foreach lef $macro_lefs { read_lef $lef }
-  foreach block $hardened_blocks { read_lef build/$block/abstract.lef }
+  foreach block $hardened_blocks { read_lef build/$block/$block.lef }
 }
 
 # Timing views at the slow corner
@@ -21,7 +21,7 @@ proc read_libs {} {
   global macro_libs hardened_blocks
   foreach lib [corner_libs SS] { read_liberty $lib }
   foreach lib $macro_libs { read_liberty $lib }
-  foreach block $hardened_blocks { read_liberty build/$block/abstract.SS.lib }
+  foreach block $hardened_blocks { read_liberty build/$block/$block.SS.lib }
 }
 
 # Constraints and wire values

@@ -137,19 +137,19 @@ proc place_macros_cfe_reader {} {
   set x [place_pair [lrange $maps 2 3] [expr {$x + $back_gap}]]
 }
 
-# Top: the log at the centre at full height, two readers at each end, the
-# east pair mirrored so that every reader faces the log with its east edge
+# Top: the log at the centre at full height below the north band, two
+# readers at each end, the east pair mirrored so that every reader faces
+# the log with its east edge
 proc place_macros_cfe_top {} {
-  global die_width die_height core_margin channel
+  global die_width core_margin channel
   set log [[block] findInst u_log]
   lassign [macro_size $log] log_width log_height
   set log_x [expr {($die_width - $log_width) / 2}]
-  set log_y [expr {$die_height - $core_margin - $log_height}]
-  place_macro -macro_name u_log -location [list $log_x $log_y] -orientation R0
+  place_macro -macro_name u_log -location [list $log_x $core_margin] -orientation R0
 
   lassign [macro_size [[block] findInst u_reader0]] reader_width reader_height
-  set north_y [expr {$die_height - $core_margin - $reader_height}]
   set south_y $core_margin
+  set north_y [expr {$south_y + $reader_height + $channel}]
   set west_x  [expr {$log_x - $channel - $reader_width}]
   set east_x  [expr {$log_x + $log_width + $channel}]
   place_macro -macro_name u_reader0 -location [list $west_x $north_y] -orientation R0

@@ -10,9 +10,12 @@ source flow/$level.cfg.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
-foreach block $hardened_blocks { read_lef build/$block/abstract.lef }
+foreach block $hardened_blocks { read_lef build/$block/$block.lef }
 read_def $::env(DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width 2000 $::env(PICTURE)
+# Cells, macros and pins, without the power grid
+save_image -width 2400 \
+  -display_option [list Nets/Power false] \
+  -display_option [list Nets/Ground false] \
+  -display_option [list {Misc/Scale bar} true] \
+  $::env(PICTURE)
