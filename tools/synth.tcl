@@ -32,7 +32,7 @@ set_reset_inputs rst_n
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
 # Clock gates of the RTL stay, also where an enable is constant
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] { set_dont_touch $gate }
+foreach gate [get_cells -quiet -hierarchical *u_icg] { set_dont_touch $gate }
 
 synthesize -effort medium -stages $out_dir/stages
 report_results              > $out_dir/synth_results.txt
