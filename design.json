@@ -1,0 +1,77 @@
+{
+  "top": "cfe_top",
+  "files": [
+    "rtl/cfe_pkg.sv",
+    "rtl/cfe_clock_gate.sv",
+    "rtl/cfe_log.sv",
+    "rtl/cfe_log_arbiter.sv",
+    "rtl/cfe_log_clear.sv",
+    "rtl/cfe_log_control.sv",
+    "rtl/cfe_log_header.sv",
+    "rtl/cfe_log_queue.sv",
+    "rtl/cfe_log_slice.sv",
+    "rtl/cfe_log_table.sv",
+    "rtl/cfe_reader.sv",
+    "rtl/cfe_reader_arbiter.sv",
+    "rtl/cfe_reader_buffer.sv",
+    "rtl/cfe_reader_config.sv",
+    "rtl/cfe_reader_lane.sv",
+    "rtl/cfe_reader_map.sv",
+    "rtl/cfe_reader_marker.sv",
+    "rtl/cfe_reader_output.sv",
+    "rtl/cfe_reader_subscriber.sv",
+    "rtl/cfe_sram_256x128.sv",
+    "rtl/cfe_sram_256x32.sv",
+    "rtl/cfe_sram_256x64.sv",
+    "rtl/cfe_sync.sv",
+    "rtl/cfe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.694,
+      "target_ns": 0.694
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cfe_tb",
+    "files": [
+      "model/cfe_model_pkg.sv",
+      "tb/cfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cfe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfe_top.cfg.tcl",
+    "sdc": [
+      "constraints/cfe_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
