@@ -217,6 +217,7 @@ module cfe_reader
       .credit_ok       (credit_ok),
       .restart_number  (restart_number),
       .issue_cursor    (issue_cursor),
+      .map_restart     (map_restart),
       .issue_event     (lane_issue[l]),
       .advance_event   (lane_advance[l]),
       .send_event      (lane_send[l]),

@@ -4,10 +4,10 @@
 module cfe_reader_lane
   import cfe_pkg::*;
 #(
-  parameter int LANE      = 0,
-  parameter int LANE_COUNT     = cfe_pkg::LANES,
-  parameter int RESTART_W = 4,
-  parameter int DEPTH     = 8
+  parameter int LANE       = 0,
+  parameter int LANE_COUNT = cfe_pkg::LANES,
+  parameter int RESTART_W  = 4,
+  parameter int DEPTH      = 8
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -19,6 +19,7 @@ module cfe_reader_lane
   input  logic [SUBS-1:0]                  credit_ok,
   input  logic [SUBS-1:0][RESTART_W-1:0]   restart_number,
   input  logic [SUBS-1:0][POS_W-1:0]       issue_cursor,
+  input  logic [SUBS-1:0]                  map_restart,
 
   // Subscriber events, only for subscribers this lane owns
   output logic [SUBS-1:0]                  issue_event,
@@ -306,10 +307,12 @@ module cfe_reader_lane
   // Head action
   // ==========================================================================
   // Everything but the map bit of an entry accepted in the previous cycle
-  // comes from registers. That bit arrives late from the macro, so the
-  // output request is made before it is known and the bit only confirms
-  // the send.
-  logic interest;
+  // comes from registers. That bit arrives late from the macro, so a fresh
+  // entry requests the output before its bit is known and is popped only
+  // when granted. The bit then decides between a record and a skip, and
+  // only rec_valid and the credit count wait for it. A fresh entry that is
+  // not granted waits a cycle for its bit to settle.
+  logic settled;
   logic head_stale;
   logic head_credit;
   logic usable;
@@ -321,7 +324,7 @@ module cfe_reader_lane
   logic send_action;
   logic drop_action;
 
-  assign interest    = head_live ? map_bit : head_bit;
+  assign settled     = !head_live;
   assign head_stale  = !enabled[head.sub] || restart_number[head.sub] != head.restart;
   assign head_credit = credit_ok[head.sub];
 
@@ -331,14 +334,16 @@ module cfe_reader_lane
 
   assign drop_action    = head_valid && head_stale;
   assign lap_action     = usable && head.lapped;
-  assign restart_action = (usable && !head.lapped && head.cancel) || (wanted && interest && !head_credit);
-  assign skip_action    = classify && (!head.valid || !interest);
-  assign send_action    = out_grant && interest;
+  assign restart_action = (usable && !head.lapped && head.cancel) || (wanted && settled && head_bit && !head_credit);
+  assign skip_action    = classify && (!head.valid || (settled && !head_bit));
+  assign send_action    = out_grant && (settled || map_bit);
 
-  assign pop = drop_action || lap_action || restart_action || skip_action || send_action;
+  assign pop = drop_action || lap_action || restart_action || skip_action || out_grant;
 
-  assign out_request = wanted && head_credit && (head_live || head_bit);
-  assign out_confirm = interest;
+  // No send while the subscriber restarts for a map write, which would
+  // otherwise read the sent entry again.
+  assign out_request = wanted && head_credit && (head_live || head_bit) && !map_restart[head.sub];
+  assign out_confirm = settled || map_bit;
   assign out_fresh   = head_live;
   assign out_sub     = head.sub;
   assign out_word    = {head.pos, head.kind, head.key, head.seq, head.record};
@@ -348,7 +353,7 @@ module cfe_reader_lane
 
   for (genvar s = 0; s < SUBS; s++) begin : g_event
     assign head_select[s]   = owned[s] && head.sub == SUB_W'(s);
-    assign advance_event[s] = head_select[s] && (skip_action || send_action);
+    assign advance_event[s] = head_select[s] && (skip_action || out_grant);
     assign send_event[s]    = head_select[s] && send_action;
     assign restart_event[s] = head_select[s] && restart_action;
     assign lap_event[s]     = head_select[s] && lap_action;

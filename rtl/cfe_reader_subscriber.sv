@@ -106,19 +106,20 @@ module cfe_reader_subscriber
     issue_next = issue_q;
     if (turn_on || marker)
       issue_next = head;
-    else if (restart && advance)
-      issue_next = send_q + POS_W'(1);
     else if (restart)
       issue_next = send_q;
     else if (issue)
       issue_next = issue_q + POS_W'(1);
   end
 
+  // A restart in the cycle of a skip keeps the send cursor, so the skipped
+  // entry is read again under the new restart number. The advance is the
+  // late select, so it comes last.
   always_comb begin
     send_next = send_q;
     if (turn_on || marker)
       send_next = head;
-    else if (advance)
+    else if (advance && !restart)
       send_next = send_q + POS_W'(1);
   end
 
@@ -130,31 +131,27 @@ module cfe_reader_subscriber
   assign count_down = credit && outstanding_q != '0;
   assign limit_next = limit_write ? limit_value : limit_q;
 
-  always_comb begin
-    outstanding_next = outstanding_q;
-    if (count_up && !count_down)
-      outstanding_next = outstanding_q + CREDIT_W'(1);
-    else if (count_down && !count_up)
-      outstanding_next = outstanding_q - CREDIT_W'(1);
-  end
-
-  // Credit compares made ahead of the send, which arrives late from the
-  // interest-map read; the send only selects among them.
-  logic credit_if_same;
-  logic credit_if_up;
-  logic credit_if_down;
+  // Both outcomes of the late send are formed first, so the send only
+  // selects between them.
+  logic [CREDIT_W-1:0] outstanding_held;
+  logic [CREDIT_W-1:0] outstanding_up;
+  logic                credit_held;
+  logic                credit_up;
+  logic                credit_if_same;
+  logic                credit_if_up;
+  logic                credit_if_down;
 
   assign credit_if_same = outstanding_q < limit_next;
   assign credit_if_up   = {1'b0, outstanding_q} + (CREDIT_W+1)'(1) < {1'b0, limit_next};
   assign credit_if_down = outstanding_q <= limit_next;
 
-  always_comb begin
-    credit_ok_next = credit_if_same;
-    if (count_up && !count_down)
-      credit_ok_next = credit_if_up;
-    else if (count_down && !count_up)
-      credit_ok_next = credit_if_down;
-  end
+  assign outstanding_held = count_down ? outstanding_q - CREDIT_W'(1) : outstanding_q;
+  assign outstanding_up   = count_down ? outstanding_q : outstanding_q + CREDIT_W'(1);
+  assign credit_held      = count_down ? credit_if_down : credit_if_same;
+  assign credit_up        = count_down ? credit_if_same : credit_if_up;
+
+  assign outstanding_next = count_up ? outstanding_up : outstanding_held;
+  assign credit_ok_next   = count_up ? credit_up : credit_held;
 
   // Issue flag for the next cycle. Any restart, lap, marker or enable
   // clears it for one cycle, and the compare against this cycle's head is
@@ -220,6 +217,11 @@ module cfe_reader_subscriber
   a_send_cursor_forward : assert property (
     @(posedge clk) disable iff (!rst_n)
     (send_next != send_q) |-> (send_next == send_q + POS_W'(1) || turn_on || marker)
+  );
+
+  a_no_send_at_restart : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    restart |-> !send
   );
 
   a_marker_pending : assert property (
