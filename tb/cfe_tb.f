@@ -1,0 +1,15 @@
+rtl/cfe_pkg.sv
+rtl/cfe_sync.sv
+rtl/cfe_clock_gate.sv
+rtl/cfe_sram_256x128.sv
+rtl/cfe_sram_256x64.sv
+rtl/cfe_sram_256x32.sv
+rtl/cfe_log.sv
+rtl/cfe_reader.sv
+rtl/cfe_top.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/fakeram_256x128.sv
+tb/models/fakeram_256x64.sv
+tb/models/fakeram7_256x32.sv
+model/cfe_model_pkg.sv
+tb/cfe_tb.sv

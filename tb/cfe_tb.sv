@@ -1,0 +1,1182 @@
+// ============================================================================
+// cfe_tb.sv : self-checking top-level testbench
+// ============================================================================
+module cfe_tb;
+  import cfe_pkg::*;
+  import cfe_model_pkg::*;
+
+  // ==========================================================================
+  // Clock, reset and ports
+  // ==========================================================================
+  real                    period_ns = 0.694;
+  logic                   clk;
+  logic                   rst_n;
+  longint                 cycle;
+
+  logic                   in_valid;
+  logic                   in_ready;
+  logic [WORD_W-1:0]      in_data;
+  logic                   rec_valid  [READERS];
+  logic [SUB_W-1:0]       rec_sub    [READERS];
+  logic [WORD_W-1:0]      rec_data   [READERS];
+  logic                   cred_valid [READERS];
+  logic [SUB_W-1:0]       cred_sub   [READERS];
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  cfe_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .scan_in    ({SCAN_CHAINS{1'b0}}),
+    .scan_out   (scan_out),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .rec0_valid (rec_valid[0]),
+    .rec0_sub   (rec_sub[0]),
+    .rec0_data  (rec_data[0]),
+    .rec1_valid (rec_valid[1]),
+    .rec1_sub   (rec_sub[1]),
+    .rec1_data  (rec_data[1]),
+    .rec2_valid (rec_valid[2]),
+    .rec2_sub   (rec_sub[2]),
+    .rec2_data  (rec_data[2]),
+    .rec3_valid (rec_valid[3]),
+    .rec3_sub   (rec_sub[3]),
+    .rec3_data  (rec_data[3]),
+    .cred0_valid(cred_valid[0]),
+    .cred0_sub  (cred_sub[0]),
+    .cred1_valid(cred_valid[1]),
+    .cred1_sub  (cred_sub[1]),
+    .cred2_valid(cred_valid[2]),
+    .cred2_sub  (cred_sub[2]),
+    .cred3_valid(cred_valid[3]),
+    .cred3_sub  (cred_sub[3])
+  );
+
+  // The period comes from a plusarg, so the delay is not a constant.
+  /* verilator lint_off ZERODLY */
+  initial begin
+    clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+  /* verilator lint_on ZERODLY */
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  typedef struct {
+    longint due;
+    int     sub;
+  } credit_return_t;
+
+  cfe_model          model;
+  cfe_random         rng;
+  string             test_name;
+  int                seed;
+  longint            max_cycles;
+
+  // Input driver
+  logic [WORD_W-1:0] input_words[$];
+  int                input_gaps[$];
+  bit                presenting;
+  longint            presented_since;
+  longint            last_transfer;
+  logic [TYPE_W-1:0] last_transfer_type;
+  longint            last_config_transfer;
+  int                transfer_total;
+
+  // Reset sequencing
+  bit                startup;
+  bit                resetting;
+  int                reset_request;
+  int                reset_low;
+  longint            reset_edge;
+  longint            release_edge;
+  longint            ready_cycle;
+
+  // Egress
+  credit_return_t    credit_queue    [READERS][$];
+  int                spurious_credit [READERS][$];
+  int                credit_delay    [ENGINE_SUBS];
+  int                credit_jitter   [ENGINE_SUBS];
+  longint            credit_hold     [ENGINE_SUBS];
+
+  // Throughput window
+  bit                measuring;
+  longint            measure_cycles;
+  longint            measure_valid;
+  longint            measure_transfers;
+
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF;
+
+  // ==========================================================================
+  // Cycle step
+  // ==========================================================================
+  // Every action happens at the falling edge: outputs of the cycle are
+  // sampled, then credit and input are driven for the next rising edge.
+  task automatic step();
+    @(negedge clk);
+    sequence_reset();
+    watch_reset();
+    watch_records();
+    drive_credit();
+    drive_input();
+    if (cycle > max_cycles)
+      model.fail(cycle, -1, -1, "watchdog", $sformatf("test %s still running", test_name));
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles)
+      step();
+  endtask
+
+  task automatic drain_input();
+    while (input_words.size() > 0 || presenting)
+      step();
+  endtask
+
+  task automatic run_until_count(int count);
+    while (model.log.count() < count)
+      step();
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+  function automatic void sequence_reset();
+    if (reset_request > 0) begin
+      rst_n         = 1'b0;
+      reset_edge    = cycle + 1;
+      reset_low     = reset_request;
+      release_edge  = -1;
+      reset_request = 0;
+      resetting     = 1;
+    end else if (resetting && !rst_n && cycle == reset_edge + reset_low - 1) begin
+      rst_n        = 1'b1;
+      release_edge = cycle + 1;
+    end
+  endfunction
+
+  function automatic void watch_reset();
+    if (!resetting || cycle < reset_edge + RESET_SETTLE)
+      return;
+
+    if (cycle == reset_edge + RESET_SETTLE) begin
+      model.restart();
+      foreach (credit_queue[r])
+        credit_queue[r].delete();
+      if (!startup) begin
+        input_words.delete();
+        input_gaps.delete();
+        presenting = 0;
+      end
+    end
+
+    foreach (rec_valid[r])
+      if (rec_valid[r] !== 1'b0)
+        model.fail(cycle, r * SUBS, -1, "reset", $sformatf("rec%0d_valid not low during reset", r));
+
+    if (release_edge < 0 || cycle < release_edge + READY_EARLIEST) begin
+      if (in_ready !== 1'b0)
+        model.fail(cycle, -1, -1, "reset", "in_ready not low before the clear ends");
+    end else if (in_ready === 1'b1) begin
+      resetting   = 0;
+      startup     = 0;
+      ready_cycle = cycle;
+    end else if (cycle >= release_edge + READY_LATEST) begin
+      model.fail(cycle, -1, -1, "reset",
+                 $sformatf("in_ready still low %0d cycles after release", cycle - release_edge));
+    end
+  endfunction
+
+  // Input queued before the reset is dropped once reset has acted
+  task automatic reset_start(int low_cycles);
+    reset_request = low_cycles;
+    step();
+    while (cycle <= reset_edge + RESET_SETTLE)
+      step();
+  endtask
+
+  task automatic reset_finish();
+    while (resetting)
+      step();
+  endtask
+
+  task automatic reset_engine(int low_cycles);
+    reset_start(low_cycles);
+    reset_finish();
+  endtask
+
+  // ==========================================================================
+  // Record monitor and egress
+  // ==========================================================================
+  function automatic void watch_records();
+    foreach (rec_valid[r]) begin
+      if (resetting && (startup || cycle >= reset_edge + RESET_SETTLE))
+        continue;
+      if (rec_valid[r] !== 1'b1)
+        continue;
+      model.on_record(cycle, r, int'(rec_sub[r]), rec_data[r]);
+      if (!resetting)
+        queue_credit(r, int'(rec_sub[r]));
+    end
+  endfunction
+
+  function automatic void queue_credit(int reader, int local_sub);
+    int             s = reader * SUBS + local_sub;
+    credit_return_t entry;
+    int             place;
+    entry.sub = local_sub;
+    entry.due = cycle + credit_delay[s] + rng.below(credit_jitter[s] + 1);
+    place = credit_queue[reader].size();
+    while (place > 0 && credit_queue[reader][place-1].due > entry.due)
+      place--;
+    credit_queue[reader].insert(place, entry);
+  endfunction
+
+  function automatic void drive_credit();
+    foreach (cred_valid[r]) begin
+      int chosen = -1;
+      cred_valid[r] = 1'b0;
+      cred_sub[r]   = SUB_W'(rng.next());
+      if (startup)
+        continue;
+      if (spurious_credit[r].size() > 0) begin
+        chosen = spurious_credit[r].pop_front();
+      end else begin
+        foreach (credit_queue[r][i]) begin
+          if (credit_queue[r][i].due > cycle)
+            break;
+          if (credit_hold[r * SUBS + credit_queue[r][i].sub] <= cycle) begin
+            chosen = credit_queue[r][i].sub;
+            credit_queue[r].delete(i);
+            break;
+          end
+        end
+      end
+      if (chosen >= 0) begin
+        cred_valid[r] = 1'b1;
+        cred_sub[r]   = SUB_W'(chosen);
+        model.on_credit(cycle, r, chosen);
+      end
+    end
+  endfunction
+
+  function automatic void set_credit(int s, int delay, int jitter = 0);
+    credit_delay[s]  = delay;
+    credit_jitter[s] = jitter;
+  endfunction
+
+  function automatic void hold_credit(int s);
+    credit_hold[s] = FOREVER;
+  endfunction
+
+  function automatic void release_credit(int s, longint at = 0);
+    credit_hold[s] = at;
+  endfunction
+
+  function automatic int outstanding_returns(int s);
+    int count = 0;
+    foreach (credit_queue[s / SUBS][i])
+      if (credit_queue[s / SUBS][i].sub == s % SUBS)
+        count++;
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Input driver
+  // ==========================================================================
+  function automatic void drive_input();
+    logic [WORD_W-1:0] word;
+
+    // Handshake rules on in_ready
+    if (!startup && last_transfer >= 0 && in_ready === 1'b1) begin
+      if (cycle - last_transfer == 1)
+        model.fail(cycle, -1, -1, "input handshake", "in_ready high in the cycle after a transfer");
+      else if (last_transfer_type == TYPE_MAP_ROW && cycle - last_transfer <= ROW_READY_LOW)
+        model.fail(cycle, -1, -1, "input handshake", "in_ready high within four cycles of a map row");
+    end
+
+    // Full rate: a book update held since the cycle after a book transfer is
+    // taken in the second cycle.
+    if (!resetting && presenting && in_ready !== 1'b1 && cycle - last_transfer == 2 &&
+        last_transfer_type == TYPE_BOOK && presented_since <= cycle - 1 &&
+        cycle - last_config_transfer > 8 && input_words[0][TYPE_LSB +: TYPE_W] == TYPE_BOOK)
+      model.fail(cycle, -1, -1, "input rate", "book update not taken two cycles after the last one");
+
+    if (!presenting && input_words.size() > 0 &&
+        !(startup && cycle < reset_edge + RESET_SETTLE)) begin
+      if (input_gaps[0] > 0) begin
+        input_gaps[0]--;
+      end else begin
+        presenting      = 1;
+        presented_since = cycle;
+      end
+    end
+
+    in_valid = presenting;
+    in_data  = presenting ? input_words[0] : {rng.record(), rng.next(), rng.next()};
+
+    if (measuring) begin
+      measure_cycles++;
+      if (presenting)
+        measure_valid++;
+    end
+
+    if (presenting && in_ready === 1'b1) begin
+      word = input_words.pop_front();
+      void'(input_gaps.pop_front());
+      if (!resetting)
+        model.on_transfer(cycle, word);
+      last_transfer      = cycle;
+      last_transfer_type = word[TYPE_LSB +: TYPE_W];
+      if (last_transfer_type != TYPE_BOOK)
+        last_config_transfer = cycle;
+      transfer_total++;
+      if (measuring)
+        measure_transfers++;
+      presenting = 0;
+    end
+  endfunction
+
+  function automatic void push_word(logic [WORD_W-1:0] word, int gap);
+    input_words.push_back(word);
+    input_gaps.push_back(gap);
+  endfunction
+
+  function automatic logic [WORD_W-1:0] make_word(logic [TYPE_W-1:0] kind, logic [TAG_W-1:0] tag,
+                                                  logic [KEY_W-1:0] key, logic [RECORD_W-1:0] record);
+    return {tag, kind, key, rng.next(), record};
+  endfunction
+
+  function automatic void book(int key, int gap = 0);
+    push_word(make_word(TYPE_BOOK, TAG_W'(rng.next()), KEY_W'(key), rng.record()), gap);
+  endfunction
+
+  function automatic void map_row(int s, int row, logic [MAP_ROW_W-1:0] bits, int gap = 0);
+    logic [RECORD_W-1:0] record = rng.record();
+    logic [TAG_W-1:0]    tag    = TAG_W'(rng.next());
+    record[MAP_ROW_W-1:0] = bits;
+    tag[5:0]              = 6'(s);
+    tag[9:6]              = 4'(row);
+    push_word(make_word(TYPE_MAP_ROW, tag, KEY_W'(rng.next()), record), gap);
+  endfunction
+
+  function automatic void enable_sub(int s, bit on, int gap = 0);
+    logic [RECORD_W-1:0] record = rng.record();
+    logic [TAG_W-1:0]    tag    = TAG_W'(rng.next());
+    record[0] = on;
+    tag[5:0]  = 6'(s);
+    push_word(make_word(TYPE_ENABLE, tag, KEY_W'(rng.next()), record), gap);
+  endfunction
+
+  function automatic void limit_sub(int s, int limit, int gap = 0);
+    logic [RECORD_W-1:0] record = rng.record();
+    logic [TAG_W-1:0]    tag    = TAG_W'(rng.next());
+    record[CREDIT_W-1:0] = CREDIT_W'(limit);
+    tag[5:0]             = 6'(s);
+    push_word(make_word(TYPE_LIMIT, tag, KEY_W'(rng.next()), record), gap);
+  endfunction
+
+  // Types 1 and 5 to 15 are taken and discarded
+  function automatic void junk(int gap = 0);
+    int kind = rng.between(4, 15);
+    if (kind == 4)
+      kind = 1;
+    push_word(make_word(TYPE_W'(kind), TAG_W'(rng.next()), KEY_W'(rng.next()), rng.record()), gap);
+  endfunction
+
+  function automatic void subscribe(int s, int limit, int delay, int jitter = 0);
+    limit_sub(s, limit);
+    enable_sub(s, 1);
+    set_credit(s, delay, jitter);
+  endfunction
+
+  // ==========================================================================
+  // Bench checks
+  // ==========================================================================
+  function automatic void expect_true(bit condition, int s, string check, string detail);
+    if (!condition)
+      model.fail(cycle, s, -1, check, detail);
+  endfunction
+
+  function automatic void start_measure();
+    measuring         = 1;
+    measure_cycles    = 0;
+    measure_valid     = 0;
+    measure_transfers = 0;
+  endfunction
+
+  // Exactly one book update every two cycles while in_valid is held high
+  function automatic int stop_measure(string what);
+    int per_kcycle;
+    measuring = 0;
+    per_kcycle = int'((measure_transfers * 1000 + measure_cycles / 2) / measure_cycles);
+    if (measure_valid != measure_cycles)
+      model.fail(cycle, -1, -1, "throughput", $sformatf("%s: in_valid dropped in the window", what));
+    else if (measure_transfers * 2 < measure_cycles - 1 || measure_transfers * 2 > measure_cycles + 1)
+      model.fail(cycle, -1, -1, "throughput",
+                 $sformatf("%s: %0d transfers in %0d cycles", what, measure_transfers, measure_cycles));
+    return per_kcycle;
+  endfunction
+
+  // Subscribers owe nothing, or the drain gives up and the check fires
+  task automatic drain_and_check(int limit_cycles);
+    int waited = 0;
+    drain_input();
+    while (waited < limit_cycles) begin
+      bit pending = 0;
+      run(50);
+      waited += 50;
+      for (int s = 0; s < ENGINE_SUBS; s++)
+        if (credit_hold[s] <= cycle && model.owes(cycle, s))
+          pending = 1;
+      if (!pending)
+        break;
+    end
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (credit_hold[s] <= cycle)
+        model.check_drained(cycle, s);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+  // All 64 subscribers with mixed maps and credit, input at the full rate.
+  // Most subscribers fall behind and are lapped, which is expected.
+  task automatic test_workload();
+    int updates_per_kcycle;
+    int window;
+    int lane_base[ENGINE_LANES];
+    int reader_base[READERS];
+    int lane_sum;
+    int lane_min;
+    int reader_sum;
+    int reader_min;
+
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      case (s % 4)
+        0: map_row(s, 0, '1);
+        1: map_row(s, 0, rng.row_bits(50));
+        2: map_row(s, 0, rng.row_bits(10));
+        default: begin
+          map_row(s, 0, '1);
+          map_row(s, 1, rng.row_bits(50));
+        end
+      endcase
+    end
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      subscribe(s, 2 + (s * 37) % 60, 1 + (s * 13) % 40, 4);
+    drain_input();
+    run(20);
+
+    // Keys mostly from row 0, some from row 1
+    for (int i = 0; i < 3000; i++)
+      book(rng.chance(80) ? rng.below(256) : 256 + rng.below(256));
+
+    run_until_count(100);
+    start_measure();
+    foreach (lane_base[l])
+      lane_base[l] = model.lane_advanced[l];
+    foreach (reader_base[r])
+      reader_base[r] = model.reader_records[r];
+    window = 5000;
+    run(window);
+    updates_per_kcycle = stop_measure("workload");
+
+    lane_sum = 0;
+    lane_min = 1 << 30;
+    foreach (lane_base[l]) begin
+      int rate = (model.lane_advanced[l] - lane_base[l]) * 1000 / window;
+      lane_sum += rate;
+      if (rate < lane_min)
+        lane_min = rate;
+    end
+    reader_sum = 0;
+    reader_min = 1 << 30;
+    foreach (reader_base[r]) begin
+      int rate = (model.reader_records[r] - reader_base[r]) * 1000 / window;
+      reader_sum += rate;
+      if (rate < reader_min)
+        reader_min = rate;
+    end
+
+    drain_input();
+    run(200);
+
+    $display("FIGURE updates_per_kcycle %0d", updates_per_kcycle);
+    $display("FIGURE lane_slots_per_kcycle %0d", lane_sum / ENGINE_LANES);
+    $display("FIGURE lane_slots_per_kcycle_min %0d", lane_min);
+    $display("FIGURE reader_records_per_kcycle %0d", reader_sum / READERS);
+    $display("FIGURE reader_records_per_kcycle_min %0d", reader_min);
+    $display("FIGURE resync_markers %0d", model.marker_total);
+    $display("FIGURE records %0d", model.record_total);
+    expect_true(updates_per_kcycle == 500, -1, "throughput", "not 500 updates per 1000 cycles");
+    expect_true(model.marker_total > 0, -1, "lap", "no resync marker under sustained input");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Same-key bursts and end-to-end latency
+  // --------------------------------------------------------------------------
+  task automatic test_bypass();
+    int probe[4] = '{0, 19, 38, 61};
+    int head_group[2] = '{0, 1};
+    int behind_group[4] = '{16, 17, 18, 19};
+    int slow_group[2] = '{40, 41};
+
+    // Uncontended latency, one subscriber enabled at a time
+    foreach (probe[i]) begin
+      map_row(probe[i], 3, '1);
+      subscribe(probe[i], 255, 2);
+      drain_input();
+      run(20);
+      model.latency_watch = 1;
+      for (int u = 0; u < 6; u++) begin
+        book(12'h300 + 8 * i + u);
+        drain_input();
+        run(30);
+      end
+      model.latency_watch = 0;
+      enable_sub(probe[i], 0);
+      drain_input();
+      run(10);
+    end
+    expect_true(model.latency_count == 24, -1, "end-to-end latency",
+                $sformatf("%0d of 24 probe records seen", model.latency_count));
+    $display("FIGURE end_to_end_worst_cycles %0d", model.latency_worst);
+
+    // Subscribers at the head, behind on held credit, and credit-bound
+    foreach (head_group[i]) begin
+      map_row(head_group[i], 3, '1);
+      map_row(head_group[i], 4, '1);
+      subscribe(head_group[i], 255, 2);
+    end
+    foreach (behind_group[i]) begin
+      map_row(behind_group[i], 3, '1);
+      map_row(behind_group[i], 4, '1);
+      subscribe(behind_group[i], 8, 2);
+      hold_credit(behind_group[i]);
+    end
+    foreach (slow_group[i]) begin
+      map_row(slow_group[i], 3, '1);
+      map_row(slow_group[i], 4, '1);
+      subscribe(slow_group[i], 3, 20);
+    end
+    drain_input();
+    run(20);
+
+    // One key back to back
+    for (int i = 0; i < 40; i++)
+      book(12'h300);
+    // Partner keys in one table word
+    for (int i = 0; i < 40; i++)
+      book(12'h302 + i % 2);
+    // Neighbouring words and rows of one table macro
+    for (int i = 0; i < 40; i++)
+      book(12'h304 + (i % 2) * 2 + (i / 2) % 2);
+    // Two table macros
+    for (int i = 0; i < 40; i++)
+      book(i % 2 ? 12'h400 : 12'h300);
+    // Hot set with discarded packet types mixed in
+    for (int i = 0; i < 200; i++) begin
+      int hot[4] = '{12'h308, 12'h309, 12'h30a, 12'h40b};
+      book(hot[rng.below(4)]);
+      if (i % 17 == 5)
+        junk();
+    end
+    drain_input();
+    run(100);
+
+    foreach (behind_group[i])
+      release_credit(behind_group[i]);
+    drain_and_check(3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every subscriber at the head
+  // --------------------------------------------------------------------------
+  // Distinct keys, so every subscriber owes every update after its enable.
+  task automatic test_at_head();
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      map_row(s, 5, '1);
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      subscribe(s, 255, 3, 2);
+    drain_input();
+    run(20);
+
+    for (int i = 0; i < 40; i++)
+      book(12'h500 + i, 22);
+    for (int i = 40; i < 80; i++)
+      book(12'h500 + i);
+    drain_and_check(3000);
+
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      expect_true(model.subs[s].records == 80, s, "head",
+                  $sformatf("%0d of 80 records", model.subs[s].records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Both lanes of a reader busy
+  // --------------------------------------------------------------------------
+  task automatic test_both_lanes();
+    int     group[6] = '{0, 1, 34, 35, 36, 37};
+    int     window = 64;
+    int     lane_count[ENGINE_LANES];
+    int     busy_windows;
+    int     busy_records;
+    bit     busy[READERS];
+
+    foreach (group[i]) begin
+      for (int row = 0; row < 4; row++)
+        map_row(group[i], row, '1);
+      subscribe(group[i], 8, 2);
+      hold_credit(group[i]);
+    end
+    drain_input();
+    run(20);
+
+    for (int i = 0; i < 600; i++)
+      book(i);
+    drain_input();
+    run(40);
+
+    foreach (group[i])
+      limit_sub(group[i], 64);
+    drain_input();
+    foreach (group[i])
+      release_credit(group[i]);
+
+    // Starvation: each lane gets a share of every window in which both
+    // lanes of its reader have a backlog throughout.
+    busy_windows = 0;
+    busy_records = 0;
+    while (model.subs[0].last_n < 599 || model.subs[1].last_n < 599 ||
+           model.subs[34].last_n < 599 || model.subs[35].last_n < 599) begin
+      int total = model.log.count();
+      foreach (lane_count[l])
+        lane_count[l] = 0;
+      foreach (busy[r])
+        busy[r] = 1;
+      foreach (group[i])
+        if (total - 1 - model.subs[group[i]].last_n < 2 * window)
+          busy[group[i] / SUBS] = 0;
+      foreach (group[i])
+        lane_count[model.subs[group[i]].lane()] -= model.subs[group[i]].records;
+      run(window);
+      foreach (group[i])
+        lane_count[model.subs[group[i]].lane()] += model.subs[group[i]].records;
+      if (cycle > max_cycles - 4000)
+        break;
+      foreach (busy[r]) begin
+        if (!busy[r] || (r != 0 && r != 2))
+          continue;
+        for (int l = r * LANES; l < r * LANES + LANES; l++)
+          expect_true(lane_count[l] >= window / 8, r * SUBS + l % LANES, "lane starvation",
+                      $sformatf("lane %0d sent %0d records in %0d cycles", l, lane_count[l], window));
+        if (r == 0) begin
+          busy_windows++;
+          busy_records += lane_count[0] + lane_count[1];
+        end
+      end
+    end
+    if (busy_windows > 0)
+      $display("FIGURE two_lane_records_per_kcycle %0d", busy_records * 1000 / (busy_windows * window));
+    expect_true(busy_windows >= 4, 0, "lane starvation", "too few windows with both lanes busy");
+    drain_and_check(3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lap with requests in flight, subscriber exactly 2048 behind
+  // --------------------------------------------------------------------------
+  task automatic test_lap();
+    int     group_a[8]  = '{2, 3, 18, 19, 34, 35, 50, 51};
+    int     group_b[16] = '{4, 5, 6, 7, 20, 21, 22, 23, 36, 37, 38, 39, 52, 53, 54, 55};
+    int     group_c[4]  = '{8, 24, 40, 56};
+    int     filler = 0;
+    longint predicted;
+    logic [MAP_ROW_W-1:0] bits_a = '0;
+    logic [MAP_ROW_W-1:0] bits_b = '0;
+
+    bits_a[1] = 1'b1;
+    bits_a[2] = 1'b1;
+    for (int k = 'h11; k <= 'h1b; k++)
+      bits_b[k] = 1'b1;
+    foreach (group_a[i]) begin
+      map_row(group_a[i], 0, bits_a);
+      subscribe(group_a[i], 1, 2);
+      hold_credit(group_a[i]);
+    end
+    foreach (group_b[i]) begin
+      map_row(group_b[i], 0, bits_b);
+      subscribe(group_b[i], 1, 2);
+      hold_credit(group_b[i]);
+    end
+    foreach (group_c[i]) begin
+      map_row(group_c[i], 0, 256'h2);
+      subscribe(group_c[i], 1, 2);
+      hold_credit(group_c[i]);
+    end
+    drain_input();
+    run(20);
+
+    // Positions 1 to 9 are fillers after the power-on update at position 0.
+    // A takes position 10 and waits at 11, B takes 14 and waits at 15.
+    for (int i = 1; i < 10; i++)
+      book(12'h800 + filler++);
+    book(12'h001);
+    book(12'h002);
+    book(12'h800 + filler++);
+    book(12'h800 + filler++);
+    book(12'h011);
+    book(12'h012);
+    for (int k = 'h13; k <= 'h1a; k++)
+      book(k);
+    for (int position = 24; position < 2059; position++)
+      book(12'h800 + filler++);
+    drain_input();
+    expect_true(model.log.count() == 2059, -1, "lap", "fill count");
+    run(40);
+
+    // Exactly 2048 behind: A must get position 11, with no marker
+    foreach (group_a[i])
+      release_credit(group_a[i]);
+    run(60);
+    foreach (group_a[i])
+      expect_true(model.subs[group_a[i]].last_n >= 11 && model.subs[group_a[i]].markers == 0,
+                  group_a[i], "lap", "entry exactly 2048 behind the head not delivered");
+
+    // The append at 2063 lands on B's slot 15. B's credit comes back at
+    // offsets from -6 to +9 cycles of its transfer.
+    for (int i = 0; i < 4; i++)
+      book(12'h800 + (filler++ % 2048));
+    book(12'h01b);
+    for (int i = 0; i < 200; i++)
+      book(12'h800 + (filler++ % 2048));
+    run_until_count(2060);
+    predicted = model.log.cycle[2059] + 8;
+    foreach (group_b[i])
+      release_credit(group_b[i], predicted - 6 + (i % 4) * 4 + i / 4);
+    drain_input();
+    expect_true(model.log.cycle[2063] == predicted, -1, "lap", "append at 2063 not at the predicted cycle");
+    run(200);
+    foreach (group_b[i])
+      expect_true(model.subs[group_b[i]].last_n >= 15, group_b[i], "lap", "neither position 15 nor a marker");
+
+    // C was lapped with no credit for its marker while the head kept moving:
+    // exactly one marker once credit returns
+    foreach (group_c[i])
+      release_credit(group_c[i]);
+    run(100);
+    foreach (group_c[i])
+      expect_true(model.subs[group_c[i]].markers == 1, group_c[i], "lap",
+                  $sformatf("%0d markers after a long wait for credit", model.subs[group_c[i]].markers));
+    drain_and_check(3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clear race and bank-3 burst
+  // --------------------------------------------------------------------------
+  // Slots 0 to 2047 hold distinct keys. The burst then updates the keys of
+  // slots 3, 11, ... 2043, so every clear targets bank 3. Updates 162 and
+  // 163 of the burst carry the key of slot 163 twice, whose clear waits
+  // behind the others while the second lands on slot 163.
+  task automatic test_clear_race();
+    int head_group[4]   = '{0, 17, 32, 49};
+    int behind_group[8] = '{2, 3, 18, 19, 34, 35, 50, 51};
+    int fill_rate;
+    int burst_rate;
+
+    foreach (head_group[i]) begin
+      for (int row = 0; row < 8; row++)
+        map_row(head_group[i], row, '1);
+      subscribe(head_group[i], 64, 3);
+    end
+    foreach (behind_group[i])
+      for (int row = 0; row < 8; row++)
+        map_row(behind_group[i], row, '1);
+    drain_input();
+    run(20);
+
+    // The power-on update took position 0 with a random key, so the fill
+    // starts at 1 and position 0 is rewritten with its own key.
+    for (int i = 1; i < 1536; i++)
+      book(slot_key(i));
+    foreach (behind_group[i])
+      subscribe(behind_group[i], 16 + 30 * i, 3);
+    for (int i = 1536; i < 2048; i++)
+      book(slot_key(i));
+    foreach (behind_group[i])
+      hold_credit(behind_group[i]);
+    run_until_count(1600);
+    start_measure();
+    run_until_count(2000);
+    fill_rate = stop_measure("fill");
+
+    for (int i = 0; i < 256; i++) begin
+      if (i == 20)
+        book(12'ha00);
+      else if (i == 162 || i == 163)
+        book(slot_key(163));
+      else
+        book(slot_key(3 + 8 * i));
+    end
+    run_until_count(2048);
+    foreach (behind_group[i])
+      release_credit(behind_group[i]);
+    run_until_count(2050);
+    start_measure();
+    run_until_count(2300);
+    burst_rate = stop_measure("bank-3 burst");
+    $display("FIGURE burst_updates_per_kcycle %0d", burst_rate);
+    drain_and_check(4000);
+  endtask
+
+  function automatic int slot_key(int slot);
+    return (slot * 1173) % 2048;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Configuration during traffic
+  // --------------------------------------------------------------------------
+  task automatic test_config();
+    int group[12] = '{0, 1, 2, 3, 16, 17, 18, 19, 48, 49, 50, 51};
+    bit planned[ENGINE_SUBS];
+
+    foreach (group[i]) begin
+      map_row(group[i], 2, rng.row_bits(50));
+      subscribe(group[i], rng.between(6, 16), rng.between(1, 8), 3);
+      planned[group[i]] = 1;
+    end
+    drain_input();
+    run(20);
+
+    for (int event_count = 0; event_count < 120; event_count++) begin
+      int s = group[rng.below(12)];
+      int choice = rng.below(100);
+      for (int i = 0; i < 10; i++)
+        book(rng.chance(60) ? 12'h200 + rng.below(32) : 12'h200 + rng.below(256),
+             rng.chance(30) ? rng.below(4) : 0);
+      if (choice < 40) begin
+        map_row(s, 2, rng.row_bits(50));
+      end else if (choice < 55) begin
+        enable_sub(s, 0);
+        planned[s] = 0;
+      end else if (choice < 70) begin
+        enable_sub(s, 1);
+        planned[s] = 1;
+      end else if (choice < 80) begin
+        enable_sub(s, 0);
+        enable_sub(s, 1);
+        planned[s] = 1;
+      end else if (choice < 92) begin
+        limit_sub(s, rng.below(17));
+      end else begin
+        enable_sub(s, planned[s]);
+      end
+      while (input_words.size() > 8)
+        step();
+    end
+
+    // Back to back with results in flight, then everything enabled
+    foreach (group[i]) begin
+      enable_sub(group[i], 0);
+      enable_sub(group[i], 1);
+      limit_sub(group[i], 8);
+      for (int u = 0; u < 4; u++)
+        book(12'h200 + rng.below(256));
+    end
+    drain_and_check(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Credit exhaustion and return
+  // --------------------------------------------------------------------------
+  task automatic test_credit();
+    int steady[7] = '{1, 2, 3, 4, 5, 6, 7};
+    int steady_delay[7] = '{1, 3, 9, 17, 33, 50, 2};
+    int burst_group[4] = '{32, 33, 34, 35};
+    int key = 12'h100;
+
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (s < 8 || s == 16 || s == 17 || (s >= 32 && s < 36))
+        map_row(s, 1, '1);
+    subscribe(0, 4, 2);
+    hold_credit(0);
+    foreach (steady[i])
+      subscribe(steady[i], i + 1, steady_delay[i], 3);
+    subscribe(16, 8, 2);
+    hold_credit(16);
+    foreach (burst_group[i]) begin
+      subscribe(burst_group[i], 8, 1);
+      hold_credit(burst_group[i]);
+    end
+
+    // Returns at zero are ignored: subscriber 17 gets three before its
+    // enable and must still stop at its limit of 2.
+    for (int i = 0; i < 3; i++)
+      spurious_credit[1].push_back(1);
+    limit_sub(17, 2);
+    enable_sub(17, 1);
+    hold_credit(17);
+    drain_input();
+    run(20);
+
+    // Limit 4: four records, then a disable and enable with no return
+    for (int i = 0; i < 10; i++)
+      book(key++);
+    drain_input();
+    run(60);
+    expect_true(model.subs[0].records == 4, 0, "credit",
+                $sformatf("%0d records with limit 4 and no return", model.subs[0].records));
+    expect_true(model.subs[17].records == 2, 17, "credit",
+                $sformatf("%0d records with limit 2 after returns at zero", model.subs[17].records));
+    enable_sub(0, 0);
+    enable_sub(0, 1);
+    for (int i = 0; i < 10; i++)
+      book(key++);
+    drain_input();
+    run(80);
+    expect_true(model.subs[0].records == 4, 0, "credit", "records sent after re-enable without a return");
+
+    // Limit lowered below the outstanding count, then to zero, then raised
+    limit_sub(16, 2);
+    drain_input();
+    release_credit(16);
+    for (int i = 0; i < 40; i++)
+      book(12'h120 + rng.below(200), rng.below(3));
+    limit_sub(16, 0);
+    for (int i = 0; i < 40; i++)
+      book(12'h120 + rng.below(200), rng.below(3));
+    limit_sub(16, 5);
+
+    // Held credit released all at once
+    foreach (burst_group[i])
+      release_credit(burst_group[i]);
+    release_credit(0);
+    release_credit(17);
+    for (int i = 0; i < 300; i++)
+      book(12'h120 + rng.below(200), rng.chance(20) ? rng.below(6) : 0);
+    drain_and_check(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_reset();
+    int group[16] = '{0, 1, 2, 3, 16, 17, 18, 19, 32, 33, 34, 35, 48, 49, 50, 51};
+
+    for (int round = 0; round < 2; round++) begin
+      foreach (group[i]) begin
+        map_row(group[i], 7, rng.row_bits(60));
+        subscribe(group[i], 8, rng.between(3, 6));
+      end
+      map_row(8, 7, '1);
+      subscribe(8, 4, 2);
+      hold_credit(8);
+      for (int i = 0; i < 200; i++)
+        book(12'h700 + rng.below(256));
+      if (round == 1)
+        map_row(0, 7, rng.row_bits(60));
+      for (int i = 0; i < 100; i++)
+        book(12'h700 + rng.below(256));
+      run_until_count(round == 0 ? 150 : 201);
+
+      // Returns presented throughout reset and the clear are ignored
+      for (int r = 0; r < READERS; r++)
+        for (int i = 0; i < 300; i++)
+          spurious_credit[r].push_back(rng.below(SUBS));
+      if (round == 1)
+        while (last_transfer_type != TYPE_MAP_ROW || cycle - last_transfer > 1)
+          step();
+      reset_start(round == 0 ? 20 : RESET_MIN_LOW);
+      foreach (credit_hold[s])
+        credit_hold[s] = 0;
+
+      // First word after reset: an enable, taken in the first cycle
+      enable_sub(5, 1);
+      reset_finish();
+      for (int r = 0; r < READERS; r++)
+        spurious_credit[r].delete();
+      expect_true(last_transfer == ready_cycle, 5, "reset", "enable not taken in the first cycle");
+      limit_sub(5, 8);
+      map_row(5, 7, '1);
+
+      // Maps, limits and outstanding counts start from zero
+      subscribe(6, 8, 2);
+      map_row(7, 7, '1);
+      enable_sub(7, 1);
+      map_row(8, 7, '1);
+      subscribe(8, 4, 2);
+      hold_credit(8);
+      drain_input();
+      run(20);
+      for (int i = 0; i < 200; i++)
+        book(12'h700 + rng.below(256), rng.below(2));
+      drain_input();
+      run(60);
+      expect_true(model.subs[8].records == 4, 8, "reset",
+                  $sformatf("%0d records with limit 4 after reset", model.subs[8].records));
+      release_credit(8);
+      drain_and_check(3000);
+      expect_true(model.subs[5].records > 0, 5, "reset", "no record after the first enable");
+      for (int s = 0; s < ENGINE_SUBS; s++)
+        if (s != 5 && s != 6 && s != 7 && s != 8)
+          expect_true(model.subs[s].records == 0, s, "reset", "record for a subscriber not enabled since reset");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random stress
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    int group[24];
+    bit planned[ENGINE_SUBS];
+    int rows[2];
+
+    rows[0] = rng.below(16);
+    rows[1] = (rows[0] + 1 + rng.below(15)) % 16;
+    foreach (group[i]) begin
+      group[i] = rng.below(ENGINE_SUBS);
+      map_row(group[i], rows[0], rng.row_bits(rng.between(10, 100)));
+      if (rng.chance(50))
+        map_row(group[i], rows[1], rng.row_bits(rng.between(10, 100)));
+      subscribe(group[i], rng.between(1, 32), rng.between(1, 40), rng.below(8));
+      planned[group[i]] = 1;
+    end
+    drain_input();
+    run(20);
+
+    for (int event_count = 0; event_count < 600; event_count++) begin
+      int s = group[rng.below(24)];
+      int choice = rng.below(100);
+      int key = (rows[rng.below(2)] << 8) + (rng.chance(50) ? rng.below(16) : rng.below(256));
+      if (choice < 80) begin
+        book(key, rng.chance(50) ? 0 : rng.below(5));
+      end else if (choice < 83) begin
+        junk(rng.below(2));
+      end else if (choice < 87) begin
+        map_row(s, rows[rng.below(2)], rng.row_bits(rng.between(0, 100)));
+      end else if (choice < 91) begin
+        planned[s] = rng.chance(60);
+        enable_sub(s, planned[s]);
+      end else if (choice < 94) begin
+        limit_sub(s, rng.below(33));
+      end else if (choice < 95) begin
+        enable_sub(s, 0);
+        enable_sub(s, 1);
+        planned[s] = 1;
+      end else if (choice < 98) begin
+        if (credit_hold[s] > cycle)
+          release_credit(s);
+        else
+          release_credit(s, cycle + rng.between(20, 200));
+      end else if (choice < 99 && seed % 2 == 0) begin
+        drain_input();
+        reset_engine(rng.between(RESET_MIN_LOW, 30));
+        foreach (group[i]) begin
+          map_row(group[i], rows[0], rng.row_bits(60));
+          subscribe(group[i], rng.between(1, 32), rng.between(1, 40), rng.below(8));
+          planned[group[i]] = 1;
+        end
+      end
+      while (input_words.size() > 6)
+        step();
+    end
+
+    foreach (group[i]) begin
+      enable_sub(group[i], 1);
+      limit_sub(group[i], rng.between(4, 32));
+      release_credit(group[i]);
+    end
+    drain_and_check(5000);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    rst_n                = 1'b0;
+    in_valid             = 1'b0;
+    in_data              = '0;
+    foreach (cred_valid[r]) begin
+      cred_valid[r] = 1'b0;
+      cred_sub[r]   = '0;
+    end
+    presenting           = 0;
+    presented_since      = 0;
+    last_transfer        = -100;
+    last_transfer_type   = TYPE_BOOK;
+    last_config_transfer = -100;
+    transfer_total       = 0;
+    measuring            = 0;
+    measure_cycles       = 0;
+    measure_valid        = 0;
+    measure_transfers    = 0;
+    reset_request        = 0;
+    release_edge         = -1;
+    ready_cycle          = -1;
+    foreach (credit_delay[s]) begin
+      credit_delay[s]  = 2;
+      credit_jitter[s] = 0;
+      credit_hold[s]   = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng   = new(seed);
+    model = new();
+    max_cycles = 12000;
+
+    // Power-on reset, rst_n low from time zero, so it is first sampled low
+    // at edge 1. A book update waits for the first cycle of in_ready.
+    startup    = 1;
+    resetting  = 1;
+    reset_edge = 1;
+    reset_low  = 20;
+    book(rng.below(1 << KEY_W));
+    while (resetting)
+      step();
+    expect_true(last_transfer == ready_cycle, -1, "reset", "first book update not taken with in_ready");
+
+    case (test_name)
+      "workload":   test_workload();
+      "bypass":     test_bypass();
+      "at_head":    test_at_head();
+      "both_lanes": test_both_lanes();
+      "lap":        test_lap();
+      "clear_race": test_clear_race();
+      "config":     test_config();
+      "credit":     test_credit();
+      "reset":      test_reset();
+      "random":     test_random();
+      default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", model.errors);
+    $finish;
+  end
+
+  // Backstop in simulated time in case the clock or a wait stalls
+  initial begin
+    #1;
+    #(period_ns * 30000.0);
+    model.fail(cycle, -1, -1, "watchdog", "simulated time limit");
+    $finish;
+  end
+
+endmodule
