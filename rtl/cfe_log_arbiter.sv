@@ -19,30 +19,32 @@ module cfe_log_arbiter
 
   localparam int POINTER_W = (LANE_COUNT > 1) ? $clog2(LANE_COUNT) : 1;
 
-  logic [BANKS-1:0][LANE_COUNT-1:0] request;
-  logic [BANKS-1:0][LANE_COUNT-1:0] upper;
-  logic [BANKS-1:0][LANE_COUNT-1:0] winner;
-  logic [POINTER_W-1:0]             pointer      [BANKS];
-  logic [POINTER_W-1:0]             pointer_next [BANKS];
+  logic [BANKS-1:0][LANE_COUNT-1:0]   request;
+  logic [BANKS-1:0][2*LANE_COUNT-1:0] doubled;
+  logic [BANKS-1:0][LANE_COUNT-1:0]   winner;
+  logic [POINTER_W-1:0]               pointer      [BANKS];
+  logic [POINTER_W-1:0]               pointer_next [BANKS];
 
-  function automatic logic [LANE_COUNT-1:0] first_set(input logic [LANE_COUNT-1:0] vector);
-    first_set = vector & (~vector + LANE_COUNT'(1));
+  // Lowest set bit, each prefix a tree of its own to keep the depth at log2
+  function automatic logic [2*LANE_COUNT-1:0] first_set(input logic [2*LANE_COUNT-1:0] vector);
+    logic [2*LANE_COUNT-1:0] below;
+    for (int i = 0; i < 2 * LANE_COUNT; i++)
+      below[i] = |(vector & (((2*LANE_COUNT)'(1) << i) - (2*LANE_COUNT)'(1)));
+    first_set = vector & ~below;
   endfunction
 
   // ------------------------------------------------------------------------
   // Requests and round-robin pick
   // ------------------------------------------------------------------------
+  // The requests at or above the pointer form the low half of a doubled
+  // vector, so one priority pick covers the wrap.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANE_COUNT; l++)
         request[b][l] = front_valid[l] & (front_slot[l*SLOT_W +: BANK_W] == BANK_W'(b)) & ~bank_busy[b];
 
-      upper[b] = request[b] & ~((LANE_COUNT'(1) << pointer[b]) - LANE_COUNT'(1));
-
-      if (upper[b] != '0)
-        winner[b] = first_set(upper[b]);
-      else
-        winner[b] = first_set(request[b]);
+      doubled[b] = first_set({request[b], request[b] & ~((LANE_COUNT'(1) << pointer[b]) - LANE_COUNT'(1))});
+      winner[b]  = doubled[b][2*LANE_COUNT-1:LANE_COUNT] | doubled[b][LANE_COUNT-1:0];
     end
   end
 

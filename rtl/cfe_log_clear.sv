@@ -54,17 +54,45 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Expiry against the write position
   // ------------------------------------------------------------------------
+  // expiry_position trails the write position by 2,049 and moves with it by
+  // one at a time, so each entry matches it in exactly the cycle after its
+  // slot was reassigned and is then dropped without a bank access. The match
+  // is registered a cycle ahead to keep it off the selection path.
   logic               insert;
+  logic [DEPTH-1:0]   insert_at;
   logic [POS_W-1:0]   expiry_position;
+  logic [POS_W-1:0]   expiry_next;
+  logic [DEPTH-1:0]   match_next;
+  logic [DEPTH-1:0]   stale;
   logic [DEPTH-1:0]   expire;
 
-  // The write position moves by one at a time, so each entry is seen exactly
-  // when its slot has been reassigned and is dropped without a bank access.
   always_comb begin
-    insert          = candidate_valid & ((write_position - candidate_position) <= LAP_DISTANCE);
-    expiry_position = write_position - EXPIRY;
-    for (int i = 0; i < DEPTH; i++)
-      expire[i] = entry_valid[i] & (entry_position[i] == expiry_position);
+    insert = candidate_valid & ((write_position - candidate_position) <= LAP_DISTANCE);
+
+    if (assign_valid)
+      expiry_next = expiry_position + 1'b1;
+    else
+      expiry_next = expiry_position;
+
+    for (int i = 0; i < DEPTH; i++) begin
+      insert_at[i] = insert & (write_index == INDEX_W'(i));
+      if (insert_at[i])
+        match_next[i] = (candidate_position == expiry_next);
+      else
+        match_next[i] = (entry_position[i] == expiry_next);
+    end
+
+    expire = entry_valid & stale;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expiry_position <= '0 - EXPIRY;
+      stale           <= '0;
+    end else begin
+      expiry_position <= expiry_next;
+      stale           <= match_next;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -189,7 +217,7 @@ module cfe_log_clear
         entry_valid[i]    <= 1'b0;
         entry_position[i] <= '0;
         entry_key[i]      <= '0;
-      end else if (insert && write_index == INDEX_W'(i)) begin
+      end else if (insert_at[i]) begin
         entry_valid[i]    <= 1'b1;
         entry_position[i] <= candidate_position;
         entry_key[i]      <= candidate_key;
@@ -205,8 +233,15 @@ module cfe_log_clear
   logic               advance;
   logic [COUNT_W-1:0] used_next;
 
+  logic tail_valid;
+
   always_comb begin
-    advance   = (used != '0) & ~entry_valid[tail_index];
+    tail_valid = 1'b0;
+    for (int i = 0; i < DEPTH; i++)
+      if (tail_index == INDEX_W'(i))
+        tail_valid = entry_valid[i];
+
+    advance   = (used != '0) & ~tail_valid;
     used_next = used + COUNT_W'(insert) - COUNT_W'(advance);
     near_full = used_next > COUNT_W'(FILL_LIMIT);
   end
@@ -230,7 +265,13 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!reset_n) insert |-> used < COUNT_W'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!reset_n) insert |-> !entry_valid[write_index]);
+  assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);
+
+    assert property (@(posedge clk) disable iff (!reset_n) expire[i] == (entry_valid[i] && entry_position[i] == expiry_position));
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!reset_n) clear_access[b] |-> !append_busy[b]);

@@ -22,14 +22,19 @@ module cfe_log_queue
   logic [DEPTH-1:0] filled;
   logic [DEPTH-1:0] shifted;
   logic [DEPTH-1:0] filled_next;
-  logic [DEPTH-1:0] open_slot;
+  logic [DEPTH-1:0] open_stay;
+  logic [DEPTH-1:0] open_move;
   logic [POS_W-1:0] entry      [DEPTH];
   logic [POS_W-1:0] above      [DEPTH];
+  logic [POS_W-1:0] stay       [DEPTH];
+  logic [POS_W-1:0] move       [DEPTH];
   logic [POS_W-1:0] entry_next [DEPTH];
 
   // ------------------------------------------------------------------------
   // Shift on pop, write behind the last entry
   // ------------------------------------------------------------------------
+  // Both outcomes are formed first and pop, which comes late from the
+  // arbiter, only selects between them.
   always_comb begin
     if (pop)
       shifted = filled >> 1;
@@ -41,19 +46,28 @@ module cfe_log_queue
     else
       filled_next = shifted;
 
-    open_slot = ~shifted & {shifted[DEPTH-2:0], 1'b1};
+    open_stay = ~filled & {filled[DEPTH-2:0], 1'b1};
+    open_move = ~(filled >> 1) & {filled[DEPTH-1:1], 1'b1};
 
     for (int i = 0; i < DEPTH - 1; i++)
       above[i] = entry[i+1];
     above[DEPTH-1] = entry[DEPTH-1];
 
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && open_slot[i])
-        entry_next[i] = push_position;
-      else if (pop)
-        entry_next[i] = above[i];
+      if (push && open_stay[i])
+        stay[i] = push_position;
       else
-        entry_next[i] = entry[i];
+        stay[i] = entry[i];
+
+      if (push && open_move[i])
+        move[i] = push_position;
+      else
+        move[i] = above[i];
+
+      if (pop)
+        entry_next[i] = move[i];
+      else
+        entry_next[i] = stay[i];
     end
   end
 
