@@ -132,6 +132,7 @@ module cfe_reader
   logic [SUBS-1:0]                issue_ok;
   logic [SUBS-1:0]                credit_ok;
   logic [SUBS-1:0]                credit;
+  logic [SUBS-1:0]                restarting;
 
   logic [LANES-1:0][SUBS-1:0]     lane_issue;
   logic [LANES-1:0][SUBS-1:0]     lane_advance;
@@ -188,7 +189,8 @@ module cfe_reader
       .issue_cursor   (issue_cursor[s]),
       .send_cursor    (send_cursor[s]),
       .issue_ok       (issue_ok[s]),
-      .credit_ok      (credit_ok[s])
+      .credit_ok      (credit_ok[s]),
+      .restarting     (restarting[s])
     );
   end
 
@@ -218,6 +220,7 @@ module cfe_reader
       .restart_number  (restart_number),
       .issue_cursor    (issue_cursor),
       .map_restart     (map_restart),
+      .restarting      (restarting),
       .issue_event     (lane_issue[l]),
       .advance_event   (lane_advance[l]),
       .send_event      (lane_send[l]),

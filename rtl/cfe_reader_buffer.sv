@@ -11,12 +11,11 @@ module cfe_reader_buffer #(
   input  logic               rst_n,
   input  logic               scan_en,
 
-  // Tail, written with every return and kept when accepted
+  // Tail, written with every return
   input  logic               write,
-  input  logic               accept,
   input  logic [WIDTH-1:0]   write_data,
 
-  // Map bit of the entry accepted in the previous cycle
+  // Map bit of the entry written in the previous cycle
   input  logic               live_bit,
 
   // Head
@@ -25,6 +24,8 @@ module cfe_reader_buffer #(
   output logic               head_valid,
   output logic               head_live,
   output logic               head_bit,
+  output logic [INDEX_W-1:0] head_index,
+  output logic [INDEX_W-1:0] tail_index,
   output logic [COUNT_W-1:0] count
 );
 
@@ -47,13 +48,13 @@ module cfe_reader_buffer #(
     end else begin
       if (pop)
         head_q <= head_q + INDEX_W'(1);
-      if (accept)
+      if (write)
         tail_q <= tail_q + INDEX_W'(1);
-      if (accept && !pop)
+      if (write && !pop)
         count_q <= count_q + COUNT_W'(1);
-      else if (pop && !accept)
+      else if (pop && !write)
         count_q <= count_q - COUNT_W'(1);
-      live_q       <= accept;
+      live_q       <= write;
       live_index_q <= tail_q;
     end
   end
@@ -87,7 +88,7 @@ module cfe_reader_buffer #(
 
     assign entry_data[i] = entry_q;
 
-    // Map bit, captured in the cycle after the entry is accepted
+    // Map bit, captured in the cycle after the entry is written
     always_ff @(posedge clk) begin
       if (!rst_n)
         map_bit_q[i] <= 1'b0;
@@ -103,6 +104,8 @@ module cfe_reader_buffer #(
   assign head_valid = count_q != '0;
   assign head_live  = live_q && head_q == live_index_q;
   assign head_bit   = map_bit_q[head_q];
+  assign head_index = head_q;
+  assign tail_index = tail_q;
   assign count      = count_q;
 
   // ==========================================================================

@@ -35,28 +35,44 @@ module cfe_reader_config
   // ==========================================================================
   // Input register
   // ==========================================================================
+  // Kind and subscriber are also registered decoded, which keeps the
+  // decode off the paths from a packet to the subscriber state.
   logic                  valid_q;
   logic [1:0]            kind_q;
   logic [SUB_W-1:0]      sub_q;
   logic [3:0]            row_q;
   logic [1:0]            beat_q;
   logic [CFG_DATA_W-1:0] data_q;
+  logic                  is_enable_q;
+  logic                  is_limit_q;
+  logic [SUBS-1:0]       sub_select_q;
+  logic [SUBS-1:0]       sub_select;
+
+  for (genvar s = 0; s < SUBS; s++) begin : g_select
+    assign sub_select[s] = cfg_sub == SUB_W'(s);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      kind_q  <= '0;
-      sub_q   <= '0;
-      row_q   <= '0;
-      beat_q  <= '0;
-      data_q  <= '0;
+      valid_q      <= 1'b0;
+      kind_q       <= '0;
+      sub_q        <= '0;
+      row_q        <= '0;
+      beat_q       <= '0;
+      data_q       <= '0;
+      is_enable_q  <= 1'b0;
+      is_limit_q   <= 1'b0;
+      sub_select_q <= '0;
     end else begin
-      valid_q <= cfg_valid;
-      kind_q  <= cfg_kind;
-      sub_q   <= cfg_sub;
-      row_q   <= cfg_row;
-      beat_q  <= cfg_beat;
-      data_q  <= cfg_data;
+      valid_q      <= cfg_valid;
+      kind_q       <= cfg_kind;
+      sub_q        <= cfg_sub;
+      row_q        <= cfg_row;
+      beat_q       <= cfg_beat;
+      data_q       <= cfg_data;
+      is_enable_q  <= cfg_valid && cfg_kind == CFG_ENABLE;
+      is_limit_q   <= cfg_valid && cfg_kind == CFG_LIMIT;
+      sub_select_q <= sub_select;
     end
   end
 
@@ -96,19 +112,14 @@ module cfe_reader_config
   logic accept;
   logic row_beat;
   logic row_last;
-  logic [SUBS-1:0] sub_select;
 
   assign accept   = valid_q && ready_q;
   assign row_beat = accept && kind_q == CFG_ROW;
   assign row_last = row_beat && beat_q == 2'd3;
 
-  for (genvar s = 0; s < SUBS; s++) begin : g_select
-    assign sub_select[s] = sub_q == SUB_W'(s);
-  end
-
-  assign enable_cmd  = (accept && kind_q == CFG_ENABLE && data_q[0])  ? sub_select : '0;
-  assign disable_cmd = (accept && kind_q == CFG_ENABLE && !data_q[0]) ? sub_select : '0;
-  assign limit_write = (accept && kind_q == CFG_LIMIT)                ? sub_select : '0;
+  assign enable_cmd  = (ready_q && is_enable_q && data_q[0])  ? sub_select_q : '0;
+  assign disable_cmd = (ready_q && is_enable_q && !data_q[0]) ? sub_select_q : '0;
+  assign limit_write = (ready_q && is_limit_q)                ? sub_select_q : '0;
   assign limit_value = data_q[CREDIT_W-1:0];
 
   // ==========================================================================

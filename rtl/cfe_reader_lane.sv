@@ -20,6 +20,7 @@ module cfe_reader_lane
   input  logic [SUBS-1:0][RESTART_W-1:0]   restart_number,
   input  logic [SUBS-1:0][POS_W-1:0]       issue_cursor,
   input  logic [SUBS-1:0]                  map_restart,
+  input  logic [SUBS-1:0]                  restarting,
 
   // Subscriber events, only for subscribers this lane owns
   output logic [SUBS-1:0]                  issue_event,
@@ -63,8 +64,6 @@ module cfe_reader_lane
     logic                 cancel;
     logic                 lapped;
     logic                 valid;
-    logic [RESTART_W-1:0] restart;
-    logic [SUB_W-1:0]     sub;
     logic [POS_W-1:0]     pos;
     logic [TYPE_W-1:0]    kind;
     logic [KEY_W-1:0]     key;
@@ -92,9 +91,11 @@ module cfe_reader_lane
   logic                 room;
   logic                 issue;
 
+  logic pending_q;
+
   assign eligible = owned & issue_ok & credit_ok;
   assign room     = reserved_q < RESERVE_W'(DEPTH);
-  assign issue    = eligible != '0 && room && !req_hold;
+  assign issue    = eligible != '0 && room && !pending_q;
 
   cfe_reader_arbiter #(
     .WIDTH (SUBS)
@@ -126,17 +127,26 @@ module cfe_reader_lane
 
   assign issue_event = issue ? pick : '0;
 
-  // Request register
+  // Request register. A pick made while req_hold is high stays in the
+  // position register, marked pending, and is loaded as valid in the first
+  // cycle with the hold low. The hold, which arrives late from the log,
+  // then drives only these two flip-flops.
   logic             req_valid_q;
   logic [POS_W-1:0] req_pos_q;
+  logic             request_waiting;
+
+  assign request_waiting = pending_q || issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
+      pending_q   <= 1'b0;
       req_pos_q   <= '0;
     end else begin
-      req_valid_q <= issue;
-      req_pos_q   <= issue_pos;
+      req_valid_q <= request_waiting && !req_hold;
+      pending_q   <= request_waiting && req_hold;
+      if (!pending_q)
+        req_pos_q <= issue_pos;
     end
   end
 
@@ -226,30 +236,22 @@ module cfe_reader_lane
   end
 
   // ==========================================================================
-  // Stale check, buffer write and map lookup
+  // Buffer write and map lookup
   // ==========================================================================
   logic [SUB_W-1:0]     return_sub;
   logic [RESTART_W-1:0] return_restart;
   logic [POS_W-1:0]     return_pos;
-  logic                 return_stale;
-  logic                 return_drop;
-  logic                 accept;
   entry_t               write_entry;
 
   assign return_sub     = flight_sub_q[flight_read_q];
   assign return_restart = flight_restart_q[flight_read_q];
   assign return_pos     = flight_pos_q[flight_read_q];
-  assign return_stale   = !enabled[return_sub] || restart_number[return_sub] != return_restart;
-  assign return_drop    = in_valid_q && return_stale;
-  assign accept         = in_valid_q && !return_stale;
 
   // A map write in the lookup cycle takes the macro, so the entry is
   // marked and its subscriber restarts when it reaches the head.
   assign write_entry.cancel  = map_we;
   assign write_entry.lapped  = in_lapped_q;
   assign write_entry.valid   = in_entry_valid_q;
-  assign write_entry.restart = return_restart;
-  assign write_entry.sub     = return_sub;
   assign write_entry.pos     = return_pos;
   assign write_entry.kind    = in_type_q;
   assign write_entry.key     = in_key_q;
@@ -279,6 +281,8 @@ module cfe_reader_lane
   logic                 head_valid;
   logic                 head_live;
   logic                 head_bit;
+  logic [INDEX_W-1:0]   head_index;
+  logic [INDEX_W-1:0]   tail_index;
   logic [RESERVE_W-1:0] count;
   logic                 pop;
 
@@ -290,7 +294,6 @@ module cfe_reader_lane
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (in_valid_q),
-    .accept     (accept),
     .write_data (write_entry),
     .live_bit   (map_bit),
     .pop        (pop),
@@ -298,20 +301,51 @@ module cfe_reader_lane
     .head_valid (head_valid),
     .head_live  (head_live),
     .head_bit   (head_bit),
+    .head_index (head_index),
+    .tail_index (tail_index),
     .count      (count)
   );
 
   assign head = entry_t'(head_data);
 
   // ==========================================================================
+  // Stale flags
+  // ==========================================================================
+  // A result is stale once its subscriber's restart number has moved past
+  // the one it was issued with, or the subscriber is disabled. The check is
+  // made as the result is written and then kept up by every restart of its
+  // subscriber, so the head reads one flag instead of comparing through
+  // the subscriber table.
+  logic                 write_stale;
+  logic [SUB_W-1:0]     entry_sub_q   [DEPTH];
+  logic [DEPTH-1:0]     entry_stale_q;
+
+  assign write_stale = !enabled[return_sub] || restart_number[return_sub] != return_restart || restarting[return_sub];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_stale
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_sub_q[i]   <= '0;
+        entry_stale_q[i] <= 1'b0;
+      end else if (in_valid_q && tail_index == INDEX_W'(i)) begin
+        entry_sub_q[i]   <= return_sub;
+        entry_stale_q[i] <= write_stale;
+      end else if (restarting[entry_sub_q[i]]) begin
+        entry_stale_q[i] <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Head action
   // ==========================================================================
-  // Everything but the map bit of an entry accepted in the previous cycle
+  // Everything but the map bit of an entry written in the previous cycle
   // comes from registers. That bit arrives late from the macro, so a fresh
   // entry requests the output before its bit is known and is popped only
   // when granted. The bit then decides between a record and a skip, and
   // only rec_valid and the credit count wait for it. A fresh entry that is
   // not granted waits a cycle for its bit to settle.
+  logic [SUB_W-1:0] head_sub;
   logic settled;
   logic head_stale;
   logic head_credit;
@@ -325,8 +359,9 @@ module cfe_reader_lane
   logic drop_action;
 
   assign settled     = !head_live;
-  assign head_stale  = !enabled[head.sub] || restart_number[head.sub] != head.restart;
-  assign head_credit = credit_ok[head.sub];
+  assign head_sub    = entry_sub_q[head_index];
+  assign head_stale  = entry_stale_q[head_index];
+  assign head_credit = credit_ok[head_sub];
 
   assign usable   = head_valid && !head_stale;
   assign classify = usable && !head.lapped && !head.cancel;
@@ -342,17 +377,17 @@ module cfe_reader_lane
 
   // No send while the subscriber restarts for a map write, which would
   // otherwise read the sent entry again.
-  assign out_request = wanted && head_credit && (head_live || head_bit) && !map_restart[head.sub];
+  assign out_request = wanted && head_credit && (head_live || head_bit) && !map_restart[head_sub];
   assign out_confirm = settled || map_bit;
   assign out_fresh   = head_live;
-  assign out_sub     = head.sub;
+  assign out_sub     = head_sub;
   assign out_word    = {head.pos, head.kind, head.key, head.seq, head.record};
 
   // Subscriber events
   logic [SUBS-1:0] head_select;
 
   for (genvar s = 0; s < SUBS; s++) begin : g_event
-    assign head_select[s]   = owned[s] && head.sub == SUB_W'(s);
+    assign head_select[s]   = owned[s] && head_sub == SUB_W'(s);
     assign advance_event[s] = head_select[s] && (skip_action || out_grant);
     assign send_event[s]    = head_select[s] && send_action;
     assign restart_event[s] = head_select[s] && restart_action;
@@ -362,11 +397,10 @@ module cfe_reader_lane
   // ==========================================================================
   // Reservations
   // ==========================================================================
-  // An entry is reserved from the request until it leaves the head, or until
-  // its return is found stale.
+  // An entry is reserved from the request until it leaves the head.
   logic [RESERVE_W-1:0] reserved_base;
 
-  assign reserved_base = reserved_q + RESERVE_W'(issue) - RESERVE_W'(return_drop);
+  assign reserved_base = reserved_q + RESERVE_W'(issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -393,7 +427,12 @@ module cfe_reader_lane
   // Cycle 5 to cycle 6 with an empty buffer
   a_empty_buffer_bypass : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (accept && count == '0) |=> head_live && head_valid
+    (in_valid_q && count == '0) |=> head_live && head_valid
+  );
+
+  a_one_pending_request : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pending_q |-> !issue && !req_valid_q
   );
 
   a_grant_requested : assert property (

@@ -35,7 +35,8 @@ module cfe_reader_subscriber
   output logic [POS_W-1:0]     issue_cursor,
   output logic [POS_W-1:0]     send_cursor,
   output logic                 issue_ok,
-  output logic                 credit_ok
+  output logic                 credit_ok,
+  output logic                 restarting
 );
 
   // ==========================================================================
@@ -102,15 +103,20 @@ module cfe_reader_subscriber
   end
 
   // Cursors
+  logic [POS_W-1:0] issue_held;
+  logic             issue_override;
+
+  assign issue_override = turn_on || marker || restart;
+
   always_comb begin
-    issue_next = issue_q;
+    issue_held = issue_q;
     if (turn_on || marker)
-      issue_next = head;
+      issue_held = head;
     else if (restart)
-      issue_next = send_q;
-    else if (issue)
-      issue_next = issue_q + POS_W'(1);
+      issue_held = send_q;
   end
+
+  assign issue_next = (issue && !issue_override) ? issue_q + POS_W'(1) : issue_held;
 
   // A restart in the cycle of a skip keeps the send cursor, so the skipped
   // entry is read again under the new restart number. The advance is the
@@ -200,6 +206,7 @@ module cfe_reader_subscriber
   assign send_cursor    = send_q;
   assign issue_ok       = issue_ok_q;
   assign credit_ok      = credit_ok_q;
+  assign restarting     = new_restart;
 
   // ==========================================================================
   // Assertions
