@@ -7,7 +7,7 @@ set hardened_blocks {}
 
 # Floorplan
 # Derived in the floorplan document from the synthesized cell area.
-set die_width      210.0
+set die_width      205.2
 set die_height     95.04
 set core_margin    1.08
 set macro_halo     {1.0 1.0}

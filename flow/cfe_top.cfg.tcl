@@ -8,7 +8,7 @@ set hardened_blocks {cfe_log cfe_reader}
 # Floorplan
 # Derived in the floorplan document from the partitions' outlines.
 set die_width      1040.0
-set die_height     208.17
+set die_height     208.0
 set core_margin    1.08
 set channel        6.0
 set macro_halo     {1.0 1.0}

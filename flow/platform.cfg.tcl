@@ -41,8 +41,9 @@ set tracks_file $platform_dir/openRoad/make_tracks.tcl
 # flops come in only by the swap after the floorplan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*}
 
-# Layout steps add no SLVT, so the share that synthesis left (under 24%
-# of cells) only falls as buffers come in.
+# SLVT share of the logic cells in the base revision, and the cells that
+# steps use once it is reached
+set slvt_cap        0.22
 set layout_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 # Site, taps and fillers

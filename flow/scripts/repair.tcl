@@ -6,12 +6,57 @@ source flow/scripts/load.tcl
 open_stage 5_scan_stitch.odb
 
 set_routing_layers -signal $routing_layers
-set_dont_use $layout_dont_use
 estimate_parasitics -placement
-
-repair_design
 set period [get_property [get_clocks core_clk] period]
+
+proc logic_cells {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name] && ![string match TAPCELL* $name]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Worst setup slack at a cell's outputs
+proc output_slack {inst} {
+  set worst 1e30
+  set pins [[sta::find_instance [$inst getName]] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+  }
+  $pins finish
+  return $worst
+}
+
+# Design rules, then setup with every flavour
+set_dont_use $dont_use_cells
+repair_design
 repair_timing -setup -setup_margin [expr {0.01 * $period}]
+
+# SLVT cap
+# The repair spends SLVT freely. Cells with the most slack go back to
+# LVT until SLVT is under the cap, which leaves the clock-raise revision
+# room within the specification's 28%.
+set cells [logic_cells]
+set fast [lsearch -all -inline -regexp [lmap inst $cells { list $inst [[$inst getMaster] getName] }] {_SL$}]
+set allowed [expr {int($slvt_cap * [llength $cells])}]
+set excess [expr {[llength $fast] - $allowed}]
+puts "SLVT after repair: [llength $fast] of [llength $cells], cap $allowed"
+if {$excess > 0} {
+  set ranked [lsort -real -decreasing -index 1 [lmap entry $fast { list [lindex $entry 0] [output_slack [lindex $entry 0]] }]]
+  foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
+    set inst [lindex $entry 0]
+    regsub {_SL$} [[$inst getMaster] getName] {_L} slower
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+  }
+  set_dont_use $layout_dont_use
+  repair_timing -setup -setup_margin [expr {0.01 * $period}]
+}
 
 report_design_area
 close_stage 6_repair.odb
