@@ -34,7 +34,7 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # Clock gates of the RTL stay, also where an enable is constant
 foreach gate [get_cells -quiet -hierarchical *u_icg] { set_dont_touch $gate }
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results              > $out_dir/synth_results.txt
 report_cell_usage -flat     > $out_dir/synth_cells.txt
 report_design_area          > $out_dir/synth_area.txt
