@@ -48,12 +48,29 @@ module cfe_log_arbiter
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Shared reads
+  // ------------------------------------------------------------------------
+  // A lane whose front names the same slot as a bank's winner takes the same
+  // read, because the crossbar can steer one bank to several lanes. Lanes
+  // that sit at the head all want one slot, and would otherwise be served
+  // one a cycle.
+  logic [LANE_COUNT-1:0]                  bank_winner;
+  logic [LANE_COUNT-1:0][LANE_COUNT-1:0]  same_slot;
+
   always_comb begin
-    lane_grant = '0;
+    bank_winner = '0;
     for (int b = 0; b < BANKS; b++) begin
       bank_grant[b*LANE_COUNT +: LANE_COUNT] = winner[b];
-      lane_grant = lane_grant | winner[b];
+      bank_winner = bank_winner | winner[b];
     end
+
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int j = 0; j < LANE_COUNT; j++)
+        same_slot[l][j] = front_valid[l] & (front_slot[l*SLOT_W +: SLOT_W] == front_slot[j*SLOT_W +: SLOT_W]);
+
+    for (int l = 0; l < LANE_COUNT; l++)
+      lane_grant[l] = |(bank_winner & same_slot[l]);
   end
 
   // ------------------------------------------------------------------------
@@ -86,6 +103,12 @@ module cfe_log_arbiter
     assert property (@(posedge clk) disable iff (!reset_n) (request[b] != '0) |-> $onehot(winner[b]));
 
     assert property (@(posedge clk) disable iff (!reset_n) bank_busy[b] |-> (winner[b] == '0));
+  end
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane_check
+    assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> front_valid[l]);
+
+    assert property (@(posedge clk) disable iff (!reset_n) bank_winner[l] |-> lane_grant[l]);
   end
 
 endmodule
