@@ -54,7 +54,6 @@ module cfe_reader
   input  logic [SUB_W-1:0]                      cred_sub
 );
 
-  localparam int RESTART_W = 4;
   localparam int DEPTH     = 8;
 
   // ==========================================================================
@@ -126,7 +125,6 @@ module cfe_reader
   // ==========================================================================
   logic [SUBS-1:0]                enabled;
   logic [SUBS-1:0]                marker_pending;
-  logic [SUBS-1:0][RESTART_W-1:0] restart_number;
   logic [SUBS-1:0][POS_W-1:0]     issue_cursor;
   logic [SUBS-1:0][POS_W-1:0]     send_cursor;
   logic [SUBS-1:0]                issue_ok;
@@ -165,9 +163,7 @@ module cfe_reader
   for (genvar s = 0; s < SUBS; s++) begin : g_sub
     assign credit[s] = cred_valid_q && ready && cred_sub_q == SUB_W'(s);
 
-    cfe_reader_subscriber #(
-      .RESTART_W (RESTART_W)
-    ) u_subscriber (
+    cfe_reader_subscriber u_subscriber (
       .clk            (clk),
       .rst_n          (rst_n_q),
       .head           (head_q),
@@ -185,7 +181,6 @@ module cfe_reader
       .credit         (credit[s]),
       .enabled        (enabled[s]),
       .marker_pending (marker_pending[s]),
-      .restart_number (restart_number[s]),
       .issue_cursor   (issue_cursor[s]),
       .send_cursor    (send_cursor[s]),
       .issue_ok       (issue_ok[s]),
@@ -208,16 +203,13 @@ module cfe_reader
     cfe_reader_lane #(
       .LANE       (l),
       .LANE_COUNT (LANES),
-      .RESTART_W  (RESTART_W),
       .DEPTH      (DEPTH)
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n_q),
       .scan_en         (scan_en),
-      .enabled         (enabled),
       .issue_ok        (issue_ok),
       .credit_ok       (credit_ok),
-      .restart_number  (restart_number),
       .issue_cursor    (issue_cursor),
       .map_restart     (map_restart),
       .restarting      (restarting),

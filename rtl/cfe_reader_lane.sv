@@ -6,7 +6,6 @@ module cfe_reader_lane
 #(
   parameter int LANE       = 0,
   parameter int LANE_COUNT = cfe_pkg::LANES,
-  parameter int RESTART_W  = 4,
   parameter int DEPTH      = 8
 ) (
   input  logic                             clk,
@@ -14,10 +13,8 @@ module cfe_reader_lane
   input  logic                             scan_en,
 
   // Subscriber state
-  input  logic [SUBS-1:0]                  enabled,
   input  logic [SUBS-1:0]                  issue_ok,
   input  logic [SUBS-1:0]                  credit_ok,
-  input  logic [SUBS-1:0][RESTART_W-1:0]   restart_number,
   input  logic [SUBS-1:0][POS_W-1:0]       issue_cursor,
   input  logic [SUBS-1:0]                  map_restart,
   input  logic [SUBS-1:0]                  restarting,
@@ -110,17 +107,14 @@ module cfe_reader_lane
   // Picked subscriber
   logic [POS_W-1:0]     issue_pos;
   logic [SUB_W-1:0]     issue_sub;
-  logic [RESTART_W-1:0] issue_restart;
 
   always_comb begin
     issue_pos     = '0;
     issue_sub     = '0;
-    issue_restart = '0;
     for (int s = 0; s < SUBS; s++) begin
       if (pick[s]) begin
         issue_pos     = issue_pos | issue_cursor[s];
         issue_sub     = issue_sub | SUB_W'(s);
-        issue_restart = issue_restart | restart_number[s];
       end
     end
   end
@@ -156,9 +150,9 @@ module cfe_reader_lane
   // ==========================================================================
   // Requests in flight
   // ==========================================================================
-  logic [SUB_W-1:0]     flight_sub_q     [DEPTH];
-  logic [RESTART_W-1:0] flight_restart_q [DEPTH];
-  logic [POS_W-1:0]     flight_pos_q     [DEPTH];
+  logic [SUB_W-1:0]     flight_sub_q [DEPTH];
+  logic [DEPTH-1:0]     flight_stale_q;
+  logic [POS_W-1:0]     flight_pos_q [DEPTH];
   logic [INDEX_W-1:0]   flight_write_q;
   logic [INDEX_W-1:0]   flight_read_q;
   logic                 in_valid_q;
@@ -179,12 +173,14 @@ module cfe_reader_lane
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flight_sub_q[i]     <= '0;
-        flight_restart_q[i] <= '0;
+        flight_stale_q[i]   <= 1'b0;
         flight_pos_q[i]     <= '0;
       end else if (issue && flight_write_q == INDEX_W'(i)) begin
         flight_sub_q[i]     <= issue_sub;
-        flight_restart_q[i] <= issue_restart;
+        flight_stale_q[i]   <= restarting[issue_sub];
         flight_pos_q[i]     <= issue_pos;
+      end else if (restarting[flight_sub_q[i]]) begin
+        flight_stale_q[i]   <= 1'b1;
       end
     end
   end
@@ -239,12 +235,12 @@ module cfe_reader_lane
   // Buffer write and map lookup
   // ==========================================================================
   logic [SUB_W-1:0]     return_sub;
-  logic [RESTART_W-1:0] return_restart;
+  logic                 return_stale;
   logic [POS_W-1:0]     return_pos;
   entry_t               write_entry;
 
   assign return_sub     = flight_sub_q[flight_read_q];
-  assign return_restart = flight_restart_q[flight_read_q];
+  assign return_stale   = flight_stale_q[flight_read_q];
   assign return_pos     = flight_pos_q[flight_read_q];
 
   // A map write in the lookup cycle takes the macro, so the entry is
@@ -311,16 +307,14 @@ module cfe_reader_lane
   // ==========================================================================
   // Stale flags
   // ==========================================================================
-  // A result is stale once its subscriber's restart number has moved past
-  // the one it was issued with, or the subscriber is disabled. The check is
-  // made as the result is written and then kept up by every restart of its
-  // subscriber, so the head reads one flag instead of comparing through
-  // the subscriber table.
+  // A result is stale when its subscriber has restarted since the cycle of
+  // its pick. Every restart sets the flag of the subscriber's requests in
+  // flight and buffered results, so the head reads one flag.
   logic                 write_stale;
   logic [SUB_W-1:0]     entry_sub_q   [DEPTH];
   logic [DEPTH-1:0]     entry_stale_q;
 
-  assign write_stale = !enabled[return_sub] || restart_number[return_sub] != return_restart || restarting[return_sub];
+  assign write_stale = return_stale || restarting[return_sub];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_stale
     always_ff @(posedge clk) begin

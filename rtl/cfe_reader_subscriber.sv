@@ -3,9 +3,7 @@
 // ============================================================================
 module cfe_reader_subscriber
   import cfe_pkg::*;
-#(
-  parameter int RESTART_W = 4
-) (
+(
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -31,7 +29,6 @@ module cfe_reader_subscriber
   // State seen by the lanes and the marker source
   output logic                 enabled,
   output logic                 marker_pending,
-  output logic [RESTART_W-1:0] restart_number,
   output logic [POS_W-1:0]     issue_cursor,
   output logic [POS_W-1:0]     send_cursor,
   output logic                 issue_ok,
@@ -44,7 +41,6 @@ module cfe_reader_subscriber
   // ==========================================================================
   logic                 enabled_q;
   logic                 pending_q;
-  logic [RESTART_W-1:0] restart_q;
   logic [POS_W-1:0]     issue_q;
   logic [POS_W-1:0]     send_q;
   logic [CREDIT_W-1:0]  limit_q;
@@ -179,7 +175,6 @@ module cfe_reader_subscriber
     if (!rst_n) begin
       enabled_q     <= 1'b0;
       pending_q     <= 1'b0;
-      restart_q     <= '0;
       issue_q       <= '0;
       send_q        <= '0;
       limit_q       <= '0;
@@ -189,7 +184,6 @@ module cfe_reader_subscriber
     end else begin
       enabled_q     <= enabled_next;
       pending_q     <= pending_next;
-      restart_q     <= restart_q + RESTART_W'(new_restart);
       issue_q       <= issue_next;
       send_q        <= send_next;
       limit_q       <= limit_next;
@@ -201,7 +195,6 @@ module cfe_reader_subscriber
 
   assign enabled        = enabled_q;
   assign marker_pending = pending_q;
-  assign restart_number = restart_q;
   assign issue_cursor   = issue_q;
   assign send_cursor    = send_q;
   assign issue_ok       = issue_ok_q;
