@@ -288,6 +288,7 @@ package cfe_model_pkg;
     bit            latency_watch;
     int            latency_worst;
     int            latency_count;
+    int            supersede_worst;
 
     // Statistics
     int            reader_records[READERS];
@@ -303,6 +304,7 @@ package cfe_model_pkg;
       latency_watch = 0;
       latency_worst = 0;
       latency_count = 0;
+      supersede_worst = -1;
       clear_statistics();
     endfunction
 
@@ -459,6 +461,8 @@ package cfe_model_pkg;
 
       // Conflation bound
       next = log.next_same[n];
+      if (next >= 0 && log.cycle[next] < at && at - log.cycle[next] > supersede_worst)
+        supersede_worst = int'(at - log.cycle[next]);
       if (next >= 0 && log.cycle[next] + SUPERSEDE_BOUND < at)
         fail(at, s, position, "conflation bound",
              $sformatf("superseded by update %0d transferred in cycle %0d", next, log.cycle[next]));

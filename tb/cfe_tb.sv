@@ -5,6 +5,9 @@ module cfe_tb;
   import cfe_pkg::*;
   import cfe_model_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ==========================================================================
   // Clock, reset and ports
   // ==========================================================================
@@ -79,6 +82,7 @@ module cfe_tb;
   cfe_random         rng;
   string             test_name;
   int                seed;
+  bit                trace;
   longint            max_cycles;
 
   // Input driver
@@ -222,6 +226,9 @@ module cfe_tb;
         continue;
       if (rec_valid[r] !== 1'b1)
         continue;
+      if (trace)
+        $display("cycle %0d rec%0d sub %0d type %0d pos %0d key %h", cycle, r, rec_sub[r],
+                 rec_data[r][TYPE_LSB +: TYPE_W], rec_data[r][TAG_LSB +: POS_W], rec_data[r][KEY_LSB +: KEY_W]);
       model.on_record(cycle, r, int'(rec_sub[r]), rec_data[r]);
       if (!resetting)
         queue_credit(r, int'(rec_sub[r]));
@@ -474,16 +481,20 @@ module cfe_tb;
         end
       endcase
     end
-    for (int s = 0; s < ENGINE_SUBS; s++)
-      subscribe(s, 2 + (s * 37) % 60, 1 + (s * 13) % 40, 4);
     drain_input();
     run(20);
 
-    // Keys mostly from row 0, some from row 1
+    // Keys mostly from row 0, some from row 1. Enables are spread over the
+    // first updates so that cursors start on different banks.
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      subscribe(s, 16 + (s * 37) % 200, 1 + (s * 13) % 40, 4);
+      for (int i = 0; i < 8; i++)
+        book(rng.chance(80) ? rng.below(256) : 256 + rng.below(256));
+    end
     for (int i = 0; i < 3000; i++)
       book(rng.chance(80) ? rng.below(256) : 256 + rng.below(256));
 
-    run_until_count(100);
+    run_until_count(64 * 8 + 100);
     start_measure();
     foreach (lane_base[l])
       lane_base[l] = model.lane_advanced[l];
@@ -519,6 +530,7 @@ module cfe_tb;
     $display("FIGURE reader_records_per_kcycle %0d", reader_sum / READERS);
     $display("FIGURE reader_records_per_kcycle_min %0d", reader_min);
     $display("FIGURE resync_markers %0d", model.marker_total);
+    $display("FIGURE superseded_output_worst_cycles %0d", model.supersede_worst);
     $display("FIGURE records %0d", model.record_total);
     expect_true(updates_per_kcycle == 500, -1, "throughput", "not 500 updates per 1000 cycles");
     expect_true(model.marker_total > 0, -1, "lap", "no resync marker under sustained input");
@@ -599,12 +611,15 @@ module cfe_tb;
     foreach (behind_group[i])
       release_credit(behind_group[i]);
     drain_and_check(3000);
+    $display("FIGURE superseded_output_worst_cycles %0d", model.supersede_worst);
   endtask
 
   // --------------------------------------------------------------------------
   // Every subscriber at the head
   // --------------------------------------------------------------------------
   // Distinct keys, so every subscriber owes every update after its enable.
+  // All 64 subscribers read the same slot, so the bank serves one position
+  // in about 64 cycles and updates are spaced to keep up.
   task automatic test_at_head();
     for (int s = 0; s < ENGINE_SUBS; s++)
       map_row(s, 5, '1);
@@ -613,15 +628,15 @@ module cfe_tb;
     drain_input();
     run(20);
 
-    for (int i = 0; i < 40; i++)
-      book(12'h500 + i, 22);
-    for (int i = 40; i < 80; i++)
+    for (int i = 0; i < 20; i++)
+      book(12'h500 + i, 70);
+    for (int i = 20; i < 40; i++)
       book(12'h500 + i);
     drain_and_check(3000);
 
     for (int s = 0; s < ENGINE_SUBS; s++)
-      expect_true(model.subs[s].records == 80, s, "head",
-                  $sformatf("%0d of 80 records", model.subs[s].records));
+      expect_true(model.subs[s].records == 40, s, "head",
+                  $sformatf("%0d of 40 records", model.subs[s].records));
   endtask
 
   // --------------------------------------------------------------------------
@@ -702,6 +717,7 @@ module cfe_tb;
     int     group_b[16] = '{4, 5, 6, 7, 20, 21, 22, 23, 36, 37, 38, 39, 52, 53, 54, 55};
     int     group_c[4]  = '{8, 24, 40, 56};
     int     filler = 0;
+    int     lap_records;
     longint predicted;
     logic [MAP_ROW_W-1:0] bits_a = '0;
     logic [MAP_ROW_W-1:0] bits_b = '0;
@@ -770,6 +786,12 @@ module cfe_tb;
     run(200);
     foreach (group_b[i])
       expect_true(model.subs[group_b[i]].last_n >= 15, group_b[i], "lap", "neither position 15 nor a marker");
+    lap_records = 0;
+    foreach (group_b[i])
+      if (model.subs[group_b[i]].records > 1)
+        lap_records++;
+    $display("FIGURE lap_slot_15_records %0d", lap_records);
+    $display("FIGURE lap_slot_15_markers %0d", 16 - lap_records);
 
     // C was lapped with no credit for its marker while the head kept moving:
     // exactly one marker once credit returns
@@ -836,8 +858,13 @@ module cfe_tb;
     start_measure();
     run_until_count(2300);
     burst_rate = stop_measure("bank-3 burst");
-    $display("FIGURE burst_updates_per_kcycle %0d", burst_rate);
     drain_and_check(4000);
+    $display("FIGURE fill_updates_per_kcycle %0d", fill_rate);
+    $display("FIGURE burst_updates_per_kcycle %0d", burst_rate);
+    $display("FIGURE superseded_output_worst_cycles %0d", model.supersede_worst);
+    foreach (head_group[i])
+      expect_true(model.subs[head_group[i]].last_n >= 2211, head_group[i], "clear race",
+                  "newest entry of the raced key not delivered");
   endtask
 
   function automatic int slot_key(int slot);
@@ -1134,6 +1161,7 @@ module cfe_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
     rng   = new(seed);
     model = new();
     max_cycles = 12000;
