@@ -226,17 +226,24 @@ module cfe_log
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  // A request that enters an empty queue and meets no other requester and no
-  // append or clear on its bank returns three cycles after it is presented.
-  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
+  // A front is alone when no other front names its bank and no append or
+  // clear holds that bank.
+  function automatic logic front_alone(input int lane);
     logic [BANK_W-1:0] bank;
+    bank        = front_slot[lane*SLOT_W +: BANK_W];
+    front_alone = front_valid[lane] & ~clear_access[bank] & ~(append_valid & (head[BANK_W-1:0] == bank));
+    for (int other = 0; other < LANE_COUNT; other++)
+      if (other != lane && front_valid[other] && front_slot[other*SLOT_W +: BANK_W] == bank)
+        front_alone = 1'b0;
+  endfunction
 
-    assign bank = front_slot[l*SLOT_W +: BANK_W];
+  // A request that enters an empty queue and is alone on its bank returns
+  // three cycles after it is presented.
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
+    a_uncontended_latency: assert property (@(posedge clk) disable iff (!reset_n)
+      $past(req_valid[l] && !front_valid[l], 3) && $past(front_alone(l), 2) |-> ret_valid[l]);
 
-    assert property (@(posedge clk) disable iff (!reset_n)
-      $past(req_valid[l] && !front_valid[l], 3) && $past(u_header.u_arbiter.request[bank] == (LANE_COUNT'(1) << l), 2) |-> ret_valid[l]);
-
-    assert property (@(posedge clk) disable iff (!reset_n)
+    a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (!reset_n)
       lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l]);
   end
 

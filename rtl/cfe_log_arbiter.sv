@@ -98,17 +98,17 @@ module cfe_log_arbiter
   // Assertions
   // ------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) $onehot0(winner[b]));
+    a_one_winner: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(winner[b]));
 
-    assert property (@(posedge clk) disable iff (!reset_n) (request[b] != '0) |-> $onehot(winner[b]));
+    a_bank_served: assert property (@(posedge clk) disable iff (!reset_n) (request[b] != '0) |-> $onehot(winner[b]));
 
-    assert property (@(posedge clk) disable iff (!reset_n) bank_busy[b] |-> (winner[b] == '0));
+    a_busy_bank_idle: assert property (@(posedge clk) disable iff (!reset_n) bank_busy[b] |-> (winner[b] == '0));
   end
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> front_valid[l]);
+    a_grant_at_front: assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> front_valid[l]);
 
-    assert property (@(posedge clk) disable iff (!reset_n) bank_winner[l] |-> lane_grant[l]);
+    a_winner_granted: assert property (@(posedge clk) disable iff (!reset_n) bank_winner[l] |-> lane_grant[l]);
   end
 
 endmodule

@@ -263,20 +263,20 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!reset_n) insert |-> used < COUNT_W'(DEPTH));
+  a_clear_queue_room: assert property (@(posedge clk) disable iff (!reset_n) insert |-> used < COUNT_W'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY);
+  a_expiry_position: assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);
+    a_insert_free: assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);
 
-    assert property (@(posedge clk) disable iff (!reset_n) expire[i] == (entry_valid[i] && entry_position[i] == expiry_position));
+    a_expire_flag: assert property (@(posedge clk) disable iff (!reset_n) expire[i] == (entry_valid[i] && entry_position[i] == expiry_position));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) clear_access[b] |-> !append_busy[b]);
+    a_clear_not_append: assert property (@(posedge clk) disable iff (!reset_n) clear_access[b] |-> !append_busy[b]);
 
-    assert property (@(posedge clk) disable iff (!reset_n) deferred[b] |-> append_busy[b]);
+    a_deferred_by_append: assert property (@(posedge clk) disable iff (!reset_n) deferred[b] |-> append_busy[b]);
   end
 
 endmodule

@@ -86,14 +86,14 @@ module cfe_log_control
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!reset_n) upd_valid |-> $past(upd_ready, 2));
+  a_strobe_promised: assert property (@(posedge clk) disable iff (!reset_n) upd_valid |-> $past(upd_ready, 2));
 
-  assert property (@(posedge clk) disable iff (!reset_n) upd_valid |=> !upd_valid);
+  a_strobe_spacing: assert property (@(posedge clk) disable iff (!reset_n) upd_valid |=> !upd_valid);
 
-  assert property (@(posedge clk) disable iff (!reset_n) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
+  a_append_latency: assert property (@(posedge clk) disable iff (!reset_n) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) ret_valid[l] == $past(lane_grant[l], 2));
+    a_return_order: assert property (@(posedge clk) disable iff (!reset_n) ret_valid[l] == $past(lane_grant[l], 2));
   end
 
 endmodule

@@ -98,10 +98,10 @@ module cfe_log_queue
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && filled[DEPTH-1]));
+  a_queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && filled[DEPTH-1]));
 
-  assert property (@(posedge clk) disable iff (!reset_n) pop |-> filled[0]);
+  a_pop_front: assert property (@(posedge clk) disable iff (!reset_n) pop |-> filled[0]);
 
-  assert property (@(posedge clk) disable iff (!reset_n) push && !filled[0] |=> front_valid && front_position == $past(push_position));
+  a_empty_push_front: assert property (@(posedge clk) disable iff (!reset_n) push && !filled[0] |=> front_valid && front_position == $past(push_position));
 
 endmodule
