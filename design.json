@@ -49,7 +49,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bypass",
+      "+test=at_head",
+      "+test=both_lanes",
+      "+test=lap",
+      "+test=clear_race",
+      "+test=config",
+      "+test=credit",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
