@@ -84,7 +84,7 @@ module cfe_reader_config
   logic             ready_q;
   logic             clear_last;
 
-  assign clear_last = clearing_q && clear_addr_q == '1;
+  assign clear_last = clearing_q && clear_addr_q == ROW_W'(ROWS - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -87,8 +87,7 @@ module cfe_reader_lane
   logic [SUBS-1:0]      pick;
   logic                 room;
   logic                 issue;
-
-  logic pending_q;
+  logic                 pending_q;
 
   assign eligible = owned & issue_ok & credit_ok;
   assign room     = reserved_q < RESERVE_W'(DEPTH);
@@ -105,16 +104,16 @@ module cfe_reader_lane
   );
 
   // Picked subscriber
-  logic [POS_W-1:0]     issue_pos;
-  logic [SUB_W-1:0]     issue_sub;
+  logic [POS_W-1:0] issue_pos;
+  logic [SUB_W-1:0] issue_sub;
 
   always_comb begin
-    issue_pos     = '0;
-    issue_sub     = '0;
+    issue_pos = '0;
+    issue_sub = '0;
     for (int s = 0; s < SUBS; s++) begin
       if (pick[s]) begin
-        issue_pos     = issue_pos | issue_cursor[s];
-        issue_sub     = issue_sub | SUB_W'(s);
+        issue_pos = issue_pos | issue_cursor[s];
+        issue_sub = issue_sub | SUB_W'(s);
       end
     end
   end
@@ -172,15 +171,15 @@ module cfe_reader_lane
   for (genvar i = 0; i < DEPTH; i++) begin : g_flight
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        flight_sub_q[i]     <= '0;
-        flight_stale_q[i]   <= 1'b0;
-        flight_pos_q[i]     <= '0;
+        flight_sub_q[i]   <= '0;
+        flight_stale_q[i] <= 1'b0;
+        flight_pos_q[i]   <= '0;
       end else if (issue && flight_write_q == INDEX_W'(i)) begin
-        flight_sub_q[i]     <= issue_sub;
-        flight_stale_q[i]   <= restarting[issue_sub];
-        flight_pos_q[i]     <= issue_pos;
+        flight_sub_q[i]   <= issue_sub;
+        flight_stale_q[i] <= restarting[issue_sub];
+        flight_pos_q[i]   <= issue_pos;
       end else if (restarting[flight_sub_q[i]]) begin
-        flight_stale_q[i]   <= 1'b1;
+        flight_stale_q[i] <= 1'b1;
       end
     end
   end
@@ -234,14 +233,14 @@ module cfe_reader_lane
   // ==========================================================================
   // Buffer write and map lookup
   // ==========================================================================
-  logic [SUB_W-1:0]     return_sub;
-  logic                 return_stale;
-  logic [POS_W-1:0]     return_pos;
-  entry_t               write_entry;
+  logic [SUB_W-1:0] return_sub;
+  logic             return_stale;
+  logic [POS_W-1:0] return_pos;
+  entry_t           write_entry;
 
-  assign return_sub     = flight_sub_q[flight_read_q];
-  assign return_stale   = flight_stale_q[flight_read_q];
-  assign return_pos     = flight_pos_q[flight_read_q];
+  assign return_sub   = flight_sub_q[flight_read_q];
+  assign return_stale = flight_stale_q[flight_read_q];
+  assign return_pos   = flight_pos_q[flight_read_q];
 
   // A map write in the lookup cycle takes the macro, so the entry is
   // marked and its subscriber restarts when it reaches the head.
@@ -310,9 +309,9 @@ module cfe_reader_lane
   // A result is stale when its subscriber has restarted since the cycle of
   // its pick. Every restart sets the flag of the subscriber's requests in
   // flight and buffered results, so the head reads one flag.
-  logic                 write_stale;
-  logic [SUB_W-1:0]     entry_sub_q   [DEPTH];
-  logic [DEPTH-1:0]     entry_stale_q;
+  logic             write_stale;
+  logic [SUB_W-1:0] entry_sub_q [DEPTH];
+  logic [DEPTH-1:0] entry_stale_q;
 
   assign write_stale = return_stale || restarting[return_sub];
 
@@ -340,17 +339,17 @@ module cfe_reader_lane
   // only rec_valid and the credit count wait for it. A fresh entry that is
   // not granted waits a cycle for its bit to settle.
   logic [SUB_W-1:0] head_sub;
-  logic settled;
-  logic head_stale;
-  logic head_credit;
-  logic usable;
-  logic classify;
-  logic wanted;
-  logic lap_action;
-  logic restart_action;
-  logic skip_action;
-  logic send_action;
-  logic drop_action;
+  logic             settled;
+  logic             head_stale;
+  logic             head_credit;
+  logic             usable;
+  logic             classify;
+  logic             wanted;
+  logic             lap_action;
+  logic             restart_action;
+  logic             skip_action;
+  logic             send_action;
+  logic             drop_action;
 
   assign settled     = !head_live;
   assign head_sub    = entry_sub_q[head_index];

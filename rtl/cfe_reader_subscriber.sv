@@ -115,8 +115,7 @@ module cfe_reader_subscriber
   assign issue_next = (issue && !issue_override) ? issue_q + POS_W'(1) : issue_held;
 
   // A restart in the cycle of a skip keeps the send cursor, so the skipped
-  // entry is read again under the new restart number. The advance is the
-  // late select, so it comes last.
+  // entry is read again after the restart.
   always_comb begin
     send_next = send_q;
     if (turn_on || marker)
