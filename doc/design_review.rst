@@ -29,8 +29,9 @@ R3    A lane that loses bank arbitration has      high      Three-entry request 
                                                             competing, returns in order.
 R4    Two lanes of one reader want the output     high      A result buffer per lane as deep as its       bench run ``both_lanes``
       in one cycle, and the loser replays.                  request window. A result that loses waits.
-R5    Results in flight after a lap are sent      high      A restart number per subscriber travels with  bench run ``lap``; message
-      after the resync marker.                              each request, and stale results are dropped.  model
+R5    Results in flight after a lap are sent      high      Each restart marks the subscriber's requests  bench run ``lap``; message
+      after the resync marker.                              in flight and buffered results stale, and     model
+                                                            stale results are dropped.
 R6    The kit's macro models OR writes and start  high      The project's own macro models replace on     four-state reset run; bench
       unknown, so table clears have no effect.              write and are used in every simulation.       run ``bypass``
 R7    Reset takes effect some edges after         medium    Reset is specified in cycles, with in_ready   bench run ``reset``
@@ -79,6 +80,11 @@ C4    The cursor of a subscriber at enable is     medium    Enable sets the curs
 
 3 Changes to the plan
 =====================
+
+The plan's 4-bit restart number is replaced by a stale flag on each request
+in flight and each buffered result. A number compared at the return can
+wrap after 16 restarts while one request waits in the log, and the flag
+cannot.
 
 The specification fixes a subscriber to lane s mod LANES instead of letting
 lanes pick any subscriber. A subscriber then never moves between lanes, so

@@ -145,26 +145,29 @@ given in the *Spoonsful-CFE reader partition* specification. The main
 rules are:
 
 - Each subscriber has an enable, an issue cursor, a send cursor (the first
-  position not yet resolved), a 4-bit restart number, a credit limit, an
-  outstanding count and a marker-pending flag.
+  position not yet resolved), a credit limit, an outstanding count and a
+  marker-pending flag.
 - A lane picks one of its enabled subscribers that lies behind the head,
   has no marker pending and has outstanding below its limit, round-robin,
   and issues one request a cycle while it holds a free result-buffer entry
-  and the log's hold is low. It remembers the subscriber, restart number
-  and position of every request in flight.
-- A return with an old restart number is dropped. Otherwise the interest
-  map classifies it as lapped, skip or send, and it enters the lane's
-  eight-entry result buffer in order.
-- At the head of the buffer a skip advances the send cursor, a lapped
-  result laps the subscriber, and a send waits for the output. With credit
-  it is output. With no credit the subscriber restarts at that position
-  with a new restart number.
-- A lapped subscriber gets one pending marker and a new restart number.
-  The marker is output against credit, and the head at that moment becomes
-  its position and both cursors.
-- An interest-map row write goes to every lane's copy in one cycle. A
-  lookup on that macro in that cycle is cancelled, and its subscriber
-  restarts at that entry.
+  and the log's hold is low. It remembers the subscriber and position of
+  every request in flight, with a stale flag.
+- A restart (credit exhausted at the buffer head, a lap, a disable or
+  enable, an interest-map row write) sets the stale flag of every request
+  in flight and every buffered result of that subscriber. A flag cannot
+  wrap, unlike a restart count, however long a request waits in the log.
+- Every return enters the lane's eight-entry result buffer in order, and
+  the interest map classifies it as lapped, skip or send. At the head of
+  the buffer a stale result is dropped, a skip advances the send cursor, a
+  lapped result laps the subscriber, and a send waits for the output. With
+  credit it is output. With no credit the subscriber restarts at that
+  position.
+- A lapped subscriber gets one pending marker, and its results in flight
+  become stale. The marker is output against credit, and the head at that
+  moment becomes its position and both cursors.
+- An interest-map row write goes to every lane's copy in one cycle and
+  restarts the subscriber whose row it writes, so no record looked up with
+  the old row is output after the write.
 
 6 Top
 =====
