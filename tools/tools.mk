@@ -35,3 +35,10 @@ endef
 define prove
 	eqcheck --config $(BUILD)/$(1)/eqcheck/job.yaml
 endef
+
+# Checks of a placed level in one mode: $(call layout_check,LEVEL,MODE)
+define layout_check
+	LEVEL=$(1) RUN_DIR=$(BUILD)/$(1) MODE=$(2) laypnr -threads $(THREADS) -no_splash -exit \
+	  flow/scripts/check.tcl > $(BUILD)/$(1)/check.$(2).log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/check.$(2).log; exit 1; }
+endef
