@@ -105,6 +105,14 @@ $(BUILD)/%/early.done: $(BUILD)/%/7_place.odb
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
+$(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check.func.txt $(BUILD)/$(level)/check.shift.txt))
+
+$(BUILD)/%/check.func.txt: $(BUILD)/%/7_place.odb flow/scripts/check.tcl
+	$(call layout_check,$*,func)
+
+$(BUILD)/%/check.shift.txt: $(BUILD)/%/7_place.odb flow/scripts/check.tcl
+	$(call layout_check,$*,shift)
+
 ci-flow:
 	scripts/ci_flow.sh
 

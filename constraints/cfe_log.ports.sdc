@@ -10,8 +10,8 @@ input_budget 0.35 [get_ports rst_n]
 input_budget  0.55 [get_ports {upd_valid upd_key[*] upd_seq[*] upd_record[*]}]
 output_budget 0.55 [get_ports upd_ready]
 
-# Head broadcast to the readers
-output_budget 0.45 [get_ports {head[*]}]
+# Head broadcast to the readers, whose wire runs in the top
+output_budget 0.65 [get_ports {head[*]}]
 
 # Lane requests from the readers
 input_budget  0.40 [get_ports {req_valid[*] req_pos[*]}]

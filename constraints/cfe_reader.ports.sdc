@@ -10,7 +10,7 @@ input_budget 0.35 [get_ports rst_n]
 input_budget 0.60 [get_ports {head[*]}]
 
 # Configuration bus from the top's decoder
-input_budget  0.60 [get_ports {cfg_valid cfg_kind[*] cfg_sub[*] cfg_row[*] cfg_beat[*] cfg_data[*]}]
+input_budget  0.70 [get_ports {cfg_valid cfg_kind[*] cfg_sub[*] cfg_row[*] cfg_beat[*] cfg_data[*]}]
 output_budget 0.60 [get_ports ready]
 
 # Lane requests to the log
@@ -20,8 +20,9 @@ input_budget  0.60 [get_ports {req_hold[*]}]
 # Lane returns from the log
 input_budget 0.75 [get_ports {ret_valid[*] ret_entry_valid[*] ret_lapped[*] ret_type[*] ret_key[*] ret_seq[*] ret_record[*]}]
 
-# Record output and credit return, straight to the top's south pins
-output_budget 0.50 [get_ports {rec_valid rec_sub[*] rec_data[*]}]
+# Record output and credit return, straight to the top's south pins; the
+# north readers' records cross the south readers on M7
+output_budget 0.60 [get_ports {rec_valid rec_sub[*] rec_data[*]}]
 input_budget  0.55 [get_ports {cred_valid cred_sub[*]}]
 
 # Scan

@@ -23,3 +23,11 @@ input_budget 0.50 [get_ports {cred0_* cred1_* cred2_* cred3_*}]
 # Scan, west end
 input_budget  0.50 [get_ports {scan_in[*]}]
 output_budget 0.50 [get_ports {scan_out[*]}]
+if {$::mode eq "func"} {
+  # In functional mode no one reads the scan outputs, whose chains end in
+  # the partitions up to the die's length from the west end.
+  set_false_path -to [get_ports {scan_out[*]}]
+  # In functional mode the scan inputs reach only scan inputs of flops,
+  # which scan_en at 0 deselects.
+  set_false_path -from [get_ports {scan_in[*]}]
+}

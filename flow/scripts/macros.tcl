@@ -141,19 +141,25 @@ proc place_macros_cfe_reader {} {
 # readers at each end, the east pair mirrored so that every reader faces
 # the log with its east edge
 proc place_macros_cfe_top {} {
-  global die_width core_margin channel
-  set log [[block] findInst u_log]
-  lassign [macro_size $log] log_width log_height
-  set log_x [expr {($die_width - $log_width) / 2}]
-  place_macro -macro_name u_log -location [list $log_x $core_margin] -orientation R0
+  global core_margin channel
+  set core [[block] getCoreArea]
+  set core_left  [microns [$core xMin]]
+  set core_right [microns [$core xMax]]
 
+  # Readers flush with the core's ends, the log centred between them
   lassign [macro_size [[block] findInst u_reader0]] reader_width reader_height
   set south_y $core_margin
   set north_y [expr {$south_y + $reader_height + $channel}]
-  set west_x  [expr {$log_x - $channel - $reader_width}]
-  set east_x  [expr {$log_x + $log_width + $channel}]
+  set west_x  $core_left
+  set east_x  [expr {$core_right - $reader_width}]
   place_macro -macro_name u_reader0 -location [list $west_x $north_y] -orientation R0
   place_macro -macro_name u_reader1 -location [list $west_x $south_y] -orientation R0
   place_macro -macro_name u_reader2 -location [list $east_x $north_y] -orientation MY
   place_macro -macro_name u_reader3 -location [list $east_x $south_y] -orientation MY
+
+  set log [[block] findInst u_log]
+  lassign [macro_size $log] log_width log_height
+  set log_x [expr {($core_left + $core_right - $log_width) / 2}]
+  place_macro -macro_name u_log -location [list $log_x $core_margin] -orientation R0
+  puts "channels beside the log: [format %.2f [expr {$log_x - $west_x - $reader_width}]] um"
 }

@@ -1,0 +1,88 @@
+=====================
+Port timing budgets
+=====================
+
+1. Principle
+============
+
+Every port of every level is timed at the slow corner against the core
+clock of 694 ps. A budget is the share of the period that the other side
+of the port takes, counted from the mean clock arrival at the level's own
+registers, so that the level keeps the rest for its own logic and wire. A
+register-to-register path that crosses from one level to another is split
+between the two levels. Their shares add to at most 95% of the period, so
+that at least 5% remains for the top's wire between their pins. Where the
+wire runs inside a partition, that partition takes the larger share.
+
+Setup uncertainty (21 ps) and the 5% on-chip variation derates are applied
+inside each level on top of these shares. Every port has a BUFx4 driver
+and a 5 fF load in its level's constraints.
+
+2. Top ports
+============
+
+The specification fixes the budgets of the top's own ports, which the
+following table gives as shares of the period taken outside the chip.
+
+=================================  ===========  ==========  ==========
+Ports                              Direction    Budget      Edge
+=================================  ===========  ==========  ==========
+``in_valid``, ``in_data``          input        40%         north
+``in_ready``                       output       45%         north
+``credN_valid``, ``credN_sub``     input        50%         south
+``recN_valid``, ``recN_sub``,      output       45%         south
+``recN_data``
+``scan_in``, ``scan_out``          both         50%         west
+``rst_n``                          input        bound       west
+=================================  ===========  ==========  ==========
+
+``rst_n`` is asynchronous and enters only the reset synchronizer. Its wire
+is bounded by one period in place of a budget and has no hold check. In
+functional mode the scan ports carry nothing that is read, so their
+paths are false there, and they are timed in shift mode at 10 ns.
+
+3. Partition budgets
+====================
+
+The partition budgets follow from the latency tables of the architecture:
+each crossing is one register-to-register cycle. The following table
+gives, for each interface, the share of the driving and the receiving
+level, the share left to the top's wire, and the resulting delays in the
+partitions' constraints.
+
+==========================  ==================  ===========  ===========  ====  ================================
+Interface                   Direction           Driver       Receiver     Wire  Partition delays
+==========================  ==================  ===========  ===========  ====  ================================
+``upd_*``                   top to log          50%          45%          5%    log input 55%
+``upd_ready``               log to top          45%          50%          5%    log output 55%
+``head``                    log to reader       35%          40%          25%   log output 65%, reader input 60%
+``req_valid``, ``req_pos``  reader to log       35%          60%          5%    reader output 65%, log input 40%
+``req_hold``                log to reader       55%          40%          5%    log output 45%, reader input 60%
+``ret_*``                   log to reader       70%          25%          5%    log output 30%, reader input 75%
+``cfg_*``                   top to reader       65%          30%          5%    reader input 70%
+``ready``                   reader to top       40%          55%          5%    reader output 60%
+``rec_*``                   reader to top port  40%          45% outside  15%   reader output 60%
+``cred_*``                  top port to reader  50% outside  45%          5%    reader input 55%
+``rst_n``                   top to both         30%          65%          5%    input 35%
+``scan_in``, ``scan_out``   top to both, shift  50%          50%          none  input 50%, output 50%
+==========================  ==================  ===========  ===========  ====  ================================
+
+The returns take the largest share in the log, because a return leaves
+its slice group's output register and crosses up to the whole width of
+the log on M6 before it reaches the edge that faces its reader. The reader
+registers a return directly behind its pin. The head leaves a register at
+the log's centre on the north edge and runs in the top's north band to
+both ends of the strip, so a quarter of the period is left to that wire.
+The records of the north readers cross the south readers on M7 before
+they reach the south pins, which costs the 15% between the reader's share
+and the outside's. The configuration decoder of the top sits in the north
+band, so the top's share of ``cfg_*`` holds its wire to the far readers
+and the reader registers the bus behind its pins.
+
+4. Clock-raise revision
+=======================
+
+At 666 ps the same shares hold. The returns, whose bits share one slack
+band, are to be closed at 666 ps in the base revision, so that the
+revision needs no change to them. The placed runs so far close the
+partitions at 694 ps only.

@@ -1,0 +1,138 @@
+===========
+Floorplan
+===========
+
+1. Outline
+==========
+
+The engine is a strip of 1,040 by 208 um (5:1). The log partition is
+placed once at the centre of the strip at full height, below a north band
+that holds the top's input register and decoder. Two readers stand at
+each end, one above the other, separated from the log and from each other
+by plain channels of 6 um. The east readers are mirrored (FN), so every
+reader faces the log with the same edge.
+
+2. Sizes
+========
+
+Each partition is sized from its synthesized netlist. The scan swap after
+the floorplan replaces each DFFHQNx1 (0.2916 um2) by an SDFHx1
+(0.3645 um2), which adds 0.0729 um2 a flip-flop. The following table
+derives the outlines from the synthesis of the RTL as first landed; the
+utilization counts cells and macros over the core, as sign-off does.
+
+=====================================  ============  ============
+Figure                                 cfe_log       cfe_reader
+=====================================  ============  ============
+Cells after synthesis                  45,063        30,274
+Flip-flops                             6,870         12,694
+Cell area after synthesis (um2)        6,170         5,592
+Cell area after the scan swap (um2)    6,671         6,517
+Macro area (um2)                       52,286        5,504
+Starting utilization, planned          56%           62%
+Core area at that utilization (um2)    105,280       19,388
+Height, from the macro columns (um)    190.08        95.04
+Width at that utilization (um)         553.9         204.0
+Width chosen (um)                      615.44        205.2
+Utilization at the chosen width        50.4%         61.6%
+=====================================  ============  ============
+
+The log's height holds two rows of 256x128 macros (84 um each) and a
+middle channel of about 20 um between the rows, inside a core margin of
+1.08 um. The reader's height holds one macro row. The reader takes the
+width that its planned utilization gives, rounded up to the site grid.
+The strip must keep its 5:1 outline, so the log takes the width that is
+left, 615.44 um, which gives it 50% utilization rather than 56%. The log
+is bound by wire rather than by cells, and the spare area goes to the
+repeaters of the returns. The die width is then 2 x 1.08 + 2 x 205.2 +
+2 x 6 + 615.44 = 1,040 um.
+
+3. Log partition
+================
+
+The log's 48 macros stand in three groups of columns. The four record
+groups S0 to S3 each hold the 256x128 macros of one record level, four
+columns of two macros. S0 and S1 lie west of the centre, S2 and S3 east.
+The header group H (eight 256x64) and the table (eight 256x32) stand at
+the centre with the control logic between them. The following table gives
+the arrangement.
+
+==================  =========================================================
+Item                Arrangement
+==================  =========================================================
+Macro rows          north row flush with the core's top edge, orientation N
+                    or FN; south row flush with the bottom edge, FS or S
+Read pins           all pins are on one side edge, read data in the half
+                    nearest the middle channel in both rows
+Column pairs        FN then N, pins facing across a shared pin channel of
+                    14 um; pairs stand back to back 1 um apart
+Group of a macro    found by tracing its write data back to the
+                    ``upd_record`` port bits, 128 bits a level
+Group gaps          equal, from the width that the groups leave (about
+                    21 um each, seven gaps)
+Keep-out            rows cut 1 um around every macro
+==================  =========================================================
+
+The pins follow the data flow, as the following table gives.
+
+==========================================  ====================================
+Pins                                        Edge
+==========================================  ====================================
+``upd_record`` bits of level k              north, above group Sk
+``upd_valid``, ``upd_ready``, ``upd_key``,  north, above the centre
+``upd_seq``, ``head``, clock, reset, scan
+lanes 0 to 3 (``req_*``, ``ret_*``)         west, one quarter each, lane 0 at
+                                            the top
+lanes 4 to 7                                east, likewise
+==========================================  ====================================
+
+4. Reader partition
+===================
+
+The reader's four map macros stand along its west edge as two facing
+pairs, one pair a lane, so that its east edge faces the log. Lane, request,
+head, configuration, clock, reset and scan pins lie on the east edge, lane
+0 in the upper half and lane 1 in the lower. Record and credit pins lie on
+the south edge.
+
+5. Top
+======
+
+The following table gives the top's placement of the partitions and its
+pins.
+
+=====================  ===================================================
+Item                   Placement
+=====================  ===================================================
+``u_log``              centred, on the core's south edge
+``u_reader0``          north-west, N
+``u_reader1``          south-west, N
+``u_reader2``          north-east, FN
+``u_reader3``          south-east, FN
+``in_*``               north edge, ``in_data`` bits of level k above log
+                       group Sk, the rest above the log's centre
+``recN``, ``credN``    south edge, below the x span of reader N
+clock, reset, scan     west edge
+=====================  ===================================================
+
+6. Power grid
+=============
+
+The partitions carry their grid on M1 to M6, with the supply pins on the
+M6 straps. M1 and M2 follow the rows. M5 straps are 0.12 um wide at a
+5.4 um pitch, and M6 straps 0.288 um wide at 10.8 um, half the kit's
+density, so that the log's returns keep their M6 tracks. The header and
+table macros carry their own M5 straps of 0.312 um at 2.7 um. The top
+adds M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um at
+21.6 um, and joins each partition's M6 pins from M7.
+
+7. Scan chains
+==============
+
+Every flip-flop becomes its scan twin after the floorplan, and the chains
+are stitched after global placement: the flip-flops are cut into columns
+of equal count from west to east, one column a chain, and each column is
+walked in bands of 10.8 um, alternately east and west. The log has 12
+chains and each reader 20, each under 1,000 flip-flops. At the top, scan
+ports 0 to 11 pass the log's chains, 12 to 91 the readers' (20 each, in
+order), and 92 and 93 the top's own.
