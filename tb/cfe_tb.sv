@@ -876,7 +876,7 @@ module cfe_tb;
   // --------------------------------------------------------------------------
   task automatic test_config();
     int group[12] = '{0, 1, 2, 3, 16, 17, 18, 19, 48, 49, 50, 51};
-    bit planned[ENGINE_SUBS];
+    bit planned[ENGINE_SUBS] = '{default: 0};
 
     foreach (group[i]) begin
       map_row(group[i], 2, rng.row_bits(50));
@@ -1066,7 +1066,7 @@ module cfe_tb;
   // --------------------------------------------------------------------------
   task automatic test_random();
     int group[24];
-    bit planned[ENGINE_SUBS];
+    bit planned[ENGINE_SUBS] = '{default: 0};
     int rows[2];
 
     rows[0] = rng.below(16);
