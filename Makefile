@@ -10,7 +10,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 
-.PHONY: all flow ci-flow sim model signoff early clean FORCE
+.PHONY: all flow ci ci-flow sim model signoff early clean FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -115,6 +115,10 @@ $(BUILD)/%/check.shift.txt: $(BUILD)/%/7_place.odb flow/scripts/check.tcl
 
 ci-flow:
 	scripts/ci_flow.sh
+
+ci:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	$(MAKE) ci-flow
 
 # ----------------------------------------------------------------------------
 # Simulation, models and sign-off

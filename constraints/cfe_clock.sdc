@@ -5,7 +5,7 @@
 
 # Core clock
 create_clock -name core_clk -period $::period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $::period}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {ceil(0.03 * $::period)}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode

@@ -24,6 +24,15 @@ pending() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
 }
 
+# The floorplan checker must still see each fault of the bad case
+case=tests/cases/floorplan_bad
+found=$(scripts/check_floorplan.py cfe_reader $case/placement.txt $case/scan_chains.txt \
+  flow/cfe_reader.cfg.tcl "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lefs"/fakeram*.lef)
+[ $? -eq 1 ] || fail "floorplan checker passes the bad case"
+while read -r fault; do
+  grep -qF "cfe_reader: $fault" <<< "$found" || fail "floorplan checker misses: $fault"
+done < $case/expected.txt
+
 # Flow, partitions first since the top is placed with their views
 for level in $levels; do
   make place-"$level" || { fail "$level: the flow stops before placement"; continue; }

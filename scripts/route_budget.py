@@ -166,7 +166,7 @@ def main():
             report.write(f"{x:7.1f} {wires:6.0f} {tracks:7.0f} {100 * wires / tracks:6.1f}\n")
 
     # Picture: blue under half, green to yellow to red at and over 100%
-    scale = 4
+    scale = 8
     share = np.clip(load, 0, 1.2) / 1.2
     image = np.zeros((rows, columns, 3), dtype=np.uint8)
     image[..., 0] = np.clip(510 * share - 128, 0, 255)
