@@ -137,8 +137,9 @@ The model does not check the bound of 24 cycles within which a superseded
 entry becomes invalid, because a record read before the clear can still
 leave later. The 9-cycle readable bound enters only through the session
 start and marker windows. The 8-cycle lane path and the one-cycle bypass
-are checked by the RTL's own assertions, which the Verilator build enables
-with ``--assert``.
+are checked only by the RTL's own assertions. Those run only in a build
+with assertions enabled. The runs of section 7 were built with
+``--assert``, and the sign-off build of the bench has no such option.
 
 3 Runs
 ======
@@ -360,4 +361,8 @@ The following items are open.
   rate is a stated requirement, so the run does not fail on it.
 - With all 64 subscribers on one position, one bank serves every lane, so
   a position takes about 64 cycles. The ``at_head`` run is paced for it.
-- The sign-off command's own build of this bench was not run here.
+- The sign-off bench stage was not run for this plan. Its last report
+  for the top, which was read, ran only the workload run and judged it
+  BENCH PASS with the figures of section 4. Its build does not enable
+  assertions, so the RTL's lane-path and bypass assertions do not run in
+  sign-off.
