@@ -72,6 +72,7 @@ module cfe_log
   logic                        assign_valid;
   logic [POS_W-1:0]            write_position;
   logic                        append_valid;
+  logic [POS_W-1:0]            append_position;
   logic [LANE_COUNT-1:0]       front_valid;
   logic [LANE_COUNT*POS_W-1:0] front_position;
   logic [LANE_COUNT*SLOT_W-1:0] front_slot;
@@ -90,6 +91,7 @@ module cfe_log
     .assign_valid    (assign_valid),
     .write_position  (write_position),
     .append_valid    (append_valid),
+    .append_position (append_position),
     .head            (head),
     .front_position  (front_position),
     .lane_grant      (lane_grant),
@@ -130,7 +132,7 @@ module cfe_log
     .lookup_valid       (assign_valid),
     .key                (key),
     .append_valid       (append_valid),
-    .append_position    (head),
+    .append_position    (append_position),
     .ready              (table_ready),
     .candidate_valid    (candidate_valid),
     .candidate_position (candidate_position),
@@ -156,7 +158,7 @@ module cfe_log
     .assign_valid       (assign_valid),
     .write_position     (write_position),
     .append_valid       (append_valid),
-    .append_slot        (head[SLOT_W-1:0]),
+    .append_slot        (append_position[SLOT_W-1:0]),
     .header_valid       (header_valid),
     .header_lap         (header_lap),
     .header_key         (header_key),
@@ -180,7 +182,7 @@ module cfe_log
     .seq_in           (upd_seq),
     .key              (key),
     .append_valid     (append_valid),
-    .append_position  (head),
+    .append_position  (append_position),
     .front_valid      (front_valid),
     .front_slot       (front_slot),
     .lane_grant       (lane_grant),
@@ -231,7 +233,7 @@ module cfe_log
   function automatic logic front_alone(input int lane);
     logic [BANK_W-1:0] bank;
     bank        = front_slot[lane*SLOT_W +: BANK_W];
-    front_alone = front_valid[lane] & ~clear_access[bank] & ~(append_valid & (head[BANK_W-1:0] == bank));
+    front_alone = front_valid[lane] & ~clear_access[bank] & ~(append_valid & (append_position[BANK_W-1:0] == bank));
     for (int other = 0; other < LANE_COUNT; other++)
       if (other != lane && front_valid[other] && front_slot[other*SLOT_W +: BANK_W] == bank)
         front_alone = 1'b0;

@@ -98,16 +98,28 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Oldest entry of each bank
   // ------------------------------------------------------------------------
-  logic [BANKS-1:0][DEPTH-1:0] waiting;
-  logic [BANKS-1:0][DEPTH-1:0] upper;
-  logic [BANKS-1:0][DEPTH-1:0] choice;
-  logic [DEPTH-1:0]            from_tail;
-  logic [BANKS-1:0]            pending;
-  logic [POS_W-1:0]            chosen_position [BANKS];
-  logic [KEY_W-1:0]            chosen_key      [BANKS];
+  // The search runs a cycle ahead of its use and registers its choice. A bank
+  // does not start in the cycle after its own start, so the entry it just
+  // took is never chosen again, and a chosen entry that has expired since is
+  // seen invalid and not started.
+  logic [BANKS-1:0][DEPTH-1:0]   waiting;
+  logic [BANKS-1:0][2*DEPTH-1:0] doubled;
+  logic [BANKS-1:0][DEPTH-1:0]   choice;
+  logic [DEPTH-1:0]              from_tail;
+  logic [INDEX_W-1:0]            choice_index [BANKS];
+  logic [INDEX_W-1:0]            chosen_index [BANKS];
+  logic [BANKS-1:0]              chosen_pending;
+  logic [BANKS-1:0][DEPTH-1:0]   chosen;
+  logic [BANKS-1:0]              chosen_live;
+  logic [POS_W-1:0]              chosen_position [BANKS];
+  logic [KEY_W-1:0]              chosen_key      [BANKS];
 
-  function automatic logic [DEPTH-1:0] first_set(input logic [DEPTH-1:0] vector);
-    first_set = vector & (~vector + DEPTH'(1));
+  // Lowest set bit, each prefix a tree of its own to keep the depth at log2
+  function automatic logic [2*DEPTH-1:0] first_set(input logic [2*DEPTH-1:0] vector);
+    logic [2*DEPTH-1:0] below;
+    for (int i = 0; i < 2 * DEPTH; i++)
+      below[i] = |(vector & (((2*DEPTH)'(1) << i) - (2*DEPTH)'(1)));
+    first_set = vector & ~below;
   endfunction
 
   always_comb begin
@@ -117,18 +129,38 @@ module cfe_log_clear
       for (int i = 0; i < DEPTH; i++)
         waiting[b][i] = entry_valid[i] & ~expire[i] & (entry_position[i][BANK_W-1:0] == BANK_W'(b));
 
-      upper[b] = waiting[b] & from_tail;
+      doubled[b] = first_set({waiting[b], waiting[b] & from_tail});
+      choice[b]  = doubled[b][2*DEPTH-1:DEPTH] | doubled[b][DEPTH-1:0];
 
-      if (upper[b] != '0)
-        choice[b] = first_set(upper[b]);
-      else
-        choice[b] = first_set(waiting[b]);
+      choice_index[b] = '0;
+      for (int i = 0; i < DEPTH; i++)
+        if (choice[b][i])
+          choice_index[b] = choice_index[b] | INDEX_W'(i);
+    end
+  end
 
-      pending[b]         = |waiting[b];
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!reset_n) begin
+        chosen_pending[b] <= 1'b0;
+        chosen_index[b]   <= '0;
+      end else begin
+        chosen_pending[b] <= |waiting[b];
+        chosen_index[b]   <= choice_index[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < DEPTH; i++)
+        chosen[b][i] = chosen_pending[b] & (chosen_index[b] == INDEX_W'(i)) & entry_valid[i] & ~expire[i];
+
+      chosen_live[b]     = |chosen[b];
       chosen_position[b] = '0;
       chosen_key[b]      = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (choice[b][i]) begin
+        if (chosen[b][i]) begin
           chosen_position[b] = chosen_position[b] | entry_position[i];
           chosen_key[b]      = chosen_key[b] | entry_key[i];
         end
@@ -156,7 +188,7 @@ module cfe_log_clear
     for (int b = 0; b < BANKS; b++) begin
       append_next[b] = assign_valid & (write_position[BANK_W-1:0] == BANK_W'(b));
       append_busy[b] = append_valid & (append_slot[BANK_W-1:0] == BANK_W'(b));
-      start[b]       = pending[b] & ~append_next[b] & ~reading[b] & ~deferred[b];
+      start[b]       = chosen_live[b] & ~append_next[b] & ~reading[b] & ~deferred[b];
       match[b]       = header_valid[b] & (header_lap[b*LAP_W +: LAP_W] == flight_lap[b]) & (header_key[b*KEY_W +: KEY_W] == flight_key[b]);
     end
   end
@@ -208,7 +240,7 @@ module cfe_log_clear
     taken = expire;
     for (int b = 0; b < BANKS; b++)
       if (start[b])
-        taken = taken | choice[b];
+        taken = taken | chosen[b];
   end
 
   always_ff @(posedge clk) begin
@@ -274,6 +306,8 @@ module cfe_log_clear
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
+    a_chosen_bank: assert property (@(posedge clk) disable iff (!reset_n) chosen_live[b] |-> chosen_position[b][BANK_W-1:0] == BANK_W'(b));
+
     a_clear_not_append: assert property (@(posedge clk) disable iff (!reset_n) clear_access[b] |-> !append_busy[b]);
 
     a_deferred_by_append: assert property (@(posedge clk) disable iff (!reset_n) deferred[b] |-> append_busy[b]);

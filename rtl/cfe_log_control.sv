@@ -20,6 +20,7 @@ module cfe_log_control
   output logic                            assign_valid,
   output logic [POS_W-1:0]                write_position,
   output logic                            append_valid,
+  output logic [POS_W-1:0]                append_position,
   output logic [POS_W-1:0]                head,
 
   // Lanes
@@ -39,21 +40,25 @@ module cfe_log_control
   // Append pipeline
   // ------------------------------------------------------------------------
   // The head follows the write position by one cycle, so during the bank
-  // write it still equals the slot being written.
+  // write it still equals the slot being written. The head port has a
+  // register of its own, and append_position is the copy that the table,
+  // header and clear logic load, to keep the port's flip-flops unloaded.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       upd_ready      <= 1'b0;
       assign_valid   <= 1'b0;
       append_valid   <= 1'b0;
-      write_position <= '0;
-      head           <= '0;
+      write_position  <= '0;
+      append_position <= '0;
+      head            <= '0;
     end else begin
       upd_ready    <= table_ready & ~clear_near_full;
       assign_valid <= load;
       append_valid <= assign_valid;
       if (assign_valid)
         write_position <= write_position + 1'b1;
-      head <= write_position;
+      append_position <= write_position;
+      head            <= write_position;
     end
   end
 

@@ -94,7 +94,8 @@ module cfe_log_header
   // ------------------------------------------------------------------------
   // Arbiter copy shared with the lane queues
   // ------------------------------------------------------------------------
-  logic [BANKS*LANE_COUNT-1:0] bank_grant;
+  logic [BANKS-1:0]            bank_read;
+  logic [BANKS*ROW_W-1:0]      bank_row;
 
   cfe_log_arbiter #(
     .LANE_COUNT (LANE_COUNT)
@@ -104,33 +105,26 @@ module cfe_log_header
     .front_valid (front_valid),
     .front_slot  (front_slot),
     .bank_busy   (append_busy | clear_access),
-    .bank_grant  (bank_grant),
+    .bank_read   (bank_read),
+    .bank_row    (bank_row),
     .lane_grant  (lane_grant)
   );
 
   // ------------------------------------------------------------------------
   // Bank ports
   // ------------------------------------------------------------------------
-  logic [BANKS-1:0]    lane_read;
-  logic [ROW_W-1:0]    lane_row     [BANKS];
   logic [ROW_W-1:0]    bank_address [BANKS];
   logic [HEADER_W-1:0] write_word   [BANKS];
   logic [HEADER_W-1:0] read_data    [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      lane_read[b] = |bank_grant[b*LANE_COUNT +: LANE_COUNT];
-      lane_row[b]  = '0;
-      for (int l = 0; l < LANE_COUNT; l++)
-        if (bank_grant[b*LANE_COUNT + l])
-          lane_row[b] = lane_row[b] | front_slot[l*SLOT_W + BANK_W +: ROW_W];
-
       if (append_busy[b])
         bank_address[b] = append_position[SLOT_W-1:BANK_W];
       else if (clear_access[b])
         bank_address[b] = clear_row[b*ROW_W +: ROW_W];
       else
-        bank_address[b] = lane_row[b];
+        bank_address[b] = bank_row[b*ROW_W +: ROW_W];
 
       // A clear writes the word of the current append with the valid bit low.
       // Only the valid bit of a cleared header is defined.
@@ -143,7 +137,7 @@ module cfe_log_header
     cfe_sram_256x64 u_sram (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (append_busy[b] | clear_access[b] | lane_read[b]),
+      .ce      (append_busy[b] | clear_access[b] | bank_read[b]),
       .we      (append_busy[b] | clear_write[b]),
       .addr    (bank_address[b]),
       .wdata   (write_word[b]),

@@ -72,7 +72,8 @@ module cfe_log_slice
   // ------------------------------------------------------------------------
   // Own arbiter copy
   // ------------------------------------------------------------------------
-  logic [BANKS*LANE_COUNT-1:0] bank_grant;
+  logic [BANKS-1:0]            bank_read;
+  logic [BANKS*ROW_W-1:0]      bank_row;
   logic [LANE_COUNT-1:0]       lane_grant;
 
   cfe_log_arbiter #(
@@ -83,30 +84,23 @@ module cfe_log_slice
     .front_valid (front_valid),
     .front_slot  (front_slot),
     .bank_busy   (append_busy | clear_busy),
-    .bank_grant  (bank_grant),
+    .bank_read   (bank_read),
+    .bank_row    (bank_row),
     .lane_grant  (lane_grant)
   );
 
   // ------------------------------------------------------------------------
   // Bank ports
   // ------------------------------------------------------------------------
-  logic [BANKS-1:0] lane_read;
-  logic [ROW_W-1:0] lane_row     [BANKS];
   logic [ROW_W-1:0] bank_address [BANKS];
   logic [LEVEL_W-1:0] read_data  [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      lane_read[b] = |bank_grant[b*LANE_COUNT +: LANE_COUNT];
-      lane_row[b]  = '0;
-      for (int l = 0; l < LANE_COUNT; l++)
-        if (bank_grant[b*LANE_COUNT + l])
-          lane_row[b] = lane_row[b] | front_slot[l*SLOT_W + BANK_W +: ROW_W];
-
       if (append_busy[b])
         bank_address[b] = append_slot[SLOT_W-1:BANK_W];
       else
-        bank_address[b] = lane_row[b];
+        bank_address[b] = bank_row[b*ROW_W +: ROW_W];
     end
   end
 
@@ -114,7 +108,7 @@ module cfe_log_slice
     cfe_sram_256x128 u_sram (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (append_busy[b] | lane_read[b]),
+      .ce      (append_busy[b] | bank_read[b]),
       .we      (append_busy[b]),
       .addr    (bank_address[b]),
       .wdata   (level_q),
