@@ -16,6 +16,10 @@ output_budget 0.45 [get_ports in_ready]
 
 # Record outputs, south edge
 output_budget 0.45 [get_ports {rec0_* rec1_* rec2_* rec3_*}]
+# The top bit of a record's tag is always 0, since log positions have 15
+# bits, and each reader drives it from a tie cell that its view does not
+# time.
+set_case_analysis 0 [get_ports {rec0_data[575] rec1_data[575] rec2_data[575] rec3_data[575]}]
 
 # Credit returns, south edge
 input_budget 0.50 [get_ports {cred0_* cred1_* cred2_* cred3_*}]
@@ -24,10 +28,12 @@ input_budget 0.50 [get_ports {cred0_* cred1_* cred2_* cred3_*}]
 input_budget  0.50 [get_ports {scan_in[*]}]
 output_budget 0.50 [get_ports {scan_out[*]}]
 if {$::mode eq "func"} {
+  # In functional mode scan_en at 0 deselects every scan input, so what
+  # the scan inputs carry is never captured; the wire to the far readers
+  # gets four periods.
+  set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 3 -from [get_ports {scan_in[*]}]
   # In functional mode no one reads the scan outputs, whose chains end in
   # the partitions up to the die's length from the west end.
   set_false_path -to [get_ports {scan_out[*]}]
-  # In functional mode the scan inputs reach only scan inputs of flops,
-  # which scan_en at 0 deselects.
-  set_false_path -from [get_ports {scan_in[*]}]
 }

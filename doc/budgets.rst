@@ -38,8 +38,9 @@ Ports                              Direction    Budget      Edge
 
 ``rst_n`` is asynchronous and enters only the reset synchronizer. Its wire
 is bounded by one period in place of a budget and has no hold check. In
-functional mode the scan ports carry nothing that is read, so their
-paths are false there, and they are timed in shift mode at 10 ns.
+functional mode no one reads the scan outputs, so their paths are false
+there, and the scan inputs, which every flip-flop then deselects, get four
+periods to the far readers. Both are timed in shift mode at 10 ns.
 
 3. Partition budgets
 ====================

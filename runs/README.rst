@@ -23,9 +23,17 @@ Run  Level       RTL       Stage reached    WNS      TNS       Hold  Overflow   
 7    cfe_log     383f2e3   global route     -597.0   -882,102  22    172 edges    none  63,065
 8    cfe_reader  a490593   placement        0.2      0         -6    none         none  12,448
 9    cfe_top     a490593   placement        -22.0    -22       -7    none         none  196,337
+10   cfe_log     cc1eda0   placement        -31.7    -1,180    23    none         none  63,009
+11   cfe_log     cc1eda0   global route     -1124.8  -681,466  23    11 edges     none  63,009
+12   cfe_reader  cc1eda0   placement        -0.1     0         -4    none         none  12,440
+13   cfe_top     cc1eda0   placement        -183.9   -8,517    -7    none         none  196,276
 ===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
 
-Run 2 allowed SLVT in every repair and ended with 40% SLVT, over the cap
+Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
+period rounded up, which the limits ask for) and the top's scan port
+constraints of ``top_scan_ports.rst``. Run 13's worst ends are the
+records of the north-east reader crossing the south-east reader and the
+configuration bus to the far reader; they are not yet diagnosed. Run 2 allowed SLVT in every repair and ended with 40% SLVT, over the cap
 (see ``slvt_cap.rst``). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
@@ -55,7 +63,7 @@ Record                      Decision
 ===========
 
 ``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
-show each level after detailed placement (run 6, 8 and 9).
+show each level after detailed placement (runs 6, 8 and 9).
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
 near half, yellow to red at and over capacity, macros darkened.

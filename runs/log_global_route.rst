@@ -50,6 +50,15 @@ Timing on the global routes falls from -49.9 ps to -597 ps (TNS
 centre (-532 ps): the detours around the crowded middle channel lengthen
 the long wires that placement had timed straight.
 
+A second global route (run 11, RTL cc1eda0, after the log's grant and
+clear paths were shortened) left 11 gcell edges short instead of 172, all
+on M4, but 50% of the die still asks for more than detailed routing can
+fill (up to 156% near 288.4, 169.9 um, by the centre's input pins). Its
+busiest cut, at 275.4 um beside the header columns, carries 5,216 wires
+over 5,013 tracks (104.1%), and 691 tiles are over capacity. Timing on its
+global routes reads -1,125 ps, again on the returns and bank addresses of
+the far groups. The congestion map is that of run 7.
+
 Next steps, in the order they are expected to pay: route the returns on
 M6 only and keep M2 and M4 over the middle channel for the slice outputs;
 give the placer room in the middle channel (a density cap there); and

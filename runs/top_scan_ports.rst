@@ -16,8 +16,13 @@ head, cfg and record budgets moved        -22.0    -22       ``u_reader2/ret_seq
 
 The scan outputs of the east readers cross the whole strip to the west
 pins, and in functional mode nothing reads them. The top's functional
-constraints now make the scan ports false, with the reason beside each
-exception, and shift mode times them at 10 ns.
+constraints now make the scan outputs false, with the reason beside the
+exception, and shift mode times them at 10 ns. A false path from the scan
+inputs was tried too, but it left the scan inputs of the top's flip-flops
+and the partitions' scan pins untimed (94 unconstrained endpoints in the
+CI check). A budget of 0 in their place left the far readers' scan pins
+303 ps short, so the scan inputs now get a multicycle of four periods in
+functional mode, with its reason beside it.
 
 The records of the north readers cross the south readers before they reach
 the south pins; the head leaves the log's north edge at its centre and
