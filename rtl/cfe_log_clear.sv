@@ -7,7 +7,7 @@ module cfe_log_clear
   input  logic                        clk,
   input  logic                        reset_n,
 
-  // New clear from the table
+  // New clear from the table, already checked against the write position
   input  logic                        candidate_valid,
   input  logic [POS_W-1:0]            candidate_position,
   input  logic [KEY_W-1:0]            candidate_key,
@@ -38,133 +38,103 @@ module cfe_log_clear
   // Strobes already taken or promised can add three clears after upd_ready
   // falls, so the input stops three entries short of full.
   localparam int FILL_LIMIT = DEPTH - 3;
-  localparam logic [POS_W-1:0] LAP_DISTANCE = POS_W'(SLOTS);
-  localparam logic [POS_W-1:0] EXPIRY       = POS_W'(SLOTS + 1);
+  localparam logic [POS_W-1:0] EXPIRY = POS_W'(SLOTS + 1);
 
   // ------------------------------------------------------------------------
-  // Queue storage
+  // Pool
   // ------------------------------------------------------------------------
+  // The 24 entries are shared by the banks. Each bank chains its own entries
+  // oldest first through the next fields, from its first to its last entry.
   logic [DEPTH-1:0]   entry_valid;
+  logic [DEPTH-1:0]   entry_expired;
   logic [POS_W-1:0]   entry_position [DEPTH];
   logic [KEY_W-1:0]   entry_key      [DEPTH];
-  logic [INDEX_W-1:0] write_index;
-  logic [INDEX_W-1:0] tail_index;
+  logic [INDEX_W-1:0] entry_next     [DEPTH];
   logic [COUNT_W-1:0] used;
+
+  logic [BANK_W-1:0]  candidate_bank;
+
+  assign candidate_bank = candidate_position[BANK_W-1:0];
+
+  // ------------------------------------------------------------------------
+  // Free entry, searched a cycle ahead
+  // ------------------------------------------------------------------------
+  // Clears arrive at most one every two cycles, so the entry found in the
+  // cycle of an insert is never the one that insert takes.
+  logic [DEPTH-1:0]   free_first;
+  logic [INDEX_W-1:0] free_search;
+  logic [INDEX_W-1:0] free_index;
+  logic [DEPTH-1:0]   insert_at;
+
+  always_comb begin
+    free_first = ~entry_valid & (entry_valid + DEPTH'(1));
+    free_search = '0;
+    for (int i = 0; i < DEPTH; i++)
+      if (free_first[i])
+        free_search = free_search | INDEX_W'(i);
+
+    for (int i = 0; i < DEPTH; i++)
+      insert_at[i] = candidate_valid & (free_index == INDEX_W'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      free_index <= '0;
+    else
+      free_index <= free_search;
+  end
 
   // ------------------------------------------------------------------------
   // Expiry against the write position
   // ------------------------------------------------------------------------
   // expiry_position trails the write position by 2,049 and moves with it by
-  // one at a time, so each entry matches it in exactly the cycle after its
-  // slot was reassigned and is then dropped without a bank access. The match
-  // is registered a cycle ahead to keep it off the selection path.
-  logic               insert;
-  logic [DEPTH-1:0]   insert_at;
+  // one at a time, so each entry matches it exactly once, in the cycle after
+  // its slot was reassigned. The match is registered a cycle ahead into a
+  // sticky flag, and a flagged entry leaves without a bank access.
   logic [POS_W-1:0]   expiry_position;
   logic [POS_W-1:0]   expiry_next;
-  logic [DEPTH-1:0]   match_next;
-  logic [DEPTH-1:0]   stale;
-  logic [DEPTH-1:0]   expire;
 
   always_comb begin
-    insert = candidate_valid & ((write_position - candidate_position) <= LAP_DISTANCE);
-
     if (assign_valid)
       expiry_next = expiry_position + 1'b1;
     else
       expiry_next = expiry_position;
-
-    for (int i = 0; i < DEPTH; i++) begin
-      insert_at[i] = insert & (write_index == INDEX_W'(i));
-      if (insert_at[i])
-        match_next[i] = (candidate_position == expiry_next);
-      else
-        match_next[i] = (entry_position[i] == expiry_next);
-    end
-
-    expire = entry_valid & stale;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       expiry_position <= '0 - EXPIRY;
-      stale           <= '0;
-    end else begin
+    else
       expiry_position <= expiry_next;
-      stale           <= match_next;
-    end
   end
 
   // ------------------------------------------------------------------------
-  // Oldest entry of each bank
+  // Bank chains
   // ------------------------------------------------------------------------
-  // The search runs a cycle ahead of its use and registers its choice. A bank
-  // does not start in the cycle after its own start, so the entry it just
-  // took is never chosen again, and a chosen entry that has expired since is
-  // seen invalid and not started.
-  logic [BANKS-1:0][DEPTH-1:0]   waiting;
-  logic [BANKS-1:0][2*DEPTH-1:0] doubled;
-  logic [BANKS-1:0][DEPTH-1:0]   choice;
-  logic [DEPTH-1:0]              from_tail;
-  logic [INDEX_W-1:0]            choice_index [BANKS];
-  logic [INDEX_W-1:0]            chosen_index [BANKS];
-  logic [BANKS-1:0]              chosen_pending;
-  logic [BANKS-1:0][DEPTH-1:0]   chosen;
-  logic [BANKS-1:0]              chosen_live;
-  logic [POS_W-1:0]              chosen_position [BANKS];
-  logic [KEY_W-1:0]              chosen_key      [BANKS];
+  logic [BANKS-1:0]   chain_valid;
+  logic [INDEX_W-1:0] chain_first [BANKS];
+  logic [INDEX_W-1:0] chain_last  [BANKS];
 
-  // Lowest set bit, each prefix a tree of its own to keep the depth at log2
-  function automatic logic [2*DEPTH-1:0] first_set(input logic [2*DEPTH-1:0] vector);
-    logic [2*DEPTH-1:0] below;
-    for (int i = 0; i < 2 * DEPTH; i++)
-      below[i] = |(vector & (((2*DEPTH)'(1) << i) - (2*DEPTH)'(1)));
-    first_set = vector & ~below;
-  endfunction
-
-  always_comb begin
-    from_tail = ~((DEPTH'(1) << tail_index) - DEPTH'(1));
-
-    for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < DEPTH; i++)
-        waiting[b][i] = entry_valid[i] & ~expire[i] & (entry_position[i][BANK_W-1:0] == BANK_W'(b));
-
-      doubled[b] = first_set({waiting[b], waiting[b] & from_tail});
-      choice[b]  = doubled[b][2*DEPTH-1:DEPTH] | doubled[b][DEPTH-1:0];
-
-      choice_index[b] = '0;
-      for (int i = 0; i < DEPTH; i++)
-        if (choice[b][i])
-          choice_index[b] = choice_index[b] | INDEX_W'(i);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (!reset_n) begin
-        chosen_pending[b] <= 1'b0;
-        chosen_index[b]   <= '0;
-      end else begin
-        chosen_pending[b] <= |waiting[b];
-        chosen_index[b]   <= choice_index[b];
-      end
-    end
-  end
+  logic [BANKS-1:0][DEPTH-1:0] first_at;
+  logic [BANKS-1:0]            first_expired;
+  logic [POS_W-1:0]            first_position [BANKS];
+  logic [KEY_W-1:0]            first_key      [BANKS];
+  logic [INDEX_W-1:0]          first_next     [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < DEPTH; i++)
-        chosen[b][i] = chosen_pending[b] & (chosen_index[b] == INDEX_W'(i)) & entry_valid[i] & ~expire[i];
-
-      chosen_live[b]     = |chosen[b];
-      chosen_position[b] = '0;
-      chosen_key[b]      = '0;
+      first_position[b] = '0;
+      first_key[b]      = '0;
+      first_next[b]     = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (chosen[b][i]) begin
-          chosen_position[b] = chosen_position[b] | entry_position[i];
-          chosen_key[b]      = chosen_key[b] | entry_key[i];
+        first_at[b][i] = chain_valid[b] & (chain_first[b] == INDEX_W'(i));
+        if (first_at[b][i]) begin
+          first_position[b] = first_position[b] | entry_position[i];
+          first_key[b]      = first_key[b] | entry_key[i];
+          first_next[b]     = first_next[b] | entry_next[i];
         end
       end
+      first_expired[b] = |(first_at[b] & entry_expired);
     end
   end
 
@@ -174,6 +144,8 @@ module cfe_log_clear
   logic [BANKS-1:0] append_next;
   logic [BANKS-1:0] append_busy;
   logic [BANKS-1:0] start;
+  logic [BANKS-1:0] skip;
+  logic [BANKS-1:0] leave;
   logic [BANKS-1:0] reading;
   logic [BANKS-1:0] deferred;
   logic [BANKS-1:0] writing;
@@ -188,7 +160,9 @@ module cfe_log_clear
     for (int b = 0; b < BANKS; b++) begin
       append_next[b] = assign_valid & (write_position[BANK_W-1:0] == BANK_W'(b));
       append_busy[b] = append_valid & (append_slot[BANK_W-1:0] == BANK_W'(b));
-      start[b]       = chosen_live[b] & ~append_next[b] & ~reading[b] & ~deferred[b];
+      skip[b]        = chain_valid[b] & first_expired[b];
+      start[b]       = chain_valid[b] & ~first_expired[b] & ~append_next[b] & ~reading[b] & ~deferred[b];
+      leave[b]       = skip[b] | start[b];
       match[b]       = header_valid[b] & (header_lap[b*LAP_W +: LAP_W] == flight_lap[b]) & (header_key[b*KEY_W +: KEY_W] == flight_key[b]);
     end
   end
@@ -215,9 +189,9 @@ module cfe_log_clear
         if (deferred[b])
           late_match[b] <= match[b] & (append_slot[SLOT_W-1:BANK_W] != flight_row[b]);
         if (start[b]) begin
-          flight_row[b] <= chosen_position[b][SLOT_W-1:BANK_W];
-          flight_lap[b] <= chosen_position[b][POS_W-1:SLOT_W];
-          flight_key[b] <= chosen_key[b];
+          flight_row[b] <= first_position[b][SLOT_W-1:BANK_W];
+          flight_lap[b] <= first_position[b][POS_W-1:SLOT_W];
+          flight_key[b] <= first_key[b];
         end
       end
     end
@@ -232,81 +206,122 @@ module cfe_log_clear
   end
 
   // ------------------------------------------------------------------------
+  // Chain pointers
+  // ------------------------------------------------------------------------
+  // An entry that leaves a chain of one while a clear of the same bank
+  // arrives hands the chain straight to the new entry.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!reset_n) begin
+        chain_valid[b] <= 1'b0;
+        chain_first[b] <= '0;
+        chain_last[b]  <= '0;
+      end else begin
+        if (candidate_valid && candidate_bank == BANK_W'(b)) begin
+          chain_last[b] <= free_index;
+          if (!chain_valid[b] || (leave[b] && chain_first[b] == chain_last[b])) begin
+            chain_valid[b] <= 1'b1;
+            chain_first[b] <= free_index;
+          end else if (leave[b]) begin
+            chain_first[b] <= first_next[b];
+          end
+        end else if (leave[b]) begin
+          if (chain_first[b] == chain_last[b])
+            chain_valid[b] <= 1'b0;
+          else
+            chain_first[b] <= first_next[b];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Entries
   // ------------------------------------------------------------------------
   logic [DEPTH-1:0] taken;
+  logic [DEPTH-1:0] link_at;
 
   always_comb begin
-    taken = expire;
-    for (int b = 0; b < BANKS; b++)
-      if (start[b])
-        taken = taken | chosen[b];
+    taken   = '0;
+    link_at = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (leave[b])
+        taken = taken | first_at[b];
+      for (int i = 0; i < DEPTH; i++)
+        if (candidate_valid && candidate_bank == BANK_W'(b) && chain_valid[b] && chain_last[b] == INDEX_W'(i))
+          link_at[i] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (!reset_n) begin
         entry_valid[i]    <= 1'b0;
+        entry_expired[i]  <= 1'b0;
         entry_position[i] <= '0;
         entry_key[i]      <= '0;
-      end else if (insert_at[i]) begin
-        entry_valid[i]    <= 1'b1;
-        entry_position[i] <= candidate_position;
-        entry_key[i]      <= candidate_key;
-      end else if (taken[i]) begin
-        entry_valid[i]    <= 1'b0;
+        entry_next[i]     <= '0;
+      end else begin
+        if (insert_at[i]) begin
+          entry_valid[i]    <= 1'b1;
+          entry_expired[i]  <= candidate_position == expiry_next;
+          entry_position[i] <= candidate_position;
+          entry_key[i]      <= candidate_key;
+        end else begin
+          if (taken[i])
+            entry_valid[i] <= 1'b0;
+          if (entry_position[i] == expiry_next)
+            entry_expired[i] <= 1'b1;
+        end
+        if (link_at[i])
+          entry_next[i] <= free_index;
       end
     end
   end
 
   // ------------------------------------------------------------------------
-  // Ring pointers
+  // Fill
   // ------------------------------------------------------------------------
-  logic               advance;
-  logic [COUNT_W-1:0] used_next;
-
-  logic tail_valid;
+  // The fill count leaves out this cycle's departures, so it can only run
+  // high, which is safe for the back-pressure.
+  logic [COUNT_W-1:0] departures;
 
   always_comb begin
-    tail_valid = 1'b0;
-    for (int i = 0; i < DEPTH; i++)
-      if (tail_index == INDEX_W'(i))
-        tail_valid = entry_valid[i];
-
-    advance   = (used != '0) & ~tail_valid;
-    used_next = used + COUNT_W'(insert) - COUNT_W'(advance);
-    near_full = used_next > COUNT_W'(FILL_LIMIT);
+    departures = '0;
+    for (int b = 0; b < BANKS; b++)
+      departures = departures + COUNT_W'(leave[b]);
+    near_full = (used + COUNT_W'(candidate_valid)) > COUNT_W'(FILL_LIMIT);
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_index <= '0;
-      tail_index  <= '0;
-      used        <= '0;
-    end else begin
-      used <= used_next;
-      if (insert)
-        write_index <= (write_index == INDEX_W'(DEPTH - 1)) ? '0 : write_index + 1'b1;
-      if (advance)
-        tail_index <= (tail_index == INDEX_W'(DEPTH - 1)) ? '0 : tail_index + 1'b1;
-    end
+    if (!reset_n)
+      used <= '0;
+    else
+      used <= used + COUNT_W'(candidate_valid) - departures;
   end
 
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_clear_queue_room: assert property (@(posedge clk) disable iff (!reset_n) insert |-> used < COUNT_W'(DEPTH));
+  a_clear_queue_room: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |-> used < COUNT_W'(DEPTH));
+
+  a_clear_spacing: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |=> !candidate_valid);
 
   a_expiry_position: assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY);
+
+  a_fill_count: assert property (@(posedge clk) disable iff (!reset_n) used == COUNT_W'($countones(entry_valid)));
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     a_insert_free: assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);
 
-    a_expire_flag: assert property (@(posedge clk) disable iff (!reset_n) expire[i] == (entry_valid[i] && entry_position[i] == expiry_position));
+    a_expired_flag: assert property (@(posedge clk) disable iff (!reset_n)
+      entry_valid[i] |-> entry_expired[i] == ((write_position - entry_position[i]) > POS_W'(SLOTS)));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_chosen_bank: assert property (@(posedge clk) disable iff (!reset_n) chosen_live[b] |-> chosen_position[b][BANK_W-1:0] == BANK_W'(b));
+    a_chain_first_valid: assert property (@(posedge clk) disable iff (!reset_n) chain_valid[b] |-> (first_at[b] & entry_valid) != '0);
+
+    a_chain_bank: assert property (@(posedge clk) disable iff (!reset_n) chain_valid[b] |-> first_position[b][BANK_W-1:0] == BANK_W'(b));
 
     a_clear_not_append: assert property (@(posedge clk) disable iff (!reset_n) clear_access[b] |-> !append_busy[b]);
 

@@ -30,8 +30,6 @@ module cfe_log_control
   output logic [LANE_COUNT-1:0]           ret_lapped
 );
 
-  localparam logic [POS_W-1:0] LAP_DISTANCE = POS_W'(SLOTS);
-
   // upd_ready high in one cycle promises that a strobe on upd_valid two cycles
   // later is taken, so the strobe itself loads without a handshake.
   assign load = upd_valid;
@@ -65,26 +63,44 @@ module cfe_log_control
   // ------------------------------------------------------------------------
   // Lapped compare at grant
   // ------------------------------------------------------------------------
+  // The compare of every front is registered on its own and joined with the
+  // grant a cycle later, to keep it off the grant path.
+  // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
+  // slot borrow selects between two 4-bit lap differences, so no carry runs
+  // through all 15 bits.
+  function automatic logic is_lapped(input logic [POS_W-1:0] reference, input logic [POS_W-1:0] position);
+    logic [LAP_W-1:0] lap_gap;
+    logic             borrow;
+    logic             same_slot;
+    lap_gap   = reference[POS_W-1:SLOT_W] - position[POS_W-1:SLOT_W];
+    borrow    = reference[SLOT_W-1:0] < position[SLOT_W-1:0];
+    same_slot = reference[SLOT_W-1:0] == position[SLOT_W-1:0];
+    if (borrow)
+      is_lapped = lap_gap != LAP_W'(1);
+    else
+      is_lapped = (lap_gap != '0) & ((lap_gap != LAP_W'(1)) | ~same_slot);
+  endfunction
+
   logic [LANE_COUNT-1:0] lapped;
+  logic [LANE_COUNT-1:0] lapped_q;
   logic [LANE_COUNT-1:0] granted;
-  logic [LANE_COUNT-1:0] granted_lapped;
 
   always_comb begin
     for (int l = 0; l < LANE_COUNT; l++)
-      lapped[l] = (write_position - front_position[l*POS_W +: POS_W]) > LAP_DISTANCE;
+      lapped[l] = is_lapped(write_position, front_position[l*POS_W +: POS_W]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      granted        <= '0;
-      granted_lapped <= '0;
-      ret_valid      <= '0;
-      ret_lapped     <= '0;
+      granted    <= '0;
+      lapped_q   <= '0;
+      ret_valid  <= '0;
+      ret_lapped <= '0;
     end else begin
-      granted        <= lane_grant;
-      granted_lapped <= lane_grant & lapped;
-      ret_valid      <= granted;
-      ret_lapped     <= granted_lapped;
+      granted    <= lane_grant;
+      lapped_q   <= lapped;
+      ret_valid  <= granted;
+      ret_lapped <= granted & lapped_q;
     end
   end
 
