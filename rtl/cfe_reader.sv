@@ -292,30 +292,30 @@ module cfe_reader
   // With the send cursor moving only forward, the records of a subscriber
   // leave in increasing position order, restarting at each marker.
   a_record_order : assert property (
-    @(posedge clk) disable iff (!rst_n_q)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1)
     (rec_valid && rec_type != TYPE_RESYNC) |-> send_cursor[rec_sub] == rec_pos + POS_W'(1)
   );
 
   a_marker_position : assert property (
-    @(posedge clk) disable iff (!rst_n_q)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1)
     (rec_valid && rec_type == TYPE_RESYNC) |-> send_cursor[rec_sub] == rec_pos && issue_cursor[rec_sub] == rec_pos
   );
 
   // One marker a lap: a marker needs the pending flag, which it clears,
   // and only a lap sets it.
   a_marker_clears_pending : assert property (
-    @(posedge clk) disable iff (!rst_n_q)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1)
     (rec_valid && rec_type == TYPE_RESYNC) |-> !marker_pending[rec_sub]
   );
 
   a_marker_needs_pending : assert property (
-    @(posedge clk) disable iff (!rst_n_q)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1)
     marker_grant |-> marker_pending[marker_sub] && credit_ok[marker_sub]
   );
 
   // Only enabled subscribers are selected for output
   a_marker_enabled : assert property (
-    @(posedge clk) disable iff (!rst_n_q)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1)
     marker_grant |-> enabled[marker_sub]
   );
 
@@ -335,12 +335,12 @@ module cfe_reader
     end
 
     a_lane_enabled : assert property (
-      @(posedge clk) disable iff (!rst_n_q)
+      @(posedge clk) disable iff (rst_n_q !== 1'b1)
       lane_grant[l] |-> enabled[lane_sub[l]]
     );
 
     a_lane_latency : assert property (
-      @(posedge clk) disable iff (!rst_n_q)
+      @(posedge clk) disable iff (rst_n_q !== 1'b1)
       (lane_fresh[l] && lane_request[l] && sole_request && lane_confirm[l])
         |=> rec_valid && rec_sub == $past(lane_sub[l]) && rec_data[WORD_W-2:0] == $past(lane_word[l])
     );

@@ -112,17 +112,17 @@ module cfe_reader_buffer #(
   // Assertions
   // ==========================================================================
   a_no_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     write |-> count_q < COUNT_W'(DEPTH)
   );
 
   a_pop_only_entries : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid
   );
 
   a_live_is_newest : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     live_q |-> count_q != '0 && live_index_q == tail_q - INDEX_W'(1)
   );
 

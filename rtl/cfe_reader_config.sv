@@ -182,7 +182,7 @@ module cfe_reader_config
   // Assertions
   // ==========================================================================
   a_row_beats_in_order : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (row_beat && beat_q != 2'd0) |-> $past(row_beat) && $past(beat_q) == beat_q - 2'd1
   );
 

@@ -408,28 +408,28 @@ module cfe_reader_lane
   // Assertions
   // ==========================================================================
   a_reserved_bound : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     reserved_q <= RESERVE_W'(DEPTH) && count <= reserved_q
   );
 
   a_return_expected : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid_q |-> reserved_q > count
   );
 
   // Cycle 5 to cycle 6 with an empty buffer
   a_empty_buffer_bypass : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (in_valid_q && count == '0) |=> head_live && head_valid
   );
 
   a_one_pending_request : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pending_q |-> !issue && !req_valid_q
   );
 
   a_grant_requested : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     out_grant |-> out_request
   );
 

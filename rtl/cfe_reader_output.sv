@@ -120,7 +120,7 @@ module cfe_reader_output
   // Assertions
   // ==========================================================================
   a_one_grant : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(grant)
   );
 

@@ -204,32 +204,32 @@ module cfe_reader_subscriber
   // Assertions
   // ==========================================================================
   a_credit_at_send : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (send || marker) |-> outstanding_q < limit_q
   );
 
   a_credit_flag : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     credit_ok_q == (outstanding_q < limit_q)
   );
 
   a_send_cursor_forward : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (send_next != send_q) |-> (send_next == send_q + POS_W'(1) || turn_on || marker)
   );
 
   a_no_send_at_restart : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     restart |-> !send
   );
 
   a_marker_pending : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     marker |-> pending_q && enabled_q
   );
 
   a_one_event_source : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     marker |-> !send && !advance && !restart && !lap_result && !issue
   );
 
