@@ -27,13 +27,18 @@ Run  Level       RTL       Stage reached    WNS      TNS       Hold  Overflow   
 11   cfe_log     cc1eda0   global route     -1124.8  -681,466  23    11 edges     none  63,009
 12   cfe_reader  cc1eda0   placement        -0.1     0         -4    none         none  12,440
 13   cfe_top     cc1eda0   placement        -183.9   -8,517    -7    none         none  196,276
+14   cfe_log     fb5ad92   placement        -51.6    -10,299   1     none         none  63,047
+15   cfe_reader  fb5ad92   placement        -0.1     0         -4    none         none  12,440
 ===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
 period rounded up, which the limits ask for) and the top's scan port
 constraints of ``top_scan_ports.rst``. Run 13's worst ends are the
 records of the north-east reader crossing the south-east reader and the
-configuration bus to the far reader; they are not yet diagnosed. Run 2 allowed SLVT in every repair and ended with 40% SLVT, over the cap
+configuration bus to the far reader; they are not yet diagnosed. Runs 14
+and 15 come from the CI script; early sign-off on both partitions passes
+lock, placement, exceptions and constrained, and fails only sdc, for want
+of port entries in the partitions' sign-off configurations. Run 2 allowed SLVT in every repair and ended with 40% SLVT, over the cap
 (see ``slvt_cap.rst``). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
