@@ -80,7 +80,7 @@ def read_def(path):
         elif section == "PINS":
             match = re.match(r"\s*- (\S+) \+ NET", line)
             if match:
-                pin = match.group(1)
+                pin = None if "USE POWER" in line or "USE GROUND" in line else match.group(1)
             match = re.search(r"LAYER (\S+)", line)
             if match and pin:
                 design["pins"].setdefault(pin, {})["layer"] = match.group(1)
