@@ -75,7 +75,8 @@ module cfe_log
   logic [POS_W-1:0]            append_position;
   logic [LANE_COUNT-1:0]       front_valid;
   logic [LANE_COUNT*POS_W-1:0] front_position;
-  logic [LANE_COUNT*SLOT_W-1:0] front_slot;
+  logic [LANE_COUNT*BANKS-1:0] front_request;
+  logic [LANE_COUNT*ROW_W-1:0] front_row;
   logic [LANE_COUNT-1:0]       lane_grant;
 
   cfe_log_control #(
@@ -111,10 +112,11 @@ module cfe_log
       .pop            (lane_grant[l]),
       .front_valid    (front_valid[l]),
       .front_position (front_position[l*POS_W +: POS_W]),
+      .front_request  (front_request[l*BANKS +: BANKS]),
       .hold           (req_hold[l])
     );
 
-    assign front_slot[l*SLOT_W +: SLOT_W] = front_position[l*POS_W +: SLOT_W];
+    assign front_row[l*ROW_W +: ROW_W] = front_position[l*POS_W + BANK_W +: ROW_W];
   end
 
   // ------------------------------------------------------------------------
@@ -184,8 +186,8 @@ module cfe_log
     .key              (key),
     .append_valid     (append_valid),
     .append_position  (append_position),
-    .front_valid      (front_valid),
-    .front_slot       (front_slot),
+    .front_request    (front_request),
+    .front_row        (front_row),
     .lane_grant       (lane_grant),
     .clear_access     (clear_access),
     .clear_write      (clear_write),
@@ -215,8 +217,8 @@ module cfe_log
       .level_in     (upd_record[k*LEVEL_W +: LEVEL_W]),
       .assign_valid (assign_valid),
       .assign_slot  (write_position[SLOT_W-1:0]),
-      .front_valid  (front_valid),
-      .front_slot   (front_slot),
+      .front_request (front_request),
+      .front_row    (front_row),
       .clear_busy   (clear_access),
       .lane_level   (lane_level)
     );
@@ -233,10 +235,10 @@ module cfe_log
   // clear holds that bank.
   function automatic logic front_alone(input int lane);
     logic [BANK_W-1:0] bank;
-    bank        = front_slot[lane*SLOT_W +: BANK_W];
+    bank        = front_position[lane*POS_W +: BANK_W];
     front_alone = front_valid[lane] & ~clear_access[bank] & ~(append_valid & (append_position[BANK_W-1:0] == bank));
     for (int other = 0; other < LANE_COUNT; other++)
-      if (other != lane && front_valid[other] && front_slot[other*SLOT_W +: BANK_W] == bank)
+      if (other != lane && front_valid[other] && front_position[other*POS_W +: BANK_W] == bank)
         front_alone = 1'b0;
   endfunction
 

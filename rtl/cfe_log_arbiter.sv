@@ -9,24 +9,34 @@ module cfe_log_arbiter
   input  logic                            clk,
   input  logic                            reset_n,
 
-  input  logic [LANE_COUNT-1:0]           front_valid,
-  input  logic [LANE_COUNT*SLOT_W-1:0]    front_slot,
+  input  logic [LANE_COUNT*BANKS-1:0]     front_request,
+  input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
   input  logic [BANKS-1:0]                bank_busy,
 
   output logic [BANKS-1:0]                bank_read,
   output logic [BANKS*ROW_W-1:0]          bank_row,
-  output logic [LANE_COUNT-1:0]           lane_grant
+  output logic [LANE_COUNT-1:0]           lane_grant,
+  output logic [LANE_COUNT*BANK_W-1:0]    lane_bank
 );
 
   localparam int POINTER_W = (LANE_COUNT > 1) ? $clog2(LANE_COUNT) : 1;
 
-  logic [BANK_W-1:0] front_bank [LANE_COUNT];
-  logic [ROW_W-1:0]  front_row  [LANE_COUNT];
+  // request[b][l]: the front of lane l names bank b
+  logic [BANKS-1:0][LANE_COUNT-1:0] request;
+  logic [LANE_COUNT-1:0]            front_valid;
+  logic [ROW_W-1:0]                 row [LANE_COUNT];
 
   always_comb begin
     for (int l = 0; l < LANE_COUNT; l++) begin
-      front_bank[l] = front_slot[l*SLOT_W +: BANK_W];
-      front_row[l]  = front_slot[l*SLOT_W + BANK_W +: ROW_W];
+      for (int b = 0; b < BANKS; b++)
+        request[b][l] = front_request[l*BANKS + b];
+      front_valid[l] = |front_request[l*BANKS +: BANKS];
+      row[l]         = front_row[l*ROW_W +: ROW_W];
+
+      lane_bank[l*BANK_W +: BANK_W] = '0;
+      for (int b = 0; b < BANKS; b++)
+        if (front_request[l*BANKS + b])
+          lane_bank[l*BANK_W +: BANK_W] = lane_bank[l*BANK_W +: BANK_W] | BANK_W'(b);
     end
   end
 
@@ -34,8 +44,8 @@ module cfe_log_arbiter
   // Rotating priority
   // ------------------------------------------------------------------------
   // The lane at the pointer ranks first and the pointer moves every cycle,
-  // so a waiting front ranks first within LANE_COUNT cycles. Every copy
-  // counts from the same reset.
+  // so a waiting front ranks first once in every LANE_COUNT cycles. Every
+  // copy counts from the same reset.
   logic [POINTER_W-1:0] pointer;
 
   always_ff @(posedge clk) begin
@@ -64,7 +74,7 @@ module cfe_log_arbiter
   // Pick
   // ------------------------------------------------------------------------
   // A front is picked unless a front that ranks before it names the same bank
-  // and another slot. The picked fronts of a bank therefore share one slot,
+  // and another row. The picked fronts of a bank therefore share one slot,
   // and all of them take that one read, because the crossbar can steer one
   // bank to several lanes.
   logic [LANE_COUNT-1:0][LANE_COUNT-1:0] conflict;
@@ -73,28 +83,29 @@ module cfe_log_arbiter
   always_comb begin
     for (int l = 0; l < LANE_COUNT; l++) begin
       for (int j = 0; j < LANE_COUNT; j++)
-        conflict[l][j] = front_valid[j] & (front_bank[j] == front_bank[l]) & (front_row[j] != front_row[l]);
+        conflict[l][j] = (|(front_request[l*BANKS +: BANKS] & front_request[j*BANKS +: BANKS])) & (row[j] != row[l]);
       pick[l]       = front_valid[l] & ~|(conflict[l] & ahead[l]);
-      lane_grant[l] = pick[l] & ~bank_busy[front_bank[l]];
+      lane_grant[l] = pick[l] & ~|(front_request[l*BANKS +: BANKS] & bank_busy);
     end
   end
 
   // ------------------------------------------------------------------------
   // Bank ports
   // ------------------------------------------------------------------------
-  logic [BANKS-1:0] bank_request;
+  // The row comes from the first-ranked front of each bank, which is always
+  // picked. Ranking by bank alone needs no row compare, which keeps the
+  // macro address path short.
+  logic [BANKS-1:0][LANE_COUNT-1:0] first;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_request[b]              = 1'b0;
-      bank_row[b*ROW_W +: ROW_W]   = '0;
+      bank_row[b*ROW_W +: ROW_W] = '0;
       for (int l = 0; l < LANE_COUNT; l++) begin
-        if (front_valid[l] && front_bank[l] == BANK_W'(b))
-          bank_request[b] = 1'b1;
-        if (pick[l] && front_bank[l] == BANK_W'(b))
-          bank_row[b*ROW_W +: ROW_W] = bank_row[b*ROW_W +: ROW_W] | front_row[l];
+        first[b][l] = request[b][l] & ~|(request[b] & ahead[l]);
+        if (first[b][l])
+          bank_row[b*ROW_W +: ROW_W] = bank_row[b*ROW_W +: ROW_W] | row[l];
       end
-      bank_read[b] = bank_request[b] & ~bank_busy[b];
+      bank_read[b] = (request[b] != '0) & ~bank_busy[b];
     end
   end
 
@@ -102,24 +113,24 @@ module cfe_log_arbiter
   // Assertions
   // ------------------------------------------------------------------------
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_grant_at_front: assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> front_valid[l]);
+    a_one_bank: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(front_request[l*BANKS +: BANKS]));
 
-    a_busy_bank_idle: assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> !bank_busy[front_bank[l]]);
+    a_busy_bank_idle: assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
 
     a_first_served: assert property (@(posedge clk) disable iff (!reset_n)
-      front_valid[l] && pointer == POINTER_W'(l) && !bank_busy[front_bank[l]] |-> lane_grant[l]);
+      front_valid[l] && pointer == POINTER_W'(l) && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
 
     for (genvar j = 0; j < LANE_COUNT; j++) begin : g_pair
       if (j != l) begin : g_other
         a_one_slot: assert property (@(posedge clk) disable iff (!reset_n)
-          lane_grant[l] && lane_grant[j] && front_bank[l] == front_bank[j] |-> front_row[l] == front_row[j]);
+          lane_grant[l] && lane_grant[j] && front_request[l*BANKS +: BANKS] == front_request[j*BANKS +: BANKS] |-> row[l] == row[j]);
       end
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     a_bank_served: assert property (@(posedge clk) disable iff (!reset_n)
-      bank_read[b] |-> (lane_grant & front_valid) != '0);
+      bank_read[b] |-> (lane_grant & first[b]) == first[b] && $onehot(first[b]));
   end
 
 endmodule

@@ -50,7 +50,6 @@ module cfe_log_clear
   logic [POS_W-1:0]   entry_position [DEPTH];
   logic [KEY_W-1:0]   entry_key      [DEPTH];
   logic [INDEX_W-1:0] entry_next     [DEPTH];
-  logic [COUNT_W-1:0] used;
 
   logic [BANK_W-1:0]  candidate_bank;
 
@@ -282,22 +281,15 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Fill
   // ------------------------------------------------------------------------
-  // The fill count leaves out this cycle's departures, so it can only run
-  // high, which is safe for the back-pressure.
-  logic [COUNT_W-1:0] departures;
+  // The count leaves out this cycle's departures, so it can only run high,
+  // which is safe for the back-pressure.
+  logic [COUNT_W-1:0] used;
 
   always_comb begin
-    departures = '0;
-    for (int b = 0; b < BANKS; b++)
-      departures = departures + COUNT_W'(leave[b]);
+    used = '0;
+    for (int i = 0; i < DEPTH; i++)
+      used = used + COUNT_W'(entry_valid[i]);
     near_full = (used + COUNT_W'(candidate_valid)) > COUNT_W'(FILL_LIMIT);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      used <= '0;
-    else
-      used <= used + COUNT_W'(candidate_valid) - departures;
   end
 
   // ------------------------------------------------------------------------
@@ -308,8 +300,6 @@ module cfe_log_clear
   a_clear_spacing: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |=> !candidate_valid);
 
   a_expiry_position: assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY);
-
-  a_fill_count: assert property (@(posedge clk) disable iff (!reset_n) used == COUNT_W'($countones(entry_valid)));
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     a_insert_free: assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);

@@ -63,8 +63,6 @@ module cfe_log_control
   // ------------------------------------------------------------------------
   // Lapped compare at grant
   // ------------------------------------------------------------------------
-  // The compare of every front is registered on its own and joined with the
-  // grant a cycle later, to keep it off the grant path.
   // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
   // slot borrow selects between two 4-bit lap differences, so no carry runs
   // through all 15 bits.
@@ -81,26 +79,26 @@ module cfe_log_control
       is_lapped = (lap_gap != '0) & ((lap_gap != LAP_W'(1)) | ~same_slot);
   endfunction
 
-  logic [LANE_COUNT-1:0] lapped;
-  logic [LANE_COUNT-1:0] lapped_q;
+  // Each lane's front position is registered in the grant cycle and compared
+  // in the next one, against append_position, which then holds the write
+  // position of the grant cycle. So the compare has a cycle of its own.
   logic [LANE_COUNT-1:0] granted;
-
-  always_comb begin
-    for (int l = 0; l < LANE_COUNT; l++)
-      lapped[l] = is_lapped(write_position, front_position[l*POS_W +: POS_W]);
-  end
+  logic [POS_W-1:0]      granted_position [LANE_COUNT];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       granted    <= '0;
-      lapped_q   <= '0;
       ret_valid  <= '0;
       ret_lapped <= '0;
+      for (int l = 0; l < LANE_COUNT; l++)
+        granted_position[l] <= '0;
     end else begin
-      granted    <= lane_grant;
-      lapped_q   <= lapped;
-      ret_valid  <= granted;
-      ret_lapped <= granted & lapped_q;
+      granted   <= lane_grant;
+      ret_valid <= granted;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        granted_position[l] <= front_position[l*POS_W +: POS_W];
+        ret_lapped[l]       <= granted[l] & is_lapped(append_position, granted_position[l]);
+      end
     end
   end
 

@@ -19,8 +19,8 @@ module cfe_log_header
   input  logic [POS_W-1:0]                append_position,
 
   // Lane queue fronts
-  input  logic [LANE_COUNT-1:0]           front_valid,
-  input  logic [LANE_COUNT*SLOT_W-1:0]    front_slot,
+  input  logic [LANE_COUNT*BANKS-1:0]    front_request,
+  input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
   output logic [LANE_COUNT-1:0]           lane_grant,
 
   // Clears
@@ -96,18 +96,20 @@ module cfe_log_header
   // ------------------------------------------------------------------------
   logic [BANKS-1:0]            bank_read;
   logic [BANKS*ROW_W-1:0]      bank_row;
+  logic [LANE_COUNT*BANK_W-1:0] lane_bank;
 
   cfe_log_arbiter #(
     .LANE_COUNT (LANE_COUNT)
   ) u_arbiter (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .front_valid (front_valid),
-    .front_slot  (front_slot),
-    .bank_busy   (append_busy | clear_access),
-    .bank_read   (bank_read),
-    .bank_row    (bank_row),
-    .lane_grant  (lane_grant)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .front_request (front_request),
+    .front_row     (front_row),
+    .bank_busy     (append_busy | clear_access),
+    .bank_read     (bank_read),
+    .bank_row      (bank_row),
+    .lane_grant    (lane_grant),
+    .lane_bank     (lane_bank)
   );
 
   // ------------------------------------------------------------------------
@@ -162,7 +164,7 @@ module cfe_log_header
         select_bank[l]  <= '0;
       end else begin
         select_valid[l] <= lane_grant[l];
-        select_bank[l]  <= front_slot[l*SLOT_W +: BANK_W];
+        select_bank[l]  <= lane_bank[l*BANK_W +: BANK_W];
       end
     end
   end

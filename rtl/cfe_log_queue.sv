@@ -13,6 +13,7 @@ module cfe_log_queue
 
   output logic             front_valid,
   output logic [POS_W-1:0] front_position,
+  output logic [BANKS-1:0] front_request,
   output logic             hold
 );
 
@@ -96,11 +97,48 @@ module cfe_log_queue
   assign front_position = entry[0];
 
   // ------------------------------------------------------------------------
+  // Front bank, one-hot
+  // ------------------------------------------------------------------------
+  // The front's bank is kept decoded, and zero while the queue is empty, so
+  // the arbiters start from a register instead of a compare.
+  function automatic logic [BANKS-1:0] bank_of(input logic [BANK_W-1:0] bank);
+    bank_of = BANKS'(1) << bank;
+  endfunction
+
+  logic [BANKS-1:0] request_stay;
+  logic [BANKS-1:0] request_move;
+
+  always_comb begin
+    if (push && open_stay[0])
+      request_stay = bank_of(push_position[BANK_W-1:0]);
+    else
+      request_stay = front_request;
+
+    if (push && open_move[0])
+      request_move = bank_of(push_position[BANK_W-1:0]);
+    else if (filled[1])
+      request_move = bank_of(entry[1][BANK_W-1:0]);
+    else
+      request_move = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      front_request <= '0;
+    else if (pop)
+      front_request <= request_move;
+    else
+      front_request <= request_stay;
+  end
+
+  // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
   a_queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && filled[DEPTH-1]));
 
   a_pop_front: assert property (@(posedge clk) disable iff (!reset_n) pop |-> filled[0]);
+
+  a_front_request: assert property (@(posedge clk) disable iff (!reset_n) front_request == (front_valid ? bank_of(front_position[BANK_W-1:0]) : '0));
 
   a_empty_push_front: assert property (@(posedge clk) disable iff (!reset_n) push && !filled[0] |=> front_valid && front_position == $past(push_position));
 

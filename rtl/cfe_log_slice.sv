@@ -18,8 +18,8 @@ module cfe_log_slice
   input  logic [SLOT_W-1:0]               assign_slot,
 
   // Lane queue fronts and clears
-  input  logic [LANE_COUNT-1:0]           front_valid,
-  input  logic [LANE_COUNT*SLOT_W-1:0]    front_slot,
+  input  logic [LANE_COUNT*BANKS-1:0]    front_request,
+  input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
   input  logic [BANKS-1:0]                clear_busy,
 
   // Lane returns
@@ -74,19 +74,21 @@ module cfe_log_slice
   // ------------------------------------------------------------------------
   logic [BANKS-1:0]            bank_read;
   logic [BANKS*ROW_W-1:0]      bank_row;
+  logic [LANE_COUNT*BANK_W-1:0] lane_bank;
   logic [LANE_COUNT-1:0]       lane_grant;
 
   cfe_log_arbiter #(
     .LANE_COUNT (LANE_COUNT)
   ) u_arbiter (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .front_valid (front_valid),
-    .front_slot  (front_slot),
-    .bank_busy   (append_busy | clear_busy),
-    .bank_read   (bank_read),
-    .bank_row    (bank_row),
-    .lane_grant  (lane_grant)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .front_request (front_request),
+    .front_row     (front_row),
+    .bank_busy     (append_busy | clear_busy),
+    .bank_read     (bank_read),
+    .bank_row      (bank_row),
+    .lane_grant    (lane_grant),
+    .lane_bank     (lane_bank)
   );
 
   // ------------------------------------------------------------------------
@@ -129,7 +131,7 @@ module cfe_log_slice
         select_bank[l]  <= '0;
       end else begin
         select_valid[l] <= lane_grant[l];
-        select_bank[l]  <= front_slot[l*SLOT_W +: BANK_W];
+        select_bank[l]  <= lane_bank[l*BANK_W +: BANK_W];
       end
     end
   end
