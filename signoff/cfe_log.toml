@@ -9,6 +9,51 @@ synth = "build/cfe_log/synth.v"
 def   = "build/cfe_log/final.def"
 gds   = "build/cfe_log/final.gds"
 
+# Port budgets from the latency tables, as the partition budgets derive them
+
+[[timing.port]]
+name       = "clk"
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = "rst_n"
+input_pct  = [0, 35]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "upd_*"
+input_pct  = [0, 55]
+output_pct = [0, 55]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "head*"
+output_pct = [0, 65]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "req_*"
+input_pct  = [0, 40]
+output_pct = [0, 45]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "ret_*"
+output_pct = [0, 30]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cfe_log.func.sdc"]

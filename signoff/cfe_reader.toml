@@ -9,6 +9,73 @@ synth = "build/cfe_reader/synth.v"
 def   = "build/cfe_reader/final.def"
 gds   = "build/cfe_reader/final.gds"
 
+# Port budgets from the latency tables, as the partition budgets derive them
+
+[[timing.port]]
+name       = "clk"
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = "rst_n"
+input_pct  = [0, 35]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "head*"
+input_pct  = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "cfg_*"
+input_pct  = [0, 70]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "ready"
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "req_hold"
+input_pct  = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "req_*"
+output_pct = [0, 65]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "ret_*"
+input_pct  = [0, 75]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "rec_*"
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "cred_*"
+input_pct  = [0, 55]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cfe_reader.func.sdc"]
@@ -20,6 +87,15 @@ sdc  = ["constraints/cfe_reader.shift.sdc"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# The log's macros, for the top's testbench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold   = { scan_en = 0 }

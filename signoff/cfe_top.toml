@@ -9,6 +9,45 @@ synth = "build/cfe_top/synth.v"
 def   = "build/cfe_top/final.def"
 gds   = "build/cfe_top/final.gds"
 
+# Ports the specification's limits leave out, and the shift mode
+
+[[timing.port]]
+name       = "clk"
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = "rst_n"
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "in_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 45]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "cred*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "rec*"
+modes      = ["shift"]
+output_pct = [0, 45]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cfe_top.func.sdc"]
@@ -16,6 +55,20 @@ sdc  = ["constraints/cfe_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cfe_top.shift.sdc"]
+
+# Hardened partitions, with their views from their own layouts
+
+[[macro]]
+name = "cfe_log"
+lef  = "build/cfe_log/cfe_log.lef"
+gds  = "build/cfe_log/final.gds"
+lib  = { slow = "build/cfe_log/cfe_log.SS.lib", typical = "build/cfe_log/cfe_log.TT.lib", fast = "build/cfe_log/cfe_log.FF.lib" }
+
+[[macro]]
+name = "cfe_reader"
+lef  = "build/cfe_reader/cfe_reader.lef"
+gds  = "build/cfe_reader/final.gds"
+lib  = { slow = "build/cfe_reader/cfe_reader.SS.lib", typical = "build/cfe_reader/cfe_reader.TT.lib", fast = "build/cfe_reader/cfe_reader.FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -34,3 +87,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the board's reset is asynchronous and enters only the two-stage synchronizer"
