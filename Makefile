@@ -9,6 +9,7 @@ CORNERS    := SS TT FF
 RTL        := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+-include checks/checks.mk
 
 .PHONY: all flow ci ci-flow sim model signoff early clean FORCE
 .SECONDEXPANSION:
