@@ -135,7 +135,6 @@ module cfe_log
     .key                (key),
     .append_valid       (append_valid),
     .append_position    (append_position),
-    .write_position     (write_position),
     .ready              (table_ready),
     .candidate_valid    (candidate_valid),
     .candidate_position (candidate_position),

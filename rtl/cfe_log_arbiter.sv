@@ -19,8 +19,6 @@ module cfe_log_arbiter
   output logic [LANE_COUNT*BANK_W-1:0]    lane_bank
 );
 
-  localparam int POINTER_W = (LANE_COUNT > 1) ? $clog2(LANE_COUNT) : 1;
-
   // request[b][l]: the front of lane l names bank b
   logic [BANKS-1:0][LANE_COUNT-1:0] request;
   logic [LANE_COUNT-1:0]            front_valid;
@@ -43,31 +41,30 @@ module cfe_log_arbiter
   // ------------------------------------------------------------------------
   // Rotating priority
   // ------------------------------------------------------------------------
-  // The lane at the pointer ranks first and the pointer moves every cycle,
-  // so a waiting front ranks first once in every LANE_COUNT cycles. Every
-  // copy counts from the same reset.
-  logic [POINTER_W-1:0] pointer;
+  // The lane at the one-hot pointer ranks first and the pointer moves every
+  // cycle, so a waiting front ranks first once in every LANE_COUNT cycles.
+  // Every copy counts from the same reset.
+  logic [LANE_COUNT-1:0] pointer;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      pointer <= '0;
-    else if (pointer == POINTER_W'(LANE_COUNT - 1))
-      pointer <= '0;
+      pointer <= LANE_COUNT'(1);
     else
-      pointer <= pointer + 1'b1;
+      pointer <= {pointer[LANE_COUNT-2:0], pointer[LANE_COUNT-1]};
   end
 
-  function automatic int rank(input int lane, input int first);
-    rank = (lane - first + LANE_COUNT) % LANE_COUNT;
-  endfunction
-
-  // ahead[l][j]: lane j ranks before lane l
+  // ahead[l][j]: lane j ranks before lane l, which holds when the pointer
+  // lies after l and not after j, going round
   logic [LANE_COUNT-1:0][LANE_COUNT-1:0] ahead;
 
   always_comb begin
-    for (int l = 0; l < LANE_COUNT; l++)
-      for (int j = 0; j < LANE_COUNT; j++)
-        ahead[l][j] = rank(j, int'(pointer)) < rank(l, int'(pointer));
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      for (int j = 0; j < LANE_COUNT; j++) begin
+        ahead[l][j] = 1'b0;
+        for (int step = 1; step <= (j - l + LANE_COUNT) % LANE_COUNT; step++)
+          ahead[l][j] = ahead[l][j] | pointer[(l + step) % LANE_COUNT];
+      end
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -118,7 +115,7 @@ module cfe_log_arbiter
     a_busy_bank_idle: assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
 
     a_first_served: assert property (@(posedge clk) disable iff (!reset_n)
-      front_valid[l] && pointer == POINTER_W'(l) && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
+      front_valid[l] && pointer[l] && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
 
     for (genvar j = 0; j < LANE_COUNT; j++) begin : g_pair
       if (j != l) begin : g_other
@@ -127,6 +124,8 @@ module cfe_log_arbiter
       end
     end
   end
+
+  a_pointer_one_hot: assert property (@(posedge clk) disable iff (!reset_n) $onehot(pointer));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     a_bank_served: assert property (@(posedge clk) disable iff (!reset_n)

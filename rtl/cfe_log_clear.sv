@@ -7,7 +7,7 @@ module cfe_log_clear
   input  logic                        clk,
   input  logic                        reset_n,
 
-  // New clear from the table, already checked against the write position
+  // New clear from the table
   input  logic                        candidate_valid,
   input  logic [POS_W-1:0]            candidate_position,
   input  logic [KEY_W-1:0]            candidate_key,
@@ -35,9 +35,10 @@ module cfe_log_clear
   localparam int DEPTH      = 24;
   localparam int INDEX_W    = 5;
   localparam int COUNT_W    = 5;
-  // Strobes already taken or promised can add three clears after upd_ready
-  // falls, so the input stops three entries short of full.
-  localparam int FILL_LIMIT = DEPTH - 3;
+  // The fill count is registered, so it misses the clears of strobes from
+  // four cycles back to the one that upd_ready promises, at most four of
+  // them. The input therefore stops four entries short of full.
+  localparam int FILL_LIMIT = DEPTH - 4;
   localparam logic [POS_W-1:0] EXPIRY = POS_W'(SLOTS + 1);
 
   // ------------------------------------------------------------------------
@@ -52,8 +53,28 @@ module cfe_log_clear
   logic [INDEX_W-1:0] entry_next     [DEPTH];
 
   logic [BANK_W-1:0]  candidate_bank;
+  logic               insert;
 
+  // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
+  // slot borrow selects between two 4-bit lap differences, so no carry runs
+  // through all 15 bits.
+  function automatic logic is_lapped(input logic [POS_W-1:0] reference, input logic [POS_W-1:0] position);
+    logic [LAP_W-1:0] lap_gap;
+    logic             borrow;
+    logic             same_slot;
+    lap_gap   = reference[POS_W-1:SLOT_W] - position[POS_W-1:SLOT_W];
+    borrow    = reference[SLOT_W-1:0] < position[SLOT_W-1:0];
+    same_slot = reference[SLOT_W-1:0] == position[SLOT_W-1:0];
+    if (borrow)
+      is_lapped = lap_gap != LAP_W'(1);
+    else
+      is_lapped = (lap_gap != '0) & ((lap_gap != LAP_W'(1)) | ~same_slot);
+  endfunction
+
+  // A previous entry that the write position has already lapped needs no
+  // clear and is not queued.
   assign candidate_bank = candidate_position[BANK_W-1:0];
+  assign insert         = candidate_valid & ~is_lapped(write_position, candidate_position);
 
   // ------------------------------------------------------------------------
   // Free entry, searched a cycle ahead
@@ -73,7 +94,7 @@ module cfe_log_clear
         free_search = free_search | INDEX_W'(i);
 
     for (int i = 0; i < DEPTH; i++)
-      insert_at[i] = candidate_valid & (free_index == INDEX_W'(i));
+      insert_at[i] = insert & (free_index == INDEX_W'(i));
   end
 
   always_ff @(posedge clk) begin
@@ -91,20 +112,25 @@ module cfe_log_clear
   // its slot was reassigned. The match is registered a cycle ahead into a
   // sticky flag, and a flagged entry leaves without a bank access.
   logic [POS_W-1:0]   expiry_position;
+  logic [POS_W-1:0]   expiry_after;
   logic [POS_W-1:0]   expiry_next;
 
+  // expiry_after holds expiry_position + 1, so the next value is a select.
   always_comb begin
     if (assign_valid)
-      expiry_next = expiry_position + 1'b1;
+      expiry_next = expiry_after;
     else
       expiry_next = expiry_position;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       expiry_position <= '0 - EXPIRY;
-    else
-      expiry_position <= expiry_next;
+      expiry_after    <= '0 - EXPIRY + 1'b1;
+    end else if (assign_valid) begin
+      expiry_position <= expiry_after;
+      expiry_after    <= expiry_after + 1'b1;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -216,7 +242,7 @@ module cfe_log_clear
         chain_first[b] <= '0;
         chain_last[b]  <= '0;
       end else begin
-        if (candidate_valid && candidate_bank == BANK_W'(b)) begin
+        if (insert && candidate_bank == BANK_W'(b)) begin
           chain_last[b] <= free_index;
           if (!chain_valid[b] || (leave[b] && chain_first[b] == chain_last[b])) begin
             chain_valid[b] <= 1'b1;
@@ -247,7 +273,7 @@ module cfe_log_clear
       if (leave[b])
         taken = taken | first_at[b];
       for (int i = 0; i < DEPTH; i++)
-        if (candidate_valid && candidate_bank == BANK_W'(b) && chain_valid[b] && chain_last[b] == INDEX_W'(i))
+        if (insert && candidate_bank == BANK_W'(b) && chain_valid[b] && chain_last[b] == INDEX_W'(i))
           link_at[i] = 1'b1;
     end
   end
@@ -281,25 +307,32 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Fill
   // ------------------------------------------------------------------------
-  // The count leaves out this cycle's departures, so it can only run high,
-  // which is safe for the back-pressure.
   logic [COUNT_W-1:0] used;
+  logic [COUNT_W-1:0] valid_count;
 
   always_comb begin
-    used = '0;
+    valid_count = '0;
     for (int i = 0; i < DEPTH; i++)
-      used = used + COUNT_W'(entry_valid[i]);
-    near_full = (used + COUNT_W'(candidate_valid)) > COUNT_W'(FILL_LIMIT);
+      valid_count = valid_count + COUNT_W'(entry_valid[i]);
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      used <= '0;
+    else
+      used <= valid_count;
+  end
+
+  assign near_full = used > COUNT_W'(FILL_LIMIT);
 
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_clear_queue_room: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |-> used < COUNT_W'(DEPTH));
+  a_clear_queue_room: assert property (@(posedge clk) disable iff (!reset_n) insert |-> valid_count < COUNT_W'(DEPTH));
 
   a_clear_spacing: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |=> !candidate_valid);
 
-  a_expiry_position: assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY);
+  a_expiry_position: assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY && expiry_after == expiry_position + 1'b1);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     a_insert_free: assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);

@@ -21,8 +21,11 @@ module cfe_log_queue
 
   // filled is a thermometer code: filled[i] is set while entry i holds a request.
   logic [DEPTH-1:0] filled;
-  logic [DEPTH-1:0] shifted;
   logic [DEPTH-1:0] filled_next;
+  logic [DEPTH-1:0] filled_stay;
+  logic [DEPTH-1:0] filled_move;
+  logic             hold_stay;
+  logic             hold_move;
   logic [DEPTH-1:0] open_stay;
   logic [DEPTH-1:0] open_move;
   logic [POS_W-1:0] entry      [DEPTH];
@@ -37,15 +40,23 @@ module cfe_log_queue
   // Both outcomes are formed first and pop, which comes late from the
   // arbiter, only selects between them.
   always_comb begin
-    if (pop)
-      shifted = filled >> 1;
-    else
-      shifted = filled;
+    if (push) begin
+      filled_stay = {filled[DEPTH-2:0], 1'b1};
+      filled_move = filled;
+    end else begin
+      filled_stay = filled;
+      filled_move = filled >> 1;
+    end
 
-    if (push)
-      filled_next = {shifted[DEPTH-2:0], 1'b1};
+    // A lane that sees hold low loads one more request, which reaches the
+    // queue a cycle later, so hold also counts the request still on its way.
+    hold_stay = filled_stay[2] | (filled_stay[1] & ~hold);
+    hold_move = filled_move[2] | (filled_move[1] & ~hold);
+
+    if (pop)
+      filled_next = filled_move;
     else
-      filled_next = shifted;
+      filled_next = filled_stay;
 
     open_stay = ~filled & {filled[DEPTH-2:0], 1'b1};
     open_move = ~(filled >> 1) & {filled[DEPTH-1:1], 1'b1};
@@ -78,9 +89,10 @@ module cfe_log_queue
       hold   <= 1'b0;
     end else begin
       filled <= filled_next;
-      // A lane that sees hold low loads one more request, which reaches the
-      // queue a cycle later, so hold also counts the request still on its way.
-      hold   <= filled_next[2] | (filled_next[1] & ~hold);
+      if (pop)
+        hold <= hold_move;
+      else
+        hold <= hold_stay;
     end
   end
 

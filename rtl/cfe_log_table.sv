@@ -13,7 +13,6 @@ module cfe_log_table
   input  logic [KEY_W-1:0]  key,
   input  logic              append_valid,
   input  logic [POS_W-1:0]  append_position,
-  input  logic [POS_W-1:0]  write_position,
 
   // Reset clear done
   output logic              ready,
@@ -133,36 +132,13 @@ module cfe_log_table
   // ------------------------------------------------------------------------
   // Clear candidate
   // ------------------------------------------------------------------------
-  // A previous entry that the write position has lapped needs no clear. The
-  // write position cannot move in the next cycle, when the candidate enters
-  // the clear queue, so the check made here still holds there.
-  // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
-  // slot borrow selects between two 4-bit lap differences, so no carry runs
-  // through all 15 bits.
-  function automatic logic is_lapped(input logic [POS_W-1:0] reference, input logic [POS_W-1:0] position);
-    logic [LAP_W-1:0] lap_gap;
-    logic             borrow;
-    logic             same_slot;
-    lap_gap   = reference[POS_W-1:SLOT_W] - position[POS_W-1:SLOT_W];
-    borrow    = reference[SLOT_W-1:0] < position[SLOT_W-1:0];
-    same_slot = reference[SLOT_W-1:0] == position[SLOT_W-1:0];
-    if (borrow)
-      is_lapped = lap_gap != LAP_W'(1);
-    else
-      is_lapped = (lap_gap != '0) & ((lap_gap != LAP_W'(1)) | ~same_slot);
-  endfunction
-
-  logic old_lapped;
-
-  assign old_lapped = is_lapped(write_position, old_entry[POS_W-1:0]);
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       candidate_valid    <= 1'b0;
       candidate_position <= '0;
       candidate_key      <= '0;
     end else begin
-      candidate_valid <= append_valid & old_entry[ENTRY_W-1] & ~old_lapped;
+      candidate_valid <= append_valid & old_entry[ENTRY_W-1];
       if (append_valid) begin
         candidate_position <= old_entry[POS_W-1:0];
         candidate_key      <= key;
