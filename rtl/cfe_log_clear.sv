@@ -39,7 +39,6 @@ module cfe_log_clear
   // four cycles back to the one that upd_ready promises, at most four of
   // them. The input therefore stops four entries short of full.
   localparam int FILL_LIMIT = DEPTH - 4;
-  localparam logic [POS_W-1:0] EXPIRY = POS_W'(SLOTS + 1);
 
   // ------------------------------------------------------------------------
   // Pool
@@ -105,32 +104,19 @@ module cfe_log_clear
   end
 
   // ------------------------------------------------------------------------
-  // Expiry against the write position
+  // Expiry by slot reassignment
   // ------------------------------------------------------------------------
-  // expiry_position trails the write position by 2,049 and moves with it by
-  // one at a time, so each entry matches it exactly once, in the cycle after
-  // its slot was reassigned. The match is registered a cycle ahead into a
-  // sticky flag, and a flagged entry leaves without a bank access.
-  logic [POS_W-1:0]   expiry_position;
-  logic [POS_W-1:0]   expiry_after;
-  logic [POS_W-1:0]   expiry_next;
+  // An entry expires when its slot is given a new position, which overwrites
+  // the entry that it targets, and then leaves without a bank access. This
+  // holds whatever the laps, so a table entry older than 16 laps, whose
+  // lap bits alias the new entry's, can never clear it.
+  logic [DEPTH-1:0] reassigned;
+  logic             candidate_reassigned;
 
-  // expiry_after holds expiry_position + 1, so the next value is a select.
   always_comb begin
-    if (assign_valid)
-      expiry_next = expiry_after;
-    else
-      expiry_next = expiry_position;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      expiry_position <= '0 - EXPIRY;
-      expiry_after    <= '0 - EXPIRY + 1'b1;
-    end else if (assign_valid) begin
-      expiry_position <= expiry_after;
-      expiry_after    <= expiry_after + 1'b1;
-    end
+    for (int i = 0; i < DEPTH; i++)
+      reassigned[i] = assign_valid & (entry_position[i][SLOT_W-1:0] == write_position[SLOT_W-1:0]);
+    candidate_reassigned = assign_valid & (candidate_position[SLOT_W-1:0] == write_position[SLOT_W-1:0]);
   end
 
   // ------------------------------------------------------------------------
@@ -289,13 +275,13 @@ module cfe_log_clear
       end else begin
         if (insert_at[i]) begin
           entry_valid[i]    <= 1'b1;
-          entry_expired[i]  <= candidate_position == expiry_next;
+          entry_expired[i]  <= candidate_reassigned;
           entry_position[i] <= candidate_position;
           entry_key[i]      <= candidate_key;
         end else begin
           if (taken[i])
             entry_valid[i] <= 1'b0;
-          if (entry_position[i] == expiry_next)
+          if (reassigned[i])
             entry_expired[i] <= 1'b1;
         end
         if (link_at[i])
@@ -332,13 +318,11 @@ module cfe_log_clear
 
   a_clear_spacing: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |=> !candidate_valid);
 
-  a_expiry_position: assert property (@(posedge clk) disable iff (!reset_n) expiry_position == write_position - EXPIRY && expiry_after == expiry_position + 1'b1);
-
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     a_insert_free: assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);
 
-    a_expired_flag: assert property (@(posedge clk) disable iff (!reset_n)
-      entry_valid[i] |-> entry_expired[i] == ((write_position - entry_position[i]) > POS_W'(SLOTS)));
+    a_live_not_lapped: assert property (@(posedge clk) disable iff (!reset_n)
+      entry_valid[i] && !entry_expired[i] |-> !is_lapped(write_position, entry_position[i]));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check

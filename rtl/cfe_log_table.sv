@@ -132,13 +132,16 @@ module cfe_log_table
   // ------------------------------------------------------------------------
   // Clear candidate
   // ------------------------------------------------------------------------
+  // An update that lands on the slot of its key's previous entry overwrites
+  // that entry itself, so no clear is made. Its lap bits may equal the old
+  // ones after 16 laps, and the header compare alone would then match.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       candidate_valid    <= 1'b0;
       candidate_position <= '0;
       candidate_key      <= '0;
     end else begin
-      candidate_valid <= append_valid & old_entry[ENTRY_W-1];
+      candidate_valid <= append_valid & old_entry[ENTRY_W-1] & (old_entry[SLOT_W-1:0] != append_position[SLOT_W-1:0]);
       if (append_valid) begin
         candidate_position <= old_entry[POS_W-1:0];
         candidate_key      <= key;
