@@ -253,13 +253,13 @@ module cfe_log
   // A request that enters an empty queue and is alone on its bank returns
   // three cycles after it is presented.
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_uncontended_latency: assert property (@(posedge clk) disable iff (!reset_n)
+    a_uncontended_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       $past(req_valid[l] && !front_valid[l], 3) && $past(front_alone(l), 2) |-> ret_valid[l]);
 
-    a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (!reset_n)
+    a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l] && lane_grant[l] == g_slice[3].u_slice.u_arbiter.lane_grant[l]);
 
-    a_front_copies_agree: assert property (@(posedge clk) disable iff (!reset_n)
+    a_front_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       g_slice[0].u_slice.front_request[l*BANKS +: BANKS] == front_request[l*BANKS +: BANKS]
       && (!front_valid[l] || g_slice[0].u_slice.front_row[l*ROW_W +: ROW_W] == front_row[l*ROW_W +: ROW_W]));
   end

@@ -110,25 +110,25 @@ module cfe_log_arbiter
   // Assertions
   // ------------------------------------------------------------------------
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_one_bank: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(front_request[l*BANKS +: BANKS]));
+    a_one_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(front_request[l*BANKS +: BANKS]));
 
-    a_busy_bank_idle: assert property (@(posedge clk) disable iff (!reset_n) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
+    a_busy_bank_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
 
-    a_first_served: assert property (@(posedge clk) disable iff (!reset_n)
+    a_first_served: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       front_valid[l] && pointer[l] && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
 
     for (genvar j = 0; j < LANE_COUNT; j++) begin : g_pair
       if (j != l) begin : g_other
-        a_one_slot: assert property (@(posedge clk) disable iff (!reset_n)
+        a_one_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
           lane_grant[l] && lane_grant[j] && front_request[l*BANKS +: BANKS] == front_request[j*BANKS +: BANKS] |-> row[l] == row[j]);
       end
     end
   end
 
-  a_pointer_one_hot: assert property (@(posedge clk) disable iff (!reset_n) $onehot(pointer));
+  a_pointer_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot(pointer));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    a_bank_served: assert property (@(posedge clk) disable iff (!reset_n)
+    a_bank_served: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       bank_read[b] |-> (lane_grant & first[b]) == first[b] && $onehot(first[b]));
   end
 

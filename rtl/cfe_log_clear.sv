@@ -314,25 +314,25 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_clear_queue_room: assert property (@(posedge clk) disable iff (!reset_n) insert |-> valid_count < COUNT_W'(DEPTH));
+  a_clear_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert |-> valid_count < COUNT_W'(DEPTH));
 
-  a_clear_spacing: assert property (@(posedge clk) disable iff (!reset_n) candidate_valid |=> !candidate_valid);
+  a_clear_spacing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) candidate_valid |=> !candidate_valid);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    a_insert_free: assert property (@(posedge clk) disable iff (!reset_n) insert_at[i] |-> !entry_valid[i]);
+    a_insert_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert_at[i] |-> !entry_valid[i]);
 
-    a_live_not_lapped: assert property (@(posedge clk) disable iff (!reset_n)
+    a_live_not_lapped: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       entry_valid[i] && !entry_expired[i] |-> !is_lapped(write_position, entry_position[i]));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_chain_first_valid: assert property (@(posedge clk) disable iff (!reset_n) chain_valid[b] |-> (first_at[b] & entry_valid) != '0);
+    a_chain_first_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chain_valid[b] |-> (first_at[b] & entry_valid) != '0);
 
-    a_chain_bank: assert property (@(posedge clk) disable iff (!reset_n) chain_valid[b] |-> first_position[b][BANK_W-1:0] == BANK_W'(b));
+    a_chain_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chain_valid[b] |-> first_position[b][BANK_W-1:0] == BANK_W'(b));
 
-    a_clear_not_append: assert property (@(posedge clk) disable iff (!reset_n) clear_access[b] |-> !append_busy[b]);
+    a_clear_not_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) clear_access[b] |-> !append_busy[b]);
 
-    a_deferred_by_append: assert property (@(posedge clk) disable iff (!reset_n) deferred[b] |-> append_busy[b]);
+    a_deferred_by_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) deferred[b] |-> append_busy[b]);
   end
 
 endmodule

@@ -105,14 +105,14 @@ module cfe_log_control
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_strobe_promised: assert property (@(posedge clk) disable iff (!reset_n) upd_valid |-> $past(upd_ready, 2));
+  a_strobe_promised: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) upd_valid |-> $past(upd_ready, 2));
 
-  a_strobe_spacing: assert property (@(posedge clk) disable iff (!reset_n) upd_valid |=> !upd_valid);
+  a_strobe_spacing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) upd_valid |=> !upd_valid);
 
-  a_append_latency: assert property (@(posedge clk) disable iff (!reset_n) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
+  a_append_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_return_order: assert property (@(posedge clk) disable iff (!reset_n) ret_valid[l] == $past(lane_grant[l], 2));
+    a_return_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ret_valid[l] == $past(lane_grant[l], 2));
   end
 
 endmodule

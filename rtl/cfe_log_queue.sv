@@ -150,12 +150,12 @@ module cfe_log_queue
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && filled[DEPTH-1]));
+  a_queue_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && filled[DEPTH-1]));
 
-  a_pop_front: assert property (@(posedge clk) disable iff (!reset_n) pop |-> filled[0]);
+  a_pop_front: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> filled[0]);
 
-  a_front_request: assert property (@(posedge clk) disable iff (!reset_n) front_request == (front_valid ? bank_of(front_position[BANK_W-1:0]) : '0));
+  a_front_request: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) front_request == (front_valid ? bank_of(front_position[BANK_W-1:0]) : '0));
 
-  a_empty_push_front: assert property (@(posedge clk) disable iff (!reset_n) push && !filled[0] |=> front_valid && front_position == $past(push_position));
+  a_empty_push_front: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push && !filled[0] |=> front_valid && front_position == $past(push_position));
 
 endmodule

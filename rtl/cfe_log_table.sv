@@ -171,14 +171,14 @@ module cfe_log_table
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_table_one_access: assert property (@(posedge clk) disable iff (!reset_n) !(lookup_valid && append_valid));
+  a_table_one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(lookup_valid && append_valid));
 
-  a_table_write_follows: assert property (@(posedge clk) disable iff (!reset_n) lookup_valid |=> append_valid);
+  a_table_write_follows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lookup_valid |=> append_valid);
 
-  a_table_write_after_read: assert property (@(posedge clk) disable iff (!reset_n) append_valid |-> $past(lookup_valid));
+  a_table_write_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) append_valid |-> $past(lookup_valid));
 
-  a_bypass_word: assert property (@(posedge clk) disable iff (!reset_n) append_valid && bypass_hit |-> bypass_word == read_word);
+  a_bypass_word: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) append_valid && bypass_hit |-> bypass_word == read_word);
 
-  a_table_clear_alone: assert property (@(posedge clk) disable iff (!reset_n) !(clearing && (lookup_valid || append_valid)));
+  a_table_clear_alone: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(clearing && (lookup_valid || append_valid)));
 
 endmodule
