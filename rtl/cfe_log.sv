@@ -77,9 +77,6 @@ module cfe_log
   logic [LANE_COUNT*POS_W-1:0] front_position;
   logic [LANE_COUNT*BANKS-1:0] front_request;
   logic [LANE_COUNT*ROW_W-1:0] front_row;
-  logic [LANE_COUNT-1:0]       second_valid;
-  logic [LANE_COUNT*SLOT_W-1:0] push_slot;
-  logic [LANE_COUNT*SLOT_W-1:0] second_slot;
   logic [LANE_COUNT-1:0]       lane_grant;
 
   cfe_log_control #(
@@ -116,13 +113,10 @@ module cfe_log
       .front_valid    (front_valid[l]),
       .front_position (front_position[l*POS_W +: POS_W]),
       .front_request  (front_request[l*BANKS +: BANKS]),
-      .second_valid   (second_valid[l]),
-      .second_slot    (second_slot[l*SLOT_W +: SLOT_W]),
       .hold           (req_hold[l])
     );
 
-    assign front_row[l*ROW_W +: ROW_W]   = front_position[l*POS_W + BANK_W +: ROW_W];
-    assign push_slot[l*SLOT_W +: SLOT_W] = req_pos[l*POS_W +: SLOT_W];
+    assign front_row[l*ROW_W +: ROW_W] = front_position[l*POS_W + BANK_W +: ROW_W];
   end
 
   // ------------------------------------------------------------------------
@@ -222,11 +216,8 @@ module cfe_log
       .level_in     (upd_record[k*LEVEL_W +: LEVEL_W]),
       .assign_valid (assign_valid),
       .assign_slot  (write_position[SLOT_W-1:0]),
-      .push_valid    (req_valid),
-      .push_slot     (push_slot),
-      .front_filled  (front_valid),
-      .second_filled (second_valid),
-      .second_slot   (second_slot),
+      .front_request (front_request),
+      .front_row    (front_row),
       .clear_busy   (clear_access),
       .lane_level   (lane_level)
     );
@@ -258,10 +249,6 @@ module cfe_log
 
     a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l] && lane_grant[l] == g_slice[3].u_slice.u_arbiter.lane_grant[l]);
-
-    a_front_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      g_slice[0].u_slice.front_request[l*BANKS +: BANKS] == front_request[l*BANKS +: BANKS]
-      && (!front_valid[l] || g_slice[0].u_slice.front_row[l*ROW_W +: ROW_W] == front_row[l*ROW_W +: ROW_W]));
   end
 
 endmodule

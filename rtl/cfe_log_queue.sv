@@ -4,19 +4,17 @@
 module cfe_log_queue
   import cfe_pkg::*;
 (
-  input  logic              clk,
-  input  logic              reset_n,
+  input  logic             clk,
+  input  logic             reset_n,
 
-  input  logic              push,
-  input  logic [POS_W-1:0]  push_position,
-  input  logic              pop,
+  input  logic             push,
+  input  logic [POS_W-1:0] push_position,
+  input  logic             pop,
 
-  output logic              front_valid,
-  output logic [POS_W-1:0]  front_position,
-  output logic [BANKS-1:0]  front_request,
-  output logic              second_valid,
-  output logic [SLOT_W-1:0] second_slot,
-  output logic              hold
+  output logic             front_valid,
+  output logic [POS_W-1:0] front_position,
+  output logic [BANKS-1:0] front_request,
+  output logic             hold
 );
 
   localparam int DEPTH = 3;
@@ -107,10 +105,8 @@ module cfe_log_queue
     end
   end
 
-  assign front_valid     = filled[0];
-  assign front_position  = entry[0];
-  assign second_valid    = filled[1];
-  assign second_slot     = entry[1][SLOT_W-1:0];
+  assign front_valid    = filled[0];
+  assign front_position = entry[0];
 
   // ------------------------------------------------------------------------
   // Front bank, one-hot

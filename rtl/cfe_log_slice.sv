@@ -17,14 +17,9 @@ module cfe_log_slice
   input  logic                            assign_valid,
   input  logic [SLOT_W-1:0]               assign_slot,
 
-  // Lane requests and queue state, for the group's own copy of the fronts
-  input  logic [LANE_COUNT-1:0]           push_valid,
-  input  logic [LANE_COUNT*SLOT_W-1:0]    push_slot,
-  input  logic [LANE_COUNT-1:0]           front_filled,
-  input  logic [LANE_COUNT-1:0]           second_filled,
-  input  logic [LANE_COUNT*SLOT_W-1:0]    second_slot,
-
-  // Clears
+  // Lane queue fronts and clears
+  input  logic [LANE_COUNT*BANKS-1:0]    front_request,
+  input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
   input  logic [BANKS-1:0]                clear_busy,
 
   // Lane returns
@@ -75,49 +70,12 @@ module cfe_log_slice
   end
 
   // ------------------------------------------------------------------------
-  // Own copy of the queue fronts
-  // ------------------------------------------------------------------------
-  // The fronts are copied into every record group and popped by the group's
-  // own arbiter copy, so the bank address path starts at a local register
-  // instead of crossing the log. The copy takes the same next value as the
-  // queue's own front: on a pop the second entry or a request arriving into
-  // it, else a request arriving into an empty queue.
-  logic [LANE_COUNT*BANKS-1:0] front_request;
-  logic [LANE_COUNT*ROW_W-1:0] front_row;
-  logic [LANE_COUNT-1:0]       lane_grant;
-
-  function automatic logic [BANKS-1:0] bank_of(input logic [BANK_W-1:0] bank);
-    bank_of = BANKS'(1) << bank;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      if (!reset_n) begin
-        front_request[l*BANKS +: BANKS] <= '0;
-        front_row[l*ROW_W +: ROW_W]     <= '0;
-      end else if (lane_grant[l]) begin
-        if (second_filled[l]) begin
-          front_request[l*BANKS +: BANKS] <= bank_of(second_slot[l*SLOT_W +: BANK_W]);
-          front_row[l*ROW_W +: ROW_W]     <= second_slot[l*SLOT_W + BANK_W +: ROW_W];
-        end else if (push_valid[l]) begin
-          front_request[l*BANKS +: BANKS] <= bank_of(push_slot[l*SLOT_W +: BANK_W]);
-          front_row[l*ROW_W +: ROW_W]     <= push_slot[l*SLOT_W + BANK_W +: ROW_W];
-        end else begin
-          front_request[l*BANKS +: BANKS] <= '0;
-        end
-      end else if (push_valid[l] && !front_filled[l]) begin
-        front_request[l*BANKS +: BANKS] <= bank_of(push_slot[l*SLOT_W +: BANK_W]);
-        front_row[l*ROW_W +: ROW_W]     <= push_slot[l*SLOT_W + BANK_W +: ROW_W];
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------------
   // Own arbiter copy
   // ------------------------------------------------------------------------
   logic [BANKS-1:0]            bank_read;
   logic [BANKS*ROW_W-1:0]      bank_row;
   logic [LANE_COUNT*BANK_W-1:0] lane_bank;
+  logic [LANE_COUNT-1:0]       lane_grant;
 
   cfe_log_arbiter #(
     .LANE_COUNT (LANE_COUNT)
