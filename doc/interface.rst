@@ -117,7 +117,10 @@ and reserved words take no position.
 4.2 Log and conflation
 ----------------------
 
-A position is 15 bits, four lap bits above an 11-bit slot. Appending book
+A position is 15 bits, four lap bits above an 11-bit slot. Positions
+wrap at 32,768, so every order and distance between positions in this
+document is taken modulo 32,768, as the difference of two positions in 15
+bits. Appending book
 update n at slot s overwrites the entry that position n−2,048 left there,
 and clears the valid flag of the previous entry of the same key, if that
 entry is still in the log. An entry becomes readable no more than 9 cycles
@@ -150,9 +153,15 @@ scheduler has no ready and must take every record.
 Each subscriber has a credit limit (0 to 255) and an outstanding count,
 which is the number of records and markers output minus the credit returns
 received. A record or marker is output only while outstanding is below the
-limit. A credit return (``credN_valid`` with ``credN_sub``) decrements the
-count from the next cycle on, and a return while the count is 0 is
-ignored. The count is kept through disable and enable, so the records held
+limit. A credit return (``credN_valid`` with ``credN_sub``) in cycle c
+decrements the count, and the record or marker that it frees can be output
+from cycle c+3. Records and markers are counted from the cycle before they
+are output, so a return in cycle c meets every record output up to cycle
+c+2. A return that finds nothing outstanding by that count is ignored. In
+a bench that counts at the ports, a return in cycle c while nothing is
+outstanding is therefore ignored unless a record or marker of the same
+subscriber is output in cycle c+1 or c+2, and then either outcome is
+allowed. The count is kept through disable and enable, so the records held
 by egress for a subscriber never exceed its limit.
 
 4.5 Laps and resynchronization
@@ -161,11 +170,13 @@ by egress for a subscriber never exceed its limit.
 A subscriber is lapped when the head leads its first unresolved position by
 more than 2,048 positions, or when a read returns an entry that has
 already been overwritten. A lapped subscriber gets exactly one resync
-marker, sent against credit. The marker's position is the head in the
-cycle in which the marker is output, and the subscriber continues from
-there, so all its later records have positions at or above the marker's.
+marker, sent against credit. The marker's position is the reader's head
+when the marker is chosen, which is the number of book updates transferred
+in or before cycle D−6 for a marker output in cycle D. The subscriber
+continues from there, so all its later records have positions at or above
+the marker's.
 While the marker waits for credit, further laps are ignored. A marker can
-follow a subscriber's last output at position p only after more than
+follow a subscriber's last output at position p only after at least
 p+2,049 book updates have been transferred since reset.
 
 Under sustained input at the full rate a reader's lanes read about 1.6
@@ -193,7 +204,8 @@ Enable (record[0]=1)  The cursor is set to the reader's head at that time, with 
 Disable (record[0]=0) No record or marker of the subscriber is output after cycle
                       t+6. A pending marker is cancelled. A later enable starts
                       again at the head.
-Credit limit          Applies to records and markers output in cycle t+6 or later.
+Credit limit          Applies to records and markers output in cycle t+5 or later.
+                      The old limit applies before.
 ====================  ============================================================
 
 5 Reset
@@ -203,11 +215,12 @@ Reset is specified in cycles of ``clk``. ``rst_n`` must be held low for at
 least 16 cycles. Let E be the first rising edge at which ``rst_n`` is
 sampled low and R the first at which it is sampled high again.
 
-- After edge E+4 every register is in its reset state, and ``in_ready`` and
-  every ``recN_valid`` are low until the end of reset.
-- Transfers at edges E to E+4 are discarded. Updates transferred in the 5
-  cycles before E may be lost. Records output between E and E+4 belong to
-  the state before the reset.
+- ``in_ready`` is low from edge E+2 on, so no transfer happens at edge
+  E+3 or later until the end of reset. Words transferred at edges up to
+  E+2, and updates transferred in the 5 cycles before E, may be lost.
+- After edge E+4 every register is in its reset state, and every
+  ``recN_valid`` is low until the end of reset. Records output between E
+  and E+4 belong to the state before the reset.
 - The engine leaves reset at edge R+4. It then clears its latest-slot table
   and interest maps, which takes 256 cycles. Credit returns are ignored
   from E+4 until the clear is done.

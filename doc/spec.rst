@@ -246,9 +246,9 @@ Cycle  Level    Step
 7      reader   record output register drives ``recN_*``
 =====  =======  ==================================================
 
-End to end, an update transferred in cycle 0 can be requested by a lane in
-cycle 5 and output in cycle 12, which is within the 17 cycles that the two
-requirements add up to. The budgets of the partition ports that these
+End to end, an update transferred in cycle 0 is first requested by a lane
+in cycle 6 and output in cycle 13, which is within the 17 cycles that the
+two requirements add up to. The testbench's workload run measures 13. The budgets of the partition ports that these
 paths cross are derived in the *Spoonsful-CFE partition budgets* document.
 
 8 Floorplan

@@ -182,10 +182,13 @@ module cfe_top
 
   // The log's ready promises acceptance two cycles later, which covers a
   // transfer in the next cycle reaching the log one cycle after that.
+  // in_ready falls from the synchronized reset two edges before the rest
+  // of the engine resets, so no word is taken while the logic is in reset.
   assign in_ready_next = ~in_transfer
                        & (row_hold == 2'd0)
                        & log_upd_ready
-                       & (&reader_ready);
+                       & (&reader_ready)
+                       & rst_sync_n;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
