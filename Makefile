@@ -7,11 +7,12 @@ PARTITIONS := cfe_log cfe_reader
 BUILD      := build
 CORNERS    := SS TT FF
 RTL        := $(sort $(wildcard rtl/*.sv))
+PYTHON     := $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 -include checks/checks.mk
 
-.PHONY: all flow ci ci-flow sim model signoff early clean FORCE
+.PHONY: all flow ci ci-flow sim model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -37,7 +38,10 @@ STAGE_place       = 3_pdn.odb flow/scripts/place.tcl
 STAGE_scan_stitch = 4_place.odb flow/scripts/scan_stitch.tcl
 STAGE_repair      = 5_scan_stitch.odb flow/scripts/repair.tcl
 STAGE_detail_place = 6_repair.odb flow/scripts/detail_place.tcl
-STAGE_global_route = 7_place.odb flow/scripts/global_route.tcl
+STAGE_cts          = 7_place.odb flow/scripts/cts.tcl flow/scripts/trunk.tcl
+STAGE_global_route = 8_cts.odb flow/scripts/global_route.tcl
+STAGE_detail_route = 9_global_route.odb flow/scripts/detail_route.tcl
+STAGE_final        = 10_detail_route.odb flow/scripts/final.tcl
 
 # Files of a stage: those of the level's folder get its path
 stage_inputs = $(foreach file,$(STAGE_$(2)),$(if $(findstring /,$(file)),$(file),$(BUILD)/$(1)/$(file))) \
@@ -54,7 +58,8 @@ build_files = $(filter $(BUILD)/%,$(1))
 
 STAGES := synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan_swap.odb pdn:3_pdn.odb \
           place:4_place.odb scan_stitch:5_scan_stitch.odb repair:6_repair.odb \
-          detail_place:7_place.odb global_route:8_global_route.odb
+          detail_place:7_place.odb cts:8_cts.odb global_route:9_global_route.odb \
+          detail_route:10_detail_route.odb final:final.odb
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(call build_files,$(call stage_inputs,$(1),$(2))) FORCE
@@ -68,13 +73,17 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
   $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
 
 $(BUILD)/%/place.def: $(BUILD)/%/7_place.odb ;
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 
 $(BUILD)/cfe_log/group_span.tcl: $(BUILD)/cfe_log/1_floorplan.odb ;
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/7_place.odb))
-$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_global_route.odb))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/8_cts.odb))
+$(foreach level,$(LEVELS),$(eval global-route-$(level): $(BUILD)/$(level)/9_global_route.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.def))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 
 flow: $(foreach level,$(LEVELS),place-$(level))
 
@@ -84,9 +93,23 @@ flow: $(foreach level,$(LEVELS),place-$(level))
 
 $(foreach block,$(PARTITIONS),$(eval $(BUILD)/$(block)/$(block).lef: $(BUILD)/$(block)/$(block).SS.lib ;))
 
+# Views come from the routed database once the partition has one, and
+# from the placed one until then
+VIEW_FROM = $(if $(wildcard $(BUILD)/$(1)/final.odb),final.odb,7_place.odb)
+
 $(foreach block,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval \
-  $(BUILD)/$(block)/$(block).$(corner).lib: $(BUILD)/$(block)/7_place.odb flow/scripts/abstract.tcl ; \
-	$$(call layout_view,$(block),$(corner)))))
+  $(BUILD)/$(block)/$(block).$(corner).lib: $(BUILD)/$(block)/$(call VIEW_FROM,$(block)) flow/scripts/abstract.tcl ; \
+	$$(call layout_view,$(block),$(corner),$(call VIEW_FROM,$(block))))))
+
+# ----------------------------------------------------------------------------
+# GDS, merged from the routed DEF and the cells' layouts
+# ----------------------------------------------------------------------------
+
+GDS_BLOCKS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/scripts/gds.py $$(GDS_BLOCKS_$$*)
+	LEVEL=$* $(PYTHON) flow/scripts/gds.py $(BUILD)/$*/final.def $@ $(GDS_BLOCKS_$*) \
+	  > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pictures, early sign-off and checks
@@ -114,11 +137,19 @@ $(BUILD)/%/check.func.txt: $(BUILD)/%/7_place.odb flow/scripts/check.tcl
 $(BUILD)/%/check.shift.txt: $(BUILD)/%/7_place.odb flow/scripts/check.tcl
 	$(call layout_check,$*,shift)
 
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist of the flow with the RTL
+# ----------------------------------------------------------------------------
+
+LAST_NETLIST = $(BUILD)/$(1)/$(if $(wildcard $(BUILD)/$(1)/final.v),final.v,place.v)
+
+$(foreach level,$(LEVELS),$(eval equiv-$(level): ; $$(call prove,$(level),$(call LAST_NETLIST,$(level)))))
+
 ci-flow:
 	scripts/ci_flow.sh
 
 ci:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; done
 	$(MAKE) ci-flow
 
 # ----------------------------------------------------------------------------
@@ -128,8 +159,7 @@ ci:
 sim:
 	$(call simulate,tb/cfe_tb.f,cfe_tb,1)
 
-model:
-	$(MAKE) -C model
+include model/murphi/model.mk
 
 signoff: flow
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
