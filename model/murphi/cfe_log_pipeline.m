@@ -111,7 +111,7 @@ var
   newest    : array [Key] of Entry;            -- last entry of each key still in the log
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function diff(a : Pos; b : Pos) : Pos;
