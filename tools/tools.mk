@@ -4,7 +4,7 @@
 # gatesyn 0.19.0 synthesizes, laypnr 0.25.0 places and routes, poppy
 # 2026-12-14 simulates and eqcheck 0.14.0 proves netlists equal to the RTL.
 
-THREADS ?= 8
+THREADS ?= 6
 
 # Synthesis of one level: $(call synthesize,LEVEL)
 define synthesize
@@ -19,9 +19,9 @@ define layout_stage
 	  { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
-# A partition's timing view at one corner: $(call layout_view,LEVEL,CORNER)
+# A partition's timing view at one corner: $(call layout_view,LEVEL,CORNER,CHECKPOINT)
 define layout_view
-	LEVEL=$(1) RUN_DIR=$(BUILD)/$(1) CORNER=$(2) laypnr -threads $(THREADS) -no_splash -exit \
+	LEVEL=$(1) RUN_DIR=$(BUILD)/$(1) CORNER=$(2) SOURCE=$(3) laypnr -threads $(THREADS) -no_splash -exit \
 	  flow/scripts/abstract.tcl > $(BUILD)/$(1)/abstract.$(2).log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/abstract.$(2).log; exit 1; }
 endef
@@ -31,9 +31,9 @@ define simulate
 	poppy sim -f $(1) --top $(2) --seed $(3)
 endef
 
-# Equivalence of a level's last netlist with its RTL: $(call prove,LEVEL)
+# Equivalence of a level's last netlist with its RTL: $(call prove,LEVEL,NETLIST)
 define prove
-	eqcheck --config $(BUILD)/$(1)/eqcheck/job.yaml
+	tools/equiv.sh $(1) $(2) $(THREADS)
 endef
 
 # Checks of a placed level in one mode: $(call layout_check,LEVEL,MODE)
