@@ -46,11 +46,36 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL
 set slvt_cap        0.22
 set layout_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_max_skew    25
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Repair margins behind the tree, in ps
+set setup_margin      28
+set hold_margin       5
+
+# Global route capacity held back per layer
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Detailed route, seconds after which a route that does not converge stops
+set route_time_limit 3600
+
 # Site, taps and fillers
 set site        asap7sc7p5t
 set tap_cell    TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Fillers of every flavour, since a row takes those of its neighbours'
+# implant. They go in after routing, so decap cells, whose M1 the router
+# would have to avoid, are left out.
+set filler_cells {}
+foreach vt $vt_list {
+  foreach size {FILLERxp5 FILLER} {
+    lappend filler_cells ${size}_ASAP7_75t_$vt
+  }
+}
 
 # Scan
 set plain_flop  DFFHQNx1_ASAP7_75t_R

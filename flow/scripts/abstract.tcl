@@ -6,14 +6,22 @@
 
 source flow/scripts/load.tcl
 set corner $::env(CORNER)
-read_db $run_dir/7_place.odb
+set source $::env(SOURCE)
+read_db $run_dir/$source
 foreach lib [corner_libs $corner] { read_liberty $lib }
 foreach lib $macro_libs { read_liberty $lib }
 
-# The view goes without the port drivers, which the top's own cells replace
+# The view goes without the port drivers, which the top's own cells
+# replace. Behind the tree its clock is propagated, so that the view
+# carries the partition's insertion delay.
 set ::port_drivers 0
+if {$source ne "7_place.odb"} { set ::clock_tree_built 1 }
 read_constraints
-estimate_parasitics -placement
+if {$source eq "final.odb"} {
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  estimate_parasitics -placement
+}
 
 if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $run_dir/$level.lef }
 write_timing_model -library_name ${level}_$corner $run_dir/$level.$corner.lib

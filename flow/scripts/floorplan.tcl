@@ -31,8 +31,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
 # Pins
+# Pin shapes reach 0.4 um into the die, so that the router can drop its
+# vias to them off the outermost track, where vias to neighbouring pins on
+# the other layer broke spacing.
+set_pin_length -hor_length 0.4 -ver_length 0.4
+
+# A partition's M6 supply straps run out to its side edges, and signal
+# pins beside their ends broke end-of-line spacing. Pins keep 0.4 um off
+# each strap, which stands 0.288 um wide at 0.513 um above the core's
+# bottom and then every M6 pitch, as the grid places it.
+set exclusions {}
+if {$grid_top_layer eq "M6"} {
+  for {set low [expr {$core_margin + 0.513}]} {$low < $die_height} {set low [expr {$low + $m6_pitch}]} {
+    set band "[expr {$low - 0.4}]-[expr {$low + 0.288 + 0.4}]"
+    lappend exclusions -exclude left:$band -exclude right:$band
+  }
+}
+
 place_pins_$level
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v {*}$exclusions
 
 report_design_area
 close_stage 1_floorplan.odb

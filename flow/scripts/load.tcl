@@ -24,6 +24,17 @@ proc read_libs {} {
   foreach block $hardened_blocks { read_liberty build/$block/$block.SS.lib }
 }
 
+# Timing views at the slow and fast corners, from the clock tree on
+proc read_corner_libs {} {
+  global macro_libs hardened_blocks
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach lib [corner_libs $tag] { read_liberty -corner $corner $lib }
+    foreach lib $macro_libs { read_liberty -corner $corner $lib }
+    foreach block $hardened_blocks { read_liberty -corner $corner build/$block/$block.$tag.lib }
+  }
+}
+
 # Constraints and wire values
 proc read_constraints {{mode func}} {
   global level rc_file
@@ -31,12 +42,24 @@ proc read_constraints {{mode func}} {
   source $rc_file
 }
 
-# One stage's checkpoint in, the next one out
-proc open_stage {checkpoint} {
-  global run_dir
+# One stage's checkpoint in, the next one out. Behind the tree both
+# corners are loaded, and the constraints are read once the wires are
+# estimated, since the port budgets then count from the register nearest
+# the mean clock arrival, which an unwired tree would misplace.
+proc open_stage {checkpoint {tree 0}} {
+  global run_dir rc_file
   read_db $run_dir/$checkpoint
-  read_libs
+  if {$tree} {
+    read_corner_libs
+    source $rc_file
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+  } else {
+    read_libs
+  }
   read_constraints
+  if {$tree} { set_wire_rc -clock -layer M5 }
 }
 
 proc close_stage {checkpoint} {
@@ -56,3 +79,22 @@ proc insts_of {pattern} {
 
 proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 proc microns {dbu} { expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+
+# Threshold mix of the logic cells, held under the SLVT cap
+proc write_vt_share {path} {
+  set count(all) 0
+  foreach flavour {R L SL} { set count($flavour) 0 }
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      incr count($flavour)
+      incr count(all)
+    }
+  }
+  set file [open $path w]
+  foreach flavour {R L SL} {
+    puts $file [format "%-3s %7d %6.2f%%" $flavour $count($flavour) [expr {100.0 * $count($flavour) / max(1, $count(all))}]]
+  }
+  close $file
+}
