@@ -177,7 +177,7 @@ module cfe_log
     .LANE_COUNT (LANE_COUNT)
   ) u_header (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .load             (load),
     .key_in           (upd_key),
@@ -210,7 +210,7 @@ module cfe_log
       .LANE_COUNT (LANE_COUNT)
     ) u_slice (
       .clk          (clk),
-      .reset_n      (reset_n),
+      .rst_n        (rst_n),
       .scan_en      (scan_en),
       .load         (load),
       .level_in     (upd_record[k*LEVEL_W +: LEVEL_W]),

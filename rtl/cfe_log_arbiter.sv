@@ -41,28 +41,41 @@ module cfe_log_arbiter
   // ------------------------------------------------------------------------
   // Rotating priority
   // ------------------------------------------------------------------------
-  // The lane at the one-hot pointer ranks first and the pointer moves every
-  // cycle, so a waiting front ranks first once in every LANE_COUNT cycles.
-  // Every copy counts from the same reset.
-  logic [LANE_COUNT-1:0] pointer;
+  // ahead[l][j] is set when lane j ranks before lane l. The lane that ranks
+  // first moves up by one every cycle, which moves the whole matrix one step
+  // along its diagonal, so it is kept in registers and costs no decode. Only
+  // the pairs j < l are stored, since ahead[j][l] is their complement. A
+  // waiting front ranks first once in every LANE_COUNT cycles, and every copy
+  // counts from the same reset.
+  localparam int PAIRS = LANE_COUNT * (LANE_COUNT - 1) / 2;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      pointer <= LANE_COUNT'(1);
-    else
-      pointer <= {pointer[LANE_COUNT-2:0], pointer[LANE_COUNT-1]};
-  end
+  function automatic int pair(input int later, input int earlier);
+    pair = later * (later - 1) / 2 + earlier;
+  endfunction
 
-  // ahead[l][j]: lane j ranks before lane l, which holds when the pointer
-  // lies after l and not after j, going round
+  logic [PAIRS-1:0]                      order;
   logic [LANE_COUNT-1:0][LANE_COUNT-1:0] ahead;
 
   always_comb begin
     for (int l = 0; l < LANE_COUNT; l++) begin
       for (int j = 0; j < LANE_COUNT; j++) begin
-        ahead[l][j] = 1'b0;
-        for (int step = 1; step <= (j - l + LANE_COUNT) % LANE_COUNT; step++)
-          ahead[l][j] = ahead[l][j] | pointer[(l + step) % LANE_COUNT];
+        if (j < l)
+          ahead[l][j] = order[pair(l, j)];
+        else if (j > l)
+          ahead[l][j] = ~order[pair(j, l)];
+        else
+          ahead[l][j] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 1; l < LANE_COUNT; l++) begin
+      for (int j = 0; j < l; j++) begin
+        if (!reset_n)
+          order[pair(l, j)] <= 1'b1;
+        else
+          order[pair(l, j)] <= ahead[l-1][(j + LANE_COUNT - 1) % LANE_COUNT];
       end
     end
   end
@@ -115,7 +128,7 @@ module cfe_log_arbiter
     a_busy_bank_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
 
     a_first_served: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      front_valid[l] && pointer[l] && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
+      front_valid[l] && ahead[l] == '0 && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
 
     for (genvar j = 0; j < LANE_COUNT; j++) begin : g_pair
       if (j != l) begin : g_other
@@ -125,7 +138,15 @@ module cfe_log_arbiter
     end
   end
 
-  a_pointer_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot(pointer));
+  // Exactly one lane ranks first
+  logic [LANE_COUNT-1:0] ranks_first;
+
+  always_comb begin
+    for (int l = 0; l < LANE_COUNT; l++)
+      ranks_first[l] = ahead[l] == '0;
+  end
+
+  a_rank_first: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot(ranks_first));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     a_bank_served: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

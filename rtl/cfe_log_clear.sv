@@ -54,6 +54,29 @@ module cfe_log_clear
   logic [BANK_W-1:0]  candidate_bank;
   logic               insert;
 
+  // Slot compare as a tree of four levels, so no borrow ripples through the
+  // eleven bits.
+  function automatic logic slot_below(input logic [SLOT_W-1:0] reference, input logic [SLOT_W-1:0] slot);
+    logic [15:0] below;
+    logic [15:0] equal;
+    for (int i = 0; i < 16; i++) begin
+      if (i < SLOT_W) begin
+        below[i] = ~reference[i] & slot[i];
+        equal[i] = reference[i] ~^ slot[i];
+      end else begin
+        below[i] = 1'b0;
+        equal[i] = 1'b1;
+      end
+    end
+    for (int step = 1; step < 16; step = step * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * step) begin
+        below[i] = below[i+step] | (equal[i+step] & below[i]);
+        equal[i] = equal[i+step] & equal[i];
+      end
+    end
+    slot_below = below[0];
+  endfunction
+
   // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
   // slot borrow selects between two 4-bit lap differences, so no carry runs
   // through all 15 bits.
@@ -62,7 +85,7 @@ module cfe_log_clear
     logic             borrow;
     logic             same_slot;
     lap_gap   = reference[POS_W-1:SLOT_W] - position[POS_W-1:SLOT_W];
-    borrow    = reference[SLOT_W-1:0] < position[SLOT_W-1:0];
+    borrow    = slot_below(reference[SLOT_W-1:0], position[SLOT_W-1:0]);
     same_slot = reference[SLOT_W-1:0] == position[SLOT_W-1:0];
     if (borrow)
       is_lapped = lap_gap != LAP_W'(1);
@@ -293,20 +316,30 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Fill
   // ------------------------------------------------------------------------
+  // used counts the valid entries of the cycle before. It follows the
+  // inserts and departures registered a cycle earlier, which keeps the
+  // chain logic off its path.
   logic [COUNT_W-1:0] used;
-  logic [COUNT_W-1:0] valid_count;
+  logic               inserted;
+  logic [BANKS-1:0]   departed;
+  logic [COUNT_W-1:0] departures;
 
   always_comb begin
-    valid_count = '0;
-    for (int i = 0; i < DEPTH; i++)
-      valid_count = valid_count + COUNT_W'(entry_valid[i]);
+    departures = '0;
+    for (int b = 0; b < BANKS; b++)
+      departures = departures + COUNT_W'(departed[b]);
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      used <= '0;
-    else
-      used <= valid_count;
+    if (!reset_n) begin
+      inserted <= 1'b0;
+      departed <= '0;
+      used     <= '0;
+    end else begin
+      inserted <= insert;
+      departed <= leave;
+      used     <= used + COUNT_W'(inserted) - departures;
+    end
   end
 
   assign near_full = used > COUNT_W'(FILL_LIMIT);
@@ -314,7 +347,9 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_clear_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert |-> valid_count < COUNT_W'(DEPTH));
+  a_clear_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert |-> !(&entry_valid));
+
+  a_fill_count: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) used == COUNT_W'($countones($past(entry_valid))));
 
   a_clear_spacing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) candidate_valid |=> !candidate_valid);
 

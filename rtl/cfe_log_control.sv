@@ -63,6 +63,29 @@ module cfe_log_control
   // ------------------------------------------------------------------------
   // Lapped compare at grant
   // ------------------------------------------------------------------------
+  // Slot compare as a tree of four levels, so no borrow ripples through the
+  // eleven bits.
+  function automatic logic slot_below(input logic [SLOT_W-1:0] reference, input logic [SLOT_W-1:0] slot);
+    logic [15:0] below;
+    logic [15:0] equal;
+    for (int i = 0; i < 16; i++) begin
+      if (i < SLOT_W) begin
+        below[i] = ~reference[i] & slot[i];
+        equal[i] = reference[i] ~^ slot[i];
+      end else begin
+        below[i] = 1'b0;
+        equal[i] = 1'b1;
+      end
+    end
+    for (int step = 1; step < 16; step = step * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * step) begin
+        below[i] = below[i+step] | (equal[i+step] & below[i]);
+        equal[i] = equal[i+step] & equal[i];
+      end
+    end
+    slot_below = below[0];
+  endfunction
+
   // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
   // slot borrow selects between two 4-bit lap differences, so no carry runs
   // through all 15 bits.
@@ -71,7 +94,7 @@ module cfe_log_control
     logic             borrow;
     logic             same_slot;
     lap_gap   = reference[POS_W-1:SLOT_W] - position[POS_W-1:SLOT_W];
-    borrow    = reference[SLOT_W-1:0] < position[SLOT_W-1:0];
+    borrow    = slot_below(reference[SLOT_W-1:0], position[SLOT_W-1:0]);
     same_slot = reference[SLOT_W-1:0] == position[SLOT_W-1:0];
     if (borrow)
       is_lapped = lap_gap != LAP_W'(1);

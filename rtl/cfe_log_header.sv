@@ -7,7 +7,7 @@ module cfe_log_header
   parameter int LANE_COUNT = READERS * LANES
 ) (
   input  logic                            clk,
-  input  logic                            reset_n,
+  input  logic                            rst_n,
   input  logic                            scan_en,
 
   // Append
@@ -46,6 +46,16 @@ module cfe_log_header
   localparam int KEY_AT    = 9;
   localparam int SEQ_AT    = 21;
   localparam int RETURN_W  = 1 + TYPE_W + KEY_W + SEQ_W;
+
+  // ------------------------------------------------------------------------
+  // Reset
+  // ------------------------------------------------------------------------
+  // The group samples the partition's reset input in a register of its own,
+  // at the same edge as the other groups, so its reset tree stays local.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
 
   // ------------------------------------------------------------------------
   // Key and sequence, held from the input edge to the bank write

@@ -8,7 +8,7 @@ module cfe_log_slice
   localparam int LEVEL_W    = RECORD_W / 4
 ) (
   input  logic                            clk,
-  input  logic                            reset_n,
+  input  logic                            rst_n,
   input  logic                            scan_en,
 
   // Append
@@ -25,6 +25,16 @@ module cfe_log_slice
   // Lane returns
   output logic [LANE_COUNT*LEVEL_W-1:0]   lane_level
 );
+
+  // ------------------------------------------------------------------------
+  // Reset
+  // ------------------------------------------------------------------------
+  // The group samples the partition's reset input in a register of its own,
+  // at the same edge as the other groups, so its reset tree stays local.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
 
   // ------------------------------------------------------------------------
   // Write data, held from the input edge to the bank write
