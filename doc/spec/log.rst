@@ -21,19 +21,22 @@ file.
 ======================  =============================================================
 Module                  Contents
 ======================  =============================================================
-``cfe_log``             reset register, unit connections, partition assertions
-``cfe_log_control``     input strobe, write position, head, lapped compare, return
-                        valid and lapped flags
+``cfe_log``             reset register of the central units, unit connections,
+                        partition assertions
+``cfe_log_control``     input strobe, write position, head and its internal copy,
+                        lapped compare, return valid and lapped flags
 ``cfe_log_queue``       three-entry request queue and hold of one lane, 8 instances
-``cfe_log_arbiter``     bank arbiter with round-robin pointers and shared reads,
-                        one copy in each group
+``cfe_log_arbiter``     bank arbiter with a rotating priority and shared reads, one
+                        copy in each group
 ``cfe_log_table``       latest-slot table, merge, bypass register, clear after reset,
                         clear candidate
-``cfe_log_clear``       24-entry clear queue, header read-modify-write of each bank
-``cfe_log_header``      group H: key and seq input register, eight header macros, its
-                        arbiter copy, which also pops the queues, lane outputs
-``cfe_log_slice``       group Sk: record level input register, eight record macros,
-                        its arbiter copy, lane outputs, 4 instances
+``cfe_log_clear``       24-entry clear queue with one chain per bank, header
+                        read-modify-write of each bank
+``cfe_log_header``      group H: reset register, key and seq input register, eight
+                        header macros, its arbiter copy, which also pops the queues,
+                        lane outputs
+``cfe_log_slice``       group Sk: reset register, record level input register, eight
+                        record macros, its arbiter copy, lane outputs, 4 instances
 ======================  =============================================================
 
 The ports are given in the following table. L is the lane, 0 to 7, and
@@ -120,9 +123,11 @@ Cycle  Step
 =====  ================================================================================
 
 The head follows the write position one cycle later, so in cycle 3 it
-still equals the position being written, and the table and header take the
-position and lap from it. A read of the new entry needs a grant in cycle 7
-or later, which comes after the bank write at the end of cycle 3.
+still equals the position being written. An internal copy of the head
+register gives the table, header and clear logic that position and its
+lap, and the ``head`` port has its register to itself. A read of the new
+entry needs a grant in cycle 7 or later, which comes after the bank write
+at the end of cycle 3.
 
 The previous entry of the key is cleared as section 5 gives. With an idle
 bank its header is read in cycle 6 and written in cycle 7, so a lane read
@@ -140,8 +145,11 @@ K[11:9], then the bypass select, and is merged: K's half becomes {1, new
 position} and the partner's half is kept. The merged word is written back
 at the end of cycle 3 and also loaded into the bypass register, with its
 index K[11:1]. This is the one-cycle path from the registered index read to
-the next index write. The half that held K's old entry, if present, is
-loaded into the clear candidate register with K.
+the next index write. The half that held K's old entry is loaded into the
+clear candidate register with K when it is present and its slot differs
+from the one being written. An update that lands on its key's previous
+slot overwrites that entry itself, and after 16 laps the lap bits of the
+two can be equal, so a clear of it could match the new header.
 
 In cycle 2 the next update compares its index with the bypass register and
 registers the match. When it matches, the bypass word replaces the macro's
@@ -162,32 +170,41 @@ at row 0 with zeros in every cycle, which the clear repeats.
 5.1 Clear queue
 ---------------
 
-A clear candidate {P, K} is kept when the write position W is at most 2,048
-ahead of P (W − P ≤ 2,048, 15-bit modular). Otherwise slot P has already
-been given a new position and the clear is dropped without a bank access.
-Kept clears wait in a ring of 24 entries, each with valid, position and
-key. Each bank takes its own oldest entry, which is the first valid entry
-of that bank from the ring's tail, independently of the other banks, so
-several banks can start a clear in one cycle.
+A clear candidate {P, K} enters the queue in cycle 4 when the write
+position W is at most 2,048 ahead of P (W − P ≤ 2,048, 15-bit modular,
+with the compare of section 6.3). Otherwise slot P has already been given
+a new position and the clear is dropped without a bank access. Kept
+clears wait in 24 shared entries, each with valid, expired, position, key
+and a next pointer. Each bank chains its own entries from its first
+(oldest) to its last through the next pointers, and takes the first of its
+chain independently of the other banks, so several banks can start a
+clear in one cycle. A free entry for the next clear is searched a cycle
+ahead, which is safe because clears arrive at most one every two cycles.
 
-The tail moves past one invalid entry a cycle and the count of used
-entries is the span from tail to write index. A register that trails W by
-2,049 marks each waiting entry in the cycle in which its slot has been
-reassigned, and that entry is then dropped without a bank access.
+A waiting entry expires when its slot is assigned a new position, because
+that append overwrites the entry it targets. The compare is on the 11 slot
+bits alone, so it also holds for a table entry older than 16 laps, whose
+15-bit distance from W has wrapped. An expired entry stays in its chain and
+leaves it without a bank access when it is first, in any cycle.
 
-``upd_ready`` falls when more than 21 entries would be in use. Strobes
-already taken or promised can still add three clears, so 24 entries never
-overflow. If the queue fills that far, the input stops until the clears
-drain, and no clear is lost.
+A registered count of the valid entries, which follows the inserts and
+departures of the cycle before, is compared with 20, and ``upd_ready``
+falls when it is more. The count misses the clears of
+strobes from four cycles back up to the strobe that ``upd_ready``
+promises, which are at most four, so 24 entries never overflow. If the
+queue fills that far, the input stops until the clears drain, and no clear
+is lost.
 
 5.2 Header read-modify-write
 ----------------------------
 
-A bank starts a clear in cycle n+1 when it had an entry waiting in cycle n,
-no clear read or deferred write of its own in cycle n, and no append write
-in cycle n+1, which is known in cycle n from the slot being assigned. The
-entry moves to the bank's in-flight register (row, lap and key) and leaves
-the queue. The steps are given in the following table.
+A bank starts a clear in cycle n when the first entry of its chain is not
+expired, the bank has no clear read or deferred write of its own in cycle
+n, and no append write comes in cycle n+1, which is known in cycle n from
+the slot being assigned. The entry moves to the bank's in-flight register
+(row, lap and key) and leaves the queue. An entry that enters the queue at
+the end of cycle t can start in cycle t+1. The steps are given in the
+following table.
 
 =====  =============================================================================
 Cycle  Step
@@ -225,13 +242,13 @@ In every 16 cycles bank 3 takes one append and 8 clears arrive. The other
 15 cycles serve 7.5 clears, because a clear uses two of them, and one that
 spans the append (read, append, deferred write) still uses only two of its
 own. The queue therefore grows by half an entry every 16 cycles, or by one
-every 16 updates: 292 / 16 = 18.3 entries at the end of the burst. With
-the entry in flight and one invalid entry not yet passed by the tail, at
-most 21 are in use, so ``upd_ready`` stays high and the input keeps its
-full rate. Any update of another key in a 16-cycle window brings that
-window's arrivals to 7 or fewer, so mixing does not make the burst worse.
-After the burst the queue drains at 7.5 clears every 16 cycles, and lanes
-that read bank 3 wait until it is empty, because clears go before lanes.
+every 16 updates: 292 / 16 = 18.3 entries at the end of the burst, so the
+count of valid entries stays at 19 or below, under the limit of 20, and
+``upd_ready`` stays high. The input keeps its full rate. Any update of
+another key in a 16-cycle window brings that window's arrivals to 7 or
+fewer, so mixing does not make the burst worse. After the burst the queue
+drains at 7.5 clears every 16 cycles, and lanes that read bank 3 wait until
+it is empty, because clears go before lanes.
 
 The testbench's bank-burst run (``+test=clear_race``) sends a burst of 256
 bank-3 updates and measures the input rate during it.
@@ -242,16 +259,18 @@ bank-3 updates and measures the input rate during it.
 6.1 Request queues and hold
 ---------------------------
 
-Each lane has a queue of three positions. The request on ``req_valid`` in
-a cycle is written at the end of it, and only the oldest entry, the front,
-competes for its bank. A granted front leaves at the end of its grant
-cycle. ``req_hold`` is a register. A lane may load a new request into its
-request register at the end of any cycle in which ``req_hold`` is low, and
-that request reaches the queue in the next cycle. The hold is therefore
-set when, after the current cycle, two entries are used and the hold was
-low (a request may still be on its way), or all three are used. A request
-loaded while the hold was low is never dropped, and a lane that is granted
-every cycle can request every cycle.
+Each lane has a queue of three positions. The request on ``req_valid`` in a
+cycle is written at the end of it, and only the oldest entry, the front,
+competes for its bank. The front's bank is also kept decoded in a one-hot
+register, zero while the queue is empty, which every arbiter copy reads. A
+granted front leaves at the end of its grant cycle. ``req_hold`` is a
+register. A lane may load a new request into its request register at the
+end of any cycle in which ``req_hold`` is low, and that request reaches the
+queue in the next cycle. The hold is therefore set when, after the current
+cycle, two entries are used and the hold was low (a request may still be on
+its way), or all three are used. A request loaded while the hold was low is
+never dropped, and a lane that is granted every cycle can request every
+cycle.
 
 6.2 Pipeline
 ------------
@@ -265,9 +284,9 @@ Cycle  Step
 0      reader's request register loaded
 1      ``req_valid`` and ``req_pos`` at the log; request written into the lane's queue
 2      request at the front; each group's arbiter copy grants; bank address registered
-       in all five macros; lapped compare against W registered with the grant
+       in all five macros; front position registered for the lapped compare
 3      macro read data; each group selects the granted bank for the lane and loads its
-       output register; ``ret_valid`` and ``ret_lapped`` loaded
+       output register; lapped compare; ``ret_valid`` and ``ret_lapped`` loaded
 4      ``ret_*`` driven; reader's lane input register loaded
 =====  ================================================================================
 
@@ -279,11 +298,14 @@ competes and the path from grant to return is fixed at two cycles.
 ------------------
 
 A read of position c is lapped when W − c > 2,048 (15-bit modular), with W
-taken in the grant cycle. A read granted in cycle 2 of an append reads the
-slot before the bank write and compares against W before it advances. In
-cycle 3 the append holds the bank. From cycle 4 on W has advanced, so a
-read of the slot's old position is reported lapped. A slot being written
-is therefore never returned as its old entry without the lapped flag.
+taken in the grant cycle. The front position is registered in the grant
+cycle and compared in the next one against the internal head copy, which
+then holds W of the grant cycle. A read granted in cycle 2 of an append
+reads the slot before the bank write and compares against W before it
+advances. In cycle 3 the append holds the bank. From cycle 4 on W has
+advanced, so a read of the slot's old position is reported lapped. A slot
+being written is therefore never returned as its old entry without the
+lapped flag.
 
 7 Bank arbitration
 ==================
@@ -299,16 +321,25 @@ Priority  Operation                      Macros
 3         lane read                      all five
 ========  =============================  ==========================================
 
-Among the lane fronts that name a free bank, one wins round-robin from the
-lane after the bank's last winner. Every other lane whose front names the
-same slot as the winner takes the same read, since the groups can steer one
-bank to several lanes. The winner's pointer alone moves.
+Lanes are ranked by a rotating priority: one lane ranks first, then the
+lanes after it, and the first place moves by one lane every cycle. Each
+arbiter copy keeps the ranking as a matrix of 28 registers (lane j before
+lane l, for j < l), which moves one step along its diagonal every cycle.
+A lane's front is picked unless a front that ranks before it names the
+same bank and another slot, and a picked front is granted when its bank is
+free. The picked fronts of a bank therefore share one slot, and all of them
+take that one read, since the groups can steer one bank to several lanes.
+The bank's row comes from its first-ranked front, which is always picked,
+so the macro address needs no slot compare.
+A waiting front ranks first once in every eight cycles, and is granted
+then unless an append or clear holds its bank.
 
 Group H and each record group hold their own copy of the arbiter, fed by
-the same registered queue fronts, append slot and clear accesses, so all
-five make the same grants without grant wires along the log. Assertion
-``a_arbiter_copies_agree`` compares the copies of H and S0. Synthesis must
-keep the copies' registers apart.
+the same registered queue fronts, append slot and clear accesses, and with
+pointers that count from the same reset, so all five make the same grants
+without grant wires along the log. Assertion
+``a_arbiter_copies_agree`` compares the copies of H, S0 and S3. Synthesis
+must keep the copies' registers apart.
 
 8 Conflicts
 ===========
@@ -324,11 +355,14 @@ append and clear on one bank                   append first; a clear does not st
                                                a write already due waits one cycle
 append on the slot of a clear between its      clear write dropped, the new entry stays valid
 read and its write
-clear whose slot was reassigned while it       dropped without a bank access
-waited
+clear whose slot was reassigned while it       dropped without a bank access when it is
+waited                                         first in its bank's chain
+update on the slot of its key's previous       no clear, the append overwrites that entry
+entry
 append or clear against a lane read            lane waits in its queue, not lost
-lanes on one bank, different slots             round-robin, one lane a cycle
-lanes on one bank, one slot                    one read, returned to all of them
+lanes on one bank, different slots             the slot of the first-ranked front is read
+lanes on one bank, one slot                    one read, returned to every lane of that slot
+                                               that no earlier-ranked front contradicts
 lane read of a slot being appended             reported lapped (section 6.3)
 same key in two updates two cycles apart       bypass word used, the second clear targets
                                                the first update's position
@@ -339,8 +373,10 @@ clears of one bank                             oldest first, one every two cycle
 9 Reset
 =======
 
-The log registers ``rst_n`` once and uses the registered signal as a
-synchronous reset on every flip-flop. Clock gates are enabled during
+The log registers ``rst_n`` once, in one flip-flop for the central units
+and one in each group, all at the same edge, and uses the registered
+signal as a synchronous reset on every flip-flop. The group registers keep
+each reset tree inside its group. Clock gates are enabled during
 reset, so gated registers take their reset value too. If ``rst_n`` is first
 seen low at an edge, every flip-flop holds its reset value from the next
 edge on, and ``upd_ready``, ``req_hold`` and ``ret_valid`` are low. Macro
@@ -356,17 +392,18 @@ the registers that the trial synthesis of section 12 kept.
 ======================  ==========  ===============================================
 Unit                    Flip-flops  Main groups
 ======================  ==========  ===============================================
-record group, each      1,220       lane outputs 1,024, record level 128, select
-                                    32, pointers 24, append slot 12
-header group            492         lane outputs 392, key and seq 44, select 32,
-                                    pointers 24
-clear queue             958         entries 672, in-flight 192, expiry 39, bank
-                                    state 40, ring pointers 15
+record group, each      1,225       lane outputs 1,024, record level 128, select
+                                    32, ranking 28, append slot 12, reset 1
+header group            497         lane outputs 392, key and seq 44, select 32,
+                                    ranking 28, reset 1
+clear queue             1,155       entries 816, in-flight 192, chains 88, bank
+                                    state 40, fill 14, free entry 5
+control                 192         front positions 120, positions 45, return
+                                    flags 24, strobe 3
 table                   82          bypass 44, candidate 28, clear 9, match 1
-control                 65          positions 30, return flags 32, strobe 3
-lane queue, each        49          entries 45, fill 3, hold 1
-reset                   1
-total                   6,870
+lane queue, each        57          entries 45, front bank 8, fill 3, hold 1
+central reset           1
+total                   7,283
 ======================  ==========  ===============================================
 
 Clock gates, with their test enable on ``scan_en`` and also enabled by
@@ -391,6 +428,8 @@ Assertion                       Rule
 ``a_grant_at_front``            only a queue front is granted
 ``a_queue_overflow``            no request arrives at a full queue that is not popped
 ``a_empty_push_front``          a request into an empty queue is the front in the next cycle
+``a_front_request``,            the one-hot front bank matches the front position, and names at
+``a_one_bank``                  most one bank
 ``a_append_latency``            the head moves to the new position three cycles after the strobe
 ``a_strobe_promised``           a strobe comes two cycles after ``upd_ready`` was high
 ``a_strobe_spacing``            strobes are at least two cycles apart
@@ -399,31 +438,49 @@ Assertion                       Rule
 ``a_bypass_word``               a bypass hit's word equals the macro's word
 ``a_table_one_access``,         the table sees one access a cycle
 ``a_table_clear_alone``
-``a_clear_queue_room``,         no clear arrives at a full queue or on a used entry
-``a_insert_free``
-``a_expiry_position``,          the expiry register trails W by 2,049 and marks exactly the
-``a_expire_flag``               matching entries
+``a_clear_queue_room``,         no clear arrives at a full queue or on a used entry, and clears are
+``a_insert_free``,              at least two cycles apart
+``a_clear_spacing``
+``a_live_not_lapped``           a waiting entry that has not expired is not lapped by W
+``a_chain_first_valid``,        a bank's chain starts at an entry in use that targets that bank
+``a_chain_bank``
 ``a_clear_not_append``,         a clear never uses a bank in an append cycle, and a deferred write
 ``a_deferred_by_append``        is deferred by an append
-``a_one_winner``,               one winner for a bank that has requests and a free port, none for a
-``a_bank_served``,              busy bank
-``a_busy_bank_idle``
-``a_winner_granted``            every winner is granted
-``a_arbiter_copies_agree``      groups H and S0 grant the same lanes
+``a_bank_served``,              a free bank with a request grants its one first-ranked front, the
+``a_first_served``,             lane that ranks first is granted when its bank is free, and no lane
+``a_busy_bank_idle``            is granted a busy bank
+``a_one_slot``                  the lanes granted one bank name one slot
+``a_arbiter_copies_agree``      groups H, S0 and S3 grant the same lanes
+``a_rank_first``                exactly one lane ranks first in each arbiter copy
+``a_fill_count``                the fill count equals the valid entries of the cycle before
 ==============================  ====================================================================
 
 12 Timing
 =========
 
-Trial synthesis of commit 37f634f at 694 ps, with the project's synthesis
-script and the log's constraints, gave 45,120 cells (48 of them macros),
-6,870 flip-flops, 46 clock gates and 6,190 um2 of standard cells, and met
-the clock by its estimate of the layout. The same run with the period set
-to 594 ps met every internal path by that estimate and missed only on the
-``head`` output budget, which depends on the constraints alone. So the
-logic leaves about 100 ps a cycle for the wires that the estimate does not
-see. These figures are estimates, since the macros have a typical view
-only and the estimate does not place the groups 600 um apart.
+Trial synthesis of commit c63f168 at 694 ps, with the project's synthesis
+script and the log's constraints, gave 44,801 cells (48 of them macros),
+7,283 flip-flops, 46 clock gates and 6,386 um2 of standard cells. Its
+estimate of the layout misses the clock by 28 ps on the ``head`` output
+alone, a register that drives only its port, so the miss is the port
+budget's.
+
+The project's flow placed the same commit (synthesis to detailed
+placement, 4 threads), with the results of the following table. These
+figures rest on the typical-only macro views and on placement parasitics,
+so they are estimates.
+
+==========================================  =========================
+Figure                                      Value
+==========================================  =========================
+worst setup slack                           −19.5 ps
+total negative slack                        −97 ps
+failing endpoints                           24
+of them ``ret_record`` outputs              16, down to −19.5 ps
+record-macro address pins                   3, down to −4.2 ps
+other internal endpoints                    5, down to −2.4 ps
+standard-cell utilization                   55%
+==========================================  =========================
 
 The paths expected to be critical in layout are given in the following
 table, with their ends and what crosses the log.
@@ -432,7 +489,7 @@ table, with their ends and what crosses the log.
 Path                                                  Note
 ====================================================  =============================================
 queue front, arbiter copy in S0 or S3, row select,    the fronts sit at the centre, so up to 250 um
-macro address and chip enable (cycle 2)               of wire precede the arbiter; macro setup 55 ps
+macro address (cycle 2)                               of wire come before the macro; setup 55 ps
 queue front, arbiter copy in H, shared-read grant,    central, longest logic of the design
 queue entry select (cycle 2)
 group output register to the far reader (cycle 4)     up to 600 um, closed at 666 ps on M6 with
@@ -441,11 +498,10 @@ table macro, 8:1 select, bypass, merge, table write   macro access 218 ps, then 
 data (cycle 3)
 header macro, key and lap compare, header write       macro access 218 ps, then a 17-bit compare
 enable (clear write cycle)
-queue entry, expiry mark, oldest-of-bank pick,        a 24-entry rotating priority and a 24:1
-in-flight register                                    select
+chain pointer, 24:1 entry select, in-flight           a registered pointer and one select
+register
 ====================================================  =============================================
 
-The macro outputs feed only short paths inside their group (the lane
-select, about three levels), so a later clock at the record macros can
-move margin from cycle 3 to the address path of cycle 2 if the layout
-needs it.
+The ``ret_record`` outputs leave the group output registers and cross up
+to 600 um of the log to its edge within the 70% of the period that their
+budget leaves, which the routing on M6 with strong repeaters has to meet.
