@@ -209,17 +209,17 @@ module cfe_log
     cfe_log_slice #(
       .LANE_COUNT (LANE_COUNT)
     ) u_slice (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .load         (load),
-      .level_in     (upd_record[k*LEVEL_W +: LEVEL_W]),
-      .assign_valid (assign_valid),
-      .assign_slot  (write_position[SLOT_W-1:0]),
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .load          (load),
+      .level_in      (upd_record[k*LEVEL_W +: LEVEL_W]),
+      .assign_valid  (assign_valid),
+      .assign_slot   (write_position[SLOT_W-1:0]),
       .front_request (front_request),
-      .front_row    (front_row),
-      .clear_busy   (clear_access),
-      .lane_level   (lane_level)
+      .front_row     (front_row),
+      .clear_busy    (clear_access),
+      .lane_level    (lane_level)
     );
 
     for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane

@@ -19,7 +19,7 @@ module cfe_log_header
   input  logic [POS_W-1:0]                append_position,
 
   // Lane queue fronts
-  input  logic [LANE_COUNT*BANKS-1:0]    front_request,
+  input  logic [LANE_COUNT*BANKS-1:0]     front_request,
   input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
   output logic [LANE_COUNT-1:0]           lane_grant,
 
@@ -104,8 +104,8 @@ module cfe_log_header
   // ------------------------------------------------------------------------
   // Arbiter copy shared with the lane queues
   // ------------------------------------------------------------------------
-  logic [BANKS-1:0]            bank_read;
-  logic [BANKS*ROW_W-1:0]      bank_row;
+  logic [BANKS-1:0]             bank_read;
+  logic [BANKS*ROW_W-1:0]       bank_row;
   logic [LANE_COUNT*BANK_W-1:0] lane_bank;
 
   cfe_log_arbiter #(

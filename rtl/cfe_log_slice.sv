@@ -18,7 +18,7 @@ module cfe_log_slice
   input  logic [SLOT_W-1:0]               assign_slot,
 
   // Lane queue fronts and clears
-  input  logic [LANE_COUNT*BANKS-1:0]    front_request,
+  input  logic [LANE_COUNT*BANKS-1:0]     front_request,
   input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
   input  logic [BANKS-1:0]                clear_busy,
 
@@ -82,10 +82,10 @@ module cfe_log_slice
   // ------------------------------------------------------------------------
   // Own arbiter copy
   // ------------------------------------------------------------------------
-  logic [BANKS-1:0]            bank_read;
-  logic [BANKS*ROW_W-1:0]      bank_row;
+  logic [BANKS-1:0]             bank_read;
+  logic [BANKS*ROW_W-1:0]       bank_row;
   logic [LANE_COUNT*BANK_W-1:0] lane_bank;
-  logic [LANE_COUNT-1:0]       lane_grant;
+  logic [LANE_COUNT-1:0]        lane_grant;
 
   cfe_log_arbiter #(
     .LANE_COUNT (LANE_COUNT)
@@ -104,8 +104,8 @@ module cfe_log_slice
   // ------------------------------------------------------------------------
   // Bank ports
   // ------------------------------------------------------------------------
-  logic [ROW_W-1:0] bank_address [BANKS];
-  logic [LEVEL_W-1:0] read_data  [BANKS];
+  logic [ROW_W-1:0]   bank_address [BANKS];
+  logic [LEVEL_W-1:0] read_data    [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
