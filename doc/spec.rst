@@ -225,8 +225,8 @@ Cycle  Level    Step
 1      log      type decoded, update in the log's input register
 2      log      slot assigned, write data registered in each group,
                 table read
-3      log      bank write, table merge and write, clear queued
-4      log      head register advanced
+3      log      bank write, table merge and write, head register loaded
+4      log      head port shows the new position, clear queued
 5      reader   head visible to every lane
 =====  =======  ==================================================
 
