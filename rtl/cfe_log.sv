@@ -243,9 +243,17 @@ module cfe_log
 
   // A request that enters an empty queue and is alone on its bank returns
   // three cycles after it is presented.
+  // The function reads the fronts directly, so it is evaluated into a
+  // signal each cycle and only that signal is sampled.
+  logic [LANE_COUNT-1:0] alone;
+
+  always_comb
+    for (int l = 0; l < LANE_COUNT; l++)
+      alone[l] = front_alone(l);
+
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
     a_uncontended_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      $past(req_valid[l] && !front_valid[l], 3) && $past(front_alone(l), 2) |-> ret_valid[l]);
+      $past(req_valid[l] && !front_valid[l], 3) && $past(alone[l], 2) |-> ret_valid[l]);
 
     a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l] && lane_grant[l] == g_slice[3].u_slice.u_arbiter.lane_grant[l]);
