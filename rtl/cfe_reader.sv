@@ -56,6 +56,11 @@ module cfe_reader
 
   localparam int DEPTH     = 8;
 
+  // The log has two lane ports for each reader
+  if (LANES < 1 || LANES > 2) begin : g_lanes_range
+    $error("cfe_reader: LANES must be 1 or 2");
+  end
+
   // ==========================================================================
   // Reset, head and credit input registers
   // ==========================================================================
@@ -171,8 +176,9 @@ module cfe_reader
       .issue          (issue_event[s]),
       .advance        (advance_event[s]),
       .send           (send_event[s]),
-      .restart        (restart_event[s] || map_restart[s]),
+      .restart        (restart_event[s]),
       .lap_result     (lap_event[s]),
+      .map_restart    (map_restart[s]),
       .marker         (marker_event[s]),
       .enable_cmd     (enable_cmd[s]),
       .disable_cmd    (disable_cmd[s]),
@@ -312,6 +318,21 @@ module cfe_reader
     @(posedge clk) disable iff (rst_n_q !== 1'b1)
     marker_grant |-> marker_pending[marker_sub] && credit_ok[marker_sub]
   );
+
+  // One marker a lap. The issue cursor never falls behind the send cursor,
+  // which a marker sets to the head, and leads it by at most a buffer of
+  // requests. Every read after a marker is then at or above its position,
+  // and only a new lap can be reported for it.
+  for (genvar s = 0; s < SUBS; s++) begin : g_window
+    logic [POS_W-1:0] issue_lead;
+
+    assign issue_lead = issue_cursor[s] - send_cursor[s];
+
+    a_issue_window : assert property (
+      @(posedge clk) disable iff (rst_n_q !== 1'b1)
+      issue_lead <= POS_W'(DEPTH)
+    );
+  end
 
   // Only enabled subscribers are selected for output
   a_marker_enabled : assert property (

@@ -18,6 +18,9 @@ module cfe_reader_subscriber
   input  logic                 restart,
   input  logic                 lap_result,
 
+  // Interest-map row write of this subscriber
+  input  logic                 map_restart,
+
   // Events from the marker source, configuration and credit
   input  logic                 marker,
   input  logic                 enable_cmd,
@@ -56,6 +59,7 @@ module cfe_reader_subscriber
   logic [POS_W-1:0] head_distance;
   logic             far_behind;
   logic             lap;
+  logic             reread;
   logic             new_restart;
   logic             state_change;
 
@@ -67,7 +71,8 @@ module cfe_reader_subscriber
   assign far_behind    = head_distance > POS_W'(SLOTS);
   assign lap           = enabled_q && !pending_q && (far_behind || lap_result);
 
-  assign new_restart  = turn_on || turn_off || lap || restart;
+  assign reread       = restart || map_restart;
+  assign new_restart  = turn_on || turn_off || lap || reread;
   assign state_change = new_restart || marker;
 
   // ==========================================================================
@@ -98,17 +103,19 @@ module cfe_reader_subscriber
       pending_next = 1'b1;
   end
 
-  // Cursors
+  // Cursors. A marker or an enable puts both cursors at the head, also
+  // when a restart acts in the same cycle. Taking the send cursor there
+  // would read lapped positions again and give a second marker for one lap.
   logic [POS_W-1:0] issue_held;
   logic             issue_override;
 
-  assign issue_override = turn_on || marker || restart;
+  assign issue_override = turn_on || marker || reread;
 
   always_comb begin
     issue_held = issue_q;
     if (turn_on || marker)
       issue_held = head;
-    else if (restart)
+    else if (reread)
       issue_held = send_q;
   end
 
@@ -120,11 +127,13 @@ module cfe_reader_subscriber
     send_next = send_q;
     if (turn_on || marker)
       send_next = head;
-    else if (advance && !restart)
+    else if (advance && !reread)
       send_next = send_q + POS_W'(1);
   end
 
-  // Credit count
+  // Credit count. A return is taken against the count that includes this
+  // cycle's send, so with a send it always counts, and without one it is
+  // ignored at 0.
   logic count_up;
   logic count_down;
 
@@ -147,16 +156,17 @@ module cfe_reader_subscriber
   assign credit_if_down = outstanding_q <= limit_next;
 
   assign outstanding_held = count_down ? outstanding_q - CREDIT_W'(1) : outstanding_q;
-  assign outstanding_up   = count_down ? outstanding_q : outstanding_q + CREDIT_W'(1);
+  assign outstanding_up   = credit ? outstanding_q : outstanding_q + CREDIT_W'(1);
   assign credit_held      = count_down ? credit_if_down : credit_if_same;
-  assign credit_up        = count_down ? credit_if_same : credit_if_up;
+  assign credit_up        = credit ? credit_if_same : credit_if_up;
 
   assign outstanding_next = count_up ? outstanding_up : outstanding_held;
   assign credit_ok_next   = count_up ? credit_up : credit_held;
 
-  // Issue flag for the next cycle. Any restart, lap, marker or enable
-  // clears it for one cycle, and the compare against this cycle's head is
-  // safe because the head never moves back.
+  // Issue flag for the next cycle. It compares the cursor after this
+  // cycle's pick with this cycle's head, which is safe because the head
+  // never moves back. Any restart, lap, marker or enable clears it for one
+  // cycle.
   logic cursor_behind;
 
   always_comb begin
@@ -203,6 +213,10 @@ module cfe_reader_subscriber
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  logic [POS_W-1:0] issue_distance;
+
+  assign issue_distance = head - issue_q;
+
   a_credit_at_send : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     (send || marker) |-> outstanding_q < limit_q
@@ -220,7 +234,20 @@ module cfe_reader_subscriber
 
   a_no_send_at_restart : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    restart |-> !send
+    reread |-> !send
+  );
+
+  // A request lies behind the head and at most one position past the lap
+  // limit, the distance at which the lap check stops the issue.
+  a_issue_behind_head : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    issue |-> issue_distance != '0 && issue_distance <= POS_W'(SLOTS + 1)
+  );
+
+  // A marker leaves both cursors at the head whatever else acts
+  a_marker_sets_cursors : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    marker |=> issue_q == $past(head) && send_q == $past(head) && !pending_q
   );
 
   a_marker_pending : assert property (

@@ -10,7 +10,8 @@ subscriber's cursors, credit and restart state, runs LANES scan lanes that
 read the log at the subscribers' cursors, looks up every returned entry in
 the subscriber's interest map, and outputs at most one record or resync
 marker a cycle. It is placed four times, as ``u_reader0`` to
-``u_reader3``. LANES is 2 and may be 1 to 3.
+``u_reader3``. LANES is 2 and may be 1 or 2, since the log has two lane
+ports for each reader; the RTL stops elaboration on any other value.
 
 Subscriber s is served by lane s mod LANES and by no other lane, so its
 results come back in request order and its records leave in log order. The
@@ -66,7 +67,10 @@ every request and result of the subscriber that is in flight or buffered
 as stale, and a stale result is dropped at its buffer head with no effect.
 A restart at the buffer head or for a map write also sets the issue cursor
 to the send cursor, so the dropped results are read again. After a lap the
-marker sets both cursors, and an enable sets them to the head.
+marker sets both cursors, and an enable sets them to the head. A marker or
+an enable acts over a restart in the same cycle: both cursors go to the
+head, since taking the send cursor there would read lapped positions again
+and could give a second marker for one lap.
 
 3 Lane issue
 ============
@@ -75,9 +79,12 @@ A subscriber may issue in cycle n when, at the end of cycle n−1, it was
 enabled, had no marker pending, had its issue cursor different from the
 head register, and no restart, lap, marker, enable or disable touched it
 in cycle n−1. Its credit flag must also be set in cycle n. The issue flag
-holds the first four conditions. Because the head never moves back, the
-flag may lag the head by a cycle but never lets a lane request the head
-position itself.
+holds the first four conditions. It is computed in cycle n−1 from the issue
+cursor as it stands after that cycle's pick (advanced by one if the
+subscriber was picked) against the head register of cycle n−1. Because the
+head never moves back, the flag may lag the head by a cycle but never lets
+a lane request the head position itself. An assertion holds every request
+between one and 2,049 positions behind the head.
 
 In each cycle a lane picks one of its own subscribers that may issue,
 round-robin from the one after its last pick, when both of the following
@@ -198,7 +205,9 @@ entry. A marker word is {0, head, type 1, zeros}.
 A record or marker is output only while the subscriber's outstanding count
 is below its limit, and the output increments the count. A credit return
 decrements it, and one that finds the count at 0 is ignored. A send and a
-return for one subscriber in one cycle leave the count unchanged. The
+return for one subscriber in one cycle leave the count unchanged, also when
+the count was 0, since the return is taken against the count that includes
+that cycle's send. The
 count is kept through disable and enable. Credit returns are ignored while
 ``ready`` is low.
 
@@ -220,8 +229,11 @@ gives exactly one marker.
 The marker source picks, round-robin, one subscriber with a marker pending
 and credit, and requests the output. When it is granted, the marker's
 position is the head register of that cycle, both cursors are set to that
-head, the pending flag is cleared and outstanding is incremented. The
-subscriber's later records then have positions at or above the marker's.
+head, the pending flag is cleared and outstanding is incremented. This
+holds also when a map write restarts the subscriber in the same cycle. The
+subscriber's later records then have positions at or above the marker's,
+and an assertion holds the issue cursor at most 8 positions ahead of the
+send cursor, so no read after a marker can report the same lap again.
 
 10 Enable, disable and limit
 ============================
