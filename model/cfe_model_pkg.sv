@@ -178,6 +178,7 @@ package cfe_model_pkg;
     longint       last_cycle;
     int           cursor_floor;
     int           outstanding;
+    longint       returns[$];
     row_write_t   rows[MAP_ROWS][$];
     limit_write_t limits[$];
 
@@ -203,6 +204,7 @@ package cfe_model_pkg;
       last_cycle    = -1;
       cursor_floor  = 0;
       outstanding   = 0;
+      returns.delete();
       foreach (rows[row])
         rows[row].delete();
       limits.delete();
@@ -381,8 +383,19 @@ package cfe_model_pkg;
     // ------------------------------------------------------------------------
     function void on_credit(longint at, int reader, int local_sub);
       cfe_subscriber sub = subs[reader * SUBS + local_sub];
-      if (sub.outstanding > 0)
-        sub.outstanding--;
+      sub.returns.push_back(at);
+      settle(sub, at);
+    endfunction
+
+    // A return in cycle c meets every record output up to cycle c+2, and
+    // counts unless nothing is outstanding by then (interface, section
+    // 4.4). Returns are applied in that order once those records are seen.
+    function void settle(cfe_subscriber sub, longint now);
+      while (sub.returns.size() > 0 && sub.returns[0] <= now - 3) begin
+        void'(sub.returns.pop_front());
+        if (sub.outstanding > 0)
+          sub.outstanding--;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -410,6 +423,9 @@ package cfe_model_pkg;
         fail(at, s, position, "disable window",
              $sformatf("disable transferred in cycle %0d", sub.disable_cycle));
 
+      // The record was picked in cycle at-1 against the returns of cycles
+      // up to at-3
+      settle(sub, at);
       ceiling = sub.limit_ceiling(at);
       if (sub.outstanding >= ceiling)
         fail(at, s, position, "credit",

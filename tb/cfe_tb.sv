@@ -111,6 +111,11 @@ module cfe_tb;
   int                credit_jitter   [ENGINE_SUBS];
   longint            credit_hold     [ENGINE_SUBS];
 
+  // Planned log, for stimulus that picks keys by where their entries lie
+  int                planned_latest[1 << KEY_W];
+  int                planned_key[int];
+  int                planned_count;
+
   // Throughput window
   bit                measuring;
   longint            measure_cycles;
@@ -271,6 +276,8 @@ module cfe_tb;
         cred_valid[r] = 1'b1;
         cred_sub[r]   = SUB_W'(chosen);
         model.on_credit(cycle, r, chosen);
+        if (trace)
+          $display("cycle %0d cred%0d sub %0d", cycle, r, chosen);
       end
     end
   endfunction
@@ -364,6 +371,34 @@ module cfe_tb;
 
   function automatic void book(int key, int gap = 0);
     push_word(make_word(TYPE_BOOK, TAG_W'(rng.next()), KEY_W'(key), rng.record()), gap);
+    planned_latest[key] = planned_count;
+    planned_key[planned_count] = key;
+    planned_count++;
+  endfunction
+
+  // Only valid with the input drained and no reset to come
+  function automatic void plan_from_log();
+    planned_count = model.log.count();
+    planned_key.delete();
+    foreach (planned_latest[k])
+      planned_latest[k] = model.log.latest[k];
+    for (int n = 0; n < planned_count; n++)
+      planned_key[n] = model.log.key[n];
+  endfunction
+
+  // Oldest key whose latest entry lies in the bank, within the distance
+  function automatic int bank_key(int bank, int nearest, int farthest);
+    int chosen = -1;
+    int chosen_distance = -1;
+    foreach (planned_latest[k]) begin
+      int distance = planned_count - planned_latest[k];
+      if (planned_latest[k] >= 0 && planned_latest[k] % BANKS == bank && distance >= nearest &&
+          distance <= farthest && distance > chosen_distance) begin
+        chosen = k;
+        chosen_distance = distance;
+      end
+    end
+    return chosen;
   endfunction
 
   function automatic void map_row(int s, int row, logic [MAP_ROW_W-1:0] bits, int gap = 0);
@@ -643,18 +678,23 @@ module cfe_tb;
   // Both lanes of a reader busy
   // --------------------------------------------------------------------------
   task automatic test_both_lanes();
-    int     group[6] = '{0, 1, 34, 35, 36, 37};
+    int     group[8] = '{0, 1, 2, 3, 34, 35, 36, 37};
     int     window = 64;
     int     lane_count[ENGINE_LANES];
+    int     sub_count[8];
+    int     lane_subs[ENGINE_LANES];
     int     busy_windows;
     int     busy_records;
     bit     busy[READERS];
 
+    foreach (lane_subs[l])
+      lane_subs[l] = 0;
     foreach (group[i]) begin
       for (int row = 0; row < 4; row++)
         map_row(group[i], row, '1);
       subscribe(group[i], 8, 2);
       hold_credit(group[i]);
+      lane_subs[model.subs[group[i]].lane()]++;
     end
     drain_input();
     run(20);
@@ -671,32 +711,42 @@ module cfe_tb;
       release_credit(group[i]);
 
     // Starvation: each lane gets a share of every window in which both
-    // lanes of its reader have a backlog throughout.
+    // lanes of its reader have a backlog throughout, and the two
+    // subscribers of a lane split that share.
     busy_windows = 0;
     busy_records = 0;
-    while (model.subs[0].last_n < 599 || model.subs[1].last_n < 599 ||
-           model.subs[34].last_n < 599 || model.subs[35].last_n < 599) begin
+    while (!group_done(group, 599)) begin
       int total = model.log.count();
       foreach (lane_count[l])
         lane_count[l] = 0;
       foreach (busy[r])
-        busy[r] = 1;
+        busy[r] = lane_subs[r * LANES] > 0 && lane_subs[r * LANES + 1] > 0;
       foreach (group[i])
         if (total - 1 - model.subs[group[i]].last_n < 2 * window)
           busy[group[i] / SUBS] = 0;
-      foreach (group[i])
+      foreach (group[i]) begin
         lane_count[model.subs[group[i]].lane()] -= model.subs[group[i]].records;
+        sub_count[i] = -model.subs[group[i]].records;
+      end
       run(window);
-      foreach (group[i])
+      foreach (group[i]) begin
         lane_count[model.subs[group[i]].lane()] += model.subs[group[i]].records;
+        sub_count[i] += model.subs[group[i]].records;
+      end
       if (cycle > max_cycles - 4000)
         break;
       foreach (busy[r]) begin
-        if (!busy[r] || (r != 0 && r != 2))
+        if (!busy[r])
           continue;
         for (int l = r * LANES; l < r * LANES + LANES; l++)
           expect_true(lane_count[l] >= window / 8, r * SUBS + l % LANES, "lane starvation",
                       $sformatf("lane %0d sent %0d records in %0d cycles", l, lane_count[l], window));
+        foreach (group[i])
+          if (group[i] / SUBS == r)
+            expect_true(sub_count[i] >= window / 8 / lane_subs[model.subs[group[i]].lane()] - 1, group[i],
+                        "subscriber starvation",
+                        $sformatf("%0d records in %0d cycles beside %0d records of its lane", sub_count[i],
+                                  window, lane_count[model.subs[group[i]].lane()]));
         if (r == 0) begin
           busy_windows++;
           busy_records += lane_count[0] + lane_count[1];
@@ -709,18 +759,35 @@ module cfe_tb;
     drain_and_check(3000);
   endtask
 
+  function automatic bit group_done(int group[8], int last);
+    foreach (group[i])
+      if (model.subs[group[i]].last_n < last)
+        return 0;
+    return 1;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Lap with requests in flight, subscriber exactly 2048 behind
   // --------------------------------------------------------------------------
   task automatic test_lap();
     int     group_a[8]  = '{2, 3, 18, 19, 34, 35, 50, 51};
     int     group_b[16] = '{4, 5, 6, 7, 20, 21, 22, 23, 36, 37, 38, 39, 52, 53, 54, 55};
-    int     group_c[4]  = '{8, 24, 40, 56};
+    int     group_c[$];
+    bit     grouped[ENGINE_SUBS] = '{default: 0};
     int     filler = 0;
     int     lap_records;
     longint predicted;
     logic [MAP_ROW_W-1:0] bits_a = '0;
     logic [MAP_ROW_W-1:0] bits_b = '0;
+
+    // Group C is every subscriber outside A and B
+    foreach (group_a[i])
+      grouped[group_a[i]] = 1;
+    foreach (group_b[i])
+      grouped[group_b[i]] = 1;
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (!grouped[s])
+        group_c.push_back(s);
 
     bits_a[1] = 1'b1;
     bits_a[2] = 1'b1;
@@ -816,6 +883,7 @@ module cfe_tb;
     int behind_group[8] = '{2, 3, 18, 19, 34, 35, 50, 51};
     int fill_rate;
     int burst_rate;
+    int fresh = 0;
 
     foreach (head_group[i]) begin
       for (int row = 0; row < 8; row++)
@@ -865,6 +933,40 @@ module cfe_tb;
     foreach (head_group[i])
       expect_true(model.subs[head_group[i]].last_n >= 2211, head_group[i], "clear race",
                   "newest entry of the raced key not delivered");
+
+    // A burst on every bank in turn, each opened by a clear whose slot is
+    // reassigned before it can start. The behind group holds its credit
+    // meanwhile and then reads every burst entry.
+    run(100);
+    foreach (behind_group[i])
+      hold_credit(behind_group[i]);
+    run(100);
+    plan_from_log();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int key;
+      while ((planned_count - LAP_SPAN + 1) % BANKS != bank ||
+             planned_latest[planned_key[planned_count - LAP_SPAN + 1]] != planned_count - LAP_SPAN + 1)
+        book(12'hc00 + fresh++ % 1024);
+      book(planned_key[planned_count - LAP_SPAN + 1]);
+      for (int i = 0; i < 140; i++) begin
+        key = bank_key(bank, 16, 1900);
+        if (key < 0) begin
+          model.fail(cycle, -1, -1, "bench", $sformatf("no key left in bank %0d", bank));
+          break;
+        end
+        book(key);
+      end
+    end
+    run_until_count(planned_count - 1100);
+    start_measure();
+    run_until_count(planned_count - 20);
+    burst_rate = stop_measure("bank bursts");
+    drain_input();
+    run(100);
+    foreach (behind_group[i])
+      release_credit(behind_group[i]);
+    drain_and_check(6000);
+    $display("FIGURE bank_burst_updates_per_kcycle %0d", burst_rate);
   endtask
 
   function automatic int slot_key(int slot);
@@ -922,6 +1024,35 @@ module cfe_tb;
         book(12'h200 + rng.below(256));
     end
     drain_and_check(4000);
+
+    // Disable under load. One subscriber a reader reads a backlog at the
+    // full output rate when its disable arrives, so its lane picks it in
+    // every cycle up to the disable and nothing may follow the window.
+    foreach (group[i])
+      enable_sub(group[i], 0);
+    for (int round = 0; round < SUBS; round++) begin
+      int earlier[READERS];
+      for (int r = 0; r < READERS; r++) begin
+        earlier[r] = model.subs[r * SUBS + round].records;
+        map_row(r * SUBS + round, 13, '1);
+        limit_sub(r * SUBS + round, 0);
+        enable_sub(r * SUBS + round, 1);
+        set_credit(r * SUBS + round, 1);
+      end
+      for (int u = 0; u < 40; u++)
+        book(12'hd00 + (round * 40 + u) % 256);
+      drain_input();
+      run(20);
+      for (int r = 0; r < READERS; r++)
+        limit_sub(r * SUBS + round, 255);
+      for (int r = 0; r < READERS; r++)
+        enable_sub(r * SUBS + round, 0);
+      drain_input();
+      run(60);
+      for (int r = 0; r < READERS; r++)
+        expect_true(model.subs[r * SUBS + round].records > earlier[r], r * SUBS + round, "config",
+                    "no record before the disable");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -932,6 +1063,11 @@ module cfe_tb;
     int steady_delay[7] = '{1, 3, 9, 17, 33, 50, 2};
     int burst_group[4] = '{32, 33, 34, 35};
     int key = 12'h100;
+    int held_limit[ENGINE_SUBS];
+    int held_base[ENGINE_SUBS];
+    int probe;
+    int probe_base;
+    int latency;
 
     for (int s = 0; s < ENGINE_SUBS; s++)
       if (s < 8 || s == 16 || s == 17 || (s >= 32 && s < 36))
@@ -993,13 +1129,99 @@ module cfe_tb;
     for (int i = 0; i < 300; i++)
       book(12'h120 + rng.below(200), rng.chance(20) ? rng.below(6) : 0);
     drain_and_check(4000);
+
+    // Every subscriber with egress holding its credit stops at its limit.
+    // Reader 0 goes past 128 outstanding records.
+    run(120);
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      map_row(s, 9, s < SUBS ? '1 : 256'hff_ffff_ffff);
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      held_limit[s] = s < SUBS ? 129 + (s * 5) % 32 : 1 + (s * 7) % 24;
+      subscribe(s, held_limit[s], 2);
+      hold_credit(s);
+    end
+    drain_input();
+    run(20);
+    foreach (held_limit[s]) begin
+      model.settle(model.subs[s], cycle);
+      expect_true(model.subs[s].outstanding == 0, s, "credit", "returns still owed before the held phase");
+    end
+
+    for (int i = 0; i < 200; i++)
+      book(12'h900 + i);
+    drain_input();
+    while (!limits_reached(held_limit) && cycle < max_cycles - 200)
+      run(50);
+    run(100);
+    foreach (held_limit[s])
+      model.settle(model.subs[s], cycle);
+    foreach (held_limit[s])
+      expect_true(model.subs[s].outstanding == held_limit[s], s, "credit",
+                  $sformatf("%0d records outstanding with limit %0d and credit held",
+                            model.subs[s].outstanding, held_limit[s]));
+
+    // Returns bring every subscriber past its limit
+    foreach (held_limit[s]) begin
+      held_base[s] = model.subs[s].records;
+      release_credit(s);
+    end
+    run(300);
+    foreach (held_limit[s])
+      expect_true(model.subs[s].records > held_base[s], s, "credit", "no record after the held credit came back");
+    for (int s = SUBS; s < ENGINE_SUBS; s++)
+      enable_sub(s, 0);
+    drain_and_check(3000);
+
+    // Returns at count 0 ahead of a record are ignored. The first record
+    // gives the uncontended latency, and the second has returns presented
+    // in each of the 5 cycles that end 3 cycles before it. Returns in the
+    // two cycles just before it may count (interface, section 4.4), so
+    // none is presented there.
+    map_row(20, 10, '1);
+    subscribe(20, 1, 2);
+    drain_input();
+    run(20);
+    probe_base = model.subs[20].records;
+    book(12'ha00);
+    drain_input();
+    probe = model.log.count() - 1;
+    run(40);
+    latency = int'(model.subs[20].last_cycle - model.log.cycle[probe]);
+    hold_credit(20);
+    book(12'ha01);
+    drain_input();
+    while (cycle < model.log.cycle[probe + 1] + latency - 8)
+      step();
+    for (int i = 0; i < 5; i++)
+      spurious_credit[1].push_back(4);
+    run(40);
+    book(12'ha02);
+    drain_input();
+    run(40);
+    expect_true(model.subs[20].records - probe_base == 2, 20, "credit",
+                $sformatf("%0d records with limit 1, returns at count 0 and credit held",
+                          model.subs[20].records - probe_base));
   endtask
+
+  function automatic bit limits_reached(int limit[ENGINE_SUBS]);
+    foreach (limit[s]) begin
+      model.settle(model.subs[s], cycle);
+      if (model.subs[s].outstanding < limit[s])
+        return 0;
+    end
+    return 1;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Reset in mid-traffic
   // --------------------------------------------------------------------------
   task automatic test_reset();
     int group[16] = '{0, 1, 2, 3, 16, 17, 18, 19, 32, 33, 34, 35, 48, 49, 50, 51};
+    bit in_group[ENGINE_SUBS] = '{default: 0};
+    int held_limit[ENGINE_SUBS];
+
+    foreach (group[i])
+      in_group[group[i]] = 1;
 
     for (int round = 0; round < 2; round++) begin
       foreach (group[i]) begin
@@ -1009,6 +1231,16 @@ module cfe_tb;
       map_row(8, 7, '1);
       subscribe(8, 4, 2);
       hold_credit(8);
+
+      // In the first round every subscriber holds records when reset comes
+      if (round == 0)
+        for (int s = 0; s < ENGINE_SUBS; s++)
+          if (!in_group[s] && s != 8) begin
+            map_row(s, 7, '1);
+            subscribe(s, 2, 2);
+            hold_credit(s);
+          end
+
       for (int i = 0; i < 200; i++)
         book(12'h700 + rng.below(256));
       if (round == 1)
@@ -1016,6 +1248,11 @@ module cfe_tb;
       for (int i = 0; i < 100; i++)
         book(12'h700 + rng.below(256));
       run_until_count(round == 0 ? 150 : 201);
+      if (round == 0) begin
+        foreach (group[i])
+          hold_credit(group[i]);
+        run(30);
+      end
 
       // Returns presented throughout reset and the clear are ignored
       for (int r = 0; r < READERS; r++)
@@ -1037,27 +1274,53 @@ module cfe_tb;
       limit_sub(5, 8);
       map_row(5, 7, '1);
 
-      // Maps, limits and outstanding counts start from zero
-      subscribe(6, 8, 2);
+      // Maps, limits and outstanding counts start from zero. Subscriber 7
+      // gets no limit packet and must stay silent.
       map_row(7, 7, '1);
       enable_sub(7, 1);
-      map_row(8, 7, '1);
-      subscribe(8, 4, 2);
-      hold_credit(8);
+      if (round == 0) begin
+        for (int s = 0; s < ENGINE_SUBS; s++)
+          if (s != 5 && s != 7) begin
+            held_limit[s] = 1 + s % 6;
+            map_row(s, 7, '1);
+            subscribe(s, held_limit[s], 2);
+            hold_credit(s);
+          end
+      end else begin
+        subscribe(6, 8, 2);
+        map_row(8, 7, '1);
+        subscribe(8, 4, 2);
+        hold_credit(8);
+      end
       drain_input();
       run(20);
       for (int i = 0; i < 200; i++)
         book(12'h700 + rng.below(256), rng.below(2));
       drain_input();
       run(60);
-      expect_true(model.subs[8].records == 4, 8, "reset",
-                  $sformatf("%0d records with limit 4 after reset", model.subs[8].records));
+
+      if (round == 0) begin
+        for (int s = 0; s < ENGINE_SUBS; s++)
+          if (s != 5 && s != 7)
+            expect_true(model.subs[s].records == held_limit[s], s, "reset",
+                        $sformatf("%0d records with limit %0d after reset and credit held",
+                                  model.subs[s].records, held_limit[s]));
+        for (int s = 0; s < ENGINE_SUBS; s++)
+          if (s != 5 && s != 6 && s != 8)
+            enable_sub(s, 0);
+      end else begin
+        expect_true(model.subs[8].records == 4, 8, "reset",
+                    $sformatf("%0d records with limit 4 after reset", model.subs[8].records));
+      end
+      expect_true(model.subs[7].records == 0, 7, "reset", "record with no limit since reset");
+      release_credit(6);
       release_credit(8);
       drain_and_check(3000);
       expect_true(model.subs[5].records > 0, 5, "reset", "no record after the first enable");
-      for (int s = 0; s < ENGINE_SUBS; s++)
-        if (s != 5 && s != 6 && s != 7 && s != 8)
-          expect_true(model.subs[s].records == 0, s, "reset", "record for a subscriber not enabled since reset");
+      if (round == 1)
+        for (int s = 0; s < ENGINE_SUBS; s++)
+          if (s != 5 && s != 6 && s != 7 && s != 8)
+            expect_true(model.subs[s].records == 0, s, "reset", "record for a subscriber not enabled since reset");
     end
   endtask
 
@@ -1164,7 +1427,7 @@ module cfe_tb;
     trace = $test$plusargs("trace");
     rng   = new(seed);
     model = new();
-    max_cycles = 12000;
+    max_cycles = test_name == "clear_race" ? 20000 : 12000;
 
     // Power-on reset, rst_n low from time zero, so it is first sampled low
     // at edge 1. A book update waits for the first cycle of in_ready.
