@@ -45,12 +45,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set ::outside [at_mean_arrival core_clk]
 
-proc input_budget {share ports} {
+# The hold budget: every functional port is driven from, or drives, a
+# register of the level beyond it, whose clock-to-output and wire take at
+# least 5% of the period at the fast corner. So an input changes no earlier
+# than that after the mean clock arrival, and an output holds its value at
+# least that long. Scan ports join chain ends, which may be flop to flop,
+# and get no such share (min_share 0).
+set ::hold_share 0.05
+
+proc input_budget {share ports {min_share -1}} {
+  if {$min_share < 0} { set min_share $::hold_share }
   set_input_delay {*}$::outside -max [expr {$share * $::period}] $ports
-  set_input_delay {*}$::outside -min 0 $ports
+  set_input_delay {*}$::outside -min [expr {$min_share * $::period}] $ports
 }
 
-proc output_budget {share ports} {
+proc output_budget {share ports {min_share -1}} {
+  if {$min_share < 0} { set min_share $::hold_share }
   set_output_delay {*}$::outside -max [expr {$share * $::period}] $ports
-  set_output_delay {*}$::outside -min 0 $ports
+  set_output_delay {*}$::outside -min [expr {-$min_share * $::period}] $ports
 }

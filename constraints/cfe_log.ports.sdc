@@ -21,5 +21,5 @@ output_budget 0.45 [get_ports {req_hold[*]}]
 output_budget 0.30 [get_ports {ret_valid[*] ret_entry_valid[*] ret_lapped[*] ret_type[*] ret_key[*] ret_seq[*] ret_record[*]}]
 
 # Scan
-input_budget  0.50 [get_ports {scan_in[*]}]
-output_budget 0.50 [get_ports {scan_out[*]}]
+input_budget  0.50 [get_ports {scan_in[*]}] 0
+output_budget 0.50 [get_ports {scan_out[*]}] 0

@@ -26,5 +26,5 @@ output_budget 0.60 [get_ports {rec_valid rec_sub[*] rec_data[*]}]
 input_budget  0.55 [get_ports {cred_valid cred_sub[*]}]
 
 # Scan
-input_budget  0.50 [get_ports {scan_in[*]}]
-output_budget 0.50 [get_ports {scan_out[*]}]
+input_budget  0.50 [get_ports {scan_in[*]}] 0
+output_budget 0.50 [get_ports {scan_out[*]}] 0

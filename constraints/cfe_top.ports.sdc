@@ -11,22 +11,22 @@ set_max_delay $::period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Update input, north edge
-input_budget  0.40 [get_ports {in_valid in_data[*]}]
-output_budget 0.45 [get_ports in_ready]
+input_budget  0.40 [get_ports {in_valid in_data[*]}] 0
+output_budget 0.45 [get_ports in_ready] 0
 
 # Record outputs, south edge
-output_budget 0.45 [get_ports {rec0_* rec1_* rec2_* rec3_*}]
+output_budget 0.45 [get_ports {rec0_* rec1_* rec2_* rec3_*}] 0
 # The top bit of a record's tag is always 0, since log positions have 15
 # bits, and each reader drives it from a tie cell that its view does not
 # time.
 set_case_analysis 0 [get_ports {rec0_data[575] rec1_data[575] rec2_data[575] rec3_data[575]}]
 
 # Credit returns, south edge
-input_budget 0.50 [get_ports {cred0_* cred1_* cred2_* cred3_*}]
+input_budget 0.50 [get_ports {cred0_* cred1_* cred2_* cred3_*}] 0
 
 # Scan, west end
-input_budget  0.50 [get_ports {scan_in[*]}]
-output_budget 0.50 [get_ports {scan_out[*]}]
+input_budget  0.50 [get_ports {scan_in[*]}] 0
+output_budget 0.50 [get_ports {scan_out[*]}] 0
 if {$::mode eq "func"} {
   # In functional mode scan_en at 0 deselects every scan input, so what
   # the scan inputs carry is never captured; the wire to the far readers

@@ -18,6 +18,20 @@ Setup uncertainty (21 ps) and the 5% on-chip variation derates are applied
 inside each level on top of these shares. Every port has a BUFx4 driver
 and a 5 fF load in its level's constraints.
 
+Hold budgets. Every functional port of a partition is driven from, or
+drives, a register of the level beyond it, whose clock-to-output and wire
+take more than 5% of the period (35 ps) at the fast corner. A partition
+input is therefore held for 35 ps after the mean clock arrival (input
+``-min`` of 5%), and a partition output holds its value for 35 ps (output
+``-min`` of −5%), so the two sides of a crossing meet. The top's own ports
+keep a hold budget of 0, which the specification fixes, and so do all
+scan ports, whose chain ends may join flop to flop. The partitions'
+sign-off configurations give the same minimum shares, and the top's
+sign-off, which reads the partitions' timing views, and the flat timing
+check judge the real hold of each crossing. With a hold budget of 0, the
+first routed reader carried two hold buffers (73 ps) on each return bit
+and missed setup there by 24 ps.
+
 2. Top ports
 ============
 
@@ -41,6 +55,13 @@ is bounded by one period in place of a budget and has no hold check. In
 functional mode no one reads the scan outputs, so their paths are false
 there, and the scan inputs, which every flip-flop then deselects, get four
 periods to the far readers. Both are timed in shift mode at 10 ns.
+The multicycle holds because ``scan_en`` is 0 in functional mode and
+reaches every scan flip-flop's SE pin, and every partition's ``scan_en``
+pin, through buffers and inverter pairs alone, so every scan flip-flop
+loads its D input. Each ``scan_in`` bit reaches, through such repeaters,
+exactly one load, the SI pin that starts its chain or a partition's
+``scan_in`` pin, so no register captures a scan input in functional mode
+(*Spoonsful-CFE project checks*, section 2.2).
 
 3. Partition budgets
 ====================

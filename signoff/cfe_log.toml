@@ -17,13 +17,13 @@ driver     = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name       = "rst_n"
-input_pct  = [0, 35]
+input_pct  = [5, 35]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
 [[timing.port]]
 name       = "upd_*"
-input_pct  = [0, 55]
+input_pct  = [5, 55]
 output_pct = [0, 55]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
@@ -36,7 +36,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "req_*"
-input_pct  = [0, 40]
+input_pct  = [5, 40]
 output_pct = [0, 45]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5

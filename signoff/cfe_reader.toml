@@ -17,19 +17,19 @@ driver     = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name       = "rst_n"
-input_pct  = [0, 35]
+input_pct  = [5, 35]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
 [[timing.port]]
 name       = "head*"
-input_pct  = [0, 60]
+input_pct  = [5, 60]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
 [[timing.port]]
 name       = "cfg_*"
-input_pct  = [0, 70]
+input_pct  = [5, 70]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -41,7 +41,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "req_hold"
-input_pct  = [0, 60]
+input_pct  = [5, 60]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -53,7 +53,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "ret_*"
-input_pct  = [0, 75]
+input_pct  = [5, 75]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -65,7 +65,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "cred_*"
-input_pct  = [0, 55]
+input_pct  = [5, 55]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
