@@ -193,8 +193,6 @@ module cfe_reader_lane
   logic [KEY_W-1:0]    in_key_q;
   logic [SEQ_W-1:0]    in_seq_q;
   logic [RECORD_W-1:0] in_record_q;
-  logic                in_load;
-  logic                in_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -203,31 +201,28 @@ module cfe_reader_lane
       in_valid_q <= ret_valid;
   end
 
-  assign in_load = ret_valid || !rst_n;
-
-  cfe_clock_gate u_in_gate (
-    .clk     (clk),
-    .enable  (in_load),
-    .scan_en (scan_en),
-    .gclk    (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // The return fields load in every cycle and are read only with
+  // in_valid_q. A clock gate here would need ret_valid by the gate's early
+  // clock, a full clock tree ahead of the input budget; the routed reader
+  // missed that by 105 ps. The small control fields keep their reset so
+  // that no unknown reaches the buffer's control after reset; the record,
+  // key and sequence fields are data and have none.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_entry_valid_q <= 1'b0;
       in_lapped_q      <= 1'b0;
       in_type_q        <= '0;
-      in_key_q         <= '0;
-      in_seq_q         <= '0;
-      in_record_q      <= '0;
     end else begin
       in_entry_valid_q <= ret_entry_valid;
       in_lapped_q      <= ret_lapped;
       in_type_q        <= ret_type;
-      in_key_q         <= ret_key;
-      in_seq_q         <= ret_seq;
-      in_record_q      <= ret_record;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    in_key_q    <= ret_key;
+    in_seq_q    <= ret_seq;
+    in_record_q <= ret_record;
   end
 
   // ==========================================================================
