@@ -45,22 +45,23 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set ::outside [at_mean_arrival core_clk]
 
-# The hold budget: every functional port is driven from, or drives, a
-# register of the level beyond it, whose clock-to-output and wire take at
-# least 5% of the period at the fast corner. So an input changes no earlier
-# than that after the mean clock arrival, and an output holds its value at
-# least that long. Scan ports join chain ends, which may be flop to flop,
-# and get no such share (min_share 0).
-set ::hold_share 0.05
+# Hold budgets
+# Every functional port of a partition is driven from, or drives, a
+# register of the level beyond it, whose clock-to-output and wire take more
+# than 34 ps at the fast corner (5% of the functional period, in every
+# mode). An input therefore changes no earlier than that after the mean
+# clock arrival, and an output holds its value at least that long. Scan
+# ports join chain ends, which may be flop to flop, and get none.
+set ::hold_budget 34
 
-proc input_budget {share ports {min_share -1}} {
-  if {$min_share < 0} { set min_share $::hold_share }
+proc input_budget {share ports {hold -1}} {
+  if {$hold < 0} { set hold $::hold_budget }
   set_input_delay {*}$::outside -max [expr {$share * $::period}] $ports
-  set_input_delay {*}$::outside -min [expr {$min_share * $::period}] $ports
+  set_input_delay {*}$::outside -min $hold $ports
 }
 
-proc output_budget {share ports {min_share -1}} {
-  if {$min_share < 0} { set min_share $::hold_share }
+proc output_budget {share ports {hold -1}} {
+  if {$hold < 0} { set hold $::hold_budget }
   set_output_delay {*}$::outside -max [expr {$share * $::period}] $ports
-  set_output_delay {*}$::outside -min [expr {-$min_share * $::period}] $ports
+  set_output_delay {*}$::outside -min [expr {-$hold}] $ports
 }

@@ -20,17 +20,18 @@ and a 5 fF load in its level's constraints.
 
 Hold budgets. Every functional port of a partition is driven from, or
 drives, a register of the level beyond it, whose clock-to-output and wire
-take more than 5% of the period (35 ps) at the fast corner. A partition
-input is therefore held for 35 ps after the mean clock arrival (input
-``-min`` of 5%), and a partition output holds its value for 35 ps (output
-``-min`` of −5%), so the two sides of a crossing meet. The top's own ports
-keep a hold budget of 0, which the specification fixes, and so do all
-scan ports, whose chain ends may join flop to flop. The partitions'
-sign-off configurations give the same minimum shares, and the top's
-sign-off, which reads the partitions' timing views, and the flat timing
-check judge the real hold of each crossing. With a hold budget of 0, the
-first routed reader carried two hold buffers (73 ps) on each return bit
-and missed setup there by 24 ps.
+take more than 34 ps (5% of the functional period) at the fast corner. A
+partition input is therefore held for 34 ps after the mean clock arrival
+(input ``-min`` of 34 ps), and a partition output holds its value for
+34 ps (output ``-min`` of −34 ps) in every mode, so the two sides of a
+crossing meet. The top's own ports keep a hold budget of 0, which the
+specification fixes, and so do all scan ports, whose chain ends may join
+flop to flop. The partitions' sign-off configurations give the same
+minimum as 5% of the functional period, and the top's sign-off, which
+reads the partitions' timing views, and the flat timing check judge the
+real hold of each crossing. With a hold budget of 0, the first routed
+reader carried two hold buffers (73 ps) on each return bit and missed
+setup there by 24 ps.
 
 2. Top ports
 ============

@@ -102,3 +102,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# Constant outputs
+[[allow]]
+what   = "constant_output"
+names  = ["rec_data[575]"]
+reason = "the top bit of a record's tag is always 0, since log positions have 15 bits"
