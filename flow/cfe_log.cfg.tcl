@@ -10,12 +10,16 @@ set hardened_blocks {}
 set die_width      615.44
 set die_height     190.08
 set core_margin    1.08
-set macro_halo     {1.0 1.0}
+set macro_halo     {0.8 1.0}
 
 # Record groups, west to east, each four columns of two 256x128 macros
 set record_groups  {S0 S1 S2 S3}
 set pin_channel    14.0
+set table_channel  8.0
 set back_gap       1.0
+
+# Macro left edges on the M5 strap grid, pitch and phase from the core's edge
+set macro_x_grid   {2.7 1.546}
 
 # Pin layers
 set pin_layers_h   {M4 M6}
@@ -24,7 +28,7 @@ set pin_layers_v   {M5}
 # Power grid
 set grid_top_layer M6
 set m6_pitch       10.8
-set m5_pitch       5.4
+set m5_pitch       2.7
 set m5_width_macro 0.312
 
 # Placement
@@ -34,3 +38,7 @@ set routing_layers M2-M6
 # Scan
 set scan_chains    12
 set chain_limit    1000
+
+# Global route
+set route_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.05}
+set lane_fences 0

@@ -28,3 +28,8 @@ set routing_layers M2-M7
 set scan_chains    2
 set chain_limit    1000
 set scan_first_own 92
+
+# Clock trunk
+# Buffer places (um) along the north band, from the west pin to the die
+# centre, where the balanced tree to the log and the reader pairs starts.
+set trunk_points {{60 202.5} {150 202.5} {240 202.5} {330 202.5} {420 202.5} {510 202.5}}

@@ -51,5 +51,8 @@ if {$grid_top_layer eq "M6"} {
 place_pins_$level
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v {*}$exclusions
 
+# Register fences that follow the pins
+if {[llength [info procs fence_registers_$level]]} { fence_registers_$level }
+
 report_design_area
 close_stage 1_floorplan.odb

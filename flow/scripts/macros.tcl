@@ -14,17 +14,40 @@ proc macro_size {inst} {
   list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
+# Left edge at or after x on the strap grid of a level that sets one.
+# Every macro edge then keeps a pair of M5 straps over the ends of the rows
+# cut beside it, so no row piece there feeds its cells along the rails.
+proc on_strap_grid {x} {
+  global macro_x_grid
+  if {![info exists macro_x_grid]} { return $x }
+  lassign $macro_x_grid pitch phase
+  set origin [microns [[[block] getCoreArea] xMin]]
+  set steps [expr {ceil(($x - $origin - $phase) / $pitch - 1e-6)}]
+  expr {round(($origin + $phase + $steps * $pitch) * 1000) / 1000.0}
+}
+
+# Space after a macro of this width that brings the next edge onto the grid
+proc grid_space {width space} {
+  global macro_x_grid
+  if {![info exists macro_x_grid]} { return $space }
+  set pitch [lindex $macro_x_grid 0]
+  set steps [expr {ceil(($width + $space) / $pitch - 1e-6)}]
+  expr {$steps * $pitch - $width}
+}
+
 # A pair of columns facing each other across a pin channel, from x;
 # each column stacks its macros from the core's top and bottom edges,
 # north half facing down and south half facing up.
-proc place_pair {insts x} {
+proc place_pair {insts x {channel {}}} {
   global core_margin die_height pin_channel
+  if {$channel eq {}} { set channel $pin_channel }
   set count [llength $insts]
   set per_column [expr {$count / 2}]
   lassign [macro_size [lindex $insts 0]] width height
   set core_top [expr {$die_height - $core_margin}]
+  set x [on_strap_grid $x]
   foreach column {0 1} {
-    set column_x [expr {$x + $column * ($width + $pin_channel)}]
+    set column_x [expr {$x + $column * ($width + [grid_space $width $channel])}]
     set pins_east [expr {$column == 0}]
     set members [lrange $insts [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
     set half [expr {($per_column + 1) / 2}]
@@ -40,7 +63,7 @@ proc place_pair {insts x} {
         -orientation [column_orient $pins_east $north]
     }
   }
-  expr {$x + 2 * $width + $pin_channel}
+  expr {$x + 2 * $width + [grid_space $width $channel]}
 }
 
 # Record level of a macro, from the update port that its write data comes
@@ -69,9 +92,12 @@ proc record_level {inst} {
 }
 
 # Log: record groups S0 S1 west of the centre, S2 S3 east, with the header
-# and table columns and the control logic between them
+# and table columns and the control logic between them. The header and
+# table macros stand one north and one south in each column, so that the
+# centre, which every lane's returns cross, keeps all its layers over the
+# middle 104 um.
 proc place_macros_cfe_log {} {
-  global core_margin die_width pin_channel back_gap
+  global core_margin die_width pin_channel back_gap table_channel
   set records [insts_of fakeram_256x128]
   set headers [insts_of fakeram_256x64]
   set tables  [insts_of fakeram7_256x32]
@@ -94,28 +120,34 @@ proc place_macros_cfe_log {} {
   lassign [macro_size [lindex $records 0]] record_width
   lassign [macro_size [lindex $headers 0]] header_width
   lassign [macro_size [lindex $tables 0]] table_width
-  set group_width  [expr {4 * $record_width + 2 * $pin_channel + $back_gap}]
-  set header_width [expr {2 * $header_width + $pin_channel}]
-  set table_width  [expr {2 * $table_width + $pin_channel}]
+  set back_space   [grid_space $record_width $back_gap]
+  set group_width  [expr {4 * $record_width + 2 * [grid_space $record_width $pin_channel] + $back_space}]
+  set header_back  [grid_space $header_width $back_gap]
+  set table_back   [grid_space $table_width $back_gap]
+  set header_width [expr {4 * $header_width + 2 * [grid_space $header_width $pin_channel] + $header_back}]
+  set table_width  [expr {4 * $table_width + 2 * [grid_space $table_width $table_channel] + $table_back}]
   set used [expr {4 * $group_width + $header_width + $table_width}]
-  set gap [expr {($die_width - 2 * $core_margin - $used) / 7.0}]
+  set snap [expr {[info exists ::macro_x_grid] ? [lindex $::macro_x_grid 0] : 0}]
+  set gap [expr {($die_width - 2 * $core_margin - $used) / 7.0 - $snap}]
 
   set x [expr {$core_margin + $gap}]
   foreach level {0 1} {
     set x [place_pair [lrange $group($level) 0 3] $x]
-    set x [place_pair [lrange $group($level) 4 7] [expr {$x + $back_gap}]]
+    set x [place_pair [lrange $group($level) 4 7] [expr {$x + $back_space}]]
     set ::group_span(S$level) [list [expr {$x - $group_width}] $x]
     set x [expr {$x + $gap}]
   }
   set centre_start $x
-  set x [place_pair $headers $x]
+  set x [place_pair [lrange $headers 0 3] $x]
+  set x [place_pair [lrange $headers 4 7] [expr {$x + $header_back}]]
   set x [expr {$x + $gap}]
-  set x [place_pair $tables $x]
+  set x [place_pair [lrange $tables 0 3] $x $table_channel]
+  set x [place_pair [lrange $tables 4 7] [expr {$x + $table_back}] $table_channel]
   set ::group_span(H) [list $centre_start $x]
   set x [expr {$x + $gap}]
   foreach level {2 3} {
     set x [place_pair [lrange $group($level) 0 3] $x]
-    set x [place_pair [lrange $group($level) 4 7] [expr {$x + $back_gap}]]
+    set x [place_pair [lrange $group($level) 4 7] [expr {$x + $back_space}]]
     set ::group_span(S$level) [list [expr {$x - $group_width}] $x]
     set x [expr {$x + $gap}]
   }
@@ -125,6 +157,107 @@ proc place_macros_cfe_log {} {
   set file [open $run_dir/group_span.tcl w]
   foreach name [lsort [array names ::group_span]] { puts $file [list set group_span($name) $::group_span($name)] }
   close $file
+}
+
+# Lane output registers of a log group, held in the free width beside the
+# group on the side their returns leave from, and in the quarter of the
+# height where their lane's pins stand. Each return then starts clear of
+# the middle channel and runs straight on M6 over the macros, and the
+# placer can neither pull the registers into the middle channel nor drift
+# them along the log. The fences keep to the gaps, which other cells barely
+# use, since cells outside a fence are kept out of it.
+proc fence_lanes {prefix registers} {
+  global macro_halo
+  lassign [macro_box $prefix] left bottom right top
+  lassign $macro_halo halo_x
+
+  # Free width beside the group, shared at its middle with the next group
+  set core [[block] getCoreArea]
+  set west [microns [$core xMin]]
+  set east [microns [$core xMax]]
+  set west_shared 0
+  set east_shared 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string first $prefix [plain_name $inst]] == 0} continue
+    set other [$inst getBBox]
+    if {[microns [$other xMax]] <= $left && [microns [$other xMax]] > $west} {
+      set west [microns [$other xMax]]
+      set west_shared 1
+    }
+    if {[microns [$other xMin]] >= $right && [microns [$other xMin]] < $east} {
+      set east [microns [$other xMin]]
+      set east_shared 1
+    }
+  }
+  if {$west_shared} { set west [expr {($west + $left) / 2}] }
+  if {$east_shared} { set east [expr {($east + $right) / 2}] }
+
+  dict for {lane insts} $registers {
+    lassign [lane_band $lane] edge low high
+    if {$edge eq "west"} {
+      set x1 $west
+      set x2 [expr {$left - $halo_x}]
+    } else {
+      set x1 [expr {$right + $halo_x}]
+      set x2 $east
+    }
+    set name [string map {. _ [ "" ] ""} "${prefix}_lane$lane"]
+    set region [odb::dbRegion_create [block] $name]
+    odb::dbBox_create $region [dbu $x1] [dbu $low] [dbu $x2] [dbu $high]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+  }
+}
+
+# Instance name without the escapes of its hierarchy brackets
+proc plain_name {inst} { string map {\\ ""} [$inst getName] }
+
+# Bounding box of the macros whose names start with prefix
+proc macro_box {prefix} {
+  set left 1e30
+  set bottom 1e30
+  set right -1e30
+  set top -1e30
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string first $prefix [plain_name $inst]] != 0} continue
+    set box [$inst getBBox]
+    set left   [expr {min($left,   [microns [$box xMin]])}]
+    set bottom [expr {min($bottom, [microns [$box yMin]])}]
+    set right  [expr {max($right,  [microns [$box xMax]])}]
+    set top    [expr {max($top,    [microns [$box yMax]])}]
+  }
+  list $left $bottom $right $top
+}
+
+# Edge and height span of a lane's return pins
+proc lane_band {lane} {
+  set widths {ret_valid 1 ret_entry_valid 1 ret_lapped 1 ret_type 4 ret_key 12 ret_seq 32 ret_record 512}
+  set low 1e30
+  set high -1e30
+  set die_centre [expr {[microns [[[block] getDieArea] xMax]] / 2}]
+  foreach bterm [[block] getBTerms] {
+    if {![regexp {^(ret_\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} continue
+    if {$bit / [dict get $widths $bus] != $lane} continue
+    set box [$bterm getBBox]
+    set low  [expr {min($low,  [microns [$box yMin]])}]
+    set high [expr {max($high, [microns [$box yMax]])}]
+    set edge [expr {[microns [$box xMin]] < $die_centre ? "west" : "east"}]
+  }
+  list $edge $low $high
+}
+
+proc fence_registers_cfe_log {} {
+  if {!$::lane_fences} return
+  foreach prefix {g_slice[0] g_slice[1] g_slice[2] g_slice[3] u_header} {
+    set registers {}
+    foreach inst [[block] getInsts] {
+      if {[regexp {^(g_slice\[\d\]|u_header)\..*g_lane\[(\d)\]\.lane_q\[} [plain_name $inst] -> owner lane] &&
+          $owner eq $prefix} {
+        dict lappend registers $lane $inst
+      }
+    }
+    fence_lanes $prefix $registers
+  }
 }
 
 # Reader: the four map macros along the west edge, two facing pairs, so

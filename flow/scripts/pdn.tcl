@@ -24,13 +24,16 @@ if {$grid_top_layer eq "M6"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Record and map macros take the core grid's M5 through their M4 rails
-  define_pdn_grid -name records -macro -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
+  # Record and map macros take the core grid's M5 through their M4 rails.
+  # A level whose macros stand on its strap grid keeps the core straps up
+  # to their edges.
+  set grid_halo [expr {[info exists macro_x_grid] ? 0.0 : 1.0}]
+  define_pdn_grid -name records -macro -cells {fakeram_256x128} -halo $grid_halo
   add_pdn_connect -grid records -layers {M4 M5}
 
   # Header and table macros carry wider M5 straps, as their rails are
   # shorter and their current per um higher
-  define_pdn_grid -name headers -macro -cells {fakeram_256x64 fakeram7_256x32} -halo {1.0 1.0 1.0 1.0}
+  define_pdn_grid -name headers -macro -cells {fakeram_256x64 fakeram7_256x32} -halo $grid_halo
   add_pdn_stripe -grid headers -layer M5 -width $m5_width_macro -spacing 0.12 -pitch 2.7 -offset 0.6
   add_pdn_connect -grid headers -layers {M4 M5}
   add_pdn_connect -grid headers -layers {M5 M6}

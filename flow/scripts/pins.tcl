@@ -88,5 +88,9 @@ proc place_pins_cfe_top {} {
     pins_on [concat rec${reader}_valid [bits rec${reader}_sub*] [bits rec${reader}_data*] \
       cred${reader}_valid [bits cred${reader}_sub*]] bottom:$left-$right
   }
-  pins_on [concat clk rst_n scan_en [bits scan_in*] [bits scan_out*]] left:*
+  # The clock enters in the north band, above the north-west reader, where
+  # its trunk runs east
+  set band_low [microns [[[[block] findInst u_reader0] getBBox] yMax]]
+  pins_on clk left:[expr {$band_low + 1.0}]-[expr {$::die_height - 1.0}]
+  pins_on [concat rst_n scan_en [bits scan_in*] [bits scan_out*]] left:*
 }

@@ -33,9 +33,16 @@ proc output_slack {inst} {
   return $worst
 }
 
-# Design rules, then setup with every flavour
+# Port buffers
+# Sign-off wants a buffer at every port that switches. scan_en is under
+# case analysis, which buffer_ports passes by, so it gets its own buffer,
+# and its tree comes from repair_design -case_ports.
 set_dont_use $dont_use_cells
-repair_design
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
+
+# Design rules, then setup with every flavour
+repair_design -case_ports
 repair_timing -setup -setup_margin [expr {0.01 * $period}]
 
 # SLVT cap

@@ -17,6 +17,7 @@ foreach inst [[block] getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $scan_flop_of $master_name]} continue
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     set iterm [$inst findITerm $pin]
@@ -25,6 +26,7 @@ foreach inst [[block] getInsts] {
   odb::dbInst_destroy $inst
   set scan_master [[ord::get_db] findMaster [dict get $scan_flop_of $master_name]]
   set flop [odb::dbInst_create [block] $scan_master $name]
+  if {$group ne "NULL"} { $group addInst $flop }
   if {[dict get $nets QN] eq "NULL"} {
     dict set nets QN [odb::dbNet_create [block] "${name}_qn"]
   }
