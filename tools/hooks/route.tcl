@@ -1,0 +1,17 @@
+# ============================================================================
+# route.tcl : router-specific steps of the detailed route stage
+# ============================================================================
+
+# Repair on extracted wires, with the router taking up each round's changes
+proc routed_repair {} {
+  global setup_margin hold_margin rcx_rules route_time_limit
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules] \
+    -hold_args [list -max_buffer_percent 50] \
+    -route_args [list -droute_time_limit $route_time_limit]
+}
+
+# Count of wiring faults left by the router
+proc wiring_faults {} {
+  check_wiring
+}
