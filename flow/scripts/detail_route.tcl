@@ -17,10 +17,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
 # Hold at the ports moves once the tree's real wires are known, so it is
 # mended here, with the router taking up each round's changes.
 set_dont_use $layout_dont_use
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules] \
-  -hold_args [list -max_buffer_percent 50] \
-  -route_args [list -droute_time_limit $route_time_limit]
+source tools/hooks/route.tcl
+routed_repair
 
 # Fillers
 # Only cells without metal of their own go in between the wires.
@@ -32,7 +30,7 @@ check_placement -verbose
 detailed_route -check_only -output_drc $run_dir/route_drc_check.rpt
 set violations [regexp -all -line {^violation type} [read [set file [open $run_dir/route_drc_check.rpt]]]]
 close $file
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 set unrouted {}
 foreach net [[block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
