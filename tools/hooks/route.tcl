@@ -15,3 +15,13 @@ proc routed_repair {} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# Timing ECO on the routed database: further rounds on extracted wires that
+# keep any gain, and may move the clocks of late registers
+proc routed_eco {} {
+  global hold_margin rcx_rules route_time_limit
+  repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 2 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules] \
+    -hold_args [list -max_buffer_percent 10] \
+    -route_args [list -droute_time_limit $route_time_limit]
+}
