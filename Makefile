@@ -41,7 +41,8 @@ STAGE_detail_place = 6_repair.odb flow/scripts/detail_place.tcl
 STAGE_cts          = 7_place.odb flow/scripts/cts.tcl flow/scripts/trunk.tcl
 STAGE_global_route = 8_cts.odb flow/scripts/global_route.tcl
 STAGE_detail_route = 9_global_route.odb flow/scripts/detail_route.tcl tools/hooks/route.tcl
-STAGE_final        = 10_detail_route.odb flow/scripts/final.tcl
+STAGE_eco          = 10_detail_route.odb flow/scripts/eco.tcl tools/hooks/route.tcl
+STAGE_final        = 11_eco.odb flow/scripts/final.tcl
 
 # Files of a stage: those of the level's folder get its path
 stage_inputs = $(foreach file,$(STAGE_$(2)),$(if $(findstring /,$(file)),$(file),$(BUILD)/$(1)/$(file))) \
@@ -59,7 +60,7 @@ build_files = $(filter $(BUILD)/%,$(1))
 STAGES := synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan_swap.odb pdn:3_pdn.odb \
           place:4_place.odb scan_stitch:5_scan_stitch.odb repair:6_repair.odb \
           detail_place:7_place.odb cts:8_cts.odb global_route:9_global_route.odb \
-          detail_route:10_detail_route.odb final:final.odb
+          detail_route:10_detail_route.odb eco:11_eco.odb final:final.odb
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(call build_files,$(call stage_inputs,$(1),$(2))) FORCE

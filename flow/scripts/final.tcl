@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
-read_db $run_dir/10_detail_route.odb
+read_db $run_dir/11_eco.odb
 
 # Database and DEF first, since extraction drops the router's patches
 write_db      $run_dir/final.odb
