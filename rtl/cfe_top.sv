@@ -71,19 +71,14 @@ module cfe_top
   logic                in_transfer;
   logic                in_reg_valid;
   logic [WORD_W-1:0]   in_reg_data;
-  logic                in_clk;
 
   assign in_transfer = in_valid & in_ready;
 
-  cfe_clock_gate u_in_gate (
-    .clk     (clk),
-    .enable  (in_transfer),
-    .scan_en (scan_en),
-    .gclk    (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
-    in_reg_data <= in_data;
+  // The top's registers take enables rather than clock gates, so that the
+  // clock trunk feeds one balanced tree with no gated branch beside it.
+  always_ff @(posedge clk) begin
+    if (in_transfer)
+      in_reg_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -127,7 +122,6 @@ module cfe_top
   logic [1:0]             row_beats_left;
   logic [1:0]             cfg_beat_next;
   logic                   cfg_data_load;
-  logic                   cfg_clk;
 
   assign cfg_beat_next = cfg_start ? 2'd0 : cfg_beat_q + 2'd1;
   assign cfg_data_load = cfg_start | (row_beats_left != 2'd0);
@@ -160,17 +154,11 @@ module cfe_top
     end
   end
 
-  cfe_clock_gate u_cfg_gate (
-    .clk     (clk),
-    .enable  (cfg_data_load),
-    .scan_en (scan_en),
-    .gclk    (cfg_clk)
-  );
-
   // A row's four beats come from the input register, which holds the row
   // until in_ready rises again after the last beat is loaded.
-  always_ff @(posedge cfg_clk) begin
-    cfg_data_q <= in_reg_data[cfg_beat_next * CFG_DATA_W +: CFG_DATA_W];
+  always_ff @(posedge clk) begin
+    if (cfg_data_load)
+      cfg_data_q <= in_reg_data[cfg_beat_next * CFG_DATA_W +: CFG_DATA_W];
   end
 
   // --------------------------------------------------------------------------
