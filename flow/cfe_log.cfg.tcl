@@ -40,5 +40,10 @@ set scan_chains    12
 set chain_limit    1000
 
 # Global route
+# The log takes no setup repair after placement. At its global route the
+# setup repair added 11,900 buffers against -700 ps and left 56,992 gcell
+# edges short of tracks instead of 21, and the detailed route then stood at
+# 111,000 violations after five passes.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.05}
+set route_repair   {hold}
 set lane_fences 0

@@ -14,7 +14,7 @@ set_routing_layers -signal $routing_layers
 # nets that it touched again.
 remove_fillers
 source tools/hooks/route.tcl
-routed_eco
+if {![info exists route_repair] || "setup" in $route_repair} { routed_eco }
 
 # Fillers and checks
 filler_placement $filler_cells

@@ -29,10 +29,13 @@ report_tns              >> $report
 report_worst_slack -min >> $report
 
 # Repair on the global routes
+# A level may name which repairs it takes here (route_repair), since on a
+# crowded level the setup repair's buffers overflow the routes.
+if {![info exists route_repair]} { set route_repair {setup hold} }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+if {"setup" in $route_repair} { repair_timing -setup -setup_margin $setup_margin }
+if {"hold" in $route_repair} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 }
 detailed_placement
 global_route -end_incremental -guide_file $run_dir/route.guide
 check_placement -verbose
