@@ -57,7 +57,9 @@ cp -r "$root/build/$level/stages" "$work/in/stages"
 
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${quoted%, }]
