@@ -2,18 +2,21 @@
 # ============================================================================
 # ci_flow.sh : full-size flow of every level, with its checks
 # ============================================================================
-# Runs each level as far as the flow goes and fails on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro, an open
-# supply, an unrouted net, negative slack that signoff/pending does not
-# list, an early sign-off failure, or a floorplan or scan target missed.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels="cfe_log cfe_reader cfe_top"
 build=build
+logs=$build/ci
 lefs="$FLOW_HOME/platforms/asap7/lef"
+# Thread counts are pinned, since a run repeats exactly only at the same
+# count: the log at eight beside the reader at four, then the top at eight
+threads_log=8
+threads_reader=4
+threads_top=8
 failed=0
+mkdir -p $logs
 
 fail() {
   echo "ci-flow: $*"
@@ -22,6 +25,14 @@ fail() {
 
 pending() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+negative() {
+  [ -n "$1" ] && awk -v s="$1" 'BEGIN {exit !(s < 0)}'
+}
+
+stamp() {
+  echo "ci-flow: $(date -u +%H:%M:%S) $*"
 }
 
 # The floorplan checker must still see each fault of the bad case
@@ -33,16 +44,41 @@ while read -r fault; do
   grep -qF "cfe_reader: $fault" <<< "$found" || fail "floorplan checker misses: $fault"
 done < $case/expected.txt
 
-# Flow, partitions first since the top is placed with their views
-for level in $levels; do
-  make place-"$level" || { fail "$level: the flow stops before placement"; continue; }
-  make check-"$level" || fail "$level: the checks did not run"
-done
-make route-cfe_log || fail "cfe_log: global route did not run"
+# ----------------------------------------------------------------------------
+# Flow of one level: placement and its checks, then global route, detailed
+# route, the routed ECO and the GDS
+# ----------------------------------------------------------------------------
+
+flow_level() {
+  local level=$1 threads=$2 log=$logs/$1.flow.log
+  : > "$log"
+  make THREADS="$threads" place-"$level" >> "$log" 2>&1 || { echo "stops before placement" > $logs/$level.reached; return; }
+  make THREADS="$threads" check-"$level" >> "$log" 2>&1 || echo "checks did not run" > $logs/$level.checks
+  make THREADS="$threads" global-route-"$level" >> "$log" 2>&1 || { echo "placement" > $logs/$level.reached; return; }
+  make THREADS="$threads" route-"$level" >> "$log" 2>&1 || { echo "global route" > $logs/$level.reached; return; }
+  make THREADS="$threads" gds-"$level" >> "$log" 2>&1 || { echo "detailed route" > $logs/$level.reached; return; }
+  echo "GDS" > $logs/$level.reached
+}
+
+rm -f $logs/*.reached $logs/*.checks
+stamp "partitions start"
+flow_level cfe_log $threads_log &
+flow_level cfe_reader $threads_reader &
+wait
+stamp "partitions end"
+flow_level cfe_top $threads_top
+stamp "top end"
+
+# ----------------------------------------------------------------------------
+# Checks of each level
+# ----------------------------------------------------------------------------
 
 for level in $levels; do
   dir=$build/$level
-  [ -f "$dir/place.def" ] || continue
+  reached=$(cat $logs/$level.reached 2>/dev/null || echo "nothing")
+  echo "ci-flow: $level reached $reached"
+  [ -f $logs/$level.checks ] && fail "$level: the checks did not run"
+  [ -f "$dir/place.def" ] || { fail "$level: no placement"; continue; }
 
   # Constraints that match nothing, in any stage's reading
   if grep -hE "STA-0(3[0-9][0-9])|not found" "$dir"/*.log | grep -iE "not found|matches nothing|no .* matched" | head -5 | grep -q .; then
@@ -71,8 +107,48 @@ for level in $levels; do
 
   # Setup slack at placement, unless pending
   slack=$(awk '/^worst slack max/ {print $4}' "$dir/place_timing.txt")
-  if awk -v s="$slack" 'BEGIN {exit !(s < 0)}'; then
+  if negative "$slack"; then
     pending "${level}_place_setup" || fail "$level: setup slack $slack ps at placement, not in signoff/pending"
+  fi
+
+  # Global route overflow
+  if [ -f $dir/global_route.log ] && grep -q "Global routing finished with congestion" $dir/global_route.log; then
+    pending "${level}_global_route" || fail "$level: global route overflows, not in signoff/pending"
+  fi
+
+  # Slack at the furthest stage, unless pending
+  if [ "$reached" = "detailed route" ] || [ "$reached" = "GDS" ]; then
+    report=$dir/final_timing.txt
+  else
+    report=$dir/route_timing.txt
+  fi
+  if [ -f "$report" ]; then
+    setup=$(awk '/^worst slack max/ {value = $4} END {print value}' "$report")
+    hold=$(awk '/^worst slack min/ {value = $4} END {print value}' "$report")
+    if negative "$setup"; then
+      pending "${level}_route_setup" || fail "$level: setup slack $setup ps after $reached, not in signoff/pending"
+    fi
+    if negative "$hold"; then
+      pending "${level}_route_hold" || fail "$level: hold slack $hold ps after $reached, not in signoff/pending"
+    fi
+  fi
+
+  # Router checks: every net routed, no violation that pending does not list
+  if [ "$reached" = "detailed route" ] || [ "$reached" = "GDS" ]; then
+    checks=$dir/route_checks.txt
+    if [ ! -f "$checks" ]; then
+      fail "$level: no router check report"
+    else
+      unrouted=$(awk '/^unrouted nets/ {print $3}' "$checks")
+      violations=$(awk '/^router violations/ {print $3}' "$checks")
+      [ "${unrouted:-x}" = 0 ] || fail "$level: ${unrouted:-unknown} unrouted nets"
+      if [ "${violations:-x}" != 0 ]; then
+        pending "${level}_route_drc" || fail "$level: ${violations:-unknown} router violations, not in signoff/pending"
+      fi
+    fi
+  fi
+  if [ "$reached" != "GDS" ]; then
+    pending "${level}_route" || fail "$level: stops at $reached, not in signoff/pending"
   fi
 
   # Floorplan and scan targets
@@ -82,20 +158,26 @@ for level in $levels; do
     || fail "$level: floorplan or scan target missed"
 
   # Early sign-off on the placed layout
-  signoff run "signoff/$level.toml" --early "$dir/place.def" > "$dir/early.log" 2>&1
-  verdict=$(tail -1 "$dir/early.log")
+  signoff run "signoff/$level.toml" --early "$dir/place.def" > "$logs/$level.early.log" 2>&1
+  verdict=$(tail -1 "$logs/$level.early.log")
   case "$verdict" in
     *"SIGNOFF PARTIAL"*|*"SIGNOFF PASS"*|*"SIGNOFF OPEN"*) ;;
-    *) fail "$level: early sign-off: $verdict"; tail -20 "$dir/early.log" ;;
+    *) fail "$level: early sign-off: $verdict"; tail -20 "$logs/$level.early.log" ;;
   esac
 done
+stamp "checks end"
 
-# Global route of the log: overflow stays open until routing closes
-if [ -f $build/cfe_log/global_route.log ]; then
-  if grep -q "Global routing finished with congestion" $build/cfe_log/global_route.log; then
-    pending cfe_log_global_route || fail "cfe_log: global route overflows, not in signoff/pending"
+# ----------------------------------------------------------------------------
+# Equivalence of each level's last netlist with its RTL
+# ----------------------------------------------------------------------------
+
+for level in $levels; do
+  if ! make THREADS=$threads_top equiv-"$level" > $logs/$level.equiv.log 2>&1; then
+    pending "${level}_equiv" || fail "$level: the netlist is not proved equal to the RTL"
+    tail -5 $logs/$level.equiv.log
   fi
-fi
+done
+stamp "equivalence end"
 
 if [ "$failed" -ne 0 ]; then
   echo "ci-flow: FAIL"
