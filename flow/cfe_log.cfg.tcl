@@ -46,4 +46,11 @@ set chain_limit    1000
 # 111,000 violations after five passes.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.05}
 set route_repair   {hold}
+
+# Detailed route
+# The log's M6 carries the returns across every macro column and is the
+# most crowded layer. Its detailed route stands at about 75,000 violations
+# (36,700 of them M6 shorts) after six passes and falls some 7% a pass, so
+# it is stopped after 40 minutes, with what is left listed as open.
+set route_time_limit 2400
 set lane_fences 0
