@@ -22,7 +22,7 @@ input_budget 0.75 [get_ports {ret_valid[*] ret_entry_valid[*] ret_lapped[*] ret_
 
 # Record output and credit return, straight to the top's south pins; the
 # north readers' records cross the south readers on M7
-output_budget 0.60 [get_ports {rec_valid rec_sub[*] rec_data[*]}]
+output_budget 0.70 [get_ports {rec_valid rec_sub[*] rec_data[*]}]
 input_budget  0.55 [get_ports {cred_valid cred_sub[*]}]
 
 # Scan

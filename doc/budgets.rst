@@ -84,7 +84,7 @@ Interface                   Direction           Driver       Receiver     Wire  
 ``ret_*``                   log to reader       70%          25%          5%    log output 30%, reader input 75%
 ``cfg_*``                   top to reader       65%          30%          5%    reader input 70%
 ``ready``                   reader to top       40%          55%          5%    reader output 60%
-``rec_*``                   reader to top port  40%          45% outside  15%   reader output 60%
+``rec_*``                   reader to top port  30%          45% outside  25%   reader output 70%
 ``cred_*``                  top port to reader  50% outside  45%          5%    reader input 55%
 ``rst_n``                   top to both         30%          65%          5%    input 35%
 ``scan_in``, ``scan_out``   top to both, shift  50%          50%          none  input 50%, output 50%
@@ -97,8 +97,11 @@ registers a return directly behind its pin. The head leaves a register at
 the log's centre on the north edge and runs in the top's north band to
 both ends of the strip, so a quarter of the period is left to that wire.
 The records of the north readers cross the south readers on M7 before
-they reach the south pins, which costs the 15% between the reader's share
-and the outside's. The configuration decoder of the top sits in the north
+they reach the south pins, which costs the 25% between the reader's share
+and the outside's. The reader's share is only its output register's
+clock-to-output and the wire to its pin; with 40% for the reader and 15%
+for the top, the top's first clock tree missed the north-west reader's
+records by 75 ps. The configuration decoder of the top sits in the north
 band, so the top's share of ``cfg_*`` holds its wire to the far readers
 and the reader registers the bus behind its pins.
 

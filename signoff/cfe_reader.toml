@@ -59,7 +59,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "rec_*"
-output_pct = [0, 60]
+output_pct = [0, 70]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
