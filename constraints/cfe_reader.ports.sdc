@@ -7,7 +7,7 @@
 input_budget 0.35 [get_ports rst_n]
 
 # Head broadcast from the log
-input_budget 0.60 [get_ports {head[*]}]
+input_budget 0.70 [get_ports {head[*]}]
 
 # Configuration bus from the top's decoder
 input_budget  0.70 [get_ports {cfg_valid cfg_kind[*] cfg_sub[*] cfg_row[*] cfg_beat[*] cfg_data[*]}]

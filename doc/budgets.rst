@@ -78,7 +78,7 @@ Interface                   Direction           Driver       Receiver     Wire  
 ==========================  ==================  ===========  ===========  ====  ================================
 ``upd_*``                   top to log          50%          45%          5%    log input 55%
 ``upd_ready``               log to top          45%          50%          5%    log output 55%
-``head``                    log to reader       35%          40%          25%   log output 65%, reader input 60%
+``head``                    log to reader       35%          30%          35%   log output 65%, reader input 70%
 ``req_valid``, ``req_pos``  reader to log       35%          60%          5%    reader output 65%, log input 40%
 ``req_hold``                log to reader       55%          40%          5%    log output 45%, reader input 60%
 ``ret_*``                   log to reader       70%          25%          5%    log output 30%, reader input 75%
@@ -95,7 +95,9 @@ its slice group's output register and crosses up to the whole width of
 the log on M6 before it reaches the edge that faces its reader. The reader
 registers a return directly behind its pin. The head leaves a register at
 the log's centre on the north edge and runs in the top's north band to
-both ends of the strip, so a quarter of the period is left to that wire.
+both ends of the strip, and the reader registers it behind its pin, so
+35% of the period is left to that wire. With a quarter, the top's first
+clock tree missed the south-west reader's head by 64 ps.
 The records of the north readers cross the south readers on M7 before
 they reach the south pins, which costs the 25% between the reader's share
 and the outside's. The reader's share is only its output register's

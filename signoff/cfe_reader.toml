@@ -23,7 +23,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "head*"
-input_pct  = [5, 60]
+input_pct  = [5, 70]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
