@@ -76,8 +76,12 @@ module cfe_top
 
   // The top's registers take enables rather than clock gates, so that the
   // clock trunk feeds one balanced tree with no gated branch beside it.
+  // The input register loads whenever in_ready is high, valid or not, so
+  // that its enable comes from a register rather than the in_valid port.
+  // Its word is read only with in_reg_valid, and a row is held through its
+  // beats because in_ready stays low until the last beat is loaded.
   always_ff @(posedge clk) begin
-    if (in_transfer)
+    if (in_ready)
       in_reg_data <= in_data;
   end
 
