@@ -18,7 +18,7 @@ set ::port_drivers 0
 if {$source ne "7_place.odb"} { set ::clock_tree_built 1 }
 read_constraints
 if {$source eq "final.odb"} {
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 } else {
   estimate_parasitics -placement
 }

@@ -14,7 +14,8 @@ foreach block $hardened_blocks { read_lef build/$block/$block.lef }
 read_def $::env(DEF)
 
 # Cells, macros and pins, without the power grid
-save_image -width 2400 \
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2400}]
+save_image -width $width \
   -display_option [list Nets/Power false] \
   -display_option [list Nets/Ground false] \
   -display_option [list {Misc/Scale bar} true] \
