@@ -35,7 +35,8 @@ if {![info exists route_repair]} { set route_repair {setup hold} }
 global_route -start_incremental
 repair_design
 if {"setup" in $route_repair} { repair_timing -setup -setup_margin $setup_margin }
-if {"hold" in $route_repair} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 }
+if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
+if {"hold" in $route_repair} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
 detailed_placement
 global_route -end_incremental -guide_file $run_dir/route.guide
 check_placement -verbose
