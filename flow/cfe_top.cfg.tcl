@@ -33,7 +33,7 @@ set scan_first_own 92
 # The top's own cells are few, and hold at its chip inputs (input register
 # clocked 100 ps after the budgets' reference) and on the returns between
 # the partitions takes about 6,700 buffers, more than half its count.
-set hold_buffer_percent 150
+set hold_buffer_percent 100
 
 # Clock trunk
 # Buffer places (um) along the north band, from the west pin to the die
