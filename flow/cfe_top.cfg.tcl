@@ -15,7 +15,11 @@ set macro_halo     {1.0 1.0}
 
 # Pin layers
 set pin_layers_h   {M4 M6}
-set pin_layers_v   {M5 M7}
+# Vertical pins on M7 alone: the south pins lie under the readers, whose
+# views block M1 to M6, and on M5 the top's first global route could reach
+# them only through the 1 um between a reader and the die edge (4,964% of
+# capacity there).
+set pin_layers_v   {M7}
 
 # Power grid
 set grid_top_layer M9
