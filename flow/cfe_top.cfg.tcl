@@ -11,6 +11,11 @@ set die_width      1040.0
 set die_height     208.0
 set core_margin    1.08
 set channel        6.0
+
+# Channel under the south readers, where the records of all four readers
+# climb from their pins to the top's south pins; flush with the edge, the
+# top's first global route stood at 3,378% of capacity in the 1 um left
+set south_channel  6.0
 set macro_halo     {1.0 1.0}
 
 # Pin layers

@@ -279,9 +279,11 @@ proc place_macros_cfe_top {} {
   set core_left  [microns [$core xMin]]
   set core_right [microns [$core xMax]]
 
-  # Readers flush with the core's ends, the log centred between them
+  # Readers flush with the core's ends, the log centred between them. The
+  # south readers stand a channel above the core's edge, where their record
+  # pins meet the top's.
   lassign [macro_size [[block] findInst u_reader0]] reader_width reader_height
-  set south_y $core_margin
+  set south_y [expr {$core_margin + ([info exists ::south_channel] ? $::south_channel : 0)}]
   set north_y [expr {$south_y + $reader_height + $channel}]
   set west_x  $core_left
   set east_x  [expr {$core_right - $reader_width}]
