@@ -86,7 +86,7 @@ $(foreach level,$(LEVELS),$(eval global-route-$(level): $(BUILD)/$(level)/9_glob
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.def))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 
-flow: $(foreach level,$(LEVELS),place-$(level))
+flow: $(foreach level,$(LEVELS),gds-$(level))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -150,8 +150,7 @@ ci-flow:
 	scripts/ci_flow.sh
 
 ci:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; done
-	$(MAKE) ci-flow
+	scripts/ci.sh
 
 # ----------------------------------------------------------------------------
 # Simulation, models and sign-off
