@@ -7,8 +7,12 @@ set hardened_blocks {cfe_log cfe_reader}
 
 # Floorplan
 # Derived in the floorplan document from the partitions' outlines.
-set die_width      1040.0
-set die_height     208.0
+# The channels beside the log are 12 um, the most the floorplan allows.
+# With 6 um, the returns of each lane, whose pins on the log's and the
+# reader's facing edges are not in the same order, could not turn in the
+# channel, and the top's global route stood at 637% of capacity there.
+set die_width      1052.0
+set die_height     210.4
 set core_margin    1.08
 set channel        6.0
 
