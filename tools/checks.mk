@@ -2,7 +2,8 @@
 # checks.mk : simulator and layout tool lines of the own checks
 # ============================================================================
 # Poppy shifts the scan chains of a netlist in four states with the kit's
-# cell models, and laypnr writes a flow checkpoint as DEF.
+# cell models, laypnr writes a flow checkpoint as DEF, and OpenSTA and
+# OpenROAD run the flat timing sessions and their wire estimates.
 
 # Scan shift of one level: $(call scan_shift,TOP,CHAINS,FILES,LOG)
 # The kit's models time their flops through specify blocks, which a zero
@@ -17,4 +18,11 @@ endef
 define checkpoint_def
 	CHECKPOINT=$(1) DEF=$(2) laypnr -threads 1 -no_splash -exit checks/targets/write_def.tcl \
 	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# Flat timing sessions of the engine: $(call flat_sessions,BUILD,OUT_DIR)
+# The script ends each of these command lines with its Tcl script.
+define flat_sessions
+	BUILD=$(1) CHECK_THREADS=$(CHECK_THREADS) STA="sta -no_splash -exit" \
+	  ESTIMATE="openroad -threads $(CHECK_THREADS) -no_splash -exit" checks/timing/flat_sessions.sh $(2)
 endef
