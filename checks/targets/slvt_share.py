@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# ============================================================================
+# slvt_share.py : SLVT share of a level's standard cell area
+# ============================================================================
+"""Usage: slvt_share.py LEVEL DEF CELL_LEF...
+
+The threshold flavour is read from each master's name (_ASAP7_75t_R, _L
+or _SL). Taps, fill and decap cells are left out, and so are masters with
+no flavour, the SRAMs and partitions. The check fails when SLVT cells take
+more than 28% of the remaining area, and says whether the share is within
+the base revision's plan of 24%.
+"""
+
+import collections
+import re
+import sys
+
+sys.path.insert(0, __file__.rsplit("/", 2)[0])
+from design_files import CheckError, read_def, read_lef, require  # noqa: E402
+
+LIMIT_PCT = 28.0
+PLAN_PCT = 24.0
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def main():
+    level, def_path = sys.argv[1:3]
+    require([def_path] + sys.argv[3:])
+    masters = read_lef(sys.argv[3:])
+    design = read_def(def_path)
+
+    count = collections.Counter()
+    area = collections.Counter()
+    for component in design["components"]:
+        master = component["master"]
+        flavour = FLAVOUR.search(master)
+        if flavour is None or PHYSICAL.match(master):
+            continue
+        size = masters.get(master, {}).get("size")
+        if size is None:
+            raise CheckError(f"no LEF size for {master} ({component['name']})")
+        count[flavour.group(1)] += 1
+        area[flavour.group(1)] += size[0] * size[1]
+    total = sum(area.values())
+    if total == 0:
+        raise CheckError(f"{def_path} holds no standard cell")
+
+    print(f"{'flavour':<9}{'cells':>9}{'area um2':>12}{'area share':>12}")
+    for flavour in ("R", "L", "SL"):
+        print(f"{NAMES[flavour]:<9}{count[flavour]:>9,}{area[flavour]:>12,.2f}{100.0 * area[flavour] / total:>11.2f}%")
+    print(f"{'total':<9}{sum(count.values()):>9,}{total:>12,.2f}")
+
+    share = 100.0 * area["SL"] / total
+    verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
+    plan = "within" if share < PLAN_PCT else "over"
+    print(f"slvt {level}: {verdict}, {share:.2f}% of the cell area against the limit of {LIMIT_PCT:.0f}%, "
+          f"{plan} the plan of {PLAN_PCT:.0f}% ({def_path})")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"slvt {sys.argv[1]}: FAIL, {error}")
+        sys.exit(1)
