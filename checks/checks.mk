@@ -9,9 +9,9 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases slvt utilization channels
+.PHONY: checks check-cases scan-shift scan-structure slvt utilization channels
 
-checks: slvt utilization channels
+checks: scan-shift scan-structure slvt utilization channels
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -33,6 +33,57 @@ endef
 # Copies of the flow's files, taken together before a check reads them:
 # $(call snapshot,LABEL,FOLDER,FILE=NAME ...)
 snapshot = checks/snapshot.sh "$(1)" $(2) $(3)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain, and the scan enable structure
+# ----------------------------------------------------------------------------
+
+CHAINS_cfe_log      := 12
+CHAINS_cfe_reader   := 20
+CHAINS_cfe_top      := 94
+SHIFT_LEVELS_cfe_log    := cfe_log
+SHIFT_LEVELS_cfe_reader := cfe_reader
+SHIFT_LEVELS_cfe_top    := cfe_log cfe_reader cfe_top
+
+# Kit models, RVT as shipped and copies renamed for LVT and SLVT, with
+# the SRAM models of the testbench
+KIT_MODELS   := $(sort $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SCAN_MODELS   = $(KIT_MODELS) $(foreach vt,L SL,$(patsubst %.v,$(CHECKS)/models/%_$(vt).v,$(notdir $(KIT_MODELS)))) \
+                checks/scan/physical_cells.sv $(wildcard tb/models/fakeram*.sv)
+
+$(CHECKS)/models/stamp: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@for vt in L SL; do \
+	  for model in $(KIT_MODELS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v || exit 1; \
+	  done; \
+	done
+	@touch $@
+
+# Netlist and stitch record of each level that a shift run reads
+shift_inputs = $(foreach level,$(SHIFT_LEVELS_$(1)),$(call latest,$(level),v)=$(level).v \
+                 $(BUILD)/$(level)/scan_chains.txt=$(level).chains.txt)
+
+define scan_rules
+scan-shift-$(1): $(CHECKS)/models/stamp
+	@rm -rf $(CHECKS)/scan/$(1)/inputs
+	@$$(call snapshot,scan shift $(1),$(CHECKS)/scan/$(1)/inputs,$$(call shift_inputs,$(1)))
+	@( $$(call scan_shift,$(1),$(CHAINS_$(1)),$$(SCAN_MODELS) \
+	  $(foreach level,$(SHIFT_LEVELS_$(1)),$(CHECKS)/scan/$(1)/inputs/$(level).v),$(CHECKS)/scan/$(1)/shift.log) ) || \
+	  { echo "scan shift $(1): FAIL, the simulation stopped, see $(CHECKS)/scan/$(1)/shift.log"; exit 1; }
+	@$$(call keep_result,$(CHECKS)/scan/$(1)/result.txt,$(CHECK_PYTHON) checks/scan/scan_lengths.py $(1) \
+	  $(CHECKS)/scan/$(1)/shift.log $(CHECKS)/scan/$(1)/inputs)
+
+scan-structure-$(1):
+	@mkdir -p $(CHECKS)/scan/$(1)
+	@$$(call keep_result,$(CHECKS)/scan/$(1)/structure.txt,$(CHECK_PYTHON) checks/scan/scan_structure.py $(1) \
+	  $$(call latest,$(1),v) $$(call LEFS,$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+scan-structure: $(foreach level,$(LEVELS),scan-structure-$(level))
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -75,7 +126,26 @@ channels:
 
 CASES := $(CHECKS)/cases
 
-check-cases: case-slvt case-utilization case-channels
+check-cases: case-scan-chain case-scan-enable case-slvt case-utilization case-channels
+
+case-scan-chain: $(CHECKS)/models/stamp
+	@rm -rf $(CASES)/scan_chain
+	@$(call snapshot,case scan chain,$(CASES)/scan_chain,$(call shift_inputs,cfe_reader))
+	@$(CHECK_PYTHON) checks/scan/edit_netlist.py tests/cases/scan_broken_chain.txt $(CASES)/scan_chain/cfe_reader.v \
+	  $(CASES)/scan_chain/edited.v
+	@mv $(CASES)/scan_chain/edited.v $(CASES)/scan_chain/cfe_reader.v
+	@( $(call scan_shift,cfe_reader,20,$(SCAN_MODELS) $(CASES)/scan_chain/cfe_reader.v,$(CASES)/scan_chain/shift.log) ) || \
+	  { echo "case scan chain: FAIL, the simulation stopped, see $(CASES)/scan_chain/shift.log"; exit 1; }
+	@checks/expect_failure.sh tests/cases/scan_broken_chain.txt $(CASES)/scan_chain/result.txt \
+	  $(CHECK_PYTHON) checks/scan/scan_lengths.py cfe_reader $(CASES)/scan_chain/shift.log $(CASES)/scan_chain
+
+case-scan-enable:
+	@rm -rf $(CASES)/scan_enable
+	@$(call snapshot,case scan enable,$(CASES)/scan_enable,$(call latest,cfe_reader,v)=cfe_reader.v)
+	@$(CHECK_PYTHON) checks/scan/edit_netlist.py tests/cases/scan_enable_tied.txt $(CASES)/scan_enable/cfe_reader.v \
+	  $(CASES)/scan_enable/edited.v
+	@checks/expect_failure.sh tests/cases/scan_enable_tied.txt $(CASES)/scan_enable/result.txt \
+	  $(CHECK_PYTHON) checks/scan/scan_structure.py cfe_reader $(CASES)/scan_enable/edited.v $(call LEFS,cfe_reader)
 
 case-slvt:
 	@mkdir -p $(CASES)
