@@ -9,9 +9,9 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases scan-shift scan-structure slvt utilization channels
+.PHONY: checks check-cases scan-shift scan-structure reset-x slvt utilization channels
 
-checks: scan-shift scan-structure slvt utilization channels
+checks: scan-shift scan-structure reset-x slvt utilization channels
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -86,6 +86,19 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 scan-structure: $(foreach level,$(LEVELS),scan-structure-$(level))
 
 # ----------------------------------------------------------------------------
+# Four-state reset run
+# ----------------------------------------------------------------------------
+
+RESET_X_FILES ?= tb/cfe_reset_x_tb.f
+RESET_X_DIR   ?= $(CHECKS)/reset_x
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@$(call simulate,$(RESET_X_FILES),cfe_reset_x_tb,1) > $(RESET_X_DIR)/run.log 2>&1; \
+	  echo $$? > $(RESET_X_DIR)/status
+	@$(call keep_result,$(RESET_X_DIR)/result.txt,$(CHECK_PYTHON) checks/reset/reset_x_result.py $(RESET_X_DIR))
+
+# ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
@@ -126,7 +139,7 @@ channels:
 
 CASES := $(CHECKS)/cases
 
-check-cases: case-scan-chain case-scan-enable case-slvt case-utilization case-channels
+check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels
 
 case-scan-chain: $(CHECKS)/models/stamp
 	@rm -rf $(CASES)/scan_chain
@@ -146,6 +159,17 @@ case-scan-enable:
 	  $(CASES)/scan_enable/edited.v
 	@checks/expect_failure.sh tests/cases/scan_enable_tied.txt $(CASES)/scan_enable/result.txt \
 	  $(CHECK_PYTHON) checks/scan/scan_structure.py cfe_reader $(CASES)/scan_enable/edited.v $(call LEFS,cfe_reader)
+
+case-reset-x:
+	@mkdir -p $(CASES)/reset_x
+	@cp rtl/cfe_top.sv $(CASES)/reset_x/cfe_top.sv
+	@patch -s $(CASES)/reset_x/cfe_top.sv < tests/cases/reset_x_in_ready.patch
+	@sed 's|^rtl/cfe_top.sv$$|$(CASES)/reset_x/cfe_top.sv|' tb/cfe_reset_x_tb.f > $(CASES)/reset_x/files.f
+	@grep -q '^$(CASES)/reset_x/cfe_top.sv$$' $(CASES)/reset_x/files.f
+	@$(call simulate,$(CASES)/reset_x/files.f,cfe_reset_x_tb,1) > $(CASES)/reset_x/run.log 2>&1; \
+	  echo $$? > $(CASES)/reset_x/status
+	@checks/expect_failure.sh tests/cases/reset_x_in_ready.patch $(CASES)/reset_x/result.txt \
+	  $(CHECK_PYTHON) checks/reset/reset_x_result.py $(CASES)/reset_x
 
 case-slvt:
 	@mkdir -p $(CASES)
