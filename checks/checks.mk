@@ -9,9 +9,10 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases scan-shift scan-structure reset-x slvt utilization channels
+.PHONY: checks check-cases scan-shift scan-structure reset-x slvt utilization channels \
+        clock-skew flat-timing flat-sessions
 
-checks: scan-shift scan-structure reset-x slvt utilization channels
+checks: scan-shift scan-structure reset-x slvt utilization channels clock-skew flat-timing
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -134,12 +135,35 @@ channels:
 	  $(call latest,cfe_top,def) $(BLOCK_LEFS))
 
 # ----------------------------------------------------------------------------
+# Flat timing and clock skew across the hierarchy
+# ----------------------------------------------------------------------------
+# Both checks read the same two sessions, one a corner, which never fail
+# themselves and leave their verdicts to the checks.
+
+FLAT_PERIODS ?= 694 666
+FLAT_JUDGE   ?= 694
+SKEW_PERIOD  := 694
+FLAT         := $(CHECKS)/flat
+
+flat-sessions:
+	@mkdir -p $(FLAT)
+	@FLAT_PERIODS="$(FLAT_PERIODS)" ARRIVAL_PERIOD=$(SKEW_PERIOD) $(call flat_sessions,$(BUILD),$(FLAT))
+
+flat-timing: flat-sessions
+	@FLAT_PERIODS="$(FLAT_PERIODS)" FLAT_JUDGE="$(FLAT_JUDGE)" checks/timing/flat_timing.sh $(FLAT)
+
+# Exits 2, reported as not run, until every level has its clock tree
+clock-skew: flat-sessions
+	@checks/timing/clock_skew.sh $(FLAT) $(SKEW_PERIOD)
+
+# ----------------------------------------------------------------------------
 # Bad cases: each check must fail on its own
 # ----------------------------------------------------------------------------
 
 CASES := $(CHECKS)/cases
 
-check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels
+check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels \
+             case-clock-skew case-flat-missing
 
 case-scan-chain: $(CHECKS)/models/stamp
 	@rm -rf $(CASES)/scan_chain
@@ -186,3 +210,22 @@ case-channels:
 	@mkdir -p $(CASES)
 	@checks/expect_failure.sh tests/cases/channels_wide.expect $(CASES)/channels.txt \
 	  $(CHECK_PYTHON) checks/targets/channels.py tests/cases/channels_wide.txt tests/cases/channels_wide.lef
+
+case-clock-skew:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/clock_skew_apart.expect $(CASES)/clock_skew.txt \
+	  $(CHECK_PYTHON) checks/targets/clock_skew.py 694 tests/cases/clock_skew_apart.txt
+
+# The placed files of every level, but for the one the case leaves out
+case-flat-missing:
+	@rm -rf $(CASES)/flat_build $(CASES)/flat
+	@for level in $(LEVELS); do \
+	  mkdir -p $(CASES)/flat_build/$$level; \
+	  for file in place.v place.def $$level.lef $$level.SS.lib; do \
+	    if [ -f $(BUILD)/$$level/$$file ]; then ln -s $(abspath $(BUILD))/$$level/$$file $(CASES)/flat_build/$$level/; fi; \
+	  done; \
+	done
+	@rm -f $(CASES)/flat_build/$$(sed -n 's/^omit *//p' tests/cases/flat_missing_file.txt)
+	@FLAT_PERIODS=694 ARRIVAL_PERIOD=694 $(call flat_sessions,$(CASES)/flat_build,$(CASES)/flat)
+	@checks/expect_failure.sh tests/cases/flat_missing_file.txt $(CASES)/flat_missing.txt \
+	  env FLAT_PERIODS=694 FLAT_JUDGE=694 checks/timing/flat_timing.sh $(CASES)/flat
