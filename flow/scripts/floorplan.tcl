@@ -50,6 +50,7 @@ if {$grid_top_layer eq "M6"} {
 
 place_pins_$level
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v {*}$exclusions
+if {[llength [info procs align_pins_$level]]} { align_pins_$level }
 
 # Register fences that follow the pins
 if {[llength [info procs fence_registers_$level]]} { fence_registers_$level }

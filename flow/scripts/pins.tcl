@@ -94,3 +94,35 @@ proc place_pins_cfe_top {} {
   pins_on clk left:[expr {$band_low + 1.0}]-[expr {$::die_height - 1.0}]
   pins_on [concat rst_n scan_en [bits scan_in*] [bits scan_out*]] left:*
 }
+
+# Top: each record and credit pin straight below its reader's pin, on the
+# nearest free M7 track, so that no wire turns in the strips under and
+# between the readers. The south readers go first, the north readers'
+# wires then take the next free track.
+proc align_pins_cfe_top {} {
+  set layer [[ord::get_db_tech] findLayer M7]
+  set tracks [lsort -integer -unique [[[block] findTrackGrid $layer] getGridX]]
+  set width [microns [$layer getWidth]]
+  set taken {}
+  foreach reader {1 3 0 2} {
+    set inst [[block] findInst u_reader$reader]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^(rec|cred)_(.*)$} $pin -> bus field]} continue
+      set name "$bus${reader}_$field"
+      if {[[block] findBTerm $name] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      set index [lsearch -bisect -integer $tracks $x]
+      if {$index < 0} { set index 0 }
+      for {set step 0} {$step < 64} {incr step} {
+        set right [expr {$index + $step}]
+        set left  [expr {$index - $step}]
+        if {$right < [llength $tracks] && ![dict exists $taken $right]} { set index $right; break }
+        if {$left >= 0 && ![dict exists $taken $left]} { set index $left; break }
+      }
+      dict set taken $index 1
+      place_pin -pin_name $name -layer M7 -location [list [microns [lindex $tracks $index]] 0] \
+        -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
+    }
+  }
+}
