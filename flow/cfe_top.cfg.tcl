@@ -52,3 +52,8 @@ set hold_buffer_percent 100
 # Buffer places (um) along the north band, from the west pin to the die
 # centre, where the balanced tree to the log and the reader pairs starts.
 set trunk_points {{60 202.5} {150 202.5} {240 202.5} {330 202.5} {420 202.5} {510 202.5}}
+
+# Detailed route
+# Stopped after 25 minutes, so that CI stays within its time with the
+# log's 40 minutes before it; what is left stays open.
+set route_time_limit 1500
