@@ -12,7 +12,7 @@ PYTHON     := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 -include checks/checks.mk
 
-.PHONY: all flow ci ci-flow sim model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
+.PHONY: all flow views ci ci-flow sim model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -93,6 +93,8 @@ flow: $(foreach level,$(LEVELS),gds-$(level))
 # ----------------------------------------------------------------------------
 
 $(foreach block,$(PARTITIONS),$(eval $(BUILD)/$(block)/$(block).lef: $(BUILD)/$(block)/$(block).SS.lib ;))
+
+views: $(VIEWS_cfe_top)
 
 # Views come from the routed database once the partition has one, and
 # from the placed one until then

@@ -46,14 +46,31 @@ wait $rtl_job
 verdict cfe_reader
 verdict cfe_log
 
-# The top's RTL items read the partitions' views from the flow
-rtl_signoff cfe_top
+# The top's RTL items, started by the flow script once the partitions'
+# views stood
+while [ ! -f $logs/signoff.cfe_top.status ]; do sleep 10; done
 verdict cfe_top
 stamp "sign-off items done"
 
-# Own checks and their bad cases
-make -k checks check-cases > $logs/checks.log 2>&1 || { failed=1; echo "ci: own checks failed"; }
-grep -E 'PASS|FAIL' $logs/checks.log | tail -40
+# Own checks, each judged against signoff/pending, and their bad cases,
+# which must all be caught
+checks="reset-x channels clock-skew flat-timing"
+for level in cfe_log cfe_reader cfe_top; do
+  checks="$checks scan-shift-$level scan-structure-$level slvt-$level"
+done
+checks="$checks utilization-cfe_log utilization-cfe_reader"
+for check in $checks; do
+  if make $check > $logs/check.$check.log 2>&1; then
+    echo "ci: check $check passed"
+  elif grep -q "^check_$check[[:space:]]" signoff/pending; then
+    echo "ci: check $check failed, listed in signoff/pending"
+  else
+    echo "ci: check $check failed, not in signoff/pending"
+    tail -5 $logs/check.$check.log
+    failed=1
+  fi
+done
+make -k check-cases > $logs/check-cases.log 2>&1 || { failed=1; echo "ci: a check missed its bad case"; tail -20 $logs/check-cases.log; }
 stamp "checks done"
 
 if [ $failed -ne 0 ]; then

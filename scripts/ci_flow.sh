@@ -66,6 +66,18 @@ flow_level cfe_log $threads_log &
 flow_level cfe_reader $threads_reader &
 wait
 stamp "partitions end"
+
+# The top's RTL sign-off items read the partitions' views, so they start
+# here, beside the top's flow, and ci.sh reads their verdict
+rm -f $logs/signoff.cfe_top.status
+if make THREADS=$threads_top views > $logs/views.log 2>&1; then
+  ( signoff run signoff/cfe_top.toml --only lock,design,bench,coverage,mutants \
+      --out $logs/signoff.cfe_top > $logs/signoff.cfe_top.log 2>&1
+    echo $? > $logs/signoff.cfe_top.status ) &
+else
+  fail "the partitions' views were not made"
+  echo "no views" > $logs/signoff.cfe_top.status
+fi
 flow_level cfe_top $threads_top
 stamp "top end"
 
@@ -157,15 +169,24 @@ for level in $levels; do
     $(ls $build/cfe_log/cfe_log.lef $build/cfe_reader/cfe_reader.lef 2>/dev/null) \
     || fail "$level: floorplan or scan target missed"
 
-  # Early sign-off on the placed layout
-  signoff run "signoff/$level.toml" --early "$dir/place.def" > "$logs/$level.early.log" 2>&1
-  verdict=$(tail -1 "$logs/$level.early.log")
-  case "$verdict" in
-    *"SIGNOFF PARTIAL"*|*"SIGNOFF PASS"*|*"SIGNOFF OPEN"*) ;;
-    *) fail "$level: early sign-off: $verdict"; tail -20 "$logs/$level.early.log" ;;
-  esac
 done
 stamp "checks end"
+
+# Early sign-off on each placed layout, the three side by side
+for level in $levels; do
+  [ -f $build/$level/place.def ] || continue
+  signoff run "signoff/$level.toml" --early "$build/$level/place.def" --out $logs/early.$level \
+    > "$logs/$level.early.log" 2>&1 &
+done
+wait
+for level in $levels; do
+  verdict=$(tail -1 "$logs/$level.early.log" 2>/dev/null)
+  case "$verdict" in
+    *"SIGNOFF PARTIAL"*|*"SIGNOFF PASS"*|*"SIGNOFF OPEN"*) ;;
+    *) fail "$level: early sign-off: ${verdict:-not run}"; tail -20 "$logs/$level.early.log" 2>/dev/null ;;
+  esac
+done
+stamp "early sign-off end"
 
 # ----------------------------------------------------------------------------
 # Equivalence of each level's last netlist with its RTL
