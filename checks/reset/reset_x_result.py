@@ -37,13 +37,11 @@ def main():
     verdicts = [line for line in lines if line.startswith("RESET X CHECK")]
     for line in verdicts:
         print(line)
-    print(f"reset x: simulator exit {status}, {sum(errors.values())} errors ({folder}/run.log)")
-
-    if status == 0 and any(line.startswith("RESET X CHECK PASS") for line in verdicts):
-        print("reset x: PASS")
-        return 0
-    print("reset x: FAIL")
-    return 1
+    bench = any(line.startswith("RESET X CHECK PASS") for line in verdicts)
+    passed = status == 0 and bench
+    print(f"reset x: {'PASS' if passed else 'FAIL'}, simulator exit {status}, {sum(errors.values())} errors, "
+          f"{'bench passed' if bench else 'no pass line from the bench'} ({folder}/run.log)")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

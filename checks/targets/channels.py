@@ -57,6 +57,7 @@ def main():
 
     faults = []
     pairs = 0
+    widest = 0.0
     print(f"{'partitions':<24}{'side':<12}{'width um':>9}")
     for (name_a, a), (name_b, b) in itertools.combinations(sorted(boxes.items()), 2):
         overlap_x = min(a[2], b[2]) - max(a[0], b[0])
@@ -74,6 +75,7 @@ def main():
             continue
         width = max(a[axis], b[axis]) - min(a[axis + 2], b[axis + 2])
         pairs += 1
+        widest = max(widest, width)
         print(f"{name_a + ' ' + name_b:<24}{side:<12}{width:>9.2f}")
         if width > LIMIT_UM + 1e-6:
             faults.append(f"channel between {name_a} and {name_b} is {width:.2f} um, over {LIMIT_UM:.0f} um")
@@ -82,7 +84,8 @@ def main():
 
     for fault in faults:
         print(f"channels: {fault}")
-    print(f"channels cfe_top: {'FAIL' if faults else 'PASS'}, {pairs} channels ({def_path})")
+    print(f"channels cfe_top: {'FAIL' if faults else 'PASS'}, widest {widest:.2f} um of {pairs} channels "
+          f"against {LIMIT_UM:.0f} um, {len(faults)} {'fault' if len(faults) == 1 else 'faults'} ({def_path})")
     return 1 if faults else 0
 
 
