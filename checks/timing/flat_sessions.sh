@@ -17,7 +17,6 @@ arrival_period=${ARRIVAL_PERIOD:-694}
 threads=${CHECK_THREADS:-2}
 levels="cfe_log cfe_reader cfe_top"
 mkdir -p "$out"
-rm -rf "$out"/inputs "$out"/*.log "$out"/*.rpt "$out"/*.txt
 : "${STA:?the timer's command line}" "${ESTIMATE:?the wire estimate's command line}"
 
 stop() {
@@ -55,19 +54,44 @@ for level in $levels; do
   fi
 done
 
+# Sessions whose inputs, scripts and constraints are all unchanged stand,
+# so that flat-timing and clock-skew made one after the other share them
+signature() {
+  { echo "$periods $arrival_period"
+    cat checks/timing/flat_sessions.sh checks/timing/*.tcl constraints/cfe_clock.sdc constraints/cfe_top.ports.sdc
+    md5sum "$@" | cut -d' ' -f1
+  } | md5sum
+}
+
+sources=()
+for pair in "${files[@]}"; do
+  sources+=("${pair%%=*}")
+done
+missing=()
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || missing+=("$file")
+done
+if [ "${#missing[@]}" -eq 0 ] && grep -q '^sessions run' "$out/status.txt" 2>/dev/null \
+   && [ "$(signature "${sources[@]}")" = "$(cat "$out/signature.txt" 2>/dev/null)" ]; then
+  echo "flat sessions: inputs unchanged, the sessions of $out stand"
+  exit 0
+fi
+
+rm -rf "$out"/inputs "$out"/*.log "$out"/*.rpt "$out"/*.txt
+if [ "${#missing[@]}" -ne 0 ]; then
+  printf "missing %s\n" "${missing[@]}" > "$out/status.txt"
+  exit 0
+fi
+
 # Every file is checked before any is copied, and the sessions read the
 # copies, since the flow may rewrite a level meanwhile
-missing=0
-for pair in "${files[@]}"; do
-  if [ ! -f "${pair%%=*}" ]; then
-    echo "missing ${pair%%=*}" >> "$out/status.txt"
-    missing=1
-  fi
-done
-[ "$missing" -eq 0 ] || exit 0
 mkdir -p "$out/inputs"
 for pair in "${files[@]}"; do
   cp -p "${pair%%=*}" "$out/inputs/${pair#*=}" || stop "cannot copy ${pair%%=*}"
+done
+copies=()
+for pair in "${files[@]}"; do
+  copies+=("$out/inputs/${pair#*=}")
 done
 
 declare -A spef_SS spef_FF
@@ -139,3 +163,4 @@ for corner in SS FF; do
 done
 wait
 echo "sessions run, clocks $([ "$propagate" -eq 1 ] && echo propagated || echo ideal)" >> "$out/status.txt"
+signature "${copies[@]}" > "$out/signature.txt"
