@@ -27,10 +27,9 @@ package cfe_model_pkg;
   localparam int READY_EARLIEST    = 260;
   localparam int READY_LATEST      = 272;
 
-  // The marker carries the head of the cycle in which it is sent. The head
-  // is taken to cover at least the updates transferred this many cycles
-  // before the marker leaves (readable bound, decision cycle and one spare).
-  localparam int MARKER_HEAD_AGE   = READABLE_BOUND + 3;
+  // A marker output in cycle D carries the head of its choice, which holds
+  // the updates transferred up to cycle D-6.
+  localparam int MARKER_HEAD_AGE   = 6;
 
   typedef struct {
     longint                 at;
@@ -186,6 +185,10 @@ package cfe_model_pkg;
     int           records;
     int           markers;
     int           advanced;
+    int           superseded;
+    longint       marker_cycle;
+    longint       last_return;
+    longint       record_cycle[int];
 
     function new(int engine_index);
       index = engine_index;
@@ -211,6 +214,10 @@ package cfe_model_pkg;
       records       = 0;
       markers       = 0;
       advanced      = 0;
+      superseded    = 0;
+      marker_cycle  = -1;
+      last_return   = -1;
+      record_cycle.delete();
     endfunction
 
     function int reader();
@@ -384,6 +391,7 @@ package cfe_model_pkg;
     function void on_credit(longint at, int reader, int local_sub);
       cfe_subscriber sub = subs[reader * SUBS + local_sub];
       sub.returns.push_back(at);
+      sub.last_return = at;
       settle(sub, at);
     endfunction
 
@@ -477,6 +485,8 @@ package cfe_model_pkg;
 
       // Conflation bound
       next = log.next_same[n];
+      if (next >= 0 && log.cycle[next] < at)
+        sub.superseded++;
       if (next >= 0 && log.cycle[next] < at && at - log.cycle[next] > supersede_worst)
         supersede_worst = int'(at - log.cycle[next]);
       if (next >= 0 && log.cycle[next] + SUPERSEDE_BOUND < at)
@@ -508,9 +518,10 @@ package cfe_model_pkg;
 
       if (n >= first)
         lane_advanced[sub.lane()] += n - first + 1;
-      sub.last_n       = n;
-      sub.last_cycle   = at;
-      sub.cursor_floor = n + 1;
+      sub.last_n          = n;
+      sub.last_cycle      = at;
+      sub.cursor_floor    = n + 1;
+      sub.record_cycle[n] = at;
       sub.records++;
       record_total++;
     endfunction
@@ -519,7 +530,7 @@ package cfe_model_pkg;
                             logic [WORD_W-1:0] data);
       int s           = sub.index;
       int transferred = log.count_upto(at - 1);
-      int head_low    = log.count_upto(at - MARKER_HEAD_AGE);
+      int head        = log.count_upto(at - MARKER_HEAD_AGE);
       int q           = log.resolve(position, transferred + 1);
 
       if (data[TYPE_LSB-1:0] !== '0)
@@ -531,16 +542,17 @@ package cfe_model_pkg;
              $sformatf("%0d updates transferred, cursor at or above %0d", transferred, sub.cursor_floor));
 
       // Restart position is the head
-      if (q < head_low || q < 0) begin
-        fail(at, s, position, "marker position",
-             $sformatf("head between %0d and %0d", head_low, transferred));
-        return;
+      if (q != head) begin
+        fail(at, s, position, "marker position", $sformatf("head %0d", head % POS_SPAN));
+        if (q < 0)
+          return;
       end
       if (q <= sub.last_n)
         fail(at, s, position, "marker position",
              $sformatf("restart %0d at or below the last record %0d", q, sub.last_n));
 
       sub.markers++;
+      sub.marker_cycle = at;
       marker_total++;
       sub.last_n       = q - 1;
       sub.last_cycle   = at;
