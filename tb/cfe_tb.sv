@@ -124,6 +124,9 @@ module cfe_tb;
 
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF;
 
+  // Uncontended end to end in the design (design specification, section 7)
+  localparam int UNCONTENDED_CYCLES = 13;
+
   // ==========================================================================
   // Cycle step
   // ==========================================================================
@@ -575,12 +578,13 @@ module cfe_tb;
   // Same-key bursts and end-to-end latency
   // --------------------------------------------------------------------------
   task automatic test_bypass();
-    int probe[4] = '{0, 19, 38, 61};
+    int probe[8] = '{0, 5, 22, 19, 38, 43, 56, 61};
     int head_group[2] = '{0, 1};
     int behind_group[4] = '{16, 17, 18, 19};
     int slow_group[2] = '{40, 41};
 
-    // Uncontended latency, one subscriber enabled at a time
+    // Uncontended latency on every lane, one subscriber enabled at a time.
+    // Gaps of 30 and 31 cycles alternate the parity of the transfer cycle.
     foreach (probe[i]) begin
       map_row(probe[i], 3, '1);
       subscribe(probe[i], 255, 2);
@@ -590,15 +594,17 @@ module cfe_tb;
       for (int u = 0; u < 6; u++) begin
         book(12'h300 + 8 * i + u);
         drain_input();
-        run(30);
+        run(30 + u % 2);
       end
       model.latency_watch = 0;
       enable_sub(probe[i], 0);
       drain_input();
       run(10);
     end
-    expect_true(model.latency_count == 24, -1, "end-to-end latency",
-                $sformatf("%0d of 24 probe records seen", model.latency_count));
+    expect_true(model.latency_count == 6 * $size(probe), -1, "end-to-end latency",
+                $sformatf("%0d of %0d probe records seen", model.latency_count, 6 * $size(probe)));
+    expect_true(model.latency_worst == UNCONTENDED_CYCLES, -1, "end-to-end latency",
+                $sformatf("worst probe %0d cycles, design figure %0d", model.latency_worst, UNCONTENDED_CYCLES));
     $display("FIGURE end_to_end_worst_cycles %0d", model.latency_worst);
 
     // Subscribers at the head, behind on held credit, and credit-bound
@@ -757,6 +763,65 @@ module cfe_tb;
       $display("FIGURE two_lane_records_per_kcycle %0d", busy_records * 1000 / (busy_windows * window));
     expect_true(busy_windows >= 4, 0, "lane starvation", "too few windows with both lanes busy");
     drain_and_check(3000);
+    lone_rate();
+  endtask
+
+  // One subscriber alone in its reader, with credit to spare, reads a
+  // backlog at one record a cycle. Every subscriber takes a turn, one in
+  // each reader at a time, and waits at limit 0 until then.
+  task automatic lone_rate();
+    localparam int BACKLOG = 48;
+    int     base[READERS];
+    longint first[READERS];
+    longint last[READERS];
+    int     worst = 0;
+
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      enable_sub(s, 0);
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      map_row(s, 14, '1);
+      subscribe(s, 0, 1);
+    end
+    drain_input();
+    run(20);
+    for (int i = 0; i < BACKLOG; i++)
+      book(12'he00 + i);
+    drain_input();
+    run(20);
+
+    for (int turn = 0; turn < SUBS; turn++) begin
+      for (int r = 0; r < READERS; r++) begin
+        base[r]  = model.subs[r * SUBS + turn].records;
+        first[r] = -1;
+        last[r]  = -1;
+        limit_sub(r * SUBS + turn, 255);
+      end
+      for (int wait_cycles = 0; wait_cycles < 4 * BACKLOG; wait_cycles++) begin
+        bit done = 1;
+        step();
+        for (int r = 0; r < READERS; r++) begin
+          int sent = model.subs[r * SUBS + turn].records - base[r];
+          if (sent > 0 && first[r] < 0)
+            first[r] = cycle;
+          if (sent == BACKLOG && last[r] < 0)
+            last[r] = cycle;
+          if (last[r] < 0)
+            done = 0;
+        end
+        if (done)
+          break;
+      end
+      for (int r = 0; r < READERS; r++) begin
+        int s = r * SUBS + turn;
+        expect_true(last[r] >= 0, s, "lone rate",
+                    $sformatf("%0d of %0d backlog records", model.subs[s].records - base[r], BACKLOG));
+        if (last[r] >= 0 && last[r] - first[r] + 1 > worst)
+          worst = int'(last[r] - first[r] + 1);
+      end
+    end
+    $display("FIGURE lone_backlog_worst_cycles %0d", worst);
+    expect_true(worst <= BACKLOG + 2, -1, "lone rate",
+                $sformatf("%0d backlog records took %0d cycles", BACKLOG, worst));
   endtask
 
   function automatic bit group_done(int group[8], int last);
@@ -776,6 +841,7 @@ module cfe_tb;
     bit     grouped[ENGINE_SUBS] = '{default: 0};
     int     filler = 0;
     int     lap_records;
+    int     late_records;
     longint predicted;
     logic [MAP_ROW_W-1:0] bits_a = '0;
     logic [MAP_ROW_W-1:0] bits_b = '0;
@@ -853,12 +919,24 @@ module cfe_tb;
     run(200);
     foreach (group_b[i])
       expect_true(model.subs[group_b[i]].last_n >= 15, group_b[i], "lap", "neither position 15 nor a marker");
-    lap_records = 0;
     foreach (group_b[i])
-      if (model.subs[group_b[i]].records > 1)
+      expect_true(model.subs[group_b[i]].markers <= 1, group_b[i], "lap",
+                  $sformatf("%0d markers for one lap", model.subs[group_b[i]].markers));
+
+    // A record of position 15 read unlapped may leave after the head has
+    // passed 2063, and is still the entry of position 15
+    lap_records  = 0;
+    late_records = 0;
+    foreach (group_b[i])
+      if (model.subs[group_b[i]].record_cycle.exists(15)) begin
         lap_records++;
+        if (model.subs[group_b[i]].record_cycle[15] >= predicted + 4)
+          late_records++;
+      end
     $display("FIGURE lap_slot_15_records %0d", lap_records);
     $display("FIGURE lap_slot_15_markers %0d", 16 - lap_records);
+    $display("FIGURE lap_slot_15_after_reuse %0d", late_records);
+    expect_true(late_records > 0, -1, "lap", "no record of position 15 left after its slot was reused");
 
     // C was lapped with no credit for its marker while the head kept moving:
     // exactly one marker once credit returns
@@ -869,7 +947,299 @@ module cfe_tb;
       expect_true(model.subs[group_c[i]].markers == 1, group_c[i], "lap",
                   $sformatf("%0d markers after a long wait for credit", model.subs[group_c[i]].markers));
     drain_and_check(3000);
+    lap_wrap();
   endtask
+
+  // --------------------------------------------------------------------------
+  // A full turn of positions after a reset
+  // --------------------------------------------------------------------------
+  // Updates run past position 32767 so that table entries alias their lap
+  // bits. Subscribers are enabled only while their part runs, since every
+  // enabled subscriber at the head scans each new position and two of them
+  // fill a lane at the full input rate.
+  task automatic lap_wrap();
+    int x_sub[READERS];
+    int y_sub[READERS];
+    int z_sub[READERS];
+    int detect[2]      = '{17, 50};
+    int first_late     = 62;
+    int later_late     = 63;
+    int marker_first   = 35;
+    int watcher        = 32;
+    int hot_lapped     = 1;
+    int resync_key     = 12'h005;
+    int pass_key       = 12'h006;
+    int same_slot_key  = 12'h007;
+    int queued_key     = 12'h008;
+    int marker_key     = 12'h009;
+    int busy_key       = 12'h00a;
+    int hot_key        = 12'h001;
+    int hot_old_key    = 12'h004;
+    int same_slot_at   = 40;
+    int queued_at      = 50;
+    int busy_at        = 60;
+    int base[ENGINE_SUBS];
+    bit passing[ENGINE_SUBS];
+    longint limit_cycle[READERS];
+    longint return_cycle[READERS];
+    logic [MAP_ROW_W-1:0] bits;
+
+    for (int r = 0; r < READERS; r++) begin
+      x_sub[r] = r * SUBS + 4;
+      y_sub[r] = r * SUBS + 8;
+      z_sub[r] = r * SUBS + 12;
+    end
+
+    reset_engine(20);
+    plan_from_log();
+
+    // Interest maps. Every subscriber selects the pass key.
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      bits = '0;
+      bits[pass_key] = 1'b1;
+      if (s % SUBS == 4 || s % SUBS == 8 || s % SUBS == 12)
+        bits[resync_key] = 1'b1;
+      if (s == detect[0] || s == detect[1]) begin
+        bits[same_slot_key] = 1'b1;
+        bits[queued_key]    = 1'b1;
+        bits[busy_key]      = 1'b1;
+      end
+      if (s == marker_first)
+        bits[marker_key] = 1'b1;
+      if (s == watcher || s == hot_lapped) begin
+        bits[hot_key]     = 1'b1;
+        bits[hot_old_key] = 1'b1;
+      end
+      map_row(s, 0, bits);
+    end
+    for (int row = 8; row < 12; row++) begin
+      map_row(first_late, row, rng.row_bits(3));
+      map_row(later_late, row, rng.row_bits(3));
+    end
+
+    // Resync subscribers: x never has credit, y and z send one record and
+    // hold it, so all three are lapped with no credit for the marker
+    for (int r = 0; r < READERS; r++) begin
+      subscribe(x_sub[r], 0, 2);
+      subscribe(y_sub[r], 1, 2);
+      subscribe(z_sub[r], 1, 2);
+      hold_credit(y_sub[r]);
+      hold_credit(z_sub[r]);
+    end
+    subscribe(marker_first, 0, 2);
+    drain_input();
+    run(20);
+
+    fill_to(10);
+    book(resync_key);
+    fill_to(30);
+    book(marker_key);
+    fill_to(same_slot_at);
+    book(same_slot_key);
+    fill_to(queued_at);
+    book(queued_key);
+    fill_to(busy_at);
+    book(busy_key);
+
+    // First enable after 1,000 updates, and a re-enable 5,000 updates after
+    // the disable, start at the head with no marker
+    fill_to(1000);
+    subscribe(first_late, 8, 2);
+    fill_to(1300);
+    enable_sub(first_late, 0);
+
+    // Marker as the first output: the subscriber waits at limit 0 until it
+    // is lapped, then gets a limit of 2
+    fill_to(2400);
+    limit_sub(marker_first, 2);
+    fill_to(2450);
+    book(marker_key);
+    fill_to(2500);
+    enable_sub(marker_first, 0);
+    fill_to(3000);
+    subscribe(later_late, 8, 2);
+    fill_to(3300);
+    enable_sub(later_late, 0);
+    run_until_count(2500);
+    expect_true(model.subs[marker_first].markers == 1 && model.subs[marker_first].records == 1 &&
+                model.subs[marker_first].marker_cycle < model.subs[marker_first].last_cycle,
+                marker_first, "marker first",
+                $sformatf("%0d markers and %0d records, marker not first", model.subs[marker_first].markers,
+                          model.subs[marker_first].records));
+
+    // Hot key over a lap. The lapped subscriber can skip a few key 1 entries
+    // cleared before it reads them, so the run is 2,100 long. At this rate
+    // each key 1 entry is cleared before a lane can read it, so the watcher
+    // sends nothing until the run stops. Its credit comes back 150 cycles
+    // after a record, so an entry left valid by a lost clear leaves past
+    // the conflation bound.
+    fill_to(3990);
+    subscribe(watcher, 1, 150);
+    subscribe(hot_lapped, 1, 2);
+    hold_credit(hot_lapped);
+    book(hot_old_key);
+    for (int i = 0; i < 2100; i++)
+      book(hot_key);
+    run_until_count(3300);
+    late_checks(first_late, 1000);
+    late_checks(later_late, 3000);
+    drain_input();
+    run(30);
+    release_credit(hot_lapped);
+    run(40);
+    book(hot_key);
+    drain_input();
+    run(200);
+    expect_true(model.subs[hot_lapped].markers == 1 && model.subs[hot_lapped].last_n == model.log.count() - 1,
+                hot_lapped, "hot key", $sformatf("%0d markers, last record %0d", model.subs[hot_lapped].markers,
+                                                 model.subs[hot_lapped].last_n));
+    expect_true(model.subs[watcher].last_n == model.log.count() - 1, watcher, "hot key",
+                $sformatf("%0d records, last %0d", model.subs[watcher].records, model.subs[watcher].last_n));
+    enable_sub(watcher, 0);
+    enable_sub(hot_lapped, 0);
+    fill_to(6300);
+    enable_sub(first_late, 1);
+    fill_to(6400);
+    run_until_count(6400);
+    drain_input();
+
+    // Lapped three times with no credit, then one marker each. y goes
+    // first, then x gets a limit and z a credit return that free both for
+    // the same cycle, and the marker rotation must pick z, the first after
+    // y, before x.
+    foreach (y_sub[r])
+      release_credit(y_sub[r]);
+    run(30);
+    for (int r = 0; r < READERS; r++) begin
+      limit_sub(x_sub[r], 1);
+      drain_input();
+      limit_cycle[r] = last_transfer;
+      release_credit(z_sub[r], last_transfer + 2);
+      while (cycle < limit_cycle[r] + 2)
+        step();
+      return_cycle[r] = model.subs[z_sub[r]].last_return;
+    end
+    run(40);
+    for (int r = 0; r < READERS; r++) begin
+      expect_true(return_cycle[r] == limit_cycle[r] + 2, z_sub[r], "bench",
+                  "credit return not two cycles after the limit packet");
+      expect_true(model.subs[z_sub[r]].marker_cycle >= 0 &&
+                  model.subs[z_sub[r]].marker_cycle < model.subs[x_sub[r]].marker_cycle, x_sub[r],
+                  "marker rotation", $sformatf("marker in cycle %0d, subscriber %0d's in cycle %0d",
+                                               model.subs[x_sub[r]].marker_cycle, z_sub[r],
+                                               model.subs[z_sub[r]].marker_cycle));
+    end
+
+    // Scanning resumes at the marker's position
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      base[s] = model.subs[s].records;
+    book(resync_key);
+    drain_input();
+    run(60);
+    for (int r = 0; r < READERS; r++) begin
+      int trio[3] = '{x_sub[r], y_sub[r], z_sub[r]};
+      foreach (trio[i])
+        expect_true(model.subs[trio[i]].markers == 1 && model.subs[trio[i]].records == base[trio[i]] + 1,
+                    trio[i], "resync", $sformatf("%0d markers, %0d records after the marker",
+                                                 model.subs[trio[i]].markers,
+                                                 model.subs[trio[i]].records - base[trio[i]]));
+    end
+    for (int r = 0; r < READERS; r++) begin
+      enable_sub(x_sub[r], 0);
+      enable_sub(z_sub[r], 0);
+    end
+    fill_to(6600);
+    enable_sub(first_late, 0);
+
+    // Every subscriber's cursors above position 16,384
+    fill_to(20000);
+    drain_input();
+    run(20);
+    late_checks(first_late, 6300);
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      passing[s] = !model.subs[s].enabled;
+      if (passing[s])
+        subscribe(s, 4, 2);
+    end
+    drain_input();
+    run(20);
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      base[s] = model.subs[s].records;
+    book(pass_key);
+    drain_input();
+    for (int waited = 0; waited < 600 && !all_records(base, 1); waited += 20)
+      run(20);
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      expect_true(model.subs[s].records == base[s] + 1, s, "high positions",
+                  $sformatf("%0d records above position 16384", model.subs[s].records - base[s]));
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (passing[s])
+        enable_sub(s, 0);
+
+    // Lap aliasing. The detectors wait at limit 0 in front of the entries
+    // and read them 40 cycles later, when a superseded entry is past the
+    // 24 cycles within which it must be invalid, so none may be sent.
+    fill_to(POS_SPAN - 68);
+    foreach (detect[i]) begin
+      base[detect[i]] = model.subs[detect[i]].records;
+      subscribe(detect[i], 0, 2);
+    end
+    fill_to(same_slot_at + POS_SPAN);
+    book(same_slot_key);
+    fill_to(queued_at + POS_SPAN - 1);
+    book(queued_key);
+    book(queued_key);
+    fill_to(busy_at + POS_SPAN - 9);
+    for (int i = 0; i < 8; i++)
+      book(bank_key(busy_at % BANKS, 16, 1900));
+    book(busy_key);
+    book(busy_key);
+    fill_to(busy_at + POS_SPAN + 10);
+    drain_input();
+    run(40);
+    foreach (detect[i])
+      limit_sub(detect[i], 8);
+    drain_input();
+    run(250);
+    foreach (detect[i])
+      expect_true(model.subs[detect[i]].records == base[detect[i]] + 3 && model.subs[detect[i]].superseded == 0,
+                  detect[i], "lap alias", $sformatf("%0d records, %0d superseded",
+                                                    model.subs[detect[i]].records - base[detect[i]],
+                                                    model.subs[detect[i]].superseded));
+    drain_and_check(3000);
+  endtask
+
+  // Filler keys repeat every 1,021 updates, so each filler update clears an
+  // entry 1,021 positions back, on another bank
+  function automatic void fill_to(int count);
+    while (planned_count < count)
+      book(12'h800 + planned_count % 1021);
+  endfunction
+
+  // A subscriber enabled after at_count updates, for a session of 300,
+  // gets no marker, nothing transferred 9 cycles or more before the
+  // enable, and some records
+  function automatic void late_checks(int s, int at_count);
+    int earliest = -1;
+    int session = 0;
+    foreach (model.subs[s].record_cycle[n])
+      if (n >= at_count - 300 && n < at_count + 300) begin
+        session++;
+        if (earliest < 0)
+          earliest = n;
+      end
+    expect_true(model.subs[s].markers == 0, s, "late enable", "marker after an enable");
+    expect_true(session > 0, s, "late enable", $sformatf("no record after the enable at %0d updates", at_count));
+    expect_true(earliest < 0 || earliest >= at_count - 4, s, "late enable",
+                $sformatf("update %0d sent after the enable at %0d updates", earliest, at_count));
+  endfunction
+
+  function automatic bit all_records(int base[ENGINE_SUBS], int count);
+    foreach (base[s])
+      if (model.subs[s].records < base[s] + count)
+        return 0;
+    return 1;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Clear race and bank-3 burst
@@ -881,9 +1251,21 @@ module cfe_tb;
   task automatic test_clear_race();
     int head_group[4]   = '{0, 17, 32, 49};
     int behind_group[8] = '{2, 3, 18, 19, 34, 35, 50, 51};
+    int sweep_group[4]  = '{4, 21, 38, 55};
+    int audit_group[4]  = '{6, 23, 40, 57};
+    logic [MAP_ROW_W-1:0] burst_rows[8];
     int fill_rate;
     int burst_rate;
+    int burst_length;
     int fresh = 0;
+    int key;
+
+    foreach (burst_rows[row])
+      burst_rows[row] = '0;
+    for (int i = 0; i < 256; i++) begin
+      key = slot_key(3 + 8 * i);
+      burst_rows[key / MAP_ROW_W][key % MAP_ROW_W] = 1'b1;
+    end
 
     foreach (head_group[i]) begin
       for (int row = 0; row < 8; row++)
@@ -893,17 +1275,25 @@ module cfe_tb;
     foreach (behind_group[i])
       for (int row = 0; row < 8; row++)
         map_row(behind_group[i], row, '1);
+    foreach (sweep_group[i])
+      for (int row = 0; row < 8; row++)
+        map_row(sweep_group[i], row, burst_rows[row]);
     drain_input();
     run(20);
 
     // The power-on update took position 0 with a random key, so the fill
-    // starts at 1 and position 0 is rewritten with its own key.
-    for (int i = 1; i < 1536; i++)
+    // starts at 1 and position 0 is rewritten with its own key. The sweepers
+    // select the burst's keys and wait at limit 0 from position 320, in
+    // front of the entries that the burst's clears target.
+    for (int i = 1; i < 2048; i++) begin
+      if (i == 320)
+        foreach (sweep_group[j])
+          subscribe(sweep_group[j], 0, 1);
+      if (i == 1536)
+        foreach (behind_group[j])
+          subscribe(behind_group[j], 16 + 30 * j, 3);
       book(slot_key(i));
-    foreach (behind_group[i])
-      subscribe(behind_group[i], 16 + 30 * i, 3);
-    for (int i = 1536; i < 2048; i++)
-      book(slot_key(i));
+    end
     foreach (behind_group[i])
       hold_credit(behind_group[i]);
     run_until_count(1600);
@@ -911,6 +1301,8 @@ module cfe_tb;
     run_until_count(2000);
     fill_rate = stop_measure("fill");
 
+    // The worst burst. Keys that it writes to bank 3 come back into the
+    // bank, so it goes on after the fill's 256 keys until none is left.
     for (int i = 0; i < 256; i++) begin
       if (i == 20)
         book(12'ha00);
@@ -919,37 +1311,60 @@ module cfe_tb;
       else
         book(slot_key(3 + 8 * i));
     end
+    burst_length = 256;
+    for (key = bank_key(3, 2, LAP_SPAN - 8); key >= 0; key = bank_key(3, 2, LAP_SPAN - 8)) begin
+      book(key);
+      burst_length++;
+    end
+    foreach (sweep_group[i])
+      limit_sub(sweep_group[i], 8);
     run_until_count(2048);
     foreach (behind_group[i])
       release_credit(behind_group[i]);
     run_until_count(2050);
     start_measure();
-    run_until_count(2300);
+    run_until_count(LAP_SPAN + burst_length - 2);
     burst_rate = stop_measure("bank-3 burst");
     drain_and_check(4000);
     $display("FIGURE fill_updates_per_kcycle %0d", fill_rate);
+    $display("FIGURE burst_updates %0d", burst_length);
     $display("FIGURE burst_updates_per_kcycle %0d", burst_rate);
     $display("FIGURE superseded_output_worst_cycles %0d", model.supersede_worst);
     foreach (head_group[i])
       expect_true(model.subs[head_group[i]].last_n >= 2211, head_group[i], "clear race",
                   "newest entry of the raced key not delivered");
+    foreach (sweep_group[i])
+      expect_true(model.subs[sweep_group[i]].superseded == 0 && model.subs[sweep_group[i]].records > 200,
+                  sweep_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
+                                                          model.subs[sweep_group[i]].records,
+                                                          model.subs[sweep_group[i]].superseded));
 
-    // A burst on every bank in turn, each opened by a clear whose slot is
-    // reassigned before it can start. The behind group holds its credit
-    // meanwhile and then reads every burst entry.
-    run(100);
-    foreach (behind_group[i])
-      hold_credit(behind_group[i]);
+    // A burst on every bank in turn from bank 1, each opened by a clear
+    // whose slot is reassigned before it can start. Bank 1 comes straight
+    // after the deep bank-3 burst, so its clears take queue entries in
+    // another order than after a short burst. The opener's clear may fall
+    // on any bank, because the burst above left no latest entry in bank 3
+    // at that distance. The auditors wait at limit 0 in front of every
+    // entry that the bursts' clears target, and read them once the bursts
+    // are over.
     run(100);
     plan_from_log();
-    for (int bank = 0; bank < BANKS; bank++) begin
-      int key;
-      while ((planned_count - LAP_SPAN + 1) % BANKS != bank ||
-             planned_latest[planned_key[planned_count - LAP_SPAN + 1]] != planned_count - LAP_SPAN + 1)
+    foreach (audit_group[i]) begin
+      for (int row = 0; row < 8; row++)
+        map_row(audit_group[i], row, '1);
+      for (int row = 12; row < 16; row++)
+        map_row(audit_group[i], row, '1);
+      subscribe(audit_group[i], 0, 1);
+    end
+    for (int i = 0; i < 820; i++)
+      book(12'hc00 + fresh++ % 1024);
+    for (int turn = 0; turn < BANKS; turn++) begin
+      int bank = (turn + 1) % BANKS;
+      while (planned_latest[planned_key[planned_count - LAP_SPAN + 1]] != planned_count - LAP_SPAN + 1)
         book(12'hc00 + fresh++ % 1024);
       book(planned_key[planned_count - LAP_SPAN + 1]);
-      for (int i = 0; i < 140; i++) begin
-        key = bank_key(bank, 16, 1900);
+      for (int i = 0; i < 90; i++) begin
+        key = bank_key(bank, 16, 800);
         if (key < 0) begin
           model.fail(cycle, -1, -1, "bench", $sformatf("no key left in bank %0d", bank));
           break;
@@ -957,16 +1372,21 @@ module cfe_tb;
         book(key);
       end
     end
-    run_until_count(planned_count - 1100);
+    run_until_count(planned_count - 500);
     start_measure();
     run_until_count(planned_count - 20);
     burst_rate = stop_measure("bank bursts");
     drain_input();
     run(100);
-    foreach (behind_group[i])
-      release_credit(behind_group[i]);
+    foreach (audit_group[i])
+      limit_sub(audit_group[i], 8);
     drain_and_check(6000);
     $display("FIGURE bank_burst_updates_per_kcycle %0d", burst_rate);
+    foreach (audit_group[i])
+      expect_true(model.subs[audit_group[i]].superseded == 0 && model.subs[audit_group[i]].records > 100,
+                  audit_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
+                                                          model.subs[audit_group[i]].records,
+                                                          model.subs[audit_group[i]].superseded));
   endtask
 
   function automatic int slot_key(int slot);
@@ -1068,6 +1488,7 @@ module cfe_tb;
     int probe;
     int probe_base;
     int latency;
+    logic [MAP_ROW_W-1:0] bits;
 
     for (int s = 0; s < ENGINE_SUBS; s++)
       if (s < 8 || s == 16 || s == 17 || (s >= 32 && s < 36))
@@ -1201,6 +1622,42 @@ module cfe_tb;
     expect_true(model.subs[20].records - probe_base == 2, 20, "credit",
                 $sformatf("%0d records with limit 1, returns at count 0 and credit held",
                           model.subs[20].records - probe_base));
+
+    // Re-enable while egress holds the one record that limit 1 allows: the
+    // next record waits for its return. Reader 0 is still working through
+    // the returns of the held phase, so subscriber 1 of reader 1 is used.
+    for (int s = 0; s < SUBS; s++)
+      enable_sub(s, 0);
+    enable_sub(20, 0);
+    bits = '0;
+    bits[5] = 1'b1;
+    map_row(17, 0, bits);
+    subscribe(17, 1, 2);
+    drain_input();
+    while (outstanding_returns(17) > 0)
+      step();
+    hold_credit(17);
+    run(20);
+    model.settle(model.subs[17], cycle);
+    expect_true(model.subs[17].outstanding == 0, 17, "credit", "returns still owed before the re-enable case");
+    probe_base = model.subs[17].records;
+    book(12'h005);
+    drain_input();
+    run(40);
+    expect_true(model.subs[17].records == probe_base + 1, 17, "credit", "no record before the re-enable");
+    enable_sub(17, 0);
+    enable_sub(17, 1);
+    book(12'h005);
+    drain_input();
+    probe = model.log.count() - 1;
+    run(40);
+    expect_true(model.subs[17].records == probe_base + 1, 17, "credit",
+                "record sent after a re-enable with the limit's record not yet returned");
+    release_credit(17);
+    run(40);
+    expect_true(model.subs[17].records == probe_base + 2 && model.subs[17].last_n == probe, 17, "credit",
+                $sformatf("%0d records after the return, last %0d", model.subs[17].records - probe_base,
+                          model.subs[17].last_n));
   endtask
 
   function automatic bit limits_reached(int limit[ENGINE_SUBS]);
@@ -1427,7 +1884,11 @@ module cfe_tb;
     trace = $test$plusargs("trace");
     rng   = new(seed);
     model = new();
-    max_cycles = test_name == "clear_race" ? 20000 : 12000;
+    case (test_name)
+      "lap":        max_cycles = 80000;
+      "clear_race": max_cycles = 24000;
+      default:      max_cycles = 12000;
+    endcase
 
     // Power-on reset, rst_n low from time zero, so it is first sampled low
     // at edge 1. A book update waits for the first cycle of in_ready.
@@ -1465,7 +1926,7 @@ module cfe_tb;
   // Backstop in simulated time in case the clock or a wait stalls
   initial begin
     #1;
-    #(period_ns * 30000.0);
+    #(period_ns * real'(max_cycles + 2000));
     model.fail(cycle, -1, -1, "watchdog", "simulated time limit");
     $finish;
   end
