@@ -6,10 +6,14 @@ Runs
 ================
 
 Each row is one run of the flow on one level at 694 ps, at the slow
-corner with 5% derates and the constraints' uncertainty, on ideal clocks
-(no clock tree yet). Slack is in ps and area in um2 (cells and macros).
-Runs before routing have no DRC count. The RTL column gives the commit
-that was the newest when the run read the RTL. The following table lists them in order.
+corner with 5% derates and the constraints' uncertainty. Runs 1 to 15 end
+at placement, on ideal clocks. From run 16 on, slack is read at the last
+stage the run reached, behind the clock tree, on the global routes or on
+extracted wires after detailed route. Slack is in ps and area in um2
+(cells and macros). Overflow counts gcell edges short of tracks at the
+end of global route, and DRC the router's violations. The RTL column
+gives the commit that was the newest when the run read its inputs. The
+following table lists them in order.
 
 ===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
 Run  Level       RTL       Stage reached    WNS      TNS       Hold  Overflow     DRC   Area
@@ -29,6 +33,16 @@ Run  Level       RTL       Stage reached    WNS      TNS       Hold  Overflow   
 13   cfe_top     cc1eda0   placement        -183.9   -8,517    -7    none         none  196,276
 14   cfe_log     fb5ad92   placement        -51.6    -10,299   1     none         none  63,047
 15   cfe_reader  fb5ad92   placement        -0.1     0         -4    none         none  12,440
+16   cfe_log     aa9d260   global route     -37.4    -1,915    36    36,122 (cut) none  63,594
+17   cfe_log     9e15a5a   detailed route   -507.6   -868,859  0     56,992       111k  none
+18   cfe_log     941fe43   detailed route   -551.7   -1.17M    -10   73           86k   none
+19   cfe_log     fd2bc1a   routed, GDS      -514.5   -833,993  2     73           60,278 65,693
+20   cfe_reader  d9dffbe   routed           -105.5   -6,956    0     none         0     none
+21   cfe_reader  8343f0b   routed           -7.7     -75       8     none         0     13,335
+22   cfe_reader  8f4415d   routed, ECO      -10.4    -210      6     none         0     none
+23   cfe_reader  942a10d   routed, GDS      -2.0     -2        4     none         0     13,276
+24   cfe_top     5ba5028   clock tree       -74.9    -34,136   3     none         none  none
+25   cfe_top     4b244ae   routed, GDS      -148.8   -45,787   -4    1,904        18,035 none
 ===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -39,7 +53,21 @@ configuration bus to the far reader; they are not yet diagnosed. Runs 14
 and 15 come from the CI script; early sign-off on both partitions passes
 lock, placement, exceptions and constrained, and fails only sdc, for want
 of port entries in the partitions' sign-off configurations. Run 2 allowed SLVT in every repair and ended with 40% SLVT, over the cap
-(see ``slvt_cap.rst``). Runs 1 and 3 to 9 hold SLVT under 22% of the
+(see ``slvt_cap.rst``). Runs 16 to 19 are described in
+``log_routing.rst``: run 16 has full-height centre columns and was
+stopped in global route, runs 17 and 18 were stopped in detailed route
+after five passes (their DRC counts are at that pass), and run 19 is the
+log's first routed database and GDS. Run 20 is the reader's first route,
+whose lane input clock gate took its enable from the ``ret_valid`` port;
+run 21 loads that register every cycle; run 22 adds the ECO stage; run 23
+moves 10% of the record and head budgets from the reader to the top. Run
+24 is the top's clock tree on views of the routed reader (run 22) and of
+the log's global route (run 18), made by hand in a scratch folder; its
+worst ends were the north-west reader's records and the head to the
+south-west reader, which run 23's budgets answer. Run 25 is the top on
+the views of runs 19 and 23, after the fixes that ``top_routing.rst``
+records. Runs 19 and 23 ran at
+the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
 
@@ -62,13 +90,20 @@ Record                      Decision
 ``log_global_route.rst``    the log's first global route, cut budget and
                             congestion map
 ``log_ir.rst``              the log grid's static drop against its 0.8% share
+``log_routing.rst``         the log's centre columns opened, no setup repair
+                            after placement, and its first detailed route
+``top_routing.rst``         the top's clock gates, hold cap, pins on M7 over
+                            the readers, south channel and 12 um channels
 ==========================  =====================================================
 
 3. Pictures
 ===========
 
-``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
-show each level after detailed placement (runs 6, 8 and 9).
+``cfe_log.place.png`` and ``cfe_reader.place.png`` show the partitions
+after detailed placement (runs 19 and 23), and ``cfe_top.place.png`` the
+top after detailed placement (run 25). ``cfe_log.route.png`` and
+``cfe_reader.route.png`` show the routed partitions (runs 19 and 23); the
+log's is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
 near half, yellow to red at and over capacity, macros darkened.

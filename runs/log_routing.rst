@@ -1,0 +1,76 @@
+=======================
+Log, routing at 694 ps
+=======================
+
+1. Centre columns
+=================
+
+The first global route of this pass (run 16, RTL aa9d260, with the
+header and table macros in full-height columns) overflowed far beyond the
+earlier runs 7 and 11: the router's first routes left 172,513 gcell edges short of
+tracks, and 36,122 were still short when the run was stopped. The
+congestion report, binned by 20 um tile, put the worst horizontal
+overflow at the centre, over the header and table columns (x = 280 to
+360 um), in the upper half. There the full-height stacks of 256x64 and
+256x32 macros left only M6 for the horizontal wires, and those wires are
+the returns of every lane, which all cross the centre, with the control
+logic of the clear queue packed in between the columns.
+
+The header and table macros now stand one north and one south in each of
+eight columns, so the centre keeps M2 to M4 over its middle 104 um. The
+record groups, which the returns also cross, keep their full-height
+columns. The following table compares the two global routes on the same
+RTL and settings.
+
+=====================================  ===============  ===============
+Figure                                 Full columns     Open centre
+=====================================  ===============  ===============
+Edges short of tracks, first routes    172,513          179,985
+Edges short of tracks, final           36,122 (cut)     21
+Share of the die over 100%             48%              44%
+Worst tile                             237%             145%
+=====================================  ===============  ===============
+
+The open centre is run 17. Two placement densities were also tried on the full-column floorplan
+(0.35 and 0.45 against 0.62): both spread the control logic into the
+group gaps and raised the summed overflow after two rounds from 12,075
+to 43,486 and 28,321, so the density stays at 0.62.
+
+2. Repair at global route
+=========================
+
+Timing collapses at global route (runs 17 to 19). Worst setup slack is -35.5 ps
+at placement, -108.6 ps after the clock tree and -702.6 ps on the global
+routes. The worst ends are the returns of the far record groups to the
+lane pins (``ret_record[481]``, from S3 to the west edge, 870 ps of
+repeaters and wire) and the bank-select inputs of the lane registers in
+S2 and S3. Setup repair there added 11,900 buffers, reached -507.6 ps,
+and left 56,992 gcell edges short of tracks; the detailed route on that
+stood at 111,278 violations after five passes (run 17). The log therefore
+takes only hold repair after placement, and its global route then leaves
+73 gcell edges short (run 18).
+
+3. Detailed route
+=================
+
+Without setup repair the detailed route still stood at 86,195 violations
+after five passes, falling about 7% a pass, and M6 holds most of them:
+
+::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Cut Spacing          0    167      0   2249      0   1711      0   8310      0
+  Metal Spacing     6115      0   1666      0   3496      0   1983      0   4149
+  Short             5863      0   3355      0   4850      0   5460      0  36721
+
+M6 is the only horizontal layer over the record columns, which fill 168
+of the core's 188 um height, and the returns of the eight lanes (about
+2,300 wires at the centre cut, against some 3,400 horizontal tracks there
+with the middle channel) run on it. The requirements name the log as
+wire-bound. The detailed route is now stopped after 40 minutes (run 19). It ended
+early, when the count had fallen from 77,466 to only 73,362 in 16 passes,
+at 60,278 violations and 352 wiring faults, with setup at -514.5 ps
+(TNS -833,993 ps) on extracted wires and hold at +2.3 ps. The violations
+left are listed as open. Closing the log needs more horizontal
+track over the record columns, or fewer wires across them, which is a
+change of floorplan or architecture for review, not of settings.

@@ -1,0 +1,73 @@
+===================
+Top, first routing
+===================
+
+1. Clock tree
+=============
+
+The top's clock runs on an unbranched trunk of six buffers from the west
+pin to the die centre, and one tree from there to the top's registers and
+the five partitions' clock pins. The tree builder balances the partitions
+by the insertion delays that their views carry (about 300 ps for the log
+and 175 ps for the reader at the slow corner), so the readers' pins are
+clocked some 100 ps after the log's.
+
+The first tree (on views of the routed reader and of the placed log)
+failed. The log's view, written from its placed database, had no tree,
+so its clock pin carried the load of 7,283 flip-flops: the log's pin was
+reached at 1,481 ps, with a slew of 2.9 ns at the leaf that drove it. The
+views are written from the routed databases since, and the top waits for
+them. The top's two clock gates also made gated branches that the tree
+builder does not balance against the rest, and hold repair on that tree
+met -285 ps at the input register's scan inputs; the input and
+configuration registers now take enables instead.
+
+Hold repair behind the tree then stopped at its cap of half the top's
+cells (RSZ-0060, 6,746 buffers). Hold at the chip inputs, whose register
+is clocked 100 ps after the budgets' reference, and on the 2,226 return
+bits between the partitions needs that many, and the top's own cells are
+few, so the top's cap is its own cell count.
+
+2. Routing
+==========
+
+The following table gives the top's global route after each change.
+
+=========================================  ==================  ==========
+Change                                     Edges short         Worst
+=========================================  ==================  ==========
+South pins on M5 and M7                    154,176             4,964%
+South pins on M7 only                      189,018             3,378%
+South readers 6 um off the edge            49,277              637%
+Channels beside the log 12 um (die         20,232              327%
+1,052 by 210.4 um)
+Record and credit pins below their         1,904               202%
+readers' pins
+=========================================  ==================  ==========
+
+The south pins lie under the south readers, whose views block M1 to M6,
+so on M5 they could be reached only through the 1 um between a reader and
+the die edge. Raised 6 um, the readers leave a strip for the via stacks.
+The returns of each lane cross the channel between the log and its
+reader, and their pins on the two facing edges are not in the same order,
+so each wire turns in the channel; 12 um is the widest channel the
+floorplan allows. The record pins of the north and south readers stand
+at the same x, so with the top's pins placed for wire length alone, half
+the records turned in the strips; each top pin now takes the M7 track
+nearest its reader's pin.
+
+The crowded gcells left stand at the readers' edges that face the log.
+Aligning the lane pins of the log and the readers, which are placed in
+each partition for its own wire length, would remove the turns there; it
+needs both partitions placed again.
+
+3. Result
+=========
+
+Run 25 routed the top with 18,035 router violations after the 25 minutes
+allowed, no unrouted net, setup at -148.8 ps (TNS -45,787 ps) and hold at
+-4.2 ps on extracted wires. The worst ends are the north-east reader's
+records (``rec2_data``), which cross the south-east reader to the south
+pins. The partitions' clock pins are reached at 730.8 ps (log) and 826.4
+to 847.9 ps (readers) at the slow corner, against a mean arrival of 591.4
+ps at the top's registers.
