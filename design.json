@@ -66,6 +66,8 @@
   "spec": "doc/spec.rst",
   "model": "model/cfe_model_pkg.sv",
   "macros": [
+    "cfe_log",
+    "cfe_reader",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32"
