@@ -93,3 +93,9 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the board's reset is asynchronous and enters only the two-stage synchronizer"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[570]", "in_data[571]", "in_data[572]", "in_data[573]", "in_data[574]", "in_data[575]"]
+reason = "tag bits 10 to 15 carry nothing on input: configuration packets use tag bits 0 to 9, and an update's tag is replaced by its log position"
