@@ -92,3 +92,32 @@ its records stay in order without a drain, and the restart for the loss of
 a lane never occurs. The cost is that one lane can idle while the other
 has work, which lowers the reader's record rate only when the busy
 subscribers share a lane. The workload reports each lane's slot rate.
+
+4 Review cases
+==============
+
+The four cases of section 2 were each run as a directed sequence inside a
+run of the sign-off bench, on the design as it stands at RTL revision
+282856d. The figures come from the bench run recorded in the
+*Spoonsful-CFE verification plan*, section 8. The outcomes are given in
+the following table.
+
+====  ======================================================  =======  ================================================
+No.   Case                                                    Outcome  Test
+====  ======================================================  =======  ================================================
+C1    Re-enable while egress holds the limit's records        pass     run ``credit``, subscribers 0 and 17
+C2    Worst bank-3 burst, 295 updates at the full rate        pass     run ``clear_race``, bank-3 burst and sweepers
+C3    Marker without credit while lapped twice more           pass     run ``lap``, subscribers 4, 8 and 12 of each
+                                                                       reader
+C4    First enable after 1,000 and 3,000 updates, re-enable   pass     run ``lap``, subscribers 62 and 63
+====  ======================================================  =======  ================================================
+
+In C1 no record leaves between the re-enable and the next return, and the
+model's credit check holds outstanding below the limit at every output. In
+C2 the input keeps 500 updates per 1,000 cycles through the burst, every
+key's newest entry is delivered, and the four subscribers that read the
+burst's targets after it send no superseded entry. In C3 each subscriber
+gets exactly one marker, whose position is the head of the cycle six before
+it leaves, and then the next selected record. In C4 the subscriber gets no
+marker and no entry transferred more than 9 cycles before the enable, and
+receives the selected entries after it.
