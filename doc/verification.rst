@@ -41,8 +41,9 @@ Reference model        Update log, subscriber state and the record checks
 Bench checks           Input handshake and rate, reset timing, throughput
                        windows, starvation, and the per-run checks of
                        section 3.
-Watchdog               Fails a run that passes 12,000 cycles, with a
-                       backstop in simulated time.
+Watchdog               Fails a run that passes 12,000 cycles (24,000 in
+                       ``clear_race``, 80,000 in ``lap``), with a backstop
+                       in simulated time.
 =====================  ======================================================
 
 Stimulus comes from the bench's own xorshift generator seeded by
@@ -97,13 +98,14 @@ lost entry             Every owed entry passed over before this record was
                        selects the key.
 marker without lap     More than (cursor bound + 2,048) updates were
                        transferred before c.
-marker position        The position is the head, between the updates
-                       transferred up to c−12 and up to c−1, and above the
-                       last record.
+marker position        The position is the head of cycle c−6, the number of
+                       updates transferred up to c−6, and above the last
+                       record.
 marker format          Key, seq and record are zero.
-end-to-end latency     In the uncontended probe of run ``bypass``, the
-                       record follows the update's transfer by at most 17
-                       cycles.
+end-to-end latency     In the uncontended probes of run ``bypass``, one on
+                       each lane, the record follows the update's transfer
+                       by at most 17 cycles, and the worst probe takes
+                       exactly the design's 13.
 undelivered            After input stops and credit has come back, each
                        enabled subscriber has output the latest entry of
                        every key it selects from its first owed position.
@@ -130,16 +132,29 @@ reset                  From E+4 ``in_ready`` and every ``recN_valid`` are low.
 lane starvation        In every 64-cycle window in which both lanes of a
                        reader have a backlog, each lane outputs at least 8
                        records.
+lone rate              A subscriber alone in its reader, with credit to
+                       spare, sends a backlog of 48 records within 50 cycles
+                       of its first (reader specification, section 5).
+marker rotation        Two markers of one reader freed for the same cycle, by
+                       a limit packet in cycle t and a credit return in cycle
+                       t+2, leave in round-robin order after the reader's
+                       last marker.
+superseded output      A subscriber that reads entries more than 24 cycles
+                       after their superseding update's transfer sends no
+                       superseded entry. The model counts such records for
+                       each subscriber.
 watchdog               The run ends within its cycle limit.
 =====================  ======================================================
 
 The model does not check the bound of 24 cycles within which a superseded
-entry becomes invalid, because a record read before the clear can still
-leave later. The 9-cycle readable bound enters only through the session
+entry becomes invalid in general, because a record read before the clear
+can still leave later. The superseded output check applies it only to
+subscribers that are held back and read the entries well after their
+clears. The 9-cycle readable bound enters only through the session
 start and marker windows. The 8-cycle lane path and the one-cycle bypass
 are checked only by the RTL's own assertions. Those run only in a build
-with assertions enabled. The runs of section 7 were built with
-``--assert``, and the sign-off build of the bench has no such option.
+with assertions enabled, and the sign-off build of the bench, which gives
+every result of this plan, has no such option.
 
 3 Runs
 ======
@@ -151,113 +166,198 @@ bench) and run once for each entry below, from the project's root, with
 cycles, and the first book update waits for the first cycle of
 ``in_ready``.
 
-The runs are given in the following table. Cycles are from the runs at RTL
-revision 68f01a6.
+The runs are given in the following table. Cycles are from the sign-off
+bench run of section 8, at RTL revision 282856d.
 
 =========================  ==================================================  ===================  ======
 Plusargs                   Stimulus and run checks                             Covers               Cycles
 =========================  ==================================================  ===================  ======
-``+test=workload``         All 64 subscribers, mixed maps on rows 0 and 1,     requirement 1,       8,178
-                           limits 16 to 215, return delays 1 to 40, enables    R11, R13
+``+test=workload``         All 64 subscribers, mixed maps on rows 0 and 1,     requirement 1, R11,  8,178
+                           limits 16 to 215, return delays 1 to 40, enables    R13
                            spread over the first 512 updates, then 3,000
                            updates at full rate. Throughput over a
                            5,000-cycle window must be 500 per 1,000, and at
                            least one resync marker must occur.
-``+test=bypass``           One subscriber at a time at the head for the        requirement 2, R6
-                           end-to-end bound (24 probe records). Then one key
-                           40 times back to back, partner keys of one table
-                           word, neighbouring words, two table macros and a
-                           hot set of four keys with discarded types 1 and
-                           5 to 15 mixed in. Subscribers at the head, behind
-                           on held credit and credit-bound, drained to the
-                           latest entry of each key.
-``+test=at_head``          All 64 subscribers at the head, 40 distinct keys,   R3
+``+test=bypass``           One subscriber at a time at the head of each of     requirement 2, R6    3,531
+                           the 8 lanes, 6 updates each with gaps of 30 and 31
+                           cycles (48 probe records). Every probe is within
+                           the end-to-end bound and the worst takes exactly
+                           the design's 13 cycles. Then one key 40 times back
+                           to back, partner keys of one table word,
+                           neighbouring words, two table macros and a hot set
+                           of four keys with discarded types 1 and 5 to 15
+                           mixed in. Subscribers at the head, behind on held
+                           credit and credit-bound, drained to the latest
+                           entry of each key.
+``+test=at_head``          All 64 subscribers at the head, 40 distinct keys,   R3                   2,688
                            20 spaced by 70 cycles and 20 at full rate. Every
                            subscriber must output all 40.
-``+test=both_lanes``       One subscriber per lane in reader 0 and two per     R4
+``+test=both_lanes``       One subscriber per lane in reader 0 and two per     R4, lone rate        6,108
                            lane in reader 2, 600 distinct selected updates
                            behind held credit, then released together. The
                            starvation check runs while both lanes have a
-                           backlog.
-``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3
-                           must get its entry with no marker. Group B (16
+                           backlog. Then all 64 subscribers wait at limit 0
+                           behind 48 distinct updates, and each in turn, one
+                           in every reader at a time, gets limit 255 and must
+                           send the 48 records within 50 cycles of its first.
+``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      73,485
+                           must get its entry with no marker. Group B (16      model cases
                            subscribers) waits at slot 15 while the append at
                            position 2,063 lands there, with credit returned
                            from 6 cycles before to 9 cycles after that
                            transfer, and has selected entries in flight
-                           behind it. Group C is lapped with no credit for
-                           its marker and must get exactly one.
-``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then 256       R2, C2
-                           updates of the keys of slots 3, 11, ... 2,043 at
-                           full rate, so every clear targets bank 3. Updates
-                           162 and 163 of the burst both carry the key of
-                           slot 163. Throughput must hold during the fill
-                           and the burst, and the raced key's newest entry
-                           must be delivered.
-``+test=config``           12 subscribers under traffic with 120 random        C4, R5
+                           behind it. At least one record of position 15 must
+                           leave after the head has passed 2,063, and no B
+                           subscriber may get two markers. Group C is lapped
+                           with no credit for its marker and must get exactly
+                           one. Then a reset, and 32,838 updates past
+                           position 32,767 with the sequences of section 3.1
+                           and review cases C3 and C4.
+``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   18,054
+                           worst burst of the *Spoonsful-CFE log partition*
+                           specification, section 5.3: 295 updates at full
+                           rate, each of a key whose latest entry lies in
+                           bank 3, starting with the keys of slots 3, 11, ...
+                           2,043. Updates 162 and 163 of the burst both carry
+                           the key of slot 163. Throughput must hold during
+                           the fill and the burst, and the raced key's newest
+                           entry must be delivered. Four sweepers wait at
+                           limit 0 from position 320 and read the burst's
+                           targets after it, sending no superseded entry.
+                           Then 820 fresh keys and a burst of 90 updates on
+                           every bank from bank 1, read afterwards by four
+                           auditors under the same rule.
+``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,119
                            events: row rewrites, disables, enables, disable
                            and enable back to back, limit changes (0 to 16),
                            repeated enables and disables.
-``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1
+``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       8,337
                            disable and enable with no return and no further
                            record. Limits 1 to 7 with return delays 1 to 50,
                            a limit lowered below the outstanding count, then
                            0, then raised. Three returns at zero before an
-                           enable with limit 2 (exactly 2 records).
-``+test=reset``            Two rounds of reset in mid-traffic (20 and 16       R7
+                           enable with limit 2 (exactly 2 records). Last,
+                           subscriber 17 at limit 1 sends one record, is
+                           disabled and enabled with it held, and sends the
+                           next update's record only after the return.
+``+test=reset``            Two rounds of reset in mid-traffic (20 and 16       R7                   5,681
                            cycles low, the second inside the four cycles
                            after a map row) with returns presented through
-                           reset and the clear. The first word after reset
-                           is an enable, taken in the first cycle of
+                           reset and the clear. The first word after reset is
+                           an enable, taken in the first cycle of
                            ``in_ready``. After reset maps, limits and
                            outstanding counts start from zero.
-``+test=random +seed=1``   24 random subscribers, two key rows with a hot      all model checks
-                           set, random gaps, discarded types, rows,
-                           enables, limits, back-to-back disable and enable,
-                           and credit holds.
-``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks
+``+test=random +seed=1``   24 random subscribers, two key rows with a hot      all model checks     2,786
+                           set, random gaps, discarded types, rows, enables,
+                           limits, back-to-back disable and enable, and
+                           credit holds.
+``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks     3,209
                            point.
-``+test=random +seed=3``   As seed 1.                                          all model checks
+``+test=random +seed=3``   As seed 1.                                          all model checks     3,028
 =========================  ==================================================  ===================  ======
 
-Directed cases from the protocol models, when they are placed in
-``tests/cases/``, are turned into checks within these runs and listed here.
-None were present at revision 68f01a6.
+3.1 Protocol model cases
+------------------------
+
+Each counterexample of the protocol models in ``tests/cases/`` is a
+directed sequence inside one run, as the following table gives. Positions
+in the ``lap`` run count from the reset in its second part.
+
+=========================  ==============  ======================================================================
+Case                       Run             Sequence and checks
+=========================  ==============  ======================================================================
+clear_queue_two_banks      ``clear_race``  The fill and the bank-3 burst. The input keeps its full rate through
+                                           the burst, the sweepers read the burst's targets afterwards and send
+                                           no superseded entry, so no clear was lost, and the head group's lanes
+                                           read bank 3 during the burst with every record in order.
+clear_queued_lap_alias     ``lap``         Key 8 at position 50 and again at updates 32,817 and 32,818, the
+                                           second in slot 50 with the lap bits of 50. Key 10 at position 60 and
+                                           at updates 32,827 and 32,828, behind eight updates whose clears target
+                                           bank 4, the bank of position 60. Two detectors wait at limit 0 and
+                                           read the entries 40 cycles later: they must get each key's newest
+                                           entry and no superseded one.
+clear_same_slot_lap_alias  ``lap``         Key 7 at position 40 and again at update 32,808, in slot 40 with the
+                                           same lap bits. The detectors must get the second entry.
+hot_key_over_a_lap         ``lap``         Key 4 at update 3,990, then 2,100 updates of key 1. A subscriber with
+                                           its credit held is lapped and gets exactly one marker. One more update
+                                           of key 1 then reaches it and a watcher whose credit comes back 150
+                                           cycles after each record, so an entry left valid by a lost clear would
+                                           leave past the conflation bound.
+marker_first_output        ``lap``         Subscriber 3 of reader 2 selects key 9 at limit 0 from update 30, is
+                                           lapped, and gets limit 2 at update 2,400. Its first output must be a
+                                           marker at the head, followed by the record of key 9 at update 2,450.
+record_after_slot_reused   ``lap``         Group B. Of the 16 subscribers, 3 read position 15 unlapped and send
+                                           it after the head has passed 2,063. The model checks its data and that
+                                           nothing below position 16 follows.
+reenable_keeps_credit      ``credit``      Subscriber 1 of reader 1 at limit 1 sends the record of key 5, is
+                                           disabled and enabled with that record held, and sends the record of
+                                           the next key 5 update only after the return, with the update's
+                                           position.
+=========================  ==============  ======================================================================
+
+Four sequences differ from the case files. A marker's position is the
+head when it leaves, so a subscriber that is lapped and resynchronized
+after an entry was written never reads that entry. In the two lap-alias
+cases, detectors waiting at limit 0 in front of the entries therefore
+stand in for the case's lapped subscribers. In
+``hot_key_over_a_lap`` the run has 2,100 updates of key 1 rather than
+2,050, because the lapped subscriber skips a few key 1 entries that are
+cleared before it reads them and was left 2,047 behind after 2,050. For
+the same reason as above, one more update of key 1 follows the marker
+instead of the last entry being delivered after it. In ``marker_first_output`` the subscriber falls behind
+at limit 0 instead of through a busy lane, so only the head compare sees
+the lap. Group B of the same run sees laps through lapped returns, and
+none of its subscribers gets two markers. In ``reenable_keeps_credit``
+subscriber 1 of reader 1 stands in for subscriber 1 of reader 0, whose
+reader is still working through the returns of the held phase at that
+point of the ``credit`` run.
+
+3.2 Review cases
+----------------
+
+The four cases C1 to C4 of the *Spoonsful-CFE design review* are directed
+sequences in the ``credit``, ``clear_race`` and ``lap`` runs. Their
+outcomes are given in section 4 of that document. All four pass.
 
 4 Workload figures
 ==================
 
-The workload run prints the figures of the following table. Lane and
+The workload run prints the figures of the following table, from the
+sign-off bench run of section 8. Lane and
 reader rates are measured over the same 5,000-cycle window as the
 throughput. The lane rate is estimated at the ports as the positions that
 each subscriber's records advance over, so it leaves out slots read after
 a subscriber's last record before a lap.
 
 ==================================  ==================================================  =========
-Figure                              Meaning                                             68f01a6
+Figure                              Meaning                                             282856d
 ==================================  ==================================================  =========
 updates_per_kcycle                  book updates taken per 1,000 cycles                 500
-lane_slots_per_kcycle               mean over the 8 lanes, slots per 1,000 cycles       276
-lane_slots_per_kcycle_min           slowest lane                                        142
+lane_slots_per_kcycle               mean over the 8 lanes, slots per 1,000 cycles       273
+lane_slots_per_kcycle_min           slowest lane                                        174
 reader_records_per_kcycle           mean over the 4 readers, records and markers        95
-reader_records_per_kcycle_min       slowest reader                                      78
+reader_records_per_kcycle_min       slowest reader                                      83
 resync_markers                      markers in the whole run                            64
-superseded_output_worst_cycles      oldest supersede at the time a record was output    11
+superseded_output_worst_cycles      oldest supersede at the time a record was output    12
 cycles                              length of the run                                   8,178
 ==================================  ==================================================  =========
 
 Other runs print the figures of the following table.
 
 ==================  ==================================  ===========  =========
-Run                 Figure                              Unit         68f01a6
+Run                 Figure                              Unit         282856d
 ==================  ==================================  ===========  =========
 bypass              end_to_end_worst_cycles             cycles       13
-bypass              superseded_output_worst_cycles      cycles       19
+bypass              superseded_output_worst_cycles      cycles       12
 both_lanes          two_lane_records_per_kcycle         records      1,000
+both_lanes          lone_backlog_worst_cycles           cycles       48
 lap                 lap_slot_15_records                 subscribers  3
 lap                 lap_slot_15_markers                 subscribers  13
+lap                 lap_slot_15_after_reuse             subscribers  3
 clear_race          fill_updates_per_kcycle             updates      500
+clear_race          burst_updates                       updates      295
 clear_race          burst_updates_per_kcycle            updates      500
+clear_race          bank_burst_updates_per_kcycle       updates      500
 clear_race          superseded_output_worst_cycles      cycles       none
 ==================  ==================================  ===========  =========
 
@@ -304,6 +404,31 @@ The data integrity check also found a lap fault of the R1 kind in a
 behavioural stand-in used to debug the bench before the RTL existed: a
 record at position 663 carried the update appended 2,048 positions later.
 
+The checks added with the directed sequences of section 3 were made to
+fail the same way, with 14 changes in a second private copy at RTL
+revision 282856d, as the following table gives. In every case the first
+failing line named the intended check, and the unchanged copy passed.
+Several of them also failed on the mutants of section 7.
+
+=====================  ===================================================  ============
+Check                  Wrong expectation                                    Run
+=====================  ===================================================  ============
+uncontended latency    design figure taken as 12 cycles                     bypass
+lone rate              48 records within 46 cycles                          both_lanes
+credit, re-enable      a record expected before the return                  credit
+superseded output      one superseded record expected from each sweeper     clear_race
+                       and each auditor
+marker position        head of cycle c−7                                    lap
+marker rotation        lower subscriber expected first                      lap
+late enable            first record 400 updates later                       lap
+resync                 two markers expected                                 lap
+marker first           record expected before the marker                    lap
+hot key                two markers expected                                 lap
+slot reuse             record expected 1,000 cycles after the reuse         lap
+high positions         two records expected from one update                 lap
+lap alias              one superseded record expected                       lap
+=====================  ===================================================  ============
+
 6 Four-state reset run
 ======================
 
@@ -316,53 +441,120 @@ updates and returns credit, so the outputs are checked while records flow.
 It passes when it prints ``RESET X CHECK PASS`` and the simulator exits
 with 0. The command is kept with the tool notes.
 
-7 Results
+7 Mutants
 =========
 
-The results at RTL revision 68f01a6 are given in the following table.
-Times are wall-clock seconds of one Verilator binary built with
-``--assert``, on one thread.
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and needs 26 and 14 of them caught. The runs
+of the following table were made on RTL revision 8343f0b (the bench before
+this plan's directed checks) and on RTL revision 282856d with them, each
+in its own output folder. The draw depends only on the RTL, and the RTL
+changes between the two runs are confined to ``cfe_top``'s input and
+configuration registers. They replaced one set-aside mutant in
+``cfe_reader_lane`` by the clear queue's mutant 24.
+
+====================  ===============  ===============  ==================================
+Draw                  8343f0b, before  282856d, after   Caught by the new checks
+====================  ===============  ===============  ==================================
+all                   23 of 30, 76.7%  28 of 30, 93.3%  4, 28 (``clear_race`` auditors),
+                                                        5 (lone rate), 8, 27 (marker
+                                                        rotation), 12 (uncontended latency)
+control               15 of 20, 75%    18 of 20, 90%    94 (``clear_race`` sweepers), 100
+                                                        (positions above 16,384), 108
+                                                        (``clear_race`` auditors)
+====================  ===============  ===============  ==================================
+
+The mutants killed by the new checks break the following behaviour.
+
+- 4, 28 and 108 leave a clear-queue entry unlinked from its bank's chain
+  (the chain pointer of the wrong bank, no link at all, or no link in bank
+  1). The chain then follows a stale pointer, and a clear is lost when the
+  stale walk ends before it reaches the waiting entry. A subscriber that
+  reads the target afterwards sends a superseded entry. Mutant 108
+  survived until bank 1's burst was moved to follow the deep bank-3 burst
+  and lengthened from 60 to 90 updates. A probe of the design showed that
+  most of bank 1's links had rewritten a pointer with the value it already
+  held.
+- 94 loads entry 16's next pointer in every cycle, which only matters when
+  the queue holds 17 entries, so only the worst bank-3 burst reaches it.
+- 5 drops a subscriber's credit for the cycle after each record, so a
+  subscriber alone in its reader restarts after every record instead of
+  sending one a cycle.
+- 8 and 27 freeze the marker arbiter's pointer or its masked search, so
+  the lowest subscriber always wins and the rotation is lost.
+- 12 lets lane 6's hold toggle while its queue is idle, which delays a
+  request by one cycle on every other cycle.
+- 100 holds bit 14 of one subscriber's issue cursor at 0, which shows only
+  once positions pass 16,384.
+
+The four survivors are given in the following table. None of them can
+change a port, so they are listed as equivalent, not as caught. The
+sign-off command's proof did not settle any of them within its time.
+
+======  ==========================================  =====================================================
+Mutant  Change                                      Reason it cannot be seen at a port
+======  ==========================================  =====================================================
+24      the reset write of clear-queue entry 19's   An entry's key is read only while the entry is first
+        key goes to entry 17, so entry 19's key     in a bank's chain, and an entry joins a chain only
+        keeps its value through reset               when it is inserted, which writes its key.
+32      ``insert`` held at 1 in the chain link      Without an insert the link writes the free index into
+        term, so the last entry of the last         the next pointer of a chain's last entry. That pointer
+        candidate's bank takes the free index in    is read only once the entry has a successor, and the
+        every cycle                                 insert that adds one writes the same free index.
+104,    entry 2 of lane queue 1 or 7 keeps its      A queue entry is read only where its fill bit is set,
+110     value through reset                         and a fill bit is set only by the push that writes the
+                                                    entry, or by a shift from an entry filled the same
+                                                    way. The front's bank is a separate register with its
+                                                    own reset.
+======  ==========================================  =====================================================
+
+8 Results
+=========
+
+The results at RTL revision 282856d are given in the following table.
+Times are wall-clock seconds of each run in the sign-off bench stage
+(Verilator, no assertions, one thread), 15.9 s for the twelve runs against
+the limit of 40 s.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.33
-bypass                     pass    0.11
-at_head                    pass    0.11
-both_lanes                 pass    0.15
-lap                        pass    0.16
-clear_race                 pass    0.30     no superseded record output
-config                     pass    0.16
-credit                     pass    0.16
-reset                      pass    0.13
-random seed 1              pass    0.11
-random seed 2              pass    0.18
-random seed 3              pass    0.09
-four-state reset           fail    0.3      RTL assertions, see below
+workload                   pass    0.83
+bypass                     pass    0.43
+at_head                    pass    0.34
+both_lanes                 pass    0.60
+lap                        pass    6.65     73,485 cycles, past position
+                                            32,767
+clear_race                 pass    2.72     no superseded record output
+config                     pass    0.67
+credit                     pass    1.76
+reset                      pass    0.78
+random seed 1              pass    0.37
+random seed 2              pass    0.29
+random seed 3              pass    0.43
 =========================  ======  =======  ================================
 
-The following items are open.
+Every run also passes on the project's simulator, with ``--seed 1``. No
+test of this plan fails on the design, so no miss is listed. The
+following items are open.
 
-- The four-state run keeps every control output known from E+4, with 900
-  records output, but the simulator exits with 1. Concurrent assertions in
-  the log, clear queue, latest-slot table, lane and subscriber fail at
-  edges 1 to 3, before the synchronized reset reaches the partitions,
-  because their operands and disable conditions are still unknown. The
-  run stays listed as failing until those assertions are disabled while
-  reset is unknown.
+- The four-state run was not repeated for this plan. At revision 68f01a6
+  it kept every control output known from E+4 but exited with 1, because
+  concurrent assertions failed at edges 1 to 3 before the synchronized
+  reset reached the partitions.
 - In ``clear_race`` no superseded record is output at all, because lane
   reads of bank 3 wait behind the queued clears. The 64-cycle bound is
-  exercised only in ``bypass`` (19 cycles) and ``workload`` (11 cycles).
+  exercised only in ``bypass`` (12 cycles) and ``workload`` (12 cycles).
   Whether the clear of burst update 162 was really delayed past the append
   of update 163 is not visible at the ports.
-- The workload's lane rate estimate (276 slots per 1,000 cycles a lane) is
+- The workload's lane rate estimate (273 slots per 1,000 cycles a lane) is
   well below the 0.8 slot a cycle that the interface specification
   describes for full-rate input. The estimate is a lower bound, and no
   rate is a stated requirement, so the run does not fail on it.
 - With all 64 subscribers on one position, one bank serves every lane, so
   a position takes about 64 cycles. The ``at_head`` run is paced for it.
-- The sign-off bench stage was not run for this plan. Its last report
-  for the top, which was read, ran only the workload run and judged it
-  BENCH PASS with the figures of section 4. Its build does not enable
-  assertions, so the RTL's lane-path and bypass assertions do not run in
-  sign-off.
+- The sign-off build of the bench does not enable assertions, so the
+  RTL's lane-path and bypass assertions do not run in sign-off.
+- The uncontended latency and lone rate checks hold design figures (13
+  cycles, one record a cycle) that the interface specification does not
+  require. A change of the design's pipeline must update them.
