@@ -1891,7 +1891,10 @@ module cfe_tb;
     endcase
 
     // Power-on reset, rst_n low from time zero, so it is first sampled low
-    // at edge 1. A book update waits for the first cycle of in_ready.
+    // at edge 1. A book update waits for the first cycle of in_ready. The
+    // design's assertions are off until then, since a netlist run from a
+    // random start state holds arbitrary registers before its reset acts.
+    $assertoff;
     startup    = 1;
     resetting  = 1;
     reset_edge = 1;
@@ -1899,6 +1902,7 @@ module cfe_tb;
     book(rng.below(1 << KEY_W));
     while (resetting)
       step();
+    $asserton;
     expect_true(last_transfer == ready_cycle, -1, "reset", "first book update not taken with in_ready");
 
     case (test_name)
