@@ -66,9 +66,9 @@ C1    A subscriber at its limit is disabled and   high      Credit is an outstan
       enabled again, and its credit restarts at             disable and enable. A record is sent only
       the limit while egress still holds its                while the count is below the limit.
       records, so egress gets twice the limit.
-C2    The previous entries of a burst of keys     high      Clears wait in a shared queue from which each bench run ``clear_race`` (bank
-      all lie in bank 3. Each clear takes two               bank takes its own oldest entry. Its depth    burst)
-      bank operations, so 256 updates leave 16              is derived from the worst burst.
+C2    The previous entries of a burst of keys     high      Clears wait in a shared queue from which      bench run ``clear_race`` (bank
+      all lie in bank 3. Each clear takes two               each bank takes its own oldest entry. Its     burst)
+      bank operations, so 256 updates leave 16              depth is derived from the worst burst.
       clears with no storage.
 C3    A lapped subscriber with no credit for      medium    One marker stays pending and further laps     bench run ``lap``; message
       its marker is lapped again, and the                   are ignored. The head when the marker is      model
@@ -121,3 +121,51 @@ gets exactly one marker, whose position is the head of the cycle six before
 it leaves, and then the next selected record. In C4 the subscriber gets no
 marker and no entry transferred more than 9 cycles before the enable, and
 receives the selected entries after it.
+
+5 Review of the specification
+=============================
+
+The specification, the interface and the partitions' documents were read
+once more against the RTL, case by case, after the RTL had been written.
+The following table gives each fault that the reading could show, with
+what became of it. Faults 5, 6, 7, 10 and 13 were wording of the
+interface that a bench could not check exactly.
+
+====  ==========================================  ============================================  ===============================
+No.   Failing case                                Fix                                           Covered by
+====  ==========================================  ============================================  ===============================
+S1    A clear queued for slot s, whose slot is    Queued clears expire when their slot is       bench run ``clear_race``;
+      taken again 16 laps later, matches the      reassigned, and a clear whose own update      ``clear_queued_lap_alias``
+      new entry by key and lap bits and clears    overwrites its slot is dropped.               case of the log model
+      it.
+S2    The clear's start rule reads as allowed in  Open. The RTL starts a clear only when the    not covered
+      the cycle in which a deferred append        bank is neither read nor deferred; whether
+      writes the same bank.                       a start in the deferred write's cycle can
+                                                  collide was not checked, and the wording
+                                                  stands.
+S3    The issue flag compared the cursor before   The flag compares the cursor after the        reader assertion
+      the cycle's pick with the head, so a        cycle's pick; an assertion holds every        ``a_issue_behind_head``
+      subscriber could request the head itself.   request between 1 and 2,049 behind the head.
+S4    ``in_ready`` could rise from the reset      ``in_ready`` falls from the synchronized      four-state reset run;
+      synchronizer's output before the engine's   reset two edges ahead of the rest.            bench run ``reset``
+      registers left reset.
+S5    A credit return's effect was given in       A return in cycle c frees an output from      bench run ``credit``
+      words, not cycles.                          c+3 and meets every output up to c+2.
+S6    The limit change's window was open ended.   The limit acts by cycle t+5.                  bench run ``config``
+S7    The marker's position was described as      The position is the number of updates         bench run ``lap``
+      the head, with no cycle.                    transferred up to D-6.
+S8    A marker granted in the cycle of a map      The marker sets both cursors to the head      reader assertion
+      write restart took the send cursor and      over a restart in the same cycle.             ``a_marker_sets_cursors``
+      could read a lapped position again.
+S9    The reader's latency table did not line     The table gives cycles -1 to 7 from the       reader specification,
+      up with the log's return cycle.             request register.                             section 4
+S10   The lap distance was given as "2,048 or     A subscriber is lapped when the head leads    bench run ``lap``
+      more" in one place and "over 2,048" in      its send cursor by more than 2,048.
+      another.
+S11   A queued clear could wait past a lap with   Moot once clears expire by slot (S1).         bench run ``clear_race``
+      no bound.
+S12   The reader allowed LANES of 1 to 3, but     LANES is 1 or 2, and elaboration stops on     elaboration
+      the log has two lane ports a reader.        any other value.
+S13   Positions were not said to wrap.            Positions count modulo 32,768.                bench runs ``lap`` and
+                                                                                                ``random``
+====  ==========================================  ============================================  ===============================
