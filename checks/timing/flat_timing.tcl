@@ -7,7 +7,6 @@ source checks/timing/load_flat.tcl
 puts "flat $corner loaded in [expr {[clock seconds] - $started}] s"
 
 set tree $::env(PROPAGATE)
-set ::clock_tree_built $tree
 set ::mode func
 
 # ----------------------------------------------------------------------------
@@ -100,8 +99,11 @@ proc propagate {} {
   }
 }
 
+# The clock arrivals do not change with the period, so the register found
+# at the first period serves the later ones without another arrival search
 proc at_mean_arrival {clock} {
   if {!$::clock_tree_built} { return [list -clock $clock] }
+  if {[info exists ::reference($clock)]} { return $::reference($clock) }
   propagate
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -109,7 +111,7 @@ proc at_mean_arrival {clock} {
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set ranked [lmap {pin time} $arrivals { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
-  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set ::reference($clock) [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
 }
 
 namespace eval ::flat {}
@@ -127,12 +129,26 @@ sta::set_report_path_fields 0 0 0 1 1 1 0 0
 # Each period
 # ----------------------------------------------------------------------------
 
+# The first period reads the budgets against the ideal clock, so that all
+# case analysis is set before the first delay calculation, and with a tree
+# reads them again from the register nearest the mean arrival. Case
+# analysis and port loads do not change with the period. OpenSTA computes
+# every delay again after set_case_analysis, even to the same value, so
+# they are left out of the constraints once read.
+set ::clock_tree_built 0
+
 foreach ::period $::env(PERIODS) {
   set tag "flat $corner $::period"
   set started [clock seconds]
   source constraints/cfe_clock.sdc
   source constraints/cfe_top.ports.sdc
-  if {$tree} { propagate }
+  proc set_case_analysis {args} {}
+  proc set_load {args} {}
+  if {$tree && !$::clock_tree_built} {
+    set ::clock_tree_built 1
+    set ::outside [at_mean_arrival core_clk]
+    source constraints/cfe_top.ports.sdc
+  }
 
   foreach {check delay} {setup max hold min} {
     puts [format "%s %s worst %.1f" $tag $check [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
@@ -179,10 +195,4 @@ foreach ::period $::env(PERIODS) {
 
   if {$tree && $::period == $::env(ARRIVAL_PERIOD)} { source checks/timing/clock_arrivals.tcl }
   puts "$tag done in [expr {[clock seconds] - $started}] s"
-
-  # Case analysis and port loads do not change with the period. OpenSTA
-  # computes every delay again after set_case_analysis, even to the same
-  # value, so the later periods leave both out of the constraints.
-  proc set_case_analysis {args} {}
-  proc set_load {args} {}
 }
