@@ -17,7 +17,10 @@ lef_dir = os.path.join(platform, "lef")
 # Views
 cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 macro_lefs = [os.path.join(lef_dir, f"{name}.lef") for name in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")]
-block_lefs = [re.sub(r"final\.gds$", os.path.basename(os.path.dirname(path)) + ".lef", path) for path in block_gds]
+# KLayout takes LEF paths from the DEF's folder, so the blocks' LEFs are
+# given whole; relative, they were not found and the blocks were drawn as
+# empty dummies, mirrored about the wrong width.
+block_lefs = [os.path.abspath(re.sub(r"final\.gds$", os.path.basename(os.path.dirname(path)) + ".lef", path)) for path in block_gds]
 lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + cell_lefs + macro_lefs + block_lefs
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
