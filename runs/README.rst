@@ -15,35 +15,35 @@ end of global route, and DRC the router's violations. The RTL column
 gives the commit that was the newest when the run read its inputs. The
 following table lists them in order.
 
-===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
-Run  Level       RTL       Stage reached    WNS      TNS       Hold  Overflow     DRC   Area
-===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
-1    cfe_log     3a58afc   placement        -35.3    -3,621    16    none         none  63,492
-2    cfe_log     3a58afc   placement        -26.8    -1,090    23    none         none  62,546
-3    cfe_reader  d59a633   placement        -75.4    -29,318   -7    none         none  12,460
-4    cfe_reader  69d0cbb   placement        27.1     0         -6    none         none  12,491
-5    cfe_top     588bae2   placement        -935.0   -100,295  -7    none         none  196,337
-6    cfe_log     383f2e3   placement        -49.9    -6,355    22    none         none  63,065
-7    cfe_log     383f2e3   global route     -597.0   -882,102  22    172 edges    none  63,065
-8    cfe_reader  a490593   placement        0.2      0         -6    none         none  12,448
-9    cfe_top     a490593   placement        -22.0    -22       -7    none         none  196,337
-10   cfe_log     cc1eda0   placement        -31.7    -1,180    23    none         none  63,009
-11   cfe_log     cc1eda0   global route     -1124.8  -681,466  23    11 edges     none  63,009
-12   cfe_reader  cc1eda0   placement        -0.1     0         -4    none         none  12,440
-13   cfe_top     cc1eda0   placement        -183.9   -8,517    -7    none         none  196,276
-14   cfe_log     fb5ad92   placement        -51.6    -10,299   1     none         none  63,047
-15   cfe_reader  fb5ad92   placement        -0.1     0         -4    none         none  12,440
-16   cfe_log     aa9d260   global route     -37.4    -1,915    36    36,122 (cut) none  63,594
-17   cfe_log     9e15a5a   detailed route   -507.6   -868,859  0     56,992       111k  none
-18   cfe_log     941fe43   detailed route   -551.7   -1.17M    -10   73           86k   none
-19   cfe_log     fd2bc1a   routed, GDS      -514.5   -833,993  2     73           60,278 65,693
-20   cfe_reader  d9dffbe   routed           -105.5   -6,956    0     none         0     none
-21   cfe_reader  8343f0b   routed           -7.7     -75       8     none         0     13,335
-22   cfe_reader  8f4415d   routed, ECO      -10.4    -210      6     none         0     none
-23   cfe_reader  942a10d   routed, GDS      -2.0     -2        4     none         0     13,276
-24   cfe_top     5ba5028   clock tree       -74.9    -34,136   3     none         none  none
-25   cfe_top     4b244ae   routed, GDS      -148.8   -45,787   -4    1,904        18,035 none
-===  ==========  ========  ===============  =======  ========  ====  ===========  ====  ======
+===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
+Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow      DRC     Area
+===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
+1    cfe_log     3a58afc  placement       -35.3    -3,621    16    none          none    63,492
+2    cfe_log     3a58afc  placement       -26.8    -1,090    23    none          none    62,546
+3    cfe_reader  d59a633  placement       -75.4    -29,318   -7    none          none    12,460
+4    cfe_reader  69d0cbb  placement       27.1     0         -6    none          none    12,491
+5    cfe_top     588bae2  placement       -935.0   -100,295  -7    none          none    196,337
+6    cfe_log     383f2e3  placement       -49.9    -6,355    22    none          none    63,065
+7    cfe_log     383f2e3  global route    -597.0   -882,102  22    172 edges     none    63,065
+8    cfe_reader  a490593  placement       0.2      0         -6    none          none    12,448
+9    cfe_top     a490593  placement       -22.0    -22       -7    none          none    196,337
+10   cfe_log     cc1eda0  placement       -31.7    -1,180    23    none          none    63,009
+11   cfe_log     cc1eda0  global route    -1124.8  -681,466  23    11 edges      none    63,009
+12   cfe_reader  cc1eda0  placement       -0.1     0         -4    none          none    12,440
+13   cfe_top     cc1eda0  placement       -183.9   -8,517    -7    none          none    196,276
+14   cfe_log     fb5ad92  placement       -51.6    -10,299   1     none          none    63,047
+15   cfe_reader  fb5ad92  placement       -0.1     0         -4    none          none    12,440
+16   cfe_log     aa9d260  global route    -37.4    -1,915    36    36,122 (cut)  none    63,594
+17   cfe_log     9e15a5a  detailed route  -507.6   -868,859  0     56,992        111k    none
+18   cfe_log     941fe43  detailed route  -551.7   -1.17M    -10   73            86k     none
+19   cfe_log     fd2bc1a  routed, GDS     -514.5   -833,993  2     73            60,278  65,693
+20   cfe_reader  d9dffbe  routed          -105.5   -6,956    0     none          0       none
+21   cfe_reader  8343f0b  routed          -7.7     -75       8     none          0       13,335
+22   cfe_reader  8f4415d  routed, ECO     -10.4    -210      6     none          0       none
+23   cfe_reader  942a10d  routed, GDS     -2.0     -2        4     none          0       13,276
+24   cfe_top     5ba5028  clock tree      -74.9    -34,136   3     none          none    none
+25   cfe_top     4b244ae  routed, GDS     -148.8   -45,787   -4    1,904         18,035  198,617
+===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
 period rounded up, which the limits ask for) and the top's scan port
