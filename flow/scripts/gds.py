@@ -71,15 +71,23 @@ for cell in layout.each_cell():
     if cell.name in library_cells:
         cell.clear()
 
-# Hardened blocks first, their own vias renamed so that only library
-# cells meet the top's by name
+# The level's own vias carry its name, so that a block's GDS merges into
+# the top unchanged and only library cells meet the top's by name. Sign-off
+# holds each block in the top to its own GDS, cell for cell.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and cell.name not in library_cells:
+        cell.name = f"{level}_{cell.name}"
+
+# Hardened blocks first
 for path in block_gds:
     source = db.Layout()
     source.read(path)
     block = source.top_cell()
     for cell in source.each_cell():
-        if cell.cell_index() != block.cell_index() and cell.name not in library_cells:
-            cell.name = f"{block.name}_{cell.name}"
+        if cell.cell_index() == block.cell_index() or cell.name in library_cells:
+            continue
+        if not cell.name.startswith(f"{block.name}_") or layout.cell(cell.name) is not None:
+            sys.exit(f"gds: cell {cell.name} of {block.name} would clash in the merge")
     target = layout.cell(block.name)
     mapping = db.CellMapping()
     mapping.from_names_full(target, block)
