@@ -79,6 +79,10 @@ before the reset acted. The bench now keeps the assertions off until the
 power-on reset is over, and the reader's 24 gate-level runs then passed
 (``signoff run signoff/cfe_reader.toml --only gatesim``).
 
+``runs/signoff.csv`` holds the figures of the reader's recorded run. It is
+written by the sign-off command (``signoff run signoff/cfe_reader.toml
+--record``) and is not edited.
+
 The top's ``lvs`` failure comes from the GDS merge: the partitions' cells
 in the merged GDS do not match their LEF abstracts, and the mirrored east
 readers are not at their DEF places. The merge was not mended in this
