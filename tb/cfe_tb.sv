@@ -1387,6 +1387,78 @@ module cfe_tb;
                   audit_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
                                                           model.subs[audit_group[i]].records,
                                                           model.subs[audit_group[i]].superseded));
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (model.subs[s].enabled)
+        enable_sub(s, 0);
+    clear_queue_entries();
+  endtask
+
+  // A bank-5 backlog of about eight clears holds the queue's low entries
+  // while bank-2 clears arrive, so these take higher entries. The fill puts
+  // each bank's keys in map row 4 + bank, and the inspectors select the rows
+  // of banks 2, 5 and 6 and wait at limit 0 in front of every target.
+  task automatic clear_queue_entries();
+    localparam int FILL = 1400;
+    int inspect_group[4] = '{8, 25, 42, 59};
+    int inspect_rows[3]  = '{6, 9, 10};
+    int start;
+    int key;
+
+    plan_from_log();
+    start = planned_count;
+    foreach (inspect_group[i]) begin
+      foreach (inspect_rows[row])
+        map_row(inspect_group[i], inspect_rows[row], '1);
+      subscribe(inspect_group[i], 0, 1);
+    end
+    drain_input();
+    run(20);
+
+    for (int i = 0; i < FILL; i++)
+      book(((4 + planned_count % BANKS) << 8) + i / BANKS);
+
+    // Bank-5 backlog, then one bank-2 clear in every eight updates
+    for (int i = 0; i < 184; i++) begin
+      int bank = i >= 120 && i % 8 == 7 ? 2 : 5;
+      key = bank_key(bank, 16, planned_count - start);
+      if (key < 0) begin
+        model.fail(cycle, -1, -1, "bench", $sformatf("no key left in bank %0d", bank));
+        break;
+      end
+      book(key);
+    end
+    for (int i = 0; i < 60; i++)
+      book(12'hc00 + i);
+
+    // Bank-6 burst behind an expired first entry. The opener's target is
+    // 2,047 behind, so the next update takes the target's slot.
+    while (planned_latest[planned_key[planned_count - LAP_SPAN + 1]] != planned_count - LAP_SPAN + 1 ||
+           (planned_count + 1) % BANKS != 6)
+      book(12'hc40 + planned_count % 64);
+    book(planned_key[planned_count - LAP_SPAN + 1]);
+    for (int i = 0; i < 30; i++) begin
+      key = bank_key(6, 16, planned_count - start);
+      if (key < 0) begin
+        model.fail(cycle, -1, -1, "bench", "no key left in bank 6");
+        break;
+      end
+      book(key);
+    end
+
+    start_measure();
+    run_until_count(planned_count - 2);
+    void'(stop_measure("bank-2, 5 and 6 bursts"));
+    drain_input();
+    run(100);
+    foreach (inspect_group[i])
+      limit_sub(inspect_group[i], 8);
+    drain_and_check(4000);
+    foreach (inspect_group[i])
+      expect_true(model.subs[inspect_group[i]].superseded == 0 &&
+                  model.subs[inspect_group[i]].records == $size(inspect_rows) * FILL / BANKS,
+                  inspect_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
+                                                            model.subs[inspect_group[i]].records,
+                                                            model.subs[inspect_group[i]].superseded));
   endtask
 
   function automatic int slot_key(int slot);
@@ -1886,7 +1958,7 @@ module cfe_tb;
     model = new();
     case (test_name)
       "lap":        max_cycles = 80000;
-      "clear_race": max_cycles = 24000;
+      "clear_race": max_cycles = 32000;
       default:      max_cycles = 12000;
     endcase
 
