@@ -1459,6 +1459,50 @@ module cfe_tb;
                   inspect_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
                                                             model.subs[inspect_group[i]].records,
                                                             model.subs[inspect_group[i]].superseded));
+    foreach (inspect_group[i])
+      enable_sub(inspect_group[i], 0);
+    deep_queue();
+  endtask
+
+  // The worst burst again, on bank 4 and with no other key in it, so the
+  // clear queue reaches its deepest. The fill puts each bank's keys in map
+  // row = bank, and the detectors select row 4 from fill position 600.
+  task automatic deep_queue();
+    int detect_group[4] = '{10, 27, 44, 61};
+    int burst_length = 0;
+    int key;
+
+    plan_from_log();
+    foreach (detect_group[i])
+      map_row(detect_group[i], 4, '1);
+    drain_input();
+    run(20);
+
+    for (int i = 0; i < LAP_SPAN; i++) begin
+      if (i == 600)
+        foreach (detect_group[j])
+          subscribe(detect_group[j], 0, 1);
+      book(((planned_count % BANKS) << 8) + (planned_count / BANKS) % 256);
+    end
+    for (key = bank_key(4, 2, LAP_SPAN - 8); key >= 0; key = bank_key(4, 2, LAP_SPAN - 8)) begin
+      book(key);
+      burst_length++;
+    end
+    run_until_count(planned_count - burst_length);
+    start_measure();
+    run_until_count(planned_count - 2);
+    $display("FIGURE deep_burst_updates %0d", burst_length);
+    $display("FIGURE deep_burst_updates_per_kcycle %0d", stop_measure("bank-4 burst"));
+    drain_input();
+    run(100);
+    foreach (detect_group[i])
+      limit_sub(detect_group[i], 8);
+    drain_and_check(3000);
+    foreach (detect_group[i])
+      expect_true(model.subs[detect_group[i]].superseded == 0 && model.subs[detect_group[i]].records > 200,
+                  detect_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
+                                                           model.subs[detect_group[i]].records,
+                                                           model.subs[detect_group[i]].superseded));
   endtask
 
   function automatic int slot_key(int slot);
@@ -1958,7 +2002,7 @@ module cfe_tb;
     model = new();
     case (test_name)
       "lap":        max_cycles = 80000;
-      "clear_race": max_cycles = 32000;
+      "clear_race": max_cycles = 40000;
       default:      max_cycles = 12000;
     endcase
 
