@@ -43,6 +43,9 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 23   cfe_reader  942a10d  routed, GDS     -2.0     -2        4     none          0       13,276
 24   cfe_top     5ba5028  clock tree      -74.9    -34,136   3     none          none    none
 25   cfe_top     4b244ae  routed, GDS     -148.8   -45,787   -4    1,904         18,035  198,617
+26   cfe_log     cd2d7e9  routed, GDS     -692.1   -1.11M    -5    17,597        617k    65,684
+27   cfe_top     cd2d7e9  global route    -100.1   -6,571    -5    3,274         none    196,675
+28   cfe_log     cd2d7e9  global route    -551.7   -1.17M    -10   73            none    none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -66,7 +69,11 @@ the log's global route (run 18), made by hand in a scratch folder; its
 worst ends were the north-west reader's records and the head to the
 south-west reader, which run 23's budgets answer. Run 25 is the top on
 the views of runs 19 and 23, after the fixes that ``top_routing.rst``
-records. Runs 19 and 23 ran at
+records. Runs 26 and 27 place the lane pins of the log and the readers
+face to face, an uncommitted change that ``top_routing.rst`` describes
+and that was not landed; run 27 stopped after its global route, read
+before repair. Run 28 is run 19's floorplan again, to its global route,
+at six threads. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
@@ -93,7 +100,8 @@ Record                      Decision
 ``log_routing.rst``         the log's centre columns opened, no setup repair
                             after placement, and its first detailed route
 ``top_routing.rst``         the top's clock gates, hold cap, pins on M7 over
-                            the readers, south channel and 12 um channels
+                            the readers, south channel and 12 um channels;
+                            aligned lane pins tried and not landed
 ==========================  =====================================================
 
 3. Pictures

@@ -71,3 +71,42 @@ records (``rec2_data``), which cross the south-east reader to the south
 pins. The partitions' clock pins are reached at 730.8 ps (log) and 826.4
 to 847.9 ps (readers) at the slow corner, against a mean arrival of 591.4
 ps at the top's registers.
+
+4. Aligned lane pins
+====================
+
+Runs 26 and 27 tried the fix that section 2 names. Each reader lane pin
+and the log pin of the same lane were placed at one height of the top and
+on one layer (every other M4 and M6 track below 82 um of the reader's
+edge, the M6 slots clear of the reader's, the log's and the top's strap
+pairs), with the partitions' places moved onto the top's M4 to M7 tracks
+and the rows taken out of the channels beside the log. All 4,640 lane pin
+pairs met on one track of the top. The change was not landed, for the
+reasons that the following table gives.
+
+=====================================  ===================  ===================
+Figure                                 Pins by interface    Aligned pins
+=====================================  ===================  ===================
+Log, edges short at global route       73 (run 28)          17,597 (run 26)
+Log, share of die over fill            47%                  50%
+Log, router violations                 60,278 (run 19)      617,243 (run 26)
+Log, setup on extracted wires          -514.5 ps (run 19)   -692.1 ps (run 26)
+Top, edges short at global route       1,904 (run 25)       3,274 (run 27)
+Top, setup after the clock tree        -74.9 ps (run 24)    -9.7 ps (run 27)
+=====================================  ===================  ===================
+
+In the log, each lane's 563 pins were packed into 41 um of its edge in
+bit order, and its global route no longer converged. The log's figures
+for the interface pins are run 28, the same floorplan run again to its
+global route, and run 19.
+
+At the top, the turns in the channels went, but the crowding did not.
+The worst gcells now lie at the corners where the channels beside the
+log meet the 6 um strips under the readers, at (202.9, 108.3) um and
+(205.8, 6.3) um, and they hold hold buffers. The clock tree stage of run
+27 found 1,777 ends that miss hold, nearly all of them return bits from
+the log into a reader, and inserted 5,197 hold buffers, which can stand
+only in the strips and the north band, so each buffered return leaves
+its track. This hold repair is the cause to remove next, at the
+partitions' return ports, before the pins are aligned again. Run 27 was
+stopped after its global route.
