@@ -18,10 +18,15 @@ proc wiring_faults {} {
 
 # Timing ECO on the routed database: further rounds on extracted wires that
 # keep any gain, and may move the clocks of late registers
+# A level with eco_exact set has every net priced exactly in each round:
+# on the reader the selective extraction read setup 15 ps better than the
+# full one, so the rounds stopped short.
 proc routed_eco {} {
-  global hold_margin rcx_rules route_time_limit
+  global hold_margin rcx_rules route_time_limit eco_exact
+  set extract [list -ext_model_file $rcx_rules]
+  if {[info exists eco_exact] && $eco_exact} { lappend extract -exact }
   repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 2 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
+    -extract_args $extract \
     -hold_args [list -max_buffer_percent 10] \
     -route_args [list -droute_time_limit $route_time_limit]
 }
