@@ -24,10 +24,17 @@ take more than 34 ps (5% of the functional period) at the fast corner. A
 partition input is therefore held for 34 ps after the mean clock arrival
 (input ``-min`` of 34 ps), and a partition output holds its value for
 34 ps (output ``-min`` of −34 ps) in every mode, so the two sides of a
-crossing meet. The top's own ports keep a hold budget of 0, which the
-specification fixes, and so do all scan ports, whose chain ends may join
-flop to flop. The partitions' sign-off configurations give the same
-minimum as 5% of the functional period, and the top's sign-off, which
+crossing meet. The reader's return inputs (``ret_*``) are held for
+only 13 ps (2% in the sign-off configuration). The reader then pads its
+own return paths, and the top keeps 21 ps for its 8 ps of hold
+uncertainty and the offset between the two partitions' trees. With 34 ps
+on both sides, the top's clock tree stage found 1,777 return bits short
+of hold (run 27), and their buffers could stand only in the channels. The
+top's own ports keep a hold budget of 0, which the
+specification fixes, and so do the reader's record outputs and credit
+inputs, which meet those ports, and all scan ports, whose chain ends may
+join flop to flop. The partitions' sign-off configurations give the same
+minimums as shares of the functional period (5%, and 2% for the returns), and the top's sign-off, which
 reads the partitions' timing views, and the flat timing check judge the
 real hold of each crossing. With a hold budget of 0, the first routed
 reader carried two hold buffers (73 ps) on each return bit and missed

@@ -28,6 +28,7 @@ set pin_layers_v   {M5}
 # Power grid
 set grid_top_layer M6
 set m6_pitch       10.8
+set m6_offset      0.513
 set m5_pitch       2.7
 set m5_width_macro 0.312
 

@@ -21,6 +21,10 @@ set pin_layers_v   {M5}
 # Power grid
 set grid_top_layer M6
 set m6_pitch       10.8
+# The nine strap pairs stand 2.9 um from the core's top and bottom edges.
+# With the first pair at 0.513 um, the cells along the top edge were 5.7
+# um from the last pair, and the static drop there was 0.89% against 0.8%.
+set m6_offset      2.9
 set m5_pitch       5.4
 set m5_width_macro 0.12
 
@@ -31,3 +35,11 @@ set routing_layers M2-M6
 # Scan
 set scan_chains    20
 set chain_limit    1000
+
+# Timing ECO on the routed database
+# Registers that miss setup take a BUFx2 on their clock where 20 ps of
+# setup slack after them and of hold slack before them remain.
+set skew_eco_cell   BUFx2_ASAP7_75t_R
+set skew_eco_target 0
+set skew_eco_room   20
+set eco_exact       1

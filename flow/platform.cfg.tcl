@@ -51,6 +51,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew    25
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Repair margins behind the tree, in ps
 set setup_margin      28

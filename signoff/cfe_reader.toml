@@ -53,7 +53,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "ret_*"
-input_pct  = [5, 75]
+input_pct  = [2, 75]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -65,7 +65,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "cred_*"
-input_pct  = [5, 55]
+input_pct  = [0, 55]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 

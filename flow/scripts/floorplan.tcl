@@ -38,11 +38,11 @@ set_pin_length -hor_length 0.4 -ver_length 0.4
 
 # A partition's M6 supply straps run out to its side edges, and signal
 # pins beside their ends broke end-of-line spacing. Pins keep 0.4 um off
-# each strap, which stands 0.288 um wide at 0.513 um above the core's
+# each strap, which stands 0.288 um wide at m6_offset above the core's
 # bottom and then every M6 pitch, as the grid places it.
 set exclusions {}
 if {$grid_top_layer eq "M6"} {
-  for {set low [expr {$core_margin + 0.513}]} {$low < $die_height} {set low [expr {$low + $m6_pitch}]} {
+  for {set low [expr {$core_margin + $m6_offset}]} {$low < $die_height} {set low [expr {$low + $m6_pitch}]} {
     set band "[expr {$low - 0.4}]-[expr {$low + 0.288 + 0.4}]"
     lappend exclusions -exclude left:$band -exclude right:$band
   }

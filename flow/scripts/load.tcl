@@ -98,3 +98,27 @@ proc write_vt_share {path} {
   }
   close $file
 }
+
+# Port buffers that repair took out
+# Sign-off wants a buffer between every switching port and the logic, and
+# setup repair at global route removed one (the reader's cfg_data[63]).
+proc restore_port_buffers {cell} {
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [lindex $masters 0]]} continue
+    } else {
+      set driver [lsearch -inline -regexp [lmap iterm $iterms { expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : ""} }] {.}]
+      if {[string match BUF* $driver] || [string match TIE* $driver]} continue
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer_$count -net_name port_net_$count
+    puts "port buffer: [$bterm getName]"
+    incr count
+  }
+  return $count
+}
