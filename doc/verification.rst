@@ -444,14 +444,93 @@ with 0. The command is kept with the tool notes.
 7 Mutants
 =========
 
-The mutant check of the sign-off command draws 30 mutants over all modules
-and 20 more in control logic, and needs 26 and 14 of them caught. The runs
-of the following table were made on RTL revision 8343f0b (the bench before
-this plan's directed checks) and on RTL revision 282856d with them, each
-in its own output folder. The draw depends only on the RTL, and the RTL
-changes between the two runs are confined to ``cfe_top``'s input and
-configuration registers. They replaced one set-aside mutant in
-``cfe_reader_lane`` by the clear queue's mutant 24.
+The mutant check of the sign-off command draws mutants over all modules
+and, separately, over control logic. A mutant that the command proves
+equivalent is left out of the count, and one that changes only a RAM's
+idle pins, unused reads, order of words or scan mode is set aside and
+redrawn. Each draw needs 85% of its counted mutants caught, which is 26 of
+30 and 17 of 20. The check replaces the log by a mutated netlist that
+carries none of the RTL's assertions, so a mutant is caught only by a
+check of the bench.
+
+7.1 Current draw
+----------------
+
+The sign-off run of the bench, coverage and mutant checks at revision
+cd2d7e9 (RTL as at 282856d) gave the results of the following table.
+
+=======  =======  ======  ==========  =========  ========  ====================
+Draw     Counted  Caught  Equivalent  Set aside  Survived  Result
+=======  =======  ======  ==========  =========  ========  ====================
+all      30       25      2           3          5         83.3%, below the bar
+control  20       17      0           3          3         85.0%, passes
+=======  =======  ======  ==========  =========  ========  ====================
+
+The mutant check therefore stays open. The five survivors of the draw over
+all modules are given in the following table. No legal stimulus at the
+ports of ``cfe_top`` can tell any of them from the design, for the reason
+given, and the command's proof did not settle them, so they stay listed as
+survivors.
+
+======  ==========================================  ======================================================
+Mutant  Change                                      Reason it cannot be seen at a port
+======  ==========================================  ======================================================
+14      the reset value of clear-queue entry 16's   An entry's key is read only while the entry is first
+        key has bit 1 set                           in a bank's chain, and an entry joins a chain only
+                                                    through the insert that writes its key.
+17      group S3 sets lane 4's select flag in       The lane's output register in S3 then loads in every
+        every cycle                                 cycle, but in a cycle with ``ret_valid`` it still
+                                                    holds the read of the lane's grant, and a reader
+                                                    takes the record only with ``ret_valid``.
+25      group S3's arbiter copy picks every front,  S3 then also loads a lane's output register while the
+        whatever the fronts ranked before it name   lane waits behind an earlier-ranked front of another
+                                                    slot on its bank, but the lane's own grant loads it
+                                                    again before its ``ret_valid``.
+28      clear-queue entry 20, as bank 4's last      Entry 20 is taken only while entries 0 to 19 all
+        entry, is linked on a bank-5 clear instead  wait, and at most 19 clears wait at once (the worst
+        of a bank-4 clear                           burst of the *Spoonsful-CFE log partition*
+                                                    specification, section 5.3).
+29      the entries of lane queue 5 keep their      A queue entry is read only where its fill bit is set,
+        values through reset                        and a fill bit is set only by the push that writes the
+                                                    entry or by a shift from an entry filled the same way.
+======  ==========================================  ======================================================
+
+Each of the five was applied by hand to a copy of the RTL outside the
+repository, mutant 25 to every lane of S3 rather than to one. The copy
+ran beside the unchanged top in one simulation, on the same inputs and
+with assertions off. Its ``in_ready`` and every ``recN_valid``, and
+``recN_sub`` and ``recN_data`` in a cycle with valid, were compared with
+those of the unchanged top in every cycle of the twelve runs. No cycle
+differed, and every run passed the bench's own checks. The comparison
+was seen to fail on a deliberate error in one record bit of lane 4. Under
+mutant 25 the grants of S3 differed from those of group H in 17,295
+cycles of these runs, so the runs do reach the changed logic. A probe in
+the same copy found at most 19 valid clear-queue entries, and entry 19 as
+the highest taken, in the burst of every bank-4 key that closes
+``clear_race``. These
+results come from the twelve runs and are not a proof.
+
+The simulator enables the RTL's concurrent assertions by default, and
+with the bench's build flags mutant 25 fails ``a_arbiter_copies_agree``
+within the first 1,000 cycles of the workload run. The mutant check
+cannot see that failure, because its netlist has no assertions.
+
+The three survivors of the control draw were not examined for this plan.
+Mutant 90 inverts the insert term of one chain link of the clear queue,
+and mutants 94 and 112 hold the clock gate of one lane output register
+open out of reset (S2 lane 0 and H lane 6).
+
+7.2 Earlier draw
+----------------
+
+The runs of the following table were made with an earlier draw of the
+sign-off command, on RTL revision 8343f0b (the bench before this plan's
+directed checks) and on RTL revision 282856d with them, each in its own
+output folder. In that draw the RTL changes between the two runs, which
+are confined to ``cfe_top``'s input and configuration registers, replaced
+one set-aside mutant in ``cfe_reader_lane`` by the clear queue's mutant
+24. The current command draws another set at revision 282856d, so the
+mutant numbers of this section do not match those of section 7.1.
 
 ====================  ===============  ===============  ==================================
 Draw                  8343f0b, before  282856d, after   Caught by the new checks
