@@ -41,7 +41,7 @@ Reference model        Update log, subscriber state and the record checks
 Bench checks           Input handshake and rate, reset timing, throughput
                        windows, starvation, and the per-run checks of
                        section 3.
-Watchdog               Fails a run that passes 12,000 cycles (24,000 in
+Watchdog               Fails a run that passes 12,000 cycles (40,000 in
                        ``clear_race``, 80,000 in ``lap``), with a backstop
                        in simulated time.
 =====================  ======================================================
@@ -152,17 +152,21 @@ can still leave later. The superseded output check applies it only to
 subscribers that are held back and read the entries well after their
 clears. The 9-cycle readable bound enters only through the session
 start and marker windows. The 8-cycle lane path and the one-cycle bypass
-are checked only by the RTL's own assertions. Those run only in a build
-with assertions enabled, and the sign-off build of the bench, which gives
-every result of this plan, has no such option.
+are checked only by the RTL's own assertions. The sign-off simulator
+enables assertions by default, so these are active in every RTL run of the
+bench, sign-off included, once the power-on reset is over. The bench holds
+them off with ``$assertoff`` until the first cycle of ``in_ready``, because
+a gate-level run starts from a random state and its registers are
+arbitrary until reset acts. The mutated netlists of the mutant check carry
+none of the RTL's assertions (section 7).
 
 3 Runs
 ======
 
-The bench is built by Verilator with ``--binary --timing`` from the file
-list ``tb/cfe_tb.f`` (package, RTL, macro and clock-gate models, model,
-bench) and run once for each entry below, from the project's root, with
-``+period_ns=0.694`` appended. Every run starts with a power-on reset of 20
+The bench is built by the sign-off simulator with ``--binary --timing``
+from the file list ``tb/cfe_tb.f`` (package, RTL, macro and clock-gate
+models, model, bench) and run once for each entry below, from the
+project's root, with ``+period_ns=0.694`` appended. Every run starts with a power-on reset of 20
 cycles, and the first book update waits for the first cycle of
 ``in_ready``.
 
@@ -226,7 +230,24 @@ Plusargs                   Stimulus and run checks                             C
                            targets after it, sending no superseded entry.
                            Then 820 fresh keys and a burst of 90 updates on
                            every bank from bank 1, read afterwards by four
-                           auditors under the same rule.
+                           auditors under the same rule. Then a fill of 1,400
+                           distinct keys, each bank's keys in a map row of
+                           their own, and 184 bank-5 updates in which one in
+                           every eight after the first 120 clears bank 2
+                           instead, so the bank-2 clears take higher queue
+                           entries. A bank-6 burst of 30 follows, opened by a
+                           clear whose target slot is rewritten by the next
+                           update. Four inspectors select the rows of banks
+                           2, 5 and 6 at limit 0 and must send one record for
+                           each of their 525 keys and no superseded one.
+                           Last, a second fill of 2,048 distinct keys, then
+                           updates of every key whose latest entry lies in
+                           bank 4 until none is left, with no other key,
+                           which takes the clear queue to its greatest depth
+                           (section 7.1). Four detectors select bank 4's row
+                           at limit 0 from fill position 600 and must send no
+                           superseded entry. Throughput must hold through
+                           both sequences.
 ``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,119
                            events: row rewrites, disables, enables, disable
                            and enable back to back, limit changes (0 to 16),
@@ -255,6 +276,12 @@ Plusargs                   Stimulus and run checks                             C
                            point.
 ``+test=random +seed=3``   As seed 1.                                          all model checks     3,028
 =========================  ==================================================  ===================  ======
+
+The cycle count of ``clear_race``, like its time in section 8, was
+recorded before the bursts on banks 2, 5 and 6 and the second bank-4 burst
+were added to the run, and has not been measured since. The figures
+``deep_burst_updates`` and ``deep_burst_updates_per_kcycle`` that the run
+now prints are not recorded in section 4.
 
 3.1 Protocol model cases
 ------------------------
@@ -591,9 +618,9 @@ Mutant  Change                                      Reason it cannot be seen at 
 =========
 
 The results at RTL revision 282856d are given in the following table.
-Times are wall-clock seconds of each run in the sign-off bench stage
-(Verilator, no assertions, one thread), 15.9 s for the twelve runs against
-the limit of 40 s.
+Times are wall-clock seconds of each run in the sign-off bench stage (one
+thread, with the RTL's assertions enabled), 15.9 s for the twelve runs
+against the limit of 40 s.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
@@ -632,8 +659,10 @@ following items are open.
   rate is a stated requirement, so the run does not fail on it.
 - With all 64 subscribers on one position, one bank serves every lane, so
   a position takes about 64 cycles. The ``at_head`` run is paced for it.
-- The sign-off build of the bench does not enable assertions, so the
-  RTL's lane-path and bypass assertions do not run in sign-off.
+- The RTL's assertions, the lane-path and bypass ones among them, are off
+  during the power-on reset of every run. The mutant check's netlists carry
+  none of them, so a mutant that only an assertion detects counts as a
+  survivor (mutant 25 of section 7.1).
 - The uncontended latency and lone rate checks hold design figures (13
   cycles, one record a cycle) that the interface specification does not
   require. A change of the design's pipeline must update them.
