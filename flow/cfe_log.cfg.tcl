@@ -36,6 +36,11 @@ set m5_width_macro 0.312
 set place_density  0.62
 set routing_layers M2-M6
 
+# Repair
+# The log has four times its cell area free, and its setup repair stopped
+# at -26.7 ps pricing 1% of the period at 2.7% of area.
+set repair_area_weight 20
+
 # Scan
 set scan_chains    12
 set chain_limit    1000

@@ -42,6 +42,8 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
 
 # Design rules, then setup with every flavour
+source tools/hooks/repair.tcl
+set_repair_pricing
 repair_design -case_ports
 repair_timing -setup -setup_margin [expr {0.01 * $period}]
 
