@@ -21,11 +21,13 @@ proc wiring_faults {} {
 # A level with eco_exact set has every net priced exactly in each round:
 # on the reader the selective extraction read setup 15 ps better than the
 # full one, so the rounds stopped short.
+# eco_setup_margin (ps, default 2) is the setup slack that the rounds aim at.
 proc routed_eco {} {
-  global hold_margin rcx_rules route_time_limit eco_exact
+  global hold_margin rcx_rules route_time_limit eco_exact eco_setup_margin
   set extract [list -ext_model_file $rcx_rules]
   if {[info exists eco_exact] && $eco_exact} { lappend extract -exact }
-  repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 2 -hold_margin $hold_margin \
+  set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}]
+  repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin $margin -hold_margin $hold_margin \
     -extract_args $extract \
     -hold_args [list -max_buffer_percent 10] \
     -route_args [list -droute_time_limit $route_time_limit]
