@@ -37,9 +37,8 @@ set scan_chains    20
 set chain_limit    1000
 
 # Timing ECO on the routed database
-# Registers that miss setup take a BUFx2 on their clock where 20 ps of
-# setup slack after them and of hold slack before them remain.
-set skew_eco_cell   BUFx2_ASAP7_75t_R
-set skew_eco_target 0
-set skew_eco_room   20
-set eco_exact       1
+# The rounds price every net exactly and aim at 5 ps, since sign-off read
+# the returns 3 ps worse than the flow's extraction.
+set eco_port_buffers 1
+set eco_exact        1
+set eco_setup_margin 5

@@ -15,50 +15,15 @@ set_routing_layers -signal $routing_layers
 remove_fillers
 source tools/hooks/route.tcl
 
-# Useful skew at late registers, and port buffers
-# A register that misses setup, with slack after it and hold margin
-# before it to spare, takes its clock through one more buffer, at most
-# four registers a buffer. The reader's tree clocks the registers behind
-# its input ports up to 45 ps before the budgets' mean arrival. Ports
-# whose buffer the repair at global route took out get one again.
-if {[info exists skew_eco_cell]} {
-  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-  set late {}
-  foreach inst [[block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set cell [get_cells [$inst getName]]
-    set data [get_pins -of_objects $cell -filter "name==D"]
-    set output [get_pins -of_objects $cell -filter "direction==output"]
-    if {[get_property $data slack_max] >= $skew_eco_target} continue
-    if {[get_property $output slack_max] < $skew_eco_room} continue
-    if {[get_property $data slack_min] < $skew_eco_room} continue
-    dict lappend late [[$inst findITerm CLK] getNet] $inst
-  }
-
+# Port buffers
+# A level with eco_port_buffers set gets back the port buffers that the
+# repair at global route took out, and routes them before the rounds.
+if {[info exists eco_port_buffers] && $eco_port_buffers} {
   global_route -start_incremental
-  set index 0
-  dict for {net insts} $late {
-    for {set first 0} {$first < [llength $insts]} {incr first 4} {
-      set group [lrange $insts $first [expr {$first + 3}]]
-      set pins {}
-      set x 0
-      set y 0
-      foreach inst $group {
-        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
-        lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / [llength $group]}]
-        set y [expr {$y + $pin_y / [llength $group]}]
-      }
-      insert_buffer -buffer_cell $skew_eco_cell -load_pins $pins -location [list [microns $x] [microns $y]] \
-        -buffer_name skew_buffer_$index -net_name skew_clock_$index
-      incr index
-    }
-  }
-  puts "useful skew: $index buffers for [llength [concat {*}[dict values $late]]] registers"
-  restore_port_buffers $port_buffer_cell
+  set restored [restore_port_buffers $port_buffer_cell]
   detailed_placement
   global_route -end_incremental
-  detailed_route
+  if {$restored} { detailed_route }
 }
 if {![info exists route_repair] || "setup" in $route_repair} { routed_eco }
 
