@@ -46,6 +46,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 26   cfe_log     cd2d7e9  routed, GDS     -692.1   -1.11M    -5    17,597        617k    65,684
 27   cfe_top     cd2d7e9  global route    -100.1   -6,571    -5    3,274         none    196,675
 28   cfe_log     cd2d7e9  global route    -551.7   -1.17M    -10   73            none    none
+29   cfe_log     a72800d  routed, GDS     -543.7   -710,107  3     83            43,224  65,575
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -73,7 +74,8 @@ records. Runs 26 and 27 place the lane pins of the log and the readers
 face to face, an uncommitted change that ``top_routing.rst`` describes
 and that was not landed; run 27 stopped after its global route, read
 before repair. Run 28 is run 19's floorplan again, to its global route,
-at six threads. Runs 19 and 23 ran at
+at six threads. Run 29 is the log with its placement repair priced for
+slack over area (``log_routing.rst``, section 4), with the settings of commit a72800d. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.

@@ -74,3 +74,27 @@ at 60,278 violations and 352 wiring faults, with setup at -514.5 ps
 left are listed as open. Closing the log needs more horizontal
 track over the record columns, or fewer wires across them, which is a
 change of floorplan or architecture for review, not of settings.
+
+4. Repair pricing
+=================
+
+The placement's setup repair stopped at -26.7 ps (run 19) and reported
+that it priced 1% of the period at 2.7% of cell area, with four times the
+log's cell area free. Run 29 gives the log's repair a price of 20% of area
+for 1% of the period, with the floorplan and every other setting of run
+19. The following table compares the two runs.
+
+=====================================  ===============  ===============
+Figure                                 Run 19           Run 29
+=====================================  ===============  ===============
+Setup at detailed placement            -35.5 ps         -12.9 ps
+Edges short at global route            73               83
+Router violations                      60,278           43,224
+Wiring faults                          352              216
+Setup on extracted wires               -514.5 ps        -543.7 ps
+Hold on extracted wires                +2.3 ps          +2.9 ps
+Area (cells and macros)                65,693 um2       65,575 um2
+=====================================  ===============  ===============
+
+The placement now meets the trial netlist's bound of -35 ps. The routed
+log is as far from closing as before, for the reason of section 3.
