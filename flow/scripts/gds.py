@@ -89,9 +89,23 @@ for path in block_gds:
         if not cell.name.startswith(f"{block.name}_") or layout.cell(cell.name) is not None:
             sys.exit(f"gds: cell {cell.name} of {block.name} would clash in the merge")
     target = layout.cell(block.name)
+    existing = {cell.name for cell in layout.each_cell()}
     mapping = db.CellMapping()
     mapping.from_names_full(target, block)
     target.copy_tree_shapes(block, mapping)
+    # The mapping brings the instances of the cells that it creates (the
+    # block's vias) but none of the cells that the top already holds by
+    # name (library cells and macros): place those here.
+    for instance in block.each_inst():
+        child = source.cell(instance.cell_index)
+        if child.name in existing:
+            array = instance.cell_inst.dup()
+            array.cell_index = layout.cell(child.name).cell_index()
+            target.insert(array)
+    if target.child_instances() != block.child_instances():
+        sys.exit(f"gds: {block.name} has {target.child_instances()} instances in the top, "
+                 f"{block.child_instances()} in its own GDS")
+    print(f"gds: {block.name} merged with {target.child_instances()} instances")
 
 for path in cell_gds:
     source = db.Layout()
