@@ -47,6 +47,8 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 27   cfe_top     cd2d7e9  global route    -100.1   -6,571    -5    3,274         none    196,675
 28   cfe_log     cd2d7e9  global route    -551.7   -1.17M    -10   73            none    none
 29   cfe_log     a72800d  routed, GDS     -543.7   -710,107  3     83            43,224  65,575
+30   cfe_reader  06a1ad3  routed, GDS     -0.6     -1.5      4     none          0       13,331
+31   cfe_top     9397319  routed, GDS     -112.0   -32,669   -13   2,100         23,852  199,208
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -75,7 +77,11 @@ face to face, an uncommitted change that ``top_routing.rst`` describes
 and that was not landed; run 27 stopped after its global route, read
 before repair. Run 28 is run 19's floorplan again, to its global route,
 at six threads. Run 29 is the log with its placement repair priced for
-slack over area (``log_routing.rst``, section 4), with the settings of commit a72800d. Runs 19 and 23 ran at
+slack over area (``log_routing.rst``, section 4), with the settings of commit a72800d.
+Run 30 is the reader with its grid, hold budgets and ECO of
+``reader_signoff.rst``; sign-off reads its setup at -3.0 ps. Run 31 is
+the top on the views of runs 29 and 30, its GDS merged by the script of
+commit 49f2d7a. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
@@ -104,6 +110,9 @@ Record                      Decision
 ``top_routing.rst``         the top's clock gates, hold cap, pins on M7 over
                             the readers, south channel and 12 um channels;
                             aligned lane pins tried and not landed
+``reader_signoff.rst``      the reader's strap offset, record, credit and
+                            return hold budgets, exact extraction in the ECO,
+                            and the useful-skew trial taken out
 ==========================  =====================================================
 
 3. Pictures

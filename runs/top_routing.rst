@@ -110,3 +110,33 @@ only in the strips and the north band, so each buffered return leaves
 its track. This hold repair is the cause to remove next, at the
 partitions' return ports, before the pins are aligned again. Run 27 was
 stopped after its global route.
+
+5. Run 31
+=========
+
+Run 31 is the top, with its pins by interface again, on the views of the
+log of run 29 and the reader of run 30, whose returns now take their hold
+margin inside the reader and whose records and credits take the chip's
+hold budget of 0. The following table compares it with run 25.
+
+=====================================  ===============  ===============
+Figure                                 Run 25           Run 31
+=====================================  ===============  ===============
+Hold buffers after the clock tree      6,746 (cap)      7,295
+Hold buffers at global route           not recorded     20,341
+Edges short at global route            1,904            2,100
+Router violations                      18,035           23,852
+Setup on extracted wires               -148.8 ps        -112.0 ps
+Hold on extracted wires                -4.2 ps          -12.9 ps
+Top's own cells                        not recorded     42,311
+=====================================  ===============  ===============
+
+The hold repair grew rather than shrank. Its worst ends are now the chip
+inputs (``in_data`` into ``in_reg_data``, -60.7 ps before repair), whose
+registers the tree clocks about 73 ps after the register that the port
+budgets count from. The 2,330 ends that missed hold after the tree
+were not broken down by interface, so whether the reader's return budget
+helped is not known. The worst setup ends are the north readers' records
+to the south pins (``rec2_data``, ``rec0_data``), which cross the south
+readers on M7 without repeaters. The cause of the offset between the
+top's registers and its budget reference was not found in this pass.
