@@ -22,8 +22,11 @@ proc wiring_faults {} {
 # on the reader the selective extraction read setup 15 ps better than the
 # full one, so the rounds stopped short.
 # eco_setup_margin (ps, default 2) is the setup slack that the rounds aim at.
+# eco_area_weight, where a level sets it, is the share of cell area that the
+# rounds may pay for 1% of the period (the repair's own price is 2.8%).
 proc routed_eco {} {
-  global hold_margin rcx_rules route_time_limit eco_exact eco_setup_margin
+  global hold_margin rcx_rules route_time_limit eco_exact eco_setup_margin eco_area_weight
+  if {[info exists eco_area_weight]} { set_opt_config -area_per_period $eco_area_weight }
   set extract [list -ext_model_file $rcx_rules]
   if {[info exists eco_exact] && $eco_exact} { lappend extract -exact }
   set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}]
