@@ -25,7 +25,117 @@ if {[info exists eco_port_buffers] && $eco_port_buffers} {
   global_route -end_incremental
   if {$restored} { detailed_route }
 }
+# Hold buffers on inputs short of setup
+# A level with eco_trim_hold set takes out the hold buffer nearest to each
+# register input that an input port feeds through a chain of buffers
+# and that misses the rounds' setup target, where that end's hold slack is
+# at least eco_trim_hold ps: the buffer's own delay at the fast corner is
+# under 15 ps, so the end keeps its hold. One buffer of the chain stays,
+# since every switching port keeps one. Such chains come from the
+# hold repair of earlier stages, on placement and global-route wires.
+proc chain_from_port {net} {
+  # The buffers from an input port to this net, nearest first, or {}
+  set chain {}
+  while {1} {
+    if {[llength [$net getBTerms]]} { return $chain }
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return {} }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return {} }
+  }
+}
+
+proc trim_hold_buffers {target floor} {
+  global run_dir rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+  write_spef $run_dir/eco_trim.spef
+  read_spef $run_dir/eco_trim.spef
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set iterm [[block] findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} continue
+    set chain [chain_from_port [$iterm getNet]]
+    if {[llength $chain] < 2} continue
+    set last [lsearch -inline -glob [lmap inst $chain { $inst getName }] hold*]
+    if {$last eq ""} continue
+    set last [[block] findInst $last]
+    set hold [get_property $pin slack_min]
+    if {$hold < $floor} continue
+    lappend names [$last getName]
+    puts "hold trim: [$last getName] before [get_full_name $pin], setup [format %.1f [get_property $pin slack_max]] ps, hold [format %.1f $hold] ps"
+  }
+  set names [lsort -unique $names]
+  if {[llength $names]} {
+    global_route -start_incremental
+    remove_buffers {*}$names
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+  }
+  puts "hold trim: [llength $names] buffers taken out"
+}
+if {[info exists eco_trim_hold]} {
+  trim_hold_buffers [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_trim_hold
+}
+
 if {![info exists route_repair] || "setup" in $route_repair} { routed_eco }
+
+# Threshold swaps on the last misses
+# A level with eco_vt_swap set gives each LVT or RVT logic cell on the
+# worst path to an end still short of the rounds' target its SLVT twin,
+# which has the same footprint and pins, so no wire changes. Passes repeat
+# on fresh extraction while the worst slack gains, up to eco_vt_swap.
+proc path_cells {pin} {
+  # The logic cells on the worst setup path to an end, as instance names
+  set cells {}
+  with_output_to_variable text [list report_checks -path_delay max -to $pin -format full]
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L))\)$} $line -> inst cell]} {
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} continue
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc vt_swap_passes {target passes} {
+  global run_dir rcx_rules
+  set best -1e30
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+    write_spef $run_dir/eco_swap.spef
+    read_spef $run_dir/eco_swap.spef
+    set worst [sta::worst_slack_cmd max]
+    puts "vt swap: pass $pass, worst setup [format %.2f [sta::time_sta_ui $worst]] ps"
+    if {[sta::time_sta_ui $worst] >= $target || $worst <= $best} break
+    set best $worst
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target \
+                        -group_path_count 200 -endpoint_path_count 1] {
+      foreach name [path_cells [$path_end pin]] {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        regsub {_(R|L)$} [$master getName] {_SL} twin
+        set twin_master [[ord::get_db] findMaster $twin]
+        if {$twin_master eq "NULL"} continue
+        $inst swapMaster $twin_master
+        incr swapped
+      }
+    }
+    puts "vt swap: pass $pass, $swapped cells to SLVT"
+    if {!$swapped} break
+  }
+}
+if {[info exists eco_vt_swap]} {
+  vt_swap_passes [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_vt_swap
+}
 
 # Fillers and checks
 filler_placement $filler_cells
