@@ -37,8 +37,16 @@ set scan_chains    20
 set chain_limit    1000
 
 # Timing ECO on the routed database
-# The rounds price every net exactly and aim at 5 ps, since sign-off read
-# the returns 3 ps worse than the flow's extraction.
+# Every net is priced exactly. The rounds and the steps around them aim at
+# 8 ps: the rounds judge the port budgets from the reference register
+# chosen before extraction, and the final stage, which chooses it again,
+# read the reader 2.4 ps worse, and sign-off 2.4 ps worse again (run 30).
+# The returns that miss carry up to three hold buffers from earlier stages
+# and keep 17 ps or more of hold at the fast corner on routed wires: each
+# loses its last hold buffer where 16 ps are left. The cells on the paths
+# still short then take their SLVT twins.
 set eco_port_buffers 1
 set eco_exact        1
-set eco_setup_margin 5
+set eco_setup_margin 8
+set eco_trim_hold    16
+set eco_vt_swap      3
