@@ -14,12 +14,17 @@ foreach lib $macro_libs { read_liberty $lib }
 # The view goes without the port drivers, which the top's own cells
 # replace. Behind the tree its clock is propagated, so that the view
 # carries the partition's insertion delay.
+# The routed view reads the final stage's extraction into the timer, as
+# extraction alone leaves the timer without wires: views written so gave
+# the reader an insertion delay of 85 ps at the fast corner against 126 ps
+# with the parasitics read, and every arc short of its wires.
 set ::port_drivers 0
 if {$source ne "7_place.odb"} { set ::clock_tree_built 1 }
-read_constraints
 if {$source eq "final.odb"} {
-  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+  read_spef $run_dir/final.spef
+  read_constraints
 } else {
+  read_constraints
   estimate_parasitics -placement
 }
 
