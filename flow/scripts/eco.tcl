@@ -86,6 +86,23 @@ if {[info exists eco_trim_hold]} {
 
 if {![info exists route_repair] || "setup" in $route_repair} { routed_eco }
 
+# Hold on extracted wires
+# A level with eco_hold set takes its hold repair here, on the router's
+# wires, in place of the global route's, whose estimates of the clock and
+# the crossings between blocks can be tens of ps from the extraction's.
+if {[info exists eco_hold] && $eco_hold} {
+  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+  write_spef $run_dir/eco_hold.spef
+  read_spef $run_dir/eco_hold.spef
+  if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $routing_layers -] end] \
+    -droute_end_iter 64 -droute_time_limit $route_time_limit
+}
+
 # Threshold swaps on the last misses
 # A level with eco_vt_swap set gives each LVT or RVT logic cell on the
 # worst path to an end still short of the rounds' target its SLVT twin,

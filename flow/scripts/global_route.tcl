@@ -8,7 +8,10 @@ set_dont_use $layout_dont_use
 
 # Layers and their adjustments
 # M2 carries the pin access of every row, so it is kept half free.
+# A level may hold its clock nets to upper layers (clock_layers), whose
+# resistance is near the M5 that its tree was built and repaired on.
 set_routing_layers -signal $routing_layers
+if {[info exists clock_layers]} { set_routing_layers -signal $routing_layers -clock $clock_layers }
 foreach {layer adjustment} $route_adjustments {
   if {[[ord::get_db_tech] findLayer $layer] ne "NULL" &&
       [regexp {M(\d)} $layer -> index] && $index <= [string index $routing_layers end]} {
@@ -32,8 +35,10 @@ report_worst_slack -min >> $report
 # A level may name which repairs it takes here (route_repair), since on a
 # crowded level the setup repair's buffers overflow the routes.
 if {![info exists route_repair]} { set route_repair {setup hold} }
+# A level with route_design_repair at 0 keeps the design rule repair of
+# its clock tree stage, and takes none on the global routes.
 global_route -start_incremental
-repair_design
+if {![info exists route_design_repair] || $route_design_repair} { repair_design }
 if {"setup" in $route_repair} { repair_timing -setup -setup_margin $setup_margin }
 if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
 if {"hold" in $route_repair} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
