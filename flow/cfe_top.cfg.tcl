@@ -36,6 +36,28 @@ set grid_top_layer M9
 # Placement
 set place_density  0.60
 set routing_layers M2-M7
+# The clock nets keep to M4 to M7. Left free, the global route put 84% of
+# the tree's wire on M1 to M4, whose resistance is several times the M5
+# that the tree was built for, so the branches to the readers read up to
+# 50 ps a stage slower there, and hold repair at global route put 12,915
+# buffers on the returns and the south records (run 37).
+set clock_layers   M4-M7
+
+# Repair at global route
+# None: hold is repaired on the router's wires instead (eco_hold). The
+# setup repair there cannot reach the log's returns, whose views need a
+# period of 1,044 ps, and with the clock on M4 to M7 it resized 6,855
+# cells and added buffers in the channels (run 38). Hold repair there,
+# alone, added 6,557 buffers for 234 ends that missed by at most 7.5 ps,
+# and took the global route from 1,375 to 12,158 gcell edges short of
+# tracks; the router then left 15,441 violations and 33 nets unrouted
+# (run 39).
+set route_repair   {}
+set eco_hold       1
+# No design rule repair there either: on the global routes it found 3,317
+# long wires and 7,477 nets into or over the blocks, added 10,405 buffers,
+# and took the route from 1,375 to 11,846 gcell edges short (run 40).
+set route_design_repair 0
 
 # Scan, partitions' chains pass through top ports
 set scan_chains    2
@@ -43,9 +65,9 @@ set chain_limit    1000
 set scan_first_own 92
 
 # Hold repair
-# The top's own cells are few, and hold at its chip inputs (input register
-# clocked 100 ps after the budgets' reference) and on the returns between
-# the partitions takes about 6,700 buffers, more than half its count.
+# The top's own cells are few, and hold at its chip inputs takes about
+# five buffers a bit at the clock tree stage (2,735 in run 41), so the
+# repairs may add as many buffers as the top has cells.
 set hold_buffer_percent 100
 
 # Clock trunk
