@@ -118,11 +118,15 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/scripts/gds.py $$(GDS_BLOCKS_$$*
 # Pictures, early sign-off and checks
 # ----------------------------------------------------------------------------
 
-$(foreach level,$(LEVELS),$(eval picture-$(level): runs/$(level).place.png))
+$(foreach level,$(LEVELS),$(eval picture-$(level): runs/$(level).place.png runs/$(level).route.png))
 
 runs/%.place.png: $(BUILD)/%/7_place.odb flow/scripts/picture.tcl
 	LEVEL=$* DEF=$(BUILD)/$*/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+runs/%.route.png: $(BUILD)/%/final.def flow/scripts/picture.tcl
+	LEVEL=$* DEF=$(BUILD)/$*/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/$*/picture.route.log 2>&1
 
 $(foreach level,$(LEVELS),$(eval early-$(level): $(BUILD)/$(level)/early.done))
 
