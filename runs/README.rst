@@ -49,6 +49,16 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 29   cfe_log     a72800d  routed, GDS     -543.7   -710,107  3     83            43,224  65,575
 30   cfe_reader  06a1ad3  routed, GDS     -0.6     -1.5      4     none          0       13,331
 31   cfe_top     9397319  routed, GDS     -112.0   -32,669   -13   2,100         23,852  199,208
+32   cfe_log     ed4bad7  routed, GDS     -553.8   -713,069  3     83            42,838  65,575
+33   cfe_reader  cde1dc4  routed, GDS     7.3      0         4     none          0       13,321
+34   cfe_top     cde1dc4  global route    -111.9   -14,151   none  1,735         none    none
+35   cfe_top     c20978f  routed, GDS     -401.9   -146,472  4     1,784         12,322  197,787
+36   cfe_reader  c20978f  routed, GDS     -1.8     -12       1     none          0       none
+37   cfe_top     c20978f  global route    -346.1   -146,344  none  13,210        none    none
+38   cfe_top     c20978f  routed, GDS     -407.1   -215,320  -25   12,203        25,323  none
+39   cfe_top     c20978f  routed, GDS     -461.4   -267,760  -10   12,158        15,441  none
+40   cfe_top     c20978f  routed, GDS     -447.3   -267,452  4     11,846        24,521  none
+41   cfe_top     a5f3ee6  routed, GDS     -398.8   -103,629  4     1,375         4,812   196,471
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -81,7 +91,23 @@ slack over area (``log_routing.rst``, section 4), with the settings of commit a7
 Run 30 is the reader with its grid, hold budgets and ECO of
 ``reader_signoff.rst``; sign-off reads its setup at -3.0 ps. Run 31 is
 the top on the views of runs 29 and 30, its GDS merged by the script of
-commit 49f2d7a. Runs 19 and 23 ran at
+commit 49f2d7a. Run 32 is the log again with the settings of run 29 on
+a new machine; its detailed route stops at a time limit, so its figures
+differ a little from run 29's. Run 33 is the reader with the routed ECO
+steps of ``reader_signoff.rst``, section 5. Run 34 is the top on the
+views of runs 32 and 33, stopped in detailed route when the views were
+found to have been written without wires (its slack is read before
+repair at global route). Run 35 is the top on views written with the
+final extraction read; its worst ends are now the log's own returns,
+which its views carry at up to 1,355 ps from the log's clock pin. Run 36
+is the reader on a wider outline, a trial in a scratch checkout that was
+not landed (``reader_signoff.rst``, section 6). Runs 37 to 40 are trials
+of the top's routing with settings that were changed by hand on commit
+c20978f and are recorded in ``top_routing.rst``, section 6: run 37 (the
+north readers' records and credits kept straight over the south
+readers) was stopped in detailed route and not landed, and runs 38 to 40
+are the steps to run 41, whose settings landed. Run 37's slack is read before
+repair at global route. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.

@@ -82,3 +82,59 @@ run 30 is not recorded.
 
   FAIL  slack        35 of 36 items passed
     fail setup/func/SS: -0.003011 ns (at least 0), cfg_sub[1] to u_config.sub_select_q[9]$_SDFF_PP0_/D; 4 of 25961 endpoints miss
+
+5. Hold trim and threshold swap
+===============================
+
+Run 30's ECO rounds stopped at -0.6 ps in the flow's extraction, with
+64.8% of the cell area free, for three reasons read in its log and paths:
+
+- the returns that missed carried three hold buffers each (86 ps at the
+  slow corner) and kept 17 ps of hold at the fast corner on routed wires,
+  while setup repair takes no hold buffer out;
+- the worst end behind the configuration port (``cfg_sub`` into
+  ``sub_select_q``) runs through three gates that the rounds did not
+  size;
+- the rounds judge the port budgets from the reference register chosen
+  before the extraction, and the final stage, which chooses it again,
+  read the reader 2.4 ps worse; sign-off read it 2.4 ps worse again.
+
+A higher price of area for the rounds (20% for 1% of the period, commit
+ed4bad7) changed nothing (-0.66 ps). The ECO stage now has two steps
+that a level may ask for (commit b92b3c4): before the rounds, the hold
+buffer nearest to each register input that an input port feeds through
+a chain of buffers and that misses the target is taken out where that
+end keeps 16 ps of hold or more; after them, the logic cells on the worst
+path to each end still short of the target take their SLVT twins, which
+have the same footprint, on fresh extraction, while the worst slack
+gains. The reader aims at 8 ps (commit cde1dc4, run 33).
+
+=====================================  ===============  ===============
+Figure                                 Run 30           Run 33
+=====================================  ===============  ===============
+Hold buffers taken out                 none             190
+Cells swapped to SLVT                  none             125
+Setup, flow extraction                 -0.6 ps          +7.25 ps
+Hold, flow extraction                  +4.1 ps          +3.75 ps
+Setup, sign-off slack item             -3.0 ps          passed
+SLVT share of the cells                6.3%             6.6%
+Router violations                      0                0
+=====================================  ===============  ===============
+
+The sign-off slack and electrical items of run 33 ran alone
+(``--only slack,clocks,electrical``). Clocks and electrical passed, and slack passed
+every timing item; it failed only on the pending row of run 30's miss,
+which nothing fails under any more and which was then removed.
+
+6. Wider outline, not landed
+============================
+
+The reader's starting utilization is 64.2% against its 62%, since its
+cells grew after the outline was derived. A trial gave the reader a die
+of 212.76 um in place of 205.2 um (the top's die would grow by 15.12 um),
+with every other setting of run 33, in a scratch checkout. Its starting
+utilization was 61.9%, and the project's check passed. Its routed ECO
+then ended at -1.81 ps in the flow's extraction (TNS -11.95 ps), at
+record outputs and subscriber selects, with 373 hold buffers trimmed and
+404 cells swapped to SLVT, where run 33 ends at +7.25 ps. The wider
+outline was not landed, and the utilization miss stays listed.

@@ -140,3 +140,81 @@ helped is not known. The worst setup ends are the north readers' records
 to the south pins (``rec2_data``, ``rec0_data``), which cross the south
 readers on M7 without repeaters. The cause of the offset between the
 top's registers and its budget reference was not found in this pass.
+
+6. Views with wires, clock layers and repair on extracted wires
+================================================================
+
+The partitions' timing views were written from a session that extracted
+the routed database but never read the extraction into the timer, so
+they carried no wire at all: the log's longest clock tree path read 171
+ps at the fast corner against 311 ps with its wires (286 against 468 at
+the slow one), and the reader's mean insertion 85 ps against 126 ps. The
+top balanced its tree and repaired hold on those views. Run 34 (views
+without wires) was stopped in detailed route once this was found; run
+35 is the top on views written with the final extraction read (commit
+c20978f). Its worst ends are then the log's own returns, which the log's
+view carries at up to 1,355 ps from its clock pin, and hold at the
+returns needed no buffer before global route (7.3 ps at the least,
+without any hold buffer, on the clock tree stage of run 37).
+
+Runs 37 to 41 then changed one thing at a time, each read at global
+route and, where it went on, after detailed route.
+
+====  ==============================================  ============  ==========  ========  ========
+Run   Change                                          Edges short   Router      Setup     Hold
+                                                      (end of GR)   violations  (ps)      (ps)
+====  ==============================================  ============  ==========  ========  ========
+35    views with wires                                1,784         12,322      -401.9    +4.3
+37    north readers' records and credits kept from    13,210        stopped     n/a       n/a
+      repair, straight over the south readers
+38    run 35 with the clock nets on M4 to M7          12,203        25,323      -407.1    -25.1
+39    38, and only hold repair at global route        12,158        15,441      -461.4    -10.3
+40    39, hold repaired on extracted wires instead    11,846        24,521      -447.3    +3.6
+41    40, and no design rule repair at global route   1,375         4,812       -398.8    +4.3
+====  ==============================================  ============  ==========  ========  ========
+
+- Run 37: the straight nets left 17,795 gcell edges short before any
+  repair, against 4,078 in run 35, with the worst gcells in the channels
+  beside the log, and the change was taken out.
+- Run 38: left free, the global route had put 84% of the clock tree's
+  wire on M1 to M4 (run 37), whose resistance is several times the M5
+  that the tree was built for; branches to the readers read up to 50 ps a
+  stage slower there, and hold repair at global route met ends 57.8 ps
+  short and added 12,915 buffers. With the clock on M4 to M7, the global
+  route before repair fell to 1,375 edges short and the worst hold end to
+  -7.5 ps.
+- Runs 38 to 40: what was left of the repair at global route filled the
+  channels again. Setup repair there resized 6,855 cells and cannot
+  reach the log's returns (their views need a period of 1,044 ps); hold
+  repair alone added 6,557 buffers for 234 ends short by at most 7.5 ps;
+  design rule repair alone added 10,405 buffers for 3,317 long wires and
+  7,477 nets into or over the blocks. Runs 39 and 40 also left scan ports
+  unrouted at the crowded north-west corner.
+- Run 41 takes no repair on the global routes, and repairs hold on the
+  router's extracted wires in its ECO stage (2,349 buffers). One pin is
+  over the slew limit at the slow corner (``rebuffer1850/A``, 329 ps
+  against 320 ps).
+
+The top's own ends that still miss setup in run 41, read on its
+extraction, are given in the following table.
+
+===============================================  ======  =============
+Ends                                             Missing Worst (ps)
+===============================================  ======  =============
+Returns into the readers (the log's own paths)   944     -398.8
+Lane requests into the log                       127     -245.3
+Record outputs                                   603     -142.1
+Reset into the partitions                        2       -127.6
+Configuration bus into the readers               76      -85.3
+The top's own registers                          84      -58.9
+Update inputs into the log                       1       -50.3
+Credit returns into the readers                  20      -37.4
+Request holds into the readers                   2       -36.5
+Head broadcast into the readers                  1       -8.9
+===============================================  ======  =============
+
+No end misses hold. The records, credits and configuration bus run the
+length of the readers, and the requests and records are set by the
+partitions' port budgets; closing them needs budgets that allow for the
+top's clock tree and wires, which the port budgets document does not
+yet give.
