@@ -1,4 +1,37 @@
 name,figure,value
+cfe_log,bench_bank_burst_updates_per_kcycle,500
+cfe_log,bench_burst_updates,295
+cfe_log,bench_burst_updates_per_kcycle,500
+cfe_log,bench_cycles,8178
+cfe_log,bench_deep_burst_updates,292
+cfe_log,bench_deep_burst_updates_per_kcycle,500
+cfe_log,bench_end_to_end_worst_cycles,13
+cfe_log,bench_fill_updates_per_kcycle,500
+cfe_log,bench_lane_slots_per_kcycle,273
+cfe_log,bench_lane_slots_per_kcycle_min,174
+cfe_log,bench_lap_slot_15_after_reuse,3
+cfe_log,bench_lap_slot_15_markers,13
+cfe_log,bench_lap_slot_15_records,3
+cfe_log,bench_lone_backlog_worst_cycles,48
+cfe_log,bench_reader_records_per_kcycle,95
+cfe_log,bench_reader_records_per_kcycle_min,83
+cfe_log,bench_records,3980
+cfe_log,bench_resync_markers,64
+cfe_log,bench_superseded_output_worst_cycles,12
+cfe_log,bench_two_lane_records_per_kcycle,1000
+cfe_log,bench_updates_per_kcycle,500
+cfe_log,cell_area_um2,11371.6
+cfe_log,core_area_um2,115247
+cfe_log,die_area_um2,116983
+cfe_log,excepted_endpoints,0
+cfe_log,exceptions,2
+cfe_log,hold_slack_ns,0.000117
+cfe_log,period_ns,0.694
+cfe_log,power_mw,418.18
+cfe_log,setup_slack_ns,-0.504485
+cfe_log,synth_cells,44753
+cfe_log,timed_endpoints,48656
+cfe_log,wire_length_um,3.52158e+06
 cfe_reader,bench_bank_burst_updates_per_kcycle,500
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
@@ -20,15 +53,15 @@ cfe_reader,bench_resync_markers,64
 cfe_reader,bench_superseded_output_worst_cycles,12
 cfe_reader,bench_two_lane_records_per_kcycle,1000
 cfe_reader,bench_updates_per_kcycle,500
-cfe_reader,cell_area_um2,7640.12
+cfe_reader,cell_area_um2,7624.14
 cfe_reader,core_area_um2,18858.4
 cfe_reader,die_area_um2,19502.2
 cfe_reader,excepted_endpoints,0
 cfe_reader,exceptions,2
-cfe_reader,hold_slack_ns,0.005466
+cfe_reader,hold_slack_ns,0.004015
 cfe_reader,period_ns,0.694
-cfe_reader,power_mw,43.3509
-cfe_reader,setup_slack_ns,-0.00631
+cfe_reader,power_mw,43.2322
+cfe_reader,setup_slack_ns,0.002624
 cfe_reader,synth_cells,29123
 cfe_reader,timed_endpoints,53180
-cfe_reader,wire_length_um,342984
+cfe_reader,wire_length_um,342598
