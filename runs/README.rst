@@ -152,3 +152,29 @@ log's is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
 near half, yellow to red at and over capacity, macros darkened.
+
+4. RTL freeze
+=============
+
+The RTL is frozen at commit 282856d (``Load the top's input register
+whenever in_ready is high``), the last commit that changed ``rtl/``.
+Runs 32 to 41 and the whole sign-off runs of ``signoff.rst``, section 1,
+are on this RTL. The following table gives each level's synthesis of the
+frozen RTL (``build/LEVEL/synth_area.txt``) and its outline.
+
+==========  ======  =====================  ===========  =================
+Level       Cells   Area (um2)             Macro area   Die (um)
+==========  ======  =====================  ===========  =================
+cfe_log     44,801  58,671 (6,385 cells)   52,286       615.44 x 190.08
+cfe_reader  29,127  10,994 (5,490 cells)   5,504        205.2 x 95.04
+cfe_top     2,144   317                    none         1,052 x 210.4
+==========  ======  =====================  ===========  =================
+
+After the freeze, an RTL change needs a reason from a report, a review or
+a failing test, and its commit names it. The runs of this pass already
+give two such reasons, for review: the log's returns, which miss setup
+at sign-off by 504.5 ps because every cut through the log carries about
+2,250 of them over M6 alone (``log_routing.rst``), and the top's
+configuration bus, reset tree and lane requests, which miss setup by up
+to 245.3 ps across the die (``top_routing.rst``, section 6).
+

@@ -198,20 +198,20 @@ Run   Change                                          Edges short   Router      
 The top's own ends that still miss setup in run 41, read on its
 extraction, are given in the following table.
 
-===============================================  ======  =============
-Ends                                             Missing Worst (ps)
-===============================================  ======  =============
-Returns into the readers (the log's own paths)   944     -398.8
-Lane requests into the log                       127     -245.3
-Record outputs                                   603     -142.1
-Reset into the partitions                        2       -127.6
-Configuration bus into the readers               76      -85.3
-The top's own registers                          84      -58.9
-Update inputs into the log                       1       -50.3
-Credit returns into the readers                  20      -37.4
-Request holds into the readers                   2       -36.5
-Head broadcast into the readers                  1       -8.9
-===============================================  ======  =============
+===============================================  =======  =============
+Ends                                             Missing  Worst (ps)
+===============================================  =======  =============
+Returns into the readers (the log's own paths)   944      -398.8
+Lane requests into the log                       127      -245.3
+Record outputs                                   603      -142.1
+Reset into the partitions                        2        -127.6
+Configuration bus into the readers               76       -85.3
+The top's own registers                          84       -58.9
+Update inputs into the log                       1        -50.3
+Credit returns into the readers                  20       -37.4
+Request holds into the readers                   2        -36.5
+Head broadcast into the readers                  1        -8.9
+===============================================  =======  =============
 
 No end misses hold. The records, credits and configuration bus run the
 length of the readers, and the requests and records are set by the
