@@ -5,11 +5,14 @@ Floorplan
 1. Outline
 ==========
 
-The engine is a strip of 1,040 by 208 um (5:1). The log partition is
+The engine is a strip of 1,052 by 210.4 um (5:1). The log partition is
 placed once at the centre of the strip at full height, below a north band
 that holds the top's input register and decoder. Two readers stand at
-each end, one above the other, separated from the log and from each other
-by plain channels of 6 um. The east readers are mirrored (FN), so every
+each end, one above the other. Plain channels of 12 um separate the
+readers from the log, where each lane's returns turn between the two
+facing pin rows, and of 6 um separate the north readers from the south
+ones; the south readers stand 6 um above the die's south edge, so that
+the records and credits reach their pins from M7 there. The east readers are mirrored (FN), so every
 reader faces the log with the same edge.
 
 2. Sizes
@@ -45,7 +48,9 @@ The strip must keep its 5:1 outline, so the log takes the width that is
 left, 615.44 um, which gives it 50% utilization rather than 56%. The log
 is bound by wire rather than by cells, and the spare area goes to the
 repeaters of the returns. The die width is then 2 x 1.08 + 2 x 205.2 +
-2 x 6 + 615.44 = 1,040 um.
+2 x 12 + 615.44 = 1,052 um. Its height of 210.4 um leaves a north band
+of about 19 um above the log for the top's own cells. The runs that set
+the channels are given in ``runs/top_routing.rst``, section 2.
 
 3. Log partition
 ================
