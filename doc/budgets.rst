@@ -29,7 +29,11 @@ only 13 ps (2% in the sign-off configuration). The reader then pads its
 own return paths, and the top keeps 21 ps for its 8 ps of hold
 uncertainty and the offset between the two partitions' trees. With 34 ps
 on both sides, the top's clock tree stage found 1,777 return bits short
-of hold (run 27), and their buffers could stand only in the channels. The
+of hold (run 27), and their buffers could stand only in the channels;
+that run read the partitions' timing views without their wires. On
+views with them, every return bit kept at least 7.3 ps of hold at the
+top's clock tree stage with no hold buffer at all (run 37,
+``runs/top_routing.rst``, section 6). The
 top's own ports keep a hold budget of 0, which the
 specification fixes, and so do the reader's record outputs and credit
 inputs, which meet those ports, and all scan ports, whose chain ends may
