@@ -98,3 +98,19 @@ Area (cells and macros)                65,693 um2       65,575 um2
 
 The placement now meets the trial netlist's bound of -35 ps. The routed
 log is as far from closing as before, for the reason of section 3.
+
+5. Run 32 and the whole sign-off run
+====================================
+
+Run 32 repeated run 29's settings on a new machine. Its detailed route,
+which stops at its time limit, ended with 42,838 violations and 183
+wiring faults, and setup at -553.8 ps on extracted wires. The whole
+sign-off run on it (``signoff.rst``, section 1) read the same cause in
+every item that failed: setup -504.5 ps on the returns and -407.9 ps
+from the far groups' SRAM reads into their lane registers, 735 shorts
+and one open, spacing on M4, M5, V4 and V5 in the record columns, slew
+over its limit on 138 pins of detoured nets, and five port registers of
+the control block 77.4 ps late on the log's tree. Its static drop passed
+(0.33% on VDD and 0.39% on VSS against 0.8%), with the M5 straps over the
+header and table at 2.7 um, and so did its gate-level runs, structure,
+equivalence with the RTL, crossings and grid.
