@@ -65,3 +65,38 @@ cfe_reader,setup_slack_ns,0.002624
 cfe_reader,synth_cells,29123
 cfe_reader,timed_endpoints,53180
 cfe_reader,wire_length_um,342598
+cfe_top,bench_bank_burst_updates_per_kcycle,500
+cfe_top,bench_burst_updates,295
+cfe_top,bench_burst_updates_per_kcycle,500
+cfe_top,bench_cycles,8178
+cfe_top,bench_deep_burst_updates,292
+cfe_top,bench_deep_burst_updates_per_kcycle,500
+cfe_top,bench_end_to_end_worst_cycles,13
+cfe_top,bench_fill_updates_per_kcycle,500
+cfe_top,bench_lane_slots_per_kcycle,273
+cfe_top,bench_lane_slots_per_kcycle_min,174
+cfe_top,bench_lap_slot_15_after_reuse,3
+cfe_top,bench_lap_slot_15_markers,13
+cfe_top,bench_lap_slot_15_records,3
+cfe_top,bench_lone_backlog_worst_cycles,48
+cfe_top,bench_reader_records_per_kcycle,95
+cfe_top,bench_reader_records_per_kcycle_min,83
+cfe_top,bench_records,3980
+cfe_top,bench_resync_markers,64
+cfe_top,bench_superseded_output_worst_cycles,12
+cfe_top,bench_two_lane_records_per_kcycle,1000
+cfe_top,bench_updates_per_kcycle,500
+cfe_top,cell_area_um2,1356.09
+cfe_top,core_area_um2,218540
+cfe_top,die_area_um2,221341
+cfe_top,excepted_endpoints,286
+cfe_top,exceptions,8
+cfe_top,hold_slack_ns,0.005073
+cfe_top,max_delays_ns,10.694
+cfe_top,multicycles,7
+cfe_top,period_ns,0.694
+cfe_top,power_mw,598.126
+cfe_top,setup_slack_ns,-0.394796
+cfe_top,synth_cells,2139
+cfe_top,timed_endpoints,18740
+cfe_top,wire_length_um,581812

@@ -2,8 +2,109 @@
 Sign-off of the pass
 =====================
 
-1. Runs
-=======
+1. Whole runs on runs 32, 33 and 41
+===================================
+
+The sign-off command was run whole, with ``--record``, on the log's
+routed database of run 32 (commit ed4bad7 settings), the reader's of
+run 33 (commit cde1dc4), and the top's of run 41 (commit a5f3ee6), one
+run at a time, in func and shift at the slow, typical and fast corners.
+``runs/signoff.csv`` holds the figures that the command wrote; it is not
+edited.
+
+==========  ==========================================================
+Level       Result
+==========  ==========================================================
+cfe_reader  SIGNOFF PASS: 27 items passed; setup +2.6 ps and hold +4.0
+            ps at the worst corners, static drop 0.76% and 0.79%
+cfe_log     SIGNOFF FAIL: 19 items passed; open (listed) mutants,
+            routing, drc, lvs and slack; failed parasitics, clocks and
+            electrical, which were not listed when the run started and
+            stand in ``signoff/pending`` since
+cfe_top     SIGNOFF FAIL: 21 items passed; open (listed) slack,
+            routing, drc, lvs and levels; failed ir and electrical,
+            listed since (section 2)
+==========  ==========================================================
+
+The log's report lines:
+
+::
+
+  OPEN  slack        30 of 36 items passed
+    fail output_setup/func/SS: -0.50448 ns, g_slice[3].u_slice.g_lane[0].lane_q[81]$_SDFF_PP0_/QN to ret_record[465]; 2050 of 4540 endpoints miss
+    fail setup/func/SS: -0.40787 ns, g_slice[2].u_slice.g_bank[7].u_sram.u_macro/rd_out[32] to g_slice[2].u_slice.g_lane[2].lane_q[32]$_SDFF_PP0_/D; 4549 of 19836 endpoints miss
+  OPEN  lvs          5 of 7 items passed
+    fail shorts: 735 shorts
+    fail opens: 1 of 101475 nets open: _008212_
+  OPEN  routing      2 of 39 items passed
+  OPEN  drc          3 of 10 items passed
+    fail rule/M4.S.2: 1188 of 'Min. horizontal spacing between M4 : 40nm'
+    fail rule/V5.S.1-2-3: 933 of 'Min. spacing between V5 : 33nm'
+  FAIL  clocks       7 of 10 items passed
+    fail port_skew/func/SS/core_clk: 0.077439 ns (at most 0.0347), u_control.ret_valid[3]$_SDFF_PP0_/CLK at 0.4545, mean 0.3771; 5 of 5539 port registers over
+  FAIL  electrical   7 of 13 items passed
+    fail slew/func/SS: 138 pins over; worst load_slew97168/A 0.5327 ns (at most 0.32)
+  FAIL  parasitics   0 of 3 items passed
+    fail SS: 1 of 101381 loaded nets have no or partial parasitics (unrouted or open?): _008212_
+  OPEN  mutants      1 of 2 items passed
+    fail all: 83.333 % (at least 85), 25 of 30 caught
+  PASS  ir           2 of 2 items passed    (0.33% on VDD, 0.39% on VSS)
+  PASS  gatesim      24 of 24 items passed
+
+Every failure of the log follows from its routing: the returns cross the
+record columns on M6 alone (``log_routing.rst``).
+
+2. The top's whole run
+======================
+
+The top's whole run on run 41 (commit a5f3ee6), with ``--record``, ended
+in SIGNOFF FAIL: 21 items passed, bench, mutants, clocks, crossings, grid and power among them. Open (listed when the run
+started) were slack, routing, drc, lvs and levels; failed were ir and
+electrical, listed since, and gatesim and record only on rows under
+which nothing failed any more, which were removed. DRC ran for the first
+time on the top's merged GDS, on 467 of its 2,332 windows, in about an
+hour beside the other items.
+
+::
+
+  OPEN  slack        30 of 36 items passed
+    fail setup/func/SS: -0.3948 ns, u_log/ret_record[465] to u_reader0/ret_record[465]; 1207 of 7002 endpoints miss
+    fail output_setup/func/SS: -0.085237 ns, u_reader0/rec_data[39] to rec0_data[39]; 160 of 2321 endpoints miss
+    fail min_period/func/SS: -0.40863 ns, u_log/clk; 1 of 1 endpoints miss
+  FAIL  ir           0 of 2 items passed
+    fail drop/VDD: 12.563 % (at most 1.2), 87.9 mV at u_log (526.024, 94.929)
+    fail drop/VSS: 10.605 % (at most 1.2), 74.2 mV at u_log (526.024, 94.545)
+  FAIL  electrical   11 of 13 items passed
+    fail slew/func/SS: 1 pins over; worst rebuffer1850/A 0.3424 ns (at most 0.32)
+  OPEN  lvs          6 of 7 items passed
+    fail shorts: 211 shorts
+    note: traced to their pins, and not checked inside: cfe_log, cfe_reader
+  OPEN  drc          3 of 15 items passed
+    fail rule/M4.S.2: 743 of 'Min. horizontal spacing between M4 : 40nm'
+    fail rule/V5.S.1-2-3: 944 of 'Min. spacing between V5 : 33nm'
+    note: the deck ran on 467 of the die's 2,332 windows
+  OPEN  levels       1 of 2 items passed
+    fail cfe_log: build/signoff/cfe_log/report.json says FAIL
+  PASS  clocks       10 of 10 items passed
+  PASS  mutants      2 of 2 items passed
+
+The static drop is read at the log's node, which draws the log's own
+run's 418 mW through the top's M7 and M8 straps; the top's own cells
+read up to 1.53% on VDD and 1.40% on VSS (``ir/VDD.voltage.csv`` of the
+run), in the channel beside the log at (207.5, 54.3) um, also over the
+top's share of 1.2%. Run 25's top passed this item; the log had no
+recorded whole run then, and the power that run gave the log was not
+read. The merged GDS now draws the
+partitions as their own GDS, and lvs traces them to their pins: its 211
+shorts lie in the top's own wiring.
+
+3. Earlier runs
+===============
+
+The first pass ran on the routed databases of runs 19, 23 and 25.
+
+3.1 Runs of the first pass
+--------------------------
 
 The sign-off command was run on every level's routed database of runs
 19, 23 and 25. The following table gives what each run covered. The
@@ -26,8 +127,8 @@ cfe_top     every item but drc                      FAIL: design and structure (
                                                     lvs, slack, levels, record
 ==========  ======================================  ==========================================
 
-2. Report lines
-===============
+3.2 Report lines of the first pass
+----------------------------------
 
 The top, on run 25, at the slow and fast corners in both modes:
 
@@ -79,9 +180,8 @@ before the reset acted. The bench now keeps the assertions off until the
 power-on reset is over, and the reader's 24 gate-level runs then passed
 (``signoff run signoff/cfe_reader.toml --only gatesim``).
 
-``runs/signoff.csv`` holds the figures of the reader's recorded run. It is
-written by the sign-off command (``signoff run signoff/cfe_reader.toml
---record``) and is not edited.
+The reader's recorded figures of that run were replaced in
+``runs/signoff.csv`` by those of run 33.
 
 The top's ``lvs`` failure comes from the GDS merge: the partitions' cells
 in the merged GDS do not match their LEF abstracts, and the mirrored east
