@@ -117,8 +117,21 @@ Item                   Placement
 ``in_*``               north edge, ``in_data`` bits of level k above log
                        group Sk, the rest above the log's centre
 ``recN``, ``credN``    south edge, below the x span of reader N
-clock, reset, scan     west edge
+clock                  west edge, in the north band above ``u_reader0``
+reset, scan            west edge, in the three strips open to the east: the
+                       north band (reset, scan enable, the log's, the
+                       top's and ``u_reader2``'s chains), the channel
+                       between the west readers (``u_reader0`` and
+                       ``u_reader3``) and the channel under ``u_reader1``
+                       (its own chains)
 =====================  ===================================================
+
+No top port stands beside a reader, since a wire from there could leave
+only through the 1 um between the reader and the die edge. The north
+readers' records and credits cross the south readers on M7, where no
+cell can stand. Each record bit is driven by one BUFx6f placed straight
+below its pin in the channel between the readers, and each credit bit by
+one BUFx12f at its port, and the wire between them is kept from repair.
 
 6. Power grid
 =============
@@ -129,7 +142,9 @@ M6 straps. M1 and M2 follow the rows. M5 straps are 0.12 um wide at a
 density, so that the log's returns keep their M6 tracks. The header and
 table macros carry their own M5 straps of 0.312 um at 2.7 um. The top
 adds M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um at
-21.6 um, and joins each partition's M6 pins from M7.
+21.6 um. Over the partitions its M7 straps are 0.884 um wide at 5.4 um,
+since each partition's whole current passes the V6 cuts where they cross
+its M6 pins, and these join the M6 pins from M7.
 
 7. Scan chains
 ==============

@@ -43,17 +43,35 @@ set routing_layers M2-M7
 # buffers on the returns and the south records (run 37).
 set clock_layers   M4-M7
 
+# Record drivers
+# Each north reader, followed by the south reader whose outline its
+# records and credits cross on M7
+set record_drivers {u_reader0 u_reader1 u_reader2 u_reader3}
+
+# Repair scope
+# The log's returns, request inputs, hold outputs and reset input miss
+# inside the log: its view gives a return 593 ps and a hold output 950 ps
+# after its clock pin and asks 258 ps of setup at a request pin, and its
+# own run reads -124.9 ps from rst_n to the far groups' reset registers
+# (run 32). No top cell can mend them, and the top's setup repair spent
+# itself on them and left the configuration bus 122 ps short at placement,
+# so its sessions leave those paths out. Sign-off and every report still
+# time them.
+set repair_skip_through {u_log/ret_* u_log/req_* u_log/rst_n}
+
 # Repair at global route
-# None: hold is repaired on the router's wires instead (eco_hold). The
-# setup repair there cannot reach the log's returns, whose views need a
-# period of 1,044 ps, and with the clock on M4 to M7 it resized 6,855
-# cells and added buffers in the channels (run 38). Hold repair there,
-# alone, added 6,557 buffers for 234 ends that missed by at most 7.5 ps,
-# and took the global route from 1,375 to 12,158 gcell edges short of
-# tracks; the router then left 15,441 violations and 33 nets unrouted
-# (run 39).
-set route_repair   {}
+# Setup only, within the repair scope above, and on the routed wires again
+# in the ECO. Without that scope the setup repair there chased the log's
+# returns, whose views need a period of 1,044 ps, and resized 6,855 cells
+# and added buffers in the channels (run 38). Hold is repaired on the
+# router's wires instead (eco_hold): hold repair at global route added
+# 6,557 buffers for 234 ends that missed by at most 7.5 ps, and took the
+# global route from 1,375 to 12,158 gcell edges short of tracks; the router
+# then left 15,441 violations and 33 nets unrouted (run 39).
+set route_repair   {setup}
 set eco_hold       1
+# Threshold swaps on the last few ends short of setup, within the scope
+set eco_vt_swap    3
 # No design rule repair there either: on the global routes it found 3,317
 # long wires and 7,477 nets into or over the blocks, added 10,405 buffers,
 # and took the route from 1,375 to 11,846 gcell edges short (run 40).

@@ -108,7 +108,7 @@ estimate_parasitics -placement
 # Setup keeps the clock-raise revision's margin, 694 less 666 ps, so that
 # few paths are left for its ECO. Hold keeps a margin for flat timing.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

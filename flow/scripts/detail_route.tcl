@@ -18,7 +18,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
 # mended here, with the router taking up each round's changes.
 set_dont_use $layout_dont_use
 source tools/hooks/route.tcl
-if {![info exists route_repair] || "setup" in $route_repair} { routed_repair }
+if {![info exists route_repair] || "setup" in $route_repair} { with_repair_scope routed_repair }
 
 # Fillers
 # Only cells without metal of their own go in between the wires.

@@ -84,7 +84,7 @@ if {[info exists eco_trim_hold]} {
   trim_hold_buffers [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_trim_hold
 }
 
-if {![info exists route_repair] || "setup" in $route_repair} { routed_eco }
+if {![info exists route_repair] || "setup" in $route_repair} { with_repair_scope routed_eco }
 
 # Hold on extracted wires
 # A level with eco_hold set takes its hold repair here, on the router's
@@ -137,7 +137,7 @@ proc vt_swap_passes {target passes} {
                         -group_path_count 200 -endpoint_path_count 1] {
       foreach name [path_cells [$path_end pin]] {
         set inst [[block] findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
         set master [$inst getMaster]
         regsub {_(R|L)$} [$master getName] {_SL} twin
         set twin_master [[ord::get_db] findMaster $twin]
@@ -151,7 +151,7 @@ proc vt_swap_passes {target passes} {
   }
 }
 if {[info exists eco_vt_swap]} {
-  vt_swap_passes [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_vt_swap
+  with_repair_scope [list vt_swap_passes [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_vt_swap]
 }
 
 # Fillers and checks

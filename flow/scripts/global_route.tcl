@@ -39,7 +39,7 @@ if {![info exists route_repair]} { set route_repair {setup hold} }
 # its clock tree stage, and takes none on the global routes.
 global_route -start_incremental
 if {![info exists route_design_repair] || $route_design_repair} { repair_design }
-if {"setup" in $route_repair} { repair_timing -setup -setup_margin $setup_margin }
+if {"setup" in $route_repair} { repair_setup $setup_margin }
 if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
 if {"hold" in $route_repair} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
 detailed_placement

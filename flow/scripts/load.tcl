@@ -42,6 +42,26 @@ proc read_constraints {{mode func}} {
   source $rc_file
 }
 
+# Repair scope
+# A level may leave paths whose delay lies inside a block out of its setup
+# repair (repair_skip_through, pin patterns), for the session only: no cell
+# of the level can mend them, and the repair spends its passes on them
+# ahead of the level's own paths. The constraints keep every path.
+proc with_repair_scope {script} {
+  global repair_skip_through
+  set skipped {}
+  if {[info exists repair_skip_through]} {
+    foreach pattern $repair_skip_through { lappend skipped {*}[get_pins $pattern] }
+  }
+  if {[llength $skipped]} { set_false_path -setup -through $skipped }
+  uplevel 1 $script
+  if {[llength $skipped]} { unset_path_exceptions -setup -through $skipped }
+}
+
+proc repair_setup {margin} {
+  with_repair_scope [list repair_timing -setup -setup_margin $margin]
+}
+
 # One stage's checkpoint in, the next one out. Behind the tree both
 # corners are loaded, and the constraints are read once the wires are
 # estimated, since the port budgets then count from the register nearest

@@ -20,9 +20,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 # V8 cuts at the default pitch break the deck's via rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions join the M7 straps from their M6 supply pins
+# Partitions join M7 straps of twice the density from their M6 supply
+# pins. Each partition's whole current passes the V6 cuts where the two
+# cross, and at the core grid's pitch those cuts alone dropped up to 12 mV
+# over the log (the own static drop check, with the partitions' power
+# spread over their area).
 define_pdn_grid -name partitions -macro -cells {cfe_log cfe_reader} -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.884 -spacing 0.256 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # M8 and M9 have no resistance in the platform's values, which stops
 # the drop analysis; these are the extraction rules' figures.

@@ -92,7 +92,32 @@ proc place_pins_cfe_top {} {
   # its trunk runs east
   set band_low [microns [[[[block] findInst u_reader0] getBBox] yMax]]
   pins_on clk left:[expr {$band_low + 1.0}]-[expr {$::die_height - 1.0}]
-  pins_on [concat rst_n scan_en [bits scan_in*] [bits scan_out*]] left:*
+
+  # Reset and scan enter only where a wire can leave the west edge: the
+  # north band above the north-west reader, the channel between the west
+  # readers and the one under the south-west reader. Spread along the
+  # whole edge, 188 of them stood beside the readers and had to climb
+  # 1 um slots, which left the top's global route 1,375 gcell edges short
+  # there (run 41). Each chain's two ports take the strip nearest its path.
+  set north [[[block] findInst u_reader0] getBBox]
+  set south [[[block] findInst u_reader1] getBBox]
+  set strip(north)  "[expr {$band_low + 0.5}]-[expr {$::die_height - 0.5}]"
+  set strip(middle) "[expr {[microns [$south yMax]] + 0.5}]-[expr {[microns [$north yMin]] - 0.5}]"
+  set strip(south)  "0.5-[expr {[microns [$south yMin]] - 0.5}]"
+  set names(north)  [list rst_n scan_en]
+  set names(middle) {}
+  set names(south)  {}
+  foreach name [concat [bits scan_in*] [bits scan_out*]] {
+    regexp {\[(\d+)\]$} $name -> chain
+    # Ports 12 to 91 pass the readers' chains, 20 a reader in order
+    set reader [expr {$chain >= 12 && $chain < 92 ? ($chain - 12) / 20 : -1}]
+    switch -- $reader {
+      0 - 3   { lappend names(middle) $name }
+      1       { lappend names(south) $name }
+      default { lappend names(north) $name }
+    }
+  }
+  foreach side {north middle south} { pins_on $names($side) left:$strip($side) }
 }
 
 # Top: each record and credit pin straight below its reader's pin, on the
