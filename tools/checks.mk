@@ -2,8 +2,9 @@
 # checks.mk : simulator and layout tool lines of the own checks
 # ============================================================================
 # Poppy shifts the scan chains of a netlist in four states with the kit's
-# cell models, laypnr writes a flow checkpoint as DEF, and OpenSTA and
-# OpenROAD run the flat timing sessions and their wire estimates.
+# cell models, laypnr writes a flow checkpoint as DEF and solves the top's
+# static drop, and OpenSTA and OpenROAD run the flat timing sessions and
+# their wire estimates.
 
 # Scan shift of one level: $(call scan_shift,TOP,CHAINS,FILES,LOG)
 # The kit's models time their flops through specify blocks, which a zero
@@ -25,4 +26,11 @@ endef
 define flat_sessions
 	BUILD=$(1) CHECK_THREADS=$(CHECK_THREADS) STA="sta -no_splash -exit" \
 	  ESTIMATE="openroad -threads $(CHECK_THREADS) -no_splash -exit" checks/timing/flat_sessions.sh $(2)
+endef
+
+# Static drop of the top's grid: $(call top_drop,DIR,MODE,DEF,LEFS,LOG,SCALE)
+# The verdict is read from the log, so the run itself never stops make.
+define top_drop
+	DROP_DIR=$(1) MODE=$(2) TOP_DEF=$(3) LEFS="$(4)" LOAD_SCALE=$(6) laypnr -threads $(CHECK_THREADS) \
+	  -no_splash -exit checks/power/top_drop.tcl > $(5) 2>&1 || true
 endef
