@@ -87,6 +87,11 @@ set scan_first_own 92
 # five buffers a bit at the clock tree stage (2,735 in run 41), so the
 # repairs may add as many buffers as the top has cells.
 set hold_buffer_percent 100
+# Sign-off reads hold at the chip inputs up to 4 ps worse than the flow:
+# it counts their budget from the input register nearest the mean arrival
+# at the fast corner, 58 ps before the farthest (in_data[295], -3.9 ps on
+# run 51 against +3.7 ps in the flow), so the top keeps a margin of 10 ps.
+set hold_margin 10
 
 # Clock trunk
 # Buffer places (um) along the north band, from the west pin to the die
