@@ -59,6 +59,18 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 39   cfe_top     c20978f  routed, GDS     -461.4   -267,760  -10   12,158        15,441  none
 40   cfe_top     c20978f  routed, GDS     -447.3   -267,452  4     11,846        24,521  none
 41   cfe_top     a5f3ee6  routed, GDS     -398.8   -103,629  4     1,375         4,812   196,471
+42   cfe_top     b98b2e5  global route    -388.1   -99,039   -21   4,597         none    none
+43   cfe_top     b98b2e5  global route    -344.5   -55,974   -42   2             none    none
+44   cfe_top     b98b2e5  global route    -371.0   not read  -7    not read      none    none
+45   cfe_top     b98b2e5  global route    -344.5   not read  -47   not read      none    none
+46   cfe_top     b98b2e5  routed, GDS     -403.1   -79,943   -1    12            0       none
+47   cfe_top     b98b2e5  routed, GDS     -406.3   -76,295   3     4             0       none
+48   cfe_top     2986d8b  routed, GDS     -404.0   -87,791   2     11            0       197,213
+49   cfe_log     ca4bf97  detailed route  n/a      n/a       n/a   83            478k    none
+50   cfe_log     ca4bf97  routed, GDS     -565.9   -720,239  3     83            41,574  65,575
+51   cfe_top     ca4bf97  routed, GDS     -419.5   -85,979   -0.0  11            0       none
+52   cfe_top     ca4bf97  placement       62.9     0         29    none          none    196,303
+53   cfe_top     ca4bf97  routed, GDS     -421.6   -82,058   3     16            0       196,987
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -107,7 +119,26 @@ c20978f and are recorded in ``top_routing.rst``, section 6: run 37 (the
 north readers' records and credits kept straight over the south
 readers) was stopped in detailed route and not landed, and runs 38 to 40
 are the steps to run 41, whose settings landed. Run 37's slack is read before
-repair at global route. Runs 19 and 23 ran at
+repair at global route. Runs 42 to 47 are the steps to run 48 on the views
+of runs 32 and 33, with settings changed by hand on commit b98b2e5 and
+landed in commit 2986d8b, as ``top_routing.rst``, section 7, records:
+the reset and scan ports moved into the west strips that open to the
+east, with setup repair kept off the log's own paths (42, stopped in
+detailed route), a driver below each north record pin (43), a tenth of
+the period of useful skew in the clock tree (44, not kept), setup repair
+at global route within that scope (45), repair on extracted wires within
+it and denser M7 straps over the partitions (46), the log's reset input
+out of the scope and Vt swaps in the ECO (47), and held credit port
+buffers (48). The slack of runs 42 to 45 is read on global routes before
+any hold repair, the top's hold being repaired on extracted wires. Run 49
+capped the log's detailed route at six iterations, a trial that was taken
+out, and run 50 is the log's detailed route of run 32 again, with its time
+limit (``log_routing.rst``, section 7). Runs 51 to 53 are the top on the
+views of runs 50 and 33: run 51 with the settings of run 48, run 52 to
+detailed placement only on views written from the partitions' placed
+databases (runs 32 and 33, in a scratch checkout), which the trial
+netlist's placement bound names, and run 53 with a hold margin of 10 ps
+(``top_routing.rst``, section 8). Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.

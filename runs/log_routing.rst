@@ -114,3 +114,57 @@ the control block 77.4 ps late on the log's tree. Its static drop passed
 (0.33% on VDD and 0.39% on VSS against 0.8%), with the M5 straps over the
 header and table at 2.7 um, and so did its gate-level runs, structure,
 equivalence with the RTL, crossings and grid.
+
+6. Crossings at the record columns
+==================================
+
+The global route guides of run 32 were counted at vertical cuts through
+the log. The following table gives, for each cut, the nets with a guide
+across it on each horizontal layer and the distinct nets across it. The
+cuts at 150 um and 460 um pass through record groups S1 and S2, where
+only M6 runs horizontally over the macros and M2 and M4 only in the 20 um
+middle channel. The other three pass through the centre, whose middle
+104 um hold no macro.
+
+=========  =====  =====  =====  ========  ============
+Cut (um)   M2     M4     M6     Distinct  Region
+=========  =====  =====  =====  ========  ============
+150        523    438    2,692  3,521     group S1
+250        832    1,280  1,065  3,030     centre
+300        1,338  1,949  1,436  4,058     centre
+400        324    433    2,267  2,868     group S2
+460        543    435    2,676  3,476     group S2
+=========  =====  =====  =====  ========  ============
+
+About 2,760 M6 tracks are clear of the straps in the log's height, so
+the guides fill 98% of them across the record groups, where the router
+also needs room to reach pins and to step between layers. About 3,500
+distinct nets cross each group, against the 2,450 that the plan counts
+(2,250 return wires and 200 others), and the middle channel takes fewer
+than a thousand of them. The nets were not sorted by function: most of
+them pass through repair buffers, whose names do not tell the signal. No
+setting of this floorplan gives the record groups the horizontal tracks
+that these nets need, which is why its change stays for review.
+
+7. Runs 49 and 50
+=================
+
+The log's detailed route stops at a wall-clock limit, so the point where
+it stops, and every figure after it, moves from run to run (the CI runs
+of e064ada and 67528fe ended with 43,360 and 42,697 violations), and the
+top's runs on the log's views with it. Run 49 capped the router's
+iterations at six instead, with the platform's time limit of an hour, on
+run 32's global route. The router then made no round after its first
+start and stopped at 478,159 violations, with the message
+
+::
+
+  478159 violations are left after 0 rounds; this layout does not close.
+
+The cap was taken out, and the log's figures keep moving a little from
+run to run. Run 50 is the same detailed route
+with the time limit again; the log's figures now come from it. Its first
+iterations repeat run 32's counts exactly (78,154 and 63,113
+violations), and it ended with 41,574 violations and 248 wiring faults,
+setup -565.9 ps and hold +2.9 ps on extracted wires, against 42,838, 183,
+-553.8 ps and +2.9 ps in run 32.

@@ -218,3 +218,123 @@ length of the readers, and the requests and records are set by the
 partitions' port budgets; closing them needs budgets that allow for the
 top's clock tree and wires, which the port budgets document does not
 yet give.
+
+7. West ports, record drivers and the repair's scope
+====================================================
+
+Run 41 left three causes, each read from its reports.
+
+- The reset, scan enable and 188 scan ports stood along the whole west
+  edge, 1.08 um from the west readers, so their wires climbed to the
+  north band and the channels through 1 um slots on M5 and M7. That was
+  the north-west overflow of run 41.
+- The north readers' records and credits cross the south readers on M7.
+  The placer's timing and the repair put buffers on those wires, which
+  were legalized into the channels beside the log: in run 43's first
+  trial the buffer of ``rec_data[107]`` of ``u_reader0`` stood at
+  (209.1, 54.3) um, beside the log, and its record ran east, down the
+  channel and back west to its port. In that trial, in which the repair
+  buffered every record, the channels beside the log stood at up to 328%
+  of capacity at global route.
+- The top's setup repair ranked the log's returns first, whose views need
+  a period of 1,044 ps, and stopped there, so the configuration bus kept
+  -122.5 ps at placement.
+
+The fixes of runs 42 to 48 are these. The reset and scan ports stand in
+the three west strips that open to the east (``doc/floorplan.rst``,
+section 5). Each north record bit is driven by one BUFx6f below its pin,
+in the channel between the readers, and each north credit bit by a BUFx12f
+at its port; the wire between stays without repeaters, and the credit
+buffer is kept, so that hold repair can pad the net from the port. The
+top's sessions leave the paths that miss inside the log out of the setup
+repair's scope (returns, requests, request holds and the reset input),
+which lets the repair run at global route and on extracted wires again,
+and the ECO swaps Vt on the last ends. The following table gives the
+steps.
+
+====  ==================================================  ===========  ==========  ===============
+Run   Change                                              Edges short  Router      Own worst
+                                                          (end of GR)  violations  setup (ps)
+====  ==================================================  ===========  ==========  ===============
+41    (before)                                            1,375        4,812       -142.1
+42    west strips for reset and scan, repair scope        4,597        stopped     n/a
+43    42 and the record drivers                           2            n/a         -92.1 (GR)
+44    43 and useful skew of 69 ps in the tree             not read     n/a         -93.5 (GR)
+45    43 and setup repair at global route, in scope       not read     n/a         -92.1 (GR)
+46    45, repair on extracted wires in scope, denser M7   12           0           -72.7
+47    46, reset input out of scope, Vt swaps, credits     4            0           -20.1
+      left to the repair
+48    47 and the credit port buffers kept                 11           0           +2.0
+====  ==================================================  ===========  ==========  ===============
+
+- Run 44: the tree builder's useful skew moved nothing that the top's own
+  ends needed (reset into the log -93.5 ps, credits -66.6 ps at global
+  route), and was taken out.
+- Runs 43 to 46: the reset into the log stayed 72 to 93 ps short. The
+  log's own run reads -124.9 ps from its ``rst_n`` pin to the reset
+  registers of the far groups (run 32), so that miss is the log's.
+- Run 47: left to the repair, the credit wires again took four buffers
+  each and missed by 20.1 ps; run 46 had held them straight from the
+  port, which met setup but left one end 1.3 ps short of hold with no net
+  to pad.
+
+The top's ends on its extraction in runs 41 and 48 are given in the
+following table.
+
+===============================================  ============  ============
+Ends (worst setup, ps)                           Run 41        Run 48
+===============================================  ============  ============
+Returns into the readers (the log's own)         -398.8        -403.9
+Lane requests into the log (the log's own)       -245.3        -237.1
+Request holds into the readers (the log's own)   -36.5         -45.2
+Reset into the log (the log's own)               -127.6        -122.7
+Record outputs                                   -142.1        +7.0
+Configuration bus into the readers               -85.3         +2.8
+Update inputs into the log                       -50.3         +2.0
+The top's own registers                          -58.9         +2.4
+Credit returns into the readers                  -37.4         +5.6
+Head broadcast into the readers                  -8.9          +6.1
+Worst hold, any end                              +4.3          +1.8
+===============================================  ============  ============
+
+Every end of the top's own meets setup and hold in run 48, and its
+placement reads +42.2 ps on them (-314.3 ps with the log's returns). The
+top has 20,657 cells of its own, against 14,046 in run 41.
+
+8. Runs 51 to 53
+================
+
+Run 51 is the top with the settings of run 48 on the views of the log's
+run 50 (``log_routing.rst``, section 7). Its detailed route again ended
+with no violation and every end of the top's own met setup, but one
+credit input into ``u_reader1`` missed hold by 0.04 ps at the fast corner
+on the flow's extraction. Sign-off's slack item on it read hold -3.9 ps at
+five chip inputs into the input register (``in_data[295]`` the worst):
+
+::
+
+  fail hold/func/FF: -0.003945 ns (at least 0), in_data[295] to in_reg_data[295]$_DFFE_PP_/D; 5 of 7001 endpoints miss
+
+Sign-off counts the inputs' budget from the input register nearest the
+mean clock arrival, which at the fast corner stood 58 ps before the
+capturing register, and the flow's hold repair had padded to its margin
+of 5 ps on its own reading. Run 53 keeps a hold margin of 10 ps at the
+top. Its sign-off slack item then reads hold +3.8 ps, and setup fails
+only on the log's returns and the log's view's own minimum period:
+
+::
+
+  fail setup/func/SS: -0.41111 ns (at least 0), u_log/ret_record[465] to u_reader0/ret_record[465]; 1056 of 7002 endpoints miss
+  fail min_period/func/SS: -0.41532 ns (at least 0), u_log/clk; 1 of 1 endpoints miss
+  figures: period_ns=0.694 setup_slack_ns=-0.41111 hold_slack_ns=0.00384
+
+On the flow's extraction of run 53 the top's own ends read +1.5 ps
+(records) at the worst for setup and +2.9 ps (credits) for hold, and the
+log's returns -421.6 ps, requests -220.2 ps, request holds -49.9 ps and
+reset input -68.2 ps. At placement the top reads -327.2 ps with the log's
+returns and +29.6 ps on its own paths.
+
+Run 52 placed the top on views written from the partitions' placed
+databases, as the trial netlist's bound asks, with the flow of commit
+ca4bf97 in a scratch checkout: worst setup +62.9 ps, no negative end,
+and hold +29.4 ps at detailed placement, on ideal clocks.
