@@ -167,8 +167,13 @@ sim:
 
 include model/murphi/model.mk
 
+# Every level's whole run, then the own checks, which read its reports;
+# the target fails if any of them fails
 signoff: flow
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k checks check-cases check-cases-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -9,10 +9,10 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases scan-shift scan-structure reset-x slvt utilization channels \
-        clock-skew flat-timing flat-sessions
+.PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels \
+        clock-skew flat-timing flat-sessions top-ir
 
-checks: scan-shift scan-structure reset-x slvt utilization channels clock-skew flat-timing
+checks: scan-shift scan-structure reset-x slvt utilization channels clock-skew flat-timing top-ir
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -135,6 +135,25 @@ channels:
 	  $(call latest,cfe_top,def) $(BLOCK_LEFS))
 
 # ----------------------------------------------------------------------------
+# Static drop of the top's grid
+# ----------------------------------------------------------------------------
+# Each level's power comes from its last whole sign-off run, which must be
+# of the layouts read here.
+
+DROP_POWER ?= $(BUILD)/signoff
+DROP        = $(CHECKS)/drop
+DROP_INPUTS = $(call latest,cfe_top,def) $(DROP_POWER)/cfe_top/power/instances.tsv \
+              $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.def $(DROP_POWER)/$(block)/power/instances.tsv)
+DROP_LEFS   = $(KIT)/lef/asap7_tech_1x_201209.lef $(call LEFS,cfe_top)
+
+top-ir:
+	@mkdir -p $(DROP)
+	@$(CHECK_PYTHON) checks/power/drop_inputs.py $(DROP) $(DROP_INPUTS) -- $(DROP_LEFS) > $(DROP)/inputs.txt || \
+	  { cat $(DROP)/inputs.txt; exit 1; }
+	@$(call top_drop,$(DROP),spread,$(call latest,cfe_top,def),$(DROP_LEFS),$(DROP)/spread.log,1.0)
+	@$(call keep_result,$(DROP)/result.txt,$(CHECK_PYTHON) checks/power/drop_result.py $(DROP)/spread.log spread)
+
+# ----------------------------------------------------------------------------
 # Flat timing and clock skew across the hierarchy
 # ----------------------------------------------------------------------------
 # Both checks read the same two sessions, one a corner, which never fail
@@ -164,6 +183,9 @@ CASES := $(CHECKS)/cases
 
 check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels \
              case-clock-skew case-flat-missing
+
+# Cases that read the reports of whole sign-off runs, which CI does not make
+check-cases-signoff: case-top-ir
 
 case-scan-chain: $(CHECKS)/models/stamp
 	@rm -rf $(CASES)/scan_chain
@@ -229,3 +251,12 @@ case-flat-missing:
 	@FLAT_PERIODS=694 ARRIVAL_PERIOD=694 $(call flat_sessions,$(CASES)/flat_build,$(CASES)/flat)
 	@checks/expect_failure.sh tests/cases/flat_missing_file.txt $(CASES)/flat_missing.txt \
 	  env FLAT_PERIODS=694 FLAT_JUDGE=694 checks/timing/flat_timing.sh $(CASES)/flat
+
+# The same layout and loads with the partitions' power scaled up
+case-top-ir:
+	@mkdir -p $(CASES)/drop
+	@$(CHECK_PYTHON) checks/power/drop_inputs.py $(CASES)/drop $(DROP_INPUTS) -- $(DROP_LEFS) > $(CASES)/drop/inputs.txt || \
+	  { cat $(CASES)/drop/inputs.txt; exit 1; }
+	@$(call top_drop,$(CASES)/drop,spread,$(call latest,cfe_top,def),$(DROP_LEFS),$(CASES)/drop/spread.log,$$(sed -n 's/^scale *//p' tests/cases/top_ir_doubled.txt))
+	@checks/expect_failure.sh tests/cases/top_ir_doubled.txt $(CASES)/top_ir.txt \
+	  $(CHECK_PYTHON) checks/power/drop_result.py $(CASES)/drop/spread.log spread
