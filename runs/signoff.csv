@@ -25,13 +25,13 @@ cfe_log,core_area_um2,115247
 cfe_log,die_area_um2,116983
 cfe_log,excepted_endpoints,0
 cfe_log,exceptions,2
-cfe_log,hold_slack_ns,0.000117
+cfe_log,hold_slack_ns,0.00108
 cfe_log,period_ns,0.694
-cfe_log,power_mw,418.18
-cfe_log,setup_slack_ns,-0.504485
+cfe_log,power_mw,418.321
+cfe_log,setup_slack_ns,-0.515261
 cfe_log,synth_cells,44753
 cfe_log,timed_endpoints,48656
-cfe_log,wire_length_um,3.52158e+06
+cfe_log,wire_length_um,3.52628e+06
 cfe_reader,bench_bank_burst_updates_per_kcycle,500
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
@@ -86,17 +86,17 @@ cfe_top,bench_resync_markers,64
 cfe_top,bench_superseded_output_worst_cycles,12
 cfe_top,bench_two_lane_records_per_kcycle,1000
 cfe_top,bench_updates_per_kcycle,500
-cfe_top,cell_area_um2,1356.09
+cfe_top,cell_area_um2,1871.82
 cfe_top,core_area_um2,218540
 cfe_top,die_area_um2,221341
 cfe_top,excepted_endpoints,286
 cfe_top,exceptions,8
-cfe_top,hold_slack_ns,0.005073
+cfe_top,hold_slack_ns,0.00384
 cfe_top,max_delays_ns,10.694
 cfe_top,multicycles,7
 cfe_top,period_ns,0.694
-cfe_top,power_mw,598.126
-cfe_top,setup_slack_ns,-0.394796
+cfe_top,power_mw,599.577
+cfe_top,setup_slack_ns,-0.411112
 cfe_top,synth_cells,2139
 cfe_top,timed_endpoints,18740
-cfe_top,wire_length_um,581812
+cfe_top,wire_length_um,551590

@@ -2,7 +2,34 @@
 Sign-off of the pass
 =====================
 
-1. Whole runs on runs 32, 33 and 41
+1. Whole runs on runs 50 and 53
+===============================
+
+The log's routed database of run 50 and the top's of run 53 were run
+whole with ``--record``, one after the other; the reader's run 33 stands
+(section 2). The log ended in SIGNOFF OPEN with 19 items passed, every
+failure listed: slack, routing, drc, lvs, parasitics, clocks, electrical
+and mutants. The top ended in SIGNOFF FAIL with 23 items passed; it
+failed routing and lvs only on pending rows under which nothing failed
+any more, which were removed, and its open items are slack, ir, drc and
+levels.
+
+::
+
+  cfe_log  OPEN  slack   fail output_setup/func/SS: -0.51526 ns, ... to ret_record[465]; 2054 of 4540 endpoints miss
+  cfe_log  OPEN  lvs     fail shorts: 743 shorts; fail opens: 1 of 101475 nets open: _008212_
+  cfe_log  PASS  ir      (0.33% on VDD, 0.39% on VSS)
+  cfe_top  OPEN  slack   fail setup/func/SS: -0.41111 ns, u_log/ret_record[465] to u_reader0/ret_record[465]; 1056 of 7002 endpoints miss
+  cfe_top  OPEN  ir      fail drop/VDD: 7.5083 % (at most 1.2), 52.6 mV at u_log (526.024, 94.929)
+  cfe_top  PASS  electrical, clocks, parasitics, mutants, bench, power
+  cfe_top  FAIL  routing, lvs: nothing fails under the pending rows cfe_top:routing and cfe_top:lvs
+
+The top's hold at sign-off is +3.8 ps. Its drop item stands as a
+``tool:`` row: the command's solver joins each partition's whole power
+at one node, and the own check ``top-ir`` reads 0.90% and 0.87% with the
+power drawn over the partitions (``checks/README.rst``, section 2.9).
+
+2. Whole runs on runs 32, 33 and 41
 ===================================
 
 The sign-off command was run whole, with ``--record``, on the log's
