@@ -81,8 +81,8 @@ The log's report lines:
 Every failure of the log follows from its routing: the returns cross the
 record columns on M6 alone (``log_routing.rst``).
 
-2. The top's whole run
-======================
+3. The top's whole run on run 41
+================================
 
 The top's whole run on run 41 (commit a5f3ee6), with ``--record``, ended
 in SIGNOFF FAIL: 21 items passed, bench, mutants, clocks, crossings, grid and power among them. Open (listed when the run
@@ -125,12 +125,12 @@ read. The merged GDS now draws the
 partitions as their own GDS, and lvs traces them to their pins: its 211
 shorts lie in the top's own wiring.
 
-3. Earlier runs
+4. Earlier runs
 ===============
 
 The first pass ran on the routed databases of runs 19, 23 and 25.
 
-3.1 Runs of the first pass
+4.1 Runs of the first pass
 --------------------------
 
 The sign-off command was run on every level's routed database of runs
@@ -154,7 +154,7 @@ cfe_top     every item but drc                      FAIL: design and structure (
                                                     lvs, slack, levels, record
 ==========  ======================================  ==========================================
 
-3.2 Report lines of the first pass
+4.2 Report lines of the first pass
 ----------------------------------
 
 The top, on run 25, at the slow and fast corners in both modes:
