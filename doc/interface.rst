@@ -68,16 +68,16 @@ The type field selects what a word does, as the following table gives.
 Fields that a type does not name are ignored at the input and zero at the
 output.
 
-=====  ================  ======================================================
-Type   Name              Content
-=====  ================  ======================================================
-0      book update       key, seq and record; logged
-1      resync marker     output only; position in tag[14:0]
-2      interest-map row  tag[5:0] subscriber, tag[9:6] row, record[255:0] row
-3      subscriber enable tag[5:0] subscriber, record[0] 1 to enable, 0 to disable
-4      credit limit      tag[5:0] subscriber, record[7:0] limit
-5-15   reserved          accepted and discarded
-=====  ================  ======================================================
+=====  =================  ========================================================
+Type   Name               Content
+=====  =================  ========================================================
+0      book update        key, seq and record; logged
+1      resync marker      output only; position in tag[14:0]
+2      interest-map row   tag[5:0] subscriber, tag[9:6] row, record[255:0] row
+3      subscriber enable  tag[5:0] subscriber, record[0] 1 to enable, 0 to disable
+4      credit limit       tag[5:0] subscriber, record[7:0] limit
+5-15   reserved           accepted and discarded
+=====  =================  ========================================================
 
 An input word of type 1 is accepted and discarded.
 
@@ -191,22 +191,22 @@ Configuration packets are processed in input order with updates. A packet
 transferred in cycle t takes effect at its reader as the following table
 gives.
 
-====================  ============================================================
-Packet                Effect
-====================  ============================================================
-Interest-map row      Applies to entries looked up after the write. Records output
-                      in cycle t+16 or later reflect the new row. Records output
-                      between t and t+15 may reflect either row.
-Enable (record[0]=1)  The cursor is set to the reader's head at that time, with no
-                      marker. Updates transferred in cycle t+2 or later are
-                      delivered. Earlier updates may or may not be. An enable of an
-                      enabled subscriber has no effect.
-Disable (record[0]=0) No record or marker of the subscriber is output after cycle
-                      t+6. A pending marker is cancelled. A later enable starts
-                      again at the head.
-Credit limit          Applies to records and markers output in cycle t+5 or later.
-                      The old limit applies before.
-====================  ============================================================
+=====================  =============================================================
+Packet                 Effect
+=====================  =============================================================
+Interest-map row       Applies to entries looked up after the write. Records output
+                       in cycle t+16 or later reflect the new row. Records output
+                       between t and t+15 may reflect either row.
+Enable (record[0]=1)   The cursor is set to the reader's head at that time, with no
+                       marker. Updates transferred in cycle t+2 or later are
+                       delivered. Earlier updates may or may not be. An enable of an
+                       enabled subscriber has no effect.
+Disable (record[0]=0)  No record or marker of the subscriber is output after cycle
+                       t+6. A pending marker is cancelled. A later enable starts
+                       again at the head.
+Credit limit           Applies to records and markers output in cycle t+5 or later.
+                       The old limit applies before.
+=====================  =============================================================
 
 5 Reset
 =======

@@ -666,3 +666,10 @@ following items are open.
 - The uncontended latency and lone rate checks hold design figures (13
   cycles, one record a cycle) that the interface specification does not
   require. A change of the design's pipeline must update them.
+- The project's simulator and the one that the sign-off command runs give
+  different figures for the same run and seed (workload at commit
+  c0bc938: lane rate 287 and 273 slots per 1,000 cycles, minimum 199 and
+  174). The stimulus depends on the simulator's ``$urandom``, so a run in
+  the project's simulator does not repeat a sign-off run's figures. Which
+  simulator gave each figure of the tables above was not recorded, apart
+  from the CI figures, which are the sign-off command's.

@@ -107,16 +107,16 @@ never lost and ``req_hold`` drives only two flip-flops.
 4 Lane pipeline
 ===============
 
-Cycle 0 is the cycle in which the request register drives ``req_*``. The
-pick is made in cycle −1 from registers loaded in cycle −2. The steps are
-given in the following table.
+Cycle 0 is the cycle of the pick, which is made from registers loaded in
+cycle −1, and at whose end the request register is loaded, as in the lane
+path of the design specification. The steps are given in the following
+table.
 
 =====  =======  =================================================================
 Cycle  Level    Step
 =====  =======  =================================================================
-−1     reader   subscriber picked, request register and in-flight record loaded
-0      reader   ``req_valid`` and ``req_pos`` driven
-1      log      request in the lane's queue
+0      reader   subscriber picked, request register and in-flight record loaded
+1      log      ``req_valid`` and ``req_pos`` at the log, written into the queue
 2      log      grant, bank address registered
 3      log      bank read, slice output register loaded
 4      reader   ``ret_*`` at the partition edge, lane input register loaded
@@ -150,11 +150,12 @@ takes a buffer entry until it reaches the head and is dropped there.
 Because the flags are set by the restarts themselves, no count can wrap,
 however many restarts happen while a request waits in the log.
 
-A reservation is counted from the pick in cycle −1 until the result leaves
-the head, at the end of cycle 6 at the earliest. That is 8 cycles, so a
-lane with 8 entries can issue one request every cycle when the log returns
-in 4 cycles. Fewer entries would stall the lane, and more are used only
-when the log delays returns. The buffer never overflows, because a result
+A reservation is counted from the pick in cycle 0 until the result leaves
+the head at the end of cycle 6. While a lane issues every cycle and the
+log returns without delay, the count that gates the pick stands at six,
+so a lane with 8 entries can issue one request every cycle with two
+entries to spare. Fewer entries would stall the lane, and more are used
+only when the log delays returns. The buffer never overflows, because a result
 can only return for a request that holds a reservation.
 
 6 Head action
