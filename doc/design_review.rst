@@ -169,3 +169,44 @@ S12   The reader allowed LANES of 1 to 3, but     LANES is 1 or 2, and elaborati
 S13   Positions were not said to wrap.            Positions count modulo 32,768.                bench runs ``lap`` and
                                                                                                 ``random``
 ====  ==========================================  ============================================  ===============================
+
+6 Review of the return register
+===============================
+
+A return register on every lane return of the log was proposed after the
+routed log missed setup on its far returns (run 50) and was reviewed
+against the requirements and the revised plan before any layout. The
+following table gives each fault that the review could show. Global
+routes of the proposal, alone and with one lane a reader, followed
+(*Log, routing at 694 ps*, section 8), and the proposal was not
+adopted. The fixes below are those that adoption would need.
+
+====  ==========================================  ============================================  ===============================
+No.   Failing case                                Fix or reason                                 Covered by
+====  ==========================================  ============================================  ===============================
+P1    Each return still crosses every cut         Not adopted for two lanes a reader. Fewer     runs 54 to 58
+      through the record groups once, before or   wires are needed, for example one lane a
+      after its register, so about 3,500 nets     reader, which halves the lane returns at
+      still cross each group over 2,760 M6        every cut.
+      tracks (high).
+P2    A far return split in two stages closes     To be placed and routed at 666 ps with the    runs 55 and 58 fence the far
+      666 ps only with SLVT return registers at   read stage included before adoption.          registers at the centre
+      their halfway points, and the SRAM read
+      into the far lane output register (-405.1
+      ps at sign-off) is not changed (high).
+P3    The bench's end-to-end design figure stays  The figure becomes 14 with the change, and    bench run ``bypass`` on the
+      at 13 cycles, so the bypass run fails at    the verification plan's figures with it.      change
+      14 (medium).
+P4    The reader's lane table counted from the    The table counts from the pick, as the lane   reader specification, sections
+      request register's output, one cycle later  path of the design specification does. This   4 and 5
+      than the RTL and the design specification   applies to the present design too.
+      (low).
+P5    The log's flip-flop and clock gate counts   The counts are updated with the change.       log specification, section 10
+      (7,283 and 46) do not include the return
+      registers (11,827 and 86 with them) (low).
+P6    The return registers have no reset, so at   The interface states that ``ret_*`` data is   four-state reset run
+      the first reset edge they take the output   defined only with ``ret_valid``, and the RTL
+      registers' last words, and ``ret_*`` data   comment says the registers clear one edge
+      shows pre-reset values for one cycle while  after the others.
+      ``ret_valid`` is low (low).
+====  ==========================================  ============================================  ===============================

@@ -71,6 +71,11 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 51   cfe_top     ca4bf97  routed, GDS     -419.5   -85,979   -0.0  11            0       none
 52   cfe_top     ca4bf97  placement       62.9     0         29    none          none    196,303
 53   cfe_top     ca4bf97  routed, GDS     -421.6   -82,058   3     16            0       196,987
+54   cfe_log     c0bc938  global route    -328.3   -501,497  -0.2  32,284        none    65,113
+55   cfe_log     c0bc938  global route    -428.7   -506,049  -3.3  16,428        none    65,070
+56   cfe_log     c0bc938  global route    -496.1   -506,682  -2.0  0             none    59,596
+57   cfe_log     c0bc938  global route    -218.1   -83,826   1.5   0             none    60,513
+58   cfe_log     c0bc938  global route    -180.9   -30,227   1.3   0             none    60,456
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -138,7 +143,13 @@ views of runs 50 and 33: run 51 with the settings of run 48, run 52 to
 detailed placement only on views written from the partitions' placed
 databases (runs 32 and 33, in a scratch checkout), which the trial
 netlist's placement bound names, and run 53 with a hold margin of 10 ps
-(``top_routing.rst``, section 8). Runs 19 and 23 ran at
+(``top_routing.rst``, section 8). Runs 54 to 58 are the log with
+architecture changes that were not landed, on commit c0bc938's RTL and
+flow with the changes that ``log_routing.rst``, section 8, describes: a
+return register on every lane return (54), with the far groups' return
+registers fenced at the centre (55), one lane a reader (56), and both
+(57 and 58, the second with setup repair at global route). Their area is
+read at placement. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
@@ -163,7 +174,8 @@ Record                      Decision
                             congestion map
 ``log_ir.rst``              the log grid's static drop against its 0.8% share
 ``log_routing.rst``         the log's centre columns opened, no setup repair
-                            after placement, and its first detailed route
+                            after placement, its first detailed route, and
+                            the return register and one lane a reader tried
 ``top_routing.rst``         the top's clock gates, hold cap, pins on M7 over
                             the readers, south channel and 12 um channels;
                             aligned lane pins tried and not landed

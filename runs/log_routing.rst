@@ -168,3 +168,69 @@ iterations repeat run 32's counts exactly (78,154 and 63,113
 violations), and it ended with 41,574 violations and 248 wiring faults,
 setup -565.9 ps and hold +2.9 ps on extracted wires, against 42,838, 183,
 -553.8 ps and +2.9 ps in run 32.
+
+8. Return register and one lane a reader
+========================================
+
+Runs 54 to 59 tried two changes of the log's architecture on the RTL and
+flow of commit c0bc938, each carried to global route. Neither is landed.
+The return register adds one register stage to every lane return, after
+each group's lane output register, with its own clock gate, so that a far
+group's return crosses the log in two cycles. The lane path then takes
+the whole 8 cycles that the requirements allow, and the end-to-end
+latency 14 cycles. One lane a reader (LANES = 1, which the requirements
+accept) halves the lane returns at every cut through the log. The
+following table compares the global routes, read after the repairs of
+the global route stage. The baseline is run 32's global route, on which
+run 50 was routed.
+
+=====  ============================================  =========  =========  ======  ==========  ==========
+Run    Change                                        Setup      TNS        Hold    Edges       Die over
+                                                     (ps)       (ps)       (ps)    short       capacity
+=====  ============================================  =========  =========  ======  ==========  ==========
+32     none (two lanes a reader)                     -638.2     -977,479   +1.0    83          47%
+54     return register                               -328.3     -501,497   -0.2    32,284      46%
+55     return register, far ones fenced at the       -428.7     -506,049   -3.3    16,428      43%
+       centre
+56     one lane a reader                             -496.1     -506,682   -2.0    0           15%
+57     one lane a reader, return register            -218.1     -83,826    +1.5    0           15%
+58     one lane a reader, return register, far       -180.9     -30,227    +1.3    0           15%
+       ones fenced at the centre, setup repair at
+       global route
+=====  ============================================  =========  =========  ======  ==========  ==========
+
+The return register alone leaves every wire where it was. Each return
+still crosses each cut once, as the register's D net on one side and its
+Q net on the other. With 4,544 more flip-flops and 40 more clock gates,
+the global route of run 54 ends 32,284 gcell edges short of tracks, the
+worst at 195% near (459.4, 76.4) um in group S2. Where the new cells
+stand against that crowding was not examined. Its worst ends run from
+the far groups' return registers to the lane pins, since the placer kept
+those registers beside their groups, so the register moved the miss from
+the output register to the port and halved it. Fencing the far groups'
+return registers into the open middle of the centre (run 55) set them at
+the halfway point, but its global route was still 16,428 edges short,
+the worst at 241% near (181.3, 76.4) um in group S1, and setup fell back
+to -428.7 ps.
+
+One lane a reader takes the log from 44,801 to 27,312 cells after
+synthesis and its guides from about 3,500 to about 2,300 nets across each
+record group, of which about 1,850 on M6 (67% of the free tracks, against
+98%). Its global route ends with no edge short of tracks. Alone, it still
+misses setup by 496.1 ps, on the same far returns (run 56). With the
+return register as well, the misses fall to -218.1 ps (run 57), and with
+the far registers at the centre and setup repair at global route, which
+the log could not take before (section 2), to -180.9 ps (run 58). Its
+worst ends are then the centre's return registers to the west lane pins,
+the lane queues' bank requests and a return clock gate's enable.
+
+Both changes alter the architecture. One lane a reader also changes the
+readers' size and macros (two map macros a reader, 56 macros in all
+against the 64 that the requirements' size gives), their outline and the
+top's floorplan, and drops the bench runs that need two lanes in a reader
+(R4). The return register was reviewed as a proposal (*Spoonsful-CFE
+design review*, section 6). Neither is adopted here; they are the log's
+next step, to be planned and reviewed as one change. This makes three
+attempts at the log's returns that missed (sections 1, 4 and this one),
+so the log's slack, routing and the items that follow from them stay
+listed with run 50's figures.
