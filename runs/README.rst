@@ -76,6 +76,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 56   cfe_log     c0bc938  global route    -496.1   -506,682  -2.0  0             none    59,596
 57   cfe_log     c0bc938  global route    -218.1   -83,826   1.5   0             none    60,513
 58   cfe_log     c0bc938  global route    -180.9   -30,227   1.3   0             none    60,456
+59   cfe_log     c0bc938  routed, GDS     -74.7    -16,057   9.3   0             0       61,859
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -148,8 +149,8 @@ architecture changes that were not landed, on commit c0bc938's RTL and
 flow with the changes that ``log_routing.rst``, section 8, describes: a
 return register on every lane return (54), with the far groups' return
 registers fenced at the centre (55), one lane a reader (56), and both
-(57 and 58, the second with setup repair at global route). Their area is
-read at placement. Runs 19 and 23 ran at
+(57 and 58, the second with setup repair at global route), and run 58
+routed (59). The area of runs 54 to 58 is read at placement. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
@@ -195,6 +196,9 @@ log's is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
 near half, yellow to red at and over capacity, macros darkened.
+``cfe_log.lanes_one.route.png`` shows run 59, the log with one lane a
+reader and the return register, routed with no violation. The flow's
+picture target made it from that run's final DEF, and it was renamed.
 
 4. RTL freeze
 =============

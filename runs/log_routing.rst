@@ -173,7 +173,8 @@ setup -565.9 ps and hold +2.9 ps on extracted wires, against 42,838, 183,
 ========================================
 
 Runs 54 to 59 tried two changes of the log's architecture on the RTL and
-flow of commit c0bc938, each carried to global route. Neither is landed.
+flow of commit c0bc938, at global route and, for the two together, to
+GDS. Neither is landed.
 The return register adds one register stage to every lane return, after
 each group's lane output register, with its own clock gate, so that a far
 group's return crosses the log in two cycles. The lane path then takes
@@ -223,6 +224,32 @@ the far registers at the centre and setup repair at global route, which
 the log could not take before (section 2), to -180.9 ps (run 58). Its
 worst ends are then the centre's return registers to the west lane pins,
 the lane queues' bank requests and a return clock gate's enable.
+
+Run 59 carried run 58 through detailed route, the routed ECO stage and
+GDS. The router's count fell from 62,096 to 19,169 and 1,584 violations
+in its first three iterations and reached none after 3 minutes of
+detailed route, against 41,574 left at the 40-minute limit of run 50.
+The following table compares the routed log with run 50.
+
+==========================================  ============  ============
+Figure                                      Run 50        Run 59
+==========================================  ============  ============
+Lanes a reader                              2             1
+Return register                             no            yes
+Cells after synthesis                       44,801        32,065
+Flip-flops after synthesis                  7,283         6,821
+Router violations                           41,574        0
+Wiring faults                               248           0
+Setup on extracted wires                    -565.9 ps     -74.7 ps
+Total negative slack                        -720,239 ps   -16,057 ps
+Hold on extracted wires                     +2.9 ps       +9.3 ps
+Area, cells and macros                      65,575 um2    61,859 um2
+==========================================  ============  ============
+
+Its worst ends are the centre's return registers to the west lane pins,
+whose 70% of the period does not cover about 300 um of M6. The sign-off
+command was not run on it, and the readers and the top were not built
+with one lane.
 
 Both changes alter the architecture. One lane a reader also changes the
 readers' size and macros (two map macros a reader, 56 macros in all
