@@ -248,8 +248,19 @@ Area, cells and macros                      65,575 um2    61,859 um2
 
 Its worst ends are the centre's return registers to the west lane pins,
 whose 70% of the period does not cover about 300 um of M6. The sign-off
-command was not run on it, and the readers and the top were not built
-with one lane.
+command was not run on it.
+
+Runs 60 and 61 built the reader with one lane and the top on the views
+of runs 59 and 60, with the reader's outline unchanged and its lane pins
+in the middle half of its east edge. The reader (18,816 cells after
+synthesis, 37% utilization at placement against 62%) routes with no
+violation, setup +8.6 ps and hold +2.9 ps. The top's global route ends
+911 edges short of tracks (16 in run 53), and its detailed route with no
+violation, and no return of the log misses any more. Its worst ends are
+the lane requests into the log (-143.8 ps, TNS -2,476 ps), where the
+log's view asks 110 ps of setup at ``req_pos``, so the miss lies in the
+log's request inputs, and hold is +0.4 ps on a credit input of
+``u_reader1``.
 
 Both changes alter the architecture. One lane a reader also changes the
 readers' size and macros (two map macros a reader, 56 macros in all
