@@ -79,6 +79,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 59   cfe_log     c0bc938  routed, GDS     -74.7    -16,057   9.3   0             0       61,859
 60   cfe_reader  c0bc938  routed, GDS     8.6      0         2.9   none          0       none
 61   cfe_top     c0bc938  routed, GDS     -143.8   -2,476    0.4   911           0       none
+62   cfe_reader  c0bc938  routed, GDS     2.6      0         4.2   none          0       none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -154,7 +155,10 @@ registers fenced at the centre (55), one lane a reader (56), and both
 (57 and 58, the second with setup repair at global route), and run 58
 routed (59). The area of runs 54 to 58 is read at placement. Runs 60 and
 61 are the reader with one lane and the top on the views of runs 59 and
-60, also not landed. Runs 19 and 23 ran at
+60, also not landed. Run 62 is the reader of run 33 with 10 ps of hold
+of its own on the credit inputs (an input ``-min`` of -10 ps), a trial
+for the top's narrow hold there, whose top and sign-off runs were not
+repeated, so it is not landed either. Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
