@@ -79,7 +79,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 59   cfe_log     c0bc938  routed, GDS     -74.7    -16,057   9.3   0             0       61,859
 60   cfe_reader  c0bc938  routed, GDS     8.6      0         2.9   none          0       none
 61   cfe_top     c0bc938  routed, GDS     -143.8   -2,476    0.4   911           0       none
-62   cfe_reader  c0bc938  routed, GDS     2.6      0         4.2   none          0       none
+62   cfe_reader  ab4c8f4  routed, GDS     2.6      0         4.2   none          0       none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
