@@ -210,3 +210,79 @@ P6    The return registers have no reset, so at   The interface states that ``re
       shows pre-reset values for one cycle while  after the others.
       ``ret_valid`` is low (low).
 ====  ==========================================  ============================================  ===============================
+
+7 Review of one lane a reader
+=============================
+
+One lane a reader together with the return register was proposed after
+runs 56 to 59 (*Log, routing at 694 ps*, section 8) and was reviewed
+against the requirements, the plan and run 59's routed database, which
+was timed again at 666 ps for it. The following table gives each fault
+that the review could show. The proposal is not adopted, and the fixes
+below are those that adoption would need.
+
+====  ==============================================  ========================================  ===========================
+No.   Failing case                                    Fix or reason                             Covered by
+====  ==============================================  ========================================  ===========================
+L1    Run 59 has 617 failing ends at 694 ps (-74.7    Fence each group's far registers at its   run 59 and its timing
+      ps). 230 of its 305 failing returns go to the   own halfway point, keep the queues near   report
+      east lanes, whose far registers the fence       the centre, and state the misses by
+      holds about 295 um from their pins, and 312     class.
+      ends are lane queue registers, req_hold
+      outputs, macro inputs and far lane output
+      registers (high).
+L2    Run 59 timed at 666 ps misses by 93.3 ps at     Close the base revision at 666 ps before  run 59 timed at 666 ps
+      897 ends, and the worst request path is         adoption, moving the queue and hold
+      already SLVT with x6 repeaters, so the clock-   registers or sharing the request budgets
+      raise ECO cannot close it, while the lane path  again with the reader.
+      has no cycle left for another register (high).
+L3    67 of 71 failing macro inputs carry 27.6 to     Hold repair bounded by setup slack, or    run 59
+      481.2 ps of hold buffers at the slow corner     those buffers removed.
+      while keeping at least +36.4 ps of hold at the
+      fast corner (medium).
+L4    9 port registers (u_control.ret_valid and       Register the return flags beside each     run 59, clock arrivals
+      ret_lapped, two queue holds) stand 41.2 to      lane's header return register, or
+      55.9 ps late against 34.7 ps (medium).          balance that leaf.
+L5    The bypass run measures 14 cycles against the   14 cycles in the specification, the       bench run bypass
+      bench's figure of 13 (medium).                  interface and the bench (P3).
+L6    The both_lanes run fails with one lane, so R4   The run is restated for one lane, with a  bench run both_lanes
+      loses its test, and the conflict between a      lane against marker check, and kept as a
+      lane head and the marker source is left         listed miss until then.
+      without one (medium).
+L7    The clear_race run fails as undelivered,        Windows derived from the one-lane scan    bench run clear_race
+      because its drain windows (4,000 and 6,000      rate with a stated margin; with them
+      cycles) assume two lanes (4,500 and 6,150       raised the run passed in a scratch copy.
+      needed with one), so C2 loses its cover
+      (medium).
+L8    A one-lane reader fills 36% of its kept         The deviation and its derivation go into  run 60
+      outline against 62%, and a 62% reader (about    the floorplan document, and the check
+      120 by 95 um) would leave the log at about      reports use under its target.
+      40%, so one partition misses its starting
+      utilization, which the utilization check,
+      judging only the ceiling, would not show
+      (medium).
+L9    The design would hold about 143,600 placed      The reason and the counts are recorded    runs 59 to 61
+      cells and 56 macros against about 260,000 and   with the choice of LANES.
+      64, and LANES would be chosen for routing, not
+      by area (medium).
+L10   The proposal quoted about 28,900 cells for the  The run's figures are quoted (log         run 59
+      log, where run 59's synthesis gives 32,065 and  routing record, section 8).
+      6,821 flip-flops (low).
+L11   The return register takes the pre-reset word    As P6.                                    four-state reset run
+      at the first reset edge and clears one edge
+      later, against the RTL comment and the reset
+      table (low).
+L12   The flow changes (lane pins by side, the        Derive reader and edge from LANES, and    reading of the branch
+      fence's lane test and height) are written for   update the documents with the change.
+      four lanes, and the documents still describe
+      two lanes a reader (low).
+====  ==============================================  ========================================  ===========================
+
+The review found no fault in the latency bounds (5 cycles to readable,
+the lane path at exactly 8 cycles, the one-cycle bypass), the reader's
+window (7 of 8 entries at the full rate), bank arbitration among four
+lanes, the scan chains of every level, reset and the first cycle after
+it, or the lane pins against the channels. With one lane a reader, the
+workload run's readers scan 376 slots and send 66 records per 1,000
+cycles each, against 574 and 96 with two lanes, with the same 64 resync
+markers, and nine of the twelve bench runs pass.

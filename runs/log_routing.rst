@@ -222,8 +222,9 @@ misses setup by 496.1 ps, on the same far returns (run 56). With the
 return register as well, the misses fall to -218.1 ps (run 57), and with
 the far registers at the centre and setup repair at global route, which
 the log could not take before (section 2), to -180.9 ps (run 58). Its
-worst ends are then the centre's return registers to the west lane pins,
-the lane queues' bank requests and a return clock gate's enable.
+worst ends are then the returns of the east lanes from the centre's
+return registers, the lane queues' bank requests and a return clock
+gate's enable.
 
 Run 59 carried run 58 through detailed route, the routed ECO stage and
 GDS. The router's count fell from 62,096 to 19,169 and 1,584 violations
@@ -246,9 +247,26 @@ Hold on extracted wires                     +2.9 ps       +9.3 ps
 Area, cells and macros                      65,575 um2    61,859 um2
 ==========================================  ============  ============
 
-Its worst ends are the centre's return registers to the west lane pins,
-whose 70% of the period does not cover about 300 um of M6. The sign-off
-command was not run on it.
+Its 617 failing ends fall into the classes of the following table, read
+from its timing report in the review of the proposal. The fence holds the
+east lanes' far return registers at its east side, about 295 um from
+their pins, where the west lanes' stand about 226 um from theirs. The
+sign-off command was not run on it.
+
+=============================================  =====  ===========
+Ends                                           Count  Worst (ps)
+=============================================  =====  ===========
+returns to the east lanes (2 and 3)            230    -74.7
+returns to the west lanes (0 and 1)            75     -67.2
+lane queue registers                           224    -67.5
+``req_hold`` outputs                           4      -65.5
+macro inputs                                   76     -61.9
+far lane output registers from the SRAM read   10     -51.4
+``scan_out`` bits                              2      -18.7
+=============================================  =====  ===========
+
+Timed again at 666 ps with only the period changed, the same database
+misses by 93.3 ps at 897 ends.
 
 Runs 60 and 61 built the reader with one lane and the top on the views
 of runs 59 and 60, with the reader's outline unchanged and its lane pins
@@ -266,9 +284,9 @@ Both changes alter the architecture. One lane a reader also changes the
 readers' size and macros (two map macros a reader, 56 macros in all
 against the 64 that the requirements' size gives), their outline and the
 top's floorplan, and drops the bench runs that need two lanes in a reader
-(R4). The return register was reviewed as a proposal (*Spoonsful-CFE
-design review*, section 6). Neither is adopted here; they are the log's
-next step, to be planned and reviewed as one change. This makes three
+(R4). The return register was reviewed as a proposal, and then the two
+changes together (*Spoonsful-CFE design review*, sections 6 and 7). Neither is adopted here. Together they are the
+log's next step, with the fixes that the second review lists. This makes three
 attempts at the log's returns that missed (sections 1, 4 and this one),
 so the log's slack, routing and the items that follow from them stay
 listed with run 50's figures.
