@@ -78,6 +78,8 @@ module cfe_log
   logic [LANE_COUNT*BANKS-1:0] front_request;
   logic [LANE_COUNT*ROW_W-1:0] front_row;
   logic [LANE_COUNT-1:0]       lane_grant;
+  logic [LANE_COUNT-1:0]       flag_valid;
+  logic [LANE_COUNT-1:0]       flag_lapped;
 
   cfe_log_control #(
     .LANE_COUNT (LANE_COUNT)
@@ -96,8 +98,8 @@ module cfe_log
     .head            (head),
     .front_position  (front_position),
     .lane_grant      (lane_grant),
-    .ret_valid       (ret_valid),
-    .ret_lapped      (ret_lapped)
+    .flag_valid      (flag_valid),
+    .flag_lapped     (flag_lapped)
   );
 
   // ------------------------------------------------------------------------
@@ -194,6 +196,10 @@ module cfe_log
     .header_valid     (header_valid),
     .header_lap       (header_lap),
     .header_key       (header_key),
+    .flag_valid       (flag_valid),
+    .flag_lapped      (flag_lapped),
+    .lane_valid       (ret_valid),
+    .lane_lapped      (ret_lapped),
     .lane_entry_valid (ret_entry_valid),
     .lane_type        (ret_type),
     .lane_key         (ret_key),
@@ -242,7 +248,8 @@ module cfe_log
   endfunction
 
   // A request that enters an empty queue and is alone on its bank returns
-  // three cycles after it is presented.
+  // four cycles after it is presented: grant, lane register, return
+  // register.
   // The function reads the fronts directly, so it is evaluated into a
   // signal each cycle and only that signal is sampled.
   logic [LANE_COUNT-1:0] alone;
@@ -253,7 +260,10 @@ module cfe_log
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
     a_uncontended_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      $past(req_valid[l] && !front_valid[l], 3) && $past(alone[l], 2) |-> ret_valid[l]);
+      $past(req_valid[l] && !front_valid[l], 4) && $past(alone[l], 3) |-> ret_valid[l]);
+
+    a_return_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      ret_valid[l] == $past(lane_grant[l], 3));
 
     a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l] && lane_grant[l] == g_slice[3].u_slice.u_arbiter.lane_grant[l]);

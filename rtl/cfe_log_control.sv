@@ -26,8 +26,8 @@ module cfe_log_control
   // Lanes
   input  logic [LANE_COUNT*POS_W-1:0]     front_position,
   input  logic [LANE_COUNT-1:0]           lane_grant,
-  output logic [LANE_COUNT-1:0]           ret_valid,
-  output logic [LANE_COUNT-1:0]           ret_lapped
+  output logic [LANE_COUNT-1:0]           flag_valid,
+  output logic [LANE_COUNT-1:0]           flag_lapped
 );
 
   // upd_ready high in one cycle promises that a strobe on upd_valid two cycles
@@ -87,40 +87,51 @@ module cfe_log_control
   endfunction
 
   // Lapped is reference - position > 2,048 in 15-bit arithmetic. The
-  // slot borrow selects between two 4-bit lap differences, so no carry runs
-  // through all 15 bits.
-  function automatic logic is_lapped(input logic [POS_W-1:0] reference, input logic [POS_W-1:0] position);
-    logic [LAP_W-1:0] lap_gap;
-    logic             borrow;
-    logic             same_slot;
-    lap_gap   = reference[POS_W-1:SLOT_W] - position[POS_W-1:SLOT_W];
+  // slot borrow selects between a lap difference of 0 and of 1, both
+  // tested as equalities against the position's lap and its successor,
+  // which is registered with the position. A subtractor there mapped to
+  // full-adder cells and missed setup at placement by 165.9 ps.
+  function automatic logic is_lapped(input logic [POS_W-1:0] reference, input logic [POS_W-1:0] position,
+                                     input logic [LAP_W-1:0] position_next_lap);
+    logic same_lap;
+    logic next_lap;
+    logic borrow;
+    logic same_slot;
+    same_lap  = reference[POS_W-1:SLOT_W] == position[POS_W-1:SLOT_W];
+    next_lap  = reference[POS_W-1:SLOT_W] == position_next_lap;
     borrow    = slot_below(reference[SLOT_W-1:0], position[SLOT_W-1:0]);
     same_slot = reference[SLOT_W-1:0] == position[SLOT_W-1:0];
     if (borrow)
-      is_lapped = lap_gap != LAP_W'(1);
+      is_lapped = ~next_lap;
     else
-      is_lapped = (lap_gap != '0) & ((lap_gap != LAP_W'(1)) | ~same_slot);
+      is_lapped = ~same_lap & (~next_lap | ~same_slot);
   endfunction
 
   // Each lane's front position is registered in the grant cycle and compared
   // in the next one, against append_position, which then holds the write
   // position of the grant cycle. So the compare has a cycle of its own.
+  // The flags leave here with the lane registers' data; the header group
+  // registers them once more beside the return registers.
   logic [LANE_COUNT-1:0] granted;
   logic [POS_W-1:0]      granted_position [LANE_COUNT];
+  logic [LAP_W-1:0]      granted_next_lap [LANE_COUNT];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      granted    <= '0;
-      ret_valid  <= '0;
-      ret_lapped <= '0;
-      for (int l = 0; l < LANE_COUNT; l++)
+      granted     <= '0;
+      flag_valid  <= '0;
+      flag_lapped <= '0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
         granted_position[l] <= '0;
+        granted_next_lap[l] <= LAP_W'(1);
+      end
     end else begin
-      granted   <= lane_grant;
-      ret_valid <= granted;
+      granted    <= lane_grant;
+      flag_valid <= granted;
       for (int l = 0; l < LANE_COUNT; l++) begin
         granted_position[l] <= front_position[l*POS_W +: POS_W];
-        ret_lapped[l]       <= granted[l] & is_lapped(append_position, granted_position[l]);
+        granted_next_lap[l] <= front_position[l*POS_W + SLOT_W +: LAP_W] + 1'b1;
+        flag_lapped[l]      <= granted[l] & is_lapped(append_position, granted_position[l], granted_next_lap[l]);
       end
     end
   end
@@ -135,7 +146,10 @@ module cfe_log_control
   a_append_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_return_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ret_valid[l] == $past(lane_grant[l], 2));
+    a_next_lap: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      granted_next_lap[l] == granted_position[l][POS_W-1:SLOT_W] + 1'b1);
+
+    a_flag_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) flag_valid[l] == $past(lane_grant[l], 2));
   end
 
 endmodule

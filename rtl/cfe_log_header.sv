@@ -31,7 +31,11 @@ module cfe_log_header
   output logic [BANKS*LAP_W-1:0]          header_lap,
   output logic [BANKS*KEY_W-1:0]          header_key,
 
-  // Lane returns
+  // Lane returns: flags from the control one cycle ahead of the data
+  input  logic [LANE_COUNT-1:0]           flag_valid,
+  input  logic [LANE_COUNT-1:0]           flag_lapped,
+  output logic [LANE_COUNT-1:0]           lane_valid,
+  output logic [LANE_COUNT-1:0]           lane_lapped,
   output logic [LANE_COUNT-1:0]           lane_entry_valid,
   output logic [LANE_COUNT*TYPE_W-1:0]    lane_type,
   output logic [LANE_COUNT*KEY_W-1:0]     lane_key,
@@ -60,25 +64,22 @@ module cfe_log_header
   // ------------------------------------------------------------------------
   // Key and sequence, held from the input edge to the bank write
   // ------------------------------------------------------------------------
+  // No reset term, as for the record groups' write data: the fields are
+  // read only by a lookup or an append of the update they hold.
   logic             fields_clk;
   logic [KEY_W-1:0] key_q;
   logic [SEQ_W-1:0] seq_q;
 
   cfe_clock_gate u_fields_gate (
     .clk     (clk),
-    .enable  (load | ~reset_n),
+    .enable  (load),
     .scan_en (scan_en),
     .gclk    (fields_clk)
   );
 
   always_ff @(posedge fields_clk) begin
-    if (!reset_n) begin
-      key_q <= '0;
-      seq_q <= '0;
-    end else begin
-      key_q <= key_in;
-      seq_q <= seq_in;
-    end
+    key_q <= key_in;
+    seq_q <= seq_in;
   end
 
   assign key = key_q;
@@ -179,31 +180,44 @@ module cfe_log_header
     end
   end
 
+  // Lane register the cycle after the grant, return register one cycle
+  // later, as in the record groups. The return-valid and lapped flags get
+  // their last register here, beside the header's return registers.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_valid  <= '0;
+      lane_lapped <= '0;
+    end else begin
+      lane_valid  <= flag_valid;
+      lane_lapped <= flag_lapped;
+    end
+  end
+
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane
     logic                lane_clk;
     logic [HEADER_W-1:0] selected;
     logic [RETURN_W-1:0] lane_q;
+    logic [RETURN_W-1:0] return_q;
 
     assign selected = read_data[select_bank[l]];
 
     cfe_clock_gate u_lane_gate (
       .clk     (clk),
-      .enable  (select_valid[l] | ~reset_n),
+      .enable  (select_valid[l]),
       .scan_en (scan_en),
       .gclk    (lane_clk)
     );
 
-    always_ff @(posedge lane_clk) begin
-      if (!reset_n)
-        lane_q <= '0;
-      else
-        lane_q <= {selected[VALID_AT], selected[TYPE_AT +: TYPE_W], selected[KEY_AT +: KEY_W], selected[SEQ_AT +: SEQ_W]};
-    end
+    always_ff @(posedge lane_clk)
+      lane_q <= {selected[VALID_AT], selected[TYPE_AT +: TYPE_W], selected[KEY_AT +: KEY_W], selected[SEQ_AT +: SEQ_W]};
 
-    assign lane_entry_valid[l]              = lane_q[RETURN_W-1];
-    assign lane_type[l*TYPE_W +: TYPE_W]    = lane_q[KEY_W + SEQ_W +: TYPE_W];
-    assign lane_key[l*KEY_W +: KEY_W]       = lane_q[SEQ_W +: KEY_W];
-    assign lane_seq[l*SEQ_W +: SEQ_W]       = lane_q[SEQ_W-1:0];
+    always_ff @(posedge clk)
+      return_q <= lane_q;
+
+    assign lane_entry_valid[l]              = return_q[RETURN_W-1];
+    assign lane_type[l*TYPE_W +: TYPE_W]    = return_q[KEY_W + SEQ_W +: TYPE_W];
+    assign lane_key[l*KEY_W +: KEY_W]       = return_q[SEQ_W +: KEY_W];
+    assign lane_seq[l*SEQ_W +: SEQ_W]       = return_q[SEQ_W-1:0];
   end
 
 endmodule

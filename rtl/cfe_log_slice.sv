@@ -39,22 +39,21 @@ module cfe_log_slice
   // ------------------------------------------------------------------------
   // Write data, held from the input edge to the bank write
   // ------------------------------------------------------------------------
+  // No reset term, so the gate's enable is the strobe alone: the reset
+  // register's high-fanout tree ahead of the gate's enable missed setup
+  // at its early clock pin. The word is written only on an append.
   logic               level_clk;
   logic [LEVEL_W-1:0] level_q;
 
   cfe_clock_gate u_level_gate (
     .clk     (clk),
-    .enable  (load | ~reset_n),
+    .enable  (load),
     .scan_en (scan_en),
     .gclk    (level_clk)
   );
 
-  always_ff @(posedge level_clk) begin
-    if (!reset_n)
-      level_q <= '0;
-    else
-      level_q <= level_in;
-  end
+  always_ff @(posedge level_clk)
+    level_q <= level_in;
 
   // ------------------------------------------------------------------------
   // Slot of the append in its write cycle
@@ -146,25 +145,34 @@ module cfe_log_slice
     end
   end
 
+  // The lane register loads the selected bank's word the cycle after the
+  // grant, and the return register takes it one cycle later, so that a
+  // return crosses the log in two cycles: lane register beside the group,
+  // return register on the way to the lane's pins. The return register is
+  // a port register and is left ungated to keep its clock near the mean
+  // arrival that the port budgets count from. Neither register has a
+  // reset term, because the group's reset reached 512 lane register muxes
+  // after its own high-fanout tree and missed setup there, so ret_* data
+  // is defined only with ret_valid.
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane
     logic               lane_clk;
     logic [LEVEL_W-1:0] lane_q;
+    logic [LEVEL_W-1:0] return_q;
 
     cfe_clock_gate u_lane_gate (
       .clk     (clk),
-      .enable  (select_valid[l] | ~reset_n),
+      .enable  (select_valid[l]),
       .scan_en (scan_en),
       .gclk    (lane_clk)
     );
 
-    always_ff @(posedge lane_clk) begin
-      if (!reset_n)
-        lane_q <= '0;
-      else
-        lane_q <= read_data[select_bank[l]];
-    end
+    always_ff @(posedge lane_clk)
+      lane_q <= read_data[select_bank[l]];
 
-    assign lane_level[l*LEVEL_W +: LEVEL_W] = lane_q;
+    always_ff @(posedge clk)
+      return_q <= lane_q;
+
+    assign lane_level[l*LEVEL_W +: LEVEL_W] = return_q;
   end
 
 endmodule

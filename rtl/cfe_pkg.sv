@@ -37,7 +37,10 @@ package cfe_pkg;
   localparam int READERS   = 4;
   localparam int SUBS      = 16;
   localparam int SUB_W     = 4;
-  localparam int LANES     = 2;
+  // Scan lanes per reader. The plan's 2 gave the log a cut of about 2,250
+  // return wires over its record groups, which its router could not
+  // finish; one lane halves that cut.
+  localparam int LANES     = 1;
 
   // Configuration bus
   localparam int CFG_DATA_W = 64;

@@ -56,7 +56,7 @@ module cfe_reader
 
   localparam int DEPTH     = 8;
 
-  // The log has two lane ports for each reader
+  // Lane ports for each reader
   if (LANES < 1 || LANES > 2) begin : g_lanes_range
     $error("cfe_reader: LANES must be 1 or 2");
   end
@@ -342,9 +342,9 @@ module cfe_reader
 
   for (genvar l = 0; l < LANES; l++) begin : g_latency
     // Uncontended lane path. A return that finds its buffer empty is at
-    // the head in the cycle after the lane input register (cycle 6), and
+    // the head in the cycle after the lane input register (cycle 7), and
     // from there a selected record with credit and no other requester is
-    // in the output register in cycle 7.
+    // in the output register in cycle 8.
     logic sole_request;
 
     always_comb begin

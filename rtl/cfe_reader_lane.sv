@@ -412,7 +412,7 @@ module cfe_reader_lane
     in_valid_q |-> reserved_q > count
   );
 
-  // Cycle 5 to cycle 6 with an empty buffer
+  // Cycle 6 to cycle 7 with an empty buffer
   a_empty_buffer_bypass : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     (in_valid_q && count == '0) |=> head_live && head_valid
