@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=bypass",
       "+test=at_head",
-      "+test=both_lanes",
+      "+test=lane_marker",
       "+test=lap",
       "+test=clear_race",
       "+test=config",

@@ -41,9 +41,9 @@ Reference model        Update log, subscriber state and the record checks
 Bench checks           Input handshake and rate, reset timing, throughput
                        windows, starvation, and the per-run checks of
                        section 3.
-Watchdog               Fails a run that passes 12,000 cycles (40,000 in
-                       ``clear_race``, 80,000 in ``lap``), with a backstop
-                       in simulated time.
+Watchdog               Fails a run that passes 12,000 cycles (16,000 in
+                       ``lane_marker``, 60,000 in ``clear_race``, 80,000 in
+                       ``lap``), with a backstop in simulated time.
 =====================  ======================================================
 
 Stimulus comes from the bench's own xorshift generator seeded by
@@ -102,13 +102,15 @@ marker position        The position is the head of cycle c−6, the number of
                        updates transferred up to c−6, and above the last
                        record.
 marker format          Key, seq and record are zero.
-end-to-end latency     In the uncontended probes of run ``bypass``, one on
-                       each lane, the record follows the update's transfer
-                       by at most 17 cycles, and the worst probe takes
-                       exactly the design's 13.
+end-to-end latency     In the uncontended probes of run ``bypass``, two on
+                       each of the 4 lanes (one on each of 8 at LANES = 2),
+                       the record follows the update's transfer by at most
+                       17 cycles, and the worst probe takes exactly the
+                       design's 14.
 undelivered            After input stops and credit has come back, each
                        enabled subscriber has output the latest entry of
-                       every key it selects from its first owed position.
+                       every key it selects from its first owed position,
+                       within the drain window of section 3.3.
 =====================  ======================================================
 
 The bench checks of the following table are made outside the model.
@@ -131,7 +133,18 @@ reset                  From E+4 ``in_ready`` and every ``recN_valid`` are low.
                        not logged, and the model restarts at E+4.
 lane starvation        In every 64-cycle window in which both lanes of a
                        reader have a backlog, each lane outputs at least 8
-                       records.
+                       records. The check runs only at LANES = 2.
+lane against marker    One subscriber of a reader reads a backlog at limit
+                       255 while markers of the reader wait. A marker waits
+                       from 3 cycles after the return that frees it until
+                       it is output, and the lane from the backlog's first
+                       record to its last. In every cycle in which both
+                       wait there is an output, and it goes to the one of
+                       the two that did not take the previous output
+                       (interface specification, section 6.1). Each reader
+                       has at least 20 such cycles, the lane takes half of
+                       them within one, and every marker and backlog record
+                       is output.
 lone rate              A subscriber alone in its reader, with credit to
                        spare, sends a backlog of 48 records within 50 cycles
                        of its first (reader specification, section 5).
@@ -171,7 +184,9 @@ cycles, and the first book update waits for the first cycle of
 ``in_ready``.
 
 The runs are given in the following table. Cycles are from the sign-off
-bench run of section 8, at RTL revision 282856d.
+bench run of section 8, on the one-lane RTL. That RTL has LANES = 1 and
+the log's return register, as proposed in the *Spoonsful-CFE design
+review*, section 7.
 
 =========================  ==================================================  ===================  ======
 Plusargs                   Stimulus and run checks                             Covers               Cycles
@@ -182,28 +197,40 @@ Plusargs                   Stimulus and run checks                             C
                            updates at full rate. Throughput over a
                            5,000-cycle window must be 500 per 1,000, and at
                            least one resync marker must occur.
-``+test=bypass``           One subscriber at a time at the head of each of     requirement 2, R6    3,531
-                           the 8 lanes, 6 updates each with gaps of 30 and 31
-                           cycles (48 probe records). Every probe is within
-                           the end-to-end bound and the worst takes exactly
-                           the design's 13 cycles. Then one key 40 times back
-                           to back, partner keys of one table word,
-                           neighbouring words, two table macros and a hot set
-                           of four keys with discarded types 1 and 5 to 15
-                           mixed in. Subscribers at the head, behind on held
-                           credit and credit-bound, drained to the latest
-                           entry of each key.
+``+test=bypass``           One subscriber at a time at the head, with an even  requirement 2, R6    3,981
+                           and an odd probe in each reader. This gives two
+                           probes on each of the 4 lanes (one on each of 8 at
+                           LANES = 2), each of 6 updates with gaps of 30 and
+                           31 cycles (48 probe records). Every probe is
+                           within the end-to-end bound and the worst takes
+                           exactly the design's 14 cycles. Then one key 40
+                           times back to back, partner keys of one table
+                           word, neighbouring words, two table macros and a
+                           hot set of four keys with discarded types 1 and 5
+                           to 15 mixed in. Subscribers at the head, behind on
+                           held credit and credit-bound, drained to the
+                           latest entry of each key.
 ``+test=at_head``          All 64 subscribers at the head, 40 distinct keys,   R3                   2,688
                            20 spaced by 70 cycles and 20 at full rate. Every
                            subscriber must output all 40.
-``+test=both_lanes``       One subscriber per lane in reader 0 and two per     R4, lone rate        6,108
-                           lane in reader 2, 600 distinct selected updates
-                           behind held credit, then released together. The
-                           starvation check runs while both lanes have a
-                           backlog. Then all 64 subscribers wait at limit 0
-                           behind 48 distinct updates, and each in turn, one
-                           in every reader at a time, gets limit 255 and must
-                           send the 48 records within 50 cycles of its first.
+``+test=lane_marker``      At LANES = 2 the run starts with two subscribers    R4, lone rate        8,059
+                           on each lane of readers 0 and 2 and 600 distinct
+                           selected updates behind held credit, released
+                           together. The lane starvation check runs while
+                           both lanes have a backlog. Then subscribers 1 to
+                           15 of every reader send one record at limit 1 and
+                           hold its credit while 2,064 updates lap them, and
+                           subscriber 0 waits at limit 0 in front of 160
+                           distinct selected updates. In each reader in turn
+                           subscriber 0 gets limit 255, and from the cycle
+                           after its first record the 15 held returns come
+                           back one a cycle. A lane record and a marker then
+                           both wait for the output for about 29 cycles, in
+                           which the lane against marker check runs. Then all
+                           64 subscribers wait at limit 0 behind 48 distinct
+                           updates, and each in turn, one in every reader at
+                           a time, gets limit 255 and must send the 48
+                           records within 50 cycles of its first.
 ``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      73,485
                            must get its entry with no marker. Group B (16      model cases
                            subscribers) waits at slot 15 while the append at
@@ -217,7 +244,7 @@ Plusargs                   Stimulus and run checks                             C
                            one. Then a reset, and 32,838 updates past
                            position 32,767 with the sequences of section 3.1
                            and review cases C3 and C4.
-``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   18,054
+``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   31,997
                            worst burst of the *Spoonsful-CFE log partition*
                            specification, section 5.3: 295 updates at full
                            rate, each of a key whose latest entry lies in
@@ -247,12 +274,13 @@ Plusargs                   Stimulus and run checks                             C
                            (section 7.1). Four detectors select bank 4's row
                            at limit 0 from fill position 600 and must send no
                            superseded entry. Throughput must hold through
-                           both sequences.
-``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,119
+                           both sequences. Each drain's window follows from
+                           the lanes' scan rate (section 3.3).
+``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,106
                            events: row rewrites, disables, enables, disable
                            and enable back to back, limit changes (0 to 16),
                            repeated enables and disables.
-``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       8,337
+``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       9,438
                            disable and enable with no return and no further
                            record. Limits 1 to 7 with return delays 1 to 50,
                            a limit lowered below the outstanding count, then
@@ -261,27 +289,37 @@ Plusargs                   Stimulus and run checks                             C
                            subscriber 17 at limit 1 sends one record, is
                            disabled and enabled with it held, and sends the
                            next update's record only after the return.
-``+test=reset``            Two rounds of reset in mid-traffic (20 and 16       R7                   5,681
+``+test=reset``            Two rounds of reset in mid-traffic (20 and 16       R7                   5,781
                            cycles low, the second inside the four cycles
                            after a map row) with returns presented through
                            reset and the clear. The first word after reset is
                            an enable, taken in the first cycle of
                            ``in_ready``. After reset maps, limits and
                            outstanding counts start from zero.
-``+test=random +seed=1``   24 random subscribers, two key rows with a hot      all model checks     2,786
+``+test=random +seed=1``   24 random subscribers, two key rows with a hot      all model checks     3,274
                            set, random gaps, discarded types, rows, enables,
                            limits, back-to-back disable and enable, and
                            credit holds.
-``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks     3,209
+``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks     4,921
                            point.
-``+test=random +seed=3``   As seed 1.                                          all model checks     3,028
+``+test=random +seed=3``   As seed 1.                                          all model checks     3,280
 =========================  ==================================================  ===================  ======
 
-The cycle count of ``clear_race``, like its time in section 8, was
-recorded before the bursts on banks 2, 5 and 6 and the second bank-4 burst
-were added to the run, and has not been measured since. The figures
-``deep_burst_updates`` and ``deep_burst_updates_per_kcycle`` that the run
-now prints are not recorded in section 4.
+On the project's simulator, ``workload``, ``bypass``, ``at_head``,
+``lane_marker``, ``lap`` and ``clear_race`` take the same number of cycles.
+The other runs take the cycles of the following table, from the same
+runs on the project's simulator.
+
+=====================  ========  ===================
+Run                    Sign-off  Project's simulator
+=====================  ========  ===================
+config                 7,106     7,115
+credit                 9,438     9,452
+reset                  5,781     5,732
+random seed 1          3,274     3,332
+random seed 2          4,921     4,868
+random seed 3          3,280     3,276
+=====================  ========  ===================
 
 3.1 Protocol model cases
 ------------------------
@@ -346,47 +384,105 @@ The four cases C1 to C4 of the *Spoonsful-CFE design review* are directed
 sequences in the ``credit``, ``clear_race`` and ``lap`` runs. Their
 outcomes are given in section 4 of that document. All four pass.
 
+3.3 Drain windows
+-----------------
+
+A run ends each phase with a drain. The input stops, and the bench waits
+in steps of 50 cycles until no enabled subscriber with its credit back
+owes an entry, then applies the undelivered check. A lane scans at most
+one slot a cycle, so a drain that the scan bounds takes at least the
+busiest lane's backlog when the input stops. The backlog counts, for each
+enabled subscriber whose limit can be above 0, the slots to the head from
+its first owed position or one past its last record, whichever is later.
+It counts at most 2,048 slots a subscriber, because a subscriber further
+behind is lapped and resumes at the head. It can include slots already
+scanned past without a record, and is therefore an upper bound. A drain's
+window is its run's own figure or, if longer, twice that backlog plus 200
+cycles. The factor of two covers the bank waits of four lanes and the
+credit turns, which held the lanes of ``clear_race`` to at most 0.86 slots
+a cycle. The 200 cycles cover the lane path and the last returns.
+
+The four drains of ``clear_race`` have no figure of their own and take the
+derived window. Their figures are given in the following table, from the
+``clear_race`` run on the project's simulator. Backlog is in slots, and
+window and waited are in cycles, waited in whole steps of 50.
+
+================================  =======  ======  ======  =====
+Drain                             Backlog  Window  Waited  Share
+================================  =======  ======  ======  =====
+after the bank-3 burst            3,879    7,958   4,500   57%
+after the bursts on every bank    7,745    15,690  6,150   39%
+after the bank-2, 5 and 6 bursts  1,728    3,656   1,750   48%
+after the bank-4 burst            1,740    3,680   1,800   49%
+================================  =======  ======  ======  =====
+
+On a copy of the RTL at LANES = 2 outside the repository, the first two
+drains wait 3,700 and 5,100 cycles, within the fixed windows of 4,000 and
+6,000 cycles that the run had before. A window of the backlog alone, at
+one slot a cycle with no margin, failed the first drain as undelivered
+(section 5).
+
+The derived window lengthens two drains of other runs. The first drain of
+``credit`` has a backlog of 2,402 slots and a window of 5,004 cycles
+against its own 4,000, and waits 3,300 cycles (2,450 at LANES = 2). The
+last drain of ``lap`` has a window of 4,314 cycles against 3,000 and
+waits 50. Every other drain keeps its own figure.
+
 4 Workload figures
 ==================
 
-The workload run prints the figures of the following table, from the
-sign-off bench run of section 8. Lane and
+The workload run prints the figures of the following table. The 282856d
+column (LANES = 2) is from the sign-off bench run at that revision, and
+the one-lane column from the sign-off bench run of section 8. Lane and
 reader rates are measured over the same 5,000-cycle window as the
 throughput. The lane rate is estimated at the ports as the positions that
 each subscriber's records advance over, so it leaves out slots read after
 a subscriber's last record before a lap.
 
-==================================  ==================================================  =========
-Figure                              Meaning                                             282856d
-==================================  ==================================================  =========
-updates_per_kcycle                  book updates taken per 1,000 cycles                 500
-lane_slots_per_kcycle               mean over the 8 lanes, slots per 1,000 cycles       273
-lane_slots_per_kcycle_min           slowest lane                                        174
-reader_records_per_kcycle           mean over the 4 readers, records and markers        95
-reader_records_per_kcycle_min       slowest reader                                      83
-resync_markers                      markers in the whole run                            64
-superseded_output_worst_cycles      oldest supersede at the time a record was output    12
-cycles                              length of the run                                   8,178
-==================================  ==================================================  =========
+==================================  ==================================================  =========  =========
+Figure                              Meaning                                             282856d    One lane
+==================================  ==================================================  =========  =========
+updates_per_kcycle                  book updates taken per 1,000 cycles                 500        500
+lane_slots_per_kcycle               mean over the 8 or 4 lanes, slots per 1,000 cycles  273        314
+lane_slots_per_kcycle_min           slowest lane                                        174        252
+reader_records_per_kcycle           mean over the 4 readers, records and markers        95         63
+reader_records_per_kcycle_min       slowest reader                                      83         58
+resync_markers                      markers in the whole run                            64         64
+superseded_output_worst_cycles      oldest supersede at the time a record was output    12         11
+cycles                              length of the run                                   8,178      8,178
+==================================  ==================================================  =========  =========
 
-Other runs print the figures of the following table.
+Other runs print the figures of the following table, from the same two
+sign-off bench runs. The run ``lane_marker`` was named ``both_lanes`` at
+282856d. Its figure ``lane_marker_conflict_cycles`` counts the cycles of
+the four readers in which a lane record and a marker both waited, and
+``lane_marker_records_per_kcycle`` gives the lane's records per 1,000 of
+those cycles. The lane took 56 of the 116 cycles, because each reader has
+29 of them and the markers take the odd one. The figure
+``two_lane_records_per_kcycle`` is printed only at LANES = 2. A
+``lane_marker`` run on the copy of the RTL at LANES = 2 of section 3.3
+prints 1,000, as 282856d did.
 
-==================  ==================================  ===========  =========
-Run                 Figure                              Unit         282856d
-==================  ==================================  ===========  =========
-bypass              end_to_end_worst_cycles             cycles       13
-bypass              superseded_output_worst_cycles      cycles       12
-both_lanes          two_lane_records_per_kcycle         records      1,000
-both_lanes          lone_backlog_worst_cycles           cycles       48
-lap                 lap_slot_15_records                 subscribers  3
-lap                 lap_slot_15_markers                 subscribers  13
-lap                 lap_slot_15_after_reuse             subscribers  3
-clear_race          fill_updates_per_kcycle             updates      500
-clear_race          burst_updates                       updates      295
-clear_race          burst_updates_per_kcycle            updates      500
-clear_race          bank_burst_updates_per_kcycle       updates      500
-clear_race          superseded_output_worst_cycles      cycles       none
-==================  ==================================  ===========  =========
+==================  ==================================  ===========  =========  =========
+Run                 Figure                              Unit         282856d    One lane
+==================  ==================================  ===========  =========  =========
+bypass              end_to_end_worst_cycles             cycles       13         14
+bypass              superseded_output_worst_cycles      cycles       12         none
+lane_marker         two_lane_records_per_kcycle         records      1,000      not run
+lane_marker         lane_marker_conflict_cycles         cycles                  116
+lane_marker         lane_marker_records_per_kcycle      records                 482
+lane_marker         lone_backlog_worst_cycles           cycles       48         48
+lap                 lap_slot_15_records                 subscribers  3          3
+lap                 lap_slot_15_markers                 subscribers  13         13
+lap                 lap_slot_15_after_reuse             subscribers  3          3
+clear_race          fill_updates_per_kcycle             updates      500        500
+clear_race          burst_updates                       updates      295        295
+clear_race          burst_updates_per_kcycle            updates      500        500
+clear_race          bank_burst_updates_per_kcycle       updates      500        500
+clear_race          deep_burst_updates                  updates                 292
+clear_race          deep_burst_updates_per_kcycle       updates                 500
+clear_race          superseded_output_worst_cycles      cycles       none       none
+==================  ==================================  ===========  =========  =========
 
 5 Checks seen to fail
 =====================
@@ -456,6 +552,38 @@ high positions         two records expected from one update                 lap
 lap alias              one superseded record expected                       lap
 =====================  ===================================================  ============
 
+The run named ``both_lanes`` in the two tables above is now
+``lane_marker``. The checks changed or added for one lane a reader were
+made to fail the same way on the one-lane RTL, each by one edit of a copy
+of the bench outside the repository, as the following table gives. The
+order and share checks of lane against marker were also run against two
+changes of the reader's output arbiter in a copy of the RTL outside the
+repository: a pointer that never moves, so the lane always goes first,
+and a marker granted in every cycle that it requests. The starvation
+check was run on a copy of the RTL at LANES = 2. In every case the first
+failing line named the intended check, and the unchanged bench passed.
+
+======================  ===================================================  ============
+Check                   Wrong expectation or changed RTL                     Run
+======================  ===================================================  ============
+uncontended latency     design figure taken as 13 cycles, and as 15          bypass
+lane against marker     a marker taken as waiting from 2 cycles after its    lane_marker
+                        return, which failed on a lane record after a lane
+                        record in each reader's first cycle of conflict
+lane against marker     output arbiter's pointer held, which failed on a     lane_marker
+                        lane record after a lane record and on the lane
+                        taking 156 of 156 cycles in each reader
+lane against marker     marker granted whenever it requests, which failed    lane_marker
+                        on a marker after a marker and on the lane taking
+                        none of 15 cycles with both waiting in each reader
+lane against marker     30 cycles with both waiting expected in a reader     lane_marker
+lane against marker     161 backlog records expected, and two markers for    lane_marker
+                        each lapped subscriber
+lane starvation         64 records a lane per window, at LANES = 2           lane_marker
+undelivered (window)    drain window of the backlog alone at one slot a      clear_race
+                        cycle
+======================  ===================================================  ============
+
 6 Four-state reset run
 ======================
 
@@ -478,7 +606,9 @@ idle pins, unused reads, order of words or scan mode is set aside and
 redrawn. Each draw needs 85% of its counted mutants caught, which is 26 of
 30 and 17 of 20. The check replaces the log by a mutated netlist that
 carries none of the RTL's assertions, so a mutant is caught only by a
-check of the bench.
+check of the bench. Both draws of this section were made at LANES = 2,
+before the one-lane change, and have not been repeated on the one-lane
+RTL. Their lane numbers count eight lanes.
 
 7.1 Current draw
 ----------------
@@ -617,31 +747,37 @@ Mutant  Change                                      Reason it cannot be seen at 
 8 Results
 =========
 
-The results at RTL revision 282856d are given in the following table.
-Times are wall-clock seconds of each run in the sign-off bench stage (one
-thread, with the RTL's assertions enabled), 15.9 s for the twelve runs
-against the limit of 40 s.
+The results on the one-lane RTL are given in the following table. Times
+are wall-clock seconds of each run in the sign-off bench stage (one
+thread, with the RTL's assertions enabled) of ``signoff run
+signoff/cfe_top.toml --only bench``. The twelve runs take 8.0 s against
+the limit of 40 s, and the command took 59 s with its build. An earlier
+run of the same command gave 8.6 s for the twelve runs.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.83
-bypass                     pass    0.43
-at_head                    pass    0.34
-both_lanes                 pass    0.60
-lap                        pass    6.65     73,485 cycles, past position
+workload                   pass    0.29
+bypass                     pass    0.20     worst probe 14 cycles
+at_head                    pass    0.19
+lane_marker                pass    0.42     116 cycles of lane against
+                                            marker
+lap                        pass    2.71     73,485 cycles, past position
                                             32,767
-clear_race                 pass    2.72     no superseded record output
-config                     pass    0.67
-credit                     pass    1.76
-reset                      pass    0.78
-random seed 1              pass    0.37
-random seed 2              pass    0.29
-random seed 3              pass    0.43
+clear_race                 pass    1.57     31,997 cycles, no superseded
+                                            record output
+config                     pass    0.43
+credit                     pass    1.14
+reset                      pass    0.40
+random seed 1              pass    0.19
+random seed 2              pass    0.26
+random seed 3              pass    0.17
 =========================  ======  =======  ================================
 
-Every run also passes on the project's simulator, with ``--seed 1``. No
-test of this plan fails on the design, so no miss is listed. The
+Every run also passes on the project's simulator with its seed set to 1,
+and on a copy of the RTL at LANES = 2 outside the repository. On that
+copy ``lane_marker`` also runs its two-lane part and takes 12,022 cycles.
+No test of this plan fails on the design, so no miss is listed. The
 following items are open.
 
 - The four-state run was not repeated for this plan. At revision 68f01a6
@@ -649,27 +785,49 @@ following items are open.
   concurrent assertions failed at edges 1 to 3 before the synchronized
   reset reached the partitions.
 - In ``clear_race`` no superseded record is output at all, because lane
-  reads of bank 3 wait behind the queued clears. The 64-cycle bound is
-  exercised only in ``bypass`` (12 cycles) and ``workload`` (12 cycles).
-  Whether the clear of burst update 162 was really delayed past the append
-  of update 163 is not visible at the ports.
-- The workload's lane rate estimate (273 slots per 1,000 cycles a lane) is
-  well below the 0.8 slot a cycle that the interface specification
-  describes for full-rate input. The estimate is a lower bound, and no
-  rate is a stated requirement, so the run does not fail on it.
+  reads of bank 3 wait behind the queued clears. Whether the clear of
+  burst update 162 was really delayed past the append of update 163 is not
+  visible at the ports. With one lane a reader ``bypass`` outputs no
+  superseded record either, against a worst of 12 cycles at 282856d. The
+  64-cycle bound is therefore exercised only in ``workload`` (11 cycles).
+- With one lane a reader, the workload's lane rate estimate of 314 slots
+  per 1,000 cycles a lane is well below the one slot a cycle that the
+  interface specification gives as a lane's maximum under full-rate input
+  (section 4.5). The estimate is a lower bound, and no rate is a stated
+  requirement, so the run does not fail on it.
 - With all 64 subscribers on one position, one bank serves every lane, so
   a position takes about 64 cycles. The ``at_head`` run is paced for it.
 - The RTL's assertions, the lane-path and bypass ones among them, are off
   during the power-on reset of every run. The mutant check's netlists carry
   none of them, so a mutant that only an assertion detects counts as a
   survivor (mutant 25 of section 7.1).
-- The uncontended latency and lone rate checks hold design figures (13
+- The uncontended latency and lone rate checks hold design figures (14
   cycles, one record a cycle) that the interface specification does not
   require. A change of the design's pipeline must update them.
+- The lane against marker check cannot see a lane record waiting at the
+  ports. It takes the lane to have one waiting in every cycle from its
+  first record to its last, from the lone rate of one record a cycle.
+  Each reader gives it 29 cycles of conflict with 15 markers, and a longer
+  conflict would need another lap of 2,048 updates.
+- The drain windows of ``clear_race`` rest on a backlog counted from the
+  model and a factor of two over one slot a cycle, not on a stated rate.
+  A design that scanned at under half a slot a cycle while draining would
+  fail them as undelivered.
 - The project's simulator and the one that the sign-off command runs give
-  different figures for the same run and seed (workload at commit
-  c0bc938: lane rate 287 and 273 slots per 1,000 cycles, minimum 199 and
-  174). The stimulus depends on the simulator's ``$urandom``, so a run in
-  the project's simulator does not repeat a sign-off run's figures. Which
-  simulator gave each figure of the tables above was not recorded, apart
-  from the CI figures, which are the sign-off command's.
+  different figures for the same run and seed. In the workload run at
+  commit c0bc938 the project's simulator gives a lane rate of 287 slots
+  per 1,000 cycles and a minimum of 199, against 273 and 174 from the
+  sign-off command. On the one-lane RTL the lane rates are 376 and 314 in
+  the same order, the minima 351 and 252, and the reader records 66 and
+  63. The bench
+  takes nothing from ``$urandom``, but it calls its own generator more
+  than once in one expression, for example in the arguments of
+  ``make_word`` in ``book``, and SystemVerilog leaves the order of those
+  calls to the simulator. The sign-off command's simulator evaluates a
+  call's arguments right to left and the project's left to right, as a
+  short test shows. The two therefore draw different stimulus, and a run
+  in the project's simulator does not repeat a sign-off run's figures.
+  Which simulator gave each figure of the tables above was not recorded,
+  apart from the CI figures, which are the sign-off command's, and the
+  one-lane figures, which are the sign-off command's unless they are
+  given as the project's simulator's.

@@ -124,8 +124,8 @@ module cfe_tb;
 
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF;
 
-  // Uncontended end to end in the design (design specification, section 7)
-  localparam int UNCONTENDED_CYCLES = 13;
+  // Uncontended end to end in the design (interface specification, section 7)
+  localparam int UNCONTENDED_CYCLES = 14;
 
   // ==========================================================================
   // Cycle step
@@ -471,10 +471,41 @@ module cfe_tb;
     return per_kcycle;
   endfunction
 
-  // Subscribers owe nothing, or the drain gives up and the check fires
-  task automatic drain_and_check(int limit_cycles);
+  // Slots left to scan on the busiest lane. A subscriber counts from its
+  // first owed position or one past its last record, whichever is later,
+  // and at most one lap, because a lapped subscriber resumes at the head.
+  function automatic int lane_backlog();
+    int slots[ENGINE_LANES];
+    int busiest = 0;
+    foreach (slots[l])
+      slots[l] = 0;
+    for (int s = 0; s < ENGINE_SUBS; s++) begin
+      int first;
+      int behind;
+      if (!model.subs[s].enabled || model.subs[s].limit_ceiling(cycle + LIMIT_WINDOW) == 0)
+        continue;
+      first = model.owed_start(model.subs[s]);
+      if (first <= model.subs[s].last_n)
+        first = model.subs[s].last_n + 1;
+      behind = model.log.count() - first;
+      if (behind > 0)
+        slots[model.subs[s].lane()] += behind < LAP_SPAN ? behind : LAP_SPAN;
+    end
+    foreach (slots[l])
+      if (slots[l] > busiest)
+        busiest = slots[l];
+    return busiest;
+  endfunction
+
+  // Subscribers owe nothing, or the drain gives up and the check fires.
+  // The window is stretched to twice the busiest lane's backlog plus 200
+  // cycles, because a lane scans at most one slot a cycle and bank waits
+  // and credit turns slow it further.
+  task automatic drain_and_check(int limit_cycles = 0);
     int waited = 0;
     drain_input();
+    if (limit_cycles < 2 * lane_backlog() + 200)
+      limit_cycles = 2 * lane_backlog() + 200;
     while (waited < limit_cycles) begin
       bit pending = 0;
       run(50);
@@ -584,7 +615,9 @@ module cfe_tb;
     int slow_group[2] = '{40, 41};
 
     // Uncontended latency on every lane, one subscriber enabled at a time.
-    // Gaps of 30 and 31 cycles alternate the parity of the transfer cycle.
+    // An even and an odd probe in each reader reach every lane at LANES = 1
+    // and at LANES = 2. Gaps of 30 and 31 cycles alternate the parity of the
+    // transfer cycle.
     foreach (probe[i]) begin
       map_row(probe[i], 3, '1);
       subscribe(probe[i], 255, 2);
@@ -681,9 +714,19 @@ module cfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Both lanes of a reader busy
+  // Conflicts at a reader's output
   // --------------------------------------------------------------------------
-  task automatic test_both_lanes();
+  // Two lanes of one reader meet only at LANES = 2, a lane and the marker
+  // source at any LANES (interface specification, section 6.1).
+  task automatic test_lane_marker();
+    if (LANES > 1)
+      two_lanes();
+    lane_marker();
+    lone_rate();
+  endtask
+
+  // Both lanes of readers 0 and 2 busy
+  task automatic two_lanes();
     int     group[8] = '{0, 1, 2, 3, 34, 35, 36, 37};
     int     window = 64;
     int     lane_count[ENGINE_LANES];
@@ -716,17 +759,21 @@ module cfe_tb;
     foreach (group[i])
       release_credit(group[i]);
 
-    // Starvation: each lane gets a share of every window in which both
-    // lanes of its reader have a backlog throughout, and the two
-    // subscribers of a lane split that share.
+    // Each lane gets a share of every window in which every lane of its
+    // reader has a backlog throughout, and the two subscribers of a lane
+    // split that share.
     busy_windows = 0;
     busy_records = 0;
     while (!group_done(group, 599)) begin
       int total = model.log.count();
       foreach (lane_count[l])
         lane_count[l] = 0;
-      foreach (busy[r])
-        busy[r] = lane_subs[r * LANES] > 0 && lane_subs[r * LANES + 1] > 0;
+      foreach (busy[r]) begin
+        busy[r] = 1;
+        for (int l = r * LANES; l < r * LANES + LANES; l++)
+          if (lane_subs[l] == 0)
+            busy[r] = 0;
+      end
       foreach (group[i])
         if (total - 1 - model.subs[group[i]].last_n < 2 * window)
           busy[group[i] / SUBS] = 0;
@@ -755,7 +802,8 @@ module cfe_tb;
                                   window, lane_count[model.subs[group[i]].lane()]));
         if (r == 0) begin
           busy_windows++;
-          busy_records += lane_count[0] + lane_count[1];
+          for (int l = 0; l < LANES; l++)
+            busy_records += lane_count[l];
         end
       end
     end
@@ -763,8 +811,155 @@ module cfe_tb;
       $display("FIGURE two_lane_records_per_kcycle %0d", busy_records * 1000 / (busy_windows * window));
     expect_true(busy_windows >= 4, 0, "lane starvation", "too few windows with both lanes busy");
     drain_and_check(3000);
-    lone_rate();
   endtask
+
+  // Lane record against marker, one reader at a time. A waiting lane
+  // record cannot be seen at the ports. It is taken to wait in every cycle
+  // from the lane's first record to its last, because a lone lane sends
+  // one record a cycle.
+  task automatic lane_marker();
+    localparam int BACKLOG      = 160;
+    localparam int MIN_CONFLICT = 20;
+    logic [MAP_ROW_W-1:0] bits;
+    int   conflict_total = 0;
+    int   lane_total = 0;
+
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (model.subs[s].enabled)
+        enable_sub(s, 0);
+
+    // Maps and held credit
+    bits    = '0;
+    bits[0] = 1'b1;
+    for (int r = 0; r < READERS; r++) begin
+      map_row(r * SUBS, 13, '1);
+      for (int m = 1; m < SUBS; m++) begin
+        map_row(r * SUBS + m, 15, bits);
+        subscribe(r * SUBS + m, 1, 1);
+        hold_credit(r * SUBS + m);
+      end
+    end
+    drain_input();
+    run(20);
+
+    // Lap subscribers 1 to 15, then backlog for subscriber 0
+    book(12'hf00);
+    for (int i = 0; i < LAP_SPAN + 16; i++)
+      book(12'h800 + i % 1021);
+    for (int r = 0; r < READERS; r++)
+      subscribe(r * SUBS, 0, 1);
+    for (int i = 0; i < BACKLOG; i++)
+      book(12'hd00 + i);
+    drain_input();
+    run(40);
+
+    for (int r = 0; r < READERS; r++) begin
+      int     backlog_sub = r * SUBS;
+      int     base = model.subs[backlog_sub].records;
+      int     kind[$];
+      longint returned[SUBS];
+      longint marker_at[SUBS];
+      longint start;
+      longint first = -1;
+      longint last = -1;
+      longint released = -1;
+      int     conflict = 0;
+      int     lane_wins = 0;
+      int     previous = 1;
+      bit     failed = 0;
+
+      foreach (returned[m]) begin
+        returned[m]  = -1;
+        marker_at[m] = -1;
+      end
+      limit_sub(backlog_sub, 255);
+      drain_input();
+      start = cycle + 1;
+
+      // Output kind per cycle (0 none, 1 backlog record, 2 marker)
+      while (cycle < start + 600 &&
+             (model.subs[backlog_sub].records < base + BACKLOG || !markers_out(marker_at))) begin
+        step();
+        if (rec_valid[r] !== 1'b1) begin
+          kind.push_back(0);
+        end else if (rec_sub[r] == 0 && rec_data[r][TYPE_LSB +: TYPE_W] == TYPE_BOOK) begin
+          kind.push_back(1);
+          if (first < 0)
+            first = cycle;
+          last = cycle;
+        end else if (rec_sub[r] != 0 && rec_data[r][TYPE_LSB +: TYPE_W] == TYPE_RESYNC) begin
+          kind.push_back(2);
+          if (marker_at[rec_sub[r]] < 0)
+            marker_at[rec_sub[r]] = cycle;
+        end else begin
+          kind.push_back(0);
+          model.fail(cycle, backlog_sub + int'(rec_sub[r]), -1, "bench",
+                     "output other than the backlog or a marker");
+        end
+        // Held returns one a cycle from the cycle after the first record
+        if (first >= 0 && released < 0) begin
+          released = cycle + 1;
+          for (int m = 1; m < SUBS; m++)
+            release_credit(backlog_sub + m, released);
+        end
+        for (int m = 1; m < SUBS; m++)
+          if (released >= 0 && returned[m] < 0 && model.subs[backlog_sub + m].last_return >= released)
+            returned[m] = model.subs[backlog_sub + m].last_return;
+      end
+
+      // Round-robin while both wait. A marker waits from 3 cycles after its
+      // return until it is output (interface specification, section 4.4).
+      for (longint k = first + 1; first >= 0 && k <= last; k++) begin
+        int now = kind[k - start];
+        bit marker_waits = 0;
+        for (int m = 1; m < SUBS; m++)
+          if (returned[m] >= 0 && returned[m] + 3 <= k && (marker_at[m] < 0 || marker_at[m] >= k))
+            marker_waits = 1;
+        if (marker_waits) begin
+          conflict++;
+          if (now == 1)
+            lane_wins++;
+          if (!failed && now == 0) begin
+            model.fail(k, backlog_sub, -1, "lane against marker",
+                       "no output with a lane record and a marker waiting");
+            failed = 1;
+          end else if (!failed && now == previous) begin
+            model.fail(k, backlog_sub, -1, "lane against marker",
+                       now == 1 ? "lane record after a lane record while a marker waited"
+                                : "marker after a marker while a lane record waited");
+            failed = 1;
+          end
+        end
+        if (now != 0)
+          previous = now;
+      end
+
+      // Conflict share and completeness
+      expect_true(conflict >= MIN_CONFLICT, backlog_sub, "lane against marker",
+                  $sformatf("%0d cycles with a lane record and a marker both waiting", conflict));
+      expect_true(lane_wins * 2 >= conflict - 1 && lane_wins * 2 <= conflict + 1, backlog_sub,
+                  "lane against marker",
+                  $sformatf("lane took %0d of %0d cycles with both waiting", lane_wins, conflict));
+      expect_true(model.subs[backlog_sub].records == base + BACKLOG, backlog_sub, "lane against marker",
+                  $sformatf("%0d of %0d backlog records", model.subs[backlog_sub].records - base, BACKLOG));
+      for (int m = 1; m < SUBS; m++)
+        expect_true(model.subs[backlog_sub + m].markers == 1, backlog_sub + m, "lane against marker",
+                    $sformatf("%0d markers after the lap", model.subs[backlog_sub + m].markers));
+      conflict_total += conflict;
+      lane_total     += lane_wins;
+    end
+    $display("FIGURE lane_marker_conflict_cycles %0d", conflict_total);
+    if (conflict_total > 0)
+      $display("FIGURE lane_marker_records_per_kcycle %0d", lane_total * 1000 / conflict_total);
+    drain_and_check(1000);
+  endtask
+
+  function automatic bit markers_out(longint marker_at[SUBS]);
+    for (int m = 1; m < SUBS; m++)
+      if (marker_at[m] < 0)
+        return 0;
+    return 1;
+  endfunction
 
   // One subscriber alone in its reader, with credit to spare, reads a
   // backlog at one record a cycle. Every subscriber takes a turn, one in
@@ -1325,7 +1520,7 @@ module cfe_tb;
     start_measure();
     run_until_count(LAP_SPAN + burst_length - 2);
     burst_rate = stop_measure("bank-3 burst");
-    drain_and_check(4000);
+    drain_and_check();
     $display("FIGURE fill_updates_per_kcycle %0d", fill_rate);
     $display("FIGURE burst_updates %0d", burst_length);
     $display("FIGURE burst_updates_per_kcycle %0d", burst_rate);
@@ -1380,7 +1575,7 @@ module cfe_tb;
     run(100);
     foreach (audit_group[i])
       limit_sub(audit_group[i], 8);
-    drain_and_check(6000);
+    drain_and_check();
     $display("FIGURE bank_burst_updates_per_kcycle %0d", burst_rate);
     foreach (audit_group[i])
       expect_true(model.subs[audit_group[i]].superseded == 0 && model.subs[audit_group[i]].records > 100,
@@ -1452,7 +1647,7 @@ module cfe_tb;
     run(100);
     foreach (inspect_group[i])
       limit_sub(inspect_group[i], 8);
-    drain_and_check(4000);
+    drain_and_check();
     foreach (inspect_group[i])
       expect_true(model.subs[inspect_group[i]].superseded == 0 &&
                   model.subs[inspect_group[i]].records == $size(inspect_rows) * FILL / BANKS,
@@ -1497,7 +1692,7 @@ module cfe_tb;
     run(100);
     foreach (detect_group[i])
       limit_sub(detect_group[i], 8);
-    drain_and_check(3000);
+    drain_and_check();
     foreach (detect_group[i])
       expect_true(model.subs[detect_group[i]].superseded == 0 && model.subs[detect_group[i]].records > 200,
                   detect_group[i], "bank burst", $sformatf("%0d records, %0d of them superseded",
@@ -2001,9 +2196,10 @@ module cfe_tb;
     rng   = new(seed);
     model = new();
     case (test_name)
-      "lap":        max_cycles = 80000;
-      "clear_race": max_cycles = 40000;
-      default:      max_cycles = 12000;
+      "lap":         max_cycles = 80000;
+      "clear_race":  max_cycles = 60000;
+      "lane_marker": max_cycles = 16000;
+      default:       max_cycles = 12000;
     endcase
 
     // Power-on reset, rst_n low from time zero, so it is first sampled low
@@ -2022,16 +2218,16 @@ module cfe_tb;
     expect_true(last_transfer == ready_cycle, -1, "reset", "first book update not taken with in_ready");
 
     case (test_name)
-      "workload":   test_workload();
-      "bypass":     test_bypass();
-      "at_head":    test_at_head();
-      "both_lanes": test_both_lanes();
-      "lap":        test_lap();
-      "clear_race": test_clear_race();
-      "config":     test_config();
-      "credit":     test_credit();
-      "reset":      test_reset();
-      "random":     test_random();
+      "workload":    test_workload();
+      "bypass":      test_bypass();
+      "at_head":     test_at_head();
+      "lane_marker": test_lane_marker();
+      "lap":         test_lap();
+      "clear_race":  test_clear_race();
+      "config":      test_config();
+      "credit":      test_credit();
+      "reset":       test_reset();
+      "random":      test_random();
       default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", test_name));
     endcase
 
