@@ -14,8 +14,8 @@ input_budget  0.70 [get_ports {cfg_valid cfg_kind[*] cfg_sub[*] cfg_row[*] cfg_b
 output_budget 0.60 [get_ports ready]
 
 # Lane requests to the log
-output_budget 0.65 [get_ports {req_valid[*] req_pos[*]}]
-input_budget  0.60 [get_ports {req_hold[*]}]
+output_budget 0.72 [get_ports {req_valid[*] req_pos[*]}]
+input_budget  0.67 [get_ports {req_hold[*]}]
 
 # Lane returns from the log
 # The returns take their hold margin here, 13 ps after the mean arrival

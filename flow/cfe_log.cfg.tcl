@@ -46,12 +46,13 @@ set scan_chains    12
 set chain_limit    1000
 
 # Global route
-# The log takes no setup repair after placement. At its global route the
-# setup repair added 11,900 buffers against -700 ps and left 56,992 gcell
-# edges short of tracks instead of 21, and the detailed route then stood at
-# 111,000 violations after five passes.
+# With two lanes a reader the setup repair at global route added 11,900
+# buffers against -700 ps and left 56,992 gcell edges short of tracks
+# instead of 21. With one lane and the return register the route has
+# tracks to spare, and the repair there took the worst slack from -218.1
+# to -180.9 ps with no edge short (runs 57 and 58).
 set route_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.05}
-set route_repair   {hold}
+set route_repair   {setup hold}
 
 # Detailed route
 # The log's M6 carries the returns across every macro column and is the
@@ -60,3 +61,16 @@ set route_repair   {hold}
 # it is stopped after 40 minutes, with what is left listed as open.
 set route_time_limit 2400
 set lane_fences 0
+
+# Far groups' return registers and the request queues in the centre's
+# free band, in boxes this wide (Floorplan, section 3)
+set return_fences 1
+set return_fence_width 36.0
+
+# Routed ECO
+# Exact extraction in the rounds, and threshold swaps on the worst paths
+# after them, which left the log 10 to 37 ps short on returns, request
+# holds and the head from run to run (runs 67 and 69).
+set eco_exact        1
+set eco_setup_margin 2
+set eco_vt_swap      3

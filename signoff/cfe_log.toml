@@ -23,7 +23,7 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "upd_*"
-input_pct  = [5, 55]
+input_pct  = [5, 45]
 output_pct = [0, 55]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
@@ -36,8 +36,8 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "req_*"
-input_pct  = [5, 40]
-output_pct = [0, 45]
+input_pct  = [5, 30]
+output_pct = [0, 38]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 

@@ -41,13 +41,13 @@ load_ff    = 5
 
 [[timing.port]]
 name       = "req_hold"
-input_pct  = [5, 60]
+input_pct  = [5, 67]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
 [[timing.port]]
 name       = "req_*"
-output_pct = [0, 65]
+output_pct = [0, 72]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 

@@ -7,6 +7,16 @@ open_stage 10_detail_route.odb 1
 set_dont_use $layout_dont_use
 set_routing_layers -signal $routing_layers
 
+# Port budgets from the extracted tree
+# The budgets count from the registers' mean clock arrival, which the
+# placement estimate of the stage's opening puts tens of ps off the
+# extracted one: the log's ECO read -0.9 ps where the final extraction
+# read -25.3 ps (run 70). The constraints are read again on extraction.
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+write_spef $run_dir/eco_start.spef
+read_spef $run_dir/eco_start.spef
+read_constraints
+
 # Repair on extracted wires
 # Fillers make way for resized and new cells, and come back after the
 # route. The router's repair takes rounds of sizing, buffering and clock
@@ -54,6 +64,7 @@ proc trim_hold_buffers {target floor} {
   extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
   write_spef $run_dir/eco_trim.spef
   read_spef $run_dir/eco_trim.spef
+  read_constraints
   set names {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $target \
                       -group_path_count 1000 -endpoint_path_count 1] {
@@ -108,6 +119,9 @@ if {[info exists eco_hold] && $eco_hold} {
 # worst path to an end still short of the rounds' target its SLVT twin,
 # which has the same footprint and pins, so no wire changes. Passes repeat
 # on fresh extraction while the worst slack gains, up to eco_vt_swap.
+# A swapped cell that also lies on a path short of the hold margin goes
+# back to its own threshold: unchecked, the swaps took the reader's input
+# buffers and their hold buffers to SLVT and its hold from +3.2 to -4.4 ps.
 proc path_cells {pin} {
   # The logic cells on the worst setup path to an end, as instance names
   set cells {}
@@ -121,13 +135,27 @@ proc path_cells {pin} {
   return [lsort -unique $cells]
 }
 
+proc hold_cells {floor} {
+  # The logic cells on paths to ends with hold slack under floor
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $floor \
+                      -group_path_count 500 -endpoint_path_count 1] {
+    with_output_to_variable text [list report_checks -path_delay min -to [$path_end pin] -format full]
+    foreach line [split $text "\n"] {
+      if {[regexp {\s(\S+)/\S+ \((\S+_ASAP7_75t_SL)\)$} $line -> inst cell]} { lappend cells $inst }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 proc vt_swap_passes {target passes} {
-  global run_dir rcx_rules
+  global run_dir rcx_rules hold_margin
   set best -1e30
   for {set pass 1} {$pass <= $passes} {incr pass} {
     extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
     write_spef $run_dir/eco_swap.spef
     read_spef $run_dir/eco_swap.spef
+    read_constraints
     set worst [sta::worst_slack_cmd max]
     puts "vt swap: pass $pass, worst setup [format %.2f [sta::time_sta_ui $worst]] ps"
     if {[sta::time_sta_ui $worst] >= $target || $worst <= $best} break
@@ -142,11 +170,20 @@ proc vt_swap_passes {target passes} {
         regsub {_(R|L)$} [$master getName] {_SL} twin
         set twin_master [[ord::get_db] findMaster $twin]
         if {$twin_master eq "NULL"} continue
+        set own([$inst getName]) $master
         $inst swapMaster $twin_master
         incr swapped
       }
     }
-    puts "vt swap: pass $pass, $swapped cells to SLVT"
+    set restored 0
+    foreach name [hold_cells $hold_margin] {
+      if {![info exists own($name)]} continue
+      [[block] findInst $name] swapMaster $own($name)
+      unset own($name)
+      incr restored
+      incr swapped -1
+    }
+    puts "vt swap: pass $pass, $swapped cells to SLVT, $restored back for hold"
     if {!$swapped} break
   }
 }

@@ -246,7 +246,93 @@ proc lane_band {lane} {
   list $edge $low $high
 }
 
+# Free band of the centre, between its south and north macro rows
+proc centre_band {} {
+  global macro_halo
+  lassign $::group_span(H) left right
+  set middle [expr {[microns [[[block] getDieArea] yMax]] / 2}]
+  set low 0
+  set high 1e30
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] <= $left || [microns [$box xMin]] >= $right} continue
+    if {[microns [$box yMax]] < $middle} { set low [expr {max($low, [microns [$box yMax]])}] }
+    if {[microns [$box yMin]] > $middle} { set high [expr {min($high, [microns [$box yMin]])}] }
+  }
+  lassign $macro_halo halo_x halo_y
+  list [expr {$low + $halo_y}] [expr {$high - $halo_y}]
+}
+
+proc fence_box {name x1 y1 x2 y2 insts} {
+  if {![llength $insts]} return
+  set region [odb::dbRegion_create [block] $name]
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+  puts "fence $name: [llength $insts] cells in [format {%.1f %.1f %.1f %.1f} $x1 $y1 $x2 $y2]"
+}
+
+# Return registers and request queues in the centre. A lane's return from
+# a record group on the far side of the log crosses it in two cycles, so
+# that group's return registers stand about halfway, in the centre's free
+# band: the west lanes' at its west end and the east lanes' at its east
+# end, each in the half of the band on its pins' side. The header's return
+# registers and flags join them, since left beside the header they stood
+# 300 um from the pins, beyond what the output budget covers. The near
+# groups' return registers are left to the placer. The request
+# queues stand in the middle of the band, next to the header's arbiter,
+# whose grant selects their entries and which every group's arbiter copy
+# reads: at the lane's pins they left the grant to cross half the log
+# after the arbiter (run 59, 224 queue ends at -67.5 ps).
+proc fence_returns_cfe_log {} {
+  if {!$::return_fences} return
+  lassign $::group_span(H) left right
+  lassign [centre_band] low high
+  set middle [expr {($low + $high) / 2}]
+  set width $::return_fence_width
+  set lanes [expr {[llength [bits ret_valid*]] / 4}]
+  foreach inst [[block] getInsts] {
+    set name [plain_name $inst]
+    if {[regexp {^g_slice\[(\d)\]\.u_slice\.g_lane\[(\d+)\]\.return_q} $name -> group lane]} {
+      set west_lane [expr {$lane / $lanes < 2}]
+      if {$west_lane == ($group >= 2)} { lappend returns($lane) $inst }
+    } elseif {[regexp {^u_header\.(g_lane\[(\d+)\]\.return_q|lane_(valid|lapped)\[(\d+)\])} $name -> - lane - flag_lane]} {
+      if {$lane eq ""} { set lane $flag_lane }
+      lappend returns($lane) $inst
+    } elseif {[regexp {^g_queue\[(\d+)\]\.u_queue\.} $name -> lane] &&
+               [string match DFF* [[$inst getMaster] getName]]} {
+      lappend queues($lane) $inst
+    }
+  }
+  foreach lane [lsort -integer [array names returns]] {
+    set reader [expr {$lane / $lanes}]
+    set upper  [expr {$reader % 2 == 0}]
+    set y1 [expr {$upper ? $middle + 0.5 : $low}]
+    set y2 [expr {$upper ? $high : $middle - 0.5}]
+    if {$reader < 2} {
+      set x1 [expr {$left + 2.0}]
+      set x2 [expr {$left + 2.0 + $width}]
+    } else {
+      set x1 [expr {$right - 2.0 - $width}]
+      set x2 [expr {$right - 2.0}]
+    }
+    fence_box return_lane$lane $x1 $y1 $x2 $y2 $returns($lane)
+  }
+  set centre [expr {($left + $right) / 2}]
+  foreach lane [lsort -integer [array names queues]] {
+    set reader [expr {$lane / $lanes}]
+    set upper  [expr {$reader % 2 == 0}]
+    set y1 [expr {$upper ? $middle + 0.5 : $low}]
+    set y2 [expr {$upper ? $high : $middle - 0.5}]
+    set x1 [expr {$reader < 2 ? $centre - $width : $centre + 0.5}]
+    set x2 [expr {$reader < 2 ? $centre - 0.5 : $centre + $width}]
+    fence_box queue_lane$lane $x1 $y1 $x2 $y2 $queues($lane)
+  }
+}
+
 proc fence_registers_cfe_log {} {
+  fence_returns_cfe_log
   if {!$::lane_fences} return
   foreach prefix {g_slice[0] g_slice[1] g_slice[2] g_slice[3] u_header} {
     set registers {}
@@ -260,14 +346,16 @@ proc fence_registers_cfe_log {} {
   }
 }
 
-# Reader: the four map macros along the west edge, two facing pairs, so
+# Reader: the map macros along the west edge, two to a facing pair, so
 # that the east edge faces the log
 proc place_macros_cfe_reader {} {
   global core_margin back_gap
   set maps [insts_of fakeram_256x128]
   set x $core_margin
   set x [place_pair [lrange $maps 0 1] $x]
-  set x [place_pair [lrange $maps 2 3] [expr {$x + $back_gap}]]
+  if {[llength $maps] > 2} {
+    set x [place_pair [lrange $maps 2 3] [expr {$x + $back_gap}]]
+  }
 }
 
 # Top: the log at the centre at full height below the north band, two

@@ -32,10 +32,16 @@ proc lane_pins {lane} {
   return $names
 }
 
+# Lanes a reader, from the width of the return-valid bus
+proc lanes_per_reader {} {
+  expr {[llength [bits ret_valid*]] / ([string match cfe_reader $::level] ? 1 : 4)}
+}
+
 # Log: update input on the north edge, record level k above group k, the
 # header fields, head and control above the centre; lanes of the west
 # readers on the west edge and of the east readers on the east edge, each
-# reader's pair of lanes in the half of the edge that faces it
+# reader's lanes in the half of the edge that faces it (reader 0 north-west,
+# 1 south-west, 2 north-east, 3 south-east), its first lane highest
 proc place_pins_cfe_log {} {
   global die_height
   foreach level {0 1 2 3} {
@@ -46,21 +52,32 @@ proc place_pins_cfe_log {} {
   pins_on [concat upd_valid upd_ready [bits upd_key*] [bits upd_seq*] [bits head*] \
     clk rst_n scan_en [bits scan_in*] [bits scan_out*]] top:$left-$right
 
-  set quarter [expr {$die_height / 4.0}]
-  foreach {lane edge slot} {0 left 3 1 left 2 2 left 1 3 left 0 4 right 3 5 right 2 6 right 1 7 right 0} {
-    set low  [expr {$slot * $quarter}]
-    set high [expr {($slot + 1) * $quarter}]
-    pins_on [lane_pins $lane] $edge:$low-$high
+  set lanes [lanes_per_reader]
+  set slot_height [expr {$die_height / (2.0 * $lanes)}]
+  foreach reader {0 1 2 3} {
+    set edge [expr {$reader < 2 ? "left" : "right"}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set slot [expr {2 * $lanes - 1 - ($reader % 2) * $lanes - $lane}]
+      set low  [expr {$slot * $slot_height}]
+      set high [expr {($slot + 1) * $slot_height}]
+      pins_on [lane_pins [expr {$reader * $lanes + $lane}]] $edge:$low-$high
+    }
   }
 }
 
 # Reader: lanes, requests, head and configuration on the east edge, which
-# faces the log; records and credits on the south edge
+# faces the log; records and credits on the south edge. Two lanes take a
+# half of the edge each, the first the upper; one lane takes the middle
+# half, which faces its pins on the log's edge.
 proc place_pins_cfe_reader {} {
   global die_height
   set half [expr {$die_height / 2.0}]
-  pins_on [lane_pins 0] right:$half-$die_height
-  pins_on [lane_pins 1] right:0-$half
+  if {[lanes_per_reader] == 1} {
+    pins_on [lane_pins 0] right:[expr {$die_height / 4.0}]-[expr {3.0 * $die_height / 4.0}]
+  } else {
+    pins_on [lane_pins 0] right:$half-$die_height
+    pins_on [lane_pins 1] right:0-$half
+  }
   pins_on [concat [bits head*] [bits cfg_*] ready clk rst_n scan_en [bits scan_in*] [bits scan_out*]] right:*
   pins_on [concat rec_valid [bits rec_sub*] [bits rec_data*] cred_valid [bits cred_sub*]] bottom:*
 }
