@@ -163,11 +163,23 @@ for level in $levels; do
     pending "${level}_route" || fail "$level: stops at $reached, not in signoff/pending"
   fi
 
-  # Floorplan and scan targets
-  scripts/check_floorplan.py "$level" "$dir/place.def" "$dir/scan_chains.txt" "flow/$level.cfg.tcl" \
+  # Floorplan and scan targets. A utilization outside its range passes
+  # only while signoff/pending lists it; any other fault fails.
+  found=$(scripts/check_floorplan.py "$level" "$dir/place.def" "$dir/scan_chains.txt" "flow/$level.cfg.tcl" \
     "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lefs"/fakeram*.lef \
-    $(ls $build/cfe_log/cfe_log.lef $build/cfe_reader/cfe_reader.lef 2>/dev/null) \
-    || fail "$level: floorplan or scan target missed"
+    $(ls $build/cfe_log/cfe_log.lef $build/cfe_reader/cfe_reader.lef 2>/dev/null))
+  status=$?
+  echo "$found" | tail -1
+  if [ $status -ne 0 ]; then
+    faults=$(grep -E "^$level: " <<< "$found" | grep -vE "^$level: [0-9]+ faults," || true)
+    if pending "${level}_utilization"; then
+      faults=$(grep -vE "^$level: utilization [0-9.]+% outside" <<< "$faults" || true)
+    fi
+    if [ $status -ne 1 ] || [ -n "$faults" ]; then
+      fail "$level: floorplan or scan target missed"
+      echo "$found" | head -20
+    fi
+  fi
 
 done
 stamp "checks end"
