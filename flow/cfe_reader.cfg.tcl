@@ -50,3 +50,6 @@ set eco_exact        1
 set eco_setup_margin 8
 set eco_trim_hold    16
 set eco_vt_swap      3
+
+# The scan enable tree is repaired again on the routed wires
+set eco_case_ports   1

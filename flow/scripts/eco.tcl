@@ -191,6 +191,23 @@ if {[info exists eco_vt_swap]} {
   with_repair_scope [list vt_swap_passes [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_vt_swap]
 }
 
+# Scan enable tree
+# A level with eco_case_ports set has its scan enable tree repaired again
+# on the routed wires with the port's case analysis taken off. Held at a
+# constant, the tree's nets carry no slew in the timer, so no repair sees
+# them, and sign-off read a scan enable inverter of the reader's driving
+# ten loads at 339.7 ps against 320 ps (run 73). The repair keeps 10% of
+# the limit in hand for sign-off's own extraction.
+if {[info exists eco_case_ports] && $eco_case_ports} {
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+  read_constraints
+}
+
 # Fillers and checks
 filler_placement $filler_cells
 global_connect
