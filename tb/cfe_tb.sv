@@ -124,6 +124,13 @@ module cfe_tb;
 
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF;
 
+  // Stale keys of the lap run, clear of the late-enable session at 1,000
+  localparam int STALE_FIRST     = 300;
+  localparam int STALE_LAST      = 2300;
+  localparam int STALE_GAP_FIRST = 996;
+  localparam int STALE_GAP_LAST  = 1304;
+  localparam int ALIAS_BURST     = 312;
+
   // Uncontended end to end in the design (interface specification, section 7)
   localparam int UNCONTENDED_CYCLES = 14;
 
@@ -1402,13 +1409,81 @@ module cfe_tb;
                                                     model.subs[detect[i]].records - base[detect[i]],
                                                     model.subs[detect[i]].superseded));
     drain_and_check(3000);
+    alias_burst();
+  endtask
+
+  // Oldest key whose latest entry lies in the bank, by 15-bit distance, so
+  // that a key last written a full turn of positions back counts as recent
+  function automatic int alias_key(int bank, int nearest, int farthest);
+    int chosen = -1;
+    int chosen_distance = -1;
+    foreach (planned_latest[k]) begin
+      int distance = (planned_count - planned_latest[k]) % POS_SPAN;
+      if (planned_latest[k] >= 0 && planned_latest[k] % BANKS == bank && distance >= nearest &&
+          distance <= farthest && distance > chosen_distance) begin
+        chosen = k;
+        chosen_distance = distance;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bank-4 burst on aliased keys
+  // --------------------------------------------------------------------------
+  task automatic alias_burst();
+    int detect_group[4] = '{13, 29, 45, 61};
+    int burst_length = 0;
+    int key;
+
+    plan_from_log();
+    foreach (detect_group[i])
+      map_row(detect_group[i], 4, '1);
+    drain_input();
+    run(20);
+
+    for (int i = 0; i < LAP_SPAN; i++) begin
+      if (i == 600)
+        foreach (detect_group[j])
+          subscribe(detect_group[j], 0, 1);
+      if (planned_count % BANKS == 4)
+        book(12'h400 + (planned_count / BANKS) % 256);
+      else
+        book(12'h800 + planned_count % 1021);
+    end
+    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0 && burst_length < ALIAS_BURST;
+         key = alias_key(4, 2, LAP_SPAN - 8)) begin
+      book(key);
+      burst_length++;
+    end
+    run_until_count(planned_count - burst_length);
+    start_measure();
+    run_until_count(planned_count - 2);
+    $display("FIGURE alias_burst_updates %0d", burst_length);
+    void'(stop_measure("aliased bank-4 burst"));
+    drain_input();
+    run(100);
+    foreach (detect_group[i])
+      limit_sub(detect_group[i], 8);
+    drain_and_check();
+    foreach (detect_group[i])
+      expect_true(model.subs[detect_group[i]].superseded == 0 && model.subs[detect_group[i]].records > 100,
+                  detect_group[i], "aliased burst", $sformatf("%0d records, %0d of them superseded",
+                                                              model.subs[detect_group[i]].records,
+                                                              model.subs[detect_group[i]].superseded));
   endtask
 
   // Filler keys repeat every 1,021 updates, so each filler update clears an
-  // entry 1,021 positions back, on another bank
+  // entry 1,021 positions back, on another bank. Bank-4 positions of the
+  // stale range take keys 0xC00 up instead, which nothing writes again
+  // until the aliased burst a full turn of positions later.
   function automatic void fill_to(int count);
     while (planned_count < count)
-      book(12'h800 + planned_count % 1021);
+      if (planned_count % BANKS == 4 && planned_count >= STALE_FIRST && planned_count < STALE_LAST &&
+          (planned_count < STALE_GAP_FIRST || planned_count >= STALE_GAP_LAST))
+        book(12'hc00 + (planned_count - STALE_FIRST) / BANKS);
+      else
+        book(12'h800 + planned_count % 1021);
   endfunction
 
   // A subscriber enabled after at_count updates, for a session of 300,
@@ -1661,15 +1736,21 @@ module cfe_tb;
 
   // The worst burst again, on bank 4 and with no other key in it, so the
   // clear queue reaches its deepest. The fill puts each bank's keys in map
-  // row = bank, and the detectors select row 4 from fill position 600.
+  // row = bank, and the detectors select rows 4 and 6 from fill position
+  // 600. Once the bank-4 clears have left the queue, a burst on the fill's
+  // remaining bank-6 keys builds a bank-6 chain over the low entries, as
+  // deep as the bank-4 one.
   task automatic deep_queue();
     int detect_group[4] = '{10, 27, 44, 61};
     int burst_length = 0;
+    int second_length = 0;
     int key;
 
     plan_from_log();
-    foreach (detect_group[i])
+    foreach (detect_group[i]) begin
       map_row(detect_group[i], 4, '1);
+      map_row(detect_group[i], 6, '1);
+    end
     drain_input();
     run(20);
 
@@ -1688,6 +1769,19 @@ module cfe_tb;
     run_until_count(planned_count - 2);
     $display("FIGURE deep_burst_updates %0d", burst_length);
     $display("FIGURE deep_burst_updates_per_kcycle %0d", stop_measure("bank-4 burst"));
+    drain_input();
+    run(100);
+
+    // Bank-6 burst
+    for (key = bank_key(6, 2, LAP_SPAN - 8); key >= 0; key = bank_key(6, 2, LAP_SPAN - 8)) begin
+      book(key);
+      second_length++;
+    end
+    run_until_count(planned_count - second_length);
+    start_measure();
+    run_until_count(planned_count - 2);
+    $display("FIGURE deep_bank6_burst_updates %0d", second_length);
+    void'(stop_measure("bank-6 burst"));
     drain_input();
     run(100);
     foreach (detect_group[i])
@@ -2196,7 +2290,7 @@ module cfe_tb;
     rng   = new(seed);
     model = new();
     case (test_name)
-      "lap":         max_cycles = 80000;
+      "lap":         max_cycles = 90000;
       "clear_race":  max_cycles = 60000;
       "lane_marker": max_cycles = 16000;
       default:       max_cycles = 12000;
