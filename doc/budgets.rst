@@ -32,8 +32,8 @@ on both sides, the top's clock tree stage found 1,777 return bits short
 of hold (run 27), and their buffers could stand only in the channels;
 that run read the partitions' timing views without their wires. On
 views with them, every return bit kept at least 7.3 ps of hold at the
-top's clock tree stage with no hold buffer at all (run 37,
-``runs/top_routing.rst``, section 6). The
+top's clock tree stage with no hold buffer at all (run 37, *Top, first
+routing*, section 6). The
 top's own ports keep a hold budget of 0, which the
 specification fixes, and so do the reader's record outputs and credit
 inputs, which meet those ports, and all scan ports, whose chain ends may
@@ -87,11 +87,11 @@ partitions' constraints.
 ==========================  ==================  ===========  ===========  ====  ================================
 Interface                   Direction           Driver       Receiver     Wire  Partition delays
 ==========================  ==================  ===========  ===========  ====  ================================
-``upd_*``                   top to log          50%          45%          5%    log input 55%
+``upd_*``                   top to log          40%          55%          5%    log input 45%
 ``upd_ready``               log to top          45%          50%          5%    log output 55%
 ``head``                    log to reader       35%          30%          35%   log output 65%, reader input 70%
-``req_valid``, ``req_pos``  reader to log       35%          60%          5%    reader output 65%, log input 40%
-``req_hold``                log to reader       55%          40%          5%    log output 45%, reader input 60%
+``req_valid``, ``req_pos``  reader to log       28%          70%          2%    reader output 72%, log input 30%
+``req_hold``                log to reader       62%          33%          5%    log output 38%, reader input 67%
 ``ret_*``                   log to reader       70%          25%          5%    log output 30%, reader input 75%
 ``cfg_*``                   top to reader       65%          30%          5%    reader input 70%
 ``ready``                   reader to top       40%          55%          5%    reader output 60%
@@ -101,22 +101,43 @@ Interface                   Direction           Driver       Receiver     Wire  
 ``scan_in``, ``scan_out``   top to both, shift  50%          50%          none  input 50%, output 50%
 ==========================  ==================  ===========  ===========  ====  ================================
 
-The returns take the largest share in the log, because a return leaves
-its slice group's output register and crosses up to the whole width of
-the log on M6 before it reaches the edge that faces its reader. The reader
-registers a return directly behind its pin. The head leaves a register at
-the log's centre on the north edge and runs in the top's north band to
-both ends of the strip, and the reader registers it behind its pin, so
-35% of the period is left to that wire. With a quarter, the top's first
-clock tree missed the south-west reader's head by 64 ps.
-The records of the north readers cross the south readers on M7 before
-they reach the south pins, which costs the 25% between the reader's share
-and the outside's. The reader's share is only its output register's
-clock-to-output and the wire to its pin; with 40% for the reader and 15%
-for the top, the top's first clock tree missed the north-west reader's
-records by 75 ps. The configuration decoder of the top sits in the north
-band, so the top's share of ``cfg_*`` holds its wire to the far readers
-and the reader registers the bus behind its pins.
+The returns take 70% of the period in the log. A return leaves its
+group's return register, which for the far groups and group H stands in
+the centre's free band at the end that faces the lane's pins, and crosses
+up to about half the log on M6 before it reaches the edge that faces its
+reader. The reader registers a return directly behind its pin.
+
+The lane requests also take 70% in the log. Their queues stand in the
+centre next to group H's arbiter, whose grant selects their entries and
+whose copies in every group read their fronts, so the request wire from
+the pins crosses half the log inside the log (*Floorplan*, section 3).
+With the queues at the lane pins and 40% for the log, the grant had to
+cross half the log after the arbiter, and 224 queue ends missed setup,
+down to -67.5 ps (run 59), while the top on the log's view of that run
+missed by 143.8 ps on the same inputs (run 61). The reader keeps 28% for
+its request register's clock-to-output and the wire to its pin, and the
+synthesis of the one-lane reader misses that budget by 64 ps by its
+estimate of the layout (*Spoonsful-CFE reader partition*, section 17). The
+two shares add to 98%, which leaves the top's wire between the facing pins
+2% against the 5% of section 1. This is an open deviation from that rule.
+
+The queue's hold register stands in the centre too, so ``req_hold``
+crosses the same half of the log before its pin. The log takes 62% of its
+period, which leaves the reader 33% for the wire from its pin to the
+request register's load enable.
+
+The head leaves a register at the log's centre on the north edge and runs
+in the top's north band to both ends of the strip, and the reader
+registers it behind its pin, so 35% of the period is left to that wire.
+With a quarter, the top's first clock tree missed the south-west reader's
+head by 64 ps. The records of the north readers cross the south readers on
+M7 before they reach the south pins, which costs the 25% between the
+reader's share and the outside's. The reader's share is only its output
+register's clock-to-output and the wire to its pin; with 40% for the
+reader and 15% for the top, the top's first clock tree missed the
+north-west reader's records by 75 ps. The configuration decoder of the top
+sits in the north band, so the top's share of ``cfg_*`` holds its wire to
+the far readers and the reader registers the bus behind its pins.
 
 4. Clock-raise revision
 =======================

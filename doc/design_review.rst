@@ -27,7 +27,7 @@ R2    A clear delayed behind a newer append of    high      The header stores th
 R3    A lane that loses bank arbitration has      high      Three-entry request queue per lane, a         bench run ``at_head``
       nowhere to keep its request.                          registered hold, only the oldest entry
                                                             competing, returns in order.
-R4    Two lanes of one reader want the output     high      A result buffer per lane as deep as its       bench run ``both_lanes``
+R4    Two lanes of one reader want the output     high      A result buffer per lane as deep as its       bench run ``lane_marker``
       in one cycle, and the loser replays.                  request window. A result that loses waits.
 R5    Results in flight after a lap are sent      high      Each restart marks the subscriber's requests  bench run ``lap``; message
       after the resync marker.                              in flight and buffered results stale, and     model
@@ -218,8 +218,8 @@ One lane a reader together with the return register was proposed after
 runs 56 to 59 (*Log, routing at 694 ps*, section 8) and was reviewed
 against the requirements, the plan and run 59's routed database, which
 was timed again at 666 ps for it. The following table gives each fault
-that the review could show. The proposal is not adopted, and the fixes
-below are those that adoption would need.
+that the review could show, with the fix that adoption would need. The
+proposal was then adopted, and section 8 gives what became of each fault.
 
 ====  ==============================================  ========================================  ===========================
 No.   Failing case                                    Fix or reason                             Covered by
@@ -245,7 +245,7 @@ L4    9 port registers (u_control.ret_valid and       Register the return flags 
       55.9 ps late against 34.7 ps (medium).          balance that leaf.
 L5    The bypass run measures 14 cycles against the   14 cycles in the specification, the       bench run bypass
       bench's figure of 13 (medium).                  interface and the bench (P3).
-L6    The both_lanes run fails with one lane, so R4   The run is restated for one lane, with a  bench run both_lanes
+L6    The both_lanes run fails with one lane, so R4   The run is restated for one lane, with a  bench run lane_marker
       loses its test, and the conflict between a      lane against marker check, and kept as a
       lane head and the marker source is left         listed miss until then.
       without one (medium).
@@ -286,3 +286,93 @@ it, or the lane pins against the channels. With one lane a reader, the
 workload run's readers scan 376 slots and send 66 records per 1,000
 cycles each, against 574 and 96 with two lanes, with the same 64 resync
 markers, and nine of the twelve bench runs pass.
+
+8 Adoption of one lane a reader
+===============================
+
+One lane a reader with the return register was adopted in the RTL, the
+flow, the testbench and the specification together, and carried through
+runs 63 to 74 (*Runs*, table of runs, and *Log, routing at 694 ps*,
+section 9). The following table gives the outcome for each fault of
+section 7.
+
+====  ==============================================  ===========================
+No.   Outcome                                         Covered by
+====  ==============================================  ===========================
+L1    The far groups' and the header's return         runs 65 and 72
+      registers of each lane stand in a box at the
+      end of the centre's free band that faces the
+      lane's pins, and the request queues in its
+      middle. The routed log meets setup (+2.4 ps)
+      with no router violation.
+L2    Open. The base revision is not yet timed at     flat timing check at 666 ps
+      666 ps on this design.
+L3    No setup-failing end is left in the routed      run 72
+      log, so no hold buffer stands on one. The
+      hold buffers on macro inputs were not
+      counted.
+L4    The return flags get their last register in     sign-off clocks item of the
+      the header group (``lane_valid`` and            log
+      ``lane_lapped``), fenced with the header's
+      return registers.
+L5    The testbench's design figure is 14 cycles,     bench run ``bypass``
+      as the specification gives.
+L6    The run is restated for one lane as             bench run ``lane_marker``
+      ``lane_marker``, with a check of the lane
+      against the marker source. Its two-lane part
+      runs only with two lanes.
+L7    The drain windows are derived from the          bench run ``clear_race``
+      busiest lane's backlog at one slot a cycle
+      with a stated margin.
+L8    Open. The reader keeps its outline, which the   utilization check;
+      top's 5:1 strip and its 12 um channels fix,     signoff/pending
+      and starts at about 34% against 62%.
+L9    The counts and the reason are recorded with     specification, section 1
+      the choice of LANES.
+L10   The figures quoted are those of the runs        runs 63 to 74
+      named.
+L11   The lane and return registers have no reset     four-state reset run
+      term, and ``ret_*`` data is defined only
+      with ``ret_valid``, as the interface states.
+L12   The lane pins and fences follow from the        run 72
+      width of ``ret_valid``, and the documents
+      describe one lane a reader.
+====  ==============================================  ===========================
+
+The runs also showed faults that section 7 did not. Each was fixed in
+the change, and the following table gives them with the report that
+showed each one.
+
+====  ==============================================  ===========================
+No.   Failing case and fix                            Shown by
+====  ==============================================  ===========================
+A1    The gated return registers were clocked up to   run 63, worst end
+      87 ps after the mean arrival that the port      ``ret_type[7]`` at -232.8 ps
+      budgets count from. The return register is
+      ungated.
+A2    Each group's reset register reached its 512     run 63, lane register ends
+      lane register multiplexers through a            at -180.2 ps
+      high-fanout tree. The lane registers have no
+      reset term.
+A3    The write data gates took their enables from    run 65, gate enables at
+      the reset register as well, and missed the      -17.6 ps
+      gate's early clock. The update input
+      registers have no reset term.
+A4    The request wire from the pins to the queues    run 63, queue ends at -125.9
+      in the centre took more than the log's 60%.     ps; run 64, reader request
+      The log takes 70% and the reader 28%.           outputs at -9.8 ps with 25%
+A5    The hold output of the centre queues missed     run 69, ``req_hold[2]`` at
+      with 55% in the log. The log takes 62%, and     -37.3 ps
+      the reader, whose hold input had 80 ps to
+      spare, 33%.
+A6    The write data gate enables missed by 10 ps     run 67, ``u_fields_gate``
+      from ``upd_valid``. The log's share of the      at -10.3 ps
+      update input is 55%.
+A7    The routed ECO timed the port budgets from      run 70, -0.9 ps in the ECO
+      the placement estimate of the tree. The         and -25.3 ps at the end
+      constraints are read again on extraction.
+A8    The threshold swaps of the routed ECO took      run 66, reader hold -4.4 ps
+      hold buffers to SLVT. A swapped cell on a
+      path short of the hold margin goes back.
+====  ==============================================  ===========================
+

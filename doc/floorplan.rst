@@ -50,7 +50,36 @@ is bound by wire rather than by cells, and the spare area goes to the
 repeaters of the returns. The die width is then 2 x 1.08 + 2 x 205.2 +
 2 x 12 + 615.44 = 1,052 um. Its height of 210.4 um leaves a north band
 of about 19 um above the log for the top's own cells. The runs that set
-the channels are given in ``runs/top_routing.rst``, section 2.
+the channels are given in *Top, first routing*, section 2.
+
+With one lane a reader both outlines are kept. The following table gives
+the synthesis of the one-lane RTL against them, with the same scan swap
+and the same definition of utilization, as runs 74 and 75 synthesized it.
+
+========================================  ================  ================
+Figure                                    cfe_log           cfe_reader
+========================================  ================  ================
+Cells after synthesis, macros included    31,548            18,972
+Flip-flops                                6,817             7,249
+Cell area after synthesis (um2)           3,517             3,311
+Cell area after the scan swap (um2)       5,932             3,967
+Macro area (um2)                          53,370            2,809
+Outline kept (um)                         615.44 x 190.08   205.2 x 95.04
+Starting utilization                      51.5%             35.9%
+Starting utilization, planned             56%               62%
+========================================  ================  ================
+
+The reader starts at 35.9% against the 62% of the plan. This is an open
+deviation, not a met target. With one lane the reader holds two map
+macros instead of four and 7,249 flip-flops instead of 12,694, but its
+outline is kept, because the top's 5:1 strip and its channels of at most
+12 um hold the readers' places. The strip's height is set by the log's
+two macro rows and its width by the 5:1 outline, so a reader sized for
+62% (about 120 um wide) would only move the spare area into the log. The
+log would then be about 786 um wide and start at about 40% against its
+56%. The log itself starts at 51.5%, below its plan as before, since it
+is bound by wire. The earlier trial of the one-lane reader on the same
+outline read 37% at placement (run 60).
 
 3. Log partition
 ================
@@ -86,19 +115,53 @@ Pins                                        Edge
 ``upd_record`` bits of level k              north, above group Sk
 ``upd_valid``, ``upd_ready``, ``upd_key``,  north, above the centre
 ``upd_seq``, ``head``, clock, reset, scan
-lanes 0 to 3 (``req_*``, ``ret_*``)         west, one quarter each, lane 0 at
-                                            the top
-lanes 4 to 7                                east, likewise
+lanes 0 and 1 (``req_*``, ``ret_*``)        west, the half that faces each
+                                            lane's reader: lane 0 upper, lane 1
+                                            lower
+lanes 2 and 3                               east, likewise: lane 2 upper, lane
+                                            3 lower
 ==========================================  ====================================
+
+The centre's free band lies between the north and south rows of the
+header and table macros, across the centre's width. Return registers and
+request queues are fenced into boxes in it, as the following table gives.
+Each box takes the half of the band's height on its lane's pin side, the
+upper half for lanes 0 and 2 and the lower half for lanes 1 and 3. The
+near groups' return registers (S0 and S1 for the west lanes, S2 and S3
+for the east lanes) are left to the placer.
+
+=============================================  ===============================
+Fenced cells                                   Box, about 36 um wide
+=============================================  ===============================
+lanes 0 and 1: return registers of S2, S3 and  west end of the band
+H, and the return flags
+lanes 2 and 3: return registers of S0, S1 and  east end of the band
+H, and the return flags
+lanes 0 and 1: request queue flip-flops        just west of the band's middle
+lanes 2 and 3: request queue flip-flops        just east of the band's middle
+=============================================  ===============================
+
+A return from a far group crosses the log in two cycles, so its return
+registers stand about halfway, in the band, at the end that faces their
+pins. The header's return registers and the return flags join them,
+because beside the header, at the middle of the log, they would stand
+about 300 um from the pins, beyond what the output budget covers (run
+63). The
+request queues stand next to the header's arbiter, whose grant selects
+their entries and whose copies in every group read their fronts. With the
+queues at the lane pins the grant had to cross half the log after the
+arbiter, and 224 queue ends missed setup, down to -67.5 ps (run 59). The
+request wire from the pins now crosses half the log inside the log, which
+its port budget allows for (*Port timing budgets*, section 3).
 
 4. Reader partition
 ===================
 
-The reader's four map macros stand along its west edge as two facing
-pairs, one pair a lane, so that its east edge faces the log. Lane, request,
-head, configuration, clock, reset and scan pins lie on the east edge, lane
-0 in the upper half and lane 1 in the lower. Record and credit pins lie on
-the south edge.
+The reader's two map macros stand along its west edge as one facing
+pair, so that its east edge faces the log. The lane's request and return
+pins take the middle half of the east edge, which faces the lane's pins
+on the log's edge. Head, configuration, clock, reset and scan pins lie on
+the east edge too, and record and credit pins on the south edge.
 
 5. Top
 ======

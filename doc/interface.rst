@@ -179,10 +179,10 @@ While the marker waits for credit, further laps are ignored. A marker can
 follow a subscriber's last output at position p only after at least
 p+2,049 book updates have been transferred since reset.
 
-Under sustained input at the full rate a reader's lanes read about 1.6
-slots a cycle against 8 needed by 16 busy subscribers, so most subscribers
-are lapped and resynchronized. This is the conflation that the engine is
-for.
+Under sustained input at the full rate a reader's one lane reads at most
+one slot a cycle against 8 needed by 16 busy subscribers, so most
+subscribers are lapped and resynchronized. This is the conflation that the
+engine is for.
 
 4.6 Configuration
 -----------------
@@ -218,9 +218,10 @@ sampled low and R the first at which it is sampled high again.
 - ``in_ready`` is low from edge E+2 on, so no transfer happens at edge
   E+3 or later until the end of reset. Words transferred at edges up to
   E+2, and updates transferred in the 5 cycles before E, may be lost.
-- After edge E+4 every register is in its reset state, and every
-  ``recN_valid`` is low until the end of reset. Records output between E
-  and E+4 belong to the state before the reset.
+- After edge E+4 every register with a reset term is in its reset state,
+  and every ``recN_valid`` is low until the end of reset. Data registers
+  that are read only with a valid have no reset term. Records output
+  between E and E+4 belong to the state before the reset.
 - The engine leaves reset at edge R+4. It then clears its latest-slot table
   and interest maps, which takes 256 cycles. Credit returns are ignored
   from E+4 until the clear is done.
@@ -269,8 +270,12 @@ Credit return with the count at 0  Ignored.
 Enable, disable, limit change      As section 4.6. Results already in flight for
 in mid-traffic                     a disabled or re-enabled subscriber are
                                    dropped.
-Output of two lanes and a marker   Round-robin. A waiting record stays in its
-in one cycle                       lane's result buffer and is not replayed.
+Output of a lane record and a      Round-robin between the reader's lane and
+marker in one cycle                its marker source. When both wait, the
+                                   output goes to the one that did not take
+                                   the previous output. A waiting record
+                                   stays in its lane's result buffer and is
+                                   not replayed.
 Reset in mid-traffic               As section 5.
 =================================  ==============================================
 
@@ -294,9 +299,9 @@ design's figures.
 Path                                                  Bound       Design
 ====================================================  ==========  ==========
 Update transfer to readable by every lane             9 cycles    5 cycles
-Lane request register to record output register       8 cycles    7 cycles
+Lane request register to record output register       8 cycles    8 cycles
 Same-key bypass, index read register to next write    1 cycle     1 cycle
-Update transfer to record output, uncontended         17 cycles   13 cycles
+Update transfer to record output, uncontended         17 cycles   14 cycles
 Sustained input rate, book updates                    500/1,000   500/1,000
 ====================================================  ==========  ==========
 

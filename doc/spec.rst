@@ -35,11 +35,29 @@ cfe_reader  ``u_reader0`` to    LANES scan lanes, subscriber state,        40,00
             ``u_reader3``       result buffers, output and credit                     
 ==========  ==================  =========================================  =========  ===========================
 
-LANES, the number of scan lanes in a reader, sizes the design. It is 2,
-which gives 8 lanes and 64 macros in all. Reader r owns log lanes
-2r and 2r+1, and subscriber s of a reader is served by its lane s mod 2.
-The choice of LANES from the trial synthesis is recorded with the cell
-counts under runs/.
+LANES, the number of scan lanes in a reader, sizes the design. It is 1,
+which gives 4 lanes and 56 macros in all. Log lane r is reader r's, and
+every subscriber of a reader is served by that one lane. The requirements
+accept 1 to 3, and the plan's 2 would have given 8 lanes and 64 macros.
+
+With two lanes a reader every vertical cut through the log's record
+groups, where only M6 runs over the macros, carried about 2,250 return
+wires and about 200 others. The log's router could not finish there
+(41,574 router violations and -515.3 ps at sign-off in run 50), and three
+attempts to close it at two lanes missed: the open centre, repair
+pricing, and a return register on every lane return (runs 54 and 55). One
+lane a reader halves the lane returns at every cut. Together with the
+return register of section 4, an earlier trial of the log with one lane
+routed with no router violation (run 59). These runs are recorded in *Log, routing at
+694 ps*, section 8, and reviewed in the *Spoonsful-CFE design review*,
+sections 6 and 7.
+
+The engine is therefore smaller than the requirements' size. It has 56
+macros against about 64, and fewer cells than about 260,000. Synthesis of
+this RTL gives 31,548 cells for the log (48 of them macros, run 74) and
+18,972 for each reader (2 of them macros, run 75), 107,436 for the
+partitions without the top's own cells. The placed and routed counts of this RTL are not yet
+measured.
 
 2 Clocks, modes and reset
 =========================
@@ -68,9 +86,12 @@ derates on cells and nets, and hold at FF with the same derates.
 two-stage synchronizer at the west end and a register, and sends the
 registered reset to every partition, which registers it once more. The top
 registers it a second time for its own logic, so every level sees the
-same edge. Every flip-flop uses a synchronous reset, because ASAP7 scan
-flip-flops have no asynchronous reset. The edges from the first low sample
-of ``rst_n`` are given in the following table.
+same edge. Flip-flops use a synchronous reset, because ASAP7 scan
+flip-flops have no asynchronous reset. Data registers that are read only
+with a valid have no reset term: the log's update input registers (record
+levels, key and seq), its lane and return registers, and the key, seq and
+record fields of the reader's lane input register. The edges from the
+first low sample of ``rst_n`` are given in the following table.
 
 ======  ==========================================================
 Edge    Event
@@ -79,7 +100,7 @@ E       first synchronizer stage samples ``rst_n`` low
 E+1     second stage low
 E+2     reset tree register low (partition ``rst_n`` inputs)
 E+3     partition and top local reset registers low
-E+4     every flip-flop takes its reset value
+E+4     every flip-flop with a reset term takes its reset value
 ======  ==========================================================
 
 Release follows the same four edges. From edge R+4 the log clears its
@@ -106,7 +127,8 @@ Bits       Field   Use
 
 A lane return holds 563 bits: the 512-bit record, entry valid, type, key,
 seq, lapped, and a return-valid bit. It carries no position, because
-returns come back in request order.
+returns come back in request order. Only the return-valid and lapped bits
+are reset. The other fields are defined only while return-valid is high.
 
 The latest-slot table holds one 16-bit entry per key (present, lap and
 slot), two keys to a 32-bit word, in eight fakeram7_256x32. Key K is in
@@ -116,7 +138,7 @@ macro K[11:9], row K[8:1] and half K[0].
 ===============
 
 The log appends each book update, clears the previous entry of its key,
-and serves eight lanes from eight single-port banks. Its pipelines, the
+and serves four lanes from eight single-port banks. Its pipelines, the
 clear queue and the crossbar are given in the *Spoonsful-CFE log
 partition* specification. The main rules are:
 
@@ -135,6 +157,8 @@ partition* specification. The main rules are:
   position has already passed its position by more than 2,048.
 - Each lane has a three-entry request queue with a registered hold. Only
   the oldest entry of a queue competes, and returns come back in order.
+- Each lane's return passes a lane register beside its group and then a
+  return register, so a return follows its grant by three cycles.
 
 5 Reader partition
 ==================
@@ -231,7 +255,8 @@ Cycle  Level    Step
 =====  =======  ==================================================
 
 The lane path, counted from the cycle in which a lane's request register
-is loaded, is given in the following table. The requirement is 8 cycles.
+is loaded, is given in the following table. The requirement is 8 cycles,
+which the path takes exactly.
 
 =====  =======  ==================================================
 Cycle  Level    Step
@@ -239,17 +264,18 @@ Cycle  Level    Step
 0      reader   request register
 1      log      request in the lane's queue
 2      log      grant, address registered in the bank's macros
-3      log      macro read, slice multiplexer, slice output register
-4      reader   lane input register
-5      reader   map address registered in the map macro
-6      reader   map bit, valid and lapped resolved, result buffered
-7      reader   record output register drives ``recN_*``
+3      log      macro read, group select, lane register
+4      log      return register, return flags registered in group H
+5      reader   lane input register
+6      reader   map address registered in the map macro
+7      reader   map bit, valid and lapped resolved, result buffered
+8      reader   record output register drives ``recN_*``
 =====  =======  ==================================================
 
 End to end, an update transferred in cycle 0 is first requested by a lane
-in cycle 6 and output in cycle 13, which is within the 17 cycles that the
-two requirements add up to. The testbench's workload run measures 13. The budgets of the partition ports that these
-paths cross are derived in the *Spoonsful-CFE partition budgets* document.
+in cycle 6 and output in cycle 14, within the 17 cycles that the two
+requirements add up to. The testbench's bypass run measures 14. The budgets of the partition ports that these paths cross
+are derived in the *Port timing budgets* document.
 
 8 Floorplan
 ===========
@@ -263,10 +289,11 @@ faces the log with the same edge. Partitions are separated by plain
 channels of at most 12 um, and the top's own cells lie in a band along the
 north edge above the log and in the channels. The outline, macro
 placement and pin plan, derived from the synthesized areas, are in the
-*Spoonsful-CFE floorplan* document.
+*Floorplan* document.
 
-The planned areas follow from the estimates at about 0.17 um² a cell, the
-macro sizes and the starting utilizations, as the following table gives.
+The planned areas, made for two lanes a reader, follow from the estimates
+at about 0.17 um² a cell, the macro sizes and the starting utilizations,
+as the following table gives.
 
 ==============  ============  ==========  ===========  ============  ===========
 Region          Cell area     Macros      Utilization  Area (um²)    Shape (um)
@@ -279,17 +306,28 @@ top band                                               15,000
 The macro areas are 1,404.5 um² for fakeram_256x128 (16.72 x 84 um),
 702.2 um² for fakeram_256x64 and 351.1 um² for fakeram7_256x32.
 
+With one lane, a reader holds two map macros (2,809 um²) and about half
+the planned cell area, but its outline is kept at 205.2 x 95.04 um,
+because the top's 5:1 strip and its channels of at most 12 um hold the
+readers' places. Its starting utilization therefore falls to 35.9% in
+run 75, against the planned 62%. This is an open deviation, derived in the
+*Floorplan* document, section 2.
+
 8.1 Routing across the log
 --------------------------
 
 Every vertical cut through the log carries the returns of the lanes on the
-far side of the cut, about 2,250 wires for four lanes of 563 bits, and
-about 200 address, select, request and hold wires. Over a macro only M6
+far side of the cut, about 1,130 wires for two lanes of 563 bits, and
+their address, select, request and hold wires. At two lanes a reader
+these were about 2,250 and 200. Over a macro only M6
 runs horizontally, at a pitch of 64 nm, which gives 2,968 tracks over
 190 um. M6 power straps at half the stock density take about 210 of them,
-which leaves about 2,760 for 2,450 wires, plus M2 and M4 in the channels
-between macro rows. This is the design's main routing risk, and the log is
-routed globally from its first placement.
+which leaves about 2,760, plus M2 and M4 in the channels between macro
+rows. This is the design's main routing risk, and the log is routed
+globally from its first placement. At two lanes a reader about 3,500 nets
+crossed each record group and filled 98% of its free M6 tracks (run 32).
+With one lane about 2,300 nets cross it, about 1,850 of them on M6, which
+fill 67% (run 56).
 
 9 Clock tree
 ============
@@ -314,7 +352,7 @@ table macros. The top adds M7 to M9.
 
 The macro power taken for IR drop is 2.5, 1.8 and 1.2 mW per 256x128,
 256x64 and 256x32 macro, which gives 104 mW of macro power in the log and
-10 mW in each reader.
+5 mW in each reader.
 
 11 Scan and clock gating
 ========================
@@ -340,6 +378,7 @@ The 1.50 GHz revision is a timing ECO on each level's routed database.
 RTL, outline, pins, macros, flip-flop placement and clock tree stay
 frozen, at most 4% of the instances of a level are resized, changed in
 threshold, moved or added, and no exception is added. The base flow
-therefore repairs setup with margin, and the crossbar returns, whose
-2,250 paths share one slack band, are closed at 666 ps in the base
-revision.
+therefore repairs setup with margin, and the lane returns, whose paths
+share one slack band (about 1,130 bits at each cut in each of their two
+stages), are closed at 666 ps in the base revision. The earlier trial of
+one lane with the return register (run 59) misses at 666 ps by 93.3 ps.

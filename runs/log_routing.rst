@@ -285,8 +285,86 @@ readers' size and macros (two map macros a reader, 56 macros in all
 against the 64 that the requirements' size gives), their outline and the
 top's floorplan, and drops the bench runs that need two lanes in a reader
 (R4). The return register was reviewed as a proposal, and then the two
-changes together (*Spoonsful-CFE design review*, sections 6 and 7). Neither is adopted here. Together they are the
-log's next step, with the fixes that the second review lists. This makes three
-attempts at the log's returns that missed (sections 1, 4 and this one),
-so the log's slack, routing and the items that follow from them stay
-listed with run 50's figures.
+changes together (*Spoonsful-CFE design review*, sections 6 and 7). They were adopted
+together afterwards, as section 9 describes.
+
+9. One lane a reader, adopted
+=============================
+
+Runs 63 to 74 carried one lane a reader with the return register through
+the flow of every level, with the fixes of the design review's section 7
+and those that these runs called for (*Spoonsful-CFE design review*,
+section 8). Runs 63 to 71 read the change at intermediate stages of the
+working tree, which were not committed, and runs 72 to 74 read the
+committed change.
+
+Run 63 held the far groups' return registers in boxes at the two ends of
+the centre's free band, each on its lanes' side, and the request queues
+in the band's middle. Its global route ended with no edge short of
+tracks, at -232.8 ps and 2,731 failing ends. Three causes stood out in
+its timing report:
+
+::
+
+  ret_type[7] (output)  816.13 1048.96 -232.83 (VIOLATED)
+    425.31 clock network delay, u_header.g_lane[1].return_q[47] (mean 338.7)
+  g_slice[2].u_slice.g_lane[0].lane_q[29]/D  970.06 1150.25 -180.19
+    from g_slice[2].u_slice.reset_n through the group's reset tree
+  g_queue[1].u_queue.entry[0][4]/D  964.25 1090.15 -125.90
+    from req_valid[1] across half the log
+
+The gated return registers were clocked up to 87 ps after the mean
+arrival that the port budgets count from, the header's return registers
+stood beside the header, about 300 um from the pins, 1,153 lane register
+ends waited for the group's reset, and the requests took more than the
+log's 60% to reach the queues. The return register was ungated, the lane
+registers lost their reset term, the header's return registers and the
+return flags joined the boxes, and the request inputs took 70% of the
+period in the log (run 65). Runs 65 to 72 then mended the misses that
+each routed run left, one class a run, as the following table gives.
+
+=====  ================================================  =========  ========  ======
+Run    Change                                            Setup      TNS       Hold
+                                                         (ps)       (ps)      (ps)
+=====  ================================================  =========  ========  ======
+65     return register ungated, lane registers without   -17.6      -48       +9.5
+       reset, header returns fenced, requests 70% in
+       the log
+67     update input registers without reset, their       -10.3      -90       +3.0
+       gates enabled by the strobe alone
+69     update inputs 55% in the log                      -37.3      -277      +7.1
+70     ``req_hold`` 62% in the log, threshold swaps in   -25.3      -334      +8.1
+       the routed ECO
+72     ECO's constraints read on extraction, exact       +2.4       0         +5.5
+       extraction in its rounds
+=====  ================================================  =========  ========  ======
+
+Each run's global route ended with no edge short of tracks, and each
+detailed route with no router violation, in about two minutes. Runs 69
+and 70 show how much a run moves when only the budgets change: the
+update inputs' gate enables were mended, and the placement that followed
+put the queue of lane 2 so that its ``req_hold`` missed by 37.3 ps
+(run 69). The routed ECO of run 70 read -0.9 ps where the final
+extraction read -25.3 ps, because its port budgets still counted from
+the tree's placement estimate. The following table compares run 72 with
+run 50, the last routed log with two lanes a reader.
+
+==========================================  ============  ============
+Figure                                      Run 50        Run 72
+==========================================  ============  ============
+Lanes a reader                              2             1
+Return register                             no            yes
+Cells after synthesis                       44,801        31,402
+Flip-flops after synthesis                  7,283         6,801
+Router violations                           41,574        0
+Wiring faults                               248           0
+Setup on extracted wires                    -565.9 ps     +2.4 ps
+Total negative slack                        -720,239 ps   0
+Hold on extracted wires                     +2.9 ps       +5.5 ps
+Area, cells and macros                      65,575 um2    61,812 um2
+==========================================  ============  ============
+
+The figures are the flow's own, from its final extraction. The sign-off
+command's figures are in ``signoff.rst``. The design was not timed at
+666 ps in these runs.
+

@@ -7,7 +7,8 @@ Spoonsful-CFE log partition
 
 The log partition ``cfe_log`` appends every book update to a circular log
 of 2,048 slots, clears the valid flag of the key's previous entry, and
-serves the eight lanes of the four readers from eight single-port banks.
+serves the four lanes of the four readers, one a reader, from eight
+single-port banks.
 It is placed once, as ``u_log``. Slot p lies in bank p mod 8 at row p/8. A
 bank is one fakeram_256x128 in each record group S0 to S3 (record level k
 in group Sk) and one fakeram_256x64 in the header group H, all at the same
@@ -24,8 +25,8 @@ Module                  Contents
 ``cfe_log``             reset register of the central units, unit connections,
                         partition assertions
 ``cfe_log_control``     input strobe, write position, head and its internal copy,
-                        lapped compare, return valid and lapped flags
-``cfe_log_queue``       three-entry request queue and hold of one lane, 8 instances
+                        lapped compare, first register of the return flags
+``cfe_log_queue``       three-entry request queue and hold of one lane, 4 instances
 ``cfe_log_arbiter``     bank arbiter with a rotating priority and shared reads, one
                         copy in each group
 ``cfe_log_table``       latest-slot table, merge, bypass register, clear after reset,
@@ -34,13 +35,15 @@ Module                  Contents
                         read-modify-write of each bank
 ``cfe_log_header``      group H: reset register, key and seq input register, eight
                         header macros, its arbiter copy, which also pops the queues,
-                        lane outputs
+                        lane and return registers, last register of the return flags
 ``cfe_log_slice``       group Sk: reset register, record level input register, eight
-                        record macros, its arbiter copy, lane outputs, 4 instances
+                        record macros, its arbiter copy, lane and return registers,
+                        4 instances
 ======================  =============================================================
 
-The ports are given in the following table. L is the lane, 0 to 7, and
-lane l of reader r is lane 2r+l.
+The ports are given in the following table. L is the lane, 0 to 3. Lane
+l of reader r is lane r × LANES + l, so with LANES = 1 lane r is reader
+r's.
 
 =====================  =====  ======  ===================================================
 Port                   Dir    Width   Function
@@ -56,19 +59,22 @@ Port                   Dir    Width   Function
 ``upd_record``         in     512     record, level k in bits 128k+127 to 128k
 ``upd_ready``          out    1       a strobe two cycles later is taken
 ``head``               out    15      next position to be written
-``req_valid``          in     8       request of lane L
-``req_pos``            in     8x15    position requested by lane L
-``req_hold``           out    8       lane L must not load a new request
-``ret_valid``          out    8       return of lane L, in request order
-``ret_entry_valid``    out    8       header valid bit
-``ret_lapped``         out    8       position was lapped when the read was granted
-``ret_type``           out    8x4     header type
-``ret_key``            out    8x12    header key
-``ret_seq``            out    8x32    header sequence number
-``ret_record``         out    8x512   record
+``req_valid``          in     4       request of lane L
+``req_pos``            in     4x15    position requested by lane L
+``req_hold``           out    4       lane L must not load a new request
+``ret_valid``          out    4       return of lane L, in request order
+``ret_entry_valid``    out    4       header valid bit
+``ret_lapped``         out    4       position was lapped when the read was granted
+``ret_type``           out    4x4     header type
+``ret_key``            out    4x12    header key
+``ret_seq``            out    4x32    header sequence number
+``ret_record``         out    4x512   record
 =====================  =====  ======  ===================================================
 
-Every output comes straight from a flip-flop, except ``scan_out``.
+Every output comes straight from a flip-flop, except ``scan_out``. Of the
+returns, only ``ret_valid`` and ``ret_lapped`` come from registers with a
+reset term. ``ret_entry_valid``, ``ret_type``, ``ret_key``, ``ret_seq`` and
+``ret_record`` are defined only while ``ret_valid`` is high.
 
 2 Entry and return formats
 ==========================
@@ -94,9 +100,10 @@ K[11:9], row K[8:1], bits 16K[0]+15 to 16K[0]. An entry is present (bit
 the clear that follows reset.
 
 A lane return is the 512-bit record from the four record groups, valid,
-type, key and seq from group H, and the lapped and return-valid flags from
-the control unit, 563 bits in all. It carries no position, because every
-lane's returns come back in request order.
+type, key and seq from group H, and the lapped and return-valid flags,
+which the control unit computes and group H registers last, 563 bits in
+all. It carries no position, because every lane's returns come back in
+request order.
 
 3 Append pipeline
 =================
@@ -286,13 +293,28 @@ Cycle  Step
 2      request at the front; each group's arbiter copy grants; bank address registered
        in all five macros; front position registered for the lapped compare
 3      macro read data; each group selects the granted bank for the lane and loads its
-       output register; lapped compare; ``ret_valid`` and ``ret_lapped`` loaded
-4      ``ret_*`` driven; reader's lane input register loaded
+       lane register; lapped compare; return flags loaded in the control
+4      each group's return register loaded; ``ret_valid`` and ``ret_lapped`` loaded in
+       group H
+5      ``ret_*`` driven; reader's lane input register loaded
 =====  ================================================================================
 
 A request that waits for its bank is returned that many cycles later, and
 every lane's returns keep their request order, because only the front
-competes and the path from grant to return is fixed at two cycles.
+competes and the path from grant to return is fixed at three cycles. A
+request that enters an empty queue and is alone on a free bank is
+returned four cycles after it is on ``req_valid``.
+
+In each group, a lane's lane register has a clock gate enabled by the
+group's select flag for the lane, which is the grant of the cycle before.
+The return register behind it loads every cycle without a gate, which keeps its
+clock near the mean arrival that the port budgets count from. A return
+from a group on the far side of the log therefore crosses the log in two
+cycles, from the lane register beside its group to the return register in
+the centre and from there to the lane's pins (*Floorplan*, section 3).
+The return flags are loaded in the control in cycle 3 and registered once
+more in group H, beside the header's return registers, so that they leave
+the log with the data.
 
 6.3 Lapped compare
 ------------------
@@ -323,7 +345,7 @@ Priority  Operation                      Macros
 
 Lanes are ranked by a rotating priority: one lane ranks first, then the
 lanes after it, and the first place moves by one lane every cycle. Each
-arbiter copy keeps the ranking as a matrix of 28 registers (lane j before
+arbiter copy keeps the ranking as a matrix of 6 registers (lane j before
 lane l, for j < l), which moves one step along its diagonal every cycle.
 A lane's front is picked unless a front that ranks before it names the
 same bank and another slot, and a picked front is granted when its bank is
@@ -331,7 +353,7 @@ free. The picked fronts of a bank therefore share one slot, and all of them
 take that one read, since the groups can steer one bank to several lanes.
 The bank's row comes from its first-ranked front, which is always picked,
 so the macro address needs no slot compare.
-A waiting front ranks first once in every eight cycles, and is granted
+A waiting front ranks first once in every four cycles, and is granted
 then unless an append or clear holds its bank.
 
 Group H and each record group hold their own copy of the arbiter, fed by
@@ -375,43 +397,61 @@ clears of one bank                             oldest first, one every two cycle
 
 The log registers ``rst_n`` once, in one flip-flop for the central units
 and one in each group, all at the same edge, and uses the registered
-signal as a synchronous reset on every flip-flop. The group registers keep
-each reset tree inside its group. Clock gates are enabled during
-reset, so gated registers take their reset value too. If ``rst_n`` is first
-seen low at an edge, every flip-flop holds its reset value from the next
-edge on, and ``upd_ready``, ``req_hold`` and ``ret_valid`` are low. Macro
-contents survive reset. Positions restart at 0, the table is cleared as
-section 4 gives, and the clear queue and lane queues are empty.
+signal as a synchronous reset. The group registers keep each reset tree
+inside its group. The bypass register's clock gate is enabled during
+reset, so that register takes its reset value too. If ``rst_n`` is first
+seen low at an edge, every flip-flop with a reset term holds its reset
+value from the next edge on, and ``upd_ready``, ``req_hold`` and
+``ret_valid`` are low. Macro contents survive reset. Positions restart at
+0, the table is cleared as section 4 gives, and the clear queue and lane
+queues are empty.
+
+The data registers of the groups have no reset term, and their clock
+gates are not enabled by reset. These are the input registers of the
+record levels and of the key and seq, which are read only by the lookup
+and append of the update they hold, and the lane and return registers.
+With a reset term, a group's reset reached the 512 lane register
+multiplexers of a record group at the end of its own high-fanout tree and
+missed setup there, and the reset ahead of a gate's enable missed at the
+gate's early clock pin. The lane and return registers therefore keep
+their last word, or an unknown value after power-up, through reset and
+until the lane's next grant. ``ret_entry_valid``, ``ret_type``,
+``ret_key``, ``ret_seq`` and ``ret_record`` are defined only while
+``ret_valid`` is high, and the reader uses them only then.
 
 10 Registers
 ============
 
-The flip-flops per unit are given in the following table, counted from
-the registers that the trial synthesis of section 12 kept.
+The flip-flops per unit are given in the following table, counted in the
+netlist of the synthesis of section 12 (run 74), which kept 6,817
+flip-flops.
 
 ======================  ==========  ===============================================
 Unit                    Flip-flops  Main groups
 ======================  ==========  ===============================================
-record group, each      1,225       lane outputs 1,024, record level 128, select
-                                    32, ranking 28, append slot 12, reset 1
-header group            497         lane outputs 392, key and seq 44, select 32,
-                                    ranking 28, reset 1
+record group, each      1,187       lane registers 512, return registers 512,
+                                    record level 128, select 16, ranking 6, append
+                                    slot 12, reset 1
+header group            467         lane registers 196, return registers 196, key
+                                    and seq 44, select 16, return flags 8, ranking
+                                    6, reset 1
 clear queue             1,155       entries 816, in-flight 192, chains 88, bank
                                     state 40, fill 14, free entry 5
-control                 192         front positions 120, positions 45, return
-                                    flags 24, strobe 3
+control                 136         front positions 60, front next laps 16,
+                                    positions 45, return flags 12, strobe 3
 table                   82          bypass 44, candidate 28, clear 9, match 1
 lane queue, each        57          entries 45, front bank 8, fill 3, hold 1
 central reset           1
-total                   7,283
+total                   6,817
 ======================  ==========  ===============================================
 
-Clock gates, with their test enable on ``scan_en`` and also enabled by
-reset, cover every register group of 32 bits or more that has a load
-enable: the record level of each group and the key and seq in H (on the
-strobe), each lane's output register in every group (on its grant of the
-cycle before), and the bypass register (on the table write), 46 gates in
-all.
+Clock gates, with their test enable on ``scan_en``, cover every register
+group of 32 bits or more that has a load enable, 26 gates in all, as
+counted in the same netlist. The record level of each group and the key
+and seq in H have one gate each (on the strobe), and so has each lane
+register in every group (on its select flag, the grant of the cycle
+before). The bypass register has one on the table write, which reset also
+enables. The return registers load every cycle and have no gate.
 
 11 Assertions
 =============
@@ -423,8 +463,11 @@ rules of the following table.
 Assertion                       Rule
 ==============================  ====================================================================
 ``a_uncontended_latency``       a request that enters an empty queue and is alone on a free bank is
-                                returned three cycles after it is on ``req_valid``
-``a_return_order``              ``ret_valid`` follows each grant by exactly two cycles
+                                returned four cycles after it is on ``req_valid``
+``a_return_order``              ``ret_valid`` follows each grant by exactly three cycles
+``a_flag_order``                the control's return-valid flag follows each grant by exactly two
+                                cycles
+``a_next_lap``                  the registered successor lap is the granted position's lap plus one
 ``a_grant_at_front``            only a queue front is granted
 ``a_queue_overflow``            no request arrives at a full queue that is not popped
 ``a_empty_push_front``          a request into an empty queue is the front in the next cycle
@@ -458,29 +501,21 @@ Assertion                       Rule
 12 Timing
 =========
 
-Trial synthesis of commit c63f168 at 694 ps, with the project's synthesis
-script and the log's constraints, gave 44,801 cells (48 of them macros),
-7,283 flip-flops, 46 clock gates and 6,386 um2 of standard cells. Its
-estimate of the layout misses the clock by 28 ps on the ``head`` output
-alone, a register that drives only its port, so the miss is the port
-budget's.
+Synthesis of this RTL (LANES = 1 with the return register) at 694 ps,
+with the project's synthesis script and the log's constraints, gave
+31,548 cells (48 of them macros), 6,817 flip-flops, 26 clock gates and
+3,517 um2 of standard cells in run 74. Its estimate of the layout meets
+the clock, with +0.3 ps on its worst path.
 
-The project's flow placed the same commit (synthesis to detailed
-placement, 4 threads), with the results of the following table. These
-figures rest on the typical-only macro views and on placement parasitics,
-so they are estimates.
-
-==========================================  =========================
-Figure                                      Value
-==========================================  =========================
-worst setup slack                           −19.5 ps
-total negative slack                        −97 ps
-failing endpoints                           24
-of them ``ret_record`` outputs              16, down to −19.5 ps
-record-macro address pins                   3, down to −4.2 ps
-other internal endpoints                    5, down to −2.4 ps
-standard-cell utilization                   55%
-==========================================  =========================
+Run 74 placed and routed it with no router violation, setup +2.9 ps and
+hold +5.4 ps on extracted wires (*Log, routing at 694 ps*, section 9). The
+earlier trial of the same two changes (run 59, on the RTL and flow of
+commit c0bc938) differed in its fences, which left the lane queues at
+the lane pins, and in the last register of the return flags, which stood
+in the control. It
+routed with no router violation and missed setup by 74.7 ps on extracted
+wires at 617 ends, among them 224 lane queue registers at -67.5 ps, and by
+93.3 ps at 666 ps (*Log, routing at 694 ps*, section 8).
 
 The paths expected to be critical in layout are given in the following
 table, with their ends and what crosses the log.
@@ -488,12 +523,21 @@ table, with their ends and what crosses the log.
 ====================================================  =============================================
 Path                                                  Note
 ====================================================  =============================================
+``req_pos`` pins to the lane's queue (cycle 1)        the queues stand at the centre, so the wire
+                                                      crosses half the log within the 70% of the
+                                                      period that the log keeps
+queue's hold register to the ``req_hold`` pin         the same wire the other way, within the 62%
+                                                      of the period that the log keeps
 queue front, arbiter copy in S0 or S3, row select,    the fronts sit at the centre, so up to 250 um
 macro address (cycle 2)                               of wire come before the macro; setup 55 ps
 queue front, arbiter copy in H, shared-read grant,    central, longest logic of the design
 queue entry select (cycle 2)
-group output register to the far reader (cycle 4)     up to 600 um, closed at 666 ps on M6 with
-                                                      strong repeaters; 2,250 bits in one band
+macro read, bank select, far group's lane register    macro access 218 ps, then the 8:1 select
+(cycle 3)
+far group's lane register to its return register      about half the log; about 1,130 bits at each
+in the centre (cycle 4)                               cut
+return register to the lane's pins (cycle 5)          from the centre to the log's edge within the
+                                                      70% of the period that the log keeps
 table macro, 8:1 select, bypass, merge, table write   macro access 218 ps, then a few levels
 data (cycle 3)
 header macro, key and lap compare, header write       macro access 218 ps, then a 17-bit compare
@@ -502,6 +546,7 @@ chain pointer, 24:1 entry select, in-flight           a registered pointer and o
 register
 ====================================================  =============================================
 
-The ``ret_record`` outputs leave the group output registers and cross up
-to 600 um of the log to its edge within the 70% of the period that their
-budget leaves, which the routing on M6 with strong repeaters has to meet.
+The return registers of the far groups, the header's return registers and
+the return flags stand at the centre (*Floorplan*, section 3), so a
+return crosses at most about half the log in each of its two cycles,
+against up to 600 um in one cycle without the return register.

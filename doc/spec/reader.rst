@@ -10,11 +10,13 @@ subscriber's cursors, credit and restart state, runs LANES scan lanes that
 read the log at the subscribers' cursors, looks up every returned entry in
 the subscriber's interest map, and outputs at most one record or resync
 marker a cycle. It is placed four times, as ``u_reader0`` to
-``u_reader3``. LANES is 2 and may be 1 or 2, since the log has two lane
-ports for each reader; the RTL stops elaboration on any other value.
+``u_reader3``. LANES is 1, and the log has as many lane ports for each
+reader. The requirements accept 1 to 3, while the RTL accepts 1 or 2 and
+stops elaboration on any other value.
 
 Subscriber s is served by lane s mod LANES and by no other lane, so its
-results come back in request order and its records leave in log order. The
+results come back in request order and its records leave in log order.
+With one lane, the lane serves all 16 subscribers. The
 units of the partition are given in the following table, one module a
 file.
 
@@ -38,7 +40,9 @@ Module                        Contents
 
 Every input is registered at the partition's edge, except ``req_hold``,
 which decides in the cycle it is seen whether the request register is
-loaded as valid.
+loaded as valid. The log defines the return fields other than
+``ret_valid`` and ``ret_lapped`` only while ``ret_valid`` is high, and the
+reader uses them only with the registered ``ret_valid``.
 Every output comes straight from a register. ``rec_data[575]`` is tied to
 0 and ``scan_out`` is tied low until the scan chains are stitched.
 
@@ -118,18 +122,20 @@ Cycle  Level    Step
 0      reader   subscriber picked, request register and in-flight record loaded
 1      log      ``req_valid`` and ``req_pos`` at the log, written into the queue
 2      log      grant, bank address registered
-3      log      bank read, slice output register loaded
-4      reader   ``ret_*`` at the partition edge, lane input register loaded
-5      reader   result and its stale flag written to the buffer tail, map address
+3      log      bank read, lane register loaded
+4      log      return register loaded
+5      reader   ``ret_*`` at the partition edge, lane input register loaded
+6      reader   result and its stale flag written to the buffer tail, map address
                 {sub, K[11:8]} and bit index K[7:0] registered
-6      reader   map bit from the macro, head action, output arbitration, output
+7      reader   map bit from the macro, head action, output arbitration, output
                 register and subscriber state loaded
-7      reader   ``rec_valid``, ``rec_sub`` and ``rec_data`` driven
+8      reader   ``rec_valid``, ``rec_sub`` and ``rec_data`` driven
 =====  =======  =================================================================
 
-A result that finds its buffer empty is at the head in cycle 6, so with
+A result that finds its buffer empty is at the head in cycle 7, so with
 credit, a selected key and no other requester at the output its record is
-driven in cycle 7, within the 8 cycles that the requirements allow.
+driven in cycle 8, which is exactly the 8 cycles that the requirements
+allow.
 
 5 Result buffer
 ===============
@@ -151,11 +157,11 @@ Because the flags are set by the restarts themselves, no count can wrap,
 however many restarts happen while a request waits in the log.
 
 A reservation is counted from the pick in cycle 0 until the result leaves
-the head at the end of cycle 6. While a lane issues every cycle and the
-log returns without delay, the count that gates the pick stands at six,
-so a lane with 8 entries can issue one request every cycle with two
-entries to spare. Fewer entries would stall the lane, and more are used
-only when the log delays returns. The buffer never overflows, because a result
+the head at the end of cycle 7. While a lane issues every cycle and the
+log returns without delay, the count that gates the pick stands at seven,
+so a lane with 8 entries can issue one request every cycle with one entry
+to spare. Fewer entries would stall the lane, and more are used only when
+the log delays returns. The buffer never overflows, because a result
 can only return for a request that holds a reservation.
 
 6 Head action
@@ -181,7 +187,7 @@ fresh and not granted                                    waits one cycle for its
 =======================================================  ==========================================
 
 A fresh result requests the output before its map bit is known, because
-the bit arrives from the macro about 400 ps into cycle 6. The bit then
+the bit arrives from the macro about 400 ps into cycle 7. The bit then
 only selects between record and skip, ``rec_valid`` and the credit count,
 whose outcomes are formed from registers beforehand. A restart in the
 cycle of a skip keeps the send cursor, so the skipped entry is read again.
@@ -190,7 +196,9 @@ cycle of a skip keeps the send cursor, so the skipped entry is read again.
 ====================
 
 The output arbiter chooses among the LANES lane heads and the marker
-source, round-robin, starting after the last winner. The winner's word and
+source, round-robin, starting after the last winner. With one lane,
+when the lane's head and the marker source both request, the output goes
+to the one that did not take the previous output. The winner's word and
 subscriber are loaded into the output register, which has a clock gate
 and holds its value while ``rec_valid`` is low. ``rec_valid`` is set for a
 marker, and for a lane whose map bit is 1. A head that loses stays in its
@@ -303,8 +311,10 @@ a disable and a limit and t+16 for a map row.
 ======================
 
 The partition registers its ``rst_n`` input once and uses the registered
-signal as a synchronous reset on every flip-flop. If ``rst_n`` is first
-seen low in cycle n, every flip-flop holds its reset value from cycle n+2.
+signal as a synchronous reset on its other flip-flops, except the key,
+seq and record fields of the lane input register (section 14). If
+``rst_n`` is first seen low in cycle n, every flip-flop with a reset term
+holds its reset value from cycle n+2.
 After reset every subscriber is disabled with limit 0 and outstanding 0,
 and ``ready`` is low.
 
@@ -319,34 +329,37 @@ written at row 0 with zeros in every cycle, which the clear repeats.
 14 Registers
 ============
 
-The flip-flops per unit at LANES = 2 are given in the following table,
-counted from the RTL. Trial synthesis of commit a490593 at 694 ps kept
-12,694 of them, with 23 clock gates and 30,273 cells in all (11,094 um2,
-of which 5,504 um2 are the four map macros). These figures are estimates,
-since the macros have a typical view only.
+The flip-flops per unit at LANES = 1 are given in the following table,
+counted in the netlist of the synthesis of this RTL at 694 ps (run 75).
+It kept all 7,249 flip-flops, with 13 clock gates and 18,972 cells in all
+(6,120 um2, of which 2,809 um2 are the two map macros). These figures are
+estimates, since the macros have a typical view only.
 
 ===========================  ==========  =================================================
 Unit                         Flip-flops  Main groups
 ===========================  ==========  =================================================
-lane, each                   5,460       result entries 4,624, lane input register 563,
+lane                         5,460       result entries 4,624, lane input register 563,
                                          in-flight record 166, subscriber and stale flag
                                          40, pointers 14, request 17, arbiter 16, map
                                          bits 8, bit index 8, reservations 4
 subscriber, each             50          cursors 30, credit 17, flags 3
 configuration                370         row register 256, input register 95, clear 10,
                                          write request 9
-output                       583         output register 580, arbiter 3
+output                       582         output register 580, arbiter 2
 marker source                16          arbiter pointer
 partition inputs             21          reset 1, head 15, credit 5
-total                        12,710
+total                        7,249
 ===========================  ==========  =================================================
 
 Clock gates cover every register group of 32 bits or more that has a load
-enable: the eight buffer entries and the lane input register of each lane,
-the four beats of the row register and the output register. The lane
-input register loads with ``ret_valid`` and the output register with any
-grant. Each gate is also enabled by reset, so that the gated flip-flops
-take their reset value.
+enable: the eight buffer entries of the lane, the four beats of the row
+register and the output register, 13 gates in all. The output register
+loads with any grant. Each gate is also enabled by reset, so that the
+gated flip-flops take their reset value. The lane input register has no
+gate and loads every cycle, because a gate would need ``ret_valid`` by
+its early clock, a whole clock tree ahead of the input budget. Its key,
+seq and record fields have no reset term and are read only with the
+registered ``ret_valid``.
 
 15 Requests on one resource
 ===========================
@@ -358,7 +371,7 @@ outcome is fixed as the following table gives.
 Meeting                                            Outcome
 =================================================  =======================================================
 subscribers of one lane that may issue             round-robin, one request a cycle
-lane heads and the marker source at the output     round-robin, the loser waits in place
+lane head and the marker source at the output      round-robin, the loser waits in place
 subscribers with a marker pending                  round-robin in the marker source
 map clear, row write and lookup on a map macro     clear, then write, the lookup is cancelled
 row write and the written subscriber's send        no send in the write cycle, subscriber restarts
@@ -383,9 +396,9 @@ rules of the following table.
 Assertion                                 Rule
 ========================================  =================================================================
 ``a_lane_latency``                        a fresh head with credit, map bit 1 and no other requester is
-                                          driven on ``rec_*`` in the next cycle (cycle 7)
+                                          driven on ``rec_*`` in the next cycle (cycle 8)
 ``a_empty_buffer_bypass``                 a result written into an empty buffer is the fresh head in the
-                                          next cycle (cycle 6)
+                                          next cycle (cycle 7)
 ``a_credit_at_send``                      outstanding below limit at every record and marker
 ``a_credit_flag``                         credit flag equal to outstanding below limit
 ``a_record_order``                        a record leaves at its subscriber's send cursor
@@ -409,25 +422,25 @@ increasing positions.
 17 Timing
 =========
 
-The trial synthesis of section 14 meets 694 ps by its estimate of the
-layout. The timing of its netlist without wire repair, which is the more
-pessimistic of its two reports, gives the latest internal paths of the
-following table.
+The synthesis of section 14 meets 694 ps by its estimate of the layout,
+with +1.0 ps on its worst path. The ``req_pos`` outputs come straight from
+the request register, and the 72% of the period that their output budget
+gives the log leaves the reader 28% for the register's clock-to-output
+and the wire to its pin. The timing of
+its netlist without wire repair, which is the more pessimistic of its two
+reports, gives the latest internal paths of the following table.
 
 ==========================================================  ============
 Path                                                        Slack (ps)
 ==========================================================  ============
-outstanding count, decrement, outstanding count             −31
-issue cursor, increment, issue cursor                       −26
-send cursor, lap check, restart, stale flag                 −21
-head register, lap check, stale flag (layout estimate)      +1.1
+send cursor, lap check, restart, stale flag                 −3.9
+buffer head pointer, head action, issue cursor              +7.1
+buffer head pointer, reservation count                      +8.8
+map macro, bit select, outstanding count                    +10.4
 ==========================================================  ============
 
-The counters are built as small ripple chains that layout repair sizes.
-The path from the map macro, which starts at its 218 ps read access and
-carries the bit select and the selects of the outstanding count and
-credit flag, is not among the twenty latest paths of that report, which
-end at −15 ps. The record, request and ``ready``
-outputs come straight from flip-flops, so their paths depend only on the
-output budgets and on where the output registers are placed.
-
+The path from the map macro starts at its 218 ps read access and carries
+the bit select and the selects of the outstanding count and credit flag.
+The record and ``ready`` outputs come straight from flip-flops, so their
+paths depend only on the output budgets and on where the output registers
+are placed.
