@@ -74,3 +74,7 @@ set return_fence_width 36.0
 set eco_exact        1
 set eco_setup_margin 2
 set eco_vt_swap      3
+
+# The scan enable tree is repaired again on the routed wires: sign-off read
+# 142 pins over the slew limit on it, up to 458.4 ps (run 74)
+set eco_case_ports   1
