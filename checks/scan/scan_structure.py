@@ -26,7 +26,8 @@ PARTITIONS = ("cfe_log", "cfe_reader")
 
 def direction(masters, master, pin):
     pins = masters.get(master, {}).get("pins", {})
-    found = pins.get(pin) or pins.get(re.sub(r"\[\d+\]$", "", pin))
+    # A one-bit bus connected as a whole names no index in the netlist
+    found = pins.get(pin) or pins.get(re.sub(r"\[\d+\]$", "", pin)) or pins.get(f"{pin}[0]")
     if found is None:
         raise CheckError(f"no direction for pin {pin} of {master}")
     return found
