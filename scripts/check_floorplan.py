@@ -149,7 +149,8 @@ def main():
                 faults.append(f"cell {name} lies in the keep-out of {block[0]}")
                 break
 
-    # Pin sides
+    # Pin sides; the west readers own the first half of the log's lanes
+    lanes = sum(1 for pin in design["pins"] if re.fullmatch(r"ret_valid\[\d+\]", pin))
     for pin, shape in design["pins"].items():
         if "at" not in shape:
             continue
@@ -162,7 +163,7 @@ def main():
             if wanted == "lane":
                 bus = re.match(r"(\w+)\[(\d+)\]", pin)
                 lane = int(bus.group(2)) // LANE_WIDTHS[bus.group(1)]
-                wanted = "left" if lane < 4 else "right"
+                wanted = "left" if lane < lanes // 2 else "right"
             if side != wanted:
                 faults.append(f"pin {pin} on the {side} edge, not the {wanted}")
             break
