@@ -292,22 +292,22 @@ markers, and nine of the twelve bench runs pass.
 
 One lane a reader with the return register was adopted in the RTL, the
 flow, the testbench and the specification together, and carried through
-runs 63 to 74 (*Runs*, table of runs, and *Log, routing at 694 ps*,
+runs 63 to 79 (*Runs*, table of runs, and *Log, routing at 694 ps*,
 section 9). The following table gives the outcome for each fault of
 section 7.
 
 ====  ==============================================  ===========================
 No.   Outcome                                         Covered by
 ====  ==============================================  ===========================
-L1    The far groups' and the header's return         runs 65 and 72
+L1    The far groups' and the header's return         runs 65 and 76
       registers of each lane stand in a box at the
       end of the centre's free band that faces the
       lane's pins, and the request queues in its
-      middle. The routed log meets setup (+2.4 ps)
+      middle. The routed log meets setup (+2.9 ps)
       with no router violation.
 L2    Open. The base revision is not yet timed at     flat timing check at 666 ps
       666 ps on this design.
-L3    No setup-failing end is left in the routed      run 72
+L3    No setup-failing end is left in the routed      run 76
       log, so no hold buffer stands on one. The
       hold buffers on macro inputs were not
       counted.
@@ -329,12 +329,12 @@ L8    Open. The reader keeps its outline, which the   utilization check;
       and starts at about 34% against 62%.
 L9    The counts and the reason are recorded with     specification, section 1
       the choice of LANES.
-L10   The figures quoted are those of the runs        runs 63 to 74
+L10   The figures quoted are those of the runs        runs 63 to 79
       named.
 L11   The lane and return registers have no reset     four-state reset run
       term, and ``ret_*`` data is defined only
       with ``ret_valid``, as the interface states.
-L12   The lane pins and fences follow from the        run 72
+L12   The lane pins and fences follow from the        run 76
       width of ``ret_valid``, and the documents
       describe one lane a reader.
 ====  ==============================================  ===========================
@@ -374,5 +374,14 @@ A7    The routed ECO timed the port budgets from      run 70, -0.9 ps in the ECO
 A8    The threshold swaps of the routed ECO took      run 66, reader hold -4.4 ps
       hold buffers to SLVT. A swapped cell on a
       path short of the hold margin goes back.
+A9    The lapped compare's lap subtraction mapped     run 72, ``flag_lapped`` at
+      to full-adder cells. The lap difference is      -165.9 ps at placement
+      tested as equalities against the lap and its
+      registered successor.
+A10   The scan enable trees carry no slew in the      sign-off on runs 73 and 74,
+      flow, which holds ``scan_en`` at a constant,    up to 458.4 ps against 320
+      and sign-off read them over the slew limit.     ps
+      The routed ECO repairs them with the case
+      analysis taken off.
 ====  ==============================================  ===========================
 

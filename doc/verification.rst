@@ -675,6 +675,13 @@ mutant was not run on it.
 Mutant 31 was also run on every bank at once, and mutant 3 on lane 0 of
 every group.
 
+The sign-off run of the top on run 79, with this bench, passed its
+mutant item and left three survivors in the log, which were not yet run
+by hand and are open: bit 1 of a clear-queue key write address (24),
+``insert`` stuck at 1 in the chain link condition of
+``cfe_log_clear.sv``, line 285 (29), and an inverted reset of a request
+queue's entries in ``cfe_log_queue.sv``, line 102 (96).
+
 7.2 Draw at revision cd2d7e9
 ----------------------------
 

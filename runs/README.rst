@@ -80,6 +80,23 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 60   cfe_reader  c0bc938  routed, GDS     8.6      0         2.9   none          0       none
 61   cfe_top     c0bc938  routed, GDS     -143.8   -2,476    0.4   911           0       none
 62   cfe_reader  ab4c8f4  routed, GDS     2.6      0         4.2   none          0       none
+63   cfe_log     ada5e10  global route    -232.8   -119,797  7.3   0             none    none
+64   cfe_reader  ada5e10  routed          -9.8     -23       -4.4  none          0       none
+65   cfe_log     ada5e10  routed          -17.6    -48       9.5   0             0       none
+66   cfe_reader  ada5e10  routed          6.2      0         -4.4  none          0       none
+67   cfe_log     ada5e10  routed          -10.3    -90       3.0   0             0       none
+68   cfe_reader  ada5e10  routed          1.3      0         1.6   none          0       none
+69   cfe_log     ada5e10  routed          -37.3    -277      7.1   0             0       none
+70   cfe_log     ada5e10  routed          -25.3    -334      8.1   0             0       none
+71   cfe_reader  ada5e10  routed          0.2      0         2.1   none          0       none
+72   cfe_log     ada5e10  routed          2.4      0         5.5   0             0       61,812
+73   cfe_reader  ada5e10  routed, GDS     1.0      0         3.6   none          0       7,514
+74   cfe_log     ada5e10  routed, GDS     2.9      0         5.4   0             0       none
+75   cfe_reader  14b17e0  routed          1.2      0         2.8   none          0       none
+76   cfe_log     9b599c8  routed, GDS     2.9      0         5.4   0             0       61,859
+77   cfe_reader  80a81ef  routed, GDS     1.0      0         3.6   none          0       7,514
+78   cfe_top     14b17e0  routed, GDS     -121.4   -1,031    2.7   not read      0       none
+79   cfe_top     9b599c8  routed, GDS     -105.3   -473      2.8   1 edge        0       none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -158,7 +175,19 @@ routed (59). The area of runs 54 to 58 is read at placement. Runs 60 and
 60, also not landed. Run 62 is the reader of run 33 with 10 ps of hold
 of its own on the credit inputs (an input ``-min`` of -10 ps), a trial
 for the top's narrow hold there, whose top and sign-off runs were not
-repeated, so it is not landed either. Runs 19 and 23 ran at
+repeated, so it is not landed either. Runs 63 to 79 carry one lane a
+reader with the return register, and the fixes that each run called for,
+through every level (``log_routing.rst``, section 9, and the design
+review's section 8). Runs 63 to 74 read that change as it stood,
+uncommitted, on commit ada5e10, and runs 75 and 78 on commit 14b17e0 with
+the uncommitted changes named below. Runs 76, 77 and 79 read the files of
+the commits named. Run 78 is the top on the views of runs 74 and 77, and
+run 79 on those of runs 76 and 77. The area of runs 63
+to 71, 74 and 75 was not read. Run 75 kept 10% of the slew limit in hand
+in the reader's design rule repair, which did not reach the scan enable
+tree that sign-off had found over the limit in run 73, so it was not
+kept; run 77 repairs that tree on the routed wires. Runs 63 to 79 ran at
+the thread counts that CI pins (log 8, reader 4, top 8). Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
 area counts the partitions as blocks.
@@ -196,11 +225,11 @@ Record                      Decision
 3. Pictures
 ===========
 
-``cfe_log.place.png`` and ``cfe_reader.place.png`` show the partitions
-after detailed placement (runs 19 and 23), and ``cfe_top.place.png`` the
-top after detailed placement (run 25). ``cfe_log.route.png`` and
-``cfe_reader.route.png`` show the routed partitions (runs 19 and 23); the
-log's is covered by its M6 returns.
+``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
+show each level after detailed placement, and ``cfe_log.route.png``,
+``cfe_reader.route.png`` and ``cfe_top.route.png`` each level routed, on
+runs 76, 77 and 79, made by the flow's picture targets from the final
+DEFs. The routed log is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
 near half, yellow to red at and over capacity, macros darkened.
@@ -213,7 +242,7 @@ picture target made it from that run's final DEF, and it was renamed.
 
 The RTL is frozen at commit 282856d (``Load the top's input register
 whenever in_ready is high``), the last commit that changed ``rtl/``.
-Runs 32 to 41 and the whole sign-off runs of ``signoff.rst``, section 1,
+Runs 32 to 41 and the whole sign-off runs of ``signoff.rst``, section 2,
 are on this RTL. The following table gives each level's synthesis of the
 frozen RTL (``build/LEVEL/synth_area.txt``) and its outline.
 
@@ -226,10 +255,21 @@ cfe_top     2,144   317                    none         1,052 x 210.4
 ==========  ======  =====================  ===========  =================
 
 After the freeze, an RTL change needs a reason from a report, a review or
-a failing test, and its commit names it. The runs of this pass already
-give two such reasons, for review: the log's returns, which miss setup
-at sign-off by 504.5 ps because every cut through the log carries about
-2,250 of them over M6 alone (``log_routing.rst``), and the top's
-configuration bus, reset tree and lane requests, which miss setup by up
-to 245.3 ps across the die (``top_routing.rst``, section 6).
+a failing test, and its commit names it. The log's returns, which missed
+setup at sign-off by 504.5 ps because every cut through the log carried
+about 2,250 of them over M6 alone (``log_routing.rst``), gave such a
+reason, and commit ba908ae made the change: one lane a reader, a return
+register on every lane return, and the fixes that runs 63 to 74 asked
+for, each named in the commit with its report line. It changes only the
+log's RTL, the package's LANES and comments of the reader, and it is the
+RTL of runs 74 to 79. The following table gives each level's synthesis
+of it.
+
+==========  ======  =====================  ===========  =================
+Level       Cells   Area (um2)             Macro area   Die (um)
+==========  ======  =====================  ===========  =================
+cfe_log     31,548  56,887 (3,517 cells)   53,370       615.44 x 190.08
+cfe_reader  18,972  6,120 (3,311 cells)    2,809        205.2 x 95.04
+cfe_top     2,146   317                    none         1,052 x 210.4
+==========  ======  =====================  ===========  =================
 

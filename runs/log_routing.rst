@@ -105,7 +105,7 @@ log is as far from closing as before, for the reason of section 3.
 Run 32 repeated run 29's settings on a new machine. Its detailed route,
 which stops at its time limit, ended with 42,838 violations and 183
 wiring faults, and setup at -553.8 ps on extracted wires. The whole
-sign-off run on it (``signoff.rst``, section 1) read the same cause in
+sign-off run on it (``signoff.rst``, section 2) read the same cause in
 every item that failed: setup -504.5 ps on the returns and -407.9 ps
 from the far groups' SRAM reads into their lane registers, 735 shorts
 and one open, spacing on M4, M5, V4 and V5 in the record columns, slew
@@ -291,12 +291,11 @@ together afterwards, as section 9 describes.
 9. One lane a reader, adopted
 =============================
 
-Runs 63 to 74 carried one lane a reader with the return register through
+Runs 63 to 79 carried one lane a reader with the return register through
 the flow of every level, with the fixes of the design review's section 7
 and those that these runs called for (*Spoonsful-CFE design review*,
-section 8). Runs 63 to 71 read the change at intermediate stages of the
-working tree, which were not committed, and runs 72 to 74 read the
-committed change.
+section 8). Runs 63 to 74 read the change at intermediate stages of the
+working tree, and run 76 the committed log.
 
 Run 63 held the far groups' return registers in boxes at the two ends of
 the centre's free band, each on its lanes' side, and the request queues
@@ -337,6 +336,9 @@ Run    Change                                            Setup      TNS       Ho
        the routed ECO
 72     ECO's constraints read on extraction, exact       +2.4       0         +5.5
        extraction in its rounds
+74     lapped compare by equalities against a            +2.9       0         +5.4
+       registered successor lap
+76     scan enable tree repaired on the routed wires     +2.9       0         +5.4
 =====  ================================================  =========  ========  ======
 
 Each run's global route ended with no edge short of tracks, and each
@@ -346,22 +348,28 @@ update inputs' gate enables were mended, and the placement that followed
 put the queue of lane 2 so that its ``req_hold`` missed by 37.3 ps
 (run 69). The routed ECO of run 70 read -0.9 ps where the final
 extraction read -25.3 ps, because its port budgets still counted from
-the tree's placement estimate. The following table compares run 72 with
-run 50, the last routed log with two lanes a reader.
+the tree's placement estimate. Run 72 placed at -165.9 ps, where the
+lapped compare's lap subtraction mapped to full-adder cells; run 74 tests
+the lap difference as equalities instead, and placed at -65.2 ps, on the
+same compare's wire from ``append_position`` across the centre. Sign-off
+on run 74 then read 142 pins of the scan enable tree over the slew limit,
+which the flow, holding ``scan_en`` at a constant, did not see, and run
+76 repairs that tree on the routed wires. The following table compares
+run 76 with run 50, the last routed log with two lanes a reader.
 
 ==========================================  ============  ============
-Figure                                      Run 50        Run 72
+Figure                                      Run 50        Run 76
 ==========================================  ============  ============
 Lanes a reader                              2             1
 Return register                             no            yes
-Cells after synthesis                       44,801        31,402
-Flip-flops after synthesis                  7,283         6,801
+Cells after synthesis                       44,801        31,548
+Flip-flops after synthesis                  7,283         6,817
 Router violations                           41,574        0
 Wiring faults                               248           0
-Setup on extracted wires                    -565.9 ps     +2.4 ps
+Setup on extracted wires                    -565.9 ps     +2.9 ps
 Total negative slack                        -720,239 ps   0
-Hold on extracted wires                     +2.9 ps       +5.5 ps
-Area, cells and macros                      65,575 um2    61,812 um2
+Hold on extracted wires                     +2.9 ps       +5.4 ps
+Area, cells and macros                      65,575 um2    61,859 um2
 ==========================================  ============  ============
 
 The figures are the flow's own, from its final extraction. The sign-off

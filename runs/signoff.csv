@@ -1,70 +1,74 @@
 name,figure,value
+cfe_log,bench_alias_burst_updates,312
 cfe_log,bench_bank_burst_updates_per_kcycle,500
 cfe_log,bench_burst_updates,295
 cfe_log,bench_burst_updates_per_kcycle,500
 cfe_log,bench_cycles,8178
+cfe_log,bench_deep_bank6_burst_updates,291
 cfe_log,bench_deep_burst_updates,292
 cfe_log,bench_deep_burst_updates_per_kcycle,500
-cfe_log,bench_end_to_end_worst_cycles,13
+cfe_log,bench_end_to_end_worst_cycles,14
 cfe_log,bench_fill_updates_per_kcycle,500
-cfe_log,bench_lane_slots_per_kcycle,273
-cfe_log,bench_lane_slots_per_kcycle_min,174
+cfe_log,bench_lane_marker_conflict_cycles,116
+cfe_log,bench_lane_marker_records_per_kcycle,482
+cfe_log,bench_lane_slots_per_kcycle,314
+cfe_log,bench_lane_slots_per_kcycle_min,252
 cfe_log,bench_lap_slot_15_after_reuse,3
 cfe_log,bench_lap_slot_15_markers,13
 cfe_log,bench_lap_slot_15_records,3
 cfe_log,bench_lone_backlog_worst_cycles,48
-cfe_log,bench_reader_records_per_kcycle,95
-cfe_log,bench_reader_records_per_kcycle_min,83
-cfe_log,bench_records,3980
+cfe_log,bench_reader_records_per_kcycle,63
+cfe_log,bench_reader_records_per_kcycle_min,58
+cfe_log,bench_records,2478
 cfe_log,bench_resync_markers,64
-cfe_log,bench_superseded_output_worst_cycles,12
-cfe_log,bench_two_lane_records_per_kcycle,1000
+cfe_log,bench_superseded_output_worst_cycles,11
 cfe_log,bench_updates_per_kcycle,500
-cfe_log,cell_area_um2,11371.6
+cfe_log,cell_area_um2,7655.83
 cfe_log,core_area_um2,115247
 cfe_log,die_area_um2,116983
 cfe_log,excepted_endpoints,0
 cfe_log,exceptions,2
-cfe_log,hold_slack_ns,0.00108
+cfe_log,hold_slack_ns,0.009416
 cfe_log,period_ns,0.694
-cfe_log,power_mw,418.321
-cfe_log,setup_slack_ns,-0.515261
-cfe_log,synth_cells,44753
-cfe_log,timed_endpoints,48656
-cfe_log,wire_length_um,3.52628e+06
+cfe_log,power_mw,363.713
+cfe_log,setup_slack_ns,0.004001
+cfe_log,synth_cells,31500
+cfe_log,timed_endpoints,42240
+cfe_log,wire_length_um,1.9629e+06
 cfe_reader,bench_bank_burst_updates_per_kcycle,500
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
 cfe_reader,bench_cycles,8178
 cfe_reader,bench_deep_burst_updates,292
 cfe_reader,bench_deep_burst_updates_per_kcycle,500
-cfe_reader,bench_end_to_end_worst_cycles,13
+cfe_reader,bench_end_to_end_worst_cycles,14
 cfe_reader,bench_fill_updates_per_kcycle,500
-cfe_reader,bench_lane_slots_per_kcycle,273
-cfe_reader,bench_lane_slots_per_kcycle_min,174
+cfe_reader,bench_lane_marker_conflict_cycles,116
+cfe_reader,bench_lane_marker_records_per_kcycle,482
+cfe_reader,bench_lane_slots_per_kcycle,314
+cfe_reader,bench_lane_slots_per_kcycle_min,252
 cfe_reader,bench_lap_slot_15_after_reuse,3
 cfe_reader,bench_lap_slot_15_markers,13
 cfe_reader,bench_lap_slot_15_records,3
 cfe_reader,bench_lone_backlog_worst_cycles,48
-cfe_reader,bench_reader_records_per_kcycle,95
-cfe_reader,bench_reader_records_per_kcycle_min,83
-cfe_reader,bench_records,3980
+cfe_reader,bench_reader_records_per_kcycle,63
+cfe_reader,bench_reader_records_per_kcycle_min,58
+cfe_reader,bench_records,2478
 cfe_reader,bench_resync_markers,64
-cfe_reader,bench_superseded_output_worst_cycles,12
-cfe_reader,bench_two_lane_records_per_kcycle,1000
+cfe_reader,bench_superseded_output_worst_cycles,11
 cfe_reader,bench_updates_per_kcycle,500
-cfe_reader,cell_area_um2,7624.14
+cfe_reader,cell_area_um2,4635.75
 cfe_reader,core_area_um2,18858.4
 cfe_reader,die_area_um2,19502.2
 cfe_reader,excepted_endpoints,0
 cfe_reader,exceptions,2
-cfe_reader,hold_slack_ns,0.004015
+cfe_reader,hold_slack_ns,0.004202
 cfe_reader,period_ns,0.694
-cfe_reader,power_mw,43.2322
-cfe_reader,setup_slack_ns,0.002624
-cfe_reader,synth_cells,29123
-cfe_reader,timed_endpoints,53180
-cfe_reader,wire_length_um,342598
+cfe_reader,power_mw,24.1697
+cfe_reader,setup_slack_ns,0.003423
+cfe_reader,synth_cells,18970
+cfe_reader,timed_endpoints,30804
+cfe_reader,wire_length_um,183849
 cfe_top,bench_bank_burst_updates_per_kcycle,500
 cfe_top,bench_burst_updates,295
 cfe_top,bench_burst_updates_per_kcycle,500

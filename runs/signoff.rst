@@ -2,12 +2,61 @@
 Sign-off of the pass
 =====================
 
-1. Whole runs on runs 50 and 53
+1. Runs on one lane a reader
+============================
+
+The log's routed database of run 76 and the reader's of run 77 were run
+whole with ``--record``, one after the other. The top's of run 79 was run
+with every check but drc, which at the top takes most of a run and was
+left until the rest passes.
+
+The log ends in SIGNOFF PASS with 27 items passed, setup +4.0 ps at the
+slow corner, hold +9.4 ps at the fast corner and 0.36% of static drop.
+The run before it, on run 74, failed electrical on the log's scan enable
+tree (142 pins over the slew limit, up to 458.4 ps), which run 76
+repairs, and passed slack, lvs, parasitics and mutants under pending rows
+left from run 50, which were then taken out.
+
+::
+
+  SIGNOFF PASS cfe_log: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS cfe_reader: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The reader ends in SIGNOFF PASS with 27 items passed, setup
++3.4 ps and hold +4.2 ps at the worst corners and 0.51% of static drop.
+An earlier run on run 73 had failed electrical on the reader's scan
+enable tree (339.7 ps against 320 ps at 11 pins), which the flow could
+not see while it held ``scan_en`` at a constant, and run 77 repairs it.
+The reader's run read the testbench while it was being extended for the
+log's mutant survivors (commit fb5a4f9). Its bench, coverage and mutant
+items were run again on the committed bench by CI (section 2 of the
+README gives the run).
+The top ends in SIGNOFF PARTIAL with 26 items passed and two open:
+
+::
+
+  cfe_top  OPEN  slack   fail setup/func/SS: -0.10952 ns (at least 0), u_reader2/req_pos[14] to u_log/req_pos[44]; 26 of 4682 endpoints miss
+  cfe_top  OPEN  levels  fail cfe_log: no run of its own has judged this GDS
+  cfe_top  PASS  lvs, electrical, clocks, parasitics, routing, mutants, bench, power
+  cfe_top  PASS  ir      (every partition at 0 W: their own runs were not at hand)
+  cfe_top  OPEN  ir      fail drop/VDD: 6.5276 % (at most 1.2), 45.7 mV at u_log (526.024, 94.929)   [power,ir,levels run]
+  cfe_top  PASS  levels  [power,ir,levels run]
+  cfe_top  not run  drc, record
+
+The top's misses are the lane requests and returns between the log and
+the readers, whose facing lane pins stand at different heights, so the
+top's wires run along the channels. The top's lvs passes now that the
+log's GDS has no short. Run with the partitions' own power runs at hand
+(``--only power,ir,levels``), the top's drop item read 6.53% on VDD and
+6.21% on VSS at u_log's single node, the ``tool:`` row's fault, and its
+levels item passed, since the log's own run now passes.
+
+2. Whole runs on runs 50 and 53
 ===============================
 
 The log's routed database of run 50 and the top's of run 53 were run
 whole with ``--record``, one after the other; the reader's run 33 stands
-(section 2). The log ended in SIGNOFF OPEN with 19 items passed, every
+(section 3). The log ended in SIGNOFF OPEN with 19 items passed, every
 failure listed: slack, routing, drc, lvs, parasitics, clocks, electrical
 and mutants. The top ended in SIGNOFF FAIL with 23 items passed; it
 failed routing and lvs only on pending rows under which nothing failed
@@ -29,7 +78,7 @@ The top's hold at sign-off is +3.8 ps. Its drop item stands as a
 at one node, and the own check ``top-ir`` reads 0.90% and 0.87% with the
 power drawn over the partitions (``checks/README.rst``, section 2.9).
 
-2. Whole runs on runs 32, 33 and 41
+3. Whole runs on runs 32, 33 and 41
 ===================================
 
 The sign-off command was run whole, with ``--record``, on the log's
@@ -50,7 +99,7 @@ cfe_log     SIGNOFF FAIL: 19 items passed; open (listed) mutants,
             stand in ``signoff/pending`` since
 cfe_top     SIGNOFF FAIL: 21 items passed; open (listed) slack,
             routing, drc, lvs and levels; failed ir and electrical,
-            listed since (section 2)
+            listed since (section 3)
 ==========  ==========================================================
 
 The log's report lines:
@@ -81,7 +130,7 @@ The log's report lines:
 Every failure of the log follows from its routing: the returns cross the
 record columns on M6 alone (``log_routing.rst``).
 
-3. The top's whole run on run 41
+4. The top's whole run on run 41
 ================================
 
 The top's whole run on run 41 (commit a5f3ee6), with ``--record``, ended
@@ -125,7 +174,7 @@ read. The merged GDS now draws the
 partitions as their own GDS, and lvs traces them to their pins: its 211
 shorts lie in the top's own wiring.
 
-4. Earlier runs
+5. Earlier runs
 ===============
 
 The first pass ran on the routed databases of runs 19, 23 and 25.
