@@ -9,10 +9,10 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels \
+.PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels lane-pins \
         clock-skew flat-timing flat-sessions top-ir
 
-checks: scan-shift scan-structure reset-x slvt utilization channels clock-skew flat-timing top-ir
+checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -134,6 +134,11 @@ channels:
 	@$(call keep_result,$(CHECKS)/targets/channels.txt,$(CHECK_PYTHON) checks/targets/channels.py \
 	  $(call latest,cfe_top,def) $(BLOCK_LEFS))
 
+lane-pins:
+	@mkdir -p $(CHECKS)/targets
+	@$(call keep_result,$(CHECKS)/targets/lane_pins.txt,$(CHECK_PYTHON) checks/targets/lane_pins.py \
+	  $(call latest,cfe_top,def) $(call latest,cfe_log,def) $(call latest,cfe_reader,def))
+
 # ----------------------------------------------------------------------------
 # Static drop of the top's grid
 # ----------------------------------------------------------------------------
@@ -182,7 +187,7 @@ clock-skew: flat-sessions
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels \
-             case-clock-skew case-flat-missing
+             case-lane-pins case-clock-skew case-flat-missing
 
 # Cases that read the reports of whole sign-off runs, which CI does not make
 check-cases-signoff: case-top-ir
@@ -232,6 +237,12 @@ case-channels:
 	@mkdir -p $(CASES)
 	@checks/expect_failure.sh tests/cases/channels_wide.expect $(CASES)/channels.txt \
 	  $(CHECK_PYTHON) checks/targets/channels.py tests/cases/channels_wide.txt tests/cases/channels_wide.lef
+
+case-lane-pins:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/lane_pins_bad.expect $(CASES)/lane_pins.txt \
+	  $(CHECK_PYTHON) checks/targets/lane_pins.py tests/cases/lane_pins_bad/top.txt \
+	  tests/cases/lane_pins_bad/log.txt tests/cases/lane_pins_bad/reader.txt
 
 case-clock-skew:
 	@mkdir -p $(CASES)

@@ -117,6 +117,45 @@ def read_def(path):
     return design
 
 
+def read_pins(path):
+    """Units, die and placed pins of a DEF: name to (layer, x, y), each
+    pin's first shape and its place."""
+    design = {"units": None, "die": None, "pins": {}}
+    section = None
+    pending = ""
+    with open_text(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                design["units"] = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif line.startswith("PINS "):
+                section = "PINS"
+            elif line.startswith("END PINS"):
+                break
+            elif section == "PINS":
+                pending += " " + line
+                if not line.rstrip().endswith(";"):
+                    continue
+                words = pending.split()
+                pending = ""
+                layer = place = None
+                for index, word in enumerate(words):
+                    if word == "LAYER" and layer is None:
+                        layer = words[index + 1]
+                    if word in PLACEMENT and words[index + 1] == "(" and place is None:
+                        place = (int(words[index + 2]), int(words[index + 3]))
+                if layer is None or place is None:
+                    raise CheckError(f"{path}: pin {words[1]} has no layer or place")
+                design["pins"][words[1]] = (layer, *place)
+    if design["units"] is None or design["die"] is None:
+        raise CheckError(f"{path} has no UNITS or DIEAREA")
+    if not design["pins"]:
+        raise CheckError(f"{path} has no placed pins")
+    return design
+
+
 def row_box(design, masters):
     """Core box, in microns, spanned by the rows."""
     units = design["units"]

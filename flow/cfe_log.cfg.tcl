@@ -7,8 +7,8 @@ set hardened_blocks {}
 
 # Floorplan
 # Derived in the floorplan document from the synthesized cell area.
-set die_width      615.44
-set die_height     190.08
+set die_width      [dict get $partitions cfe_log width]
+set die_height     [dict get $partitions cfe_log height]
 set core_margin    1.08
 set macro_halo     {0.8 1.0}
 
@@ -27,8 +27,7 @@ set pin_layers_v   {M5}
 
 # Power grid
 set grid_top_layer M6
-set m6_pitch       10.8
-set m6_offset      0.513
+set m6_offset      [dict get $partitions cfe_log m6_offset]
 set m5_pitch       2.7
 set m5_width_macro 0.312
 

@@ -7,8 +7,8 @@ set hardened_blocks {}
 
 # Floorplan
 # Derived in the floorplan document from the synthesized cell area.
-set die_width      205.2
-set die_height     95.04
+set die_width      [dict get $partitions cfe_reader width]
+set die_height     [dict get $partitions cfe_reader height]
 set core_margin    1.08
 set macro_halo     {1.0 1.0}
 set pin_channel    10.0
@@ -20,11 +20,10 @@ set pin_layers_v   {M5}
 
 # Power grid
 set grid_top_layer M6
-set m6_pitch       10.8
 # The nine strap pairs stand 2.9 um from the core's top and bottom edges.
 # With the first pair at 0.513 um, the cells along the top edge were 5.7
 # um from the last pair, and the static drop there was 0.89% against 0.8%.
-set m6_offset      2.9
+set m6_offset      [dict get $partitions cfe_reader m6_offset]
 set m5_pitch       5.4
 set m5_width_macro 0.12
 

@@ -14,12 +14,12 @@ set hardened_blocks {cfe_log cfe_reader}
 set die_width      1052.0
 set die_height     210.4
 set core_margin    1.08
-set channel        6.0
 
-# Channel under the south readers, where the records of all four readers
-# climb from their pins to the top's south pins; flush with the edge, the
-# top's first global route stood at 3,378% of capacity in the 1 um left
-set south_channel  6.0
+# The partitions' heights are in the platform settings (partition_y),
+# which the partitions' lane pins follow. The channel under the south
+# readers (6.024 um) is where the records of all four readers climb from
+# their pins to the top's south pins; flush with the edge, the top's
+# first global route stood at 3,378% of capacity in the 1 um left.
 set macro_halo     {1.0 1.0}
 
 # Pin layers

@@ -36,6 +36,24 @@ set rc_file   $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 
+# Partitions as the top holds them
+# Outline (um), core margin and the centre of the first M6 supply strap
+# above the core's edge, then every m6_pitch, strap pairs 0.384 um apart
+# and 0.288 um wide. The top places each partition's lower edge on a
+# multiple of 0.192 um, the common pitch of the M4 (0.048) and M6 (0.064)
+# tracks, so that a partition's tracks continue the top's and a lane pin
+# of the log and the reader pin that it serves stand on one top track.
+set partitions {
+  cfe_log    {width 615.44 height 190.08 core_margin 1.08 m6_offset 0.513}
+  cfe_reader {width 205.2  height 95.04  core_margin 1.08 m6_offset 2.9}
+}
+set m6_pitch     10.8
+set track_period 0.192
+# Lower edges in the top: the log 0.072 um above the top's core edge,
+# the south readers 6.024 um above it and the north readers a channel of
+# 6.144 um above the south ones
+set partition_y {u_log 1.152 u_reader0 108.288 u_reader1 7.104 u_reader2 108.288 u_reader3 7.104}
+
 # Cells kept out of every netlist
 # DFFHQx4 has no scan twin, the xp and x1p sizes crowd pins, and scan
 # flops come in only by the swap after the floorplan.

@@ -54,7 +54,7 @@ stamp "sign-off items done"
 
 # Own checks, each judged against signoff/pending, and their bad cases,
 # which must all be caught
-checks="reset-x channels clock-skew flat-timing"
+checks="reset-x channels lane-pins clock-skew flat-timing"
 for level in cfe_log cfe_reader cfe_top; do
   checks="$checks scan-shift-$level scan-structure-$level slvt-$level"
 done

@@ -122,30 +122,31 @@ if {[info exists eco_hold] && $eco_hold} {
 # A swapped cell that also lies on a path short of the hold margin goes
 # back to its own threshold: unchecked, the swaps took the reader's input
 # buffers and their hold buffers to SLVT and its hold from +3.2 to -4.4 ps.
+# The path's registers take their twins too: left out, the reader's record
+# outputs stayed 10.2 ps short behind LVT output registers once the cells
+# between them and their port buffers were SLVT.
 proc path_cells {pin} {
-  # The logic cells on the worst setup path to an end, as instance names
+  # The logic cells and registers on the worst setup path to an end, as
+  # instance names; clock gates and latches keep their threshold
   set cells {}
   with_output_to_variable text [list report_checks -path_delay max -to $pin -format full]
   foreach line [split $text "\n"] {
     if {[regexp {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L))\)$} $line -> inst cell]} {
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} continue
+      if {[regexp {^(ICG|DHL|DLL)} $cell]} continue
       lappend cells $inst
     }
   }
   return [lsort -unique $cells]
 }
 
-proc hold_cells {floor} {
-  # The logic cells on paths to ends with hold slack under floor
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $floor \
-                      -group_path_count 500 -endpoint_path_count 1] {
-    with_output_to_variable text [list report_checks -path_delay min -to [$path_end pin] -format full]
-    foreach line [split $text "\n"] {
-      if {[regexp {\s(\S+)/\S+ \((\S+_ASAP7_75t_SL)\)$} $line -> inst cell]} { lappend cells $inst }
-    }
+proc hold_slack {name} {
+  # The least hold slack through any pin of a cell, in ps
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
   }
-  return [lsort -unique $cells]
+  return $worst
 }
 
 proc vt_swap_passes {target passes} {
@@ -175,33 +176,64 @@ proc vt_swap_passes {target passes} {
         incr swapped
       }
     }
+    # Each swapped cell is judged by its own pins, since a report of the
+    # worst hold ends (500 of them) left a reader output register out
+    # whose scan path then missed hold by 0.35 ps. Restoring one cell
+    # can shorten another's path, so this repeats until none goes back.
+    # A register keeps its twin, and the hold repair below mends the
+    # paths that it shortened: restored, three of the reader's output
+    # registers, whose scan paths to the next register had 5 ps of hold,
+    # left their record outputs 4.3 ps short.
     set restored 0
-    foreach name [hold_cells $hold_margin] {
-      if {![info exists own($name)]} continue
-      [[block] findInst $name] swapMaster $own($name)
-      unset own($name)
-      incr restored
-      incr swapped -1
+    for {set round 0} {$round < 4} {incr round} {
+      set back 0
+      foreach name [array names own] {
+        if {[regexp {^(DFF|SDF)} [$own($name) getName]]} continue
+        if {[hold_slack $name] >= $hold_margin} continue
+        [[block] findInst $name] swapMaster $own($name)
+        unset own($name)
+        incr back
+      }
+      incr restored $back
+      if {!$back} break
     }
+    set swapped [expr {$swapped - $restored}]
+    set ::registers_swapped [llength [lmap name [array names own] {
+      if {[regexp {^(DFF|SDF)} [$own($name) getName]]} { set name } else continue
+    }]]
     puts "vt swap: pass $pass, $swapped cells to SLVT, $restored back for hold"
-    if {!$swapped} break
+    if {$swapped <= 0} break
   }
 }
+set ::registers_swapped 0
 if {[info exists eco_vt_swap]} {
   with_repair_scope [list vt_swap_passes [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}] $eco_vt_swap]
 }
 
-# Scan enable tree
+# Hold after the swaps, and the scan enable tree
+# Where swapped registers left hold short of the margin, a hold repair on
+# the same wires.
 # A level with eco_case_ports set has its scan enable tree repaired again
 # on the routed wires with the port's case analysis taken off. Held at a
 # constant, the tree's nets carry no slew in the timer, so no repair sees
 # them, and sign-off read a scan enable inverter of the reader's driving
 # ten loads at 339.7 ps against 320 ps (run 73). The repair keeps 10% of
 # the limit in hand for sign-off's own extraction.
-if {[info exists eco_case_ports] && $eco_case_ports} {
-  unset_case_analysis [get_ports scan_en]
+# Both take one incremental route.
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set swap_hold [expr {$::registers_swapped > 0 && $worst_hold < $hold_margin}]
+if {$swap_hold} { puts "vt swap: $::registers_swapped registers, hold [format %.2f $worst_hold] ps, repaired" }
+set case_ports [expr {[info exists eco_case_ports] && $eco_case_ports}]
+if {$swap_hold || $case_ports} {
+  if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
   global_route -start_incremental
-  repair_design -slew_margin 10
+  if {$swap_hold} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  if {$case_ports} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route

@@ -362,27 +362,28 @@ proc place_macros_cfe_reader {} {
 # readers at each end, the east pair mirrored so that every reader faces
 # the log with its east edge
 proc place_macros_cfe_top {} {
-  global core_margin channel
+  global core_margin
   set core [[block] getCoreArea]
   set core_left  [microns [$core xMin]]
   set core_right [microns [$core xMax]]
 
-  # Readers flush with the core's ends, the log centred between them. The
-  # south readers stand a channel above the core's edge, where their record
-  # pins meet the top's.
+  # Readers flush with the core's ends, the log centred between them, each
+  # at the height that the platform gives (partition_y), where their lane
+  # pins face each other. The south readers stand a channel above the
+  # core's edge, where their record pins meet the top's.
+  global partition_y track_period
   lassign [macro_size [[block] findInst u_reader0]] reader_width reader_height
-  set south_y [expr {$core_margin + ([info exists ::south_channel] ? $::south_channel : 0)}]
-  set north_y [expr {$south_y + $reader_height + $channel}]
   set west_x  $core_left
   set east_x  [expr {$core_right - $reader_width}]
-  place_macro -macro_name u_reader0 -location [list $west_x $north_y] -orientation R0
-  place_macro -macro_name u_reader1 -location [list $west_x $south_y] -orientation R0
-  place_macro -macro_name u_reader2 -location [list $east_x $north_y] -orientation MY
-  place_macro -macro_name u_reader3 -location [list $east_x $south_y] -orientation MY
-
   set log [[block] findInst u_log]
   lassign [macro_size $log] log_width log_height
   set log_x [expr {($core_left + $core_right - $log_width) / 2}]
-  place_macro -macro_name u_log -location [list $log_x $core_margin] -orientation R0
+  foreach {name x orient} [list u_reader0 $west_x R0 u_reader1 $west_x R0 \
+      u_reader2 $east_x MY u_reader3 $east_x MY u_log $log_x R0] {
+    set y [dict get $partition_y $name]
+    set periods [expr {$y / $track_period}]
+    if {abs($periods - round($periods)) > 1e-6} { error "$name at y $y, off the track period" }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  }
   puts "channels beside the log: [format %.2f [expr {$log_x - $west_x - $reader_width}]] um"
 }

@@ -37,13 +37,83 @@ proc lanes_per_reader {} {
   expr {[llength [bits ret_valid*]] / ([string match cfe_reader $::level] ? 1 : 4)}
 }
 
+# Lane pin slots
+# Lane pins stand where the top joins them straight across the channel
+# between the log and the reader: each reader lane pin and the log pin of
+# the same lane on one top track and one layer. The slots are in the
+# reader's coordinates, on every other M4 and M6 track of the top, in the
+# lane's band of the reader's east edge: the middle half for one lane, the
+# edge's share from the top down for more. An M6 slot keeps 0.4 um off
+# every M6 strap pair that ends at or crosses the channel there: the
+# reader's own, the log's as seen from a north and from a south reader,
+# and the top's, which stand at the log's heights (pdn_top.tcl).
+# Returns {layer y} pairs from the top of the band down.
+proc lane_slots {lane lanes} {
+  global partitions partition_y m6_pitch track_period
+  set height [dict get $partitions cfe_reader height]
+  if {$lanes == 1} {
+    set low  [expr {$height / 4.0}]
+    set high [expr {3.0 * $height / 4.0}]
+  } else {
+    set high [expr {$height - $lane * $height / $lanes}]
+    set low  [expr {$high - $height / $lanes}]
+  }
+  set low  [expr {$low + 0.5}]
+  set high [expr {$high - 0.5}]
+
+  # Strap pair centres, reader coordinates
+  set log_y [dict get $partition_y u_log]
+  set straps {}
+  foreach {owner shift} [list cfe_reader 0.0 \
+      cfe_log [expr {$log_y - [dict get $partition_y u_reader0]}] \
+      cfe_log [expr {$log_y - [dict get $partition_y u_reader1]}]] {
+    set first [expr {$shift + [dict get $partitions $owner core_margin] + [dict get $partitions $owner m6_offset]}]
+    set first [expr {$first - $m6_pitch * ceil(($first - $low) / $m6_pitch + 1)}]
+    for {set centre $first} {$centre < $high + $m6_pitch} {set centre [expr {$centre + $m6_pitch}]} {
+      lappend straps [expr {$centre - 0.144 - 0.4}] [expr {$centre + 0.384 + 0.144 + 0.4}]
+    }
+  }
+
+  # Partitions stand on multiples of track_period, so top tracks are
+  # reader tracks; every other track of the layer
+  set slots {}
+  foreach {layer offset pitch} {M4 0.012 0.096 M6 0.016 0.128} {
+    for {set y [expr {$offset + $pitch * ceil(($low - $offset) / $pitch)}]} {$y <= $high} {set y [expr {$y + $pitch}]} {
+      set clear 1
+      if {$layer eq "M6"} {
+        foreach {from to} $straps {
+          if {$y > $from && $y < $to} { set clear 0; break }
+        }
+      }
+      if {$clear} { lappend slots [list $layer [format %.3f $y]] }
+    }
+  }
+  lsort -real -decreasing -index 1 $slots
+}
+
+# Lane pins at their slots, on the given edge, y moved by shift (um)
+proc place_lane_pins {lane names edge shift} {
+  global die_width
+  set slots [lane_slots $lane [lanes_per_reader]]
+  if {[llength $slots] < [llength $names]} {
+    error "lane $lane: [llength $names] pins, [llength $slots] slots"
+  }
+  set x [expr {$edge eq "left" ? 0.0 : $die_width}]
+  foreach name $names slot [lrange $slots 0 [expr {[llength $names] - 1}]] {
+    lassign $slot layer y
+    set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    place_pin -pin_name $name -layer $layer -location [list $x [expr {$y + $shift}]] \
+      -pin_size [list 0.4 $width] -force_to_die_boundary
+  }
+}
+
 # Log: update input on the north edge, record level k above group k, the
 # header fields, head and control above the centre; lanes of the west
 # readers on the west edge and of the east readers on the east edge, each
-# reader's lanes in the half of the edge that faces it (reader 0 north-west,
-# 1 south-west, 2 north-east, 3 south-east), its first lane highest
+# at its reader's slots (reader 0 north-west, 1 south-west, 2 north-east,
+# 3 south-east)
 proc place_pins_cfe_log {} {
-  global die_height
+  global partition_y
   foreach level {0 1 2 3} {
     lassign $::group_span(S$level) left right
     pins_on [bus_range upd_record [expr {128 * $level}] [expr {128 * $level + 127}]] top:$left-$right
@@ -53,30 +123,21 @@ proc place_pins_cfe_log {} {
     clk rst_n scan_en [bits scan_in*] [bits scan_out*]] top:$left-$right
 
   set lanes [lanes_per_reader]
-  set slot_height [expr {$die_height / (2.0 * $lanes)}]
   foreach reader {0 1 2 3} {
     set edge [expr {$reader < 2 ? "left" : "right"}]
+    set shift [expr {[dict get $partition_y u_reader$reader] - [dict get $partition_y u_log]}]
     for {set lane 0} {$lane < $lanes} {incr lane} {
-      set slot [expr {2 * $lanes - 1 - ($reader % 2) * $lanes - $lane}]
-      set low  [expr {$slot * $slot_height}]
-      set high [expr {($slot + 1) * $slot_height}]
-      pins_on [lane_pins [expr {$reader * $lanes + $lane}]] $edge:$low-$high
+      place_lane_pins $lane [lane_pins [expr {$reader * $lanes + $lane}]] $edge $shift
     }
   }
 }
 
-# Reader: lanes, requests, head and configuration on the east edge, which
-# faces the log; records and credits on the south edge. Two lanes take a
-# half of the edge each, the first the upper; one lane takes the middle
-# half, which faces its pins on the log's edge.
+# Reader: lanes at their slots on the east edge, which faces the log, with
+# requests, head and configuration in the rest of it; records and credits
+# on the south edge
 proc place_pins_cfe_reader {} {
-  global die_height
-  set half [expr {$die_height / 2.0}]
-  if {[lanes_per_reader] == 1} {
-    pins_on [lane_pins 0] right:[expr {$die_height / 4.0}]-[expr {3.0 * $die_height / 4.0}]
-  } else {
-    pins_on [lane_pins 0] right:$half-$die_height
-    pins_on [lane_pins 1] right:0-$half
+  for {set lane 0} {$lane < [lanes_per_reader]} {incr lane} {
+    place_lane_pins $lane [lane_pins $lane] right 0.0
   }
   pins_on [concat [bits head*] [bits cfg_*] ready clk rst_n scan_en [bits scan_in*] [bits scan_out*]] right:*
   pins_on [concat rec_valid [bits rec_sub*] [bits rec_data*] cred_valid [bits cred_sub*]] bottom:*
