@@ -163,6 +163,26 @@ pins take the middle half of the east edge, which faces the lane's pins
 on the log's edge. Head, configuration, clock, reset and scan pins lie on
 the east edge too, and record and credit pins on the south edge.
 
+Each lane pin stands at a fixed slot, and the log places the pin of the
+same lane bit at the same height in the top and on the same layer, so
+that the top joins the two by a straight wire across the channel. The
+slots lie on every other M4 track (0.096 um apart) and every other M6
+track (0.128 um), in the lane's band: the middle half of the east edge
+for one lane, the edge's share from its top down for two or three. An M6
+slot keeps 0.4 um off every M6 strap pair that meets the channel there:
+the reader's own, the log's as a north and as a south reader sees it, and
+the top's, which stand at the log's heights. The bits take the slots from
+the top of the band down in the order ``req_valid``, ``req_hold``, the
+three return flags, ``req_pos``,
+``ret_type``, ``ret_key``, ``ret_seq``, ``ret_record``. This needs the
+partitions' heights in the top to be multiples of 0.192 um, the common
+period of the M4 (0.048 um) and M6 (0.064 um) tracks, so that the
+partitions' tracks continue the top's. The platform settings hold the
+heights and the partitions' outlines and strap offsets that the slots
+are derived from. The own check ``lane-pins`` reads the placed top and
+both partitions and fails on any lane pin pair that differs in layer or
+height or does not face across one channel.
+
 5. Top
 ======
 
@@ -172,11 +192,12 @@ pins.
 =====================  ===================================================
 Item                   Placement
 =====================  ===================================================
-``u_log``              centred, on the core's south edge
-``u_reader0``          north-west, N
-``u_reader1``          south-west, N
-``u_reader2``          north-east, FN
-``u_reader3``          south-east, FN
+``u_log``              centred, 0.072 um above the core's south edge
+                       (y = 1.152 um)
+``u_reader0``          north-west, N, y = 108.288 um
+``u_reader1``          south-west, N, y = 7.104 um
+``u_reader2``          north-east, FN, y = 108.288 um
+``u_reader3``          south-east, FN, y = 7.104 um
 ``in_*``               north edge, ``in_data`` bits of level k above log
                        group Sk, the rest above the log's centre
 ``recN``, ``credN``    south edge, below the x span of reader N
@@ -195,6 +216,9 @@ readers' records and credits cross the south readers on M7, where no
 cell can stand. Each record bit is driven by one BUFx6f placed straight
 below its pin in the channel between the readers, and each credit bit by
 one BUFx12f at its port, and the wire between them is kept from repair.
+The channel between the south and north readers is 6.144 um and the one
+under the south readers 6.024 um, which put the readers on the 0.192 um
+period of section 4.
 
 6. Power grid
 =============
@@ -205,7 +229,9 @@ M6 straps. M1 and M2 follow the rows. M5 straps are 0.12 um wide at a
 density, so that the log's returns keep their M6 tracks. The header and
 table macros carry their own M5 straps of 0.312 um at 2.7 um. The top
 adds M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um at
-21.6 um. Over the partitions its M7 straps are 0.884 um wide at 5.4 um,
+21.6 um. Its own M6 straps, in the channels and bands, stand at the
+log's M6 heights, so that the lane wires beside the log meet no strap
+that the lane slots do not already avoid. Over the partitions its M7 straps are 0.884 um wide at 5.4 um,
 since each partition's whole current passes the V6 cuts where they cross
 its M6 pins, and these join the M6 pins from M7.
 

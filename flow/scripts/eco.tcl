@@ -227,8 +227,18 @@ set case_ports [expr {[info exists eco_case_ports] && $eco_case_ports}]
 if {$swap_hold || $case_ports} {
   if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
   global_route -start_incremental
+  # Only the scan inputs are repaired here: a repair of every end short
+  # of the margin also took the reader's return inputs, which the rounds
+  # had left at the margin, from +8.1 to +1.5 ps of setup, and sign-off
+  # read them 1.5 ps worse again
   if {$swap_hold} {
+    set functional [all_outputs]
+    foreach pin [all_registers -data_pins] {
+      if {![string match */SI [get_full_name $pin]]} { lappend functional $pin }
+    }
+    set_false_path -hold -to $functional
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    unset_path_exceptions -hold -to $functional
   }
   if {$case_ports} {
     unset_case_analysis [get_ports scan_en]
