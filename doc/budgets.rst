@@ -144,5 +144,7 @@ the far readers and the reader registers the bus behind its pins.
 
 At 666 ps the same shares hold. The returns, whose bits share one slack
 band, are to be closed at 666 ps in the base revision, so that the
-revision needs no change to them. The placed runs so far close the
-partitions at 694 ps only.
+revision needs no change to them. On runs 80 to 82 the returns meet 666
+ps in flat timing, with +63.5 ps on the worst return, while the log's
+return ports miss their budgets scaled to 666 ps by up to 13.8 ps, so
+the budgets are conservative there.

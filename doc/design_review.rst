@@ -305,8 +305,16 @@ L1    The far groups' and the header's return         runs 65 and 76
       lane's pins, and the request queues in its
       middle. The routed log meets setup (+2.9 ps)
       with no router violation.
-L2    Open. The base revision is not yet timed at     flat timing check at 666 ps
-      666 ps on this design.
+L2    The returns meet 666 ps. Flat timing at 666     flat timing check at 666 ps
+      ps (runs 80 to 82, slow corner) keeps every     (runs 80 to 82); the log's
+      path out of the log at +32.1 ps or more and     own timing at 666 ps
+      the worst return at +63.5 ps, and in the
+      log's own timing at 666 ps no return register
+      misses. The returns' output ports miss their
+      budgets scaled to 666 ps by up to 13.8 ps.
+      The design still misses at 666 ps elsewhere
+      (flat -18.6 ps inside a reader, on a map SRAM
+      read into a subscriber's credit count).
 L3    No setup-failing end is left in the routed      run 76
       log, so no hold buffer stands on one. The
       hold buffers on macro inputs were not

@@ -381,4 +381,10 @@ threshold, moved or added, and no exception is added. The base flow
 therefore repairs setup with margin, and the lane returns, whose paths
 share one slack band (about 1,130 bits at each cut in each of their two
 stages), are closed at 666 ps in the base revision. The earlier trial of
-one lane with the return register (run 59) misses at 666 ps by 93.3 ps.
+one lane with the return register (run 59) missed at 666 ps by 93.3 ps.
+On runs 80 to 82 flat timing at 666 ps keeps every path out of the log
+at +32.1 ps or more at the slow corner, and the worst return at +63.5
+ps. At 666 ps the log still has 199 failing ends of its own (worst
+-18.0 ps, SRAM inputs and the clear queue) and the reader 184 (worst
+-18.9 ps, subscriber credit counts), which the clock-raise ECO must
+mend.

@@ -97,6 +97,9 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 77   cfe_reader  80a81ef  routed, GDS     1.0      0         3.6   none          0       7,514
 78   cfe_top     14b17e0  routed, GDS     -121.4   -1,031    2.7   not read      0       none
 79   cfe_top     9b599c8  routed, GDS     -105.3   -473      2.8   1 edge        0       none
+80   cfe_log     045298e  routed, GDS     2.5      0         11.5  0             0       61,841
+81   cfe_reader  045298e  routed, GDS     8.1      0         1.7   none          0       7,534
+82   cfe_top     045298e  routed, GDS     18.5     0         10.4  0             0       none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -186,7 +189,11 @@ run 79 on those of runs 76 and 77. The area of runs 63
 to 71, 74 and 75 was not read. Run 75 kept 10% of the slew limit in hand
 in the reader's design rule repair, which did not reach the scan enable
 tree that sign-off had found over the limit in run 73, so it was not
-kept; run 77 repairs that tree on the routed wires. Runs 63 to 79 ran at
+kept; run 77 repairs that tree on the routed wires. Runs 80 to 82 place
+the log's and the readers' lane pins face to face on one top track each
+(``top_routing.rst``, section 9), with the routed ECO's register swaps
+and scan input hold repair; run 82 is the top on the views of runs 80
+and 81. Runs 63 to 82 ran at
 the thread counts that CI pins (log 8, reader 4, top 8). Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
@@ -216,7 +223,8 @@ Record                      Decision
                             the return register and one lane a reader tried
 ``top_routing.rst``         the top's clock gates, hold cap, pins on M7 over
                             the readers, south channel and 12 um channels;
-                            aligned lane pins tried and not landed
+                            aligned lane pins tried and not landed, then
+                            landed on the one-lane partitions
 ``reader_signoff.rst``      the reader's strap offset, record, credit and
                             return hold budgets, exact extraction in the ECO,
                             and the useful-skew trial taken out

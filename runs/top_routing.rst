@@ -338,3 +338,81 @@ Run 52 placed the top on views written from the partitions' placed
 databases, as the trial netlist's bound asks, with the flow of commit
 ca4bf97 in a scratch checkout: worst setup +62.9 ps, no negative end,
 and hold +29.4 ps at detailed placement, on ideal clocks.
+
+9. Aligned lane pins on the one-lane partitions
+================================================
+
+Run 79 missed setup by 105.3 ps on extracted wires, on the lane requests
+into the log and the returns into the readers. Each level's pin placer
+had ordered its own lane pins, so a lane bit's pins on the log's and the
+reader's facing edges stood at different heights (lane 0's record bits
+38.7 um apart on average, 78.4 um at most), and the top's wires ran along
+the 12 um channels with up to four repeaters each. Its worst path in
+sign-off:
+
+::
+
+  0.5330 ^ u_reader2/clk (cfe_reader)
+  0.8941 ^ u_reader2/req_pos[14] (cfe_reader)
+  1.1087 ^ u_log/req_pos[44] (cfe_log)      4 repeaters, 214.6 ps
+  -0.1095   slack (VIOLATED)
+
+Runs 80 to 82 place every lane pin at a slot that both partitions derive
+from the same platform settings (``doc/floorplan.rst``, section 4): the
+partitions stand in the top at heights on the 0.192 um period of the M4
+and M6 tracks, the slots are every other M4 and M6 track in the reader's
+lane band, and M6 slots keep 0.4 um off the reader's, the log's and the
+top's strap pairs, the top's own M6 straps now standing at the log's
+heights. The earlier trial of runs 26 and 27 packed 563 pins a lane into
+41 um of a two-lane log's edge and failed in the log's global route. With
+one lane, 580 pins a lane take the middle half of the reader's edge, 47.5
+um, and the log's global route still ends with no edge short. The own
+check ``lane-pins`` reads all 2,320 log lane pins on the layer and at the
+height of their reader pins, 12.40 um apart across the channel.
+
+The following table gives the figures before and after.
+
+=====================================  ===================  ===================
+Figure                                 Run 79 (76, 77)      Run 82 (80, 81)
+=====================================  ===================  ===================
+Log, setup at placement                -65.2 ps             -29.7 ps
+Log, setup and hold, flow final        +2.9 / +5.4 ps       +2.5 / +11.5 ps
+Reader, setup and hold, flow final     +1.0 / +3.6 ps       +8.1 / +1.7 ps
+Top, setup at placement                +42.4 ps             +58.7 ps
+Top, setup after the clock tree        -81.5 ps             -39.4 ps
+Top, setup at global route             -130.6 ps            -101.2 ps
+Top, gcell edges short of free tracks  1                    0
+Top, setup and hold, flow final        -105.3 / +2.8 ps     +18.5 / +10.4 ps
+Top, router violations                 0                    0
+Flat timing, slow corner, 694 ps       -93.0 ps             +6.8 ps
+Flat timing, fast corner hold, 694 ps  +4.9 ps              +8.7 ps
+Flat timing, slow corner, 666 ps       -120.0 ps            -18.6 ps
+=====================================  ===================  ===================
+
+The log's placement moved from -65.2 to -29.7 ps with the new pin places
+alone. Its worst path now loads a request queue entry of lane 1 from
+``u_control.append_position`` (in run 76 it was the lapped flag from the
+same register); the cause of the gain was not analysed.
+At the top the tightest gcells now lie at the east end of the 6.144 um
+channel between the west readers, at 121% of what detailed routing can
+fill, where the north-west reader's record drivers meet the channel's
+repeaters. 222 gcell edges stay over the adjusted capacity by 341 tracks
+at the end of the top's global route, all with free tracks, and the
+router ends with no violation.
+
+The reader's record outputs missed by 10.2 ps in run 81's first ECO,
+behind LVT output registers whose other cells were already SLVT, once
+the reference register that their budget counts from had moved to
+another branch of the tree. The routed ECO now gives a path's registers
+their SLVT twins too, judges each swapped cell's hold by its own pins,
+and repairs the hold of the scan inputs that the faster registers
+shortened (620 buffers on the reader's scan paths). A repair of every
+end short of the hold margin instead took the return inputs from +8.1 to
++1.5 ps of setup, and sign-off read one of them 0.00002 ns short, so that
+run was not kept.
+
+At 666 ps, which flat timing reports and does not judge, the worst path
+lies inside a reader (-18.6 ps, a map SRAM read into a subscriber's
+credit count), and every path out of the log keeps +32.1 ps or more at
+the slow corner (the head into ``u_reader3``); the worst return, into
+``u_reader2``, keeps +63.5 ps.
