@@ -231,7 +231,7 @@ Plusargs                   Stimulus and run checks                             C
                            updates, and each in turn, one in every reader at
                            a time, gets limit 255 and must send the 48
                            records within 50 cycles of its first.
-``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      73,485
+``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      80,863
                            must get its entry with no marker. Group B (16      model cases
                            subscribers) waits at slot 15 while the append at
                            position 2,063 lands there, with credit returned
@@ -246,7 +246,7 @@ Plusargs                   Stimulus and run checks                             C
                            and review cases C3 and C4, then a fill of 2,048
                            and a bank-4 burst of 312 updates on fresh and
                            aliased keys (section 7.1).
-``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   31,997
+``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   32,948
                            worst burst of the *Spoonsful-CFE log partition*
                            specification, section 5.3: 295 updates at full
                            rate, each of a key whose latest entry lies in
@@ -276,22 +276,27 @@ Plusargs                   Stimulus and run checks                             C
                            worst burst, and then the same on bank 6 (section
                            7.1). Four detectors select the rows of banks 4
                            and 6 at limit 0 from fill position 600 and must
-                           send no superseded entry. Throughput must hold through
-                           both sequences. Each drain's window follows from
-                           the lanes' scan rate (section 3.3).
+                           send no superseded entry. Throughput must hold
+                           through both sequences. Each drain's window
+                           follows from the lanes' scan rate (section 3.3).
 ``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,106
                            events: row rewrites, disables, enables, disable
                            and enable back to back, limit changes (0 to 16),
                            repeated enables and disables.
-``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       9,438
+``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       9,923
                            disable and enable with no return and no further
                            record. Limits 1 to 7 with return delays 1 to 50,
                            a limit lowered below the outstanding count, then
                            0, then raised. Three returns at zero before an
-                           enable with limit 2 (exactly 2 records). Last,
+                           enable with limit 2 (exactly 2 records). Then
                            subscriber 17 at limit 1 sends one record, is
                            disabled and enabled with it held, and sends the
-                           next update's record only after the return.
+                           next update's record only after the return. Last,
+                           subscriber 11 of reader 2 reads 32 distinct
+                           selected updates at limit 1 with returns after 1
+                           cycle. It restarts on spent credit at each of the
+                           31 entries after its first record and must send
+                           all 32 (section 7.1).
 ``+test=reset``            Two rounds of reset in mid-traffic (20 and 16       R7                   5,781
                            cycles low, the second inside the four cycles
                            after a map row) with returns presented through
@@ -317,7 +322,7 @@ runs on the project's simulator.
 Run                    Sign-off  Project's simulator
 =====================  ========  ===================
 config                 7,106     7,115
-credit                 9,438     9,452
+credit                 9,923     9,937
 reset                  5,781     5,732
 random seed 1          3,274     3,332
 random seed 2          4,921     4,868
@@ -613,8 +618,8 @@ check of the bench. Both draws of this section were made at LANES = 2,
 before the one-lane change, and have not been repeated on the one-lane
 RTL. Their lane numbers count eight lanes.
 
-7.1 Current draw on the log
----------------------------
+7.1 Current draws on the log and the top
+----------------------------------------
 
 The latest mutant check of the log partition ``cfe_log``, on the one-lane
 RTL, counted 26 caught and 4 survived in the draw over all modules, and
@@ -675,12 +680,74 @@ mutant was not run on it.
 Mutant 31 was also run on every bank at once, and mutant 3 on lane 0 of
 every group.
 
-The sign-off run of the top on run 79, with this bench, passed its
-mutant item and left three survivors in the log, which were not yet run
-by hand and are open: bit 1 of a clear-queue key write address (24),
-``insert`` stuck at 1 in the chain link condition of
-``cfe_log_clear.sv``, line 285 (29), and an inverted reset of a request
-queue's entries in ``cfe_log_queue.sv``, line 102 (96).
+The sign-off run of the top on run 79, with every check but drc, passed
+its mutant item with 28 of 30 caught in the draw over all modules (2 set
+aside) and 18 of 20 in the control draw (2 proved equivalent). Its four
+survivors, three in the log and one in reader 2, are given in the
+following table. Each was run through the twelve runs on the mutated
+netlist of that sign-off run, built with this bench as the mutant check
+builds it.
+
+======  ==========================================  ======================================================
+Mutant  Change                                      Result
+======  ==========================================  ======================================================
+24      the reset write of clear-queue entry 19's   Survives, for the reason given for mutant 24 in
+        key goes to entry 17, so entry 19's key     section 7.3.
+        keeps its value through reset
+29      ``insert`` held at 1 in the link term of    Survives, for the reason given for mutant 32 in
+        clear-queue entry 8 as bank 3's last        section 7.3.
+        entry, which then takes the free index
+        whenever the candidate position names
+        bank 3
+96      the reset term of entry 2 of lane queue 1   Survives, for the reason given for mutants 104 and
+        is inverted. The entry's own load follows   110 in section 7.3. The stale value does reach the
+        the reset write and overrides it, so the    front position of the empty queue, which the log's
+        entry only keeps its value through reset.   control registers in every cycle and the arbiters
+                                                    take as a row. Both use it only with a grant or a
+                                                    request of the front, and the front's request is
+                                                    zero while the queue is empty.
+103     bit 4 of the issue cursor that subscriber   Caught by ``credit``, lost entry of subscriber 43 at
+        11 of reader 2 takes from its send cursor   cycle 9,584.
+        at a restart is set
+======  ==========================================  ======================================================
+
+Under mutant 103 a restart at a send cursor with bit 4 clear resumes 16
+positions further on, and the entries in between are passed over. Every
+run of the bench passed under it before the restart sequence was added.
+The ``credit`` run now ends with subscriber 43 reading a backlog of 32
+distinct selected updates at limit 1, with its returns one cycle after
+each record. Each record spends the credit, so the next entry reaches the
+lane's buffer head without it and the subscriber restarts there. A probe
+of the unchanged RTL saw one restart at each position from 607 to 637,
+11 cycles apart. Under the mutant the restart at position 608 resumes at
+624, and the model fails the record of position 624 for the lost entry of
+update 608. With the simulator let run past that failure, the run's own
+check of 32 records also fails, with 16.
+
+No stimulus was found for mutants 24, 29 and 96, and the reasons of the
+table argue that none exists. The sign-off command's proof did not settle
+them, so they stay listed as survivors. The three were also run beside
+the unchanged top in one simulation, from a copy of the bench outside
+the repository that placed the sign-off run's unmutated top next to the
+mutated netlist on the same inputs. ``in_ready``, ``scan_out`` and every
+``recN_valid`` were compared in every cycle from the first cycle of
+``in_ready``, and ``recN_sub`` and ``recN_data`` in every cycle after
+the reader's first record, with or without valid, because the output
+register holds its last word. No cycle of the twelve runs differed under
+any of the three. The comparison was seen to fail under mutant 103 in
+``credit`` from cycle 9,584.
+
+Probes in the same runs show that the changed state is reached. Under
+mutant 24, entry 19's key differs from the unchanged top's in most cycles
+of every run, and entry 19 leads a bank's chain in 4 cycles each of
+``lap`` and ``clear_race``, always with equal keys. Under mutant 29, the
+link term is true without an insert in 14 cycles of ``clear_race``, and
+entry 8's next pointer differs in 13 cycles, none of them with entry 8
+first in its chain and followed by another entry. Under mutant 96, the
+entries of lane queue 1 differ in every run, entry 2 in up to 72,340
+cycles of ``lap``, but never while the entry is filled. These results
+come from the twelve runs. The reasons of the table are reasoning, not a
+proof.
 
 7.2 Draw at revision cd2d7e9
 ----------------------------
@@ -822,37 +889,47 @@ Mutant  Change                                      Reason it cannot be seen at 
 The results on the one-lane RTL are given in the following table. Times
 are wall-clock seconds of each run in the sign-off bench stage (one
 thread, with the RTL's assertions enabled) of ``signoff run
-signoff/cfe_top.toml --only bench``, with the bench of section 7.1. The
-twelve runs take 10.9 s against the limit of 40 s, and the command took
-76 s with its build. Before the bursts of section 7.1 the same command
-gave 8.0 s for the twelve runs.
+signoff/cfe_top.toml --only design,bench``, with the bench of section
+7.1 and the restart sequence of ``credit``. The twelve runs take 10.9 s
+against the limit of 40 s, and the bench stage took 80 s with its build.
+On the bench before the restart sequence the same command gave 10.0 s
+for the twelve runs, with ``lap``, which the sequence does not change, at
+3.6 s against 4.5 s here. Before the bursts of section 7.1 the twelve
+runs took 8.0 s.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.56
-bypass                     pass    0.29     worst probe 14 cycles
-at_head                    pass    0.26
+workload                   pass    0.44
+bypass                     pass    0.22     worst probe 14 cycles
+at_head                    pass    0.14
 lane_marker                pass    0.55     116 cycles of lane against
                                             marker
-lap                        pass    3.74     80,863 cycles, past position
+lap                        pass    4.52     80,863 cycles, past position
                                             32,767 and a full turn later
-clear_race                 pass    2.22     32,948 cycles, no superseded
+clear_race                 pass    2.56     32,948 cycles, no superseded
                                             record output
-config                     pass    0.43
-credit                     pass    1.67
-reset                      pass    0.52
-random seed 1              pass    0.27
-random seed 2              pass    0.25
-random seed 3              pass    0.14
+config                     pass    0.36
+credit                     pass    1.27     9,923 cycles, 31 restarts of
+                                            subscriber 43 on spent credit
+reset                      pass    0.30
+random seed 1              pass    0.13
+random seed 2              pass    0.19
+random seed 3              pass    0.18
 =========================  ======  =======  ================================
 
 Every run also passes on the project's simulator with its seed set to 1,
 and on a copy of the RTL at LANES = 2 outside the repository. On that
 copy ``lane_marker`` also runs its two-lane part and takes 12,022 cycles.
+Of these runs only ``credit`` has changed since. It was run again on the
+project's simulator and passes there in 9,937 cycles. Its restart
+sequence was not run at LANES = 2.
 No test of this plan fails on the design, so no miss is listed. The
 following items are open.
 
+- Mutants 24, 29 and 96 of the top's draw survive. The reasons of
+  section 7.1 say that no stimulus at the ports can catch them, but they
+  are not proved.
 - The four-state run was not repeated for this plan. At revision 68f01a6
   it kept every control output known from E+4 but exited with 1, because
   concurrent assertions failed at edges 1 to 3 before the synchronized

@@ -2063,6 +2063,43 @@ module cfe_tb;
     expect_true(model.subs[17].records == probe_base + 2 && model.subs[17].last_n == probe, 17, "credit",
                 $sformatf("%0d records after the return, last %0d", model.subs[17].records - probe_base,
                           model.subs[17].last_n));
+    restart_on_credit();
+  endtask
+
+  // Subscriber 11 of reader 2 reads a backlog of distinct keys at limit 1.
+  // Each record spends the credit, so the next entry reaches the buffer
+  // head without it and the subscriber restarts there, once at each of 31
+  // consecutive positions. A restart must read again from that entry.
+  task automatic restart_on_credit();
+    localparam int BACKLOG = 32;
+    int     s = 2 * SUBS + 11;
+    int     base;
+    int     first;
+    longint deadline;
+
+    map_row(s, 11, '1);
+    subscribe(s, 0, 1);
+    drain_input();
+    run(20);
+    model.settle(model.subs[s], cycle);
+    expect_true(model.subs[s].outstanding == 0, s, "credit", "returns still owed before the restart case");
+
+    first = model.log.count();
+    for (int i = 0; i < BACKLOG; i++)
+      book(12'hb00 + i);
+    drain_input();
+    run(20);
+
+    base = model.subs[s].records;
+    limit_sub(s, 1);
+    drain_input();
+    deadline = cycle + 40 * BACKLOG;
+    while (model.subs[s].records < base + BACKLOG && cycle < deadline)
+      step();
+    run(20);
+    expect_true(model.subs[s].records == base + BACKLOG && model.subs[s].last_n == first + BACKLOG - 1, s,
+                "credit restart", $sformatf("%0d of %0d records at limit 1, last %0d", model.subs[s].records - base,
+                                            BACKLOG, model.subs[s].last_n));
   endtask
 
   function automatic bit limits_reached(int limit[ENGINE_SUBS]);
