@@ -70,6 +70,13 @@ set repair_skip_through {u_log/ret_* u_log/req_* u_log/rst_n}
 # then left 15,441 violations and 33 nets unrouted (run 39).
 set route_repair   {setup}
 set eco_hold       1
+# The rounds, and the hold repair after them, aim at 6 ps of setup. The
+# chip's credit inputs into the readers hold a window of about 12 ps
+# between setup and hold at the slow and fast corners, and sign-off read
+# the top's setup 3.2 ps worse than the flow (run 82, +15.3 against +18.5
+# ps) and its chip inputs' hold up to 4 ps worse (run 51). At 8 ps the
+# credit inputs kept +9.6 ps of setup and +2.6 ps of hold in the flow.
+set eco_setup_margin 6
 # Threshold swaps on the last few ends short of setup, within the scope
 set eco_vt_swap    3
 # No design rule repair there either: on the global routes it found 3,317

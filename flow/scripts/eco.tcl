@@ -107,7 +107,11 @@ if {[info exists eco_hold] && $eco_hold} {
   read_spef $run_dir/eco_hold.spef
   if {![info exists hold_buffer_percent]} { set hold_buffer_percent 50 }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  # Hold buffers keep the rounds' setup target: without it the repair took
+  # the top's chip inputs from the rounds' target to +2.4 ps of setup in
+  # the flow, where sign-off reads the top about 3 ps worse (run 83)
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 2}]
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $routing_layers -] end] \

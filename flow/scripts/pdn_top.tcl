@@ -29,9 +29,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # pins. Each partition's whole current passes the V6 cuts where the two
 # cross, and at the core grid's pitch those cuts alone dropped up to 12 mV
 # over the log (the own static drop check, with the partitions' power
-# spread over their area).
+# spread over their area). The straps are 0.608 um wide: the deck allows
+# M7 no wider than 0.640 um (M7.W.2) and no even multiple of 0.032 um
+# (M7.W.3), and straps of 0.884 um broke the first 491 times in the top's
+# sign-off drc on run 82.
 define_pdn_grid -name partitions -macro -cells {cfe_log cfe_reader} -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.884 -spacing 0.256 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.608 -spacing 0.256 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
