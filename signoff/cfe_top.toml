@@ -70,16 +70,24 @@ lef  = "build/cfe_reader/cfe_reader.lef"
 gds  = "build/cfe_reader/final.gds"
 lib  = { slow = "build/cfe_reader/cfe_reader.SS.lib", typical = "build/cfe_reader/cfe_reader.TT.lib", fast = "build/cfe_reader/cfe_reader.FF.lib" }
 
+# The kit's SRAMs stand inside the partitions. Their LEFs are named here
+# so that the top's run knows their pins as well as the partitions' runs
+# do: without them the top's drc read the partition grids' via landings
+# on the SRAMs' 0.096 um M4 supply pins as lone M4 shapes, 2,007 times
+# against M4.W.3 (run 82), where each partition's own run passed.
 [[macro]]
 name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[inserted]]
