@@ -10,9 +10,10 @@ CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels lane-pins \
-        clock-skew flat-timing flat-sessions top-ir
+        clock-skew flat-timing flat-sessions top-ir sram-pin-markers
 
-checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir
+checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir \
+        sram-pin-markers
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -140,6 +141,19 @@ lane-pins:
 	  $(call latest,cfe_top,def) $(call latest,cfe_log,def) $(call latest,cfe_reader,def))
 
 # ----------------------------------------------------------------------------
+# The top's M4.W.3 markers on the partitions' SRAM supply pins
+# ----------------------------------------------------------------------------
+# Reads the markers of the top's last whole sign-off run, which must be of
+# the layouts read here.
+
+DRC_MARKERS ?= $(BUILD)/signoff/cfe_top/drc/violations.txt
+
+sram-pin-markers:
+	@mkdir -p $(CHECKS)/targets
+	@$(call keep_result,$(CHECKS)/targets/sram_pin_markers.txt,$(CHECK_PYTHON) checks/targets/sram_pin_markers.py \
+	  $(DRC_MARKERS) $(call latest,cfe_top,def) $(foreach block,$(PARTITIONS),$(call latest,$(block),def)) -- $(MACRO_LEFS))
+
+# ----------------------------------------------------------------------------
 # Static drop of the top's grid
 # ----------------------------------------------------------------------------
 # Each level's power comes from its last whole sign-off run, which must be
@@ -187,7 +201,7 @@ clock-skew: flat-sessions
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels \
-             case-lane-pins case-clock-skew case-flat-missing
+             case-lane-pins case-clock-skew case-flat-missing case-sram-pin-markers
 
 # Cases that read the reports of whole sign-off runs, which CI does not make
 check-cases-signoff: case-top-ir
@@ -243,6 +257,13 @@ case-lane-pins:
 	@checks/expect_failure.sh tests/cases/lane_pins_bad.expect $(CASES)/lane_pins.txt \
 	  $(CHECK_PYTHON) checks/targets/lane_pins.py tests/cases/lane_pins_bad/top.txt \
 	  tests/cases/lane_pins_bad/log.txt tests/cases/lane_pins_bad/reader.txt
+
+case-sram-pin-markers:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/sram_pin_markers_bad.expect $(CASES)/sram_pin_markers.txt \
+	  $(CHECK_PYTHON) checks/targets/sram_pin_markers.py tests/cases/sram_pin_markers_bad/violations.txt \
+	  tests/cases/sram_pin_markers_bad/top.txt tests/cases/sram_pin_markers_bad/log.txt \
+	  tests/cases/sram_pin_markers_bad/reader.txt -- $(KIT)/lef/fakeram7_256x32.lef
 
 case-clock-skew:
 	@mkdir -p $(CASES)
