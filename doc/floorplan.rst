@@ -231,9 +231,12 @@ table macros carry their own M5 straps of 0.312 um at 2.7 um. The top
 adds M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um at
 21.6 um. Its own M6 straps, in the channels and bands, stand at the
 log's M6 heights, so that the lane wires beside the log meet no strap
-that the lane slots do not already avoid. Over the partitions its M7 straps are 0.884 um wide at 5.4 um,
-since each partition's whole current passes the V6 cuts where they cross
-its M6 pins, and these join the M6 pins from M7.
+that the lane slots do not already avoid. Over the partitions its M7
+straps stand at 5.4 um, twice the core grid's density, since each
+partition's whole current passes the V6 cuts where they cross its M6
+pins, and these join the M6 pins from M7. They are 0.608 um wide, the
+widest that the deck allows on M7: no wider than 0.640 um (M7.W.2) and
+no even multiple of the minimum width of 0.032 um (M7.W.3).
 
 7. Scan chains
 ==============

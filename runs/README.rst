@@ -100,6 +100,9 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 80   cfe_log     045298e  routed, GDS     2.5      0         11.5  0             0       61,841
 81   cfe_reader  045298e  routed, GDS     8.1      0         1.7   none          0       7,534
 82   cfe_top     045298e  routed, GDS     18.5     0         10.4  0             0       none
+83   cfe_top     06ff51b  routed, GDS     2.4      0         7.9   13 edges      0       none
+84   cfe_top     06ff51b  routed, GDS     9.6      0         2.6   13 edges      0       none
+85   cfe_top     6674486  routed, GDS     6.0      0         4.9   13 edges      0       none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -193,7 +196,14 @@ kept; run 77 repairs that tree on the routed wires. Runs 80 to 82 place
 the log's and the readers' lane pins face to face on one top track each
 (``top_routing.rst``, section 9), with the routed ECO's register swaps
 and scan input hold repair; run 82 is the top on the views of runs 80
-and 81. Runs 63 to 82 ran at
+and 81. Runs 80 to 82 were made again on a new machine at commit
+06ff51b, with the same figures and final DEFs, and whole sign-off ran on
+them there (``signoff.rst``, section 1). Runs 83 to 85 are the top on the
+views of runs 80 and 81 with the partitions' M7 straps at 0.608 um, which
+the deck's maximum width of M7 asks for (``top_routing.rst``, section
+10): run 83 with the ECO of run 82, and runs 84 and 85, on commit 06ff51b
+with the change uncommitted and on commit 6674486, with the routed hold
+repair kept to a setup target of 8 and 6 ps. Runs 63 to 85 ran at
 the thread counts that CI pins (log 8, reader 4, top 8). Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
@@ -224,7 +234,9 @@ Record                      Decision
 ``top_routing.rst``         the top's clock gates, hold cap, pins on M7 over
                             the readers, south channel and 12 um channels;
                             aligned lane pins tried and not landed, then
-                            landed on the one-lane partitions
+                            landed on the one-lane partitions; M7 straps
+                            within the deck's width, and the routed hold
+                            repair kept to a setup target
 ``reader_signoff.rst``      the reader's strap offset, record, credit and
                             return hold budgets, exact extraction in the ECO,
                             and the useful-skew trial taken out
@@ -236,7 +248,7 @@ Record                      Decision
 ``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
 show each level after detailed placement, and ``cfe_log.route.png``,
 ``cfe_reader.route.png`` and ``cfe_top.route.png`` each level routed, on
-runs 76, 77 and 79, made by the flow's picture targets from the final
+runs 80, 81 and 85, made by the flow's picture targets from the final
 DEFs. The routed log is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
@@ -250,7 +262,7 @@ picture target made it from that run's final DEF, and it was renamed.
 
 The RTL is frozen at commit 282856d (``Load the top's input register
 whenever in_ready is high``), the last commit that changed ``rtl/``.
-Runs 32 to 41 and the whole sign-off runs of ``signoff.rst``, section 2,
+Runs 32 to 41 and the whole sign-off runs of ``signoff.rst``, section 3,
 are on this RTL. The following table gives each level's synthesis of the
 frozen RTL (``build/LEVEL/synth_area.txt``) and its outline.
 

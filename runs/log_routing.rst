@@ -105,7 +105,7 @@ log is as far from closing as before, for the reason of section 3.
 Run 32 repeated run 29's settings on a new machine. Its detailed route,
 which stops at its time limit, ended with 42,838 violations and 183
 wiring faults, and setup at -553.8 ps on extracted wires. The whole
-sign-off run on it (``signoff.rst``, section 2) read the same cause in
+sign-off run on it (``signoff.rst``, section 3) read the same cause in
 every item that failed: setup -504.5 ps on the returns and -407.9 ps
 from the far groups' SRAM reads into their lane registers, 735 shorts
 and one open, spacing on M4, M5, V4 and V5 in the record columns, slew

@@ -416,3 +416,51 @@ lies inside a reader (-18.6 ps, a map SRAM read into a subscriber's
 credit count), and every path out of the log keeps +32.1 ps or more at
 the slow corner (the head into ``u_reader3``); the worst return, into
 ``u_reader2``, keeps +63.5 ps.
+
+10. Sign-off drc at the top
+===========================
+
+The top's first whole sign-off run with drc, on run 82, failed drc on
+two rules that stock blocks do not break. M7.W.2 (M7 no wider than 0.640
+um) broke 491 times, on the M7 straps of 0.884 um that the top lays over
+the partitions (section 7). M4.W.3 (no M4 piece under 0.481 um long whose
+height is an even multiple of 0.024 um) broke 2,007 times on the M4
+landings, 0.312 x 0.096 um, of the log grid's M4 to M5 vias on the
+supply pins of its header and table SRAMs. Each partition's own run,
+which takes the kit's SRAMs as black boxes with their LEF pins, merges
+those landings into the pins and passes; the top's run did not know the
+SRAMs, which are placed only inside the partitions, and read the
+landings alone.
+
+The straps are now 0.608 um wide, the widest odd multiple of M7's 0.032
+um under the limit (M7.W.3 bars the even ones), at the same 5.4 um pitch,
+and the top's sign-off configuration names the SRAMs' LEFs. The narrower
+straps changed the top's placement, although no cell of the top stands
+under them (the cause was not analysed): setup at placement went from +58.7 to
++55.4 ps, and 13 gcell edges end the global route short of tracks at the
+mouth of the channel between the west readers (204.1 to 206.3 um, 102.0
+to 107.7 um), where run 82 was at 121% of what detailed routing can
+fill. The router still ends with no violation.
+
+The ECO then ended at +2.4 ps of setup (run 83): its hold repair on the
+routed wires, after the setup rounds, took the chip inputs from the
+rounds' target of 2 ps down to +2.4 ps with up to four hold buffers a
+bit. The credit inputs into the readers hold a window of about 12 ps
+between setup at the slow corner and hold at the fast one. The hold
+repair now keeps the rounds' setup target, which the top sets to 6 ps:
+at 8 ps (run 84) the credit inputs kept +9.6 ps of setup and +2.6 ps of
+hold, and sign-off reads the chip inputs' hold up to 4 ps worse than the
+flow. Sign-off's slack item on run 85 reads setup +3.8 ps (``cred3_sub[1]``
+into ``u_reader3``) and hold +6.3 ps (``cred1_sub[0]`` into
+``u_reader1``).
+
+=====================================  ===================  ===================
+Figure                                 Run 82               Run 85
+=====================================  ===================  ===================
+Setup at placement                     +58.7 ps             +55.4 ps
+Setup after the clock tree             -39.4 ps             -38.0 ps
+Setup at global route, before repair   -101.2 ps            -85.0 ps
+Gcell edges short of free tracks       0                    13
+Setup and hold, flow final             +18.5 / +10.4 ps     +6.0 / +4.9 ps
+Router violations                      0                    0
+=====================================  ===================  ===================
