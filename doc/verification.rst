@@ -152,6 +152,12 @@ marker rotation        Two markers of one reader freed for the same cycle, by
                        a limit packet in cycle t and a credit return in cycle
                        t+2, leave in round-robin order after the reader's
                        last marker.
+pick order             Subscriber 12 of each reader is the lane's last pick,
+                       and the lane then idles. Subscribers 2 and 14, which
+                       become eligible with 12 in one cycle, output their
+                       records of one update with 14 first, because the
+                       search starts after the last pick (reader
+                       specification, section 3).
 superseded output      A subscriber that reads entries more than 24 cycles
                        after their superseding update's transfer sends no
                        superseded entry. The model counts such records for
@@ -210,9 +216,13 @@ Plusargs                   Stimulus and run checks                             C
                            to 15 mixed in. Subscribers at the head, behind on
                            held credit and credit-bound, drained to the
                            latest entry of each key.
-``+test=at_head``          All 64 subscribers at the head, 40 distinct keys,   R3                   2,688
+``+test=at_head``          All 64 subscribers at the head, 40 distinct keys,   R3, pick order       2,971
                            20 spaced by 70 cycles and 20 at full rate. Every
-                           subscriber must output all 40.
+                           subscriber must output all 40. Then subscriber 12
+                           of each reader reads one update alone, and
+                           subscribers 2 and 14 join it at the head for the
+                           next, which 12 does not select. Subscriber 14
+                           must be served first (section 7.1).
 ``+test=lane_marker``      At LANES = 2 the run starts with two subscribers    R4, lone rate        8,059
                            on each lane of readers 0 and 2 and 600 distinct
                            selected updates behind held credit, released
@@ -592,6 +602,9 @@ undelivered (window)    drain window of the backlog alone at one slot a      cle
                         cycle
 ======================  ===================================================  ============
 
+The pick order check was seen to fail under mutant 91 of section 7.1, a
+change of the RTL, and passed on the unchanged RTL.
+
 6 Four-state reset run
 ======================
 
@@ -618,8 +631,8 @@ check of the bench. Both draws of this section were made at LANES = 2,
 before the one-lane change, and have not been repeated on the one-lane
 RTL. Their lane numbers count eight lanes.
 
-7.1 Current draws on the log and the top
-----------------------------------------
+7.1 Current draws on the log, the reader and the top
+----------------------------------------------------
 
 The latest mutant check of the log partition ``cfe_log``, on the one-lane
 RTL, counted 26 caught and 4 survived in the draw over all modules, and
@@ -679,6 +692,59 @@ mutant was not run on it.
 
 Mutant 31 was also run on every bank at once, and mutant 3 on lane 0 of
 every group.
+
+The mutant check of the reader partition ``cfe_reader``, on the one-lane
+RTL, left one survivor in each draw. The two are given in the following
+table, with what became of each.
+
+======  ==========================================  ======================================================
+Mutant  Change                                      Result
+======  ==========================================  ======================================================
+91      the pointer of lane 0's issue arbiter       Caught by ``at_head``, pick order at cycle 2,971, with
+        loads in every cycle, not only with a pick  the sequence described below.
+17      the reset write of one entry of lane 0's    Survives. The table is read only for the buffer head
+        subscriber table beside the result buffer   and for the entry's stale flag. The head is valid only
+        goes to its neighbour, so that entry keeps  for an entry written since reset, and that write loads
+        its subscriber through reset                the subscriber and the stale flag together. A restart
+                                                    of the kept subscriber can set the stale flag of the
+                                                    unwritten entry, but the write replaces it.
+======  ==========================================  ======================================================
+
+The issue arbiter's pointer loads with ``advance``, which is the lane's
+issue and needs an eligible subscriber, so ``advance`` is low in every
+cycle in which nothing is eligible. Under mutant 91 the pointer also
+loads while ``advance`` is low, and with no request it loads zero. An
+idle lane then searches from subscriber 0, not from the one after its
+last pick. Before the sequence, all subscribers of a reader waited at the
+head together. The last pick of each update was then the reader's
+highest subscriber, after which the search starts at 0 either way.
+
+``at_head`` now ends with a sequence that leaves the last pick in the
+middle. In each reader every subscriber but 12 is disabled, and 12 alone
+reads update c01, and its map does not select c05. The lane then idles for more
+than 40 cycles while subscribers 2 and 14 are enabled at the head with
+key c05 selected. Update c05 makes 2, 12 and 14 eligible in one cycle,
+and the reader specification (section 3) gives 14 first. The three are
+even, so they share lane 0 at LANES = 2 as well. On the unchanged RTL
+subscriber 14's record leaves in cycle 2,945 and subscriber 2's in 2,946
+in every reader. The mutant was applied by hand to the issue arbiter's
+instance in a copy of the RTL outside the repository. ``at_head`` was run
+on that copy on the project's simulator and on a build made as the
+sign-off bench makes it. Both fail at cycle 2,971 with the following
+line, which the project's simulator gives for all four readers and the
+sign-off simulator for reader 0, where it stops::
+
+    BENCH FAIL cycle 2971 sub 14 pos -1 pick order: reader 0: after a pick of 12, subscriber 2 served before 14 (cycles 2945 and 2947)
+
+At LANES = 2 the same copy fails the same way on the project's simulator,
+and the unchanged RTL passes. The reader's mutant item was then run once
+with this bench, as ``signoff run signoff/cfe_reader.toml --only mutants``
+in its own output folder. It caught 29 of 30 counted mutants in the draw
+over all modules (mutants 7 and 10 set aside) and 20 of 20 in the control
+draw. Mutant 91 was caught by ``at_head`` with the line above, and the
+same line was also the first failure under mutants 2 and 31. Mutant 17
+is the only survivor. No stimulus was found for it, and the reason in the
+table is reasoning, not a proof. The command's proof did not settle it.
 
 The sign-off run of the top on run 79, with every check but drc, passed
 its mutant item with 28 of 30 caught in the draw over all modules (2 set
@@ -889,47 +955,52 @@ Mutant  Change                                      Reason it cannot be seen at 
 The results on the one-lane RTL are given in the following table. Times
 are wall-clock seconds of each run in the sign-off bench stage (one
 thread, with the RTL's assertions enabled) of ``signoff run
-signoff/cfe_top.toml --only design,bench``, with the bench of section
-7.1 and the restart sequence of ``credit``. The twelve runs take 10.9 s
-against the limit of 40 s, and the bench stage took 80 s with its build.
-On the bench before the restart sequence the same command gave 10.0 s
-for the twelve runs, with ``lap``, which the sequence does not change, at
-3.6 s against 4.5 s here. Before the bursts of section 7.1 the twelve
-runs took 8.0 s.
+signoff/cfe_reader.toml --only design,bench``, with the pick-order
+sequence of ``at_head`` (section 7.1). The twelve runs take 8.8 s against
+the limit of 40 s, and the bench stage took 75 s with its build. The same
+command on the bench before that sequence gave 9.4 s for the twelve runs,
+with ``at_head`` at 0.18 s against 0.20 s here, so the spread between two
+runs of the command is larger than the cost of the sequence. The earlier
+figures came from ``signoff run signoff/cfe_top.toml --only
+design,bench``, which gave 10.9 s with the restart sequence of ``credit``,
+10.0 s before it and 8.0 s before the bursts of section 7.1.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.44
-bypass                     pass    0.22     worst probe 14 cycles
-at_head                    pass    0.14
-lane_marker                pass    0.55     116 cycles of lane against
+workload                   pass    0.31
+bypass                     pass    0.23     worst probe 14 cycles
+at_head                    pass    0.20     2,971 cycles, pick order in
+                                            all four readers
+lane_marker                pass    0.58     116 cycles of lane against
                                             marker
-lap                        pass    4.52     80,863 cycles, past position
+lap                        pass    3.08     80,863 cycles, past position
                                             32,767 and a full turn later
-clear_race                 pass    2.56     32,948 cycles, no superseded
+clear_race                 pass    1.86     32,948 cycles, no superseded
                                             record output
-config                     pass    0.36
-credit                     pass    1.27     9,923 cycles, 31 restarts of
+config                     pass    0.40
+credit                     pass    1.14     9,923 cycles, 31 restarts of
                                             subscriber 43 on spent credit
-reset                      pass    0.30
-random seed 1              pass    0.13
-random seed 2              pass    0.19
-random seed 3              pass    0.18
+reset                      pass    0.31
+random seed 1              pass    0.14
+random seed 2              pass    0.29
+random seed 3              pass    0.21
 =========================  ======  =======  ================================
 
 Every run also passes on the project's simulator with its seed set to 1,
 and on a copy of the RTL at LANES = 2 outside the repository. On that
 copy ``lane_marker`` also runs its two-lane part and takes 12,022 cycles.
-Of these runs only ``credit`` has changed since. It was run again on the
-project's simulator and passes there in 9,937 cycles. Its restart
-sequence was not run at LANES = 2.
+Of these runs only ``credit`` and ``at_head`` have changed since. Both
+were run again on the project's simulator and pass there, ``credit`` in
+9,937 cycles and ``at_head`` in 2,971. The restart sequence of ``credit``
+was not run at LANES = 2. ``at_head`` with its pick-order sequence passes
+at LANES = 2 in 2,971 cycles.
 No test of this plan fails on the design, so no miss is listed. The
 following items are open.
 
-- Mutants 24, 29 and 96 of the top's draw survive. The reasons of
-  section 7.1 say that no stimulus at the ports can catch them, but they
-  are not proved.
+- Mutants 24, 29 and 96 of the top's draw and mutant 17 of the reader's
+  draw survive. The reasons of section 7.1 say that no stimulus at the
+  ports can catch them, but they are not proved.
 - The four-state run was not repeated for this plan. At revision 68f01a6
   it kept every control output known from E+4 but exited with 1, because
   concurrent assertions failed at edges 1 to 3 before the synchronized

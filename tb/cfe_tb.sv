@@ -718,6 +718,63 @@ module cfe_tb;
     for (int s = 0; s < ENGINE_SUBS; s++)
       expect_true(model.subs[s].records == 40, s, "head",
                   $sformatf("%0d of 40 records", model.subs[s].records));
+    pick_after_idle();
+  endtask
+
+  // Subscriber 12 of each reader reads update c01 alone, and the lane then
+  // idles with nothing eligible. Update c05 makes subscribers 2, 12 and 14
+  // eligible in one cycle. The search starts after the last pick, so 14 must
+  // be served before 2. Subscriber 12 does not select c05 and skips it. The
+  // three are even so that they share lane 0 at LANES = 2 as well.
+  task automatic pick_after_idle();
+    localparam int LOWER = 2;
+    localparam int LAST  = 12;
+    localparam int UPPER = 14;
+    logic [MAP_ROW_W-1:0] bits = '0;
+    int                   probe;
+
+    // Subscriber 12 alone
+    for (int s = 0; s < ENGINE_SUBS; s++)
+      if (s % SUBS != LAST)
+        enable_sub(s, 0);
+    bits[5] = 1'b1;
+    for (int r = 0; r < READERS; r++) begin
+      map_row(r * SUBS + LOWER, 12, bits);
+      map_row(r * SUBS + UPPER, 12, bits);
+    end
+    drain_input();
+    run(20);
+
+    book(12'hc01);
+    drain_input();
+    run(30);
+
+    // Lower and upper neighbours at the head
+    for (int r = 0; r < READERS; r++) begin
+      enable_sub(r * SUBS + LOWER, 1);
+      enable_sub(r * SUBS + UPPER, 1);
+    end
+    drain_input();
+    run(20);
+
+    book(12'hc05);
+    drain_input();
+    probe = model.log.count() - 1;
+    run(40);
+
+    // Order of the two records
+    for (int r = 0; r < READERS; r++) begin
+      cfe_subscriber lower = model.subs[r * SUBS + LOWER];
+      cfe_subscriber upper = model.subs[r * SUBS + UPPER];
+      if (!lower.record_cycle.exists(probe) || !upper.record_cycle.exists(probe))
+        model.fail(cycle, upper.index, -1, "pick order",
+                   $sformatf("reader %0d: update %0d not output to both subscribers %0d and %0d",
+                             r, probe, LOWER, UPPER));
+      else if (upper.record_cycle[probe] >= lower.record_cycle[probe])
+        model.fail(cycle, upper.index, -1, "pick order",
+                   $sformatf("reader %0d: after a pick of %0d, subscriber %0d served before %0d (cycles %0d and %0d)",
+                             r, LAST, LOWER, UPPER, lower.record_cycle[probe], upper.record_cycle[probe]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
