@@ -314,7 +314,9 @@ L2    The returns meet 666 ps. Flat timing at 666     flat timing check at 666 p
       budgets scaled to 666 ps by up to 13.8 ps.
       The design still misses at 666 ps elsewhere
       (flat -18.6 ps inside a reader, on a map SRAM
-      read into a subscriber's credit count).
+      read into a subscriber's credit count). On
+      the top of run 85 every path out of the log
+      keeps +19.8 ps or more.
 L3    No setup-failing end is left in the routed      run 76
       log, so no hold buffer stands on one. The
       hold buffers on macro inputs were not

@@ -384,7 +384,8 @@ stages), are closed at 666 ps in the base revision. The earlier trial of
 one lane with the return register (run 59) missed at 666 ps by 93.3 ps.
 On runs 80 to 82 flat timing at 666 ps keeps every path out of the log
 at +32.1 ps or more at the slow corner, and the worst return at +63.5
-ps. At 666 ps the log still has 199 failing ends of its own (worst
+ps. On the top of run 85, whose ECO keeps less setup margin, every path
+out of the log keeps +19.8 ps or more (the head into ``u_reader3``). At 666 ps the log still has 199 failing ends of its own (worst
 -18.0 ps, SRAM inputs and the clear queue) and the reader 184 (worst
 -18.9 ps, subscriber credit counts), which the clock-raise ECO must
 mend.

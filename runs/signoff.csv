@@ -23,22 +23,24 @@ cfe_log,bench_records,2478
 cfe_log,bench_resync_markers,64
 cfe_log,bench_superseded_output_worst_cycles,11
 cfe_log,bench_updates_per_kcycle,500
-cfe_log,cell_area_um2,7655.83
+cfe_log,cell_area_um2,7637.81
 cfe_log,core_area_um2,115247
 cfe_log,die_area_um2,116983
 cfe_log,excepted_endpoints,0
 cfe_log,exceptions,2
-cfe_log,hold_slack_ns,0.009416
+cfe_log,hold_slack_ns,0.011003
 cfe_log,period_ns,0.694
-cfe_log,power_mw,363.713
-cfe_log,setup_slack_ns,0.004001
+cfe_log,power_mw,359.714
+cfe_log,setup_slack_ns,0.008916
 cfe_log,synth_cells,31500
 cfe_log,timed_endpoints,42240
-cfe_log,wire_length_um,1.9629e+06
+cfe_log,wire_length_um,1.78256e+06
+cfe_reader,bench_alias_burst_updates,312
 cfe_reader,bench_bank_burst_updates_per_kcycle,500
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
 cfe_reader,bench_cycles,8178
+cfe_reader,bench_deep_bank6_burst_updates,291
 cfe_reader,bench_deep_burst_updates,292
 cfe_reader,bench_deep_burst_updates_per_kcycle,500
 cfe_reader,bench_end_to_end_worst_cycles,14
@@ -57,50 +59,53 @@ cfe_reader,bench_records,2478
 cfe_reader,bench_resync_markers,64
 cfe_reader,bench_superseded_output_worst_cycles,11
 cfe_reader,bench_updates_per_kcycle,500
-cfe_reader,cell_area_um2,4635.75
+cfe_reader,cell_area_um2,4655.1
 cfe_reader,core_area_um2,18858.4
 cfe_reader,die_area_um2,19502.2
 cfe_reader,excepted_endpoints,0
 cfe_reader,exceptions,2
-cfe_reader,hold_slack_ns,0.004202
+cfe_reader,hold_slack_ns,0.002573
 cfe_reader,period_ns,0.694
-cfe_reader,power_mw,24.1697
-cfe_reader,setup_slack_ns,0.003423
+cfe_reader,power_mw,24.3441
+cfe_reader,setup_slack_ns,0.007005
 cfe_reader,synth_cells,18970
 cfe_reader,timed_endpoints,30804
-cfe_reader,wire_length_um,183849
+cfe_reader,wire_length_um,190109
+cfe_top,bench_alias_burst_updates,312
 cfe_top,bench_bank_burst_updates_per_kcycle,500
 cfe_top,bench_burst_updates,295
 cfe_top,bench_burst_updates_per_kcycle,500
 cfe_top,bench_cycles,8178
+cfe_top,bench_deep_bank6_burst_updates,291
 cfe_top,bench_deep_burst_updates,292
 cfe_top,bench_deep_burst_updates_per_kcycle,500
-cfe_top,bench_end_to_end_worst_cycles,13
+cfe_top,bench_end_to_end_worst_cycles,14
 cfe_top,bench_fill_updates_per_kcycle,500
-cfe_top,bench_lane_slots_per_kcycle,273
-cfe_top,bench_lane_slots_per_kcycle_min,174
+cfe_top,bench_lane_marker_conflict_cycles,116
+cfe_top,bench_lane_marker_records_per_kcycle,482
+cfe_top,bench_lane_slots_per_kcycle,314
+cfe_top,bench_lane_slots_per_kcycle_min,252
 cfe_top,bench_lap_slot_15_after_reuse,3
 cfe_top,bench_lap_slot_15_markers,13
 cfe_top,bench_lap_slot_15_records,3
 cfe_top,bench_lone_backlog_worst_cycles,48
-cfe_top,bench_reader_records_per_kcycle,95
-cfe_top,bench_reader_records_per_kcycle_min,83
-cfe_top,bench_records,3980
+cfe_top,bench_reader_records_per_kcycle,63
+cfe_top,bench_reader_records_per_kcycle_min,58
+cfe_top,bench_records,2478
 cfe_top,bench_resync_markers,64
-cfe_top,bench_superseded_output_worst_cycles,12
-cfe_top,bench_two_lane_records_per_kcycle,1000
+cfe_top,bench_superseded_output_worst_cycles,11
 cfe_top,bench_updates_per_kcycle,500
-cfe_top,cell_area_um2,1871.82
+cfe_top,cell_area_um2,1767.55
 cfe_top,core_area_um2,218540
 cfe_top,die_area_um2,221341
 cfe_top,excepted_endpoints,286
 cfe_top,exceptions,8
-cfe_top,hold_slack_ns,0.00384
+cfe_top,hold_slack_ns,0.006276
 cfe_top,max_delays_ns,10.694
 cfe_top,multicycles,7
 cfe_top,period_ns,0.694
-cfe_top,power_mw,599.577
-cfe_top,setup_slack_ns,-0.411112
-cfe_top,synth_cells,2139
-cfe_top,timed_endpoints,18740
-cfe_top,wire_length_um,551590
+cfe_top,power_mw,464.37
+cfe_top,setup_slack_ns,0.003811
+cfe_top,synth_cells,2141
+cfe_top,timed_endpoints,14100
+cfe_top,wire_length_um,448251

@@ -2,7 +2,74 @@
 Sign-off of the pass
 =====================
 
-1. Runs on one lane a reader
+1. Runs on the aligned lane pins
+================================
+
+The log's routed database of run 80 and the reader's of run 81 were run
+whole with ``--record`` on a git worktree of commit 06ff51b, one after
+the other, and then the top's of run 85 on commit d9d57fc. The top's run
+on run 82 before it, on commit 06ff51b, failed drc, which section 10 of
+``top_routing.rst`` records, and run 85 mends one of its two rules. The
+verdicts are given below.
+
+::
+
+  SIGNOFF PASS cfe_log: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS cfe_reader: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF FAIL cfe_top (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table gives the main figures of each run.
+
+==============================  ==============  ==============  ==============
+Figure                          cfe_log         cfe_reader      cfe_top
+==============================  ==============  ==============  ==============
+Run of the flow                 80              81              85
+Setup, worst corner             +8.9 ps         +7.0 ps         +3.8 ps
+Hold, worst corner              +11.0 ps        +2.6 ps         +6.3 ps
+Static drop, worst supply       0.39%           0.66%           7.5% (tool)
+Power, typical corner           359.7 mW        24.3 mW         464.4 mW
+Mutants, all and control draw   90% and 100%    96.7% and 95%   93.3% and 95%
+Line and branch coverage        100% and 100%   100% and 100%   100% and 100%
+drc windows run                 248 of 1,240    42 of 210       467 of 2,332
+Run time                        77 min (-j 7)   13 min (-j 8)   44 min (-j 14)
+==============================  ==============  ==============  ==============
+
+The top's power includes its partitions'. Its two open items are faults
+of the command, and each is a ``tool:`` row in ``signoff/pending``. The
+drop item joins each partition's whole power at one node of the top's
+grid, and reads 7.50% on VDD and 7.06% on VSS at the log's. The drc item
+fails rule M4.W.3 2,007 times:
+
+::
+
+  fail rule/M4.W.3: 2007 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+       at (537.71, 43.03) in cfe_top, (538.02, 43.03) in cfe_top, (540.41, 43.03) in cfe_top and 2004 more
+  note: the deck ran on 467 of the die's 2332 windows; --seed draws others
+
+Every marker stands on the M4 landing of one of the log grid's M4 to M5
+vias on a supply pin of a kit SRAM. The log's own run takes the SRAMs as
+black boxes with their LEF pins and merges the landings into the pins,
+while the top's run, where the SRAMs stand only inside the log's GDS,
+reads them alone, though the top's configuration names the SRAMs' LEFs.
+The own check ``sram-pin-markers`` finds all 2,007 markers strictly
+inside an SRAM supply pin, and ``top-ir`` reads 1.07% on VDD and 1.04%
+on VSS with the partitions' power drawn over their area
+(``checks/README.rst``, sections 2.9 and 2.11). The ``cfe_top:drc`` row
+was written after the run, so the run ended in SIGNOFF FAIL. It was not
+run again, and no run shows the verdict with that row.
+
+The mutant survivors were the log's 3, 15 and 31, the reader's 17 and 91
+(the second in the control draw) and the top's 24, 29 and 96, which the
+*Spoonsful-CFE verification plan*, section 7.1, gives. After these runs
+``at_head`` gained a pick-order sequence that catches the reader's mutant
+91. The reader's mutants item alone, run again with that bench, caught
+29 of 30 and 20 of 20, with 17 the only survivor. The log's and the top's
+bench, coverage and mutants items were not run again whole with it;
+CI runs them at every level. The levels item of
+the top passed, since both partitions' own runs passed on the same GDS
+files.
+
+2. Runs on one lane a reader
 ============================
 
 The log's routed database of run 76 and the reader's of run 77 were run
@@ -51,12 +118,12 @@ log's GDS has no short. Run with the partitions' own power runs at hand
 6.21% on VSS at u_log's single node, the ``tool:`` row's fault, and its
 levels item passed, since the log's own run now passes.
 
-2. Whole runs on runs 50 and 53
+3. Whole runs on runs 50 and 53
 ===============================
 
 The log's routed database of run 50 and the top's of run 53 were run
 whole with ``--record``, one after the other; the reader's run 33 stands
-(section 3). The log ended in SIGNOFF OPEN with 19 items passed, every
+(section 4). The log ended in SIGNOFF OPEN with 19 items passed, every
 failure listed: slack, routing, drc, lvs, parasitics, clocks, electrical
 and mutants. The top ended in SIGNOFF FAIL with 23 items passed; it
 failed routing and lvs only on pending rows under which nothing failed
@@ -78,7 +145,7 @@ The top's hold at sign-off is +3.8 ps. Its drop item stands as a
 at one node, and the own check ``top-ir`` reads 0.90% and 0.87% with the
 power drawn over the partitions (``checks/README.rst``, section 2.9).
 
-3. Whole runs on runs 32, 33 and 41
+4. Whole runs on runs 32, 33 and 41
 ===================================
 
 The sign-off command was run whole, with ``--record``, on the log's
@@ -99,7 +166,7 @@ cfe_log     SIGNOFF FAIL: 19 items passed; open (listed) mutants,
             stand in ``signoff/pending`` since
 cfe_top     SIGNOFF FAIL: 21 items passed; open (listed) slack,
             routing, drc, lvs and levels; failed ir and electrical,
-            listed since (section 3)
+            listed since (section 4)
 ==========  ==========================================================
 
 The log's report lines:
@@ -130,7 +197,7 @@ The log's report lines:
 Every failure of the log follows from its routing: the returns cross the
 record columns on M6 alone (``log_routing.rst``).
 
-4. The top's whole run on run 41
+5. The top's whole run on run 41
 ================================
 
 The top's whole run on run 41 (commit a5f3ee6), with ``--record``, ended
@@ -174,7 +241,7 @@ read. The merged GDS now draws the
 partitions as their own GDS, and lvs traces them to their pins: its 211
 shorts lie in the top's own wiring.
 
-5. Earlier runs
+6. Earlier runs
 ===============
 
 The first pass ran on the routed databases of runs 19, 23 and 25.
