@@ -37,10 +37,10 @@ package cfe_pkg;
   localparam int READERS   = 4;
   localparam int SUBS      = 16;
   localparam int SUB_W     = 4;
-  // Scan lanes per reader. The plan's 2 gave the log a cut of about 2,250
-  // return wires over its record groups, which its router could not
-  // finish; one lane halves that cut.
-  localparam int LANES     = 1;
+  // Scan lanes per reader. Two lanes give the engine eight lanes and the
+  // 64 macros of the requirements; the log's floorplan carries their
+  // crossbar (Floorplan, section on the log's cut budget).
+  localparam int LANES     = 2;
 
   // Configuration bus
   localparam int CFG_DATA_W = 64;
