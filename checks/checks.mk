@@ -10,7 +10,7 @@ CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels lane-pins \
-        clock-skew flat-timing flat-sessions top-ir sram-pin-markers
+        clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log
 
 checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir \
         sram-pin-markers
@@ -152,6 +152,27 @@ sram-pin-markers:
 	@mkdir -p $(CHECKS)/targets
 	@$(call keep_result,$(CHECKS)/targets/sram_pin_markers.txt,$(CHECK_PYTHON) checks/targets/sram_pin_markers.py \
 	  $(DRC_MARKERS) $(call latest,cfe_top,def) $(foreach block,$(PARTITIONS),$(call latest,$(block),def)) -- $(MACRO_LEFS))
+
+# ----------------------------------------------------------------------------
+# Cut table of the log at global route
+# ----------------------------------------------------------------------------
+# A floorplan report with no verdict, outside checks and CI. The guides
+# and the checkpoint are copied together, since the guides must be of the
+# checkpoint's nets, and the table and picture go beside the log's files.
+
+CUT_CHECKPOINT ?= $(BUILD)/cfe_log/9_global_route.odb
+CUT_GUIDES     ?= $(BUILD)/cfe_log/route.guide
+CUT_OUT        ?= $(BUILD)/cfe_log
+CUT_DIR         = $(CHECKS)/cut_table
+
+cut-table-cfe_log:
+	@rm -rf $(CUT_DIR)/inputs
+	@$(call snapshot,cut table cfe_log,$(CUT_DIR)/inputs,$(CUT_CHECKPOINT)=route.odb $(CUT_GUIDES)=route.guide)
+	@( $(call checkpoint_def,$(CUT_DIR)/inputs/route.odb,$(CUT_DIR)/inputs/route.def,$(CUT_DIR)/write_def.log) ) || \
+	  { echo "cut table cfe_log: FAIL, the checkpoint was not written as DEF, see $(CUT_DIR)/write_def.log"; exit 1; }
+	@mkdir -p $(CUT_OUT)
+	@$(CHECK_PYTHON) scripts/cut_table.py $(CUT_DIR)/inputs/route.def $(CUT_DIR)/inputs/route.guide \
+	  $(CUT_OUT)/cut_table.txt $(CUT_OUT)/cut_table.png
 
 # ----------------------------------------------------------------------------
 # Static drop of the top's grid
