@@ -10,7 +10,7 @@ CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels lane-pins \
-        clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log
+        clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log case-cut-table
 
 checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir \
         sram-pin-markers
@@ -304,6 +304,13 @@ case-flat-missing:
 	@FLAT_PERIODS=694 ARRIVAL_PERIOD=694 $(call flat_sessions,$(CASES)/flat_build,$(CASES)/flat)
 	@checks/expect_failure.sh tests/cases/flat_missing_file.txt $(CASES)/flat_missing.txt \
 	  env FLAT_PERIODS=694 FLAT_JUDGE=694 checks/timing/flat_timing.sh $(CASES)/flat
+
+# Outside check-cases, because CI installs no numpy for the script
+case-cut-table:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/cut_table_bad.expect $(CASES)/cut_table.txt \
+	  $(CHECK_PYTHON) scripts/cut_table.py tests/cases/cut_table_bad/log.txt tests/cases/cut_table_bad/route.guide \
+	  $(CASES)/cut_table_bad.txt $(CASES)/cut_table_bad.png
 
 # The same layout and loads with the partitions' power scaled up
 case-top-ir:
