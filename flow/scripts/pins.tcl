@@ -42,8 +42,9 @@ proc lanes_per_reader {} {
 # between the log and the reader: each reader lane pin and the log pin of
 # the same lane on one top track and one layer. The slots are in the
 # reader's coordinates, on every other M4 and M6 track of the top, in the
-# lane's band of the reader's east edge: the middle half for one lane, the
-# edge's share from the top down for more. An M6 slot keeps 0.4 um off
+# lane's band of the reader's east edge: the middle half for one lane, and
+# for more an equal share each, from the top down, of the part of the edge
+# that faces the log from a north reader. An M6 slot keeps 0.4 um off
 # every M6 strap pair that ends at or crosses the channel there: the
 # reader's own, the log's as seen from a north and from a south reader,
 # and the top's, which stand at the log's heights (pdn_top.tcl).
@@ -55,8 +56,11 @@ proc lane_slots {lane lanes} {
     set low  [expr {$height / 4.0}]
     set high [expr {3.0 * $height / 4.0}]
   } else {
-    set high [expr {$height - $lane * $height / $lanes}]
-    set low  [expr {$high - $height / $lanes}]
+    # Up to the log's north edge as a north reader meets it
+    set reach [expr {[dict get $partition_y u_log] + [dict get $partitions cfe_log height] - [dict get $partition_y u_reader0]}]
+    set reach [expr {min($height, $reach)}]
+    set high [expr {$reach - $lane * $reach / $lanes}]
+    set low  [expr {$high - $reach / $lanes}]
   }
   set low  [expr {$low + 0.5}]
   set high [expr {$high - 0.5}]
