@@ -43,7 +43,8 @@ Bench checks           Input handshake and rate, reset timing, throughput
                        section 3.
 Watchdog               Fails a run that passes 12,000 cycles (16,000 in
                        ``lane_marker``, 60,000 in ``clear_race``, 80,000 in
-                       ``lap``), with a backstop in simulated time.
+                       ``alias_burst``, 90,000 in ``lap``), with a backstop
+                       in simulated time.
 =====================  ======================================================
 
 Stimulus comes from the bench's own xorshift generator seeded by
@@ -446,6 +447,41 @@ against its own 4,000, and waits 3,300 cycles (2,450 at LANES = 2). The
 last drain of ``lap`` has a window of 4,314 cycles against 3,000 and
 waits 50. Every other drain keeps its own figure.
 
+3.4 Run that fails on the present RTL
+-------------------------------------
+
+The run ``+test=alias_burst`` holds the whole bank-4 burst on aliased
+keys that the ``lap`` run stops at 312 updates (section 7.1), as the case
+``alias_burst`` in ``tests/cases/`` gives. From reset it writes a key of
+its own to every bank-4 position from 84 to 2,892 and filler keys
+elsewhere, up to position 32,837. Then 2,048 positions take distinct keys
+at bank 4, and the burst updates the key with the oldest bank-4 target
+until none is left, counting the keys of the first positions by their
+wrapped 15-bit distance. The burst has 678 updates. Subscriber 13 of each
+reader selects map rows 4, 12 and 13 and waits at limit 0 from fill
+position 1,200, then reads the burst's targets. The input rate and
+throughput checks run through the burst, and the four subscribers must
+send no superseded record.
+
+The run fails on the RTL of commit 4b8d371 (LANES = 2). Its first failing
+line, the same on the project's simulator and on the sign-off simulator,
+is the following::
+
+    BENCH FAIL cycle 70788 sub -1 pos -1 input rate: book update not taken two cycles after the last one
+
+The input first stalls at update 321 of the burst, when the clear queue
+holds more than 20 entries. On the project's simulator, which goes on
+past a failure, the input then stalls once every 17 cycles up to cycle
+71,536, the 676 measured updates of the burst take 1,397 cycles instead
+of 1,352, and the throughput check fails as well. The four subscribers
+send no superseded record, so no clear was lost. The sign-off simulator
+stops at the first failure.
+
+This conflicts with the update input rate of the interface specification
+(section 4.1) and with its bank burst section (6.2). The run is not in
+the bench list of the sign-off configurations, which must pass, and it
+stays in the bench as a listed miss until the RTL is changed.
+
 4 Workload figures
 ==================
 
@@ -685,8 +721,12 @@ the queue passed its limit of 20 entries. The input then stopped, and
 the bench failed on the input rate at update 321 of the burst, in cycle
 78,276 on the project's simulator. This conflicts with the update input
 rate of the interface specification (section 4.1) and with its bank
-burst section (6.2). It was found by a probe and is listed as open in
-section 8. The burst length rests on this one trace. The sign-off
+burst section (6.2). It was found by a probe, and the run
+``alias_burst`` of section 3.4 now holds the whole burst and fails. The
+``lap`` burst stays at 312 updates, 9 short of the first stall, because
+a longer one would make that run fail on the present RTL and would add
+nothing that ``alias_burst`` does not check. Its length rests on one
+trace. The sign-off
 simulator gives the same cycle count for the run (80,863), but the
 mutant was not run on it.
 
@@ -995,8 +1035,9 @@ were run again on the project's simulator and pass there, ``credit`` in
 9,937 cycles and ``at_head`` in 2,971. The restart sequence of ``credit``
 was not run at LANES = 2. ``at_head`` with its pick-order sequence passes
 at LANES = 2 in 2,971 cycles.
-No test of this plan fails on the design, so no miss is listed. The
-following items are open.
+One run of this plan fails on the design and is listed as a miss: the
+``alias_burst`` run of section 3.4, which stops the input at update 321
+of its burst. The following items are open.
 
 - Mutants 24, 29 and 96 of the top's draw and mutant 17 of the reader's
   draw survive. The reasons of section 7.1 say that no stimulus at the
@@ -1023,9 +1064,10 @@ following items are open.
   none of them, so a mutant that only an assertion detects counts as a
   survivor (mutant 25 of section 7.2).
 - A burst of book updates whose keys were last written 32,768 positions
-  back can stop the input (section 7.1), against the full input rate of
-  the interface specification. The design was not changed, and no run
-  holds that burst.
+  back stops the input (sections 3.4 and 7.1), against the full input
+  rate of the interface specification. The design was not changed, so
+  the ``alias_burst`` run fails and is left out of the sign-off bench
+  list.
 - The uncontended latency and lone rate checks hold design figures (14
   cycles, one record a cycle) that the interface specification does not
   require. A change of the design's pipeline must update them.

@@ -131,6 +131,10 @@ module cfe_tb;
   localparam int STALE_GAP_LAST  = 1304;
   localparam int ALIAS_BURST     = 312;
 
+  // Stale keys of the alias_burst run, which has no late enable to avoid
+  localparam int WIDE_STALE_FIRST = 80;
+  localparam int WIDE_STALE_LAST  = 2900;
+
   // Uncontended end to end in the design (interface specification, section 7)
   localparam int UNCONTENDED_CYCLES = 14;
 
@@ -1466,7 +1470,7 @@ module cfe_tb;
                                                     model.subs[detect[i]].records - base[detect[i]],
                                                     model.subs[detect[i]].superseded));
     drain_and_check(3000);
-    alias_burst();
+    alias_burst(ALIAS_BURST, 16'h0010, 600);
   endtask
 
   // Oldest key whose latest entry lies in the bank, by 15-bit distance, so
@@ -1488,19 +1492,28 @@ module cfe_tb;
   // --------------------------------------------------------------------------
   // Bank-4 burst on aliased keys
   // --------------------------------------------------------------------------
-  task automatic alias_burst();
+  // The burst stops after limit updates or when no key is left. The
+  // detectors select the map rows set in rows and wait at limit 0 from fill
+  // position enable_at, which must leave them less than a lap behind at the
+  // end of the burst.
+  task automatic alias_burst(int limit, logic [MAP_ROWS-1:0] rows, int enable_at);
     int detect_group[4] = '{13, 29, 45, 61};
     int burst_length = 0;
+    int burst_first;
+    int burst_rate;
+    int stall = -1;
     int key;
 
     plan_from_log();
     foreach (detect_group[i])
-      map_row(detect_group[i], 4, '1);
+      for (int row = 0; row < MAP_ROWS; row++)
+        if (rows[row])
+          map_row(detect_group[i], row, '1);
     drain_input();
     run(20);
 
     for (int i = 0; i < LAP_SPAN; i++) begin
-      if (i == 600)
+      if (i == enable_at)
         foreach (detect_group[j])
           subscribe(detect_group[j], 0, 1);
       if (planned_count % BANKS == 4)
@@ -1508,16 +1521,25 @@ module cfe_tb;
       else
         book(12'h800 + planned_count % 1021);
     end
-    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0 && burst_length < ALIAS_BURST;
+    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0 && burst_length < limit;
          key = alias_key(4, 2, LAP_SPAN - 8)) begin
       book(key);
       burst_length++;
     end
-    run_until_count(planned_count - burst_length);
+    burst_first = planned_count - burst_length;
+    run_until_count(burst_first);
     start_measure();
     run_until_count(planned_count - 2);
     $display("FIGURE alias_burst_updates %0d", burst_length);
-    void'(stop_measure("aliased bank-4 burst"));
+    burst_rate = stop_measure("aliased bank-4 burst");
+    $display("FIGURE alias_burst_updates_per_kcycle %0d", burst_rate);
+
+    // First burst update taken later than two cycles after the one before
+    for (int n = burst_first + 1; n < model.log.count() && stall < 0; n++)
+      if (model.log.cycle[n] - model.log.cycle[n - 1] > 2)
+        stall = n - burst_first;
+    if (stall >= 0)
+      $display("FIGURE alias_burst_first_stall %0d (cycle %0d)", stall, model.log.cycle[burst_first + stall]);
     drain_input();
     run(100);
     foreach (detect_group[i])
@@ -1534,14 +1556,34 @@ module cfe_tb;
   // entry 1,021 positions back, on another bank. Bank-4 positions of the
   // stale range take keys 0xC00 up instead, which nothing writes again
   // until the aliased burst a full turn of positions later.
-  function automatic void fill_to(int count);
+  function automatic void fill_to(int count, int first = STALE_FIRST, int last = STALE_LAST,
+                                  int gap_first = STALE_GAP_FIRST, int gap_last = STALE_GAP_LAST);
     while (planned_count < count)
-      if (planned_count % BANKS == 4 && planned_count >= STALE_FIRST && planned_count < STALE_LAST &&
-          (planned_count < STALE_GAP_FIRST || planned_count >= STALE_GAP_LAST))
-        book(12'hc00 + (planned_count - STALE_FIRST) / BANKS);
+      if (planned_count % BANKS == 4 && planned_count >= first && planned_count < last &&
+          (planned_count < gap_first || planned_count >= gap_last))
+        book(12'hc00 + (planned_count - first) / BANKS);
       else
         book(12'h800 + planned_count % 1021);
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Aliased bank-4 burst without a limit
+  // --------------------------------------------------------------------------
+  // Stale keys sit on every bank-4 position from 80 to 2,899 and are left
+  // for a full turn, so they alias as recent when the burst comes round to
+  // them. The burst runs until no key is left, and the input must keep its
+  // full rate throughout.
+  task automatic test_alias_burst();
+    logic [MAP_ROWS-1:0] rows = '0;
+
+    rows[4]  = 1'b1;
+    rows[12] = 1'b1;
+    rows[13] = 1'b1;
+    plan_from_log();
+    fill_to(POS_SPAN + 70, WIDE_STALE_FIRST, WIDE_STALE_LAST, 0, 0);
+    drain_input();
+    alias_burst(1 << 30, rows, 1200);
+  endtask
 
   // A subscriber enabled after at_count updates, for a session of 300,
   // gets no marker, nothing transferred 9 cycles or more before the
@@ -2385,6 +2427,7 @@ module cfe_tb;
     model = new();
     case (test_name)
       "lap":         max_cycles = 90000;
+      "alias_burst": max_cycles = 80000;
       "clear_race":  max_cycles = 60000;
       "lane_marker": max_cycles = 16000;
       default:       max_cycles = 12000;
@@ -2411,6 +2454,7 @@ module cfe_tb;
       "at_head":     test_at_head();
       "lane_marker": test_lane_marker();
       "lap":         test_lap();
+      "alias_burst": test_alias_burst();
       "clear_race":  test_clear_race();
       "config":      test_config();
       "credit":      test_credit();
