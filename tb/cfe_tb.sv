@@ -514,9 +514,11 @@ module cfe_tb;
   // and credit turns slow it further.
   task automatic drain_and_check(int limit_cycles = 0);
     int waited = 0;
+    int backlog;
     drain_input();
-    if (limit_cycles < 2 * lane_backlog() + 200)
-      limit_cycles = 2 * lane_backlog() + 200;
+    backlog = lane_backlog();
+    if (limit_cycles < 2 * backlog + 200)
+      limit_cycles = 2 * backlog + 200;
     while (waited < limit_cycles) begin
       bit pending = 0;
       run(50);
@@ -527,6 +529,8 @@ module cfe_tb;
       if (!pending)
         break;
     end
+    $display("drain at cycle %0d: busiest lane %0d slots behind, window %0d, waited %0d", cycle, backlog,
+             limit_cycles, waited);
     for (int s = 0; s < ENGINE_SUBS; s++)
       if (credit_hold[s] <= cycle)
         model.check_drained(cycle, s);
@@ -703,9 +707,13 @@ module cfe_tb;
   // Every subscriber at the head
   // --------------------------------------------------------------------------
   // Distinct keys, so every subscriber owes every update after its enable.
-  // All 64 subscribers read the same slot, so the bank serves one position
-  // in about 64 cycles and updates are spaced to keep up.
+  // Every lane requests the same slot, and each lane has eight subscribers
+  // to serve for it. The first 20 updates are spaced so that each is read
+  // alone, and the last 20 come at the full rate and pile up in the lanes.
   task automatic test_at_head();
+    int first;
+    int spread = 0;
+
     for (int s = 0; s < ENGINE_SUBS; s++)
       map_row(s, 5, '1);
     for (int s = 0; s < ENGINE_SUBS; s++)
@@ -713,11 +721,19 @@ module cfe_tb;
     drain_input();
     run(20);
 
+    first = model.log.count();
     for (int i = 0; i < 20; i++)
       book(12'h500 + i, 70);
     for (int i = 20; i < 40; i++)
       book(12'h500 + i);
     drain_and_check(3000);
+
+    // Transfer to the last subscriber's record, over the spaced updates
+    for (int n = first; n < first + 20; n++)
+      for (int s = 0; s < ENGINE_SUBS; s++)
+        if (model.subs[s].record_cycle.exists(n) && model.subs[s].record_cycle[n] - model.log.cycle[n] > spread)
+          spread = int'(model.subs[s].record_cycle[n] - model.log.cycle[n]);
+    $display("FIGURE at_head_spaced_worst_cycles %0d", spread);
 
     for (int s = 0; s < ENGINE_SUBS; s++)
       expect_true(model.subs[s].records == 40, s, "head",
@@ -789,34 +805,46 @@ module cfe_tb;
   task automatic test_lane_marker();
     if (LANES > 1)
       two_lanes();
+    else
+      $display("two_lanes: not run, one lane a reader");
     lane_marker();
     lone_rate();
   endtask
 
-  // Both lanes of readers 0 and 2 busy
+  // Both lanes of every reader busy. Each lane of a reader holds two
+  // subscribers with a backlog of 600 distinct selected updates. While every
+  // subscriber of a reader is at least two windows behind, the reader must
+  // output in every cycle and the lanes must share the output.
   task automatic two_lanes();
-    int     group[8] = '{0, 1, 2, 3, 34, 35, 36, 37};
-    int     window = 64;
-    int     lane_count[ENGINE_LANES];
-    int     sub_count[8];
-    int     lane_subs[ENGINE_LANES];
-    int     busy_windows;
-    int     busy_records;
-    bit     busy[READERS];
+    localparam int WINDOW  = 64;
+    localparam int BACKLOG = 600;
+    int group[4 * READERS];
+    int lane_count[ENGINE_LANES];
+    int sub_count[4 * READERS];
+    int reader_count[READERS];
+    int busy_windows[READERS];
+    int busy_records[READERS];
+    int lane_fewest = WINDOW;
+    int sub_fewest = WINDOW;
+    int rate_sum = 0;
+    int rate_min = 1 << 30;
+    int windows_min = 1 << 30;
+    bit busy[READERS];
+    bit done = 0;
 
-    foreach (lane_subs[l])
-      lane_subs[l] = 0;
+    // Subscribers 2r to 2r+3 of reader r, two on each lane
+    foreach (group[i])
+      group[i] = (i / 4) * SUBS + 2 * (i / 4) + i % 4;
     foreach (group[i]) begin
       for (int row = 0; row < 4; row++)
         map_row(group[i], row, '1);
       subscribe(group[i], 8, 2);
       hold_credit(group[i]);
-      lane_subs[model.subs[group[i]].lane()]++;
     end
     drain_input();
     run(20);
 
-    for (int i = 0; i < 600; i++)
+    for (int i = 0; i < BACKLOG; i++)
       book(i);
     drain_input();
     run(40);
@@ -826,59 +854,88 @@ module cfe_tb;
     drain_input();
     foreach (group[i])
       release_credit(group[i]);
+    run(20);
 
-    // Each lane gets a share of every window in which every lane of its
-    // reader has a backlog throughout, and the two subscribers of a lane
-    // split that share.
-    busy_windows = 0;
-    busy_records = 0;
-    while (!group_done(group, 599)) begin
+    foreach (busy_windows[r]) begin
+      busy_windows[r] = 0;
+      busy_records[r] = 0;
+    end
+    while (!done) begin
       int total = model.log.count();
+
+      foreach (busy[r])
+        busy[r] = 1;
+      done = 1;
+      foreach (group[i]) begin
+        if (total - 1 - model.subs[group[i]].last_n < 2 * WINDOW)
+          busy[group[i] / SUBS] = 0;
+        if (model.subs[group[i]].last_n < BACKLOG - 1)
+          done = 0;
+      end
+
       foreach (lane_count[l])
         lane_count[l] = 0;
-      foreach (busy[r]) begin
-        busy[r] = 1;
-        for (int l = r * LANES; l < r * LANES + LANES; l++)
-          if (lane_subs[l] == 0)
-            busy[r] = 0;
-      end
-      foreach (group[i])
-        if (total - 1 - model.subs[group[i]].last_n < 2 * window)
-          busy[group[i] / SUBS] = 0;
       foreach (group[i]) begin
         lane_count[model.subs[group[i]].lane()] -= model.subs[group[i]].records;
         sub_count[i] = -model.subs[group[i]].records;
       end
-      run(window);
+      foreach (reader_count[r])
+        reader_count[r] = -model.reader_records[r];
+      run(WINDOW);
       foreach (group[i]) begin
         lane_count[model.subs[group[i]].lane()] += model.subs[group[i]].records;
         sub_count[i] += model.subs[group[i]].records;
       end
+      foreach (reader_count[r])
+        reader_count[r] += model.reader_records[r];
       if (cycle > max_cycles - 4000)
         break;
+
+      // Output in every cycle, half to each lane within one, and a share of
+      // its lane for each subscriber
       foreach (busy[r]) begin
         if (!busy[r])
           continue;
-        for (int l = r * LANES; l < r * LANES + LANES; l++)
-          expect_true(lane_count[l] >= window / 8, r * SUBS + l % LANES, "lane starvation",
-                      $sformatf("lane %0d sent %0d records in %0d cycles", l, lane_count[l], window));
-        foreach (group[i])
-          if (group[i] / SUBS == r)
-            expect_true(sub_count[i] >= window / 8 / lane_subs[model.subs[group[i]].lane()] - 1, group[i],
-                        "subscriber starvation",
-                        $sformatf("%0d records in %0d cycles beside %0d records of its lane", sub_count[i],
-                                  window, lane_count[model.subs[group[i]].lane()]));
-        if (r == 0) begin
-          busy_windows++;
-          for (int l = 0; l < LANES; l++)
-            busy_records += lane_count[l];
+        expect_true(reader_count[r] == WINDOW, r * SUBS, "two lanes",
+                    $sformatf("reader %0d output %0d records in %0d cycles with both lanes busy",
+                              r, reader_count[r], WINDOW));
+        for (int l = r * LANES; l < r * LANES + LANES; l++) begin
+          expect_true(lane_count[l] >= WINDOW / LANES - 1, r * SUBS + l % LANES, "lane starvation",
+                      $sformatf("lane %0d sent %0d records in %0d cycles", l, lane_count[l], WINDOW));
+          if (lane_count[l] < lane_fewest)
+            lane_fewest = lane_count[l];
         end
+        foreach (group[i])
+          if (group[i] / SUBS == r) begin
+            expect_true(sub_count[i] >= WINDOW / LANES / 2 - 2, group[i], "subscriber starvation",
+                        $sformatf("%0d records in %0d cycles beside %0d records of its lane", sub_count[i],
+                                  WINDOW, lane_count[model.subs[group[i]].lane()]));
+            if (sub_count[i] < sub_fewest)
+              sub_fewest = sub_count[i];
+          end
+        busy_windows[r]++;
+        busy_records[r] += reader_count[r];
       end
     end
-    if (busy_windows > 0)
-      $display("FIGURE two_lane_records_per_kcycle %0d", busy_records * 1000 / (busy_windows * window));
-    expect_true(busy_windows >= 4, 0, "lane starvation", "too few windows with both lanes busy");
+
+    foreach (busy_windows[r]) begin
+      int rate = busy_windows[r] > 0 ? busy_records[r] * 1000 / (busy_windows[r] * WINDOW) : 0;
+      expect_true(busy_windows[r] >= 4, r * SUBS, "lane starvation",
+                  $sformatf("reader %0d: %0d windows with both lanes busy", r, busy_windows[r]));
+      rate_sum += rate;
+      if (rate < rate_min)
+        rate_min = rate;
+      if (busy_windows[r] < windows_min)
+        windows_min = busy_windows[r];
+    end
+    $display("FIGURE two_lane_records_per_kcycle %0d", rate_sum / READERS);
+    $display("FIGURE two_lane_records_per_kcycle_min %0d", rate_min);
+    $display("FIGURE two_lane_lane_records_min %0d", lane_fewest);
+    $display("FIGURE two_lane_subscriber_records_min %0d", sub_fewest);
+    $display("FIGURE two_lane_windows_min %0d", windows_min);
     drain_and_check(3000);
+    foreach (group[i])
+      enable_sub(group[i], 0);
   endtask
 
   // Lane record against marker, one reader at a time. A waiting lane
@@ -1086,13 +1143,6 @@ module cfe_tb;
     expect_true(worst <= BACKLOG + 2, -1, "lone rate",
                 $sformatf("%0d backlog records took %0d cycles", BACKLOG, worst));
   endtask
-
-  function automatic bit group_done(int group[8], int last);
-    foreach (group[i])
-      if (model.subs[group[i]].last_n < last)
-        return 0;
-    return 1;
-  endfunction
 
   // --------------------------------------------------------------------------
   // Lap with requests in flight, subscriber exactly 2048 behind
