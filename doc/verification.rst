@@ -103,11 +103,10 @@ marker position        The position is the head of cycle c−6, the number of
                        updates transferred up to c−6, and above the last
                        record.
 marker format          Key, seq and record are zero.
-end-to-end latency     In the uncontended probes of run ``bypass``, two on
-                       each of the 4 lanes (one on each of 8 at LANES = 2),
-                       the record follows the update's transfer by at most
-                       17 cycles, and the worst probe takes exactly the
-                       design's 14.
+end-to-end latency     In the uncontended probes of run ``bypass``, one on
+                       each of the 8 lanes, the record follows the update's
+                       transfer by at most 17 cycles, and the worst probe
+                       takes exactly the design's 14.
 undelivered            After input stops and credit has come back, each
                        enabled subscriber has output the latest entry of
                        every key it selects from its first owed position,
@@ -132,9 +131,18 @@ reset                  From E+4 ``in_ready`` and every ``recN_valid`` are low.
                        R+272. The first word waiting is taken in the first
                        cycle of ``in_ready``. Transfers at edges E to E+4 are
                        not logged, and the model restarts at E+4.
-lane starvation        In every 64-cycle window in which both lanes of a
-                       reader have a backlog, each lane outputs at least 8
-                       records. The check runs only at LANES = 2.
+two lanes              Each lane of every reader has two subscribers with a
+                       backlog. In every 64-cycle window in which all four
+                       of a reader's subscribers are at least 128 positions
+                       behind the head, the reader outputs a record in
+                       every cycle (*Spoonsful-CFE design review*,
+                       finding R4).
+lane starvation        In the same windows each lane of the reader outputs
+                       at least 31 records, which is half the window within
+                       one, since the output arbiter is round-robin (reader
+                       specification, section 7).
+subscriber starvation  In the same windows each subscriber outputs at least
+                       14 records, half of its lane's share within two.
 lane against marker    One subscriber of a reader reads a backlog at limit
                        255 while markers of the reader wait. A marker waits
                        from 3 cycles after the return that frees it until
@@ -191,9 +199,10 @@ cycles, and the first book update waits for the first cycle of
 ``in_ready``.
 
 The runs are given in the following table. Cycles are from the sign-off
-bench run of section 8, on the one-lane RTL. That RTL has LANES = 1 and
-the log's return register, as proposed in the *Spoonsful-CFE design
-review*, section 7.
+bench run of section 8, on the RTL of commit 4b8d371. That RTL has two
+scan lanes a reader (LANES = 2), eight lanes on the log's crossbar, and
+the log's return register of the *Spoonsful-CFE design review*, section
+7.
 
 =========================  ==================================================  ===================  ======
 Plusargs                   Stimulus and run checks                             Covers               Cycles
@@ -204,13 +213,14 @@ Plusargs                   Stimulus and run checks                             C
                            updates at full rate. Throughput over a
                            5,000-cycle window must be 500 per 1,000, and at
                            least one resync marker must occur.
-``+test=bypass``           One subscriber at a time at the head, with an even  requirement 2, R6    3,981
-                           and an odd probe in each reader. This gives two
-                           probes on each of the 4 lanes (one on each of 8 at
-                           LANES = 2), each of 6 updates with gaps of 30 and
-                           31 cycles (48 probe records). Every probe is
-                           within the end-to-end bound and the worst takes
-                           exactly the design's 14 cycles. Then one key 40
+``+test=bypass``           One subscriber at a time at the head, with an even  requirement 2, R6    3,531
+                           and an odd probe in each reader, which gives one
+                           probe on each of the 8 lanes, each of 6 updates
+                           with gaps of 30 and 31 cycles (48 probe records).
+                           Every probe is within the end-to-end bound and the
+                           worst takes exactly the design's 14 cycles. The
+                           bench's figure was 13 cycles before the log's
+                           return register was added. Then one key 40
                            times back to back, partner keys of one table
                            word, neighbouring words, two table macros and a
                            hot set of four keys with discarded types 1 and 5
@@ -224,11 +234,12 @@ Plusargs                   Stimulus and run checks                             C
                            subscribers 2 and 14 join it at the head for the
                            next, which 12 does not select. Subscriber 14
                            must be served first (section 7.1).
-``+test=lane_marker``      At LANES = 2 the run starts with two subscribers    R4, lone rate        8,059
-                           on each lane of readers 0 and 2 and 600 distinct
-                           selected updates behind held credit, released
-                           together. The lane starvation check runs while
-                           both lanes have a backlog. Then subscribers 1 to
+``+test=lane_marker``      Two subscribers on each lane of every reader, 600   R4, lone rate        12,298
+                           distinct selected updates behind held credit,
+                           released together. The two lanes, lane starvation
+                           and subscriber starvation checks run on each
+                           64-cycle window in which a reader's four
+                           subscribers are all behind. Then subscribers 1 to
                            15 of every reader send one record at limit 1 and
                            hold its credit while 2,064 updates lap them, and
                            subscriber 0 waits at limit 0 in front of 160
@@ -242,7 +253,7 @@ Plusargs                   Stimulus and run checks                             C
                            updates, and each in turn, one in every reader at
                            a time, gets limit 255 and must send the 48
                            records within 50 cycles of its first.
-``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      80,863
+``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      80,563
                            must get its entry with no marker. Group B (16      model cases
                            subscribers) waits at slot 15 while the append at
                            position 2,063 lands there, with credit returned
@@ -257,7 +268,7 @@ Plusargs                   Stimulus and run checks                             C
                            and review cases C3 and C4, then a fill of 2,048
                            and a bank-4 burst of 312 updates on fresh and
                            aliased keys (section 7.1).
-``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   32,948
+``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   31,098
                            worst burst of the *Spoonsful-CFE log partition*
                            specification, section 5.3: 295 updates at full
                            rate, each of a key whose latest entry lies in
@@ -290,11 +301,11 @@ Plusargs                   Stimulus and run checks                             C
                            send no superseded entry. Throughput must hold
                            through both sequences. Each drain's window
                            follows from the lanes' scan rate (section 3.3).
-``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,106
+``+test=config``           12 subscribers under traffic with 120 random        C4, R5               7,105
                            events: row rewrites, disables, enables, disable
                            and enable back to back, limit changes (0 to 16),
                            repeated enables and disables.
-``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       9,923
+``+test=credit``           Limit 4 with credit held: exactly 4 records, then   C1, model case       8,973
                            disable and enable with no return and no further
                            record. Limits 1 to 7 with return delays 1 to 50,
                            a limit lowered below the outstanding count, then
@@ -315,13 +326,13 @@ Plusargs                   Stimulus and run checks                             C
                            an enable, taken in the first cycle of
                            ``in_ready``. After reset maps, limits and
                            outstanding counts start from zero.
-``+test=random +seed=1``   24 random subscribers, two key rows with a hot      all model checks     3,274
+``+test=random +seed=1``   24 random subscribers, two key rows with a hot      all model checks     2,778
                            set, random gaps, discarded types, rows, enables,
                            limits, back-to-back disable and enable, and
                            credit holds.
-``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks     4,921
+``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks     5,878
                            point.
-``+test=random +seed=3``   As seed 1.                                          all model checks     3,280
+``+test=random +seed=3``   As seed 1.                                          all model checks     2,599
 =========================  ==================================================  ===================  ======
 
 On the project's simulator, ``workload``, ``bypass``, ``at_head``,
@@ -332,12 +343,12 @@ runs on the project's simulator.
 =====================  ========  ===================
 Run                    Sign-off  Project's simulator
 =====================  ========  ===================
-config                 7,106     7,115
-credit                 9,923     9,937
+config                 7,105     7,082
+credit                 8,973     9,097
 reset                  5,781     5,732
-random seed 1          3,274     3,332
-random seed 2          4,921     4,868
-random seed 3          3,280     3,276
+random seed 1          2,778     3,161
+random seed 2          5,878     4,252
+random seed 3          2,599     2,809
 =====================  ========  ===================
 
 3.1 Protocol model cases
@@ -417,35 +428,39 @@ It counts at most 2,048 slots a subscriber, because a subscriber further
 behind is lapped and resumes at the head. It can include slots already
 scanned past without a record, and is therefore an upper bound. A drain's
 window is its run's own figure or, if longer, twice that backlog plus 200
-cycles. The factor of two covers the bank waits of four lanes and the
-credit turns, which held the lanes of ``clear_race`` to at most 0.86 slots
-a cycle. The 200 cycles cover the lane path and the last returns.
+cycles. The factor of two covers the bank waits among the eight lanes and
+the credit turns. The 200 cycles cover the lane path and the last
+returns. Every drain prints its backlog, window and wait.
 
-The four drains of ``clear_race`` have no figure of their own and take the
-derived window. Their figures are given in the following table, from the
-``clear_race`` run on the project's simulator. Backlog is in slots, and
-window and waited are in cycles, waited in whole steps of 50.
+The rule was set with one lane a reader, where a lane carried all 16
+subscribers of its reader, and it holds for any number of lanes, so it is
+kept at LANES = 2. The four drains of ``clear_race`` have no figure of
+their own and take the derived window. Their figures are given in the
+following table, from the ``clear_race`` run of the sign-off bench run of
+section 8 (the project's simulator gives the same). Backlog is in slots,
+and window and waited are in cycles, waited in whole steps of 50.
 
 ================================  =======  ======  ======  =====
 Drain                             Backlog  Window  Waited  Share
 ================================  =======  ======  ======  =====
-after the bank-3 burst            3,879    7,958   4,500   57%
-after the bursts on every bank    7,745    15,690  6,150   39%
+after the bank-3 burst            3,120    6,440   3,700   57%
+after the bursts on every bank    6,196    12,592  5,100   41%
 after the bank-2, 5 and 6 bursts  1,728    3,656   1,750   48%
-after the bank-4 burst            1,740    3,680   1,800   49%
+after the bank-4 and 6 bursts     2,031    4,262   2,050   48%
 ================================  =======  ======  ======  =====
 
-On a copy of the RTL at LANES = 2 outside the repository, the first two
-drains wait 3,700 and 5,100 cycles, within the fixed windows of 4,000 and
-6,000 cycles that the run had before. A window of the backlog alone, at
-one slot a cycle with no margin, failed the first drain as undelivered
-(section 5).
+The first two drains wait 3,700 and 5,100 cycles, within the fixed
+windows of 4,000 and 6,000 cycles that the run had at LANES = 2 before
+the one-lane change. With one lane a reader they waited 4,500 and 6,150,
+and a window of the backlog alone, at one slot a cycle with no margin,
+failed the first drain as undelivered (section 5).
 
-The derived window lengthens two drains of other runs. The first drain of
-``credit`` has a backlog of 2,402 slots and a window of 5,004 cycles
-against its own 4,000, and waits 3,300 cycles (2,450 at LANES = 2). The
-last drain of ``lap`` has a window of 4,314 cycles against 3,000 and
-waits 50. Every other drain keeps its own figure.
+The derived window sets the last two drains of ``lap``, which have
+backlogs of 2,057 and 4,096 slots, windows of 4,314 and 8,392 cycles
+against 3,000 and none, and wait 50 and 2,200 cycles. The first drain of
+``credit`` has a backlog of 993 slots and keeps its own window of 4,000
+cycles, and waits 2,350 (3,300 with one lane a reader). Every other drain
+keeps its own figure.
 
 3.4 Run that fails on the present RTL
 -------------------------------------
@@ -486,57 +501,76 @@ stays in the bench as a listed miss until the RTL is changed.
 ==================
 
 The workload run prints the figures of the following table. The 282856d
-column (LANES = 2) is from the sign-off bench run at that revision, and
-the one-lane column from the sign-off bench run of section 8. Lane and
-reader rates are measured over the same 5,000-cycle window as the
-throughput. The lane rate is estimated at the ports as the positions that
-each subscriber's records advance over, so it leaves out slots read after
-a subscriber's last record before a lap.
+column (LANES = 2, before the log's return register) is from the sign-off
+bench run at that revision, the one-lane column from the sign-off bench
+run of the one-lane RTL, and the 4b8d371 column from the sign-off bench
+run of section 8. Lane and reader rates are measured over the same
+5,000-cycle window as the throughput. The lane rate is estimated at the
+ports as the positions that each subscriber's records advance over, so it
+leaves out slots read after a subscriber's last record before a lap.
 
-==================================  ==================================================  =========  =========
-Figure                              Meaning                                             282856d    One lane
-==================================  ==================================================  =========  =========
-updates_per_kcycle                  book updates taken per 1,000 cycles                 500        500
-lane_slots_per_kcycle               mean over the 8 or 4 lanes, slots per 1,000 cycles  273        314
-lane_slots_per_kcycle_min           slowest lane                                        174        252
-reader_records_per_kcycle           mean over the 4 readers, records and markers        95         63
-reader_records_per_kcycle_min       slowest reader                                      83         58
-resync_markers                      markers in the whole run                            64         64
-superseded_output_worst_cycles      oldest supersede at the time a record was output    12         11
-cycles                              length of the run                                   8,178      8,178
-==================================  ==================================================  =========  =========
+==================================  ==================================================  =======  ========  =======
+Figure                              Meaning                                             282856d  One lane  4b8d371
+==================================  ==================================================  =======  ========  =======
+updates_per_kcycle                  book updates taken per 1,000 cycles                 500      500       500
+lane_slots_per_kcycle               mean over the 8 or 4 lanes, slots per 1,000 cycles  273      314       271
+lane_slots_per_kcycle_min           slowest lane                                        174      252       156
+reader_records_per_kcycle           mean over the 4 readers, records and markers        95       63        96
+reader_records_per_kcycle_min       slowest reader                                      83       58        83
+resync_markers                      markers in the whole run                            64       64        64
+superseded_output_worst_cycles      oldest supersede at the time a record was output    12       11        13
+cycles                              length of the run                                   8,178    8,178     8,178
+==================================  ==================================================  =======  ========  =======
 
-Other runs print the figures of the following table, from the same two
+Other runs print the figures of the following table, from the same three
 sign-off bench runs. The run ``lane_marker`` was named ``both_lanes`` at
-282856d. Its figure ``lane_marker_conflict_cycles`` counts the cycles of
-the four readers in which a lane record and a marker both waited, and
+282856d, and the one-lane bench ran its two-lane part only at LANES = 2.
+The figures of the two-lane part count the 64-cycle windows in which all
+four subscribers of a reader were behind: each reader's records per 1,000
+such cycles (mean and slowest reader), the fewest records of one lane and
+of one subscriber in a window, and the fewest windows in a reader. In
+every such window each reader sent a record in every cycle, 32 from each
+lane and 16 for each subscriber. The figure
+``lane_marker_conflict_cycles`` counts the cycles of the four readers in
+which a lane record and a marker both waited, and
 ``lane_marker_records_per_kcycle`` gives the lane's records per 1,000 of
 those cycles. The lane took 56 of the 116 cycles, because each reader has
 29 of them and the markers take the odd one. The figure
-``two_lane_records_per_kcycle`` is printed only at LANES = 2. A
-``lane_marker`` run on the copy of the RTL at LANES = 2 of section 3.3
-prints 1,000, as 282856d did.
+``at_head_spaced_worst_cycles`` is the longest time from the transfer of
+one of the 20 spaced updates of ``at_head`` to its record at the last of
+the 64 subscribers.
 
-==================  ==================================  ===========  =========  =========
-Run                 Figure                              Unit         282856d    One lane
-==================  ==================================  ===========  =========  =========
-bypass              end_to_end_worst_cycles             cycles       13         14
-bypass              superseded_output_worst_cycles      cycles       12         none
-lane_marker         two_lane_records_per_kcycle         records      1,000      not run
-lane_marker         lane_marker_conflict_cycles         cycles                  116
-lane_marker         lane_marker_records_per_kcycle      records                 482
-lane_marker         lone_backlog_worst_cycles           cycles       48         48
-lap                 lap_slot_15_records                 subscribers  3          3
-lap                 lap_slot_15_markers                 subscribers  13         13
-lap                 lap_slot_15_after_reuse             subscribers  3          3
-clear_race          fill_updates_per_kcycle             updates      500        500
-clear_race          burst_updates                       updates      295        295
-clear_race          burst_updates_per_kcycle            updates      500        500
-clear_race          bank_burst_updates_per_kcycle       updates      500        500
-clear_race          deep_burst_updates                  updates                 292
-clear_race          deep_burst_updates_per_kcycle       updates                 500
-clear_race          superseded_output_worst_cycles      cycles       none       none
-==================  ==================================  ===========  =========  =========
+==================  ==================================  ===========  =======  ========  =======
+Run                 Figure                              Unit         282856d  One lane  4b8d371
+==================  ==================================  ===========  =======  ========  =======
+bypass              end_to_end_worst_cycles             cycles       13       14        14
+bypass              superseded_output_worst_cycles      cycles       12       none      13
+at_head             at_head_spaced_worst_cycles         cycles                          29
+lane_marker         two_lane_records_per_kcycle         records      1,000    not run   1,000
+lane_marker         two_lane_records_per_kcycle_min     records                         1,000
+lane_marker         two_lane_lane_records_min           records                         32
+lane_marker         two_lane_subscriber_records_min     records                         16
+lane_marker         two_lane_windows_min                windows                         29
+lane_marker         lane_marker_conflict_cycles         cycles                116       116
+lane_marker         lane_marker_records_per_kcycle      records               482       482
+lane_marker         lone_backlog_worst_cycles           cycles       48       48        48
+lap                 lap_slot_15_records                 subscribers  3        3         3
+lap                 lap_slot_15_markers                 subscribers  13       13        13
+lap                 lap_slot_15_after_reuse             subscribers  3        3         3
+lap                 alias_burst_updates                 updates                         312
+lap                 alias_burst_updates_per_kcycle      updates                         500
+clear_race          fill_updates_per_kcycle             updates      500      500       500
+clear_race          burst_updates                       updates      295      295       295
+clear_race          burst_updates_per_kcycle            updates      500      500       500
+clear_race          bank_burst_updates_per_kcycle       updates      500      500       500
+clear_race          deep_burst_updates                  updates               292       292
+clear_race          deep_burst_updates_per_kcycle       updates               500       500
+clear_race          deep_bank6_burst_updates            updates                         291
+clear_race          superseded_output_worst_cycles      cycles       none     none      none
+==================  ==================================  ===========  =======  ========  =======
+
+A blank entry is a figure that the bench did not print at that revision.
+The figures of ``alias_burst`` are given in section 3.4.
 
 5 Checks seen to fail
 =====================
@@ -640,6 +674,24 @@ undelivered (window)    drain window of the backlog alone at one slot a      cle
 
 The pick order check was seen to fail under mutant 91 of section 7.1, a
 change of the RTL, and passed on the unchanged RTL.
+
+The checks of the two-lane part of ``lane_marker`` were made to fail on
+the RTL of commit 4b8d371, each by one edit of a copy of the bench or of
+the RTL outside the repository, as the following table gives. In every
+case the first failing line named the intended check at cycle 2,040, the
+end of the first busy window, and the unchanged bench passed.
+
+======================  ===================================================  ============
+Check                   Wrong expectation or changed RTL                     Run
+======================  ===================================================  ============
+two lanes               65 records expected in a 64-cycle window, which      lane_marker
+                        failed on 64 in each reader
+lane starvation         output arbiter's pointer held, so lane 0 wins every  lane_marker
+                        conflict, which failed on lane 1 with no record in
+                        the window
+subscriber starvation   17 records expected of each subscriber, which        lane_marker
+                        failed on 16 beside 32 of its lane
+======================  ===================================================  ============
 
 6 Four-state reset run
 ======================
@@ -992,49 +1044,45 @@ Mutant  Change                                      Reason it cannot be seen at 
 8 Results
 =========
 
-The results on the one-lane RTL are given in the following table. Times
-are wall-clock seconds of each run in the sign-off bench stage (one
-thread, with the RTL's assertions enabled) of ``signoff run
-signoff/cfe_reader.toml --only design,bench``, with the pick-order
-sequence of ``at_head`` (section 7.1). The twelve runs take 8.8 s against
-the limit of 40 s, and the bench stage took 75 s with its build. The same
-command on the bench before that sequence gave 9.4 s for the twelve runs,
-with ``at_head`` at 0.18 s against 0.20 s here, so the spread between two
-runs of the command is larger than the cost of the sequence. The earlier
-figures came from ``signoff run signoff/cfe_top.toml --only
-design,bench``, which gave 10.9 s with the restart sequence of ``credit``,
-10.0 s before it and 8.0 s before the bursts of section 7.1.
+The results on the RTL of commit 4b8d371 (LANES = 2) are given in the
+following table, from ``signoff run signoff/cfe_reader.toml --only
+design,bench`` on the bench of commit 5052788, with its output in its own
+folder. Times are the simulator's own CPU seconds of each run of the
+sign-off bench stage's build (one thread, with the RTL's assertions
+enabled). The twelve runs take 12.2 s against the limit of 40 s, and the
+bench stage took 74 s with its build, while mutant runs shared the
+machine. On the one-lane RTL the twelve runs took 8.8 s. The two-lane
+RTL has twice the lanes and result buffers to simulate, and ``lap``
+alone went from 3.1 s to 4.9 s.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.31
-bypass                     pass    0.23     worst probe 14 cycles
-at_head                    pass    0.20     2,971 cycles, pick order in
+workload                   pass    0.47
+bypass                     pass    0.18     worst probe 14 cycles
+at_head                    pass    0.17     2,971 cycles, pick order in
                                             all four readers
-lane_marker                pass    0.58     116 cycles of lane against
+lane_marker                pass    0.83     one record a cycle from every
+                                            reader with both lanes busy,
+                                            116 cycles of lane against
                                             marker
-lap                        pass    3.08     80,863 cycles, past position
+lap                        pass    4.91     80,563 cycles, past position
                                             32,767 and a full turn later
-clear_race                 pass    1.86     32,948 cycles, no superseded
+clear_race                 pass    2.72     31,098 cycles, no superseded
                                             record output
-config                     pass    0.40
-credit                     pass    1.14     9,923 cycles, 31 restarts of
+config                     pass    0.50
+credit                     pass    1.30     8,973 cycles, 31 restarts of
                                             subscriber 43 on spent credit
-reset                      pass    0.31
-random seed 1              pass    0.14
-random seed 2              pass    0.29
-random seed 3              pass    0.21
+reset                      pass    0.40
+random seed 1              pass    0.17
+random seed 2              pass    0.35
+random seed 3              pass    0.19
 =========================  ======  =======  ================================
 
-Every run also passes on the project's simulator with its seed set to 1,
-and on a copy of the RTL at LANES = 2 outside the repository. On that
-copy ``lane_marker`` also runs its two-lane part and takes 12,022 cycles.
-Of these runs only ``credit`` and ``at_head`` have changed since. Both
-were run again on the project's simulator and pass there, ``credit`` in
-9,937 cycles and ``at_head`` in 2,971. The restart sequence of ``credit``
-was not run at LANES = 2. ``at_head`` with its pick-order sequence passes
-at LANES = 2 in 2,971 cycles.
+Every run also passes on the project's simulator with its seed set to 1.
+The run ``alias_burst`` is not in the sign-off list and fails on both
+simulators (section 3.4).
+
 One run of this plan fails on the design and is listed as a miss: the
 ``alias_burst`` run of section 3.4, which stops the input at update 321
 of its burst. The following items are open.
@@ -1049,16 +1097,20 @@ of its burst. The following items are open.
 - In ``clear_race`` no superseded record is output at all, because lane
   reads of bank 3 wait behind the queued clears. Whether the clear of
   burst update 162 was really delayed past the append of update 163 is not
-  visible at the ports. With one lane a reader ``bypass`` outputs no
-  superseded record either, against a worst of 12 cycles at 282856d. The
-  64-cycle bound is therefore exercised only in ``workload`` (11 cycles).
-- With one lane a reader, the workload's lane rate estimate of 314 slots
-  per 1,000 cycles a lane is well below the one slot a cycle that the
+  visible at the ports. The 64-cycle bound is exercised in ``workload``
+  and ``bypass``, whose worst superseded records leave 13 cycles after
+  the superseding transfer. With one lane a reader ``bypass`` output no
+  superseded record.
+- The workload's lane rate estimate of 271 slots per 1,000 cycles a lane
+  (156 on the slowest) is well below the one slot a cycle that the
   interface specification gives as a lane's maximum under full-rate input
   (section 4.5). The estimate is a lower bound, and no rate is a stated
   requirement, so the run does not fail on it.
-- With all 64 subscribers on one position, one bank serves every lane, so
-  a position takes about 64 cycles. The ``at_head`` run is paced for it.
+- With all 64 subscribers on one position, every lane requests one slot
+  and each lane has eight subscribers to serve for it. A spaced update of
+  ``at_head`` reaches its last subscriber 29 cycles after its transfer,
+  so the 70-cycle spacing of the first 20 updates leaves each one alone
+  in the lanes. Only the last 20, at the full rate, overlap.
 - The RTL's assertions, the lane-path and bypass ones among them, are off
   during the power-on reset of every run. The mutant check's netlists carry
   none of them, so a mutant that only an assertion detects counts as a
@@ -1075,7 +1127,9 @@ of its burst. The following items are open.
   ports. It takes the lane to have one waiting in every cycle from its
   first record to its last, from the lone rate of one record a cycle.
   Each reader gives it 29 cycles of conflict with 15 markers, and a longer
-  conflict would need another lap of 2,048 updates.
+  conflict would need another lap of 2,048 updates. The backlog is on lane
+  0 and lane 1 is idle, so a conflict of both lanes and the marker source
+  in one cycle is not checked.
 - The drain windows of ``clear_race`` rest on a backlog counted from the
   model and a factor of two over one slot a cycle, not on a stated rate.
   A design that scanned at under half a slot a cycle while draining would
@@ -1086,7 +1140,8 @@ of its burst. The following items are open.
   per 1,000 cycles and a minimum of 199, against 273 and 174 from the
   sign-off command. On the one-lane RTL the lane rates are 376 and 314 in
   the same order, the minima 351 and 252, and the reader records 66 and
-  63. The bench
+  63. On the RTL of 4b8d371 the lane rates are 291 and 271, the minima
+  181 and 156, and the reader records 96 in both. The bench
   takes nothing from ``$urandom``, but it calls its own generator more
   than once in one expression, for example in the arguments of
   ``make_word`` in ``book``, and SystemVerilog leaves the order of those
@@ -1096,5 +1151,5 @@ of its burst. The following items are open.
   in the project's simulator does not repeat a sign-off run's figures.
   Which simulator gave each figure of the tables above was not recorded,
   apart from the CI figures, which are the sign-off command's, and the
-  one-lane figures, which are the sign-off command's unless they are
-  given as the project's simulator's.
+  one-lane and 4b8d371 figures, which are the sign-off command's unless
+  they are given as the project's simulator's.
