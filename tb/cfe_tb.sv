@@ -807,6 +807,7 @@ module cfe_tb;
       two_lanes();
     else
       $display("two_lanes: not run, one lane a reader");
+    lane_pair();
     lane_marker();
     lone_rate();
   endtask
@@ -936,6 +937,73 @@ module cfe_tb;
     drain_and_check(3000);
     foreach (group[i])
       enable_sub(group[i], 0);
+  endtask
+
+  // Two subscribers of lane 0 alone in their reader read one backlog, so
+  // the lane can issue in every cycle. The issue arbiter searches from the
+  // one after its last pick (reader specification, section 3), so while
+  // both are behind they must share the lane.
+  task automatic lane_pair();
+    localparam int WINDOW  = 32;
+    localparam int BACKLOG = 200;
+    int pair[2 * READERS];
+    int sub_count[2 * READERS];
+    int first;
+    int windows = 0;
+    int fewest = WINDOW;
+    bit done = 0;
+
+    foreach (pair[i])
+      pair[i] = (i / 2) * SUBS + 4 + 6 * (i % 2);
+    foreach (pair[i]) begin
+      map_row(pair[i], 2, '1);
+      subscribe(pair[i], 0, 1);
+    end
+    drain_input();
+    run(20);
+
+    first = model.log.count();
+    for (int i = 0; i < BACKLOG; i++)
+      book(12'h200 + i);
+    drain_input();
+    run(40);
+
+    foreach (pair[i])
+      limit_sub(pair[i], 255);
+    drain_input();
+    run(20);
+
+    while (!done) begin
+      bit busy = 1;
+      done = 1;
+      foreach (pair[i]) begin
+        if (first + BACKLOG - 1 - model.subs[pair[i]].last_n < 2 * WINDOW)
+          busy = 0;
+        if (model.subs[pair[i]].last_n < first + BACKLOG - 1)
+          done = 0;
+        sub_count[i] = -model.subs[pair[i]].records;
+      end
+      run(WINDOW);
+      foreach (pair[i])
+        sub_count[i] += model.subs[pair[i]].records;
+      if (cycle > max_cycles - 4000)
+        break;
+      if (!busy)
+        continue;
+      windows++;
+      foreach (pair[i]) begin
+        expect_true(sub_count[i] >= WINDOW / 2 - 2, pair[i], "lane pair",
+                    $sformatf("%0d records in %0d cycles with a lane partner behind", sub_count[i], WINDOW));
+        if (sub_count[i] < fewest)
+          fewest = sub_count[i];
+      end
+    end
+    $display("FIGURE lane_pair_records_min %0d", fewest);
+    $display("FIGURE lane_pair_windows %0d", windows);
+    expect_true(windows >= 4, -1, "lane pair", $sformatf("%0d windows with both subscribers behind", windows));
+    drain_and_check(1000);
+    foreach (pair[i])
+      enable_sub(pair[i], 0);
   endtask
 
   // Lane record against marker, one reader at a time. A waiting lane
