@@ -143,6 +143,13 @@ lane starvation        In the same windows each lane of the reader outputs
                        specification, section 7).
 subscriber starvation  In the same windows each subscriber outputs at least
                        14 records, half of its lane's share within two.
+lane pair              Two subscribers of lane 0, alone in their reader,
+                       read one backlog, so the lane issues in every cycle.
+                       In every 32-cycle window in which both have at
+                       least 64 entries of it left, each outputs at least 14
+                       records, because the issue arbiter searches from
+                       the one after its last pick (reader specification,
+                       section 3).
 lane against marker    One subscriber of a reader reads a backlog at limit
                        255 while markers of the reader wait. A marker waits
                        from 3 cycles after the return that frees it until
@@ -234,12 +241,15 @@ Plusargs                   Stimulus and run checks                             C
                            subscribers 2 and 14 join it at the head for the
                            next, which 12 does not select. Subscriber 14
                            must be served first (section 7.1).
-``+test=lane_marker``      Two subscribers on each lane of every reader, 600   R4, lone rate        12,298
-                           distinct selected updates behind held credit,
+``+test=lane_marker``      Two subscribers on each lane of every reader, 600   R4, lone rate,       13,361
+                           distinct selected updates behind held credit,       lane pair
                            released together. The two lanes, lane starvation
                            and subscriber starvation checks run on each
                            64-cycle window in which a reader's four
-                           subscribers are all behind. Then subscribers 1 to
+                           subscribers are all behind. Then subscribers 4
+                           and 10 of each reader, both on lane 0, read 200
+                           distinct updates, and the lane pair check runs
+                           on each 32-cycle window. Then subscribers 1 to
                            15 of every reader send one record at limit 1 and
                            hold its credit while 2,064 updates lap them, and
                            subscriber 0 waits at limit 0 in front of 160
@@ -495,7 +505,10 @@ stops at the first failure.
 This conflicts with the update input rate of the interface specification
 (section 4.1) and with its bank burst section (6.2). The run is not in
 the bench list of the sign-off configurations, which must pass, and it
-stays in the bench as a listed miss until the RTL is changed.
+stays in the bench as a listed miss until the RTL is changed. The
+sign-off command takes at most twelve runs, and the list has twelve, so
+once the RTL passes the run, its burst is best taken into ``lap`` by
+lifting the limit of that run's burst, not added as a thirteenth entry.
 
 4 Workload figures
 ==================
@@ -530,7 +543,9 @@ four subscribers of a reader were behind: each reader's records per 1,000
 such cycles (mean and slowest reader), the fewest records of one lane and
 of one subscriber in a window, and the fewest windows in a reader. In
 every such window each reader sent a record in every cycle, 32 from each
-lane and 16 for each subscriber. The figure
+lane and 16 for each subscriber. The lane pair figures give the fewest
+records of one subscriber of the pair in a 32-cycle window and the
+number of windows checked. The figure
 ``lane_marker_conflict_cycles`` counts the cycles of the four readers in
 which a lane record and a marker both waited, and
 ``lane_marker_records_per_kcycle`` gives the lane's records per 1,000 of
@@ -551,6 +566,8 @@ lane_marker         two_lane_records_per_kcycle_min     records                 
 lane_marker         two_lane_lane_records_min           records                         32
 lane_marker         two_lane_subscriber_records_min     records                         16
 lane_marker         two_lane_windows_min                windows                         29
+lane_marker         lane_pair_records_min               records                         16
+lane_marker         lane_pair_windows                   windows                         8
 lane_marker         lane_marker_conflict_cycles         cycles                116       116
 lane_marker         lane_marker_records_per_kcycle      records               482       482
 lane_marker         lone_backlog_worst_cycles           cycles       48       48        48
@@ -675,11 +692,12 @@ undelivered (window)    drain window of the backlog alone at one slot a      cle
 The pick order check was seen to fail under mutant 91 of section 7.1, a
 change of the RTL, and passed on the unchanged RTL.
 
-The checks of the two-lane part of ``lane_marker`` were made to fail on
-the RTL of commit 4b8d371, each by one edit of a copy of the bench or of
-the RTL outside the repository, as the following table gives. In every
-case the first failing line named the intended check at cycle 2,040, the
-end of the first busy window, and the unchanged bench passed.
+The checks of the two-lane part and the lane pair sequence of
+``lane_marker`` were made to fail on the RTL of commit 4b8d371, each by
+one edit of a copy of the bench or of the RTL outside the repository, as
+the following table gives. In every case the first failing line named
+the intended check, at cycle 2,040 (the end of the first busy window)
+for the two-lane part, and the unchanged bench passed.
 
 ======================  ===================================================  ============
 Check                   Wrong expectation or changed RTL                     Run
@@ -691,6 +709,11 @@ lane starvation         output arbiter's pointer held, so lane 0 wins every  lan
                         the window
 subscriber starvation   17 records expected of each subscriber, which        lane_marker
                         failed on 16 beside 32 of its lane
+lane pair               issue arbiter of lane 0 in every reader loading its  lane_marker
+                        pointer without an issue and not with one (the
+                        reader's mutant 17 of section 7.4), which failed at
+                        cycle 5,087 on one subscriber of the pair in each
+                        reader with no record in the window
 ======================  ===================================================  ============
 
 6 Four-state reset run
@@ -712,15 +735,20 @@ The mutant check of the sign-off command draws mutants over all modules
 and, separately, over control logic. A mutant that the command proves
 equivalent is left out of the count, and one that changes only a RAM's
 idle pins, unused reads, order of words or scan mode is set aside and
-redrawn. Each draw needs 85% of its counted mutants caught, which is 26 of
-30 and 17 of 20. The check replaces the log by a mutated netlist that
-carries none of the RTL's assertions, so a mutant is caught only by a
-check of the bench. Both draws of this section were made at LANES = 2,
-before the one-lane change, and have not been repeated on the one-lane
-RTL. Their lane numbers count eight lanes.
+redrawn. The draw over all modules needs 85% of its counted mutants
+caught (26 of 30), and the control draw 70% (14 of 20). The check
+replaces the partition by a mutated netlist that carries none of the
+RTL's assertions, so a mutant is caught only by a check of the bench.
+The draw follows each expression's own text, so a change of LANES keeps
+most mutants of an earlier draw, under new numbers.
 
-7.1 Current draws on the log, the reader and the top
-----------------------------------------------------
+The current draws, made with the two-lane bench on the RTL of commit
+4b8d371, are given in section 7.4. Section 7.1 gives the draws on the
+one-lane RTL, and sections 7.2 and 7.3 older draws at LANES = 2 before
+the one-lane change, whose lane numbers also count eight lanes.
+
+7.1 Draws on the one-lane RTL
+-----------------------------
 
 The latest mutant check of the log partition ``cfe_log``, on the one-lane
 RTL, counted 26 caught and 4 survived in the draw over all modules, and
@@ -1041,42 +1069,186 @@ Mutant  Change                                      Reason it cannot be seen at 
                                                     own reset.
 ======  ==========================================  =====================================================
 
+7.4 Draws on the two-lane bench
+-------------------------------
+
+The mutant item of each level was run as ``signoff run
+signoff/NAME.toml --only mutants`` on 24 December 2026, each run with its
+own output folder under the verification build folder
+``/var/cache/wt-tb-build``. Each level was run on the bench with the
+two-lane checks of section 3 (commit 5052788) and again with the lane
+pair sequence below (commit 928fce4). The top's first run was made on the
+bench of commit 4b8d371, before either. The mutant item needs only the
+sources, so the top's runs ran in the verification tree without the
+partitions' layouts. The results are given in the following table.
+Counts are of the counted mutants, and the survivors after a semicolon
+are those of the control draw.
+
+==========  =======  ======================  ===============  ===============  ================
+Level       Bench    Output folder           All modules      Control          Survivors
+==========  =======  ======================  ===============  ===============  ================
+cfe_reader  5052788  so_reader_mut_5052788   28 of 30, 93.3%  19 of 20, 95%    17, 20; 100
+cfe_reader  928fce4  so_reader_mut_c3        29 of 30, 96.7%  19 of 20, 95%    20; 100
+cfe_log     5052788  so_log_mut_5052788      26 of 30, 86.7%  20 of 20, 100%   5, 14, 25, 29
+cfe_log     928fce4  so_log_mut_c3           26 of 30, 86.7%  20 of 20, 100%   5, 14, 25, 29
+cfe_top     4b8d371  so_top_base             28 of 30, 93.3%  18 of 20, 90%    24, 31; 103, 109
+cfe_top     928fce4  so_top_mut_c3           28 of 30, 93.3%  18 of 20, 90%    24, 31; 103, 109
+==========  =======  ======================  ===============  ===============  ================
+
+In the reader's draw over all modules mutant 2 was proved equivalent and
+mutant 10 set aside. In the log's, mutants 1 and 31 were proved
+equivalent, and 6 and 8 of the draw over all modules and 93 to 95 of the
+control draw were set aside. In the top's, mutants 0 and 25 of the draw
+over all modules and 91 and 99 of the control draw were proved
+equivalent, and 7 and 17 were set aside. The reader and the log were
+also run on the bench of commit 4b8d371 (``so_reader_base`` and
+``so_log_base``) and gave the same counts and survivors as on commit
+5052788.
+
+The survivors are given in the following table. Every level passes its
+bars with them.
+
+======  ========  ==========================================  ======================================================
+Level   Mutant    Change                                      Result
+======  ========  ==========================================  ======================================================
+reader  17        lane 0's issue arbiter loads its pointer    Caught by ``lane_marker`` at commit 928fce4, lane pair
+                  in cycles without an issue and holds it     of subscriber 4 at cycle 5,087.
+                  through an issue
+reader  20        the reset write of one entry of lane 0's    Survives. Reason (a) below.
+                  subscriber table goes to its neighbour, so
+                  that entry keeps its subscriber
+reader  100       entry 6 of lane 1's result buffer loses     Survives. Reason (b).
+                  the reset term of its clock-gate enable,
+                  so it keeps its contents through reset
+log     5         the reset value of group S3's lane select   Survives. Reason (c).
+                  flags is 1
+log     14        the reset write of one clear-queue entry's  Survives. Reason (d).
+                  key sets its bit 1
+log     25        group S3's arbiter copy picks every front,  Survives. Reason (e).
+                  whatever the fronts ranked before it name
+log     29        the entries of lane queue 5 keep their      Survives. Reason (f).
+                  values through reset
+top     24        the reset write of one clear-queue entry's  Survives. Reason (d).
+                  key goes to another entry
+top     31        ``insert`` held at 1 in the clear queue's   Survives. Reason (g).
+                  link term, so the last entry of the
+                  candidate's bank takes the free index in
+                  every cycle
+top     103, 109  the entries of lane queues 1 and 7 keep     Survives. Reason (f).
+                  their values through reset
+======  ========  ==========================================  ======================================================
+
+With both lanes of a reader busy, each lane takes every other output, so
+its result buffer fills and it stalls in every other cycle. Under the
+reader's mutant 17 the issue pointer then moves at each stall instead of
+each issue, the two subscribers of a lane still alternate, and the
+two-lane part of ``lane_marker`` passed. The run now also has a lane pair
+sequence. Subscribers 4 and 10 of each reader, both on lane 0 and alone
+in their reader, read 200 distinct selected updates at limit 255 with
+returns one cycle after each record. The lane then issues in every cycle
+and never stalls, and each of the pair must send at least 14 records in
+every 32-cycle window in which both have at least 64 entries left. On
+the unchanged RTL each sends exactly 16 in each of 8 such windows. Under
+the mutant the subscriber first picked keeps the lane, and the sign-off
+run of the mutant stops with the following line::
+
+    BENCH FAIL cycle 5087 sub 4 pos -1 lane pair: 0 records in 32 cycles with a lane partner behind
+
+The same mutant, applied by hand to lane 0 of every reader in a copy of
+the RTL outside the repository, fails the same check at the same cycle
+on the project's simulator in all four readers.
+
+No stimulus was found for the other survivors. None of them can change a
+port of ``cfe_top``, for the reasons below, and the command's proof did
+not settle them within its time, so they stay listed as survivors. The
+reasons are reasoning, not proof. The comparison runs of section 7.1,
+with a mutant beside the unchanged top, were not repeated at LANES = 2.
+
+(a) The subscriber table beside a lane's result buffer is read for the
+buffer head and, through the restart lines, to set an entry's stale
+flag. Every use of the head needs a non-empty buffer, and after reset the
+head reaches an entry only after the tail has written it, which loads
+the subscriber and the stale flag together. A restart of the kept
+subscriber can set the stale flag of the unwritten entry, but that write
+replaces it.
+
+(b) The entry is read only as the head of a non-empty buffer, and after
+reset the head reaches entry 6 only after the tail has written it. The
+entry's map bit has its own reset and clock.
+
+(c) The lane registers of S3 then load during reset, and their return
+registers copy them, but ``ret_valid`` is low. A lane's first grant
+loads its lane register in the next cycle and the return register one
+cycle later, together with the grant's ``ret_valid``.
+
+(d) An entry's key is read only while the entry is first in a bank's
+chain. The chains are empty after reset, and an entry joins a chain only
+through the insert that writes its key.
+
+(e) S3 then also loads a lane's register while the lane's front waits
+behind an earlier-ranked front of another slot on its bank. The bank's
+row comes from its first-ranked front, which is always picked, so the
+macro access is unchanged. The lane's own grant loads the lane register
+in the next cycle, and the return register takes that value one cycle
+later, when ``ret_valid`` is set for it. A wrong load in the cycle after
+the grant's load reaches the lane register at the same edge at which the
+return register takes the right value. The RTL's assertion
+``a_arbiter_copies_agree`` compares S3's copy with group H's, but the
+mutant check's netlist carries no assertions.
+
+(f) A queue entry is read only where its fill bit is set, and a fill bit
+is set only by the push that writes the entry or by a shift from an
+entry filled the same way. A kept value can reach the front position of
+an empty queue, which the control registers in every cycle and the
+arbiters take as a row, but both use it only with a grant or a request
+of the front, and the front's request register is zero while the queue
+is empty.
+
+(g) Without an insert, the link term writes the free index into the next
+pointer of the last entry of the bank that the clear candidate names.
+That pointer is read only when the entry leaves as the first of a chain
+with a successor. The insert that adds the successor writes its own free
+index there in the same cycle, and once the entry has a successor it is
+no longer last, so no later link without an insert reaches it.
+
 8 Results
 =========
 
 The results on the RTL of commit 4b8d371 (LANES = 2) are given in the
 following table, from ``signoff run signoff/cfe_reader.toml --only
-design,bench`` on the bench of commit 5052788, with its output in its own
-folder. Times are the simulator's own CPU seconds of each run of the
-sign-off bench stage's build (one thread, with the RTL's assertions
-enabled). The twelve runs take 12.2 s against the limit of 40 s, and the
-bench stage took 74 s with its build, while mutant runs shared the
-machine. On the one-lane RTL the twelve runs took 8.8 s. The two-lane
-RTL has twice the lanes and result buffers to simulate, and ``lap``
-alone went from 3.1 s to 4.9 s.
+design,bench`` on the bench of commit 928fce4, with its output in its own
+folder (``so_reader_bench_c3``). Times are the simulator's own CPU
+seconds of each run of the sign-off bench stage's build (one thread, with
+the RTL's assertions enabled). The twelve runs take 13.2 s against the
+limit of 40 s, and the bench stage took 97 s with its build, while mutant
+runs shared the machine. The same command on commit 5052788, before the
+lane pair sequence, gave 12.2 s, and on the one-lane RTL the twelve runs
+took 8.8 s. The two-lane RTL has twice the lanes and result buffers to
+simulate, and ``lap`` alone went from 3.1 s to 5.4 s.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.47
-bypass                     pass    0.18     worst probe 14 cycles
-at_head                    pass    0.17     2,971 cycles, pick order in
+workload                   pass    0.58
+bypass                     pass    0.27     worst probe 14 cycles
+at_head                    pass    0.22     2,971 cycles, pick order in
                                             all four readers
-lane_marker                pass    0.83     one record a cycle from every
+lane_marker                pass    1.11     one record a cycle from every
                                             reader with both lanes busy,
-                                            116 cycles of lane against
-                                            marker
-lap                        pass    4.91     80,563 cycles, past position
+                                            16 of 32 to each of a lane
+                                            pair, 116 cycles of lane
+                                            against marker
+lap                        pass    5.38     80,563 cycles, past position
                                             32,767 and a full turn later
-clear_race                 pass    2.72     31,098 cycles, no superseded
+clear_race                 pass    2.46     31,098 cycles, no superseded
                                             record output
-config                     pass    0.50
-credit                     pass    1.30     8,973 cycles, 31 restarts of
+config                     pass    0.54
+credit                     pass    1.51     8,973 cycles, 31 restarts of
                                             subscriber 43 on spent credit
 reset                      pass    0.40
-random seed 1              pass    0.17
-random seed 2              pass    0.35
-random seed 3              pass    0.19
+random seed 1              pass    0.23
+random seed 2              pass    0.37
+random seed 3              pass    0.15
 =========================  ======  =======  ================================
 
 Every run also passes on the project's simulator with its seed set to 1.
@@ -1087,9 +1259,10 @@ One run of this plan fails on the design and is listed as a miss: the
 ``alias_burst`` run of section 3.4, which stops the input at update 321
 of its burst. The following items are open.
 
-- Mutants 24, 29 and 96 of the top's draw and mutant 17 of the reader's
-  draw survive. The reasons of section 7.1 say that no stimulus at the
-  ports can catch them, but they are not proved.
+- Mutants 20 and 100 of the reader's draws, 5, 14, 25 and 29 of the
+  log's and 24, 31, 103 and 109 of the top's survive on the two-lane
+  bench (section 7.4). The reasons given there say that no stimulus at
+  the ports can catch them, but they are not proved.
 - The four-state run was not repeated for this plan. At revision 68f01a6
   it kept every control output known from E+4 but exited with 1, because
   concurrent assertions failed at edges 1 to 3 before the synchronized
