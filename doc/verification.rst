@@ -361,6 +361,17 @@ random seed 2          5,878     4,252
 random seed 3          2,599     2,809
 =====================  ========  ===================
 
+The parts that the one-lane bench restated are kept at LANES = 2 where
+they test something of their own. The lane against marker part of
+``lane_marker`` is the only check of the output arbiter between a lane
+and the marker source, and it runs with lane 1 of each reader idle. The
+bypass probes take one lane each, and the design figure stays at the 14
+cycles that the two-lane RTL gives. The drain windows of section 3.3
+follow the busiest lane's backlog for any number of lanes. The spacing of
+the first 20 updates of ``at_head`` keeps each of them alone in the lanes
+(section 8). The two-lane part of ``lane_marker``, which the one-lane
+bench ran only at LANES = 2, now covers every reader.
+
 3.1 Protocol model cases
 ------------------------
 
