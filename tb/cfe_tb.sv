@@ -131,6 +131,10 @@ module cfe_tb;
   localparam int STALE_GAP_LAST  = 1304;
   localparam int ALIAS_BURST     = 312;
 
+  // Stale keys of the alias_burst run, which has no late enable to avoid
+  localparam int WIDE_STALE_FIRST = 80;
+  localparam int WIDE_STALE_LAST  = 2900;
+
   // Uncontended end to end in the design (interface specification, section 7)
   localparam int UNCONTENDED_CYCLES = 14;
 
@@ -510,9 +514,11 @@ module cfe_tb;
   // and credit turns slow it further.
   task automatic drain_and_check(int limit_cycles = 0);
     int waited = 0;
+    int backlog;
     drain_input();
-    if (limit_cycles < 2 * lane_backlog() + 200)
-      limit_cycles = 2 * lane_backlog() + 200;
+    backlog = lane_backlog();
+    if (limit_cycles < 2 * backlog + 200)
+      limit_cycles = 2 * backlog + 200;
     while (waited < limit_cycles) begin
       bit pending = 0;
       run(50);
@@ -523,6 +529,8 @@ module cfe_tb;
       if (!pending)
         break;
     end
+    $display("drain at cycle %0d: busiest lane %0d slots behind, window %0d, waited %0d", cycle, backlog,
+             limit_cycles, waited);
     for (int s = 0; s < ENGINE_SUBS; s++)
       if (credit_hold[s] <= cycle)
         model.check_drained(cycle, s);
@@ -699,9 +707,13 @@ module cfe_tb;
   // Every subscriber at the head
   // --------------------------------------------------------------------------
   // Distinct keys, so every subscriber owes every update after its enable.
-  // All 64 subscribers read the same slot, so the bank serves one position
-  // in about 64 cycles and updates are spaced to keep up.
+  // Every lane requests the same slot, and each lane has eight subscribers
+  // to serve for it. The first 20 updates are spaced so that each is read
+  // alone, and the last 20 come at the full rate and pile up in the lanes.
   task automatic test_at_head();
+    int first;
+    int spread = 0;
+
     for (int s = 0; s < ENGINE_SUBS; s++)
       map_row(s, 5, '1);
     for (int s = 0; s < ENGINE_SUBS; s++)
@@ -709,11 +721,19 @@ module cfe_tb;
     drain_input();
     run(20);
 
+    first = model.log.count();
     for (int i = 0; i < 20; i++)
       book(12'h500 + i, 70);
     for (int i = 20; i < 40; i++)
       book(12'h500 + i);
     drain_and_check(3000);
+
+    // Transfer to the last subscriber's record, over the spaced updates
+    for (int n = first; n < first + 20; n++)
+      for (int s = 0; s < ENGINE_SUBS; s++)
+        if (model.subs[s].record_cycle.exists(n) && model.subs[s].record_cycle[n] - model.log.cycle[n] > spread)
+          spread = int'(model.subs[s].record_cycle[n] - model.log.cycle[n]);
+    $display("FIGURE at_head_spaced_worst_cycles %0d", spread);
 
     for (int s = 0; s < ENGINE_SUBS; s++)
       expect_true(model.subs[s].records == 40, s, "head",
@@ -785,34 +805,47 @@ module cfe_tb;
   task automatic test_lane_marker();
     if (LANES > 1)
       two_lanes();
+    else
+      $display("two_lanes: not run, one lane a reader");
+    lane_pair();
     lane_marker();
     lone_rate();
   endtask
 
-  // Both lanes of readers 0 and 2 busy
+  // Both lanes of every reader busy. Each lane of a reader holds two
+  // subscribers with a backlog of 600 distinct selected updates. While every
+  // subscriber of a reader is at least two windows behind, the reader must
+  // output in every cycle and the lanes must share the output.
   task automatic two_lanes();
-    int     group[8] = '{0, 1, 2, 3, 34, 35, 36, 37};
-    int     window = 64;
-    int     lane_count[ENGINE_LANES];
-    int     sub_count[8];
-    int     lane_subs[ENGINE_LANES];
-    int     busy_windows;
-    int     busy_records;
-    bit     busy[READERS];
+    localparam int WINDOW  = 64;
+    localparam int BACKLOG = 600;
+    int group[4 * READERS];
+    int lane_count[ENGINE_LANES];
+    int sub_count[4 * READERS];
+    int reader_count[READERS];
+    int busy_windows[READERS];
+    int busy_records[READERS];
+    int lane_fewest = WINDOW;
+    int sub_fewest = WINDOW;
+    int rate_sum = 0;
+    int rate_min = 1 << 30;
+    int windows_min = 1 << 30;
+    bit busy[READERS];
+    bit done = 0;
 
-    foreach (lane_subs[l])
-      lane_subs[l] = 0;
+    // Subscribers 2r to 2r+3 of reader r, two on each lane
+    foreach (group[i])
+      group[i] = (i / 4) * SUBS + 2 * (i / 4) + i % 4;
     foreach (group[i]) begin
       for (int row = 0; row < 4; row++)
         map_row(group[i], row, '1);
       subscribe(group[i], 8, 2);
       hold_credit(group[i]);
-      lane_subs[model.subs[group[i]].lane()]++;
     end
     drain_input();
     run(20);
 
-    for (int i = 0; i < 600; i++)
+    for (int i = 0; i < BACKLOG; i++)
       book(i);
     drain_input();
     run(40);
@@ -822,59 +855,155 @@ module cfe_tb;
     drain_input();
     foreach (group[i])
       release_credit(group[i]);
+    run(20);
 
-    // Each lane gets a share of every window in which every lane of its
-    // reader has a backlog throughout, and the two subscribers of a lane
-    // split that share.
-    busy_windows = 0;
-    busy_records = 0;
-    while (!group_done(group, 599)) begin
+    foreach (busy_windows[r]) begin
+      busy_windows[r] = 0;
+      busy_records[r] = 0;
+    end
+    while (!done) begin
       int total = model.log.count();
+
+      foreach (busy[r])
+        busy[r] = 1;
+      done = 1;
+      foreach (group[i]) begin
+        if (total - 1 - model.subs[group[i]].last_n < 2 * WINDOW)
+          busy[group[i] / SUBS] = 0;
+        if (model.subs[group[i]].last_n < BACKLOG - 1)
+          done = 0;
+      end
+
       foreach (lane_count[l])
         lane_count[l] = 0;
-      foreach (busy[r]) begin
-        busy[r] = 1;
-        for (int l = r * LANES; l < r * LANES + LANES; l++)
-          if (lane_subs[l] == 0)
-            busy[r] = 0;
-      end
-      foreach (group[i])
-        if (total - 1 - model.subs[group[i]].last_n < 2 * window)
-          busy[group[i] / SUBS] = 0;
       foreach (group[i]) begin
         lane_count[model.subs[group[i]].lane()] -= model.subs[group[i]].records;
         sub_count[i] = -model.subs[group[i]].records;
       end
-      run(window);
+      foreach (reader_count[r])
+        reader_count[r] = -model.reader_records[r];
+      run(WINDOW);
       foreach (group[i]) begin
         lane_count[model.subs[group[i]].lane()] += model.subs[group[i]].records;
         sub_count[i] += model.subs[group[i]].records;
       end
+      foreach (reader_count[r])
+        reader_count[r] += model.reader_records[r];
       if (cycle > max_cycles - 4000)
         break;
+
+      // Output in every cycle, half to each lane within one, and a share of
+      // its lane for each subscriber
       foreach (busy[r]) begin
         if (!busy[r])
           continue;
-        for (int l = r * LANES; l < r * LANES + LANES; l++)
-          expect_true(lane_count[l] >= window / 8, r * SUBS + l % LANES, "lane starvation",
-                      $sformatf("lane %0d sent %0d records in %0d cycles", l, lane_count[l], window));
-        foreach (group[i])
-          if (group[i] / SUBS == r)
-            expect_true(sub_count[i] >= window / 8 / lane_subs[model.subs[group[i]].lane()] - 1, group[i],
-                        "subscriber starvation",
-                        $sformatf("%0d records in %0d cycles beside %0d records of its lane", sub_count[i],
-                                  window, lane_count[model.subs[group[i]].lane()]));
-        if (r == 0) begin
-          busy_windows++;
-          for (int l = 0; l < LANES; l++)
-            busy_records += lane_count[l];
+        expect_true(reader_count[r] == WINDOW, r * SUBS, "two lanes",
+                    $sformatf("reader %0d output %0d records in %0d cycles with both lanes busy",
+                              r, reader_count[r], WINDOW));
+        for (int l = r * LANES; l < r * LANES + LANES; l++) begin
+          expect_true(lane_count[l] >= WINDOW / LANES - 1, r * SUBS + l % LANES, "lane starvation",
+                      $sformatf("lane %0d sent %0d records in %0d cycles", l, lane_count[l], WINDOW));
+          if (lane_count[l] < lane_fewest)
+            lane_fewest = lane_count[l];
         end
+        foreach (group[i])
+          if (group[i] / SUBS == r) begin
+            expect_true(sub_count[i] >= WINDOW / LANES / 2 - 2, group[i], "subscriber starvation",
+                        $sformatf("%0d records in %0d cycles beside %0d records of its lane", sub_count[i],
+                                  WINDOW, lane_count[model.subs[group[i]].lane()]));
+            if (sub_count[i] < sub_fewest)
+              sub_fewest = sub_count[i];
+          end
+        busy_windows[r]++;
+        busy_records[r] += reader_count[r];
       end
     end
-    if (busy_windows > 0)
-      $display("FIGURE two_lane_records_per_kcycle %0d", busy_records * 1000 / (busy_windows * window));
-    expect_true(busy_windows >= 4, 0, "lane starvation", "too few windows with both lanes busy");
+
+    foreach (busy_windows[r]) begin
+      int rate = busy_windows[r] > 0 ? busy_records[r] * 1000 / (busy_windows[r] * WINDOW) : 0;
+      expect_true(busy_windows[r] >= 4, r * SUBS, "lane starvation",
+                  $sformatf("reader %0d: %0d windows with both lanes busy", r, busy_windows[r]));
+      rate_sum += rate;
+      if (rate < rate_min)
+        rate_min = rate;
+      if (busy_windows[r] < windows_min)
+        windows_min = busy_windows[r];
+    end
+    $display("FIGURE two_lane_records_per_kcycle %0d", rate_sum / READERS);
+    $display("FIGURE two_lane_records_per_kcycle_min %0d", rate_min);
+    $display("FIGURE two_lane_lane_records_min %0d", lane_fewest);
+    $display("FIGURE two_lane_subscriber_records_min %0d", sub_fewest);
+    $display("FIGURE two_lane_windows_min %0d", windows_min);
     drain_and_check(3000);
+    foreach (group[i])
+      enable_sub(group[i], 0);
+  endtask
+
+  // Two subscribers of lane 0 alone in their reader read one backlog, so
+  // the lane can issue in every cycle. The issue arbiter searches from the
+  // one after its last pick (reader specification, section 3), so while
+  // both are behind they must share the lane.
+  task automatic lane_pair();
+    localparam int WINDOW  = 32;
+    localparam int BACKLOG = 200;
+    int pair[2 * READERS];
+    int sub_count[2 * READERS];
+    int first;
+    int windows = 0;
+    int fewest = WINDOW;
+    bit done = 0;
+
+    foreach (pair[i])
+      pair[i] = (i / 2) * SUBS + 4 + 6 * (i % 2);
+    foreach (pair[i]) begin
+      map_row(pair[i], 2, '1);
+      subscribe(pair[i], 0, 1);
+    end
+    drain_input();
+    run(20);
+
+    first = model.log.count();
+    for (int i = 0; i < BACKLOG; i++)
+      book(12'h200 + i);
+    drain_input();
+    run(40);
+
+    foreach (pair[i])
+      limit_sub(pair[i], 255);
+    drain_input();
+    run(20);
+
+    while (!done) begin
+      bit busy = 1;
+      done = 1;
+      foreach (pair[i]) begin
+        if (first + BACKLOG - 1 - model.subs[pair[i]].last_n < 2 * WINDOW)
+          busy = 0;
+        if (model.subs[pair[i]].last_n < first + BACKLOG - 1)
+          done = 0;
+        sub_count[i] = -model.subs[pair[i]].records;
+      end
+      run(WINDOW);
+      foreach (pair[i])
+        sub_count[i] += model.subs[pair[i]].records;
+      if (cycle > max_cycles - 4000)
+        break;
+      if (!busy)
+        continue;
+      windows++;
+      foreach (pair[i]) begin
+        expect_true(sub_count[i] >= WINDOW / 2 - 2, pair[i], "lane pair",
+                    $sformatf("%0d records in %0d cycles with a lane partner behind", sub_count[i], WINDOW));
+        if (sub_count[i] < fewest)
+          fewest = sub_count[i];
+      end
+    end
+    $display("FIGURE lane_pair_records_min %0d", fewest);
+    $display("FIGURE lane_pair_windows %0d", windows);
+    expect_true(windows >= 4, -1, "lane pair", $sformatf("%0d windows with both subscribers behind", windows));
+    drain_and_check(1000);
+    foreach (pair[i])
+      enable_sub(pair[i], 0);
   endtask
 
   // Lane record against marker, one reader at a time. A waiting lane
@@ -1082,13 +1211,6 @@ module cfe_tb;
     expect_true(worst <= BACKLOG + 2, -1, "lone rate",
                 $sformatf("%0d backlog records took %0d cycles", BACKLOG, worst));
   endtask
-
-  function automatic bit group_done(int group[8], int last);
-    foreach (group[i])
-      if (model.subs[group[i]].last_n < last)
-        return 0;
-    return 1;
-  endfunction
 
   // --------------------------------------------------------------------------
   // Lap with requests in flight, subscriber exactly 2048 behind
@@ -1466,7 +1588,7 @@ module cfe_tb;
                                                     model.subs[detect[i]].records - base[detect[i]],
                                                     model.subs[detect[i]].superseded));
     drain_and_check(3000);
-    alias_burst();
+    alias_burst(ALIAS_BURST, 16'h0010, 600);
   endtask
 
   // Oldest key whose latest entry lies in the bank, by 15-bit distance, so
@@ -1488,19 +1610,28 @@ module cfe_tb;
   // --------------------------------------------------------------------------
   // Bank-4 burst on aliased keys
   // --------------------------------------------------------------------------
-  task automatic alias_burst();
+  // The burst stops after limit updates or when no key is left. The
+  // detectors select the map rows set in rows and wait at limit 0 from fill
+  // position enable_at, which must leave them less than a lap behind at the
+  // end of the burst.
+  task automatic alias_burst(int limit, logic [MAP_ROWS-1:0] rows, int enable_at);
     int detect_group[4] = '{13, 29, 45, 61};
     int burst_length = 0;
+    int burst_first;
+    int burst_rate;
+    int stall = -1;
     int key;
 
     plan_from_log();
     foreach (detect_group[i])
-      map_row(detect_group[i], 4, '1);
+      for (int row = 0; row < MAP_ROWS; row++)
+        if (rows[row])
+          map_row(detect_group[i], row, '1);
     drain_input();
     run(20);
 
     for (int i = 0; i < LAP_SPAN; i++) begin
-      if (i == 600)
+      if (i == enable_at)
         foreach (detect_group[j])
           subscribe(detect_group[j], 0, 1);
       if (planned_count % BANKS == 4)
@@ -1508,16 +1639,25 @@ module cfe_tb;
       else
         book(12'h800 + planned_count % 1021);
     end
-    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0 && burst_length < ALIAS_BURST;
+    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0 && burst_length < limit;
          key = alias_key(4, 2, LAP_SPAN - 8)) begin
       book(key);
       burst_length++;
     end
-    run_until_count(planned_count - burst_length);
+    burst_first = planned_count - burst_length;
+    run_until_count(burst_first);
     start_measure();
     run_until_count(planned_count - 2);
     $display("FIGURE alias_burst_updates %0d", burst_length);
-    void'(stop_measure("aliased bank-4 burst"));
+    burst_rate = stop_measure("aliased bank-4 burst");
+    $display("FIGURE alias_burst_updates_per_kcycle %0d", burst_rate);
+
+    // First burst update taken later than two cycles after the one before
+    for (int n = burst_first + 1; n < model.log.count() && stall < 0; n++)
+      if (model.log.cycle[n] - model.log.cycle[n - 1] > 2)
+        stall = n - burst_first;
+    if (stall >= 0)
+      $display("FIGURE alias_burst_first_stall %0d (cycle %0d)", stall, model.log.cycle[burst_first + stall]);
     drain_input();
     run(100);
     foreach (detect_group[i])
@@ -1534,14 +1674,34 @@ module cfe_tb;
   // entry 1,021 positions back, on another bank. Bank-4 positions of the
   // stale range take keys 0xC00 up instead, which nothing writes again
   // until the aliased burst a full turn of positions later.
-  function automatic void fill_to(int count);
+  function automatic void fill_to(int count, int first = STALE_FIRST, int last = STALE_LAST,
+                                  int gap_first = STALE_GAP_FIRST, int gap_last = STALE_GAP_LAST);
     while (planned_count < count)
-      if (planned_count % BANKS == 4 && planned_count >= STALE_FIRST && planned_count < STALE_LAST &&
-          (planned_count < STALE_GAP_FIRST || planned_count >= STALE_GAP_LAST))
-        book(12'hc00 + (planned_count - STALE_FIRST) / BANKS);
+      if (planned_count % BANKS == 4 && planned_count >= first && planned_count < last &&
+          (planned_count < gap_first || planned_count >= gap_last))
+        book(12'hc00 + (planned_count - first) / BANKS);
       else
         book(12'h800 + planned_count % 1021);
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Aliased bank-4 burst without a limit
+  // --------------------------------------------------------------------------
+  // Stale keys sit on every bank-4 position from 80 to 2,899 and are left
+  // for a full turn, so they alias as recent when the burst comes round to
+  // them. The burst runs until no key is left, and the input must keep its
+  // full rate throughout.
+  task automatic test_alias_burst();
+    logic [MAP_ROWS-1:0] rows = '0;
+
+    rows[4]  = 1'b1;
+    rows[12] = 1'b1;
+    rows[13] = 1'b1;
+    plan_from_log();
+    fill_to(POS_SPAN + 70, WIDE_STALE_FIRST, WIDE_STALE_LAST, 0, 0);
+    drain_input();
+    alias_burst(1 << 30, rows, 1200);
+  endtask
 
   // A subscriber enabled after at_count updates, for a session of 300,
   // gets no marker, nothing transferred 9 cycles or more before the
@@ -2385,6 +2545,7 @@ module cfe_tb;
     model = new();
     case (test_name)
       "lap":         max_cycles = 90000;
+      "alias_burst": max_cycles = 80000;
       "clear_race":  max_cycles = 60000;
       "lane_marker": max_cycles = 16000;
       default:       max_cycles = 12000;
@@ -2411,6 +2572,7 @@ module cfe_tb;
       "at_head":     test_at_head();
       "lane_marker": test_lane_marker();
       "lap":         test_lap();
+      "alias_burst": test_alias_burst();
       "clear_race":  test_clear_race();
       "config":      test_config();
       "credit":      test_credit();
