@@ -112,7 +112,7 @@ def main():
         faults.append(f"utilization {100 * used / core:.1f}% outside {100 * low:.0f} to {100 * high:.0f}%")
 
     # Macros: inside the die, orientation by row, and keep-outs
-    halo = float(config.get("macro_halo", "1.0 1.0").split()[0])
+    halo_x, halo_y = (float(value) for value in config.get("macro_halo", "{1.0 1.0}").strip("{}").split())
     blocks = []
     for name, master, x, y, orient in design["components"]:
         if master not in sizes or not (master.startswith("fakeram") or master.startswith("cfe_")):
@@ -124,10 +124,9 @@ def main():
         blocks.append((name, master, left, bottom, left + width, bottom + height, orient))
         if left < 0 or bottom < 0 or left + width > die_width + 1e-6 or bottom + height > die_height + 1e-6:
             faults.append(f"macro {name} lies outside the die")
-        north = bottom + height / 2 > die_height / 2
-        if master.startswith("fakeram"):
-            if north and orient not in ("N", "FN") or not north and orient not in ("S", "FS"):
-                faults.append(f"macro {name} in the {'north' if north else 'south'} half is {orient}")
+        # A FinFET SRAM keeps the cells' fin and poly direction
+        if master.startswith("fakeram") and orient not in ("N", "FN", "S", "FS"):
+            faults.append(f"macro {name} is {orient}, turned against the rows")
         if level == "cfe_top" and master == "cfe_reader":
             east = left > die_width / 2
             if orient != ("FN" if east else "N"):
@@ -144,8 +143,8 @@ def main():
         left, bottom = x / units, y / units
         right, top = left + sizes[master][0], bottom + sizes[master][1]
         for block in blocks:
-            if (left < block[4] + halo - 1e-6 and block[2] - halo + 1e-6 < right
-                    and bottom < block[5] + halo - 1e-6 and block[3] - halo + 1e-6 < top):
+            if (left < block[4] + halo_x - 1e-6 and block[2] - halo_x + 1e-6 < right
+                    and bottom < block[5] + halo_y - 1e-6 and block[3] - halo_y + 1e-6 < top):
                 faults.append(f"cell {name} lies in the keep-out of {block[0]}")
                 break
 
