@@ -395,3 +395,50 @@ A10   The scan enable trees carry no slew in the      sign-off on runs 73 and 74
       analysis taken off.
 ====  ==============================================  ===========================
 
+
+9 Review of the two-lane log floorplan
+======================================
+
+With two lanes a reader again, the log's floorplan was changed from
+columns to one row of record macros (*Floorplan*, section 3). Before any
+run, the cut budget and two candidates, the row along the north edge (N)
+and the row across the middle of the core (M), were reviewed against the
+requirements alone. The following table gives each fault that the review
+could show and what became of it. The runs are those of *Log floorplan at
+two lanes*.
+
+====  ==============================================  ========================================  ===========================
+No.   Failing case                                    Fix or reason                             Covered by
+====  ==============================================  ========================================  ===========================
+F1    No arrangement reaches 70% of the M4 and M6     None in the outline. The header and       runs 87 to 91, cut table
+      tracks under the header and table macros:       table are kept off the centre, which
+      with the router's layer adjustments a cut       every return and the control cross, and
+      under the header carries at least about 2,930   each group's multiplexers off the span
+      nets on about 3,630 tracks (high).              of the header and table (quarter row).
+F2    In N the north readers' lane pins (log y 107.1  None within N. N, the plan's first       run 87
+      to 190.1) all face the record row, where only   choice, was run and recorded.
+      M6 runs: their 1,160 nets take 94.5% of the
+      M6 tracks over the row, or 115% of the M5
+      tracks over the end macros if they climb
+      there (high).
+F3    A pin channel of 2.18 um holds about 45 M5      Channels of 3.6 um without the strap      runs 88 to 91
+      tracks for the 534 pins of a pair, and an M5    grid, the pairs back to back; the halo
+      strap pair runs along each (medium).            takes the whole channel, so no row piece
+                                                      is left there.
+F4    In M the header stands under S1, so S1's        The header and table move to the north    runs 88, 89
+      1,024 read bits and the header's multiplexers   edge (run 88); in Q each stands over the
+      share a strip of 7.8 um (high).                 corridor that the groups beneath do not
+                                                      use for their multiplexers.
+F5    The log starts at 53.0% against 56%, since      Kept: the strip's 5:1 outline and its     signoff/pending
+      the strip fixes its width and the row its       die-area goal fix the outline, and the
+      height (medium).                                log is bound by wire. Listed as a miss.
+F6    The return register's position and the cycle    Return and request classes are read at    runs 90, 91; flat timing at
+      count of both latency bounds are not stated;    each global route and at 666.7 ps on      666.7 ps
+      the ECO cannot close a side's 2,252 returns     the routed log.
+      (medium).
+F7    The drop of the row's 80 mW is not planned      The log's own drop item at sign-off and   sign-off ``ir``
+      (medium).                                       the top's own check, as before.
+F8    The return is 565 bits and the group gap        Not a fault: a return carries no lap      not needed
+      2.18 um (low).                                  bits (512 + 32 + 12 + 4 + 3 = 563).
+                                                      The gap figure was corrected.
+====  ==============================================  ========================================  ===========================

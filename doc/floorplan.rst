@@ -8,12 +8,12 @@ Floorplan
 The engine is a strip of 1,052 by 210.4 um (5:1). The log partition is
 placed once at the centre of the strip at full height, below a north band
 that holds the top's input register and decoder. Two readers stand at
-each end, one above the other. Plain channels of 12 um separate the
-readers from the log, where each lane's returns turn between the two
-facing pin rows, and of 6 um separate the north readers from the south
-ones; the south readers stand 6 um above the die's south edge, so that
-the records and credits reach their pins from M7 there. The east readers are mirrored (FN), so every
-reader faces the log with the same edge.
+each end, one above the other. Plain channels of 8.22 um separate the
+readers from the log, which each lane's wires cross straight between
+facing pins, and of 6 um separate the north readers from the south
+ones. The south readers stand 6 um above the die's south edge, so that
+the records and credits reach their pins from M7 there. The east readers
+are mirrored (FN), so every reader faces the log with the same edge.
 
 2. Sizes
 ========
@@ -52,60 +52,112 @@ repeaters of the returns. The die width is then 2 x 1.08 + 2 x 205.2 +
 of about 19 um above the log for the top's own cells. The runs that set
 the channels are given in *Top, first routing*, section 2.
 
-With one lane a reader both outlines are kept. The following table gives
-the synthesis of the one-lane RTL against them, with the same scan swap
-and the same definition of utilization, as runs 74 and 75 synthesized it.
+With two lanes a reader again, the reader is sized anew and the log keeps
+its outline. The following table gives the synthesis of the two-lane RTL
+(commit 4b8d371), with the same scan swap and the same definition of
+utilization.
 
 ========================================  ================  ================
 Figure                                    cfe_log           cfe_reader
 ========================================  ================  ================
-Cells after synthesis, macros included    31,548            18,972
-Flip-flops                                6,817             7,249
-Cell area after synthesis (um2)           3,517             3,311
-Cell area after the scan swap (um2)       5,932             3,967
-Macro area (um2)                          53,370            2,809
-Outline kept (um)                         615.44 x 190.08   205.2 x 95.04
-Starting utilization                      51.5%             35.9%
+Cells after synthesis, macros included    53,702            28,978
+Flip-flops                                11,819            12,694
+Cell area after synthesis (um2)           6,809             5,366
+Cell area after the scan swap (um2)       7,671             6,291
+Macro area (um2)                          53,370            5,618
 Starting utilization, planned             56%               62%
+Core at the planned utilization (um2)     109,002           19,208
+Outline (um)                              615.44 x 190.08   208.98 x 95.04
+Starting utilization                      53.0%             62.0%
 ========================================  ================  ================
 
-The reader starts at 35.9% against the 62% of the plan. This is an open
-deviation, not a met target. With one lane the reader holds two map
-macros instead of four and 7,249 flip-flops instead of 12,694, but its
-outline is kept, because the top's 5:1 strip and its channels of at most
-12 um hold the readers' places. The strip's height is set by the log's
-two macro rows and its width by the 5:1 outline, so a reader sized for
-62% (about 120 um wide) would only move the spare area into the log. The
-log would then be about 786 um wide and start at about 40% against its
-56%. The log itself starts at 51.5%, below its plan as before, since it
-is bound by wire. The earlier trial of the one-lane reader on the same
-outline read 37% at placement (run 60).
+The reader's core is 92.88 um high, so 62% needs a core 206.82 um wide,
+a die of 208.98 um on the site grid. Its placement reads 62.4% (run 86).
+The die width then leaves channels of (1,052 - 2 x 1.08 - 2 x 208.98 -
+615.44) / 2 = 8.22 um beside the log. The log keeps 615.44 x 190.08 um
+and starts at 53.0% against its 56%. This is an open miss: the strip's
+5:1 outline and its die-area goal fix the width, and the row of record
+macros with the header and table macros fixes the height, and the log is
+bound by wire rather than by cells. A log sized for 56% would be about
+580 um wide, which its row of 32 record macros (595.6 um) does not fit.
 
 3. Log partition
 ================
 
-The log's 48 macros stand in three groups of columns. The four record
-groups S0 to S3 each hold the 256x128 macros of one record level, four
-columns of two macros. S0 and S1 lie west of the centre, S2 and S3 east.
-The header group H (eight 256x64) and the table (eight 256x32) stand at
-the centre with the control logic between them. The following table gives
-the arrangement.
+3.1 Cut budget
+--------------
+
+Every vertical cut through the log carries the returns of four lanes
+(4 x 563 = 2,252 nets), since the west lanes need every bit sourced east
+of the cut and the east lanes every bit sourced west of it, plus the
+request wires of four lanes (68), the control from the centre to the
+groups beyond the cut, and the own nets of each macro group that the cut
+passes: its read data on the way to its multiplexers, its write data and
+its addresses. The following table gives the budget at two lanes as the
+first global routes measured it (*Log floorplan at two lanes*).
+
+=====================================  ==================  ==================
+Function                               Nets at a cut       Measured (run 92)
+=====================================  ==================  ==================
+Returns                                2,252               1,560 to 2,010
+Requests                               68                  66 to 77
+Control, clock and scan                110 to 220          260 to 1,340
+Read data of the group passed          up to 1,024         up to 1,084
+Write data and addresses               208                 150 to 380
+=====================================  ==================  ==================
+
+The returns read lower than 2,252 inside a group, because the group's own
+lane outputs for the lanes on the far side start there. The control is
+several times the estimate: each group's arbiter copy reads every lane's
+front request, and the write path and clear queue run from the centre.
+
+The supply is counted on M4 and M6. M6 runs over the macros and holds
+2,720 tracks at every cut after its straps. M4 counts only in bands free
+of macros along the whole log, and M2, which carries the rails and the
+cells' own wiring, counts at a quarter of its free tracks. The aim was
+at most about 70% of these tracks filled at every cut. No arrangement in
+this outline reaches it: under any header or table macro a record macro
+stands too, and about 3,400 tracks meet about 3,900 nets there (review
+finding F1). The router's overflow at global route judges the candidates
+where the whole-log rule undercounts M4.
+
+3.2 Arrangement
+---------------
+
+The log's 48 macros stand as the following table gives. It is the
+quarter arrangement of runs 90 and 92, chosen over a row at the north
+edge (run 87) and a row in the middle with the header and table at the
+centre (runs 88 and 89), which overflowed 7,708 and 21,705 gcell edges
+against 2,611.
 
 ==================  =========================================================
 Item                Arrangement
 ==================  =========================================================
-Macro rows          north row flush with the core's top edge, orientation N
-                    or FN; south row flush with the bottom edge, FS or S
-Read pins           all pins are on one side edge, read data in the half
-                    nearest the middle channel in both rows
-Column pairs        FN then N, pins facing across a shared pin channel of
-                    14 um; pairs stand back to back 1 um apart
+Record row          all 32 256x128 macros in one row across the middle of
+                    the core (y 52.92 to 136.92 um), S0 to S3 from west to
+                    east, each group four facing pairs (FN then N, or S then
+                    FS) with a pin channel of 3.6 um, pairs 0.2 um apart
+Read pins           S0 and S1 face south, S2 and S3 north, so each corridor
+                    holds the multiplexers of two groups
+Header              the eight 256x64 in one row at the north edge, centred
+                    over the boundary of S0 and S1, read pins south
+Table               the eight 256x32 in one row at the south edge, centred
+                    over the boundary of S2 and S3, read pins north
+Corridors           about 50 um above and below the row; the header and
+                    table each take 42 um of the corridor that the groups
+                    beneath do not use for their multiplexers, and leave
+                    the centre with both corridors whole
 Group of a macro    found by tracing its write data back to the
                     ``upd_record`` port bits, 128 bits a level
-Group gaps          equal, from the width that the groups leave (about
-                    21 um each, seven gaps)
-Keep-out            rows cut 1 um around every macro
+Keep-out            rows cut 1.8 um beside every macro, which takes the whole
+                    pin channel, and 1 um above and below
+Placement           density 0.40: the cells take 16% of the core beside the
+                    macros, and at 0.62 the multiplexers crowded the
+                    corridors beside the read pins
 ==================  =========================================================
+
+3.3 Pins and registers
+----------------------
 
 The pins follow the data flow, as the following table gives.
 
@@ -113,62 +165,38 @@ The pins follow the data flow, as the following table gives.
 Pins                                        Edge
 ==========================================  ====================================
 ``upd_record`` bits of level k              north, above group Sk
-``upd_valid``, ``upd_ready``, ``upd_key``,  north, above the centre
+``upd_valid``, ``upd_ready``, ``upd_key``,  north, above the header macros
 ``upd_seq``, ``head``, clock, reset, scan
-lanes 0 and 1 (``req_*``, ``ret_*``)        west, the half that faces each
-                                            lane's reader: lane 0 upper, lane 1
-                                            lower
-lanes 2 and 3                               east, likewise: lane 2 upper, lane
-                                            3 lower
+lanes 0 to 3 (``req_*``, ``ret_*``)         west, at the heights of the pins of
+                                            readers 0 (lanes 0 and 1) and 1
+                                            (lanes 2 and 3)
+lanes 4 to 7                                east, likewise for readers 2 and 3
 ==========================================  ====================================
 
-The centre's free band lies between the north and south rows of the
-header and table macros, across the centre's width. Return registers and
-request queues are fenced into boxes in it, as the following table gives.
-Each box takes the half of the band's height on its lane's pin side, the
-upper half for lanes 0 and 2 and the lower half for lanes 1 and 3. The
-near groups' return registers (S0 and S1 for the west lanes, S2 and S3
-for the east lanes) are left to the placer.
-
-=============================================  ===============================
-Fenced cells                                   Box, about 36 um wide
-=============================================  ===============================
-lanes 0 and 1: return registers of S2, S3 and  west end of the band
-H, and the return flags
-lanes 2 and 3: return registers of S0, S1 and  east end of the band
-H, and the return flags
-lanes 0 and 1: request queue flip-flops        just west of the band's middle
-lanes 2 and 3: request queue flip-flops        just east of the band's middle
-=============================================  ===============================
-
-A return from a far group crosses the log in two cycles, so its return
-registers stand about halfway, in the band, at the end that faces their
-pins. The header's return registers and the return flags join them,
-because beside the header, at the middle of the log, they would stand
-about 300 um from the pins, beyond what the output budget covers (run
-63). The
-request queues stand next to the header's arbiter, whose grant selects
-their entries and whose copies in every group read their fronts. With the
-queues at the lane pins the grant had to cross half the log after the
-arbiter, and 224 queue ends missed setup, down to -67.5 ps (run 59). The
-request wire from the pins now crosses half the log inside the log, which
-its port budget allows for (*Port timing budgets*, section 3).
+A return from a far group crosses the log in two cycles, through the
+group's lane register and the return register. In the quarter
+arrangement the return registers and the request queues are placed by
+the timing-driven placer without fences. The fences of the column
+floorplan, which held them in the centre's free band, have no such band
+to use here, and lane register fences by corridor (run 89) crowded the
+corridors beside the header and table macros.
 
 4. Reader partition
 ===================
 
-The reader's two map macros stand along its west edge as one facing
-pair, so that its east edge faces the log. The lane's request and return
-pins take the middle half of the east edge, which faces the lane's pins
-on the log's edge. Head, configuration, clock, reset and scan pins lie on
-the east edge too, and record and credit pins on the south edge.
+The reader's four map macros, two a lane, stand along its west edge as
+two facing pairs, so that its east edge faces the log. The two lanes'
+request and return pins take equal bands of the east edge from reader y
+0.5 to 82.4 um, lane 0 the upper one: that part of the edge faces the log
+from a north reader too, whose upper 12 um stand above the log. Head,
+configuration, clock, reset and scan pins lie on the east edge too, and
+record and credit pins on the south edge.
 
 Each lane pin stands at a fixed slot, and the log places the pin of the
 same lane bit at the same height in the top and on the same layer, so
 that the top joins the two by a straight wire across the channel. The
 slots lie on every other M4 track (0.096 um apart) and every other M6
-track (0.128 um), in the lane's band: the middle half of the east edge
-for one lane, the edge's share from its top down for two or three. An M6
+track (0.128 um), in the lane's band. An M6
 slot keeps 0.4 um off every M6 strap pair that meets the channel there:
 the reader's own, the log's as a north and as a south reader sees it, and
 the top's, which stand at the log's heights. The bits take the slots from

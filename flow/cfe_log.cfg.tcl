@@ -10,16 +10,26 @@ set hardened_blocks {}
 set die_width      [dict get $partitions cfe_log width]
 set die_height     [dict get $partitions cfe_log height]
 set core_margin    1.08
-set macro_halo     {0.8 1.0}
+set macro_halo     {1.8 1.0}
 
-# Record groups, west to east, each four columns of two 256x128 macros
-set record_groups  {S0 S1 S2 S3}
+# Macro arrangement (Floorplan, section 3): one row of record macros
+# across the middle of the core, pairs facing pin channels, back to back
+# with the next pair. The halo takes the whole channel, which holds only
+# the macros' pin escapes, so no row piece is left there.
+set log_layout     quarter_row
+# A candidate arrangement can be run in a build folder of its own
+if {[info exists ::env(LOG_LAYOUT)]} { set log_layout $::env(LOG_LAYOUT) }
+set row_channel    3.6
+set back_gap       0.2
+# Height of the strip over the row that holds each group's arbiter copy,
+# and the share of a lane register fence that its flip-flops take
+set arbiter_strip  6.0
+set lane_fence_density 0.3
+
+# Columns, the one-lane arrangement
 set pin_channel    14.0
 set table_channel  8.0
-set back_gap       1.0
 
-# Macro left edges on the M5 strap grid, pitch and phase from the core's edge
-set macro_x_grid   {2.7 1.546}
 
 # Pin layers
 set pin_layers_h   {M4 M6}
@@ -32,7 +42,10 @@ set m5_pitch       2.7
 set m5_width_macro 0.312
 
 # Placement
-set place_density  0.62
+# The cells take 16% of the core beside the macros, and at a density of
+# 0.62 the crossbar's multiplexers crowded the corridors beside the read
+# pins, where the global route overflowed M2 and M4 (run 90).
+set place_density  0.40
 set routing_layers M2-M6
 
 # Repair

@@ -103,6 +103,13 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 83   cfe_top     06ff51b  routed, GDS     2.4      0         7.9   13 edges      0       none
 84   cfe_top     06ff51b  routed, GDS     9.6      0         2.6   13 edges      0       none
 85   cfe_top     6674486  routed, GDS     6.0      0         4.9   13 edges      0       none
+86   cfe_reader  4b8d371  routed, GDS     3.9      0         -0.1  none          0       13,388
+87   cfe_log     4b8d371  global route    -646.5   -1.19M    1.1   7,708 edges   none    64,756
+88   cfe_log     4b8d371  global route    -414.0   -791,436  -19   21,705 edges  none    64,294
+89   cfe_log     4b8d371  global route    -699.5   -901,823  -50   26,928 edges  none    64,985
+90   cfe_log     4b8d371  detailed route  -995.7   -329,386  -108  3,039 edges   15,257  64,536
+91   cfe_log     4b8d371  global route    -1120.6  -1.42M    -281  24,987 edges  none    64,748
+92   cfe_log     4b8d371  global route    -936.2   -579,762  1.1   2,611 edges   none    64,619
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -207,7 +214,11 @@ repair kept to a setup target of 8 and 6 ps. Runs 63 to 85 ran at
 the thread counts that CI pins (log 8, reader 4, top 8). Runs 19 and 23 ran at
 the thread counts that CI pins (log 8, reader 4). Runs 1 and 3 to 9 hold SLVT under 22% of the
 logic cells. Hold is read before the clock tree and its repair. The top's
-area counts the partitions as blocks.
+area counts the partitions as blocks. Runs 86 to 92 are of two lanes a
+reader (RTL 4b8d371): runs 87 to 92 are the log's floorplan candidates
+(``log_floorplan.rst``), run at 8 threads but run 87 (4) and runs 91
+and 92 (6), each in a build folder of its own with ``LOG_LAYOUT`` naming
+the arrangement; run 90's detailed route was stopped after 12 minutes.
 
 2. Records
 ==========
@@ -240,6 +251,9 @@ Record                      Decision
 ``reader_signoff.rst``      the reader's strap offset, record, credit and
                             return hold budgets, exact extraction in the ECO,
                             and the useful-skew trial taken out
+``log_floorplan.rst``       the log's row of record macros at two lanes: three
+                            arrangements at global route, the quarter one
+                            chosen
 ==========================  =====================================================
 
 3. Pictures

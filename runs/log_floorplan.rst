@@ -1,0 +1,143 @@
+=============================
+Log floorplan at two lanes
+=============================
+
+1. Candidates
+=============
+
+With two lanes a reader, every vertical cut through the log carries the
+returns of four lanes (2,252 nets), the control from the centre and the
+own nets of the macro groups that it passes. The column floorplan of the
+first two-lane pass put two record macros under each vertical line, and
+its routes failed at 60,278 router violations (run 19). The record
+macros now stand in one row, and the header and table macros beside it
+(*Floorplan*, section 3). Three arrangements were reviewed (*Spoonsful-
+CFE design review*, section 9) and run to global route at full size on
+the same two-lane netlist (RTL 4b8d371) and settings, with 8 threads but
+run 87 (4):
+
+====  ==========  ===========================================================
+Run   Name        Arrangement
+====  ==========  ===========================================================
+87    north row   record row at the north edge; header and table macros in
+                  one row at the south edge under the centre
+88    middle row  record row across the middle of the core, a corridor above
+                  and one below; header and table macros at the north edge
+                  over the centre
+89    middle row  as run 88, each group's lane registers fenced into the
+                  corridor that faces their reader, the arbiter copies into
+                  a strip over the row
+90    quarter     record row across the middle, S0 and S1 with read pins
+                  south and S2 and S3 north; header macros at the north edge
+                  over the S0 and S1 boundary, table macros at the south
+                  edge over the S2 and S3 boundary
+91    quarter     as run 90, the header's lane registers fenced over its
+                  middle and the record pins of S0 and S1 moved beside it
+92    quarter     as run 90, placement density 0.40 against 0.62
+====  ==========  ===========================================================
+
+Each was judged by the cut table (``make cut-table-cfe_log``), which
+counts the distinct nets whose global routes cross each vertical cut by
+layer and function against the tracks there: M6 over the core height less
+its straps (2,720), M4 only in bands that no macro covers along the whole
+log, and a quarter of the free M2. The following table gives the
+results.
+
+=====================================  ========  ========  ========  ========  ========  ========
+Figure                                 87        88        89        90        91        92
+=====================================  ========  ========  ========  ========  ========  ========
+Setup at placement (ps)                -164.5    -151.8    -183.4    -143.1    -139.1    -181.8
+TNS at placement (ps)                  -15,282   -16,978   -37,550   -5,908    -7,774    -8,335
+Edges short, first routes              117,599   177,511   119,791   119,155   135,304   105,014
+Edges short, final                     7,708     21,705    26,928    3,039     24,987    2,611
+Overflow, final (tracks)               353,829   369,720   200,858   82,026    132,357   70,150
+Whole-log M4 corridor (um)             61.9      61.9      61.9      19.7      19.7      19.7
+Busiest cut, all layers                115.1%    96.0%     114.0%    118.2%    120.4%    118.7%
+Busiest cut in S0 and S3               103.5%    71.5%     91.2%     106.1%    120.4%    105.5%
+Busiest M6 fill                        87.5%     78.3%     91.8%     84.3%     81.9%     71.2%
+Setup after repair at global route     -646.5    -414.0    -699.5    -995.7    -1120.6   -936.2
+=====================================  ========  ========  ========  ========  ========  ========
+
+The cut fill follows the whole-log M4 rule, which counts no M4 in a
+corridor that a header or table macro cuts anywhere along the log. In
+the quarter arrangement the header and table stand in different
+corridors, so only 19.7 um of corridor is free along the whole log, and
+the rule reads over 100% although the router finds M4 on each side of
+them. The router's own overflow is the sharper figure there. Setup at
+global route rests on detoured routes and is not a measure of the
+placement: its worst ends are the scan input of chain 11 into a return
+register, far returns and request queue entries.
+
+2. North row (run 87)
+=====================
+
+The north readers' lane pins (log y 107.1 to 189.0) all face the record
+row, where only M6 runs, as review finding F2 showed. The corridor under
+the row carries nearly everything: 4,533 to 5,167 nets cross each group
+against 4,490 tracks, and the row's upper half is barely used.
+
+.. image:: cfe_log.cut_north_row.png
+   :width: 640
+   :alt: congestion of run 87, corridor under the row red over the whole width, the row's upper half blue
+
+3. Middle row (runs 88 and 89)
+==============================
+
+With the row in the middle, every group's read pins face the lower
+corridor, so all eight lanes' multiplexers of every group stand there,
+right under the macros. The cut fill was the best of all (71% in S0 and
+S3, 96% under the header and table), but the router overflowed the lower
+corridor over the whole log (tightest tile 219% at 538.1, 54.7 um) while
+the upper corridor stayed nearly empty. Fencing the north readers' lane
+registers into the upper corridor (run 89) balanced the corridors, but
+beside the header and table only 30 um of each corridor was left for
+the lane registers of S1 and S2, and the final overflow rose to 26,928
+edges, tightest at the S1 fence (477%).
+
+.. image:: cfe_log.cut_middle_row.png
+   :width: 640
+   :alt: congestion of run 88, lower corridor red, upper corridor blue
+
+4. Quarter arrangement (runs 90 to 92)
+======================================
+
+Turning S2 and S3 so that their read pins face north puts half the
+multiplexers in each corridor, and the header and table macros each
+stand over the corridor that the groups beneath do not use for their
+multiplexers, away from the centre, which every return and the control
+cross. The final overflow fell to 3,039 edges (run 90), and both
+corridors carry a share. Fencing the header's lane registers over its
+middle and moving the record pins of S0 and S1 beside the header
+(run 91) crowded the north edge beside the header (tightest tile 302% at
+230.3, 183.5 um) and was dropped. Routability-driven placement in full
+gave the same placement as run 90 to the last digit, since the placer
+already makes room for routes by default. A placement density of 0.40
+(run 92) spreads the multiplexers over more of each corridor and took
+the final overflow to 2,611 edges and the summed overflow from 82,026 to
+70,150 tracks.
+
+.. image:: cfe_log.cut_quarter_row.png
+   :width: 640
+   :alt: congestion of run 92, both corridors yellow to orange, hot spots at the header's lower edge and beside the table
+
+The detailed route of run 90 was stopped after 12 minutes, with the
+violations falling by about 4% an iteration. The following table gives
+its iterations, against the column floorplan's route at two lanes, which
+stood at about 75,000 after six passes (run 17). Iteration 6 works on
+small windows and leaves fewer, the next one rips up more.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          136,878
+1          112,160
+2          33,725
+3          26,646
+4          20,914
+5          21,071
+6          8,410
+7          17,663
+8          16,320
+9          15,929
+10         15,257
+=========  ==========
