@@ -415,8 +415,8 @@ F1    No arrangement reaches 70% of the M4 and M6     None in the outline. The h
       with the router's layer adjustments a cut       every return and the control cross, and
       under the header carries at least about 2,930   each group's multiplexers off the span
       nets on about 3,630 tracks (high).              of the header and table (quarter row).
-F2    In N the north readers' lane pins (log y 107.1  None within N. N, the plan's first       run 87
-      to 190.1) all face the record row, where only   choice, was run and recorded.
+F2    In N the north readers' lane pins (log y 107.1  None within N, which was run as the       run 87
+      to 190.1) all face the record row, where only   plan's first choice and recorded.
       M6 runs: their 1,160 nets take 94.5% of the
       M6 tracks over the row, or 115% of the M5
       tracks over the end macros if they climb
@@ -426,9 +426,9 @@ F3    A pin channel of 2.18 um holds about 45 M5      Channels of 3.6 um without
       strap pair runs along each (medium).            takes the whole channel, so no row piece
                                                       is left there.
 F4    In M the header stands under S1, so S1's        The header and table move to the north    runs 88, 89
-      1,024 read bits and the header's multiplexers   edge (run 88); in Q each stands over the
-      share a strip of 7.8 um (high).                 corridor that the groups beneath do not
-                                                      use for their multiplexers.
+      1,024 read bits and the header's multiplexers   edge (run 88); in the quarter row each
+      share a strip of 7.8 um (high).                 stands over the corridor whose groups do
+                                                      not use it for their multiplexers.
 F5    The log starts at 53.0% against 56%, since      Kept: the strip's 5:1 outline and its     signoff/pending
       the strip fixes its width and the row its       die-area goal fix the outline, and the
       height (medium).                                log is bound by wire. Listed as a miss.
