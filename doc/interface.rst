@@ -108,7 +108,9 @@ A transfer happens at a rising edge of ``clk`` at which ``in_valid`` and
 transfer ``in_ready`` is low in the next cycle, and after an interest-map
 row it is low in the next four cycles. With ``in_valid`` held high and book
 updates only, the input takes exactly one word every two cycles (500 in
-1,000 cycles).
+1,000 cycles). This holds for any sequence of keys, whatever the age of
+each key's last update, including keys last updated a whole number of
+turns of 32,768 positions earlier.
 
 Book updates are numbered from 0 after each reset. Book update n is logged
 at position n mod 32,768, which is slot n mod 2,048. Configuration packets
@@ -287,7 +289,10 @@ burst all had their previous entries in one bank, that bank needs two
 operations per update against two cycles per update. Clears then queue in
 the log, and the entries that they target stay valid for longer than the
 24 cycles of section 4.2. The worst such burst is derived in the design
-specification, and the queue covers it without stopping the input.
+specification, and the queue covers it without stopping the input. A key
+last updated a whole number of turns of 32,768 positions earlier has no
+entry left to clear, and its clear takes one operation, so a burst of
+such keys of any length is taken at the full rate.
 
 7 Latency and throughput
 ========================

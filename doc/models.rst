@@ -25,8 +25,8 @@ from the run described in section 5.
 ==================  ===========  ==========  =====  ======
 Model               States       Rules       Time   Result
 ==================  ===========  ==========  =====  ======
-cfe_messages        12,579,684   68,652,049  197 s  pass
-cfe_log_pipeline    23,403,781   89,409,889  203 s  pass
+cfe_messages        12,579,684   68,652,049  188 s  pass
+cfe_log_pipeline    21,624,925   83,456,587  183 s  pass
 ==================  ===========  ==========  =====  ======
 
 Fields that carry no meaning in a state (a free queue entry, a stage with
@@ -148,15 +148,21 @@ order:
   macro's registered read or from the bypass register, the merge, the
   table write and the clear candidate (kept when the write position is at
   most SLOTS ahead of the old position);
-- each bank's clear, which starts when its chain's oldest entry is not
-  expired, the bank has no clear of its own in progress and no append
-  comes in the next cycle, reads the header in the next cycle and writes
-  it in the cycle after, or one cycle later when an append takes the bank,
-  with the match cancelled when that append wrote the clear's own slot;
-- the lane grant when no append or clear uses the bank, with the lapped
-  compare against the write position;
+- each bank's header compare of the entry read in the cycle before, with
+  the write in that cycle on a match, or one cycle later when an append
+  takes the bank, with the match cancelled when that append wrote the
+  clear's own slot;
+- the read of the older entry of the bank's two-entry stage when the
+  bank has no append or clear write in the cycle, so that a compare that
+  misses is followed by the next read in the same cycle, and the drop of
+  an older staged entry that has expired;
+- the move of each chain's oldest entry into its bank's stage when the
+  stage was not full at the start of the cycle, or its departure without
+  a bank access when it has expired;
+- the lane grant when no append or clear uses the bank and the clears do
+  not hold it, with the lapped compare against the write position;
 - the candidate's entry into the shared clear queue in cycle 4, and the
-  expiry of waiting clears when a slot is assigned.
+  expiry of waiting and staged clears when a slot is assigned.
 
 The head is loaded with the bank write and the readers register it a cycle
 later.
@@ -175,6 +181,7 @@ banks              2      8
 lap bits           2      4
 keys               3      4,096 (keys 0 and 1 share a table word)
 clear queue        4      24
+stage              2      2 a bank
 lanes              1      8, one request granted at a time
 =================  =====  ===========================================
 
@@ -183,7 +190,12 @@ lanes              1      8, one request granted at a time
 
 The lane request register and queue are not modelled. A request waits at
 its bank from the cycle after it is chosen, one cycle earlier than the
-design allows, and only one lane competes. The return path, the crossbar
+design allows, and only one lane competes. The clears hold a bank from the
+lane while a compare is due, while a write waits behind an append and
+while the stage holds an entry that has not expired. The design's busy
+register also holds the bank in the cycle after an entry is staged and
+after every check that meets an append, so the model grants the lane in
+some cycles that the design does not. The return path, the crossbar
 and the readers are not modelled. The clear queue has no ``upd_ready``
 throttle. Reset and the table clear after it are outside the model, which
 starts from an empty log and table.
@@ -212,19 +224,29 @@ bypass word                                  the word used for the merge, from
                                              equals the table's contents
 table port                                   no read and write in one cycle
 bank ports                                   a clear read never meets an append
-                                             or another clear on its bank, and
-                                             no clear write is deferred twice
+                                             or another clear on its bank, no
+                                             clear write is deferred twice, a
+                                             clear read comes only while no
+                                             compare is due, and every clear
+                                             access falls in a cycle that the
+                                             clears hold
 clear queue                                  never written when full
 ===========================================  =================================
 
-The clear queue held at most 2 entries at this size: with a one-entry
-queue the model overflowed in 47 s, and with two entries it explored the
-same 23,403,781 states as with four. This shows that the start, defer and
-expiry rules drain a bank's clears as fast as two banks and three keys can
-queue them. It does not bound the queue at full size, where 256 keys can
-have their latest entry in one bank. That bound rests on the derivation in
-the *Spoonsful-CFE log partition* specification and on the bank-burst run
-of the testbench.
+At this size the clear queue holds at most one entry and each stage at
+most one. With a one-entry queue the model explored the same 21,624,925
+states as with four, and an invariant that no stage holds two entries
+passed. The second stage entry, which takes the next clear while a write
+or an append holds the bank, is reached only with ``HOLD_READS`` set to 1,
+which lets any cycle in which no lane request waits hold back the clears'
+header reads. That variant fills the stages (the same invariant fails
+after 19,294 states) and passes every property of the table (section 5).
+This shows that the stage, defer and expiry rules drain a bank's clears as
+fast as two banks and three keys can queue them. It does not bound the
+queue at full size, where 256 keys can have their latest entry in one
+bank and any number of keys can alias into it. That bound rests on the
+derivation in the *Spoonsful-CFE log partition* specification and on the
+bank-burst run of the testbench.
 
 4 Rules decided by the models
 =============================
@@ -246,10 +268,16 @@ clear expiry               A waiting clear expires when its slot is assigned
 credit through enable      The outstanding count is kept through disable and
                            enable. Loading the count from the limit on an
                            enable lets a subscriber exceed its limit.
-next clear after a         A bank starts its next clear in the cycle of the
-deferred write             previous clear's header write, which is the
-                           deferred cycle when an append took the write cycle.
-                           The in-flight register is not free before.
+next clear of a bank       A bank reads its next staged clear in the check
+                           cycle when the header does not match, and in the
+                           cycle after the header write when it does, which
+                           is the cycle after the deferred write when an
+                           append took the check cycle.
+staged clear expiry        A staged clear expires like a queued one when its
+                           slot is assigned again, and leaves the stage
+                           without a bank access. Without that, a clear of q
+                           held in the stage read the next update of its key
+                           at slot q with the lap of q and cleared it.
 stale requests             Requests in flight of a restarted subscriber are
                            marked stale, and a stale return is dropped with
                            no effect, however many restarts follow.
@@ -268,8 +296,9 @@ marker position            The head in the cycle in which the marker is sent,
 ==========================
 
 Every figure in this document comes from ``model/murphi/run.sh`` or from
-the same verifier with one constant changed, generated with four threads
-on the project's build machine. The variant runs are given in the
+the same verifier with one constant changed or one invariant added,
+generated with four threads on the project's build machine unless the
+table says otherwise. The variant runs are given in the
 following table.
 
 =================================  ==========  =====  ============================
@@ -278,12 +307,17 @@ Variant                            States      Time   Result
 messages, credit loaded on enable  332         0 s    fails, credit above limit
 messages, clear dropped only       1,991,858   12 s   fails, newest entry cleared
 between its read and its write                        (same-slot case)
-pipeline, clear expiry by          3,700,866   29 s   fails, newest entry cleared
-position                                              (queued case)
-pipeline, lapped compare against   23,403,781  193 s  passes
+pipeline, clear expiry by          3,747,445   30 s   fails, newest entry cleared
+position
+pipeline, lapped compare against   21,624,925  208 s  passes
 the head
-pipeline, one-entry clear queue    6,577,446   47 s   fails, queue overflow
-pipeline, two-entry clear queue    23,403,781  180 s  passes
+pipeline, one-entry clear queue    21,624,925  167 s  passes
+pipeline, two-entry clear queue    21,624,925  177 s  passes
+pipeline, no expiry of staged      3,824,394   28 s   fails, newest entry cleared
+clears                                                (staged case)
+pipeline, header reads held back   62,440,453  420 s  passes (12 threads, limit
+while no lane request waits                           of 1,500 s)
+(``HOLD_READS`` 1)
 =================================  ==========  =====  ============================
 
 Each counterexample, including those that were faults of a model's own
@@ -305,7 +339,10 @@ record read unlapped and sent after its    ``record_after_slot_reused.txt``
 slot was reused (fault of the check)
 newest entry of a key that had left the    ``hot_key_over_a_lap.txt``
 log (fault of the check)
-one-entry clear queue overflows            ``clear_queue_two_banks.txt``
+one-entry clear queue overflows (model      ``clear_queue_two_banks.txt``
+without the stage)
+clear of q held in the stage while the     none yet
+next update of its key lands in slot q
 =========================================  ====================================
 
 The clear expiry case is a fault of the rule as the log partition
@@ -318,3 +355,8 @@ finds key and lap equal and clears K's newest entry. When K is written
 once at q + 32,768 the update's own clear does the same. Both failed in
 the models with the position compare and passed with the slot compare of
 section 4.
+
+The staged case is the queued one with the clear of q moved into its
+bank's stage in the cycle in which slot q is assigned, so that it reads
+the slot after the append. It has no directed test in ``tests/cases/``,
+and no run of the testbench reaches it.

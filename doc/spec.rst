@@ -154,7 +154,10 @@ partition* specification. The main rules are:
 - A clear writes valid = 0 only when the header is valid and its key and
   lap match, and is dropped when an append lands on its slot between its
   read and its write. It is skipped without a bank access when the write
-  position has already passed its position by more than 2,048.
+  position has already passed its position by more than 2,048. A clear
+  that writes takes two cycles of its bank, and one whose header does not
+  match takes one, so the next clear of that bank is read in its check
+  cycle.
 - Each lane has a three-entry request queue with a registered hold. Only
   the oldest entry of a queue competes, and returns come back in order.
 - Each lane's return passes a lane register beside its group and then a

@@ -149,9 +149,10 @@ module cfe_log
   logic [BANKS-1:0]       header_valid;
   logic [BANKS*LAP_W-1:0] header_lap;
   logic [BANKS*KEY_W-1:0] header_key;
-  logic [BANKS-1:0]       clear_access;
+  logic [BANKS-1:0]       clear_busy;
   logic [BANKS-1:0]       clear_write;
-  logic [BANKS*ROW_W-1:0] clear_row;
+  logic [BANKS*ROW_W-1:0] clear_read_row;
+  logic [BANKS*ROW_W-1:0] clear_write_row;
 
   cfe_log_clear u_clear (
     .clk                (clk),
@@ -166,9 +167,10 @@ module cfe_log
     .header_valid       (header_valid),
     .header_lap         (header_lap),
     .header_key         (header_key),
-    .clear_access       (clear_access),
+    .clear_busy         (clear_busy),
     .clear_write        (clear_write),
-    .clear_row          (clear_row),
+    .clear_read_row     (clear_read_row),
+    .clear_write_row    (clear_write_row),
     .near_full          (clear_near_full)
   );
 
@@ -190,9 +192,10 @@ module cfe_log
     .front_request    (front_request),
     .front_row        (front_row),
     .lane_grant       (lane_grant),
-    .clear_access     (clear_access),
+    .clear_busy       (clear_busy),
     .clear_write      (clear_write),
-    .clear_row        (clear_row),
+    .clear_read_row   (clear_read_row),
+    .clear_write_row  (clear_write_row),
     .header_valid     (header_valid),
     .header_lap       (header_lap),
     .header_key       (header_key),
@@ -224,7 +227,7 @@ module cfe_log
       .assign_slot   (write_position[SLOT_W-1:0]),
       .front_request (front_request),
       .front_row     (front_row),
-      .clear_busy    (clear_access),
+      .clear_busy    (clear_busy),
       .lane_level    (lane_level)
     );
 
@@ -241,7 +244,7 @@ module cfe_log
   function automatic logic front_alone(input int lane);
     logic [BANK_W-1:0] bank;
     bank        = front_position[lane*POS_W +: BANK_W];
-    front_alone = front_valid[lane] & ~clear_access[bank] & ~(append_valid & (append_position[BANK_W-1:0] == bank));
+    front_alone = front_valid[lane] & ~clear_busy[bank] & ~(append_valid & (append_position[BANK_W-1:0] == bank));
     for (int other = 0; other < LANE_COUNT; other++)
       if (other != lane && front_valid[other] && front_position[other*POS_W +: BANK_W] == bank)
         front_alone = 1'b0;

@@ -24,9 +24,10 @@ module cfe_log_clear
   input  logic [BANKS*KEY_W-1:0]      header_key,
 
   // Header bank ports
-  output logic [BANKS-1:0]            clear_access,
+  output logic [BANKS-1:0]            clear_busy,
   output logic [BANKS-1:0]            clear_write,
-  output logic [BANKS*ROW_W-1:0]      clear_row,
+  output logic [BANKS*ROW_W-1:0]      clear_read_row,
+  output logic [BANKS*ROW_W-1:0]      clear_write_row,
 
   // Input back-pressure
   output logic                        near_full
@@ -175,57 +176,141 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Bank state
   // ------------------------------------------------------------------------
+  // Each bank moves the first entry of its chain into a two-entry stage,
+  // reads the header at the older staged row, and compares it in the next
+  // cycle, the check cycle. A match writes valid 0 in the check cycle, and a
+  // miss lets the bank read the next staged entry in that same cycle, so a
+  // clear that finds nothing takes one cycle. The stage takes a new entry
+  // whenever it is not full, so the chains and entries never wait on the
+  // header compare.
   logic [BANKS-1:0] append_next;
   logic [BANKS-1:0] append_busy;
+  logic [BANKS-1:0] first_reassigned;
   logic [BANKS-1:0] start;
   logic [BANKS-1:0] skip;
   logic [BANKS-1:0] leave;
-  logic [BANKS-1:0] reading;
-  logic [BANKS-1:0] deferred;
-  logic [BANKS-1:0] writing;
+  logic [BANKS-1:0] match;
+  logic [BANKS-1:0] hit;
+  logic [BANKS-1:0] read_ready;
+  logic [BANKS-1:0] write;
+  logic [BANKS-1:0] read;
+  logic [BANKS-1:0] clear_access;
+  logic [BANKS-1:0] drop;
+  logic [BANKS-1:0] keep_match;
+
+  logic [1:0]       stage_valid   [BANKS];
+  logic [1:0]       stage_expired [BANKS];
+  logic [ROW_W-1:0] stage_row     [BANKS][2];
+  logic [LAP_W-1:0] stage_lap     [BANKS][2];
+  logic [KEY_W-1:0] stage_key     [BANKS][2];
+  logic [BANKS-1:0] stage_older;
+  logic [BANKS-1:0] stage_tail;
+  logic [BANKS-1:0] stage_full;
+  logic [BANKS-1:0] older_valid;
+  logic [BANKS-1:0] older_expired;
+  logic [ROW_W-1:0] older_row [BANKS];
+  logic [LAP_W-1:0] older_lap [BANKS];
+  logic [KEY_W-1:0] older_key [BANKS];
+  logic [1:0]       stage_valid_next   [BANKS];
+  logic [1:0]       stage_expired_next [BANKS];
+
+  logic [BANKS-1:0] checking;
+  logic [ROW_W-1:0] check_row [BANKS];
+  logic [LAP_W-1:0] check_lap [BANKS];
+  logic [KEY_W-1:0] check_key [BANKS];
   logic [BANKS-1:0] late;
   logic [BANKS-1:0] late_match;
-  logic [BANKS-1:0] match;
-  logic [ROW_W-1:0] flight_row [BANKS];
-  logic [LAP_W-1:0] flight_lap [BANKS];
-  logic [KEY_W-1:0] flight_key [BANKS];
+  logic [BANKS-1:0] busy;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      append_next[b] = assign_valid & (write_position[BANK_W-1:0] == BANK_W'(b));
-      append_busy[b] = append_valid & (append_slot[BANK_W-1:0] == BANK_W'(b));
-      skip[b]        = chain_valid[b] & first_expired[b];
-      start[b]       = chain_valid[b] & ~first_expired[b] & ~append_next[b] & ~reading[b] & ~deferred[b];
-      leave[b]       = skip[b] | start[b];
-      match[b]       = header_valid[b] & (header_lap[b*LAP_W +: LAP_W] == flight_lap[b]) & (header_key[b*KEY_W +: KEY_W] == flight_key[b]);
+      append_next[b]      = assign_valid & (write_position[BANK_W-1:0] == BANK_W'(b));
+      append_busy[b]      = append_valid & (append_slot[BANK_W-1:0] == BANK_W'(b));
+      first_reassigned[b] = |(first_at[b] & reassigned);
+
+      // Stage, from registers
+      older_valid[b]   = stage_valid[b][stage_older[b]];
+      older_expired[b] = stage_expired[b][stage_older[b]];
+      older_row[b]     = stage_row[b][stage_older[b]];
+      older_lap[b]     = stage_lap[b][stage_older[b]];
+      older_key[b]     = stage_key[b][stage_older[b]];
+      stage_tail[b]    = stage_older[b] ^ older_valid[b];
+      stage_full[b]    = &stage_valid[b];
+
+      skip[b]  = chain_valid[b] & first_expired[b];
+      start[b] = chain_valid[b] & ~first_expired[b] & ~stage_full[b];
+      leave[b] = skip[b] | start[b];
+
+      // Header compare and the bank's access in this cycle. Only hit waits
+      // on the read data, and it enters write and read in one gate each.
+      match[b]      = header_valid[b] & (header_lap[b*LAP_W +: LAP_W] == check_lap[b]) & (header_key[b*KEY_W +: KEY_W] == check_key[b]);
+      hit[b]        = checking[b] & match[b];
+      read_ready[b] = older_valid[b] & ~older_expired[b] & ~append_busy[b] & ~(late[b] & late_match[b]);
+      write[b]      = (hit[b] & ~append_busy[b]) | (late[b] & late_match[b]);
+      read[b]       = read_ready[b] & ~hit[b];
+      drop[b]       = older_valid[b] & older_expired[b];
+      clear_access[b] = write[b] | read[b];
+
+      // A check that meets an append keeps its match for the cycle after,
+      // unless that append rewrote the row being cleared.
+      keep_match[b] = hit[b] & append_busy[b] & (append_slot[SLOT_W-1:BANK_W] != check_row[b]);
+
+      for (int j = 0; j < 2; j++) begin
+        if (start[b] && stage_tail[b] == 1'(j)) begin
+          stage_valid_next[b][j]   = 1'b1;
+          stage_expired_next[b][j] = first_reassigned[b];
+        end else begin
+          stage_valid_next[b][j]   = stage_valid[b][j] & ~((read[b] | drop[b]) & (stage_older[b] == 1'(j)));
+          stage_expired_next[b][j] = stage_expired[b][j] | (append_next[b] & (write_position[SLOT_W-1:BANK_W] == stage_row[b][j]));
+        end
+      end
     end
   end
 
-  // A read is followed by its write in the next cycle unless an append takes
-  // the bank, in which case the match is kept and the write comes a cycle
-  // later. Appends to one bank are at least sixteen cycles apart.
+  // busy reserves the bank for the clear logic in the next cycle. It is
+  // taken from the stage and from a check that meets an append, whatever
+  // the compare gives, so that neither busy nor the lane arbiters behind it
+  // wait on the header read. The check register loads in every cycle but
+  // the one before a deferred write, which still needs its row, so its
+  // enable does not wait on the compare either. Only checking tells whether
+  // its contents are used.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (!reset_n) begin
-        reading[b]    <= 1'b0;
-        deferred[b]   <= 1'b0;
-        writing[b]    <= 1'b0;
+        stage_valid[b]   <= '0;
+        stage_expired[b] <= '0;
+        stage_older[b]   <= 1'b0;
+        for (int j = 0; j < 2; j++) begin
+          stage_row[b][j] <= '0;
+          stage_lap[b][j] <= '0;
+          stage_key[b][j] <= '0;
+        end
+        checking[b]   <= 1'b0;
+        check_row[b]  <= '0;
+        check_lap[b]  <= '0;
+        check_key[b]  <= '0;
         late[b]       <= 1'b0;
         late_match[b] <= 1'b0;
-        flight_row[b] <= '0;
-        flight_lap[b] <= '0;
-        flight_key[b] <= '0;
+        busy[b]       <= 1'b0;
       end else begin
-        reading[b]  <= start[b];
-        deferred[b] <= reading[b] & append_next[b];
-        writing[b]  <= (reading[b] & ~append_next[b]) | deferred[b];
-        late[b]     <= deferred[b];
-        if (deferred[b])
-          late_match[b] <= match[b] & (append_slot[SLOT_W-1:BANK_W] != flight_row[b]);
-        if (start[b]) begin
-          flight_row[b] <= first_position[b][SLOT_W-1:BANK_W];
-          flight_lap[b] <= first_position[b][POS_W-1:SLOT_W];
-          flight_key[b] <= first_key[b];
+        stage_valid[b]   <= stage_valid_next[b];
+        stage_expired[b] <= stage_expired_next[b];
+        if (read[b] || drop[b])
+          stage_older[b] <= ~stage_older[b];
+        for (int j = 0; j < 2; j++)
+          if (start[b] && stage_tail[b] == 1'(j)) begin
+            stage_row[b][j] <= first_position[b][SLOT_W-1:BANK_W];
+            stage_lap[b][j] <= first_position[b][POS_W-1:SLOT_W];
+            stage_key[b][j] <= first_key[b];
+          end
+        checking[b]   <= read[b];
+        late[b]       <= checking[b] & append_busy[b];
+        late_match[b] <= keep_match[b];
+        busy[b]       <= start[b] | (checking[b] & append_busy[b]) | |(stage_valid[b] & ~stage_expired[b]);
+        if (!(checking[b] && append_busy[b])) begin
+          check_row[b] <= older_row[b];
+          check_lap[b] <= older_lap[b];
+          check_key[b] <= older_key[b];
         end
       end
     end
@@ -233,9 +318,10 @@ module cfe_log_clear
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      clear_access[b]              = reading[b] | writing[b];
-      clear_write[b]               = writing[b] & (late[b] ? late_match[b] : match[b]);
-      clear_row[b*ROW_W +: ROW_W]  = flight_row[b];
+      clear_busy[b]                      = busy[b];
+      clear_write[b]                     = write[b];
+      clear_read_row[b*ROW_W +: ROW_W]   = older_row[b];
+      clear_write_row[b*ROW_W +: ROW_W]  = check_row[b];
     end
   end
 
@@ -367,7 +453,24 @@ module cfe_log_clear
 
     a_clear_not_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) clear_access[b] |-> !append_busy[b]);
 
-    a_deferred_by_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) deferred[b] |-> append_busy[b]);
+    a_clear_reserved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) clear_access[b] |-> clear_busy[b]);
+
+    a_late_after_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) late[b] |-> $past(checking[b] && append_busy[b]));
+
+    // A header read that misses is followed at once by the read of the next
+    // staged entry, and a write comes only after a read that matched, in
+    // the cycle after it or, across an append, one cycle later at the same
+    // row.
+    a_miss_reads_next: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      $past(clear_access[b] && !clear_write[b]) && !append_busy[b] && !match[b] && older_valid[b] && !older_expired[b]
+      |-> clear_access[b] && !clear_write[b]);
+
+    a_write_after_match: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      clear_write[b] |->
+        ($past(clear_access[b] && !clear_write[b]) && match[b] &&
+         clear_write_row[b*ROW_W +: ROW_W] == $past(clear_read_row[b*ROW_W +: ROW_W])) ||
+        ($past(clear_access[b] && !clear_write[b], 2) && $past(append_busy[b] && match[b]) &&
+         clear_write_row[b*ROW_W +: ROW_W] == $past(clear_read_row[b*ROW_W +: ROW_W], 2)));
   end
 
 endmodule

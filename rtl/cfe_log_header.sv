@@ -24,9 +24,10 @@ module cfe_log_header
   output logic [LANE_COUNT-1:0]           lane_grant,
 
   // Clears
-  input  logic [BANKS-1:0]                clear_access,
+  input  logic [BANKS-1:0]                clear_busy,
   input  logic [BANKS-1:0]                clear_write,
-  input  logic [BANKS*ROW_W-1:0]          clear_row,
+  input  logic [BANKS*ROW_W-1:0]          clear_read_row,
+  input  logic [BANKS*ROW_W-1:0]          clear_write_row,
   output logic [BANKS-1:0]                header_valid,
   output logic [BANKS*LAP_W-1:0]          header_lap,
   output logic [BANKS*KEY_W-1:0]          header_key,
@@ -116,7 +117,7 @@ module cfe_log_header
     .reset_n       (reset_n),
     .front_request (front_request),
     .front_row     (front_row),
-    .bank_busy     (append_busy | clear_access),
+    .bank_busy     (append_busy | clear_busy),
     .bank_read     (bank_read),
     .bank_row      (bank_row),
     .lane_grant    (lane_grant),
@@ -130,12 +131,19 @@ module cfe_log_header
   logic [HEADER_W-1:0] write_word   [BANKS];
   logic [HEADER_W-1:0] read_data    [BANKS];
 
+  // The clear write comes from the header compare of the same cycle, so it
+  // takes the last select in front of the address. It never meets an append.
+  // The macro is enabled in every cycle that the clears hold the bank, which
+  // keeps the compare off the enable. A check that misses with nothing
+  // staged behind it therefore makes a read that nothing uses.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (append_busy[b])
+      if (clear_write[b])
+        bank_address[b] = clear_write_row[b*ROW_W +: ROW_W];
+      else if (append_busy[b])
         bank_address[b] = append_position[SLOT_W-1:BANK_W];
-      else if (clear_access[b])
-        bank_address[b] = clear_row[b*ROW_W +: ROW_W];
+      else if (clear_busy[b])
+        bank_address[b] = clear_read_row[b*ROW_W +: ROW_W];
       else
         bank_address[b] = bank_row[b*ROW_W +: ROW_W];
 
@@ -150,7 +158,7 @@ module cfe_log_header
     cfe_sram_256x64 u_sram (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (append_busy[b] | clear_access[b] | bank_read[b]),
+      .ce      (append_busy[b] | clear_busy[b] | bank_read[b]),
       .we      (append_busy[b] | clear_write[b]),
       .addr    (bank_address[b]),
       .wdata   (write_word[b]),

@@ -31,8 +31,8 @@ Module                  Contents
                         copy in each group
 ``cfe_log_table``       latest-slot table, merge, bypass register, clear after reset,
                         clear candidate
-``cfe_log_clear``       24-entry clear queue with one chain per bank, header
-                        read-modify-write of each bank
+``cfe_log_clear``       24-entry clear queue with one chain per bank, two-entry
+                        stage, header read and check of each bank
 ``cfe_log_header``      group H: reset register, key and seq input register, eight
                         header macros, its arbiter copy, which also pops the queues,
                         lane and return registers, last register of the return flags
@@ -183,16 +183,24 @@ with the compare of section 6.3). Otherwise slot P has already been given
 a new position and the clear is dropped without a bank access. Kept
 clears wait in 24 shared entries, each with valid, expired, position, key
 and a next pointer. Each bank chains its own entries from its first
-(oldest) to its last through the next pointers, and takes the first of its
-chain independently of the other banks, so several banks can start a
-clear in one cycle. A free entry for the next clear is searched a cycle
-ahead, which is safe because clears arrive at most one every two cycles.
+(oldest) to its last through the next pointers, and moves the first of its
+chain into its own stage (section 5.2) independently of the other banks.
+A free entry for the next clear is searched a cycle ahead, which is safe
+because clears arrive at most one every two cycles.
+
+The compare sees 15 bits only, so it also keeps the clear of a key whose
+latest entry lies a whole number of turns of 32,768 positions back, plus
+at most 2,048. Slot P then holds a newer entry of another key, and the
+clear finds nothing to clear. Such a clear is called a miss below. A clear
+that matches always targets an entry within 2,048 positions of W.
 
 A waiting entry expires when its slot is assigned a new position, because
 that append overwrites the entry it targets. The compare is on the 11 slot
 bits alone, so it also holds for a table entry older than 16 laps, whose
 15-bit distance from W has wrapped. An expired entry stays in its chain and
-leaves it without a bank access when it is first, in any cycle.
+leaves it without a bank access when it is first, in any cycle. A staged
+entry expires in the same way, and leaves the stage without a bank access
+when it is the older of the two.
 
 A registered count of the valid entries, which follows the inserts and
 departures of the cycle before, is compared with 20, and ``upd_ready``
@@ -200,35 +208,50 @@ falls when it is more. The count misses the clears of
 strobes from four cycles back up to the strobe that ``upd_ready``
 promises, which are at most four, so 24 entries never overflow. If the
 queue fills that far, the input stops until the clears drain, and no clear
-is lost.
+is lost. Clears in a bank's stage and check register have left the queue
+and are not counted.
 
-5.2 Header read-modify-write
-----------------------------
+5.2 Header read and write
+-------------------------
 
-A bank starts a clear in cycle n when the first entry of its chain is not
-expired, the bank has no clear read or deferred write of its own in cycle
-n, and no append write comes in cycle n+1, which is known in cycle n from
-the slot being assigned. The entry moves to the bank's in-flight register
-(row, lap and key) and leaves the queue. An entry that enters the queue at
-the end of cycle t can start in cycle t+1. The steps are given in the
-following table.
+Each bank has a stage of two entries and a check register, each holding
+row, lap and key. In every cycle in which its stage was not full at the
+start of the cycle, the bank moves the first entry of its chain into the
+stage, and the entry leaves the queue. The stage is refilled from
+registers alone, so the chain pointers, the entries and the fill count
+never wait on a header read. An entry that enters the queue at the end of
+cycle t can be staged in cycle t+1 and read in cycle t+2.
+
+The bank reads the header at the row of the older staged entry in any
+cycle without an append or a clear write of its own, and that entry moves
+to the check register. The steps are given in the following table.
 
 =====  =============================================================================
 Cycle  Step
 =====  =============================================================================
-n      start decided, entry loaded into the in-flight register
-n+1    header read at the in-flight row
-n+2    write cycle: the header is written with valid 0 when its valid bit is set and
-       its key and lap equal the in-flight key and lap, else the bank only reads
+n      header read at the row of the older staged entry, which moves to the check
+       register
+n+1    check cycle: the header is written with valid 0 when its valid bit is set and
+       its key and lap equal the checked key and lap. After a miss the bank is free,
+       and the next staged entry is read in this cycle.
 =====  =============================================================================
 
-When an append takes the bank in cycle n+2, the match is computed from the
-read data in that cycle and kept, and the write moves to cycle n+3. The
-kept match is cancelled when that append wrote the clear's own row, which
-is the case of an append landing on slot P between the clear's read and
-its write. Appends to one bank are at least 16 cycles apart, so the write
-is never deferred twice. A bank can start its next clear in the cycle of
-the write, so one bank does one clear every two cycles.
+A clear that writes therefore takes two cycles of its bank and a miss
+takes one. When an append takes the bank in the check cycle, the match is
+computed from the read data in that cycle and kept, and the write moves to
+the next cycle. The kept match is cancelled when that append wrote the
+clear's own row, which is the case of an append landing on slot P between
+the clear's read and its write. Appends to one bank are at least 16 cycles
+apart, so the write is never deferred twice.
+
+The lanes find a bank busy from a register of its own, which is set for
+cycle c+1 when, in cycle c, an entry entered the stage, the stage held an
+entry that had not expired, or a check met an append. This covers every
+read and write of the clears whatever the compare gives. The header macro
+is enabled in every busy cycle, so the compare reaches only the write
+enable, the address select and the stage's read pointer. A check that
+misses with nothing staged behind it therefore makes a read that nothing
+uses.
 
 A clear never invalidates a newer entry: a newer entry at slot P has
 another lap (or a later slot reassignment dropped the clear), and a newer
@@ -237,7 +260,10 @@ entry of K elsewhere has another position.
 5.3 Queue depth
 ---------------
 
-The worst burst is derived as follows. Slots 0 to 2,047 hold distinct keys,
+Only clears that write can make a bank's queue grow, because a miss takes
+one cycle against the two cycles between arrivals. The queue is therefore
+longest when the clears that write come first, and their worst burst is
+derived as follows. Slots 0 to 2,047 hold distinct keys,
 and then every update, one each two cycles, is of a key whose latest entry
 lies in bank 3, so every clear targets bank 3. There are 256 such keys at
 first. Each update moves one key out of bank 3, and every eighth update is
@@ -249,16 +275,27 @@ In every 16 cycles bank 3 takes one append and 8 clears arrive. The other
 15 cycles serve 7.5 clears, because a clear uses two of them, and one that
 spans the append (read, append, deferred write) still uses only two of its
 own. The queue therefore grows by half an entry every 16 cycles, or by one
-every 16 updates: 292 / 16 = 18.3 entries at the end of the burst, so the
-count of valid entries stays at 19 or below, under the limit of 20, and
-``upd_ready`` stays high. The input keeps its full rate. Any update of
-another key in a 16-cycle window brings that window's arrivals to 7 or
-fewer, so mixing does not make the burst worse. After the burst the queue
-drains at 7.5 clears every 16 cycles, and lanes that read bank 3 wait until
-it is empty, because clears go before lanes.
+every 16 updates: 292 / 16 = 18.3 entries at the end of the burst.
+
+The number of misses is not bounded by the bank's slots, because every
+key last written a whole number of turns back can alias into bank 3's
+range. When misses follow the burst at the full rate, the 18.3 clears
+that write ahead of them still drain at 7.5 every 16 cycles, which takes
+about 39 cycles, while 19.5 misses arrive. The queue grows by about 1.2
+more entries, to 19.5. From then on bank 3 serves 15 misses every 16
+cycles against 8 arrivals, and the queue shrinks. A miss mixed in among
+the clears that write brings two cycles between arrivals and uses one, so
+it does not make the queue longer. The count of valid entries therefore
+stays at 20 or below, which is not more than the limit of 20, and
+``upd_ready`` stays high. The input keeps its full rate whatever the ages
+of the keys. Any update of another key in a 16-cycle window brings that
+window's arrivals to 7 or fewer, so mixing banks does not make the burst
+worse. After the burst the queue drains, and lanes that read bank 3 wait
+until it is empty, because clears go before lanes.
 
 The testbench's bank-burst run (``+test=clear_race``) sends a burst of 256
-bank-3 updates and measures the input rate during it.
+bank-3 updates and measures the input rate during it. The lap run
+(``+test=lap``) ends with a bank-4 burst of fresh and aliased keys.
 
 6 Lane path
 ===========
@@ -372,13 +409,14 @@ is fixed as the following table gives.
 =============================================  ==============================================
 Meeting                                        Outcome
 =============================================  ==============================================
-append and clear on one bank                   append first; a clear does not start when an
-                                               append takes the bank in the next cycle, and
-                                               a write already due waits one cycle
+append and clear on one bank                   append first; a clear read waits for a cycle
+                                               without an append, and a write due in the
+                                               append's cycle waits one cycle
 append on the slot of a clear between its      clear write dropped, the new entry stays valid
 read and its write
 clear whose slot was reassigned while it       dropped without a bank access when it is
-waited                                         first in its bank's chain
+waited                                         first in its bank's chain or the older entry
+                                               of its stage
 update on the slot of its key's previous       no clear, the append overwrites that entry
 entry
 append or clear against a lane read            lane waits in its queue, not lost
@@ -389,7 +427,8 @@ lane read of a slot being appended             reported lapped (section 6.3)
 same key in two updates two cycles apart       bypass word used, the second clear targets
                                                the first update's position
 several banks with clears waiting              each starts its own oldest, in parallel
-clears of one bank                             oldest first, one every two cycles
+clears of one bank                             oldest first, a miss in one cycle and a
+                                               clear that writes in two
 =============================================  ==============================================
 
 9 Reset
@@ -403,8 +442,8 @@ reset, so that register takes its reset value too. If ``rst_n`` is first
 seen low at an edge, every flip-flop with a reset term holds its reset
 value from the next edge on, and ``upd_ready``, ``req_hold`` and
 ``ret_valid`` are low. Macro contents survive reset. Positions restart at
-0, the table is cleared as section 4 gives, and the clear queue and lane
-queues are empty.
+0, the table is cleared as section 4 gives, and the clear queue, its
+stages and the lane queues are empty.
 
 The data registers of the groups have no reset term, and their clock
 gates are not enabled by reset. These are the input registers of the
@@ -424,7 +463,9 @@ until the lane's next grant. ``ret_entry_valid``, ``ret_type``,
 
 The flip-flops per unit are given in the following table, counted in the
 netlist of the synthesis of section 12 (run 74), which kept 6,817
-flip-flops.
+flip-flops. The clear queue's stage was added after run 74, so its row and
+the total count the RTL, with 416 flip-flops of stage more than that
+netlist had.
 
 ======================  ==========  ===============================================
 Unit                    Flip-flops  Main groups
@@ -435,14 +476,14 @@ record group, each      1,187       lane registers 512, return registers 512,
 header group            467         lane registers 196, return registers 196, key
                                     and seq 44, select 16, return flags 8, ranking
                                     6, reset 1
-clear queue             1,155       entries 816, in-flight 192, chains 88, bank
-                                    state 40, fill 14, free entry 5
+clear queue             1,571       entries 816, stage 416, check 192, chains 88,
+                                    bank state 40, fill 14, free entry 5
 control                 136         front positions 60, front next laps 16,
                                     positions 45, return flags 12, strobe 3
 table                   82          bypass 44, candidate 28, clear 9, match 1
 lane queue, each        57          entries 45, front bank 8, fill 3, hold 1
 central reset           1
-total                   6,817
+total                   7,233
 ======================  ==========  ===============================================
 
 Clock gates, with their test enable on ``scan_en``, cover every register
@@ -487,8 +528,15 @@ Assertion                       Rule
 ``a_live_not_lapped``           a waiting entry that has not expired is not lapped by W
 ``a_chain_first_valid``,        a bank's chain starts at an entry in use that targets that bank
 ``a_chain_bank``
-``a_clear_not_append``,         a clear never uses a bank in an append cycle, and a deferred write
-``a_deferred_by_append``        is deferred by an append
+``a_clear_not_append``,         a clear never reads or writes a bank in an append cycle, every read
+``a_clear_reserved``            or write of a clear falls in a cycle that the bank's busy register
+                                holds
+``a_late_after_append``         a deferred write follows a check that met an append
+``a_miss_reads_next``           after a header read that misses, the bank reads the next staged
+                                entry in the check cycle when one is staged and the bank has no
+                                append
+``a_write_after_match``         a clear writes only after a read whose header matched, in the check
+                                cycle at the row read, or one cycle later across an append
 ``a_bank_served``,              a free bank with a request grants its one first-ranked front, the
 ``a_first_served``,             lane that ranks first is granted when its bank is free, and no lane
 ``a_busy_bank_idle``            is granted a busy bank
@@ -497,6 +545,13 @@ Assertion                       Rule
 ``a_rank_first``                exactly one lane ranks first in each arbiter copy
 ``a_fill_count``                the fill count equals the valid entries of the cycle before
 ==============================  ====================================================================
+
+Each assertion of the clear schedule (``a_clear_not_append`` to
+``a_write_after_match`` in the table) was seen to fail in the lap run on a
+copy of the clear unit with one fault put in. The faults were a write
+after every check, no read in a check cycle, a read in an append cycle, no
+busy cycle after an entry is staged, and a deferred write after every
+check.
 
 12 Timing
 =========
@@ -540,10 +595,10 @@ return register to the lane's pins (cycle 5)          from the centre to the log
                                                       70% of the period that the log keeps
 table macro, 8:1 select, bypass, merge, table write   macro access 218 ps, then a few levels
 data (cycle 3)
-header macro, key and lap compare, header write       macro access 218 ps, then a 17-bit compare
-enable (clear write cycle)
-chain pointer, 24:1 entry select, in-flight           a registered pointer and one select
-register
+header macro, key and lap compare, header write       macro access 218 ps, then the 17-bit compare
+enable, address select and the stage's read pointer   and one gate before the select or register
+(check cycle)
+chain pointer, 24:1 entry select, stage register      a registered pointer and one select
 ====================================================  =============================================
 
 The return registers of the far groups, the header's return registers and

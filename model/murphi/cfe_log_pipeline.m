@@ -22,6 +22,11 @@ const
   -- true compares the write position at grant, false the head
   LAPPED_FROM_WP : true;
 
+  -- 1 lets a cycle hold back the clears' header reads while no lane request
+  -- waits, which fills the stages at this size; 0 reads whenever the bank
+  -- is free, as the design does
+  HOLD_READS : 0;
+
 type
   Pos    : 0..NPOS-1;
   Slot   : 0..SLOTS-1;
@@ -75,14 +80,23 @@ type
     expired : boolean;
   end;
 
-  Phase : enum { IDLE, READ, WRITE, DEFERRED };
+  -- CHECK: the header read last cycle is compared, LATE: the write that an
+  -- append pushed back by one cycle
+  Phase : enum { IDLE, CHECK, LATE };
 
-  InFlight : record
-    phase     : Phase;
-    pos       : Pos;
-    key       : Key;
-    rdata     : Header;
-    match     : boolean;
+  Staged : record
+    valid   : boolean;
+    pos     : Pos;
+    key     : Key;
+    expired : boolean;
+  end;
+
+  Checked : record
+    phase : Phase;
+    pos   : Pos;
+    key   : Key;
+    rdata : Header;
+    match : boolean;
   end;
 
   LaneRequest : record
@@ -106,7 +120,8 @@ var
   table     : array [Word] of TableWord;
   headers   : array [Slot] of Header;
   queue     : array [0..QUEUE-1] of ClearEntry;    -- oldest first
-  inflight  : array [Bank] of InFlight;
+  stage     : array [Bank] of array [0..1] of Staged;    -- oldest first
+  check     : array [Bank] of Checked;
   lane      : LaneRequest;
   newest    : array [Key] of Entry;            -- last entry of each key still in the log
 
@@ -172,7 +187,7 @@ end;
 function settled() : boolean;
 begin
   return !c1.valid & !c2.valid & !c3.valid & !candidate.valid & used() = 0 &
-         forall b : Bank do inflight[b].phase = IDLE end;
+         forall b : Bank do !stage[b][0].valid & check[b].phase = IDLE end;
 end;
 
 procedure take(i : 0..QUEUE-1);
@@ -184,6 +199,13 @@ begin
   end;
   undefine queue[QUEUE - 1];
   queue[QUEUE - 1].valid := false;
+end;
+
+procedure pop(b : Bank);
+begin
+  stage[b][0] := stage[b][1];
+  undefine stage[b][1];
+  stage[b][1].valid := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -219,9 +241,13 @@ startstate "table cleared"
   for i := 0 to QUEUE - 1 do
     queue[i].valid := false;
   end;
-  undefine inflight;
+  undefine stage;
+  undefine check;
   for b : Bank do
-    inflight[b].phase := IDLE;
+    for j := 0 to 1 do
+      stage[b][j].valid := false;
+    end;
+    check[b].phase := IDLE;
   end;
   lane.waiting := false;
   undefine lane.pos;
@@ -236,8 +262,9 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- update: a strobe of that key, or none for KEYS. offset: 0 for no new lane
--- request, else how far behind the reader's head the request lies.
-ruleset update : 0..KEYS; offset : 0..SLOTS do
+-- request, else how far behind the reader's head the request lies. hold: 1
+-- holds back the clears' header reads of the cycle.
+ruleset update : 0..KEYS; offset : 0..SLOTS; hold : 0..HOLD_READS do
   rule "cycle"
     (update = KEYS | !c1.valid) &
     (offset = 0 | !lane.waiting)
@@ -245,9 +272,11 @@ ruleset update : 0..KEYS; offset : 0..SLOTS do
   var
     appending  : boolean;      -- bank write at the end of this cycle
     appendbank : Bank;
-    nextbank   : Bank;         -- bank of the slot being assigned
     assigning  : boolean;
     port       : array [Bank] of boolean;
+    reserved   : array [Bank] of boolean;
+    full       : array [Bank] of boolean;
+    tail       : 0..1;
     word       : TableWord;
     previous   : Entry;
     newcand    : ClearEntry;
@@ -294,77 +323,98 @@ ruleset update : 0..KEYS; offset : 0..SLOTS do
       end;
     end;
 
-    -- cycle 2: slot assignment is known a cycle ahead of the bank write
+    -- cycle 2: slot assignment
     assigning := c2.valid;
-    if assigning then
-      nextbank := bankof(wp);
+
+    -- lanes keep off a bank that the clear logic holds at the start of the
+    -- cycle: a header compare, a write pushed back by an append, or a staged
+    -- entry that may be read
+    for b : Bank do
+      reserved[b] := check[b].phase = CHECK |
+                     (check[b].phase = LATE & check[b].match) |
+                     exists j : 0..1 do stage[b][j].valid & !stage[b][j].expired end;
+      full[b] := stage[b][1].valid;
     end;
 
-    -- clear writes, then reads, then starts, per bank
+    -- header compare and write, then the read of the staged entry, per bank
     for b : Bank do
-      switch inflight[b].phase
-      case WRITE:
-        hdr := inflight[b].rdata;
-        inflight[b].match := hdr.valid & hdr.key = inflight[b].key &
-                             hdr.lap = lapof(inflight[b].pos);
+      switch check[b].phase
+      case CHECK:
+        hdr := check[b].rdata;
+        check[b].match := hdr.valid & hdr.key = check[b].key &
+                          hdr.lap = lapof(check[b].pos);
+        undefine check[b].rdata;
         if appending & appendbank = b then
-          if slotof(c3.pos) = slotof(inflight[b].pos) then
-            inflight[b].match := false;
+          if slotof(c3.pos) = slotof(check[b].pos) then
+            check[b].match := false;
           end;
-          inflight[b].phase := DEFERRED;
+          check[b].phase := LATE;
         else
-          port[b] := true;
-          if inflight[b].match then
-            hdr := headers[slotof(inflight[b].pos)];
-            assert hdr.key = inflight[b].key & hdr.lap = lapof(inflight[b].pos)
+          if check[b].match then
+            port[b] := true;
+            hdr := headers[slotof(check[b].pos)];
+            assert hdr.key = check[b].key & hdr.lap = lapof(check[b].pos)
               "clear writes another entry";
-            assert !(newest[hdr.key].present & newest[hdr.key].pos = inflight[b].pos)
+            assert !(newest[hdr.key].present & newest[hdr.key].pos = check[b].pos)
               "clear invalidates the newest entry";
-            headers[slotof(inflight[b].pos)].valid := false;
+            headers[slotof(check[b].pos)].valid := false;
           end;
-          undefine inflight[b];
-          inflight[b].phase := IDLE;
+          undefine check[b];
+          check[b].phase := IDLE;
         end;
-      case DEFERRED:
+      case LATE:
         assert !(appending & appendbank = b) "clear write deferred twice";
-        port[b] := true;
-        if inflight[b].match then
-          hdr := headers[slotof(inflight[b].pos)];
-          assert hdr.key = inflight[b].key & hdr.lap = lapof(inflight[b].pos)
+        if check[b].match then
+          port[b] := true;
+          hdr := headers[slotof(check[b].pos)];
+          assert hdr.key = check[b].key & hdr.lap = lapof(check[b].pos)
             "clear writes another entry";
-          assert !(newest[hdr.key].present & newest[hdr.key].pos = inflight[b].pos)
+          assert !(newest[hdr.key].present & newest[hdr.key].pos = check[b].pos)
             "clear invalidates the newest entry";
-          headers[slotof(inflight[b].pos)].valid := false;
+          headers[slotof(check[b].pos)].valid := false;
         end;
-        undefine inflight[b];
-        inflight[b].phase := IDLE;
-      case READ:
-        assert !port[b] "clear read meets another bank access";
-        port[b] := true;
-        inflight[b].rdata := headers[slotof(inflight[b].pos)];
-        inflight[b].phase := WRITE;
+        undefine check[b];
+        check[b].phase := IDLE;
       else
       end;
+
+      -- a compare that misses leaves the port free, so the older staged
+      -- entry is read in the same cycle
+      if stage[b][0].valid then
+        if stage[b][0].expired then
+          pop(b);
+        elsif !port[b] & !(hold = 1 & !lane.waiting) then
+          assert check[b].phase = IDLE "clear read while a compare is pending";
+          port[b] := true;
+          check[b].phase := CHECK;
+          check[b].pos := stage[b][0].pos;
+          check[b].key := stage[b][0].key;
+          check[b].rdata := headers[slotof(stage[b][0].pos)];
+          undefine check[b].match;
+          pop(b);
+        end;
+      end;
+      assert !port[b] | reserved[b] | (appending & appendbank = b)
+        "clear access on a bank not reserved";
     end;
 
-    -- expired entries leave, one a bank a cycle
+    -- the first entry of each chain leaves: an expired one without a bank
+    -- access, another into the stage unless the stage was full at the start
+    -- of the cycle
     for b : Bank do
       i := first(b);
       if i < QUEUE then
         if queue[i].expired then
           take(i);
-        end;
-      end;
-    end;
-
-    -- a bank starts its oldest clear when its port is free next cycle
-    for b : Bank do
-      i := first(b);
-      if i < QUEUE & inflight[b].phase = IDLE then
-        if !queue[i].expired & !(assigning & nextbank = b) then
-          inflight[b].phase := READ;
-          inflight[b].pos := queue[i].pos;
-          inflight[b].key := queue[i].key;
+        elsif !full[b] then
+          tail := 0;
+          if stage[b][0].valid then
+            tail := 1;
+          end;
+          stage[b][tail].valid := true;
+          stage[b][tail].pos := queue[i].pos;
+          stage[b][tail].key := queue[i].key;
+          stage[b][tail].expired := false;
           take(i);
         end;
       end;
@@ -372,7 +422,7 @@ ruleset update : 0..KEYS; offset : 0..SLOTS do
 
     -- lane grant, after appends and clears
     if lane.waiting then
-      if !port[bankof(lane.pos)] then
+      if !port[bankof(lane.pos)] & !reserved[bankof(lane.pos)] then
         if LAPPED_FROM_WP then
           lapped := diff(wp, lane.pos) > SLOTS;
         else
@@ -437,6 +487,19 @@ ruleset update : 0..KEYS; offset : 0..SLOTS do
           end;
         elsif diff(nextwp, candidate.pos) = SLOTS + 1 then
           candidate.expired := true;
+        end;
+      end;
+      for b : Bank do
+        for k := 0 to 1 do
+          if stage[b][k].valid then
+            if EXPIRE_ON_SLOT then
+              if slotof(stage[b][k].pos) = slotof(wp) then
+                stage[b][k].expired := true;
+              end;
+            elsif diff(nextwp, stage[b][k].pos) = SLOTS + 1 then
+              stage[b][k].expired := true;
+            end;
+          end;
         end;
       end;
     end;
