@@ -181,8 +181,8 @@ While the marker waits for credit, further laps are ignored. A marker can
 follow a subscriber's last output at position p only after at least
 p+2,049 book updates have been transferred since reset.
 
-Under sustained input at the full rate a reader's one lane reads at most
-one slot a cycle against 8 needed by 16 busy subscribers, so most
+Under sustained input at the full rate a reader's two lanes read at most
+two slots a cycle against 8 needed by 16 busy subscribers, so most
 subscribers are lapped and resynchronized. This is the conflation that the
 engine is for.
 
@@ -272,12 +272,11 @@ Credit return with the count at 0  Ignored.
 Enable, disable, limit change      As section 4.6. Results already in flight for
 in mid-traffic                     a disabled or re-enabled subscriber are
                                    dropped.
-Output of a lane record and a      Round-robin between the reader's lane and
-marker in one cycle                its marker source. When both wait, the
-                                   output goes to the one that did not take
-                                   the previous output. A waiting record
-                                   stays in its lane's result buffer and is
-                                   not replayed.
+Output of lane records and a       Round-robin among the reader's two lanes
+marker in one cycle                and its marker source, from the one after
+                                   the previous output's winner. A waiting
+                                   record stays in its lane's result buffer
+                                   and is not replayed.
 Reset in mid-traffic               As section 5.
 =================================  ==============================================
 

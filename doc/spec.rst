@@ -35,29 +35,30 @@ cfe_reader  ``u_reader0`` to    LANES scan lanes, subscriber state,        40,00
             ``u_reader3``       result buffers, output and credit                     
 ==========  ==================  =========================================  =========  ===========================
 
-LANES, the number of scan lanes in a reader, sizes the design. It is 1,
-which gives 4 lanes and 56 macros in all. Log lane r is reader r's, and
-every subscriber of a reader is served by that one lane. The requirements
-accept 1 to 3, and the plan's 2 would have given 8 lanes and 64 macros.
+LANES, the number of scan lanes in a reader, sizes the design. It is 2,
+which gives 8 lanes and 64 macros in all. Lanes 2r and 2r+1 of the log
+are reader r's, and subscriber s of a reader is served by its lane
+s mod 2. The requirements accept 1 to 3, and the RTL accepts 1 or 2.
 
 With two lanes a reader every vertical cut through the log's record
-groups, where only M6 runs over the macros, carried about 2,250 return
+groups, where only M6 runs over the macros, carries about 2,250 return
 wires and about 200 others. The log's router could not finish there
 (41,574 router violations and -515.3 ps at sign-off in run 50), and three
 attempts to close it at two lanes missed: the open centre, repair
 pricing, and a return register on every lane return (runs 54 and 55). One
-lane a reader halves the lane returns at every cut. Together with the
-return register of section 4, an earlier trial of the log with one lane
-routed with no router violation (run 59). These runs are recorded in *Log, routing at
-694 ps*, section 8, and reviewed in the *Spoonsful-CFE design review*,
-sections 6 and 7.
+lane a reader halved the lane returns at every cut, and together with the
+return register the log with one lane routed with no router violation
+(run 59). Runs 63 to 85 carry one lane a reader. These runs are recorded
+in *Log, routing at 694 ps*, section 8, and reviewed in the
+*Spoonsful-CFE design review*, sections 6 and 7. The changes of that
+one-lane pass are kept at two lanes, as section 4.1 gives. No placement
+or routing of the two-lane RTL with them is recorded yet.
 
-The engine is therefore smaller than the requirements' size. It has 56
-macros against about 64, and fewer cells than about 260,000. Synthesis of
-this RTL gives 31,548 cells for the log (48 of them macros, run 74) and
-18,972 for each reader (2 of them macros, run 75), 107,436 for the
-partitions without the top's own cells. The placed and routed counts of this RTL are not yet
-measured.
+The last synthesis figures are of the one-lane RTL: 31,548 cells for the
+log (48 of them macros, run 74) and 18,972 for each reader (2 of them
+macros, run 75), 107,436 for the partitions without the top's own cells.
+The two-lane RTL has 64 macros, as the requirements give, and has not yet
+been synthesized, placed or routed in a recorded run.
 
 2 Clocks, modes and reset
 =========================
@@ -138,7 +139,7 @@ macro K[11:9], row K[8:1] and half K[0].
 ===============
 
 The log appends each book update, clears the previous entry of its key,
-and serves four lanes from eight single-port banks. Its pipelines, the
+and serves eight lanes from eight single-port banks. Its pipelines, the
 clear queue and the crossbar are given in the *Spoonsful-CFE log
 partition* specification. The main rules are:
 
@@ -162,6 +163,40 @@ partition* specification. The main rules are:
   the oldest entry of a queue competes, and returns come back in order.
 - Each lane's return passes a lane register beside its group and then a
   return register, so a return follows its grant by three cycles.
+
+4.1 Changes of the one-lane pass
+--------------------------------
+
+The one-lane pass (runs 63 to 85) changed the log for its timing and
+routing. Each change is made per lane or does not depend on the lane
+count, so the RTL keeps all of them at two lanes, for the reasons of the
+following table. Each is given in full in the *Spoonsful-CFE log
+partition* specification, in the section named, and the reader counts the
+return register as cycle 4 of its lane pipeline.
+
+=============================================  ==============================================
+Change                                         Kept at two lanes because
+=============================================  ==============================================
+return register behind every lane register     two lanes double the returns at each cut, so a
+(sections 6.2 and 12)                          return still crosses at most half the log a
+                                               cycle. The lane path of 8 cycles counts it.
+return register ungated, as a port register    each return register still drives its lane's
+(section 6.2)                                  pins, and a gated clock arrived 87 ps after
+                                               the mean that the port budgets count from
+                                               (run 63)
+lane registers without a reset term            a record group now has 1,024 lane register
+(section 9)                                    bits, twice the 512 whose reset missed setup
+                                               at the end of the group's reset tree (run 63)
+record-level, key and seq input registers      they do not depend on the lane count, and the
+without a reset term, gates enabled by the     reset ahead of a gate's enable missed setup
+strobe alone (section 9)                       at the gate's early clock pin (run 65)
+last register of the return flags in group H,  every lane's flags still leave the log with
+beside the header's return registers (section  its data, from the centre
+6.2)
+lapped compare by equalities against the lap   the compare is made once per lane, eight
+and its registered successor (section 6.3)     times, and a subtractor there missed setup
+                                               by 165.9 ps (run 72)
+=============================================  ==============================================
 
 5 Reader partition
 ==================
@@ -309,28 +344,31 @@ top band                                               15,000
 The macro areas are 1,404.5 um² for fakeram_256x128 (16.72 x 84 um),
 702.2 um² for fakeram_256x64 and 351.1 um² for fakeram7_256x32.
 
-With one lane, a reader holds two map macros (2,809 um²) and about half
-the planned cell area, but its outline is kept at 205.2 x 95.04 um,
+With two lanes a reader holds four map macros (5,618 um²), as planned.
+Its outline of 205.2 x 95.04 um was kept through the one-lane pass,
 because the top's 5:1 strip and its channels of at most 12 um hold the
-readers' places. Its starting utilization therefore falls to 35.9% in
-run 75, against the planned 62%. This is an open deviation, derived in the
-*Floorplan* document, section 2.
+readers' places. With one lane, two map macros and about half the planned
+cell area, its starting utilization was 35.9% in run 75, against the
+planned 62%, an open deviation derived in the *Floorplan* document,
+section 2. The two-lane reader has not been placed in a recorded run.
 
 8.1 Routing across the log
 --------------------------
 
 Every vertical cut through the log carries the returns of the lanes on the
-far side of the cut, about 1,130 wires for two lanes of 563 bits, and
-their address, select, request and hold wires. At two lanes a reader
-these were about 2,250 and 200. Over a macro only M6
+far side of the cut, about 2,250 wires for four lanes of 563 bits, and
+about 200 address, select, request and hold wires. With one lane a reader
+the returns were about 1,130. Over a macro only M6
 runs horizontally, at a pitch of 64 nm, which gives 2,968 tracks over
 190 um. M6 power straps at half the stock density take about 210 of them,
 which leaves about 2,760, plus M2 and M4 in the channels between macro
 rows. This is the design's main routing risk, and the log is routed
-globally from its first placement. At two lanes a reader about 3,500 nets
-crossed each record group and filled 98% of its free M6 tracks (run 32).
-With one lane about 2,300 nets cross it, about 1,850 of them on M6, which
-fill 67% (run 56).
+globally from its first placement. At two lanes a reader, before the
+return register, about 3,500 nets crossed each record group and filled
+98% of its free M6 tracks (run 32). With one lane about 2,300 nets
+crossed it, about 1,850 of them on M6, which filled 67% (run 56). The
+two-lane RTL with the return register has not been placed in a recorded
+run.
 
 9 Clock tree
 ============
@@ -382,9 +420,10 @@ RTL, outline, pins, macros, flip-flop placement and clock tree stay
 frozen, at most 4% of the instances of a level are resized, changed in
 threshold, moved or added, and no exception is added. The base flow
 therefore repairs setup with margin, and the lane returns, whose paths
-share one slack band (about 1,130 bits at each cut in each of their two
-stages), are closed at 666 ps in the base revision. The earlier trial of
-one lane with the return register (run 59) missed at 666 ps by 93.3 ps.
+share one slack band (about 2,250 bits at each cut in each of their two
+stages), are closed at 666 ps in the base revision. The figures that
+follow are of the one-lane RTL. The earlier trial of one lane with the
+return register (run 59) missed at 666 ps by 93.3 ps.
 On runs 80 to 82 flat timing at 666 ps keeps every path out of the log
 at +32.1 ps or more at the slow corner, and the worst return at +63.5
 ps. On the top of run 85, whose ECO keeps less setup margin, every path

@@ -7,7 +7,7 @@ Spoonsful-CFE log partition
 
 The log partition ``cfe_log`` appends every book update to a circular log
 of 2,048 slots, clears the valid flag of the key's previous entry, and
-serves the four lanes of the four readers, one a reader, from eight
+serves the eight lanes of the four readers, two a reader, from eight
 single-port banks.
 It is placed once, as ``u_log``. Slot p lies in bank p mod 8 at row p/8. A
 bank is one fakeram_256x128 in each record group S0 to S3 (record level k
@@ -26,7 +26,7 @@ Module                  Contents
                         partition assertions
 ``cfe_log_control``     input strobe, write position, head and its internal copy,
                         lapped compare, first register of the return flags
-``cfe_log_queue``       three-entry request queue and hold of one lane, 4 instances
+``cfe_log_queue``       three-entry request queue and hold of one lane, 8 instances
 ``cfe_log_arbiter``     bank arbiter with a rotating priority and shared reads, one
                         copy in each group
 ``cfe_log_table``       latest-slot table, merge, bypass register, clear after reset,
@@ -41,9 +41,9 @@ Module                  Contents
                         4 instances
 ======================  =============================================================
 
-The ports are given in the following table. L is the lane, 0 to 3. Lane
-l of reader r is lane r × LANES + l, so with LANES = 1 lane r is reader
-r's.
+The ports are given in the following table. L is the lane, 0 to 7. Lane
+l of reader r is lane r × LANES + l, so with LANES = 2 lanes 2r and 2r+1
+are reader r's.
 
 =====================  =====  ======  ===================================================
 Port                   Dir    Width   Function
@@ -59,16 +59,16 @@ Port                   Dir    Width   Function
 ``upd_record``         in     512     record, level k in bits 128k+127 to 128k
 ``upd_ready``          out    1       a strobe two cycles later is taken
 ``head``               out    15      next position to be written
-``req_valid``          in     4       request of lane L
-``req_pos``            in     4x15    position requested by lane L
-``req_hold``           out    4       lane L must not load a new request
-``ret_valid``          out    4       return of lane L, in request order
-``ret_entry_valid``    out    4       header valid bit
-``ret_lapped``         out    4       position was lapped when the read was granted
-``ret_type``           out    4x4     header type
-``ret_key``            out    4x12    header key
-``ret_seq``            out    4x32    header sequence number
-``ret_record``         out    4x512   record
+``req_valid``          in     8       request of lane L
+``req_pos``            in     8x15    position requested by lane L
+``req_hold``           out    8       lane L must not load a new request
+``ret_valid``          out    8       return of lane L, in request order
+``ret_entry_valid``    out    8       header valid bit
+``ret_lapped``         out    8       position was lapped when the read was granted
+``ret_type``           out    8x4     header type
+``ret_key``            out    8x12    header key
+``ret_seq``            out    8x32    header sequence number
+``ret_record``         out    8x512   record
 =====================  =====  ======  ===================================================
 
 Every output comes straight from a flip-flop, except ``scan_out``. Of the
@@ -351,7 +351,9 @@ cycles, from the lane register beside its group to the return register in
 the centre and from there to the lane's pins (*Floorplan*, section 3).
 The return flags are loaded in the control in cycle 3 and registered once
 more in group H, beside the header's return registers, so that they leave
-the log with the data.
+the log with the data. These registers came with the one-lane pass and
+are kept at two lanes, where each cut carries twice the returns
+(*Spoonsful-CFE design specification*, section 4.1).
 
 6.3 Lapped compare
 ------------------
@@ -365,6 +367,12 @@ advances. In cycle 3 the append holds the bank. From cycle 4 on W has
 advanced, so a read of the slot's old position is reported lapped. A slot
 being written is therefore never returned as its old entry without the
 lapped flag.
+
+The slot borrow selects between a lap difference of 0 and of 1, and both
+are tested as equalities against the front's lap and its successor, which
+is registered with the front position. A subtractor there missed setup by
+165.9 ps at placement (run 72). The compare is made for each of the eight
+lanes, each of the same depth.
 
 7 Bank arbitration
 ==================
@@ -382,7 +390,7 @@ Priority  Operation                      Macros
 
 Lanes are ranked by a rotating priority: one lane ranks first, then the
 lanes after it, and the first place moves by one lane every cycle. Each
-arbiter copy keeps the ranking as a matrix of 6 registers (lane j before
+arbiter copy keeps the ranking as a matrix of 28 registers (lane j before
 lane l, for j < l), which moves one step along its diagonal every cycle.
 A lane's front is picked unless a front that ranks before it names the
 same bank and another slot, and a picked front is granted when its bank is
@@ -390,7 +398,7 @@ free. The picked fronts of a bank therefore share one slot, and all of them
 take that one read, since the groups can steer one bank to several lanes.
 The bank's row comes from its first-ranked front, which is always picked,
 so the macro address needs no slot compare.
-A waiting front ranks first once in every four cycles, and is granted
+A waiting front ranks first once in every eight cycles, and is granted
 then unless an append or clear holds its bank.
 
 Group H and each record group hold their own copy of the arbiter, fed by
@@ -450,11 +458,12 @@ gates are not enabled by reset. These are the input registers of the
 record levels and of the key and seq, which are read only by the lookup
 and append of the update they hold, and the lane and return registers.
 With a reset term, a group's reset reached the 512 lane register
-multiplexers of a record group at the end of its own high-fanout tree and
-missed setup there, and the reset ahead of a gate's enable missed at the
-gate's early clock pin. The lane and return registers therefore keep
-their last word, or an unknown value after power-up, through reset and
-until the lane's next grant. ``ret_entry_valid``, ``ret_type``,
+multiplexers of a record group at one lane (run 63) at the end of its own
+high-fanout tree and missed setup there, and the reset ahead of a gate's
+enable missed at the gate's early clock pin (run 65). At two lanes a
+record group has 1,024 of them, so the registers keep no reset term. The
+lane and return registers therefore keep their last word, or an unknown
+value after power-up, through reset and until the lane's next grant. ``ret_entry_valid``, ``ret_type``,
 ``ret_key``, ``ret_seq`` and ``ret_record`` are defined only while
 ``ret_valid`` is high, and the reader uses them only then.
 
@@ -462,10 +471,12 @@ until the lane's next grant. ``ret_entry_valid``, ``ret_type``,
 ============
 
 The flip-flops per unit are given in the following table, counted in the
-netlist of the synthesis of section 12 (run 74), which kept 6,817
-flip-flops. The clear queue's stage was added after run 74, so its row and
-the total count the RTL, with 416 flip-flops of stage more than that
-netlist had.
+netlist of the one-lane synthesis of section 12 (run 74), which kept 6,817
+flip-flops. The clear queue's stage was added after run 74, so its row
+and the total count the RTL, with 416 flip-flops of stage more than that
+netlist had. At two lanes the lane and return registers, select flags,
+ranking, return flags and lane queues grow with the eight lanes, and the
+two-lane RTL has not been synthesized in a recorded run.
 
 ======================  ==========  ===============================================
 Unit                    Flip-flops  Main groups
@@ -556,8 +567,8 @@ check.
 12 Timing
 =========
 
-Synthesis of this RTL (LANES = 1 with the return register) at 694 ps,
-with the project's synthesis script and the log's constraints, gave
+Synthesis of the one-lane RTL (LANES = 1 with the return register) at
+694 ps, with the project's synthesis script and the log's constraints, gave
 31,548 cells (48 of them macros), 6,817 flip-flops, 26 clock gates and
 3,517 um2 of standard cells in run 74. Its estimate of the layout meets
 the clock, with +0.3 ps on its worst path.
@@ -589,8 +600,8 @@ queue front, arbiter copy in H, shared-read grant,    central, longest logic of 
 queue entry select (cycle 2)
 macro read, bank select, far group's lane register    macro access 218 ps, then the 8:1 select
 (cycle 3)
-far group's lane register to its return register      about half the log; about 1,130 bits at each
-in the centre (cycle 4)                               cut
+far group's lane register to its return register      about half the log; about 2,250 bits at each
+in the centre (cycle 4)                               cut at two lanes, 1,130 at one
 return register to the lane's pins (cycle 5)          from the centre to the log's edge within the
                                                       70% of the period that the log keeps
 table macro, 8:1 select, bypass, merge, table write   macro access 218 ps, then a few levels

@@ -10,15 +10,15 @@ subscriber's cursors, credit and restart state, runs LANES scan lanes that
 read the log at the subscribers' cursors, looks up every returned entry in
 the subscriber's interest map, and outputs at most one record or resync
 marker a cycle. It is placed four times, as ``u_reader0`` to
-``u_reader3``. LANES is 1, and the log has as many lane ports for each
+``u_reader3``. LANES is 2, and the log has two lane ports for each
 reader. The requirements accept 1 to 3, while the RTL accepts 1 or 2 and
 stops elaboration on any other value.
 
 Subscriber s is served by lane s mod LANES and by no other lane, so its
 results come back in request order and its records leave in log order.
-With one lane, the lane serves all 16 subscribers. The
-units of the partition are given in the following table, one module a
-file.
+Lane 0 therefore serves the even subscribers and lane 1 the odd ones, 8
+each. The units of the partition are given in the following table, one
+module a file.
 
 ============================  =====================================================
 Module                        Contents
@@ -29,7 +29,8 @@ Module                        Contents
                               write, map clear after reset, ``ready``
 ``cfe_reader_subscriber``     state of one subscriber, 16 instances
 ``cfe_reader_lane``           issue arbiter, request register, requests in flight,
-                              lane input register, stale flags, head action
+                              lane input register, stale flags, head action, one a
+                              lane
 ``cfe_reader_map``            the lane's copy of the interest maps, two
                               ``cfe_sram_256x128``, and the bit select
 ``cfe_reader_buffer``         eight-entry result buffer with a clock gate per entry
@@ -135,7 +136,9 @@ Cycle  Level    Step
 A result that finds its buffer empty is at the head in cycle 7, so with
 credit, a selected key and no other requester at the output its record is
 driven in cycle 8, which is exactly the 8 cycles that the requirements
-allow.
+allow. Cycle 4 is the log's return register, which came with the one-lane
+pass. It is kept at two lanes (*Spoonsful-CFE design specification*,
+section 4.1), and each lane's path has these 8 cycles.
 
 5 Result buffer
 ===============
@@ -196,9 +199,9 @@ cycle of a skip keeps the send cursor, so the skipped entry is read again.
 ====================
 
 The output arbiter chooses among the LANES lane heads and the marker
-source, round-robin, starting after the last winner. With one lane,
-when the lane's head and the marker source both request, the output goes
-to the one that did not take the previous output. The winner's word and
+source, round-robin, starting after the last winner. With two lanes it
+has three requesters, lane 0, lane 1 and the marker source, in that order
+of the rotation. The winner's word and
 subscriber are loaded into the output register, which has a clock gate
 and holds its value while ``rec_valid`` is low. ``rec_valid`` is set for a
 marker, and for a lane whose map bit is 1. A head that loses stays in its
@@ -330,7 +333,10 @@ written at row 0 with zeros in every cycle, which the clear repeats.
 ============
 
 The flip-flops per unit at LANES = 1 are given in the following table,
-counted in the netlist of the synthesis of this RTL at 694 ps (run 75).
+counted in the netlist of the synthesis of the one-lane RTL at 694 ps
+(run 75). At two lanes the reader holds two lane units, each with its own
+two map macros, and the two-lane RTL has not been synthesized in a
+recorded run.
 It kept all 7,249 flip-flops, with 13 clock gates and 18,972 cells in all
 (6,120 um2, of which 2,809 um2 are the two map macros). These figures are
 estimates, since the macros have a typical view only.
