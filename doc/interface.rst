@@ -108,7 +108,9 @@ A transfer happens at a rising edge of ``clk`` at which ``in_valid`` and
 transfer ``in_ready`` is low in the next cycle, and after an interest-map
 row it is low in the next four cycles. With ``in_valid`` held high and book
 updates only, the input takes exactly one word every two cycles (500 in
-1,000 cycles).
+1,000 cycles). This holds for any sequence of keys, whatever the age of
+each key's last update, including keys last updated a whole number of
+turns of 32,768 positions earlier.
 
 Book updates are numbered from 0 after each reset. Book update n is logged
 at position n mod 32,768, which is slot n mod 2,048. Configuration packets
@@ -179,8 +181,8 @@ While the marker waits for credit, further laps are ignored. A marker can
 follow a subscriber's last output at position p only after at least
 p+2,049 book updates have been transferred since reset.
 
-Under sustained input at the full rate a reader's one lane reads at most
-one slot a cycle against 8 needed by 16 busy subscribers, so most
+Under sustained input at the full rate a reader's two lanes read at most
+two slots a cycle against 8 needed by 16 busy subscribers, so most
 subscribers are lapped and resynchronized. This is the conflation that the
 engine is for.
 
@@ -270,12 +272,11 @@ Credit return with the count at 0  Ignored.
 Enable, disable, limit change      As section 4.6. Results already in flight for
 in mid-traffic                     a disabled or re-enabled subscriber are
                                    dropped.
-Output of a lane record and a      Round-robin between the reader's lane and
-marker in one cycle                its marker source. When both wait, the
-                                   output goes to the one that did not take
-                                   the previous output. A waiting record
-                                   stays in its lane's result buffer and is
-                                   not replayed.
+Output of lane records and a       Round-robin among the reader's two lanes
+marker in one cycle                and its marker source, from the one after
+                                   the previous output's winner. A waiting
+                                   record stays in its lane's result buffer
+                                   and is not replayed.
 Reset in mid-traffic               As section 5.
 =================================  ==============================================
 
@@ -287,7 +288,10 @@ burst all had their previous entries in one bank, that bank needs two
 operations per update against two cycles per update. Clears then queue in
 the log, and the entries that they target stay valid for longer than the
 24 cycles of section 4.2. The worst such burst is derived in the design
-specification, and the queue covers it without stopping the input.
+specification, and the queue covers it without stopping the input. A key
+last updated a whole number of turns of 32,768 positions earlier has no
+entry left to clear, and its clear takes one operation, so a burst of
+such keys of any length is taken at the full rate.
 
 7 Latency and throughput
 ========================
