@@ -45,7 +45,7 @@ set tracks_file $platform_dir/openRoad/make_tracks.tcl
 # of the log and the reader pin that it serves stand on one top track.
 set partitions {
   cfe_log    {width 615.44 height 190.08 core_margin 1.08 m6_offset 0.513}
-  cfe_reader {width 208.98 height 95.04  core_margin 1.08 m6_offset 2.9}
+  cfe_reader {width 212.382 height 95.04 core_margin 1.08 m6_offset 2.9}
 }
 set m6_pitch     10.8
 set track_period 0.192
