@@ -129,7 +129,11 @@ module cfe_tb;
   localparam int STALE_LAST      = 2300;
   localparam int STALE_GAP_FIRST = 996;
   localparam int STALE_GAP_LAST  = 1304;
-  localparam int ALIAS_BURST     = 312;
+
+  // Stale keys of the lap run's bound burst on bank 2, aliased as recent
+  // when its misses come round to them
+  localparam int BOUND_BANK       = 2;
+  localparam int BOUND_STALE_LAST = 2900;
 
   // Stale keys of the alias_burst run, which has no late enable to avoid
   localparam int WIDE_STALE_FIRST = 80;
@@ -1356,9 +1360,16 @@ module cfe_tb;
     int busy_key       = 12'h00a;
     int hot_key        = 12'h001;
     int hot_old_key    = 12'h004;
+    int staged_key     = 12'h00b;
+    int staged_late    = 12'h00c;
+    int miss_key       = 12'h00d;
+    int miss_slot_key  = 12'h00e;
     int same_slot_at   = 40;
     int queued_at      = 50;
     int busy_at        = 60;
+    int miss_at        = 3;
+    int staged_at      = 20;
+    int staged_late_at = 33;
     int base[ENGINE_SUBS];
     bit passing[ENGINE_SUBS];
     longint limit_cycle[READERS];
@@ -1384,6 +1395,10 @@ module cfe_tb;
         bits[same_slot_key] = 1'b1;
         bits[queued_key]    = 1'b1;
         bits[busy_key]      = 1'b1;
+        bits[staged_key]    = 1'b1;
+        bits[staged_late]   = 1'b1;
+        bits[miss_key]      = 1'b1;
+        bits[miss_slot_key] = 1'b1;
       end
       if (s == marker_first)
         bits[marker_key] = 1'b1;
@@ -1411,10 +1426,16 @@ module cfe_tb;
     drain_input();
     run(20);
 
+    fill_to(miss_at);
+    book(miss_key);
     fill_to(10);
     book(resync_key);
+    fill_to(staged_at);
+    book(staged_key);
     fill_to(30);
     book(marker_key);
+    fill_to(staged_late_at);
+    book(staged_late);
     fill_to(same_slot_at);
     book(same_slot_key);
     fill_to(queued_at);
@@ -1565,6 +1586,29 @@ module cfe_tb;
       base[detect[i]] = model.subs[detect[i]].records;
       subscribe(detect[i], 0, 2);
     end
+
+    // A clear that misses. Slot 3 takes a new key with the lap bits of
+    // position 3, and the clear of key d's entry at 3 must leave it valid.
+    fill_to(miss_at + POS_SPAN);
+    book(miss_slot_key);
+    fill_to(miss_at + POS_SPAN + 5);
+    book(miss_key);
+
+    // Staged clears of keys b and c, whose next update lands in the clear's
+    // slot with its lap bits. Key b's update comes one cycle late, as its
+    // clear enters the stage of an idle bank. Key c's comes two cycles late
+    // behind eleven bank-1 clears. One of them meets the append of
+    // position 32,793 and writes a cycle later, so key c's clear is still
+    // in the stage when its slot is assigned and would read the new entry.
+    fill_to(staged_at + POS_SPAN - 1);
+    book(staged_key);
+    book(staged_key, 2);
+    fill_to(staged_late_at + POS_SPAN - 12);
+    for (int i = 0; i < 11; i++)
+      book(bank_key(staged_late_at % BANKS, 16, 1900));
+    book(staged_late);
+    book(staged_late, 3);
+
     fill_to(same_slot_at + POS_SPAN);
     book(same_slot_key);
     fill_to(queued_at + POS_SPAN - 1);
@@ -1582,13 +1626,17 @@ module cfe_tb;
       limit_sub(detect[i], 8);
     drain_input();
     run(250);
+    expect_true(model.log.cycle[staged_at + POS_SPAN] - model.log.cycle[staged_at + POS_SPAN - 1] == 3 &&
+                model.log.cycle[staged_late_at + POS_SPAN] - model.log.cycle[staged_late_at + POS_SPAN - 1] == 4,
+                -1, "bench", "staged clear updates not one and two cycles late");
     foreach (detect[i])
-      expect_true(model.subs[detect[i]].records == base[detect[i]] + 3 && model.subs[detect[i]].superseded == 0,
+      expect_true(model.subs[detect[i]].records == base[detect[i]] + 7 && model.subs[detect[i]].superseded == 0,
                   detect[i], "lap alias", $sformatf("%0d records, %0d superseded",
                                                     model.subs[detect[i]].records - base[detect[i]],
                                                     model.subs[detect[i]].superseded));
     drain_and_check(3000);
-    alias_burst(ALIAS_BURST, 16'h0010, 600);
+    alias_burst(16'h0010, 600, BOUND_BANK);
+    bound_burst();
   endtask
 
   // Oldest key whose latest entry lies in the bank, by 15-bit distance, so
@@ -1610,11 +1658,12 @@ module cfe_tb;
   // --------------------------------------------------------------------------
   // Bank-4 burst on aliased keys
   // --------------------------------------------------------------------------
-  // The burst stops after limit updates or when no key is left. The
-  // detectors select the map rows set in rows and wait at limit 0 from fill
-  // position enable_at, which must leave them less than a lap behind at the
-  // end of the burst.
-  task automatic alias_burst(int limit, logic [MAP_ROWS-1:0] rows, int enable_at);
+  // The burst stops when no key is left. The detectors select the map rows
+  // set in rows and wait at limit 0 from fill position enable_at, which must
+  // leave them less than a lap behind at the end of the burst. The fill
+  // gives the positions of fresh_bank distinct keys of their own, for a
+  // bank burst after this one.
+  task automatic alias_burst(logic [MAP_ROWS-1:0] rows, int enable_at, int fresh_bank = -1);
     int detect_group[4] = '{13, 29, 45, 61};
     int burst_length = 0;
     int burst_first;
@@ -1636,11 +1685,12 @@ module cfe_tb;
           subscribe(detect_group[j], 0, 1);
       if (planned_count % BANKS == 4)
         book(12'h400 + (planned_count / BANKS) % 256);
+      else if (planned_count % BANKS == fresh_bank)
+        book(12'he00 + (planned_count / BANKS) % 256);
       else
         book(12'h800 + planned_count % 1021);
     end
-    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0 && burst_length < limit;
-         key = alias_key(4, 2, LAP_SPAN - 8)) begin
+    for (key = alias_key(4, 2, LAP_SPAN - 8); key >= 0; key = alias_key(4, 2, LAP_SPAN - 8)) begin
       book(key);
       burst_length++;
     end
@@ -1670,16 +1720,56 @@ module cfe_tb;
                                                               model.subs[detect_group[i]].superseded));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Worst bank burst followed by misses
+  // --------------------------------------------------------------------------
+  // Every key whose latest entry lies in the bound bank, oldest first, until
+  // none is left, then the bank's stale keys, whose clears all miss. The
+  // clears that write build the deepest queue, and the misses arrive while
+  // it drains.
+  task automatic bound_burst();
+    int writes = 0;
+    int misses = 0;
+    int burst_first;
+    int key;
+
+    plan_from_log();
+    for (key = bank_key(BOUND_BANK, 2, LAP_SPAN - 8); key >= 0; key = bank_key(BOUND_BANK, 2, LAP_SPAN - 8)) begin
+      book(key);
+      writes++;
+    end
+    for (key = alias_key(BOUND_BANK, 2, LAP_SPAN - 8); key >= 0 && planned_count - planned_latest[key] > LAP_SPAN;
+         key = alias_key(BOUND_BANK, 2, LAP_SPAN - 8)) begin
+      book(key);
+      misses++;
+    end
+    burst_first = planned_count - writes - misses;
+    run_until_count(burst_first);
+    start_measure();
+    run_until_count(planned_count - 2);
+    $display("FIGURE bound_burst_writes %0d", writes);
+    $display("FIGURE bound_burst_misses %0d", misses);
+    $display("FIGURE bound_burst_updates_per_kcycle %0d", stop_measure("bank-2 burst and misses"));
+    expect_true(writes > 280 && misses > 100, -1, "bound burst",
+                $sformatf("%0d clears that write and %0d misses", writes, misses));
+    drain_input();
+    run(100);
+    drain_and_check();
+  endtask
+
   // Filler keys repeat every 1,021 updates, so each filler update clears an
   // entry 1,021 positions back, on another bank. Bank-4 positions of the
   // stale range take keys 0xC00 up instead, which nothing writes again
   // until the aliased burst a full turn of positions later.
   function automatic void fill_to(int count, int first = STALE_FIRST, int last = STALE_LAST,
-                                  int gap_first = STALE_GAP_FIRST, int gap_last = STALE_GAP_LAST);
+                                  int gap_first = STALE_GAP_FIRST, int gap_last = STALE_GAP_LAST,
+                                  int bound_last = BOUND_STALE_LAST);
     while (planned_count < count)
       if (planned_count % BANKS == 4 && planned_count >= first && planned_count < last &&
           (planned_count < gap_first || planned_count >= gap_last))
         book(12'hc00 + (planned_count - first) / BANKS);
+      else if (planned_count % BANKS == BOUND_BANK && planned_count >= STALE_GAP_LAST && planned_count < bound_last)
+        book(12'hd00 + (planned_count - STALE_GAP_LAST) / BANKS);
       else
         book(12'h800 + planned_count % 1021);
   endfunction
@@ -1698,9 +1788,9 @@ module cfe_tb;
     rows[12] = 1'b1;
     rows[13] = 1'b1;
     plan_from_log();
-    fill_to(POS_SPAN + 70, WIDE_STALE_FIRST, WIDE_STALE_LAST, 0, 0);
+    fill_to(POS_SPAN + 70, WIDE_STALE_FIRST, WIDE_STALE_LAST, 0, 0, 0);
     drain_input();
-    alias_burst(1 << 30, rows, 1200);
+    alias_burst(rows, 1200);
   endtask
 
   // A subscriber enabled after at_count updates, for a session of 300,
@@ -2544,7 +2634,7 @@ module cfe_tb;
     rng   = new(seed);
     model = new();
     case (test_name)
-      "lap":         max_cycles = 90000;
+      "lap":         max_cycles = 100000;
       "alias_burst": max_cycles = 80000;
       "clear_race":  max_cycles = 60000;
       "lane_marker": max_cycles = 16000;
