@@ -134,6 +134,12 @@ module cfe_tb;
   // when its misses come round to them
   localparam int BOUND_BANK       = 2;
   localparam int BOUND_STALE_LAST = 2900;
+  localparam int BOUND_ENABLE_AT  = 1100;
+
+  // Detectors of the bound burst, on the rows of its fresh, stale and
+  // bank-4 keys
+  int                bound_detect[4] = '{9, 26, 43, 58};
+  int                BOUND_ROWS[4]   = '{4, 12, 13, 14};
 
   // Stale keys of the alias_burst run, which has no late enable to avoid
   localparam int WIDE_STALE_FIRST = 80;
@@ -1661,8 +1667,9 @@ module cfe_tb;
   // The burst stops when no key is left. The detectors select the map rows
   // set in rows and wait at limit 0 from fill position enable_at, which must
   // leave them less than a lap behind at the end of the burst. The fill
-  // gives the positions of fresh_bank distinct keys of their own, for a
-  // bank burst after this one.
+  // gives the positions of fresh_bank distinct keys of their own, for the
+  // bound burst after this one, whose detectors wait from fill position
+  // BOUND_ENABLE_AT.
   task automatic alias_burst(logic [MAP_ROWS-1:0] rows, int enable_at, int fresh_bank = -1);
     int detect_group[4] = '{13, 29, 45, 61};
     int burst_length = 0;
@@ -1676,6 +1683,10 @@ module cfe_tb;
       for (int row = 0; row < MAP_ROWS; row++)
         if (rows[row])
           map_row(detect_group[i], row, '1);
+    if (fresh_bank >= 0)
+      foreach (bound_detect[i])
+        foreach (BOUND_ROWS[row])
+          map_row(bound_detect[i], BOUND_ROWS[row], '1);
     drain_input();
     run(20);
 
@@ -1683,6 +1694,9 @@ module cfe_tb;
       if (i == enable_at)
         foreach (detect_group[j])
           subscribe(detect_group[j], 0, 1);
+      if (i == BOUND_ENABLE_AT && fresh_bank >= 0)
+        foreach (bound_detect[j])
+          subscribe(bound_detect[j], 0, 1);
       if (planned_count % BANKS == 4)
         book(12'h400 + (planned_count / BANKS) % 256);
       else if (planned_count % BANKS == fresh_bank)
@@ -1726,7 +1740,8 @@ module cfe_tb;
   // Every key whose latest entry lies in the bound bank, oldest first, until
   // none is left, then the bank's stale keys, whose clears all miss. The
   // clears that write build the deepest queue, and the misses arrive while
-  // it drains.
+  // it drains. The detectors select the rows of the bank's keys and read
+  // the burst's targets afterwards.
   task automatic bound_burst();
     int writes = 0;
     int misses = 0;
@@ -1754,7 +1769,14 @@ module cfe_tb;
                 $sformatf("%0d clears that write and %0d misses", writes, misses));
     drain_input();
     run(100);
+    foreach (bound_detect[i])
+      limit_sub(bound_detect[i], 8);
     drain_and_check();
+    foreach (bound_detect[i])
+      expect_true(model.subs[bound_detect[i]].superseded == 0 && model.subs[bound_detect[i]].records > 200,
+                  bound_detect[i], "bound burst", $sformatf("%0d records, %0d of them superseded",
+                                                            model.subs[bound_detect[i]].records,
+                                                            model.subs[bound_detect[i]].superseded));
   endtask
 
   // Filler keys repeat every 1,021 updates, so each filler update clears an
