@@ -134,7 +134,7 @@ module cfe_tb;
   // when its misses come round to them
   localparam int BOUND_BANK       = 2;
   localparam int BOUND_STALE_LAST = 2900;
-  localparam int BOUND_ENABLE_AT  = 1100;
+  localparam int BOUND_ENABLE_AT  = 1300;
 
   // Detectors of the bound burst, on the rows of its fresh, stale and
   // bank-4 keys
@@ -1767,6 +1767,17 @@ module cfe_tb;
     $display("FIGURE bound_burst_updates_per_kcycle %0d", stop_measure("bank-2 burst and misses"));
     expect_true(writes > 280 && misses > 100, -1, "bound burst",
                 $sformatf("%0d clears that write and %0d misses", writes, misses));
+
+    // A short burst on each bank of keys written less than 400 positions
+    // back. Its appends hold each stage at two entries for a while, and the
+    // targets stay valid long after the input stops, so a staged clear
+    // left behind keeps its bank from the lanes for the rest of the run.
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int i = 0; i < 24; i++) begin
+        key = bank_key(bank, 16, 400);
+        if (key >= 0)
+          book(key);
+      end
     drain_input();
     run(100);
     foreach (bound_detect[i])
