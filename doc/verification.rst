@@ -43,7 +43,7 @@ Bench checks           Input handshake and rate, reset timing, throughput
                        section 3.
 Watchdog               Fails a run that passes 12,000 cycles (16,000 in
                        ``lane_marker``, 60,000 in ``clear_race``, 80,000 in
-                       ``alias_burst``, 90,000 in ``lap``), with a backstop
+                       ``alias_burst``, 100,000 in ``lap``), with a backstop
                        in simulated time.
 =====================  ======================================================
 
@@ -206,10 +206,12 @@ cycles, and the first book update waits for the first cycle of
 ``in_ready``.
 
 The runs are given in the following table. Cycles are from the sign-off
-bench run of section 8, on the RTL of commit 4b8d371. That RTL has two
-scan lanes a reader (LANES = 2), eight lanes on the log's crossbar, and
-the log's return register of the *Spoonsful-CFE design review*, section
-7.
+bench run of section 8, on the RTL of commit 0569ea5. That RTL has two
+scan lanes a reader (LANES = 2), eight lanes on the log's crossbar, the
+log's return register of the *Spoonsful-CFE design review*, section 7,
+and the clear stage of the *Spoonsful-CFE log partition* specification,
+section 5.2. Every run but ``lap`` takes the same cycles as on the RTL of
+commit 4b8d371, before the clear stage.
 
 =========================  ==================================================  ===================  ======
 Plusargs                   Stimulus and run checks                             Covers               Cycles
@@ -263,9 +265,9 @@ Plusargs                   Stimulus and run checks                             C
                            updates, and each in turn, one in every reader at
                            a time, gets limit 255 and must send the 48
                            records within 50 cycles of its first.
-``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      80,563
-                           must get its entry with no marker. Group B (16      model cases
-                           subscribers) waits at slot 15 while the append at
+``+test=lap``              Group A waits exactly 2,048 behind the head and     R1, R5, C3, C4,      87,126
+                           must get its entry with no marker. Group B (16      model cases,
+                           subscribers) waits at slot 15 while the append at   queue bound
                            position 2,063 lands there, with credit returned
                            from 6 cycles before to 9 cycles after that
                            transfer, and has selected entries in flight
@@ -276,8 +278,14 @@ Plusargs                   Stimulus and run checks                             C
                            one. Then a reset, and 32,838 updates past
                            position 32,767 with the sequences of section 3.1
                            and review cases C3 and C4, then a fill of 2,048
-                           and a bank-4 burst of 312 updates on fresh and
-                           aliased keys (section 7.1).
+                           and the whole bank-4 burst on fresh and aliased
+                           keys (532 updates, section 3.4). Then the bank-2
+                           burst of 292 clears that write, followed by 200
+                           that miss, and 24 updates on each bank of keys
+                           written less than 400 positions back. The input
+                           rate and throughput checks run through the
+                           bursts, and four detectors read the bank-2
+                           burst's targets afterwards.
 ``+test=clear_race``       Slots 0 to 2,047 hold distinct keys, then the       R2, C2, model case   31,098
                            worst burst of the *Spoonsful-CFE log partition*
                            specification, section 5.3: 295 updates at full
@@ -375,13 +383,27 @@ bench ran only at LANES = 2, now covers every reader.
 3.1 Protocol model cases
 ------------------------
 
-Each counterexample of the protocol models in ``tests/cases/`` is a
-directed sequence inside one run, as the following table gives. Positions
-in the ``lap`` run count from the reset in its second part.
+Each counterexample of the protocol models in ``tests/cases/``, and each
+case of the clear stage there, is a directed sequence inside one run, as
+the following table gives. Positions in the ``lap`` run count from the
+reset in its second part.
 
 =========================  ==============  ======================================================================
 Case                       Run             Sequence and checks
 =========================  ==============  ======================================================================
+bound_burst                ``lap``         After the bank-4 burst, every key whose latest entry lies in bank 2,
+                                           oldest first, until none is left (292 updates), then at once the 200
+                                           keys written at bank-2 positions 1,304 to 2,899, whose clears miss.
+                                           The input rate and throughput checks run through both parts. Then
+                                           24 updates on each bank of keys written less than 400 positions
+                                           back, whose targets stay valid after the input stops. Subscribers
+                                           9, 26, 43 and 58 select the rows of the burst's keys (4 and 12 to
+                                           14) and wait at limit 0 from fill position 1,300, then read the
+                                           targets and must send no superseded record.
+clear_miss_keeps_entry     ``lap``         Key 0x00D at position 3, key 0x00E at update 32,771 in slot 3 with the
+                                           lap bits of 3, then key 0x00D at update 32,776, whose clear reads the
+                                           header of key 0x00E and misses. The detectors of
+                                           ``clear_queued_lap_alias`` must get the entry of key 0x00E.
 clear_queue_two_banks      ``clear_race``  The fill and the bank-3 burst. The input keeps its full rate through
                                            the burst, the sweepers read the burst's targets afterwards and send
                                            no superseded entry, so no clear was lost, and the head group's lanes
@@ -394,6 +416,14 @@ clear_queued_lap_alias     ``lap``         Key 8 at position 50 and again at upd
                                            entry and no superseded one.
 clear_same_slot_lap_alias  ``lap``         Key 7 at position 40 and again at update 32,808, in slot 40 with the
                                            same lap bits. The detectors must get the second entry.
+clear_staged_slot_reused   ``lap``         Key 0x00B at position 20 and at updates 32,787 and 32,788, the second
+                                           taken one cycle late, so that slot 20 is assigned as the clear of 20
+                                           enters the stage of the idle bank 4. Key 0x00C at position 33 and at
+                                           updates 32,800 and 32,801, the second two cycles late, behind eleven
+                                           bank-1 clears, one of which meets the append of update 32,793. The
+                                           clear of 33 is then in the stage when slot 33 is assigned. The
+                                           detectors must get the newest entry of both keys, and the bench
+                                           checks the spacing of the two late updates.
 hot_key_over_a_lap         ``lap``         Key 4 at update 3,990, then 2,100 updates of key 1. A subscriber with
                                            its credit held is lapped and gets exactly one marker. One more update
                                            of key 1 then reaches it and a watcher whose credit comes back 150
@@ -410,6 +440,22 @@ reenable_keeps_credit      ``credit``      Subscriber 1 of reader 1 at limit 1 s
                                            the next key 5 update only after the return, with the update's
                                            position.
 =========================  ==============  ======================================================================
+
+The three sequences of the clear stage were placed with a probe module
+bound into the log's clear logic, from a file list outside the
+repository, on the RTL of commit 0569ea5. In the ``lap`` run the clear of 3 reads bank 3,
+row 0, in cycle 73,027 and misses on a valid header. The clear of 20
+enters bank 4's stage in cycle 73,047, the cycle in which slot 20 is
+assigned. The clear of 33 is in bank 1's stage when slot 33 is assigned in
+cycle 73,075, and on a copy without expiry in the stage it is read in
+cycle 73,077, after the append. The bound burst takes the registered count
+of valid clear-queue entries to 17 at the end of its clears that write and
+to 19 in its first misses (cycle 82,217), against 18 in the deep bank-4
+burst of ``clear_race`` and 2 in the bank-4 burst of ``lap``. The
+specification derives 18.3 and 19.5. The bench sees none of this state,
+only the input rate and the detectors' records, so a change of the clear
+pipeline's timing can move a sequence off its case without any check
+failing (section 8).
 
 Four sequences differ from the case files. A marker's position is the
 head when it leaves, so a subscriber that is lapped and resynchronized
@@ -476,20 +522,22 @@ the one-lane change. With one lane a reader they waited 4,500 and 6,150,
 and a window of the backlog alone, at one slot a cycle with no margin,
 failed the first drain as undelivered (section 5).
 
-The derived window sets the last two drains of ``lap``, which have
-backlogs of 2,057 and 4,096 slots, windows of 4,314 and 8,392 cycles
-against 3,000 and none, and wait 50 and 2,200 cycles. The first drain of
+The derived window sets the last three drains of ``lap``. After the lap
+alias sequences the backlog is 2,057 slots, with a window of 4,314 cycles
+against the run's 3,000, and the drain waits 50 cycles. After the bank-4
+burst the backlog is 4,096 slots, the window 8,392 cycles and the wait
+2,700 cycles, and at the end of the run 6,060 slots, 12,320 cycles and
+4,050 cycles. The first drain of
 ``credit`` has a backlog of 993 slots and keeps its own window of 4,000
 cycles, and waits 2,350 (3,300 with one lane a reader). Every other drain
 keeps its own figure.
 
-3.4 Run that fails on the present RTL
--------------------------------------
+3.4 Aliased burst run
+---------------------
 
-The run ``+test=alias_burst`` holds the whole bank-4 burst on aliased
-keys that the ``lap`` run stops at 312 updates (section 7.1), as the case
-``alias_burst`` in ``tests/cases/`` gives. From reset it writes a key of
-its own to every bank-4 position from 84 to 2,892 and filler keys
+The run ``+test=alias_burst`` holds a bank-4 burst on aliased keys, as the
+case ``alias_burst`` in ``tests/cases/`` gives. From reset it writes a key
+of its own to every bank-4 position from 84 to 2,892 and filler keys
 elsewhere, up to position 32,837. Then 2,048 positions take distinct keys
 at bank 4, and the burst updates the key with the oldest bank-4 target
 until none is left, counting the keys of the first positions by their
@@ -499,27 +547,43 @@ position 1,200, then reads the burst's targets. The input rate and
 throughput checks run through the burst, and the four subscribers must
 send no superseded record.
 
-The run fails on the RTL of commit 4b8d371 (LANES = 2). Its first failing
-line, the same on the project's simulator and on the sign-off simulator,
-is the following::
+On the RTL of commit 0569ea5 the run passes in 73,157 cycles, with the
+678 updates of the burst at 500 in 1,000 cycles, on the project's
+simulator and on the sign-off command's bench build of section 8. It is
+not in the bench list of the sign-off configurations, because the
+sign-off command takes at most twelve runs and the list has twelve. The
+``lap`` run carries a burst of the same kind on its own stale keys, whose
+limit of 312 updates was lifted, so it now runs to its end at 532
+updates. The run ``alias_burst`` stays in the bench for its longer burst.
+
+On the RTL of commit 4b8d371, before a clear that misses freed its bank
+in its check cycle, the run failed. Its first failing line, the same on
+the project's simulator and on the sign-off simulator, was the
+following::
 
     BENCH FAIL cycle 70788 sub -1 pos -1 input rate: book update not taken two cycles after the last one
 
-The input first stalls at update 321 of the burst, when the clear queue
-holds more than 20 entries. On the project's simulator, which goes on
-past a failure, the input then stalls once every 17 cycles up to cycle
-71,536, the 676 measured updates of the burst take 1,397 cycles instead
-of 1,352, and the throughput check fails as well. The four subscribers
-send no superseded record, so no clear was lost. The sign-off simulator
-stops at the first failure.
+The input first stalled at update 321 of the burst, when the clear queue
+held more than 20 entries. On the project's simulator, which goes on past
+a failure, the input then stalled once every 17 cycles up to cycle
+71,536, the 676 measured updates of the burst took 1,397 cycles instead
+of 1,352, and the throughput check failed as well. The four subscribers
+sent no superseded record, so no clear was lost. This conflicted with the
+update input rate of the interface specification (section 4.1) and with
+its bank burst section (6.2).
 
-This conflicts with the update input rate of the interface specification
-(section 4.1) and with its bank burst section (6.2). The run is not in
-the bench list of the sign-off configurations, which must pass, and it
-stays in the bench as a listed miss until the RTL is changed. The
-sign-off command takes at most twelve runs, and the list has twelve, so
-once the RTL passes the run, its burst is best taken into ``lap`` by
-lifting the limit of that run's burst, not added as a thirteenth entry.
+The ``lap`` run of this plan was also run on the RTL of commit 4b8d371,
+from a file list outside the repository that takes every file of the RTL
+from that commit, on the project's simulator. It fails with the following
+first line::
+
+    BENCH FAIL cycle 78375 sub -1 pos -1 input rate: book update not taken two cycles after the last one
+
+The first stall is at update 321 of the 532 (cycle 78,376), the burst's
+530 measured updates take 1,087 cycles and fail the throughput check, and
+the bank-2 burst that follows stalls as well and gives 490 updates in
+1,000 cycles. On the RTL of commit 0569ea5 both bursts keep the full rate
+(section 8).
 
 4 Workload figures
 ==================
@@ -599,6 +663,24 @@ clear_race          superseded_output_worst_cycles      cycles       none     no
 
 A blank entry is a figure that the bench did not print at that revision.
 The figures of ``alias_burst`` are given in section 3.4.
+
+The sign-off bench run of section 8, with the bench of this plan on the
+RTL of commit 0569ea5, printed the figures of the 4b8d371 column in both
+tables above, except for the ``lap`` figures of the following table.
+
+==================================  ===========  =======
+Figure                              Unit         0569ea5
+==================================  ===========  =======
+alias_burst_updates                 updates      532
+alias_burst_updates_per_kcycle      updates      500
+bound_burst_writes                  updates      292
+bound_burst_misses                  updates      200
+bound_burst_updates_per_kcycle      updates      501
+cycles                              cycles       87,126
+==================================  ===========  =======
+
+The figure of 501 lies within the one transfer either way that the
+throughput check allows over its window.
 
 5 Checks seen to fail
 =====================
@@ -727,6 +809,38 @@ lane pair               issue arbiter of lane 0 in every reader loading its  lan
                         reader with no record in the window
 ======================  ===================================================  ============
 
+The sequences of the clear stage in ``lap`` were made to fail on copies
+of the RTL of commit 0569ea5 outside the repository, each with one fault
+put into ``cfe_log_clear.sv`` by hand and that file's assertions removed,
+so that only the bench could report it. ``lap`` was run on each copy on
+the project's simulator, with the bench of this plan and with the bench of
+commit 0569ea5, before these sequences. The faults are given in the
+following table. With the earlier bench every copy passed ``lap``, and
+the copies with the miss write, the staged expiry removed and the lower
+queue limit also passed ``clear_race``. The unchanged RTL passes.
+
+======================  ===================================================  ======================================
+Fault                   Change                                               First failing line, bench of this plan
+======================  ===================================================  ======================================
+no staged expiry        a staged clear never expires, neither as it enters   cycle 73,306, lost entry of update
+                        the stage nor in it                                  32,788 (key 0x00B) at subscriber 17
+expiry on staging       a clear that enters the stage in the cycle in which  cycle 73,299, lost entry of update
+                        its slot is assigned does not expire                 32,788 (key 0x00B) at subscriber 17
+expiry in the stage     a staged clear does not expire when its slot is      cycle 73,306, lost entry of update
+                        assigned                                             32,801 (key 0x00C) at subscriber 17
+write on a miss         the check writes valid 0 whether or not the header   cycle 73,274, lost entry of update
+                        matches, and a miss still reads the next clear       32,771 (key 0x00E) at subscriber 17
+queue limit             the input is held off above 18 valid entries         cycle 82,219, input rate, in the
+                        instead of 20                                        misses of the bank-2 burst
+======================  ===================================================  ======================================
+
+In each of the first four the second detector, subscriber 50, fails the
+same way two cycles later, and the lap alias check fails with 6 records
+of 7. The lower queue limit stands for a queue sized by the clears that
+write alone (18.3 entries), which the deep bank-4 burst of
+``clear_race`` never passes. Under the miss write the misses still take
+one cycle, so the input rate holds and only the lost entry shows it.
+
 6 Four-state reset run
 ======================
 
@@ -753,10 +867,11 @@ RTL's assertions, so a mutant is caught only by a check of the bench.
 The draw follows each expression's own text, so a change of LANES keeps
 most mutants of an earlier draw, under new numbers.
 
-The current draws, made with the two-lane bench on the RTL of commit
-4b8d371, are given in section 7.4. Section 7.1 gives the draws on the
-one-lane RTL, and sections 7.2 and 7.3 older draws at LANES = 2 before
-the one-lane change, whose lane numbers also count eight lanes.
+The current draws, on the RTL of commit 0569ea5 with the clear stage, are
+given in section 7.5. Section 7.4 gives the draws on the two-lane RTL of
+commit 4b8d371, section 7.1 those on the one-lane RTL, and sections 7.2
+and 7.3 older draws at LANES = 2 before the one-lane change, whose lane
+numbers also count eight lanes.
 
 7.1 Draws on the one-lane RTL
 -----------------------------
@@ -806,20 +921,25 @@ checks, it writes 2,048 positions with distinct keys at bank 4, then 312
 updates of the key with the oldest bank-4 target, counting fresh and
 aliased keys alike. This takes entry 20 at update 304 of that burst.
 Four detectors select bank 4's row at limit 0 from fill position 600 and
-must send no superseded record. The burst is kept short to avoid
-stopping the input. Without a limit, the burst ran to 532 updates and
-the queue passed its limit of 20 entries. The input then stopped, and
-the bench failed on the input rate at update 321 of the burst, in cycle
-78,276 on the project's simulator. This conflicts with the update input
-rate of the interface specification (section 4.1) and with its bank
-burst section (6.2). It was found by a probe, and the run
-``alias_burst`` of section 3.4 now holds the whole burst and fails. The
-``lap`` burst stays at 312 updates, 9 short of the first stall, because
-a longer one would make that run fail on the present RTL and would add
-nothing that ``alias_burst`` does not check. Its length rests on one
-trace. The sign-off
-simulator gives the same cycle count for the run (80,863), but the
-mutant was not run on it.
+must send no superseded record. On the one-lane RTL the burst was kept
+short to avoid stopping the input. Without a limit, the burst ran to 532
+updates and the queue passed its limit of 20 entries. The input then
+stopped, and the bench failed on the input rate at update 321 of the
+burst, in cycle 78,276 on the project's simulator. It was found by a
+probe and led to the run ``alias_burst`` of section 3.4. The sign-off
+simulator gave the same cycle count for the run (80,863), but the mutant
+was not run on it.
+
+Since commit 8b163a2 a clear that misses takes one cycle of its bank, and
+the ``lap`` burst runs to its end at 532 updates. That burst no longer
+builds a queue. On the RTL of commit 0569ea5 the probe of section 3.1
+finds at most 2 valid entries in it, and at most 19 in the bursts of
+``lap`` and ``clear_race``. A clear takes the lowest free entry, so
+entries 19 to 23 are never used in these runs, and the state that caught
+mutant 27 is no longer reached. A mutant confined to those entries cannot
+be caught by these runs. The derived bound of 19.5 says the same of any
+stimulus that keeps the input at its full rate, but that is reasoning,
+not a proof.
 
 Mutant 31 was also run on every bank at once, and mutant 3 on lane 0 of
 every group.
@@ -1222,58 +1342,175 @@ with a successor. The insert that adds the successor writes its own free
 index there in the same cycle, and once the entry has a successor it is
 no longer last, so no later link without an insert reaches it.
 
+7.5 Draws on the clear stage
+----------------------------
+
+The mutant items of the log and the top were run on the RTL of commit
+0569ea5 as ``signoff run signoff/NAME.toml --only
+bench,coverage,mutants`` on 24 December 2026, each run in its own output
+folder under ``/var/cache/wt-tb-build``. The first runs used the bench of
+commit 0186297, with the whole bank-4 burst, the bank-2 burst and the
+sequences of the clear stage in ``lap``. Each survivor was then applied by
+hand to a copy of the RTL and run, and the bench gained the bank-2
+detectors (commit 631131c) and the closing burst on every bank (commit
+ee105c1). The last runs used the bench of commit ee105c1. The results
+are given in the following table. Counts are of the counted mutants, and
+the survivors after a semicolon are those of the control draw.
+
+==========  =======  ======================  ===============  ===============  ====================
+Level       Bench    Output folder           All modules      Control          Survivors
+==========  =======  ======================  ===============  ===============  ====================
+cfe_log     0186297  so_log2                 25 of 30, 83.3%  20 of 20, 100%   0, 5, 16, 18, 32
+cfe_log     631131c  so_log3                 26 of 30, 86.7%  20 of 20, 100%   5, 16, 18, 32
+cfe_log     ee105c1  so_log4                 26 of 30, 86.7%  20 of 20, 100%   5, 16, 18, 32
+cfe_top     0186297  so_top2                 28 of 30, 93.3%  17 of 20, 85%    25, 26; 104, 108, 110
+cfe_top     ee105c1  so_top4                 29 of 30, 96.7%  17 of 20, 85%    26; 104, 108, 110
+==========  =======  ======================  ===============  ===============  ====================
+
+The log's draw over all modules at commit 0186297 was below its bar of
+85%, and the sign-off item failed. In the log's draws mutants 1, 14 and
+28 of the draw over all modules and 90 and 110 of the control draw were
+proved equivalent, and 6, 8, 94, 96 and 98 were set aside. In the top's,
+mutants 0 and 28 and 91, 93 and 100 were proved equivalent, and 7, 17 and
+24 were set aside. The top's first run (``so_top2``) passed its bars with
+mutant 25 surviving. Every level passes its bars at commit ee105c1.
+
+The survivors are given in the following table.
+
+======  ========  ==========================================  ======================================================
+Level   Mutant    Change                                      Result
+======  ========  ==========================================  ======================================================
+log     0         entry 7 of the clear queue is not selected  Caught by ``lap`` at commit 631131c, conflation bound
+                  when it heads bank 2's chain, so its clear  of subscriber 26 at cycle 83,575.
+                  is lost and the chain moves on without it
+log     5         the reset value of group S3's lane select   Survives. Reason (c) of section 7.4.
+                  flags is 1
+log     16        the reset write of one clear-queue entry's  Survives. Reason (d) of section 7.4.
+                  key sets its bit 1
+log     18        one bank's stage valid bits lose their      Survives. Reason (h) below.
+                  reset and keep their values through reset
+log     32        group S3's arbiter copy picks every front,  Survives. Reason (e) of section 7.4.
+                  whatever the fronts ranked before it name
+top     25        bank 3's older-stage pointer loads 1 at     Caught by ``lap`` at commit ee105c1, undelivered
+                  every read or drop instead of toggling      entry of subscriber 9 at cycle 95,426, in the
+                                                              sign-off run and on a copy of the RTL with the
+                                                              change put in by hand.
+top     26        the reset write of one clear-queue entry's  Survives. Reason (d) of section 7.4.
+                  key goes to another entry
+top     104, 110  the entries of lane queues 1 and 7 keep     Survives. Reason (f) of section 7.4.
+                  their values through reset
+top     108       the link of one clear-queue entry as the    Survives. Reason (i) below.
+                  last of bank 1's chain is never written
+======  ========  ==========================================  ======================================================
+
+Under mutant 0, entry 7 is used only while seven other entries are
+valid, which the bank-2 burst of ``lap`` reaches, but before commit
+631131c no subscriber read that burst's targets. The four detectors of
+the bound burst wait in front of them. The mutant, applied by hand to a
+copy of the RTL, sends them superseded records, the first of position
+34,282, and with the bench of commit 0186297 the same copy passes
+``lap``.
+
+Under mutant 25, an entry that is staged in slot 0 while slot 1 waits is
+never read again, because the pointer stays at slot 1. It holds the
+bank's busy register until its slot is assigned again, so the lanes
+cannot read bank 3 until then, and its target is overwritten at that
+point, so no superseded record can leave. The bursts of the bench take
+the oldest targets first, whose slots are assigned again within a few
+updates. A probe of bank 3's busy register in ``clear_race`` found the
+same spans with and without the mutant. The closing burst of ``lap``
+targets entries written less than 400 positions back and then stops the
+input, so a stuck clear keeps bank 3 from the lanes to the end of the
+run, and the drain fails. The same change applied to bank 2 passes
+``lap``, and why no clear is stuck in bank 2's stage at the end was not
+examined. That a clear is stuck in bank 3 at the end rests on this one
+run.
+
+The reasons of the following paragraphs are reasoning, not proof, and
+the command's proof did not settle the mutants.
+
+(h) The stage's row, lap and key registers keep their reset, so a valid
+bit that survives reset stages a clear of row 0 with lap 0 and key 0.
+It is read and checked in the cycles after reset, while the table is
+cleared and before any append. A write that it makes reaches the header
+of slot b, which the append of position b rewrites before any lane can
+read that slot.
+
+(i) The mutated term is that of entry 6 alone, since the netlist compares
+the chain's last index with 6. The link is written when a bank-1 clear
+arrives while entry 6 is the last entry of bank 1's chain, not yet
+staged, which needs seven valid entries and a bank-1 queue deeper than
+its two-entry stage. A probe of the twelve runs counted 68 links in bank
+1 in ``clear_race`` and 4 in ``lap``, none of them behind entry 6. The
+mutant is therefore not reached. A copy of the bench outside the
+repository ended ``clear_race`` with a burst of every key whose latest
+entry lay in bank 1 (291 updates), read by four detectors of their own.
+It linked behind entry 6 in 17 cycles and passed, and the mutant, applied
+by hand to a copy of the RTL, passed it as well. A link left unwritten
+keeps the pointer of entry 6's last link, which names the right successor
+whenever the free entries come round in the same order. That was not
+probed. The sequence was not kept, and the mutant stays open (section 8).
+
 8 Results
 =========
 
-The results on the RTL of commit 4b8d371 (LANES = 2) are given in the
-following table, from ``signoff run signoff/cfe_reader.toml --only
-design,bench`` on the bench of commit 928fce4, with its output in its own
-folder (``so_reader_bench_c3``). Times are the simulator's own CPU
-seconds of each run of the sign-off bench stage's build (one thread, with
-the RTL's assertions enabled). The twelve runs take 13.2 s against the
-limit of 40 s, and the bench stage took 97 s with its build, while mutant
-runs shared the machine. The same command on commit 5052788, before the
-lane pair sequence, gave 12.2 s, and on the one-lane RTL the twelve runs
-took 8.8 s. The two-lane RTL has twice the lanes and result buffers to
-simulate, and ``lap`` alone went from 3.1 s to 5.4 s.
+The results on the RTL of commit 0569ea5 (LANES = 2, with the clear stage)
+are given in the following table, from the bench item of ``signoff run
+signoff/cfe_log.toml --only bench,coverage,mutants`` on the bench of
+commit ee105c1, run on 24 December 2026 with its output in its own folder
+(``so_log4``). Times are the simulator's own CPU seconds of each run of
+the sign-off bench stage's build (one thread, with the RTL's assertions
+enabled). The twelve runs take 13.3 s against the limit of 40 s, and the
+bench stage took 113 s with its build, while another sign-off run shared
+the machine. The bench item of the top's run (``so_top4``) passed as
+well. On the RTL of commit 4b8d371, with the bench before the clear-stage
+sequences, the twelve runs took 13.2 s, ``lap`` 5.4 s of it.
 
 =========================  ======  =======  ================================
 Run                        Result  Seconds  Note
 =========================  ======  =======  ================================
-workload                   pass    0.58
-bypass                     pass    0.27     worst probe 14 cycles
-at_head                    pass    0.22     2,971 cycles, pick order in
+workload                   pass    0.52
+bypass                     pass    0.19     worst probe 14 cycles
+at_head                    pass    0.16     2,971 cycles, pick order in
                                             all four readers
-lane_marker                pass    1.11     one record a cycle from every
+lane_marker                pass    0.81     one record a cycle from every
                                             reader with both lanes busy,
                                             16 of 32 to each of a lane
                                             pair, 116 cycles of lane
                                             against marker
-lap                        pass    5.38     80,563 cycles, past position
-                                            32,767 and a full turn later
-clear_race                 pass    2.46     31,098 cycles, no superseded
+lap                        pass    6.26     87,126 cycles, the whole bank-4
+                                            burst (532) and the bank-2
+                                            burst (292 and 200 misses) at
+                                            the full rate
+clear_race                 pass    2.45     31,098 cycles, no superseded
                                             record output
-config                     pass    0.54
-credit                     pass    1.51     8,973 cycles, 31 restarts of
+config                     pass    0.41
+credit                     pass    1.35     8,973 cycles, 31 restarts of
                                             subscriber 43 on spent credit
-reset                      pass    0.40
-random seed 1              pass    0.23
-random seed 2              pass    0.37
-random seed 3              pass    0.15
+reset                      pass    0.51
+random seed 1              pass    0.17
+random seed 2              pass    0.32
+random seed 3              pass    0.18
 =========================  ======  =======  ================================
 
-Every run also passes on the project's simulator with its seed set to 1.
-The run ``alias_burst`` is not in the sign-off list and fails on both
-simulators (section 3.4).
+Every run also passes on the project's simulator with its seed set to 1,
+and so does ``alias_burst``, which is not in the sign-off list (section
+3.4). No run of this plan fails on the design. The following items are
+open.
 
-One run of this plan fails on the design and is listed as a miss: the
-``alias_burst`` run of section 3.4, which stops the input at update 321
-of its burst. The following items are open.
-
-- Mutants 20 and 100 of the reader's draws, 5, 14, 25 and 29 of the
-  log's and 24, 31, 103 and 109 of the top's survive on the two-lane
-  bench (section 7.4). The reasons given there say that no stimulus at
-  the ports can catch them, but they are not proved.
+- Mutants 5, 16, 18 and 32 of the log's draw and 26, 104 and 110 of the
+  top's survive on the RTL of commit 0569ea5 (section 7.5), and 20 and
+  100 of the reader's draws on that of commit 4b8d371 (section 7.4). The
+  reasons given say that no stimulus at the ports can catch them, but
+  they are not proved. The reader's mutant item was not run again,
+  because commit 8b163a2 did not change the reader.
+- Mutant 108 of the top's control draw, the link of entry 6 behind bank
+  1's chain, survives. It is visible at the ports in principle, but no
+  run reaches it, and the deep bank-1 burst that was tried did not catch
+  it (section 7.5).
+- Mutant 25 of the top's draw is caught only because a clear is stuck in
+  bank 3's stage when the closing burst of ``lap`` ends, which rests on
+  that one run. The same change on bank 2 passes the bench.
 - The four-state run was not repeated for this plan. At revision 68f01a6
   it kept every control output known from E+4 but exited with 1, because
   concurrent assertions failed at edges 1 to 3 before the synchronized
@@ -1299,11 +1536,17 @@ of its burst. The following items are open.
   during the power-on reset of every run. The mutant check's netlists carry
   none of them, so a mutant that only an assertion detects counts as a
   survivor (mutant 25 of section 7.2).
-- A burst of book updates whose keys were last written 32,768 positions
-  back stops the input (sections 3.4 and 7.1), against the full input
-  rate of the interface specification. The design was not changed, so
-  the ``alias_burst`` run fails and is left out of the sign-off bench
-  list.
+- The sequences of the clear stage in ``lap`` reach their cases only
+  with the clear pipeline's present timing, which a probe outside the
+  repository showed (section 3.1). The bench checks the spacing of the
+  late updates but not that a clear is staged or that a header read
+  misses, so a change of that timing can leave a sequence passing without
+  reaching its case.
+- The bank-2 burst of ``lap`` takes the clear queue to 19 valid entries,
+  against the derived 19.5 and the limit of 20, and the bench sees the
+  depth only through the input rate. A copy of the RTL that holds the
+  input off above 18 entries fails ``lap``, but one that does so above 19
+  passes it.
 - The uncontended latency and lone rate checks hold design figures (14
   cycles, one record a cycle) that the interface specification does not
   require. A change of the design's pipeline must update them.
