@@ -67,11 +67,14 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.05}
 set route_repair   {setup hold}
 
 # Detailed route
-# The log's M6 carries the returns across every macro column and is the
-# most crowded layer. Its detailed route stands at about 75,000 violations
-# (36,700 of them M6 shorts) after six passes and falls some 7% a pass, so
-# it is stopped after 40 minutes, with what is left listed as open.
-set route_time_limit 2400
+# With two lanes the route does not converge in this outline: the quarter
+# arrangement fell to about 15,000 to 21,000 violations in 11 to 12
+# minutes and then by a few percent an iteration (runs 90 and 92), so the
+# route stops after 20 minutes, with what is left listed as open.
+set route_time_limit 1200
+# Each route of the routed ECO's rounds only moves those violations about,
+# so it stops after 5 minutes
+set eco_route_time_limit 300
 set lane_fences 0
 
 # Far groups' return registers and the request queues in the centre's

@@ -6,11 +6,10 @@
 set hardened_blocks {cfe_log cfe_reader}
 
 # Floorplan
-# Derived in the floorplan document from the partitions' outlines.
-# The channels beside the log are 12 um, the most the floorplan allows.
-# With 6 um, the returns of each lane, whose pins on the log's and the
-# reader's facing edges are not in the same order, could not turn in the
-# channel, and the top's global route stood at 637% of capacity there.
+# Derived in the floorplan document from the partitions' outlines. The
+# channels beside the log are what the readers' outline leaves, 4.8 um:
+# each lane bit's pins face each other on one track, so no lane wire
+# turns there.
 set die_width      1052.0
 set die_height     210.4
 set core_margin    1.08

@@ -21,7 +21,10 @@ read_constraints
 # Fillers make way for resized and new cells, and come back after the
 # route. The router's repair takes rounds of sizing, buffering and clock
 # moves on the routed wires, keeps each round that gains, and routes the
-# nets that it touched again.
+# nets that it touched again. Every route of this stage stops at the
+# level's time limit, or at its ECO's own where it sets one, so a level
+# whose routes do not converge ends in bounded time.
+if {[info exists eco_route_time_limit]} { set route_time_limit $eco_route_time_limit }
 remove_fillers
 source tools/hooks/route.tcl
 
@@ -33,7 +36,7 @@ if {[info exists eco_port_buffers] && $eco_port_buffers} {
   set restored [restore_port_buffers $port_buffer_cell]
   detailed_placement
   global_route -end_incremental
-  if {$restored} { detailed_route }
+  if {$restored} { detailed_route -droute_time_limit $route_time_limit }
 }
 # Hold buffers on inputs short of setup
 # A level with eco_trim_hold set takes out the hold buffer nearest to each
@@ -87,7 +90,7 @@ proc trim_hold_buffers {target floor} {
     remove_buffers {*}$names
     detailed_placement
     global_route -end_incremental
-    detailed_route
+    detailed_route -droute_time_limit $route_time_limit
   }
   puts "hold trim: [llength $names] buffers taken out"
 }
@@ -250,7 +253,7 @@ if {$swap_hold || $case_ports} {
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route
+  detailed_route -droute_time_limit $route_time_limit
   read_constraints
 }
 
