@@ -295,7 +295,9 @@ until it is empty, because clears go before lanes.
 
 The testbench's bank-burst run (``+test=clear_race``) sends a burst of 256
 bank-3 updates and measures the input rate during it. The lap run
-(``+test=lap``) ends with a bank-4 burst of fresh and aliased keys.
+(``+test=lap``) sends the whole bank-4 burst of 532 aliased keys, then a
+bank-2 burst of 292 matching clears and 200 misses, which sets the bound
+above, and checks the input rate through both.
 
 6 Lane path
 ===========
