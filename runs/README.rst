@@ -110,6 +110,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 90   cfe_log     4b8d371  detailed route  -995.7   -329,386  -108  3,039 edges   15,257  64,536
 91   cfe_log     4b8d371  global route    -1120.6  -1.42M    -281  24,987 edges  none    64,748
 92   cfe_log     4b8d371  global route    -936.2   -579,762  1.1   2,611 edges   none    64,619
+93   cfe_reader  4b8d371  routed, GDS     -0.3     -0.3      3.5   none          0       13,308
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -307,3 +308,18 @@ cfe_reader  18,972  6,120 (3,311 cells)    2,809        205.2 x 95.04
 cfe_top     2,146   317                    none         1,052 x 210.4
 ==========  ======  =====================  ===========  =================
 
+
+With two lanes a reader again, the RTL is frozen at commit 8b163a2
+(``Log: a clear that misses frees its bank in its check cycle``), the
+last commit that changed ``rtl/``. It sets LANES to 2 (commit 4b8d371)
+and changes the log's clear schedule for the lap-aliased keys that the
+testbench's ``alias_burst`` run showed stopping the input, and leaves
+the reader's files as they were at 4b8d371. Runs 93 on are on this RTL. The following table gives each level's synthesis of it.
+
+==========  ======  =====================  ===========  =================
+Level       Cells   Area (um2)             Macro area   Die (um)
+==========  ======  =====================  ===========  =================
+cfe_log     55,337  60,442 (7,072 cells)   53,370       615.44 x 190.08
+cfe_reader  28,978  10,984 (5,366 cells)   5,618        212.382 x 95.04
+cfe_top     2,144   317                    none         1,052 x 210.4
+==========  ======  =====================  ===========  =================

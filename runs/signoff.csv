@@ -36,6 +36,8 @@ cfe_log,synth_cells,31500
 cfe_log,timed_endpoints,42240
 cfe_log,wire_length_um,1.78256e+06
 cfe_reader,bench_alias_burst_updates,312
+cfe_reader,bench_alias_burst_updates_per_kcycle,500
+cfe_reader,bench_at_head_spaced_worst_cycles,29
 cfe_reader,bench_bank_burst_updates_per_kcycle,500
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
@@ -47,30 +49,37 @@ cfe_reader,bench_end_to_end_worst_cycles,14
 cfe_reader,bench_fill_updates_per_kcycle,500
 cfe_reader,bench_lane_marker_conflict_cycles,116
 cfe_reader,bench_lane_marker_records_per_kcycle,482
-cfe_reader,bench_lane_slots_per_kcycle,314
-cfe_reader,bench_lane_slots_per_kcycle_min,252
+cfe_reader,bench_lane_pair_records_min,16
+cfe_reader,bench_lane_pair_windows,8
+cfe_reader,bench_lane_slots_per_kcycle,271
+cfe_reader,bench_lane_slots_per_kcycle_min,156
 cfe_reader,bench_lap_slot_15_after_reuse,3
 cfe_reader,bench_lap_slot_15_markers,13
 cfe_reader,bench_lap_slot_15_records,3
 cfe_reader,bench_lone_backlog_worst_cycles,48
-cfe_reader,bench_reader_records_per_kcycle,63
-cfe_reader,bench_reader_records_per_kcycle_min,58
-cfe_reader,bench_records,2478
+cfe_reader,bench_reader_records_per_kcycle,96
+cfe_reader,bench_reader_records_per_kcycle_min,83
+cfe_reader,bench_records,4041
 cfe_reader,bench_resync_markers,64
-cfe_reader,bench_superseded_output_worst_cycles,11
+cfe_reader,bench_superseded_output_worst_cycles,13
+cfe_reader,bench_two_lane_lane_records_min,32
+cfe_reader,bench_two_lane_records_per_kcycle,1000
+cfe_reader,bench_two_lane_records_per_kcycle_min,1000
+cfe_reader,bench_two_lane_subscriber_records_min,16
+cfe_reader,bench_two_lane_windows_min,29
 cfe_reader,bench_updates_per_kcycle,500
-cfe_reader,cell_area_um2,4655.1
-cfe_reader,core_area_um2,18858.4
-cfe_reader,die_area_um2,19502.2
+cfe_reader,cell_area_um2,7611.21
+cfe_reader,core_area_um2,19525.4
+cfe_reader,die_area_um2,20184.8
 cfe_reader,excepted_endpoints,0
 cfe_reader,exceptions,2
-cfe_reader,hold_slack_ns,0.002573
+cfe_reader,hold_slack_ns,0.00394
 cfe_reader,period_ns,0.694
-cfe_reader,power_mw,24.3441
-cfe_reader,setup_slack_ns,0.007005
-cfe_reader,synth_cells,18970
-cfe_reader,timed_endpoints,30804
-cfe_reader,wire_length_um,190109
+cfe_reader,power_mw,43.5615
+cfe_reader,setup_slack_ns,0.003466
+cfe_reader,synth_cells,28974
+cfe_reader,timed_endpoints,53180
+cfe_reader,wire_length_um,345334
 cfe_top,bench_alias_burst_updates,312
 cfe_top,bench_bank_burst_updates_per_kcycle,500
 cfe_top,bench_burst_updates,295
