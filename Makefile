@@ -41,7 +41,7 @@ STAGE_detail_place = 6_repair.odb flow/scripts/detail_place.tcl
 STAGE_cts          = 7_place.odb flow/scripts/cts.tcl flow/scripts/trunk.tcl
 STAGE_global_route = 8_cts.odb flow/scripts/global_route.tcl
 STAGE_detail_route = 9_global_route.odb flow/scripts/detail_route.tcl tools/hooks/route.tcl
-STAGE_eco          = 10_detail_route.odb flow/scripts/eco.tcl tools/hooks/route.tcl
+STAGE_eco          = 10_detail_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl tools/hooks/route.tcl
 STAGE_final        = 11_eco.odb flow/scripts/final.tcl
 
 # Files of a stage: those of the level's folder get its path

@@ -72,9 +72,6 @@ set route_repair   {setup hold}
 # minutes and then by a few percent an iteration (runs 90 and 92), so the
 # route stops after 20 minutes, with what is left listed as open.
 set route_time_limit 1200
-# Each route of the routed ECO's rounds only moves those violations about,
-# so it stops after 5 minutes
-set eco_route_time_limit 300
 set lane_fences 0
 
 # Far groups' return registers and the request queues in the centre's
@@ -83,6 +80,10 @@ set return_fences 1
 set return_fence_width 36.0
 
 # Routed ECO
+# No repair while the route leaves violations: the rounds' routes, five
+# minutes each, left 43,038 violations where the detailed route had left
+# 10,904, and setup at -835 ps (run 94)
+set eco_repair     0
 # Exact extraction in the rounds, and threshold swaps on the worst paths
 # after them, which left the log 10 to 37 ps short on returns, request
 # holds and the head from run to run (runs 67 and 69).
