@@ -111,6 +111,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 91   cfe_log     4b8d371  global route    -1120.6  -1.42M    -281  24,987 edges  none    64,748
 92   cfe_log     4b8d371  global route    -936.2   -579,762  1.1   2,611 edges   none    64,619
 93   cfe_reader  4b8d371  routed, GDS     -0.3     -0.3      3.5   none          0       13,308
+94   cfe_log     8b163a2  routed, GDS     -944.4   -537,524  -13   3,864 edges   10,904  67,453
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the

@@ -141,3 +141,43 @@ Iteration  Violations
 9          15,929
 10         15,257
 =========  ==========
+
+5. Carried database (run 94)
+============================
+
+None of the three arrangements routes, so the quarter arrangement at a
+density of 0.40, the best at global route, is carried through the flow
+and sign-off on the frozen two-lane RTL (commit 8b163a2), with its misses
+listed in ``signoff/pending``. The following table gives its stages.
+
+=====================================  ===================================
+Stage                                  Figure
+=====================================  ===================================
+Setup at placement                     -267.4 ps, TNS -15,723 ps: the
+                                       header's address inputs, from its
+                                       read data through the clear's
+                                       compare and address select
+Global route                           3,864 gcell edges short, 56,085
+                                       tracks of overflow
+Setup after repair at global route     -1,088.5 ps
+Detailed route, 20 minutes             114,791 violations after the first
+                                       iteration, 10,594 at the 8th, then
+                                       9,524 to 11,496; 10,904 at the stop
+Routed ECO with repairs, routes of     43,038 violations, setup -835.0 ps,
+5 minutes                              hold -24.2 ps
+Routed ECO without repairs (kept)      10,904 violations, 181 wiring
+                                       faults, no unrouted net, setup
+                                       -944.4 ps, TNS -537,524 ps, hold
+                                       -13.1 ps
+=====================================  ===================================
+
+The worst setup ends are single gates driving wires that the router left
+with violations: a lane register of S1 reaches its return register
+through one INVx4 of 1,066.9 ps, and the slew checks read up to 2,203.8
+ps on such nets against 320 ps. The figures therefore measure the
+unfinished route, not the placement. On that path the lane register's
+clock arrives 98.4 ps after the return register's (601.4 ps against
+503.0 ps of insertion delay). With the ECO's repairs each round removes the wires
+of the nets that it changes, and within five minutes a route restored
+only part of them, so the log's ECO takes no repair while its route
+leaves violations.

@@ -72,7 +72,7 @@ proc trim_hold_buffers {target floor} {
     remove_buffers {*}$names
     detailed_placement
     global_route -end_incremental
-    detailed_route -droute_time_limit $route_time_limit
+    detailed_route -droute_time_limit $::route_time_limit
   }
   puts "hold trim: [llength $names] buffers taken out"
 }
