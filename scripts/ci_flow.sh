@@ -163,8 +163,9 @@ for level in $levels; do
     pending "${level}_route" || fail "$level: stops at $reached, not in signoff/pending"
   fi
 
-  # Floorplan and scan targets. A utilization outside its range passes
-  # only while signoff/pending lists it; any other fault fails.
+  # Floorplan and scan targets. A utilization outside its range, or a
+  # chain over its length, passes only while signoff/pending lists it;
+  # any other fault fails.
   found=$(scripts/check_floorplan.py "$level" "$dir/place.def" "$dir/scan_chains.txt" "flow/$level.cfg.tcl" \
     "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lefs"/fakeram*.lef \
     $(ls $build/cfe_log/cfe_log.lef $build/cfe_reader/cfe_reader.lef 2>/dev/null))
@@ -174,6 +175,9 @@ for level in $levels; do
     faults=$(grep -E "^$level: " <<< "$found" | grep -vE "^$level: [0-9]+ faults," || true)
     if pending "${level}_utilization"; then
       faults=$(grep -vE "^$level: utilization [0-9.]+% outside" <<< "$faults" || true)
+    fi
+    if pending "${level}_scan_chains"; then
+      faults=$(grep -vE "^$level: scan chain [0-9]+ holds [0-9]+ flops, over" <<< "$faults" || true)
     fi
     if [ $status -ne 1 ] || [ -n "$faults" ]; then
       fail "$level: floorplan or scan target missed"
