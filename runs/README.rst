@@ -112,6 +112,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 92   cfe_log     4b8d371  global route    -936.2   -579,762  1.1   2,611 edges   none    64,619
 93   cfe_reader  4b8d371  routed, GDS     -0.3     -0.3      3.5   none          0       13,308
 94   cfe_log     8b163a2  routed, GDS     -944.4   -537,524  -13   3,864 edges   10,904  67,453
+95   cfe_top     8b163a2  routed, GDS     -620.8   -52,620   1.6   42 edges      6       none
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -221,6 +222,10 @@ reader (RTL 4b8d371): runs 87 to 92 are the log's floorplan candidates
 (``log_floorplan.rst``), run at 8 threads but run 87 (4) and runs 91
 and 92 (6), each in a build folder of its own with ``LOG_LAYOUT`` naming
 the arrangement; run 90's detailed route was stopped after 12 minutes.
+Run 93 is the reader at its two-lane outline, run 94 the log carried
+through the flow and sign-off (``log_floorplan.rst``, section 5), and
+run 95 the top on their views, whose timing into and out of the log
+carries the log's misses.
 
 2. Records
 ==========
