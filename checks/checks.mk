@@ -40,9 +40,9 @@ snapshot = checks/snapshot.sh "$(1)" $(2) $(3)
 # Scan shift through every chain, and the scan enable structure
 # ----------------------------------------------------------------------------
 
-CHAINS_cfe_log      := 12
+CHAINS_cfe_log      := 13
 CHAINS_cfe_reader   := 20
-CHAINS_cfe_top      := 94
+CHAINS_cfe_top      := 95
 SHIFT_LEVELS_cfe_log    := cfe_log
 SHIFT_LEVELS_cfe_reader := cfe_reader
 SHIFT_LEVELS_cfe_top    := cfe_log cfe_reader cfe_top

@@ -399,8 +399,8 @@ The macro power taken for IR drop is 2.5, 1.8 and 1.2 mW per 256x128,
 ========================
 
 Every flip-flop is scanned. Chains are stitched by placement and hold at
-most 1,000 flip-flops each: 12 chains in the log, 20 in each reader and 2
-in the top, 94 in all, with every chain's ends on the top's west edge.
+most 1,000 flip-flops each: 13 chains in the log, 20 in each reader and 2
+in the top, 95 in all, with every chain's ends on the top's west edge.
 Clock gates with their test enable on ``scan_en`` gate every register group
 of 32 bits or more that has a load enable. Macro chip and write enables are
 held off while ``scan_en`` is high.

@@ -54,7 +54,7 @@ set routing_layers M2-M6
 set repair_area_weight 20
 
 # Scan
-set scan_chains    12
+set scan_chains    13
 set chain_limit    1000
 
 # Global route

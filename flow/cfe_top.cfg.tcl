@@ -86,7 +86,7 @@ set route_design_repair 0
 # Scan, partitions' chains pass through top ports
 set scan_chains    2
 set chain_limit    1000
-set scan_first_own 92
+set scan_first_own 93
 
 # Hold repair
 # The top's own cells are few, and hold at its chip inputs takes about

@@ -52,7 +52,7 @@ package cfe_pkg;
   localparam int CREDIT_W  = 8;
 
   // Scan chains by level
-  localparam int LOG_CHAINS    = 12;
+  localparam int LOG_CHAINS    = 13;
   localparam int READER_CHAINS = 20;
   localparam int TOP_CHAINS    = 2;
   localparam int SCAN_CHAINS   = LOG_CHAINS + READERS * READER_CHAINS + TOP_CHAINS;

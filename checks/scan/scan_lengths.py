@@ -15,7 +15,7 @@ netlist, all of them and no others.
 import re
 import sys
 
-LOG_CHAINS = 12
+LOG_CHAINS = 13
 READER_CHAINS = 20
 READERS = 4
 TOP_CHAINS = 2

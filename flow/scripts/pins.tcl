@@ -191,8 +191,9 @@ proc place_pins_cfe_top {} {
   set names(south)  {}
   foreach name [concat [bits scan_in*] [bits scan_out*]] {
     regexp {\[(\d+)\]$} $name -> chain
-    # Ports 12 to 91 pass the readers' chains, 20 a reader in order
-    set reader [expr {$chain >= 12 && $chain < 92 ? ($chain - 12) / 20 : -1}]
+    # Ports 13 to 92 pass the readers' chains, 20 a reader in order,
+    # after the log's 13
+    set reader [expr {$chain >= 13 && $chain < 93 ? ($chain - 13) / 20 : -1}]
     switch -- $reader {
       0 - 3   { lappend names(middle) $name }
       1       { lappend names(south) $name }
