@@ -12,7 +12,7 @@ PYTHON     := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 -include checks/checks.mk
 
-.PHONY: all flow views ci ci-flow sim model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
+.PHONY: all flow views ci ci-full ci-flow sim model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -153,10 +153,13 @@ LAST_NETLIST = $(BUILD)/$(1)/$(if $(wildcard $(BUILD)/$(1)/final.v),final.v,plac
 $(foreach level,$(LEVELS),$(eval equiv-$(level): ; $$(call prove,$(level),$(call LAST_NETLIST,$(level)))))
 
 ci-flow:
-	scripts/ci_flow.sh
+	CI_DEPTH=full scripts/ci_flow.sh
 
 ci:
-	scripts/ci.sh
+	CI_DEPTH=place scripts/ci.sh
+
+ci-full:
+	CI_DEPTH=full scripts/ci.sh
 
 # ----------------------------------------------------------------------------
 # Simulation, models and sign-off

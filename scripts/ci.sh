@@ -2,6 +2,9 @@
 # ============================================================================
 # ci.sh : RTL sign-off items, flow of every level and own checks
 # ============================================================================
+# CI_DEPTH=place (make ci) stops the flow at placement and leaves out the
+# own checks that read clock trees and routed wires; CI_DEPTH=full
+# (make ci-full) runs the flow to GDS and every check that the flow feeds.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,6 +12,7 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p $logs
 failed=0
+export CI_DEPTH=${CI_DEPTH:-place}
 
 stamp() {
   echo "ci: $(date -u +%H:%M:%S) $*"
@@ -34,7 +38,7 @@ verdict() {
 }
 
 # RTL items of the partitions, beside their flow
-stamp "start"
+stamp "start, depth $CI_DEPTH"
 ( rtl_signoff cfe_reader; rtl_signoff cfe_log ) &
 rtl_job=$!
 
@@ -54,7 +58,8 @@ stamp "sign-off items done"
 
 # Own checks, each judged against signoff/pending, and their bad cases,
 # which must all be caught
-checks="reset-x channels lane-pins clock-skew flat-timing"
+checks="reset-x channels lane-pins"
+[ "$CI_DEPTH" = full ] && checks="$checks clock-skew flat-timing"
 for level in cfe_log cfe_reader cfe_top; do
   checks="$checks scan-shift-$level scan-structure-$level slvt-$level"
 done

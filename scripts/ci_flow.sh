@@ -2,6 +2,11 @@
 # ============================================================================
 # ci_flow.sh : full-size flow of every level, with its checks
 # ============================================================================
+# CI_DEPTH=place (the default) takes every level through synthesis and
+# placement, with the partitions' views from their placed databases, and
+# judges what a placement can show. CI_DEPTH=full goes on through global
+# route, detailed route, the routed ECO and the GDS, and judges the routed
+# results too.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -16,6 +21,11 @@ threads_log=8
 threads_reader=4
 threads_top=8
 failed=0
+depth=${CI_DEPTH:-place}
+case "$depth" in
+  place|full) ;;
+  *) echo "ci-flow: CI_DEPTH must be place or full, not $depth"; exit 2 ;;
+esac
 mkdir -p $logs
 
 fail() {
@@ -54,6 +64,7 @@ flow_level() {
   : > "$log"
   make THREADS="$threads" place-"$level" >> "$log" 2>&1 || { echo "stops before placement" > $logs/$level.reached; return; }
   make THREADS="$threads" check-"$level" >> "$log" 2>&1 || echo "checks did not run" > $logs/$level.checks
+  if [ "$depth" = place ]; then echo "placement" > $logs/$level.reached; return; fi
   make THREADS="$threads" global-route-"$level" >> "$log" 2>&1 || { echo "placement" > $logs/$level.reached; return; }
   make THREADS="$threads" route-"$level" >> "$log" 2>&1 || { echo "global route" > $logs/$level.reached; return; }
   make THREADS="$threads" gds-"$level" >> "$log" 2>&1 || { echo "detailed route" > $logs/$level.reached; return; }
@@ -61,7 +72,7 @@ flow_level() {
 }
 
 rm -f $logs/*.reached $logs/*.checks
-stamp "partitions start"
+stamp "partitions start, depth $depth"
 flow_level cfe_log $threads_log &
 flow_level cfe_reader $threads_reader &
 wait
@@ -159,7 +170,7 @@ for level in $levels; do
       fi
     fi
   fi
-  if [ "$reached" != "GDS" ]; then
+  if [ "$depth" = full ] && [ "$reached" != "GDS" ]; then
     pending "${level}_route" || fail "$level: stops at $reached, not in signoff/pending"
   fi
 
