@@ -42,3 +42,17 @@ define layout_check
 	  flow/scripts/check.tcl > $(BUILD)/$(1)/check.$(2).log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/check.$(2).log; exit 1; }
 endef
+
+# One timing ECO round of a level: $(call eco_round,LEVEL,ROUND,START)
+define eco_round
+	mkdir -p $(BUILD)/eco/$(1)
+	LEVEL=$(1) RUN_DIR=$(BUILD)/eco/$(1) ROUND=$(2) START=$(3) laypnr -threads $(THREADS) -no_splash -exit \
+	  eco/round.tcl > $(BUILD)/eco/$(1)/round$(2).log 2>&1 || \
+	  { tail -20 $(BUILD)/eco/$(1)/round$(2).log; exit 1; }
+endef
+
+# Equivalence of a revision's netlist with its base netlist:
+# $(call prove_netlists,LEVEL,BASE,REVISION)
+define prove_netlists
+	tools/equiv_netlists.sh $(1) $(2) $(3) $(THREADS)
+endef
