@@ -128,15 +128,33 @@ repair_setup [expr {0.01 * $period}]
 
 # SLVT cap
 # The repair spends SLVT freely. Cells with the most slack go back to
-# LVT until SLVT is under the cap, which leaves the clock-raise revision
-# room within the specification's 28%.
+# LVT until SLVT is under the cap in count and in cell area, which leaves
+# the clock-raise revision room within the specification's 28%. The top's
+# port buffers are large SLVT buffers: held by count alone, its placement
+# kept 22% of its cells but 28.5% of its cell area in SLVT (CI on 9a21d2d).
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
 set cells [logic_cells]
 set fast [lsearch -all -inline -regexp [lmap inst $cells { list $inst [[$inst getMaster] getName] }] {_SL$}]
 set allowed [expr {int($slvt_cap * [llength $cells])}]
 set excess [expr {[llength $fast] - $allowed}]
-puts "SLVT after repair: [llength $fast] of [llength $cells], cap $allowed"
+set total_area 0.0
+foreach inst $cells { set total_area [expr {$total_area + [cell_area $inst]}] }
+set fast_area 0.0
+foreach entry $fast { set fast_area [expr {$fast_area + [cell_area [lindex $entry 0]]}] }
+puts "SLVT after repair: [llength $fast] of [llength $cells], cap $allowed,\
+  [format %.1f $fast_area] of [format %.1f $total_area] um2"
+set ranked [lsort -real -decreasing -index 1 [lmap entry $fast { list [lindex $entry 0] [output_slack [lindex $entry 0]] }]]
+set area_excess 0
+foreach entry $ranked {
+  if {$fast_area <= $slvt_cap * $total_area} break
+  set fast_area [expr {$fast_area - [cell_area [lindex $entry 0]]}]
+  incr area_excess
+}
+set excess [expr {max($excess, $area_excess)}]
 if {$excess > 0} {
-  set ranked [lsort -real -decreasing -index 1 [lmap entry $fast { list [lindex $entry 0] [output_slack [lindex $entry 0]] }]]
   foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
     set inst [lindex $entry 0]
     regsub {_SL$} [[$inst getMaster] getName] {_L} slower
