@@ -272,7 +272,7 @@ no even multiple of the minimum width of 0.032 um (M7.W.3).
 Every flip-flop becomes its scan twin after the floorplan, and the chains
 are stitched after global placement: the flip-flops are cut into columns
 of equal count from west to east, one column a chain, and each column is
-walked in bands of 10.8 um, alternately east and west. The log has 12
+walked in bands of 10.8 um, alternately east and west. The log has 13
 chains and each reader 20, each under 1,000 flip-flops. At the top, scan
-ports 0 to 11 pass the log's chains, 12 to 91 the readers' (20 each, in
-order), and 92 and 93 the top's own.
+ports 0 to 12 pass the log's chains, 13 to 92 the readers' (20 each, in
+order), and 93 and 94 the top's own.

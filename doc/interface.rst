@@ -39,8 +39,8 @@ Port                   Dir    Width   Function
 ``credN_valid``        in     1       credit return valid
 ``credN_sub``          in     4       subscriber of the credit return
 ``scan_en``            in     1       scan shift enable, 0 in functional mode
-``scan_in``            in     94      scan chain inputs
-``scan_out``           out    94      scan chain outputs
+``scan_in``            in     95      scan chain inputs
+``scan_out``           out    95      scan chain outputs
 =====================  =====  ======  ==========================================
 
 Engine subscriber 16N+s is subscriber s of reader N.
@@ -317,7 +317,7 @@ idle.
 ======
 
 ``scan_en`` high shifts every scan chain by one bit a cycle at up to
-100 MHz. Chains 0 to 11 lie in the log, chains 12+20N to 31+20N in reader
-N, and chains 92 and 93 in the top. Every chain holds at most 1,000
+100 MHz. Chains 0 to 12 lie in the log, chains 13+20N to 32+20N in reader
+N, and chains 93 and 94 in the top. Every chain holds at most 1,000
 flip-flops. Macro chip and write enables are held off while ``scan_en`` is
 high, so a shift never changes the log, the table or the maps.
