@@ -56,3 +56,10 @@ endef
 define prove_netlists
 	tools/equiv_netlists.sh $(1) $(2) $(3) $(THREADS)
 endef
+
+# One hand-off session: $(call handoff_session,LEVEL,RUN_DIR,OUT_DIR,SDC_DIR,TASK,CORNER_OR_MODE)
+define handoff_session
+	LEVEL=$(1) RUN_DIR=$(2) OUT_DIR=$(3) SDC_DIR=$(4) TASK=$(5) CORNER=$(6) MODE=$(6) \
+	  laypnr -threads $(THREADS) -no_splash -exit flow/scripts/handoff.tcl > $(3)/$(5).$(6).log 2>&1 || \
+	  { tail -20 $(3)/$(5).$(6).log; exit 1; }
+endef
