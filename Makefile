@@ -169,6 +169,8 @@ sim:
 	$(call simulate,tb/cfe_tb.f,cfe_tb,1)
 
 include model/murphi/model.mk
+include eco/eco.mk
+include flow/handoff.mk
 
 # Every level's whole run, then the own checks, which read its reports;
 # the target fails if any of them fails
