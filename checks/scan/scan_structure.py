@@ -19,7 +19,9 @@ sys.path.insert(0, __file__.rsplit("/", 2)[0])
 from design_files import CheckError, read_lef, read_netlist, require  # noqa: E402
 
 BUFFER = re.compile(r"(BUFx\w+|HB\d\w*)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)$")
+# The repair also drives long nets with the kit's large clock inverters
+# (CKINVDCx20 on the log's scan enable tree, run 96)
+INVERTER = re.compile(r"(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_(R|L|SL)$")
 PARTITIONS = ("cfe_log", "cfe_reader")
 
