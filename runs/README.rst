@@ -113,6 +113,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 93   cfe_reader  4b8d371  routed, GDS     -0.3     -0.3      3.5   none          0       13,308
 94   cfe_log     8b163a2  routed, GDS     -944.4   -537,524  -13   3,864 edges   10,904  67,453
 95   cfe_top     8b163a2  routed, GDS     -620.8   -52,620   1.6   42 edges      6       none
+96   cfe_log     8ea471d  routed, GDS     -931.8   -619,671  -23   3,753 edges   63,695  67,644
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -226,6 +227,11 @@ Run 93 is the reader at its two-lane outline, run 94 the log carried
 through the flow and sign-off (``log_floorplan.rst``, section 5), and
 run 95 the top on their views, whose timing into and out of the log
 carries the log's misses.
+Run 96 is the log with 13 scan chains (``log_floorplan.rst``, section
+6), on the flow of commit 9a21d2d. The reader's database rebuilt on that
+flow at 4 threads gives run 93's figures (setup -0.25 ps and hold +3.52
+ps in the flow, the same record output worst), and is the start of the
+clock-raise ECO (``eco.rst``).
 
 2. Records
 ==========

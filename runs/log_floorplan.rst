@@ -181,3 +181,40 @@ clock arrives 98.4 ps after the return register's (601.4 ps against
 of the nets that it changes, and within five minutes a route restored
 only part of them, so the log's ECO takes no repair while its route
 leaves violations.
+
+6. Thirteen scan chains (run 96)
+================================
+
+The floorplan check of run 94 read 12 chains of 1,015 to 1,020
+flip-flops against the plan's 1,000, so the log got a thirteenth chain
+(commit 8ea471d), and the log was run again on the same arrangement
+(flow of commit 9a21d2d, 8 threads). The chains now hold 931 to 942
+flip-flops. The stitch order changed the placement slightly, and the
+route came out worse, as the following table gives.
+
+=====================================  ================  ================
+Stage                                  Run 94            Run 96
+=====================================  ================  ================
+Setup at placement                     -267.4 ps         -336.7 ps
+Global route, gcell edges short        3,864             3,753
+Detailed route, violations at stop     10,904            63,695
+Wiring faults                          181               145
+Setup on extracted wires               -944.4 ps         -931.8 ps
+Hold on extracted wires                -13.1 ps          -23.4 ps
+=====================================  ================  ================
+
+The router stopped run 96 itself after five iterations (wall 525 s)::
+
+  [WARNING DRT-9910] 63694 violations are left after 5 rounds; this layout does not close.
+
+Its global route names the same cause as before, the crossbar's demand
+over the north-west quarter, where the header macros stand::
+
+  [WARNING GRT-9012] 35% of the die asks for more than detailed routing can fill, up to 230%
+  near (230.3, 184.7) um. ... it is unlikely to close: the wires need a larger die, other
+  places for blocks or more layers.
+
+The difference between runs 94 and 96 lies in how far an unfinished route
+gets, not in the floorplan, whose demand is the same at global route.
+Run 96 is the log's database of record, since it carries the RTL of
+record.

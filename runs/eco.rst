@@ -1,0 +1,93 @@
+==========================
+Clock-raise ECO at 666.7 ps
+==========================
+
+1. Rounds
+=========
+
+The 1.50 GHz revision is made by timing ECO rounds on each level's
+routed base database (``make eco``, scripts under ``eco/``). A round
+locks the registers, the macros and every cell and net of the clock tree,
+reads the base's constraints with the functional period set to 666.7 ps,
+and gives the router's repair rounds on extracted wires with sizing,
+threshold swaps, buffering and moves of data cells. Pin swaps, gate
+copies, rebuilt logic, copied registers and the steps that change the
+clock tree are left out. ``eco/touched.py`` counts the instances touched
+against the base's DEF and fails over 4%, and the revision's netlist is
+proved equal to the base's netlist. The reader is the only level with a
+routed base that meets 694 ps, so it is the only level run. The log's
+base does not route (``signoff/pending``), and the top's revision would
+start from the partitions' revised views.
+
+The following table gives the reader's round 1 on its base of commit
+9a21d2d, which reproduces run 93 (setup -0.25 ps and hold +3.52 ps in the
+flow at 694 ps). Slack is in ps at the slow corner on the round's own
+extraction, hold at the fast corner.
+
+==================  ==========  ==========  ==========
+Figure              Base        Round 1     Round 1
+                    at 694 ps   before      after
+==================  ==========  ==========  ==========
+Setup WNS           -0.25       -17.76      -17.76
+Setup TNS           -0.25       -1,367.0    -1,367.0
+Hold                +3.52       +3.94       +3.94
+SLVT share (cells)  11.87%      11.87%      11.87%
+Touched             none        none        0 of 43,151
+Equivalence         none        none        EQUIVALENT
+==================  ==========  ==========  ==========
+
+The round ends where it began. Its repair reached -15.64 ps with 83
+cells resized (50 of them in threshold) and 181 buffers added, and was
+undone because the gain did not pay for the cells, which leaves the
+revision's database equal to the base's. The reader does not reach
+666.7 ps by ECO.
+
+2. What holds the reader
+========================
+
+Every failing end is a register of a subscriber fed by the read data of
+a map macro, through about 17 SLVT gates::
+
+  244.38  244.38   clock network delay (propagated)
+  239.80  484.18 ^ g_lane[0].u_lane.u_map.g_macro[0].u_sram.u_macro/rd_out[53]
+  ...
+    0.04  836.01 ^ g_sub[12].u_subscriber.outstanding_q[5]$_SDFFE_PP0P_/D
+  192.14  858.84   clock network delay (propagated)
+  -17.76           slack (VIOLATED)
+
+The macro's clock arrives 52 ps after the capturing register's, and its
+read takes 239.8 ps (its typical-only view with 10% derate). The logic
+between them is SLVT already, so sizing and buffering gain 2 ps. The
+missing 18 ps lies in the clock tree, which the revision may not change.
+A base whose tree brings the map macros' clock no later than the
+subscribers' registers (a skew bound at the macros' clock pins) would
+give the revision about 50 ps on these paths. A register stage on the
+map's read data would also serve, at one cycle of latency.
+
+3. Sign-off of the reader's revision
+====================================
+
+The whole sign-off run of ``signoff/cfe_reader_eco.toml`` on the round's
+database (commit 842035e, signoff 1.6d) ends in SIGNOFF FAIL with 27
+items passed. Frozen, goals (period 0.6667 ns), equiv, rtl, drc, lvs,
+electrical and clocks pass. Three fail::
+
+  FAIL  slack   setup/func/SS: -0.016725 ns (at least 0), ...u_map.g_macro[1].u_sram.u_macro/rd_out[5]
+                to g_sub[1].u_subscriber.outstanding_q[6]$_SDFFE_PP0P_/D; 131 of 25961 endpoints miss
+  FAIL  ir      drop/VSS: 0.82171 % (at most 0.8), 5.75 mV at input2809 (210.924, 39.42)
+  FAIL  record  no figures of cfe_reader_eco in runs/signoff.csv
+
+The slack is the class of section 2. The static drop grows with the
+clock, from 0.79% at 694 ps (run 93) to 0.82% on VSS at 44.9 mW, and the
+revision may not change the grid, so the base needs about 3% more margin
+in its grid, for example M5 straps at a finer pitch over the reader's
+input buffers at its east edge. The record item fails because the
+revision's figures were not recorded (``--record`` was not run on a
+failing revision).
+
+4. Not run
+==========
+
+The log and the top have no ECO round, for the reasons of section 1.
+Flat timing across the hierarchy at 666.7 ps on revised views was not
+run, since no level but the reader has a revision.
