@@ -172,11 +172,12 @@ include model/murphi/model.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-# Every level's whole run, then the own checks, which read its reports;
-# the target fails if any of them fails
-signoff: flow
+# Every level's whole run at each revision, then the own checks, which
+# read its reports; the target fails if any of them fails
+signoff: flow eco
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(ECO_LEVELS); do signoff run signoff/$${level}_eco.toml || status=1; done; \
 	$(MAKE) -k checks check-cases check-cases-signoff || status=1; \
 	exit $$status
 
