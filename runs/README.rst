@@ -114,6 +114,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 94   cfe_log     8b163a2  routed, GDS     -944.4   -537,524  -13   3,864 edges   10,904  67,453
 95   cfe_top     8b163a2  routed, GDS     -620.8   -52,620   1.6   42 edges      6       none
 96   cfe_log     8ea471d  routed, GDS     -931.8   -619,671  -23   3,753 edges   63,695  67,644
+97   cfe_top     8ea471d  routed, GDS     -764.4   -68,510   2.9   130 edges     4       199,933
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -232,6 +233,9 @@ Run 96 is the log with 13 scan chains (``log_floorplan.rst``, section
 flow at 4 threads gives run 93's figures (setup -0.25 ps and hold +3.52
 ps in the flow, the same record output worst), and is the start of the
 clock-raise ECO (``eco.rst``).
+Run 97 is the top on run 96's views and the reader's, on the flow of
+commit 81edd4c, whose routed ECO leaves hold to its own repair on the
+router's wires.
 
 2. Records
 ==========
