@@ -330,3 +330,34 @@ The top's ``lvs`` failure comes from the GDS merge: the partitions' cells
 in the merged GDS do not match their LEF abstracts, and the mirrored east
 readers are not at their DEF places. The merge was not mended in this
 pass.
+
+7. Runs at two lanes
+====================
+
+The reader's routed database of run 93 was run whole on commit 0569ea5
+and ended in SIGNOFF PASS with 27 items, setup +3.5 ps and hold +3.9 ps
+(``reader_signoff.rst`` and the table of runs). The reader's clock-raise
+revision was run whole on commit 842035e and failed slack, ir and record
+(``eco.rst``, section 3).
+
+The log's database of run 96 was run whole on commit 81edd4c. The run was
+stopped after 112 minutes, in its timing audits, so that the top's run
+could start within the time at hand. The items it had judged are given
+below.
+
+::
+
+  PASS  lock, size, design, structure, bench, coverage, equiv, placement, mutants,
+        rtl, gatesim, crossings, grid, power, corners, macros
+  FAIL  drc   3 of 10 items passed
+        fail rule/M4.S.2: 2465 of 'Min. horizontal spacing between M4 : 40nm' at (240.51, 160.67) ...
+        fail rule/V5.S.1-2-3: 1660 of 'Min. spacing between V5 : 33nm' at (245.44, 186.42) ...
+  FAIL  lvs   5 of 7 items passed
+        fail shorts: 584 shorts: VDD to _000790_ to _002417_ to _002419_, head[10] to head[6], ...
+        fail opens: 1 of 107813 nets open: net91264
+  electrical (not finished): slew/func/SS: 1036 pins over; worst rebuffer5706/A 2.518 ns (at most 0.32)
+
+Every drc marker, short and slew miss lies on the router's violations of
+the unfinished route (``log_floorplan.rst``, section 6). The slack,
+parasitics, clocks, ir, routing, sdc and constrained items were not
+reached, and their rows in ``signoff/pending`` give run 94's figures.
