@@ -1,6 +1,6 @@
-==========================
+===========================
 Clock-raise ECO at 666.7 ps
-==========================
+===========================
 
 1. Rounds
 =========

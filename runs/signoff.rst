@@ -361,3 +361,31 @@ Every drc marker, short and slew miss lies on the router's violations of
 the unfinished route (``log_floorplan.rst``, section 6). The slack,
 parasitics, clocks, ir, routing, sdc and constrained items were not
 reached, and their rows in ``signoff/pending`` give run 94's figures.
+
+The top's database of run 97 was then run whole on commit e34c571. After
+37 items the command itself was killed by the kernel for want of memory,
+at 49 GB resident in its own process on this 47 GB machine, 48 minutes
+in, after its drc item (``Out of memory: Killed process 29658
+(python3)``). The lvs, levels, goals and record items were not reached.
+The items it had judged are given below.
+
+::
+
+  PASS  lock, size, structure, equiv, design, crossings, parasitics, electrical,
+        corners, rtl, placement, bench, grid, coverage, clocks, exceptions,
+        constrained, gatesim, macros, power, sdc, ir, mutants
+  FAIL  slack     setup/func/SS: -0.75864 ns (at least 0), u_log/ret_record[820] to
+                  u_reader0/ret_record[820]; 428 of 7003 endpoints miss
+                  min_period/func/SS: -0.93183 ns (at least 0), u_log/clk
+  FAIL  routing   rules/Short/M6: 3 ... VSS and net39804 at 838.415 89.285 um
+  OPEN  drc       3 of 12 items passed: M4.W.3 1,901 (the tool row), and 1,880
+                  spacing markers inside the log and in the east channel
+
+The drc item reads OPEN because the ``cfe_top:drc`` row names it, but
+only its M4.W.3 markers are the command's fault. Its 1,880 spacing
+markers lie at the log's router violations and at x 838.4 um in the
+top's east channel, and are misses (``signoff/pending``). The ir item
+passed with every partition at 0 W and 9.99 mW in all, because no
+partition's own whole run was at hand, which is no pass. At one lane the
+top's whole run took 44 minutes and fitted in memory (section 1). The run
+was not repeated with fewer jobs for want of time.
