@@ -415,13 +415,6 @@ between ``u_reader0`` and ``u_reader1``, and the channel under
 length returns its bits inverted (*Spoonsful-CFE project checks*,
 section 2.1).
 
-On runs 94 and 95 the log had 12 chains of up to 1,020 flip-flops, over
-the limit, and the block 94 chains in all. Commit 8ea471d gave the log a
-thirteenth (run 96).
-The interface specification (sections 2 and 8), the floorplan document
-(section 7) and the project checks (section 2.1) still give the 12 log
-chains and 94 ports of those runs.
-
 In shift mode ``scan_en`` is 1 and the clock runs at 100 MHz (10 ns).
 ``scan_en`` then selects every flip-flop's scan input, forces the clock
 gates open and holds the macros' chip and write enables off, so a shift

@@ -106,7 +106,8 @@ key, seq and record.
 A transfer happens at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` is a register output. After any
 transfer ``in_ready`` is low in the next cycle, and after an interest-map
-row it is low in the next four cycles. With ``in_valid`` held high and book
+row it is low in the next four cycles. In every other cycle from its first
+rise after reset, ``in_ready`` is high. With ``in_valid`` held high and book
 updates only, the input takes exactly one word every two cycles (500 in
 1,000 cycles). This holds for any sequence of keys, whatever the age of
 each key's last update, including keys last updated a whole number of
@@ -156,8 +157,10 @@ Each subscriber has a credit limit (0 to 255) and an outstanding count,
 which is the number of records and markers output minus the credit returns
 received. A record or marker is output only while outstanding is below the
 limit. A credit return (``credN_valid`` with ``credN_sub``) in cycle c
-decrements the count, and the record or marker that it frees can be output
-from cycle c+3. Records and markers are counted from the cycle before they
+decrements the count, and a marker that waits for credit can then be
+output from cycle c+3. A record is never held for credit: its entry is
+read again once the return is counted, and it is output from cycle c+10
+when uncontended. Records and markers are counted from the cycle before they
 are output, so a return in cycle c meets every record output up to cycle
 c+2. A return that finds nothing outstanding by that count is ignored. In
 a bench that counts at the ports, a return in cycle c while nothing is
@@ -321,3 +324,6 @@ idle.
 N, and chains 93 and 94 in the top. Every chain holds at most 1,000
 flip-flops. Macro chip and write enables are held off while ``scan_en`` is
 high, so a shift never changes the log, the table or the maps.
+
+Shift may start in any cycle. It leaves the flip-flops undefined, so
+functional operation resumes only through a reset (section 5).
