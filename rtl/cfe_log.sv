@@ -86,6 +86,7 @@ module cfe_log
   ) u_control (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .upd_valid       (upd_valid),
     .upd_ready       (upd_ready),
     .table_ready     (table_ready),
@@ -109,6 +110,7 @@ module cfe_log
     cfe_log_queue u_queue (
       .clk            (clk),
       .reset_n        (reset_n),
+      .scan_en        (scan_en),
       .push           (req_valid[l]),
       .push_position  (req_pos[l*POS_W +: POS_W]),
       .pop            (lane_grant[l]),
@@ -157,6 +159,7 @@ module cfe_log
   cfe_log_clear u_clear (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .candidate_valid    (candidate_valid),
     .candidate_position (candidate_position),
     .candidate_key      (candidate_key),
@@ -239,6 +242,24 @@ module cfe_log
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
+
   // A front is alone when no other front names its bank and no append or
   // clear holds that bank.
   function automatic logic front_alone(input int lane);
@@ -262,13 +283,13 @@ module cfe_log
       alone[l] = front_alone(l);
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_uncontended_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_uncontended_latency: assert property (@(posedge clk) disable iff (checks_off)
       $past(req_valid[l] && !front_valid[l], 4) && $past(alone[l], 3) |-> ret_valid[l]);
 
-    a_return_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_return_order: assert property (@(posedge clk) disable iff (checks_off)
       ret_valid[l] == $past(lane_grant[l], 3));
 
-    a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_arbiter_copies_agree: assert property (@(posedge clk) disable iff (checks_off)
       lane_grant[l] == g_slice[0].u_slice.u_arbiter.lane_grant[l] && lane_grant[l] == g_slice[3].u_slice.u_arbiter.lane_grant[l]);
   end
 

@@ -8,6 +8,7 @@ module cfe_log_arbiter
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   input  logic [LANE_COUNT*BANKS-1:0]     front_request,
   input  logic [LANE_COUNT*ROW_W-1:0]     front_row,
@@ -122,17 +123,35 @@ module cfe_log_arbiter
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
+
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_one_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(front_request[l*BANKS +: BANKS]));
+    a_one_bank: assert property (@(posedge clk) disable iff (checks_off) $onehot0(front_request[l*BANKS +: BANKS]));
 
-    a_busy_bank_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
+    a_busy_bank_idle: assert property (@(posedge clk) disable iff (checks_off) lane_grant[l] |-> (front_request[l*BANKS +: BANKS] & bank_busy) == '0);
 
-    a_first_served: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_first_served: assert property (@(posedge clk) disable iff (checks_off)
       front_valid[l] && ahead[l] == '0 && (front_request[l*BANKS +: BANKS] & bank_busy) == '0 |-> lane_grant[l]);
 
     for (genvar j = 0; j < LANE_COUNT; j++) begin : g_pair
       if (j != l) begin : g_other
-        a_one_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        a_one_slot: assert property (@(posedge clk) disable iff (checks_off)
           lane_grant[l] && lane_grant[j] && front_request[l*BANKS +: BANKS] == front_request[j*BANKS +: BANKS] |-> row[l] == row[j]);
       end
     end
@@ -146,10 +165,10 @@ module cfe_log_arbiter
       ranks_first[l] = ahead[l] == '0;
   end
 
-  a_rank_first: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot(ranks_first));
+  a_rank_first: assert property (@(posedge clk) disable iff (checks_off) $onehot(ranks_first));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    a_bank_served: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_bank_served: assert property (@(posedge clk) disable iff (checks_off)
       bank_read[b] |-> (lane_grant & first[b]) == first[b] && $onehot(first[b]));
   end
 

@@ -6,6 +6,7 @@ module cfe_log_clear
 (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        scan_en,
 
   // New clear from the table
   input  logic                        candidate_valid,
@@ -433,39 +434,57 @@ module cfe_log_clear
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_clear_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert |-> !(&entry_valid));
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
 
-  a_fill_count: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) used == COUNT_W'($countones($past(entry_valid))));
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
 
-  a_clear_spacing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) candidate_valid |=> !candidate_valid);
+  assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
+
+  a_clear_queue_room: assert property (@(posedge clk) disable iff (checks_off) insert |-> !(&entry_valid));
+
+  a_fill_count: assert property (@(posedge clk) disable iff (checks_off) used == COUNT_W'($countones($past(entry_valid))));
+
+  a_clear_spacing: assert property (@(posedge clk) disable iff (checks_off) candidate_valid |=> !candidate_valid);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    a_insert_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert_at[i] |-> !entry_valid[i]);
+    a_insert_free: assert property (@(posedge clk) disable iff (checks_off) insert_at[i] |-> !entry_valid[i]);
 
-    a_live_not_lapped: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_live_not_lapped: assert property (@(posedge clk) disable iff (checks_off)
       entry_valid[i] && !entry_expired[i] |-> !is_lapped(write_position, entry_position[i]));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_chain_first_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chain_valid[b] |-> (first_at[b] & entry_valid) != '0);
+    a_chain_first_valid: assert property (@(posedge clk) disable iff (checks_off) chain_valid[b] |-> (first_at[b] & entry_valid) != '0);
 
-    a_chain_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chain_valid[b] |-> first_position[b][BANK_W-1:0] == BANK_W'(b));
+    a_chain_bank: assert property (@(posedge clk) disable iff (checks_off) chain_valid[b] |-> first_position[b][BANK_W-1:0] == BANK_W'(b));
 
-    a_clear_not_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) clear_access[b] |-> !append_busy[b]);
+    a_clear_not_append: assert property (@(posedge clk) disable iff (checks_off) clear_access[b] |-> !append_busy[b]);
 
-    a_clear_reserved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) clear_access[b] |-> clear_busy[b]);
+    a_clear_reserved: assert property (@(posedge clk) disable iff (checks_off) clear_access[b] |-> clear_busy[b]);
 
-    a_late_after_append: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) late[b] |-> $past(checking[b] && append_busy[b]));
+    a_late_after_append: assert property (@(posedge clk) disable iff (checks_off) late[b] |-> $past(checking[b] && append_busy[b]));
 
     // A header read that misses is followed at once by the read of the next
     // staged entry, and a write comes only after a read that matched, in
     // the cycle after it or, across an append, one cycle later at the same
     // row.
-    a_miss_reads_next: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_miss_reads_next: assert property (@(posedge clk) disable iff (checks_off)
       $past(clear_access[b] && !clear_write[b]) && !append_busy[b] && !match[b] && older_valid[b] && !older_expired[b]
       |-> clear_access[b] && !clear_write[b]);
 
-    a_write_after_match: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_write_after_match: assert property (@(posedge clk) disable iff (checks_off)
       clear_write[b] |->
         ($past(clear_access[b] && !clear_write[b]) && match[b] &&
          clear_write_row[b*ROW_W +: ROW_W] == $past(clear_read_row[b*ROW_W +: ROW_W])) ||

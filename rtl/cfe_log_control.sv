@@ -8,6 +8,7 @@ module cfe_log_control
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   // Input handshake
   input  logic                            upd_valid,
@@ -139,17 +140,35 @@ module cfe_log_control
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_strobe_promised: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) upd_valid |-> $past(upd_ready, 2));
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
 
-  a_strobe_spacing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) upd_valid |=> !upd_valid);
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
 
-  a_append_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
+  assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
+
+  a_strobe_promised: assert property (@(posedge clk) disable iff (checks_off) upd_valid |-> $past(upd_ready, 2));
+
+  a_strobe_spacing: assert property (@(posedge clk) disable iff (checks_off) upd_valid |=> !upd_valid);
+
+  a_append_latency: assert property (@(posedge clk) disable iff (checks_off) $past(load, 3) |-> head == $past(write_position, 2) + 1'b1);
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_check
-    a_next_lap: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_next_lap: assert property (@(posedge clk) disable iff (checks_off)
       granted_next_lap[l] == granted_position[l][POS_W-1:SLOT_W] + 1'b1);
 
-    a_flag_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) flag_valid[l] == $past(lane_grant[l], 2));
+    a_flag_order: assert property (@(posedge clk) disable iff (checks_off) flag_valid[l] == $past(lane_grant[l], 2));
   end
 
 endmodule

@@ -115,6 +115,7 @@ module cfe_log_header
   ) u_arbiter (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .front_request (front_request),
     .front_row     (front_row),
     .bank_busy     (append_busy | clear_busy),

@@ -6,6 +6,7 @@ module cfe_log_queue
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [POS_W-1:0] push_position,
@@ -146,12 +147,30 @@ module cfe_log_queue
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_queue_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && filled[DEPTH-1]));
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
 
-  a_pop_front: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> filled[0]);
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
 
-  a_front_request: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) front_request == (front_valid ? bank_of(front_position[BANK_W-1:0]) : '0));
+  assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
 
-  a_empty_push_front: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push && !filled[0] |=> front_valid && front_position == $past(push_position));
+  a_queue_overflow: assert property (@(posedge clk) disable iff (checks_off) !(push && !pop && filled[DEPTH-1]));
+
+  a_pop_front: assert property (@(posedge clk) disable iff (checks_off) pop |-> filled[0]);
+
+  a_front_request: assert property (@(posedge clk) disable iff (checks_off) front_request == (front_valid ? bank_of(front_position[BANK_W-1:0]) : '0));
+
+  a_empty_push_front: assert property (@(posedge clk) disable iff (checks_off) push && !filled[0] |=> front_valid && front_position == $past(push_position));
 
 endmodule

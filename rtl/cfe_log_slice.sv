@@ -91,6 +91,7 @@ module cfe_log_slice
   ) u_arbiter (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .front_request (front_request),
     .front_row     (front_row),
     .bank_busy     (append_busy | clear_busy),

@@ -171,14 +171,32 @@ module cfe_log_table
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_table_one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(lookup_valid && append_valid));
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
 
-  a_table_write_follows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lookup_valid |=> append_valid);
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
 
-  a_table_write_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) append_valid |-> $past(lookup_valid));
+  assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
 
-  a_bypass_word: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) append_valid && bypass_hit |-> bypass_word == read_word);
+  a_table_one_access: assert property (@(posedge clk) disable iff (checks_off) !(lookup_valid && append_valid));
 
-  a_table_clear_alone: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(clearing && (lookup_valid || append_valid)));
+  a_table_write_follows: assert property (@(posedge clk) disable iff (checks_off) lookup_valid |=> append_valid);
+
+  a_table_write_after_read: assert property (@(posedge clk) disable iff (checks_off) append_valid |-> $past(lookup_valid));
+
+  a_bypass_word: assert property (@(posedge clk) disable iff (checks_off) append_valid && bypass_hit |-> bypass_word == read_word);
+
+  a_table_clear_alone: assert property (@(posedge clk) disable iff (checks_off) !(clearing && (lookup_valid || append_valid)));
 
 endmodule

@@ -171,6 +171,7 @@ module cfe_reader
     cfe_reader_subscriber u_subscriber (
       .clk            (clk),
       .rst_n          (rst_n_q),
+      .scan_en        (scan_en),
       .head           (head_q),
       .head_minus_one (head_minus_one),
       .issue          (issue_event[s]),
@@ -287,6 +288,24 @@ module cfe_reader
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!rst_n_q)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = rst_n_q !== 1'b1 || scan_en || shift_seen_q;
+
   logic [POS_W-1:0]  rec_pos;
   logic [TYPE_W-1:0] rec_type;
 
@@ -298,24 +317,24 @@ module cfe_reader
   // With the send cursor moving only forward, the records of a subscriber
   // leave in increasing position order, restarting at each marker.
   a_record_order : assert property (
-    @(posedge clk) disable iff (rst_n_q !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (rec_valid && rec_type != TYPE_RESYNC) |-> send_cursor[rec_sub] == rec_pos + POS_W'(1)
   );
 
   a_marker_position : assert property (
-    @(posedge clk) disable iff (rst_n_q !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (rec_valid && rec_type == TYPE_RESYNC) |-> send_cursor[rec_sub] == rec_pos && issue_cursor[rec_sub] == rec_pos
   );
 
   // One marker a lap: a marker needs the pending flag, which it clears,
   // and only a lap sets it.
   a_marker_clears_pending : assert property (
-    @(posedge clk) disable iff (rst_n_q !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (rec_valid && rec_type == TYPE_RESYNC) |-> !marker_pending[rec_sub]
   );
 
   a_marker_needs_pending : assert property (
-    @(posedge clk) disable iff (rst_n_q !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     marker_grant |-> marker_pending[marker_sub] && credit_ok[marker_sub]
   );
 
@@ -329,14 +348,14 @@ module cfe_reader
     assign issue_lead = issue_cursor[s] - send_cursor[s];
 
     a_issue_window : assert property (
-      @(posedge clk) disable iff (rst_n_q !== 1'b1)
+      @(posedge clk) disable iff (checks_off)
       issue_lead <= POS_W'(DEPTH)
     );
   end
 
   // Only enabled subscribers are selected for output
   a_marker_enabled : assert property (
-    @(posedge clk) disable iff (rst_n_q !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     marker_grant |-> enabled[marker_sub]
   );
 
@@ -356,12 +375,12 @@ module cfe_reader
     end
 
     a_lane_enabled : assert property (
-      @(posedge clk) disable iff (rst_n_q !== 1'b1)
+      @(posedge clk) disable iff (checks_off)
       lane_grant[l] |-> enabled[lane_sub[l]]
     );
 
     a_lane_latency : assert property (
-      @(posedge clk) disable iff (rst_n_q !== 1'b1)
+      @(posedge clk) disable iff (checks_off)
       (lane_fresh[l] && lane_request[l] && sole_request && lane_confirm[l])
         |=> rec_valid && rec_sub == $past(lane_sub[l]) && rec_data[WORD_W-2:0] == $past(lane_word[l])
     );

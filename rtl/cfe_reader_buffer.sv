@@ -111,18 +111,36 @@ module cfe_reader_buffer #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = rst_n !== 1'b1 || scan_en || shift_seen_q;
+
   a_no_overflow : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     write |-> count_q < COUNT_W'(DEPTH)
   );
 
   a_pop_only_entries : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     pop |-> head_valid
   );
 
   a_live_is_newest : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     live_q |-> count_q != '0 && live_index_q == tail_q - INDEX_W'(1)
   );
 

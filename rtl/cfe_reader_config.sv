@@ -181,8 +181,26 @@ module cfe_reader_config
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = rst_n !== 1'b1 || scan_en || shift_seen_q;
+
   a_row_beats_in_order : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (row_beat && beat_q != 2'd0) |-> $past(row_beat) && $past(beat_q) == beat_q - 2'd1
   );
 

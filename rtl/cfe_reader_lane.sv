@@ -329,10 +329,9 @@ module cfe_reader_lane
   // ==========================================================================
   // Everything but the map bit of an entry written in the previous cycle
   // comes from registers. That bit arrives late from the macro, so a fresh
-  // entry requests the output before its bit is known and is popped only
-  // when granted. The bit then decides between a record and a skip, and
-  // only rec_valid and the credit count wait for it. A fresh entry that is
-  // not granted waits a cycle for its bit to settle.
+  // entry requests the output before its bit is known and the arbiter
+  // grants it only if the bit is 1. A fresh entry that is not granted
+  // waits a cycle for its bit to settle, and is skipped then if it is 0.
   logic [SUB_W-1:0] head_sub;
   logic             settled;
   logic             head_stale;
@@ -359,7 +358,7 @@ module cfe_reader_lane
   assign lap_action     = usable && head.lapped;
   assign restart_action = (usable && !head.lapped && head.cancel) || (wanted && settled && head_bit && !head_credit);
   assign skip_action    = classify && (!head.valid || (settled && !head_bit));
-  assign send_action    = out_grant && (settled || map_bit);
+  assign send_action    = out_grant;
 
   assign pop = drop_action || lap_action || restart_action || skip_action || out_grant;
 
@@ -402,29 +401,47 @@ module cfe_reader_lane
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = rst_n !== 1'b1 || scan_en || shift_seen_q;
+
   a_reserved_bound : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     reserved_q <= RESERVE_W'(DEPTH) && count <= reserved_q
   );
 
   a_return_expected : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     in_valid_q |-> reserved_q > count
   );
 
   // Cycle 6 to cycle 7 with an empty buffer
   a_empty_buffer_bypass : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (in_valid_q && count == '0) |=> head_live && head_valid
   );
 
   a_one_pending_request : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     pending_q |-> !issue && !req_valid_q
   );
 
   a_grant_requested : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     out_grant |-> out_request
   );
 

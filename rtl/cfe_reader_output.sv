@@ -32,12 +32,18 @@ module cfe_reader_output
   // ==========================================================================
   // Arbitration, marker source last
   // ==========================================================================
+  // A fresh head requests before its map bit is known. Only heads whose bit
+  // is 1 or already settled take part, so a result that turns out
+  // unselected never takes the slot from another requester. The late bit
+  // enters only the three-way choice and the word select below.
   logic [LANE_COUNT:0] request;
   logic [LANE_COUNT:0] grant;
+  logic           any_request;
   logic           any_grant;
 
-  assign request   = {marker_request, lane_request};
-  assign any_grant = grant != '0;
+  assign request     = {marker_request, lane_request & lane_confirm};
+  assign any_request = marker_request || lane_request != '0;
+  assign any_grant   = grant != '0;
 
   cfe_reader_arbiter #(
     .WIDTH (LANE_COUNT + 1)
@@ -55,8 +61,6 @@ module cfe_reader_output
   // ==========================================================================
   // Output select
   // ==========================================================================
-  // A lane can win with a result whose map bit turns out 0. The slot then
-  // goes unused and only rec_valid depends on the late bit.
   logic [WORD_W-2:0] marker_word;
   logic [WORD_W-2:0] word_next;
   logic [SUB_W-1:0]  sub_next;
@@ -72,7 +76,7 @@ module cfe_reader_output
       if (lane_grant[l]) begin
         word_next  = word_next | lane_word[l];
         sub_next   = sub_next | lane_sub[l];
-        valid_next = valid_next | lane_confirm[l];
+        valid_next = 1'b1;
       end
     end
   end
@@ -93,7 +97,9 @@ module cfe_reader_output
       valid_q <= valid_next;
   end
 
-  assign word_load = any_grant || !rst_n;
+  // The word loads on any request, so its clock gate waits for no map bit.
+  // With no winner it takes zeros while rec_valid stays low.
+  assign word_load = any_request || !rst_n;
 
   cfe_clock_gate u_gate (
     .clk     (clk),
@@ -119,9 +125,32 @@ module cfe_reader_output
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = rst_n !== 1'b1 || scan_en || shift_seen_q;
+
   a_one_grant : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     $onehot0(grant)
+  );
+
+  a_slot_used : assert property (
+    @(posedge clk) disable iff (checks_off)
+    request != '0 |-> valid_next
   );
 
 endmodule

@@ -6,6 +6,7 @@ module cfe_reader_subscriber
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic               scan_en,
 
   // Head register and its predecessor
   input  logic [POS_W-1:0]     head,
@@ -213,50 +214,68 @@ module cfe_reader_subscriber
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A shift leaves the registers undefined, so the checks stand down
+  // from its first cycle until the reset that follows.
+  logic shift_seen_q;
+  logic checks_off;
+
+`ifdef SYNTHESIS
+  assign shift_seen_q = 1'b0;
+`else
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      shift_seen_q <= 1'b0;
+    else if (scan_en)
+      shift_seen_q <= 1'b1;
+  end
+`endif
+
+  assign checks_off = rst_n !== 1'b1 || scan_en || shift_seen_q;
+
   logic [POS_W-1:0] issue_distance;
 
   assign issue_distance = head - issue_q;
 
   a_credit_at_send : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (send || marker) |-> outstanding_q < limit_q
   );
 
   a_credit_flag : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     credit_ok_q == (outstanding_q < limit_q)
   );
 
   a_send_cursor_forward : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     (send_next != send_q) |-> (send_next == send_q + POS_W'(1) || turn_on || marker)
   );
 
   a_no_send_at_restart : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     reread |-> !send
   );
 
   // A request lies behind the head and at most one position past the lap
   // limit, the distance at which the lap check stops the issue.
   a_issue_behind_head : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     issue |-> issue_distance != '0 && issue_distance <= POS_W'(SLOTS + 1)
   );
 
   // A marker leaves both cursors at the head whatever else acts
   a_marker_sets_cursors : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     marker |=> issue_q == $past(head) && send_q == $past(head) && !pending_q
   );
 
   a_marker_pending : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     marker |-> pending_q && enabled_q
   );
 
   a_one_event_source : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (checks_off)
     marker |-> !send && !advance && !restart && !lap_result && !issue
   );
 

@@ -510,8 +510,10 @@ enables. The return registers load every cycle and have no gate.
 11 Assertions
 =============
 
-The RTL carries concurrent assertions, disabled during reset, for the
-rules of the following table.
+The RTL carries concurrent assertions for the rules of the following
+table. They are disabled during reset, and from the first cycle of a
+shift until the reset that follows it, because a shift leaves the
+registers undefined.
 
 ==============================  ====================================================================
 Assertion                       Rule

@@ -185,14 +185,14 @@ map bit 1, not fresh, no credit                          subscriber restarts
 map bit 1 or fresh, with credit                          requests the output
 granted, map bit 1                                       record output, send cursor advances,
                                                          outstanding increments
-granted, fresh, map bit 0                                skip, and the output slot is unused
 fresh and not granted                                    waits one cycle for its map bit to settle
 =======================================================  ==========================================
 
 A fresh result requests the output before its map bit is known, because
-the bit arrives from the macro about 400 ps into cycle 7. The bit then
-only selects between record and skip, ``rec_valid`` and the credit count,
-whose outcomes are formed from registers beforehand. A restart in the
+the bit arrives from the macro about 400 ps into cycle 7. The arbiter
+counts that request only when the bit is 1 (section 7). A fresh result
+whose bit is 0 is therefore never granted and never takes the output from
+another requester, and it is skipped in the next cycle. A restart in the
 cycle of a skip keeps the send cursor, so the skipped entry is read again.
 
 7 Output arbitration
@@ -201,10 +201,14 @@ cycle of a skip keeps the send cursor, so the skipped entry is read again.
 The output arbiter chooses among the LANES lane heads and the marker
 source, round-robin, starting after the last winner. With two lanes it
 has three requesters, lane 0, lane 1 and the marker source, in that order
-of the rotation. The winner's word and
-subscriber are loaded into the output register, which has a clock gate
-and holds its value while ``rec_valid`` is low. ``rec_valid`` is set for a
-marker, and for a lane whose map bit is 1. A head that loses stays in its
+of the rotation. A lane head takes part when it requests (section 6) and
+is settled or has map bit 1, so every winner is output and ``rec_valid``
+is high in every cycle in which a record or marker waits at a head. The
+map bits of fresh heads arrive late and select the winner, its word and
+``rec_valid``. The winner's word and subscriber are loaded into the output
+register, which has a clock gate. The register loads in every cycle with a
+request, with zeros when no request takes part (``rec_valid`` then stays
+low), and holds its value otherwise. A head that loses stays in its
 buffer and competes again in the next cycle, so an output conflict never
 causes a read to be repeated.
 
@@ -395,8 +399,10 @@ enable of an enabled subscriber                    no effect
 16 Assertions
 =============
 
-The RTL carries concurrent assertions, disabled during reset, for the
-rules of the following table.
+The RTL carries concurrent assertions for the rules of the following
+table. They are disabled during reset, and from the first cycle of a
+shift until the reset that follows it, because a shift leaves the
+registers undefined.
 
 ========================================  =================================================================
 Assertion                                 Rule
@@ -419,6 +425,7 @@ Assertion                                 Rule
 ``a_one_pending_request``                 no pick while a held request waits
 ``a_no_send_at_restart``                  no record of a subscriber in its restart cycle
 ``a_one_grant``                           at most one output a cycle
+``a_slot_used``                           a record or marker is output whenever a requester takes part
 ========================================  =================================================================
 
 Together, ``a_record_order`` and ``a_send_cursor_forward`` give the order
