@@ -31,6 +31,13 @@ set m5_width_macro 0.12
 set place_density  0.66
 set routing_layers M2-M6
 
+# Clock tree
+# The map macros' read data decides the output arbitration and every
+# subscriber's cursors in the same cycle. Hung on the register tree's leaf
+# nets, the macros were clocked about 57 ps after the mean register; two
+# levels further up they are clocked some 20 ps ahead of it.
+set sram_clock_lift 2
+
 # Scan
 set scan_chains    20
 set chain_limit    1000

@@ -69,7 +69,18 @@ foreach inst [[block] getInsts] {
   if {$driver eq "NULL" || ![ungated_leaf $net]} continue
   set buffer [$driver getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  dict set leaves [$net getName] [list [[$buffer findITerm A] getNet] {*}[lrange [$driver getAvgXY] 1 2]]
+  set source [[$buffer findITerm A] getNet]
+  # A level whose SRAMs launch its critical paths takes their clock from
+  # sram_clock_lift tree levels further up, so that they are clocked
+  # ahead of the flops that capture their read data
+  if {[info exists sram_clock_lift]} {
+    for {set level_up 0} {$level_up < $sram_clock_lift} {incr level_up} {
+      set upper [driver_of $source]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
+      set source [[[$upper getInst] findITerm A] getNet]
+    }
+  }
+  dict set leaves [$net getName] [list $source {*}[lrange [$driver getAvgXY] 1 2]]
 }
 set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
