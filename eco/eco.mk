@@ -37,6 +37,7 @@ $(ECO)/%/final.def: $(ECO)/%/round1.odb
 	cp $(ECO)/$*/round1.v $(ECO)/$*/final.v
 	cp $(ECO)/$*/round1.odb $(ECO)/$*/final.odb
 	cp $(ECO)/$*/round.after.spef $(ECO)/$*/final.spef
+	cp $(ECO)/$*/round.after.reference.txt $(ECO)/$*/final_reference.txt
 
 $(ECO)/%/final.gds: $(ECO)/%/final.def flow/scripts/gds.py
 	LEVEL=$* $(PYTHON) flow/scripts/gds.py $(ECO)/$*/final.def $@ \

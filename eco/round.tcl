@@ -98,6 +98,7 @@ proc extracted_timing {tag} {
   write_spef $run_dir/round.$tag.spef
   read_spef $run_dir/round.$tag.spef
   read_constraints
+  write_reference_pin $run_dir/round.$tag.reference.txt
   set report $run_dir/round$::round.$tag.txt
   report_worst_slack -max > $report
   report_tns              >> $report

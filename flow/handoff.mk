@@ -5,11 +5,13 @@
 # LEF, the timing views at the slow and fast corners, the final netlist,
 # the extraction under each corner's name and the constraints of each
 # mode. The kit's extraction rules have one corner, so both SPEF files
-# hold the same extraction. Nothing of it is committed.
+# hold the same extraction. The functional SDC must count its port budgets
+# from the register that the final timing counted from. Nothing of it is
+# committed.
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff
+.PHONY: handoff case-handoff-reference
 
 # $(call handoff_rules,REVISION,LEVEL,RUN_DIR,SDC_DIR)
 define handoff_rules
@@ -24,6 +26,7 @@ $(HANDOFF)/$(1)/$(2)/done: $(3)/final.gds $(3)/final.def flow/scripts/handoff.tc
 	$$(call handoff_session,$(2),$(3),$(HANDOFF)/$(1)/$(2),$(4),view,FF)
 	$$(call handoff_session,$(2),$(3),$(HANDOFF)/$(1)/$(2),$(4),sdc,func)
 	$$(call handoff_session,$(2),$(3),$(HANDOFF)/$(1)/$(2),$(4),sdc,shift)
+	checks/same_reference.sh $(3)/final_reference.txt $(HANDOFF)/$(1)/$(2)/$(2).func.reference.txt
 	touch $$@
 endef
 
@@ -32,3 +35,11 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call handoff_rules,eco,$(level),$(BUILD)/
 
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/base/$(level)/done) \
          $(foreach level,$(ECO_LEVELS),$(HANDOFF)/eco/$(level)/done)
+
+# The reference comparison must fail on two files that name different
+# registers
+check-cases: case-handoff-reference
+case-handoff-reference:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/handoff_reference/case.txt $(CASES)/handoff_reference.txt \
+	  checks/same_reference.sh tests/cases/handoff_reference/final.txt tests/cases/handoff_reference/handoff.txt

@@ -20,6 +20,7 @@ write_spef $run_dir/final.spef
 read_spef $run_dir/final.spef
 set ::clock_tree_built 1
 read_constraints
+write_reference_pin $run_dir/final_reference.txt
 set report $run_dir/final_timing.txt
 report_worst_slack -max > $report
 report_tns              >> $report

@@ -33,10 +33,16 @@ if {$task eq "view"} {
   write_timing_model -library_name ${level}_$corner $out_dir/$level.$corner.lib
 }
 
-# Constraints of one mode, with the port drivers
+# Constraints of one mode, with the port drivers, in the final timing's
+# session: both corners and the extraction are read first, since the port
+# budgets count from a register chosen by its clock arrival, which the
+# unwired tree misplaces.
 if {$task eq "sdc"} {
-  read_libs
+  set mode $::env(MODE)
+  read_corner_libs
+  read_spef $run_dir/final.spef
   set ::clock_tree_built 1
-  read_constraints $::env(MODE)
-  write_sdc $out_dir/$level.$::env(MODE).sdc
+  read_constraints $mode
+  write_reference_pin $out_dir/$level.$mode.reference.txt
+  write_sdc $out_dir/$level.$mode.sdc
 }

@@ -42,6 +42,15 @@ proc read_constraints {{mode func}} {
   source $rc_file
 }
 
+# Register whose clock arrival the port budgets count from, as the
+# constraints just read chose it
+proc write_reference_pin {path} {
+  set file [open $path w]
+  set at [lsearch -exact $::outside -reference_pin]
+  puts $file [expr {$at < 0 ? "none" : [get_full_name [lindex $::outside $at+1]]}]
+  close $file
+}
+
 # Repair scope
 # A level may leave paths whose delay lies inside a block out of its setup
 # repair (repair_skip_through, pin patterns), for the session only: no cell
