@@ -145,16 +145,12 @@ module cfe_log_control
   logic shift_seen_q;
   logic checks_off;
 
-`ifdef SYNTHESIS
-  assign shift_seen_q = 1'b0;
-`else
   always_ff @(posedge clk) begin
     if (!reset_n)
       shift_seen_q <= 1'b0;
     else if (scan_en)
       shift_seen_q <= 1'b1;
   end
-`endif
 
   assign checks_off = reset_n !== 1'b1 || scan_en || shift_seen_q;
 

@@ -293,16 +293,12 @@ module cfe_reader
   logic shift_seen_q;
   logic checks_off;
 
-`ifdef SYNTHESIS
-  assign shift_seen_q = 1'b0;
-`else
   always_ff @(posedge clk) begin
     if (!rst_n_q)
       shift_seen_q <= 1'b0;
     else if (scan_en)
       shift_seen_q <= 1'b1;
   end
-`endif
 
   assign checks_off = rst_n_q !== 1'b1 || scan_en || shift_seen_q;
 

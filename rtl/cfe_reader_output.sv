@@ -130,16 +130,12 @@ module cfe_reader_output
   logic shift_seen_q;
   logic checks_off;
 
-`ifdef SYNTHESIS
-  assign shift_seen_q = 1'b0;
-`else
   always_ff @(posedge clk) begin
     if (!rst_n)
       shift_seen_q <= 1'b0;
     else if (scan_en)
       shift_seen_q <= 1'b1;
   end
-`endif
 
   assign checks_off = rst_n !== 1'b1 || scan_en || shift_seen_q;
 
