@@ -2,9 +2,10 @@
 # checks.mk : simulator and layout tool lines of the own checks
 # ============================================================================
 # Poppy shifts the scan chains of a netlist in four states with the kit's
-# cell models, laypnr writes a flow checkpoint as DEF and solves the top's
-# static drop, and OpenSTA and OpenROAD run the flat timing sessions and
-# their wire estimates.
+# cell models, laypnr writes a flow checkpoint as DEF, runs the flow's
+# constraint check on a bad case and solves the top's static drop, and
+# OpenSTA and OpenROAD run the flat timing sessions and their wire
+# estimates.
 
 # Scan shift of one level: $(call scan_shift,TOP,CHAINS,FILES,LOG)
 # The kit's models time their flops through specify blocks, which a zero
@@ -19,6 +20,13 @@ endef
 define checkpoint_def
 	CHECKPOINT=$(1) DEF=$(2) laypnr -threads 1 -no_splash -exit checks/targets/write_def.tcl \
 	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# The flow's check of a placed level, run in another tree whose own
+# constraints folder it reads: $(call layout_check_in,TREE,LEVEL,MODE,RUN_DIR)
+define layout_check_in
+	cd $(1) && LEVEL=$(2) RUN_DIR=$(4) MODE=$(3) laypnr -threads $(CHECK_THREADS) -no_splash -exit \
+	  flow/scripts/check.tcl > $(4)/check.$(3).log 2>&1 || { tail -20 $(4)/check.$(3).log; exit 1; }
 endef
 
 # Flat timing sessions of the engine: $(call flat_sessions,BUILD,OUT_DIR)
