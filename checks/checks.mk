@@ -9,8 +9,9 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt utilization channels lane-pins \
-        clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log case-cut-table
+.PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt slvt-eco utilization channels lane-pins \
+        clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log case-cut-table \
+        case-constraints-report
 
 checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir \
         sram-pin-markers
@@ -113,7 +114,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call slvt_rules,$(level))))
 
-slvt: $(foreach level,$(LEVELS),slvt-$(level))
+# The clock-raise revision's DEF, where eco/eco.mk writes it. That file is
+# included after this one, so ECO and ECO_LEVELS are read when the rules
+# run, and slvt-eco makes the targets of the levels that have a revision.
+define slvt_revision_rules
+slvt-eco-$(1):
+	@mkdir -p $(CHECKS)/targets
+	@$$(call keep_result,$(CHECKS)/targets/slvt.eco.$(1).txt,$(CHECK_PYTHON) checks/targets/slvt_share.py $(1)_eco \
+	  $$(ECO)/$(1)/final.def $(CELL_LEFS))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call slvt_revision_rules,$(level))))
+
+slvt-eco:
+	@$(if $(ECO_LEVELS),$(MAKE) --no-print-directory $(foreach level,$(ECO_LEVELS),slvt-eco-$(level)), \
+	  echo "slvt eco: N/A, ECO_LEVELS names no level")
+
+slvt: $(foreach level,$(LEVELS),slvt-$(level)) slvt-eco
 
 # Judged on the netlist that placement starts from, after the scan swap
 define utilization_rules
@@ -304,6 +321,26 @@ case-flat-missing:
 	@FLAT_PERIODS=694 ARRIVAL_PERIOD=694 $(call flat_sessions,$(CASES)/flat_build,$(CASES)/flat)
 	@checks/expect_failure.sh tests/cases/flat_missing_file.txt $(CASES)/flat_missing.txt \
 	  env FLAT_PERIODS=694 FLAT_JUDGE=694 checks/timing/flat_timing.sh $(CASES)/flat
+
+# The flow's constraint check on the reader with the head broadcast's input
+# budget left out. The check script reads constraints/ where it runs, so it
+# runs in a tree of links to this one with a constraints folder of its own.
+# CI judges the report as it judges each level's.
+CONSTRAINT_CASE ?= $(CASES)/constraints
+CONSTRAINT_TREE  = $(abspath $(CONSTRAINT_CASE))/tree
+
+case-constraints-report:
+	@rm -rf $(CONSTRAINT_CASE)
+	@$(call snapshot,case constraints,$(CONSTRAINT_CASE)/run,$(BUILD)/cfe_reader/7_place.odb=7_place.odb)
+	@mkdir -p $(CONSTRAINT_TREE)/constraints
+	@for entry in $(filter-out constraints,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(CONSTRAINT_TREE)/ || exit 1; done
+	@for file in constraints/*; do ln -s $(CURDIR)/$$file $(CONSTRAINT_TREE)/constraints/ || exit 1; done
+	@rm $(CONSTRAINT_TREE)/constraints/cfe_reader.ports.sdc
+	@$(CHECK_PYTHON) tests/cases/constraints_no_input_delay/make_case.py constraints/cfe_reader.ports.sdc \
+	  $(CONSTRAINT_TREE)/constraints/cfe_reader.ports.sdc
+	@( $(call layout_check_in,$(CONSTRAINT_TREE),cfe_reader,func,$(abspath $(CONSTRAINT_CASE))/run) ) || \
+	  { echo "case constraints: FAIL, the check did not finish, see $(CONSTRAINT_CASE)/run/check.func.log"; exit 1; }
+	@echo "case constraints: report $(CONSTRAINT_CASE)/run/check.func.txt"
 
 # Outside check-cases, because CI installs no numpy for the script
 case-cut-table:

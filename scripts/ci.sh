@@ -75,6 +75,11 @@ for check in $checks; do
     failed=1
   fi
 done
+
+# Neither depth makes the clock-raise revision (make eco), so the SLVT
+# check of its DEF has nothing to read here
+echo "ci: check slvt-eco not run, CI makes no clock-raise revision"
+
 make -k check-cases > $logs/check-cases.log 2>&1 || { failed=1; echo "ci: a check missed its bad case"; tail -20 $logs/check-cases.log; }
 stamp "checks done"
 

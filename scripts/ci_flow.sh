@@ -48,7 +48,8 @@ stamp() {
 # The floorplan checker must still see each fault of the bad case
 case=tests/cases/floorplan_bad
 found=$(scripts/check_floorplan.py cfe_reader $case/placement.txt $case/scan_chains.txt \
-  flow/cfe_reader.cfg.tcl "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lefs"/fakeram*.lef)
+  flow/cfe_reader.cfg.tcl "$lefs"/asap7_tech_1x_201209.lef "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+  "$lefs"/fakeram*.lef)
 [ $? -eq 1 ] || fail "floorplan checker passes the bad case"
 while read -r fault; do
   grep -qF "cfe_reader: $fault" <<< "$found" || fail "floorplan checker misses: $fault"
@@ -77,6 +78,19 @@ flow_level cfe_log $threads_log &
 flow_level cfe_reader $threads_reader &
 wait
 stamp "partitions end"
+
+# The constraint check must fail the reader without the head's input delay
+case=tests/cases/constraints_no_input_delay
+if make CONSTRAINT_CASE=$logs/constraint_case case-constraints-report > $logs/constraint_case.log 2>&1; then
+  found=$(tools/check_report.sh $logs/constraint_case/run/check.func.txt)
+  [ $? -eq 1 ] || fail "constraint check passes the bad case"
+  while read -r fault; do
+    grep -qF "$fault" <<< "$found" || fail "constraint check misses: $fault"
+  done < $case/expected.txt
+else
+  fail "the constraint check's bad case did not run"
+  tail -5 $logs/constraint_case.log
+fi
 
 # The top's RTL sign-off items read the partitions' views, so they start
 # here, beside the top's flow, and ci.sh reads their verdict
@@ -109,19 +123,11 @@ for level in $levels; do
     grep -hiE "not found|matches nothing" "$dir"/*.log | sort -u | head -5
   fi
 
-  # Unconstrained endpoints and unclocked registers, in both modes
+  # Constraints, placement and supply pins, in both modes
   for mode in func shift; do
-    report=$dir/check.$mode.txt
-    [ -f "$report" ] || { fail "$level: no $mode check report"; continue; }
-    if grep -qiE "unconstrained endpoint|no clock|no (input|output) delay|combinational loop" "$report"; then
-      fail "$level: $mode constraints leave paths untimed"
-      grep -iE "unconstrained|no clock|delay|loop" "$report" | head -5
-    fi
-    if grep -qE "open supply pins: [1-9]" "$report"; then
-      fail "$level: cells with open supply pins"
-    fi
-    if grep -qiE "violation|overlap|not placed|illegal" "$report"; then
-      fail "$level: illegal placement or macro"
+    if ! found=$(tools/check_report.sh "$dir/check.$mode.txt"); then
+      fail "$level: $mode check report"
+      head -10 <<< "$found" | sed 's/^/  /'
     fi
   done
   for net in vdd vss; do
@@ -178,10 +184,11 @@ for level in $levels; do
   # chain over its length, passes only while signoff/pending lists it;
   # any other fault fails.
   found=$(scripts/check_floorplan.py "$level" "$dir/place.def" "$dir/scan_chains.txt" "flow/$level.cfg.tcl" \
-    "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lefs"/fakeram*.lef \
+    "$lefs"/asap7_tech_1x_201209.lef "$lefs"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lefs"/fakeram*.lef \
     $(ls $build/cfe_log/cfe_log.lef $build/cfe_reader/cfe_reader.lef 2>/dev/null))
   status=$?
   echo "$found" | tail -1
+  grep -qE "^$level: [0-9]+ faults," <<< "$found" || status=2
   if [ $status -ne 0 ]; then
     faults=$(grep -E "^$level: " <<< "$found" | grep -vE "^$level: [0-9]+ faults," || true)
     if pending "${level}_utilization"; then

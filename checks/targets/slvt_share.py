@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 # ============================================================================
-# slvt_share.py : SLVT share of a level's standard cell area
+# slvt_share.py : SLVT share of a level's standard cells
 # ============================================================================
 """Usage: slvt_share.py LEVEL DEF CELL_LEF...
 
-The threshold flavour is read from each master's name (_ASAP7_75t_R, _L
-or _SL). Taps, fill and decap cells are left out, and so are masters with
-no flavour, the SRAMs and partitions. The check fails when SLVT cells take
-more than 28% of the remaining area, and says whether the share is within
-the base revision's plan of 24%.
+Counts the components whose master carries a threshold suffix
+(_ASAP7_75t_R, _L or _SL), less the taps, fill and decap cells (masters
+named TAPCELL, FILLER or DECAP, the kit's WELLTAP and SPACER classes).
+That is the count of the flow's SLVT cap in repair and of its threshold
+reports. Tie cells are counted, and the SRAMs and partitions, which carry
+no suffix, are not. The check fails when more than 28% of the counted
+cells are SLVT, and says whether the share is within the base revision's
+plan of 24%. The SLVT share of the cell area is printed and not judged.
 """
 
 import collections
@@ -43,20 +46,23 @@ def main():
             raise CheckError(f"no LEF size for {master} ({component['name']})")
         count[flavour.group(1)] += 1
         area[flavour.group(1)] += size[0] * size[1]
+    cells = sum(count.values())
     total = sum(area.values())
-    if total == 0:
+    if cells == 0:
         raise CheckError(f"{def_path} holds no standard cell")
 
-    print(f"{'flavour':<9}{'cells':>9}{'area um2':>12}{'area share':>12}")
+    print(f"{'flavour':<9}{'cells':>9}{'cell share':>12}{'area um2':>13}{'area share':>12}")
     for flavour in ("R", "L", "SL"):
-        print(f"{NAMES[flavour]:<9}{count[flavour]:>9,}{area[flavour]:>12,.2f}{100.0 * area[flavour] / total:>11.2f}%")
-    print(f"{'total':<9}{sum(count.values()):>9,}{total:>12,.2f}")
+        print(f"{NAMES[flavour]:<9}{count[flavour]:>9,}{100.0 * count[flavour] / cells:>11.2f}%"
+              f"{area[flavour]:>13,.2f}{100.0 * area[flavour] / total:>11.2f}%")
+    print(f"{'total':<9}{cells:>9,}{'':>12}{total:>13,.2f}")
 
-    share = 100.0 * area["SL"] / total
+    share = 100.0 * count["SL"] / cells
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
     plan = "within" if share < PLAN_PCT else "over"
-    print(f"slvt {level}: {verdict}, {share:.2f}% of the cell area against the limit of {LIMIT_PCT:.0f}%, "
-          f"{plan} the plan of {PLAN_PCT:.0f}% ({def_path})")
+    print(f"slvt {level}: {verdict}, {share:.2f}% of the cells ({count['SL']:,} of {cells:,}) against the limit "
+          f"of {LIMIT_PCT:.0f}%, {plan} the base revision's plan of {PLAN_PCT:.0f}%, "
+          f"{100.0 * area['SL'] / total:.2f}% of the cell area ({def_path})")
     return 0 if verdict == "PASS" else 1
 
 

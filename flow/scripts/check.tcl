@@ -11,7 +11,8 @@ estimate_parasitics -placement
 set report $run_dir/check.$mode.txt
 
 # Constraints: every endpoint timed
-check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops > $report
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops \
+  -generated_clocks > $report
 
 # Placement and macros
 check_placement -verbose >> $report
