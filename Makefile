@@ -12,7 +12,7 @@ PYTHON     := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 -include checks/checks.mk
 
-.PHONY: all flow views ci ci-full ci-flow sim model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
+.PHONY: all flow views ci ci-full ci-flow sim sim-log-shift model signoff early clean FORCE $(foreach level,$(LEVELS),equiv-$(level))
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -167,6 +167,22 @@ ci-full:
 
 sim:
 	$(call simulate,tb/cfe_tb.f,cfe_tb,1)
+
+# Shift at the log alone. A failed assertion shows only in the simulator's
+# exit status, since the testbench cannot see it.
+LOG_SHIFT_FILES ?= tb/cfe_log_shift_tb.f
+LOG_SHIFT_DIR   ?= $(BUILD)/log_shift
+
+sim-log-shift:
+	@mkdir -p $(LOG_SHIFT_DIR)
+	@$(call simulate,$(LOG_SHIFT_FILES),cfe_log_shift_tb,1) > $(LOG_SHIFT_DIR)/run.log 2>&1; status=$$?; \
+	  cat $(LOG_SHIFT_DIR)/run.log; \
+	  if [ $$status -eq 0 ] && grep -q '^LOG SHIFT RUN DONE' $(LOG_SHIFT_DIR)/run.log; then \
+	    echo "LOG SHIFT CHECK PASS"; \
+	  else \
+	    echo "LOG SHIFT CHECK FAIL: simulator exit $$status, see $(LOG_SHIFT_DIR)/run.log"; \
+	    exit 1; \
+	  fi
 
 include model/murphi/model.mk
 include eco/eco.mk

@@ -50,14 +50,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bypass",
+      "+test=bypass,output_skip",
       "+test=at_head",
-      "+test=lane_marker",
+      "+test=lane_marker,output_rate",
       "+test=lap",
       "+test=clear_race",
       "+test=config",
       "+test=credit",
-      "+test=reset",
+      "+test=reset,shift_start",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

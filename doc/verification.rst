@@ -9,7 +9,8 @@ The top-level testbench ``cfe_tb`` instantiates ``cfe_top`` as ``dut`` and
 checks it at its ports only, against the rules of the interface
 specification. It is written from that document and from the reference
 model in ``model/cfe_model_pkg.sv``, not from the RTL. Scan is held off
-(``scan_en`` and ``scan_in`` at 0).
+(``scan_en`` and ``scan_in`` at 0) in every test but ``shift_start``, which
+starts a shift of 40 cycles with random ``scan_in`` (section 3).
 
 Every action happens at the falling edge of ``clk``. The bench first
 samples the outputs of the cycle, then drives credit returns and the update
@@ -38,19 +39,40 @@ Reset sequencer        Drives ``rst_n`` low for a given number of cycles,
                        input once reset has acted.
 Reference model        Update log, subscriber state and the record checks
                        of section 2.
+Scan driver            Drives a shift from a given cycle. From its first
+                       cycle until the following reset has acted (E+4) the
+                       state is lost: records are not checked, no word is
+                       presented, no credit is returned and the input
+                       checks stand down.
 Bench checks           Input handshake and rate, reset timing, throughput
                        windows, starvation, and the per-run checks of
                        section 3.
-Watchdog               Fails a run that passes 12,000 cycles (16,000 in
+Watchdog               Fails a test that passes 12,000 cycles from the
+                       start of its power-on reset (16,000 in
                        ``lane_marker``, 60,000 in ``clear_race``, 80,000 in
-                       ``alias_burst``, 100,000 in ``lap``), with a backstop
-                       in simulated time.
+                       ``alias_burst``, 100,000 in ``lap``). A backstop in
+                       simulated time ends the run after the sum of its
+                       tests' limits plus 2,000 cycles.
 =====================  ======================================================
 
 Stimulus comes from the bench's own xorshift generator seeded by
 ``+seed=N`` (default 1), so a run repeats whatever state the simulator
 gives to ``$urandom``. ``+trace`` prints every record. The clock period is
 taken from ``+period_ns`` (0.694 ns in functional runs).
+
+``+test=`` names one test, or several separated by commas, which run in
+that order in one simulation (``+test=reset,shift_start``). A later test
+starts as from power-on. The bench drops its queued input, credit returns,
+holds and plans, takes a new reference model, seeds its generator again and
+applies the power-on reset of 20 cycles with its first book update, so the
+test draws the same stimulus as when it runs alone and ends the same number
+of cycles after that reset. The design's assertions stay on through this
+reset, since the engine starts it from a known state. Records output
+before it has acted are not checked, as at power-on. Only the count of
+failed checks is carried from one test to the next, so a failed check in
+any test fails the run. In a run of several tests each test prints its own
+cycles (``FIGURE cycles_NAME``, from the start of its reset) and its
+failed checks, and ``FIGURE cycles`` gives the whole run.
 
 2 Reference model
 =================
@@ -178,7 +200,18 @@ superseded output      A subscriber that reads entries more than 24 cycles
                        after their superseding update's transfer sends no
                        superseded entry. The model counts such records for
                        each subscriber.
-watchdog               The run ends within its cycle limit.
+output skip            A record whose reader's other lane reads the same
+                       update in the same cycle and does not select it
+                       leaves exactly 14 cycles after the transfer
+                       (interface specification, sections 6.1 and 7).
+output rate            With lane 1 of reader 3 holding a record in every
+                       cycle and lane 0 selecting nothing, ``rec3_valid``
+                       is high in every cycle from the 200th record to the
+                       2,200th.
+shift start            No assertion of the design fires when a shift starts
+                       right after two updates of one table word, and every
+                       check passes after the reset that follows.
+watchdog               Each test ends within its cycle limit.
 =====================  ======================================================
 
 The model does not check the bound of 24 cycles within which a superseded
@@ -200,12 +233,13 @@ none of the RTL's assertions (section 7).
 
 The bench is built by the sign-off simulator with ``--binary --timing``
 from the file list ``tb/cfe_tb.f`` (package, RTL, macro and clock-gate
-models, model, bench) and run once for each entry below, from the
-project's root, with ``+period_ns=0.694`` appended. Every run starts with a power-on reset of 20
-cycles, and the first book update waits for the first cycle of
-``in_ready``.
+models, model, bench) and run once for each entry of the bench list of
+section 3.6, from the project's root, with ``+period_ns=0.694`` appended.
+Every test starts with a power-on reset of 20 cycles, and the first book
+update waits for the first cycle of ``in_ready``.
 
-The runs are given in the following table. Cycles are from the sign-off
+The tests are given in the following table, each with the plusargs that
+run it alone. Cycles are from the sign-off
 bench run of section 8, on the RTL of commit 0569ea5. That RTL has two
 scan lanes a reader (LANES = 2), eight lanes on the log's crossbar, the
 log's return register of the *Spoonsful-CFE design review*, section 7,
@@ -351,6 +385,35 @@ Plusargs                   Stimulus and run checks                             C
 ``+test=random +seed=2``   As seed 1. Even seeds also reset at a random        all model checks     5,878
                            point.
 ``+test=random +seed=3``   As seed 1.                                          all model checks     2,599
+``+test=output_skip``      Subscriber 63 (reader 3, lane 1) selects key 0x101  interface 6.1 and    693
+                           alone and subscriber 48 (lane 0) key 0x102 alone,   7, case output_skip
+                           limit 4, both at the head. After 30 idle cycles
+                           come six updates of 0x101, 40 or 41 cycles apart.
+                           Both lanes read each one in one read, and lane 0's
+                           result is not selected. Two more follow with 48
+                           disabled. Every record of 63 must leave exactly 14
+                           cycles after its transfer, so an unselected result
+                           takes no output cycle, and 48 outputs nothing. The
+                           run prints each probe's cycles.
+``+test=output_rate``      Subscribers 49 and 51 (reader 3, lane 1) select     interface 4.4 and    2,938
+                           every key and 48 (lane 0) none, all at limit 255,   6.1, case
+                           credit back after 1 or 2 cycles. 1,200 distinct     output_rate
+                           updates at the full rate, each read once by lane 0
+                           and twice by lane 1. rec3_valid must be high in
+                           every cycle from the 200th to the 2,200th record
+                           of 49 and 51. The run prints the idle cycles and
+                           fails on any. The input keeps 500 in 1,000 cycles,
+                           and 49 and 51 get 1,200 records each.
+``+test=shift_start``      Traffic on row 6 for one subscriber on each lane    interface 8, case    1,973
+                           of every reader, then updates of key 0x6A4 in       shift_start
+                           cycles t and t+2, scan_en high from t+3 for 40
+                           cycles with random scan_in, then low, then a reset
+                           of 20 cycles. The second key equals the first in
+                           one round and is its table partner (key xor 1) in
+                           the other. No assertion of the design may fire.
+                           The bench stands down from the first shift cycle
+                           to E+4, and the traffic after each reset must pass
+                           every check (section 3.5).
 =========================  ==================================================  ===================  ======
 
 On the project's simulator, ``workload``, ``bypass``, ``at_head``,
@@ -550,8 +613,9 @@ send no superseded record.
 On the RTL of commit 0569ea5 the run passes in 73,157 cycles, with the
 678 updates of the burst at 500 in 1,000 cycles, on the project's
 simulator and on the sign-off command's bench build of section 8. It is
-not in the bench list of the sign-off configurations, because the
-sign-off command takes at most twelve runs and the list has twelve. The
+not in the bench list of the sign-off configurations, whose twelve runs
+are the most that the sign-off command takes (section 3.6). It has not
+been appended to a run of that list as the tests of section 3.5 were. The
 ``lap`` run carries a burst of the same kind on its own stale keys, whose
 limit of 312 updates was lifted, so it now runs to its end at 532
 updates. The run ``alias_burst`` stays in the bench for its longer burst.
@@ -584,6 +648,176 @@ The first stall is at update 321 of the 532 (cycle 78,376), the burst's
 the bank-2 burst that follows stalls as well and gives 490 updates in
 1,000 cycles. On the RTL of commit 0569ea5 both bursts keep the full rate
 (section 8).
+
+3.5 Output and shift tests
+--------------------------
+
+The tests ``output_skip``, ``output_rate`` and ``shift_start`` are directed
+cases of the interface specification, written from it and not from the
+RTL, and each has a case file in ``tests/cases/`` of the same name. Their
+cycles in the table of section 3 are from the bench item of ``signoff run
+signoff/cfe_top.toml --only bench`` on the RTL of commit 72123b2, and the
+project's simulator gives the same.
+
+``output_skip`` holds the design's uncontended figure of 14 cycles
+(section 7 of the interface specification) for a record whose reader's
+other lane reads the same update in the same cycle and does not select
+it. That lane has no record, so under the round-robin of section 6.1 it
+must not take the output. The first probe is the case as specified, 30
+idle cycles after the configuration. The next five repeat it from
+whatever state the output arbiter is left in, and the last two, with the
+other subscriber disabled, are the plain uncontended case, which checks
+the probe itself. Like the bypass probes, the check holds a design figure
+that the requirements (17 cycles) do not.
+
+``output_rate`` counts the records of subscribers 49 and 51 on ``rec3``
+in output order and requires ``rec3_valid`` in every cycle from the
+200th to the 2,200th. The two subscribers read every new entry while it is
+the newest, so lane 1 has a record in every cycle, and lane 0's reads of
+the same entries are never selected. The check sees the output only, so a
+design whose lane 1 fell behind for another reason would fail it too. The
+run also measures the input rate over the burst.
+
+``shift_start`` is the one test that drives ``scan_en``. Updates of one key
+are transferred in cycles t and t+2, the second with the same key and
+then, after a reset, with its table partner (key xor 1), and ``scan_en``
+is high from cycle t+3 for 40 cycles with random ``scan_in``. ``scan_en``
+then falls, ``rst_n`` falls in the next cycle for 20 cycles, and one
+subscriber on each lane of every reader then receives 96 updates of one
+map row, same-key and partner pairs back to back among them, under every
+check of the model. The same traffic runs before each shift. The bench
+stands down from the first cycle of the shift until the reset has acted
+(E+4). In that time it checks no record, presents no word, returns no
+credit and makes no input check, and the model restarts at E+4 as after
+any reset. The design's assertions stay on, and the run fails when one
+fires. The bench's own closing line does not see them. On the sign-off
+simulator a failed assertion stops the run before that line, and on the
+project's simulator the run exits with 1 while the bench may still print
+``BENCH PASS``.
+
+The same case at the log alone is ``tb/cfe_log_shift_tb.sv``, from the
+file list ``tb/cfe_log_shift_tb.f``, run by ``make sim-log-shift`` on the
+project's simulator. After each reset it strobes key 0x6A4 in cycle n and
+the same key, or in a second round the partner key, in cycle n+2, and
+raises ``scan_en`` from cycle n+3 for 40 cycles, then from n+1, n+2, n+4
+and n+5, ten cases in all. Last, after a reset, it strobes 16 updates
+with same-key and partner pairs back to back, checks the head at 16 and
+reads the last entry on lane 0. The bench cannot see the assertions, and a
+failed one shows only in the simulator's exit status. The target
+therefore prints ``LOG SHIFT CHECK PASS`` and exits with 0 only if the
+simulator exits with 0 and the bench's closing line is there, and prints
+``LOG SHIFT CHECK FAIL`` and exits with 1 otherwise. It is not in a
+sign-off bench list, whose benches instantiate ``cfe_top`` as ``dut``.
+
+On the RTL of commit f295a74, before the repair of commit 72123b2, the
+three runs fail on the sign-off simulator (the bench item run in a copy of
+the tree with that RTL) and on the project's simulator, and the other
+twelve pass. The first failing lines are the following::
+
+    BENCH FAIL cycle 346 sub 63 pos 1 output skip: beside an unselected lane 0 result: record 15 cycles after the transfer in cycle 331, expected 14
+    BENCH FAIL cycle 889 sub 49 pos -1 output rate: rec3_valid low in 1000 cycles between record 200 (cycle 888) and record 2200 (cycle 3888) of subscribers 49 and 51, first in cycle 889
+    %Error: cfe_log_table.sv:180: Assertion failed in cfe_tb.dut.u_log.u_table.a_bypass_word: 'assert' failed.
+
+Every probe of ``output_skip`` beside the unselected result takes 15
+cycles there, and the two alone take 14. ``output_rate`` finds 1,000 idle
+cycles in the window of 3,001, one in two. In ``shift_start``,
+``a_bypass_word`` fires two edges after the first edge with ``scan_en``
+high, in both rounds. On the project's simulator, which goes on,
+``a_credit_flag`` then fires in every enabled subscriber until the reset
+acts. At the log alone ``a_bypass_word`` fires with the shift from n+1,
+n+2 and n+3 for both keys, and ``a_fill_count`` with the shift from n+1.
+On the RTL of commit 72123b2 the three runs pass on both simulators, and
+``make sim-log-shift`` passes.
+
+With the bench of these runs the sign-off simulator draws other stimulus
+in ``config``, ``credit``, ``reset`` and ``random`` than with the bench
+before them, on the same RTL of commit f295a74. ``config`` takes 7,085
+cycles against 7,105, ``credit`` 9,030 against 8,973, ``reset`` 5,780
+against 5,781, and ``random`` 3,811, 3,759 and 2,602 against 2,778, 5,878
+and 2,599. All of them pass. The project's simulator gives the same
+figures with both benches in all twelve runs, and the only new code that
+those runs execute holds ``scan_en`` and ``scan_in`` at 0 and tests a flag
+that stays clear. These are the runs that call the bench's generator more
+than once in one expression (section 8), so the sign-off simulator's order
+of those calls has likely changed with the size of the bench. This was not
+traced further.
+
+3.6 Bench list
+--------------
+
+The bench list of ``design.json``, ``designs/cfe_log.json`` and
+``designs/cfe_reader.json`` holds the twelve runs of the following table,
+which is the most that the sign-off command takes. Each test of section
+3.5 is the second test of a run (section 1), after the test that it
+follows most closely. ``output_skip`` repeats the uncontended probes of
+``bypass`` with the reader's other lane reading the same update.
+``output_rate`` checks the sharing of a reader's output among its lanes,
+which ``lane_marker`` checks between a lane and the marker source.
+``shift_start`` ends each shift with a reset in mid-traffic, as ``reset``
+does. The list of ``designs/cfe_reader_eco.json`` keeps the twelve runs of
+one test each that the other lists held before.
+
+Cycles are counted for each test from the start of its own power-on reset,
+on the RTL of commit 22e5d23. They are from the runs of the list on the
+project's simulator with seed 1 and from the bench item of ``signoff run
+signoff/cfe_top.toml --only design,bench``. The same command on
+``cfe_log.toml`` and ``cfe_reader.toml`` gave the same cycles. All three
+passed both items, the design item with ``bench/runs: 12 runs (at most
+12)``.
+
+=================================  ===================  ===============
+Plusargs                           Project's simulator  Sign-off
+=================================  ===================  ===============
+``+test=workload``                 8,178                8,178
+``+test=bypass,output_skip``       3,531 and 693        3,531 and 693
+``+test=at_head``                  2,971                2,971
+``+test=lane_marker,output_rate``  13,361 and 2,938     13,361 and 2,938
+``+test=lap``                      87,526               87,526
+``+test=clear_race``               32,048               32,048
+``+test=config``                   7,105                7,082
+``+test=credit``                   9,097                9,030
+``+test=reset,shift_start``        5,732 and 1,973      5,780 and 1,973
+``+test=random +seed=1``           2,912                3,528
+``+test=random +seed=2``           7,226                6,703
+``+test=random +seed=3``           2,491                2,414
+=================================  ===================  ===============
+
+Every run passes on both simulators, and each test of section 3.5 passes
+alone on the project's simulator. Each first test takes the cycles that
+its run of one test took before the test lists, on both simulators. On the
+project's simulator the ``+trace`` output of ``bypass``, ``lane_marker``
+and ``reset`` is the same line for line, and that of each second test is
+the output of the test alone, shifted by the first test's cycles. The two
+simulators differ in ``config``, ``credit``, ``reset`` and ``random`` for
+the reason given in section 8.
+
+A failed check in either test fails the run. A copy of the bench outside
+the repository, whose ``output_skip`` expects 15 cycles, was run with
+``+test=bypass,output_skip`` on the project's simulator and in the sign-off
+bench item of a copy of the tree with that one run in its list. The run
+passes ``bypass`` and then fails, with exit status 1 on the project's
+simulator, and the sign-off run stops at the first failed check::
+
+    test bypass: 0 checks failed
+    BENCH FAIL cycle 3876 sub 63 pos 1 output skip: beside an unselected lane 0 result: record 14 cycles after the transfer in cycle 3862, expected 14
+
+With the RTL of commit f295a74, from a file list outside the repository,
+each run of two tests fails on the project's simulator in its second test
+with the first line of section 3.5, at the same cycle counted from that
+test's reset (``output_skip`` in cycle 346, ``output_rate`` in cycle 889,
+``a_bypass_word`` at edge 636), and exits with 1. The sign-off bench item,
+on a copy of the tree with that RTL and ``+test=reset,shift_start`` alone
+in its list, stops the run at ``a_bypass_word`` two edges after the first
+edge with ``scan_en`` high, as section 3.5 gives for that test alone. The
+other two runs were
+not tried there.
+
+A second test repeats its results alone only while the reset before it
+restores every state of the engine that the test can see. Records output
+in the four cycles before that reset acts (E to E+3) are not checked, and
+credit returns still due to the first test are not presented. Each test of
+section 3.5 now runs in the sign-off list only after another test, never
+from the power-on of the simulation.
 
 4 Workload figures
 ==================
@@ -1495,8 +1729,10 @@ random seed 3              pass    0.18
 
 Every run also passes on the project's simulator with its seed set to 1,
 and so does ``alias_burst``, which is not in the sign-off list (section
-3.4). No run of this plan fails on the design. The following items are
-open.
+3.4). These results are from the twelve runs of one test each, before the
+tests of section 3.5 were appended to three of them. The runs of the
+present list are given in section 3.6. No run of this plan fails on the
+design. The following items are open.
 
 - Mutants 5, 16, 18 and 32 of the log's draw and 26, 104 and 110 of the
   top's survive on the RTL of commit 0569ea5 (section 7.5), and 20 and

@@ -56,6 +56,15 @@ while [ ! -f $logs/signoff.cfe_top.status ]; do sleep 10; done
 verdict cfe_top
 stamp "sign-off items done"
 
+# Shift started right after two updates of one table word, at the log alone
+if make sim-log-shift > $logs/sim-log-shift.log 2>&1; then
+  echo "ci: log shift bench passed"
+else
+  echo "ci: log shift bench failed"
+  tail -5 $logs/sim-log-shift.log
+  failed=1
+fi
+
 # Own checks, each judged against signoff/pending, and their bad cases,
 # which must all be caught
 checks="reset-x channels lane-pins"

@@ -24,13 +24,15 @@ module cfe_tb;
   logic [WORD_W-1:0]      rec_data   [READERS];
   logic                   cred_valid [READERS];
   logic [SUB_W-1:0]       cred_sub   [READERS];
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   cfe_top dut (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .scan_in    ({SCAN_CHAINS{1'b0}}),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
     .scan_out   (scan_out),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
@@ -81,9 +83,11 @@ module cfe_tb;
   cfe_model          model;
   cfe_random         rng;
   string             test_name;
+  string             test_list[$];
   int                seed;
   bit                trace;
   longint            max_cycles;
+  longint            run_limit;
 
   // Input driver
   logic [WORD_W-1:0] input_words[$];
@@ -116,6 +120,12 @@ module cfe_tb;
   int                planned_key[int];
   int                planned_count;
 
+  // Scan shift. The engine's state is lost from the first shift cycle until
+  // the next reset has acted, and the model and input checks stand down.
+  longint            shift_from;
+  longint            shift_until;
+  bit                state_lost;
+
   // Throughput window
   bit                measuring;
   longint            measure_cycles;
@@ -123,6 +133,9 @@ module cfe_tb;
   longint            measure_transfers;
 
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF;
+
+  // Power-on reset, also before each later test of a list
+  localparam int POWER_ON_LOW = 20;
 
   // Stale keys of the lap run, clear of the late-enable session at 1,000
   localparam int STALE_FIRST     = 300;
@@ -155,6 +168,7 @@ module cfe_tb;
   // sampled, then credit and input are driven for the next rising edge.
   task automatic step();
     @(negedge clk);
+    drive_scan();
     sequence_reset();
     watch_reset();
     watch_records();
@@ -202,6 +216,7 @@ module cfe_tb;
 
     if (cycle == reset_edge + RESET_SETTLE) begin
       model.restart();
+      state_lost = 0;
       foreach (credit_queue[r])
         credit_queue[r].delete();
       if (!startup) begin
@@ -253,6 +268,8 @@ module cfe_tb;
     foreach (rec_valid[r]) begin
       if (resetting && (startup || cycle >= reset_edge + RESET_SETTLE))
         continue;
+      if (state_lost)
+        continue;
       if (rec_valid[r] !== 1'b1)
         continue;
       if (trace)
@@ -281,7 +298,7 @@ module cfe_tb;
       int chosen = -1;
       cred_valid[r] = 1'b0;
       cred_sub[r]   = SUB_W'(rng.next());
-      if (startup)
+      if (startup || state_lost)
         continue;
       if (spurious_credit[r].size() > 0) begin
         chosen = spurious_credit[r].pop_front();
@@ -328,10 +345,33 @@ module cfe_tb;
   endfunction
 
   // ==========================================================================
+  // Scan
+  // ==========================================================================
+  // The generator is drawn only while shifting, so the other runs keep their
+  // stimulus.
+  function automatic void drive_scan();
+    if (cycle == shift_from)
+      state_lost = 1;
+    scan_en = cycle >= shift_from && cycle < shift_until;
+    if (scan_en)
+      scan_in = {rng.next(), rng.next(), rng.next()};
+    else
+      scan_in = '0;
+  endfunction
+
+  // ==========================================================================
   // Input driver
   // ==========================================================================
   function automatic void drive_input();
     logic [WORD_W-1:0] word;
+
+    // Idle while the state is lost
+    if (state_lost) begin
+      presenting = 0;
+      in_valid   = 1'b0;
+      in_data    = {rng.record(), rng.next(), rng.next()};
+      return;
+    end
 
     // Handshake rules on in_ready
     if (!startup && last_transfer >= 0 && in_ready === 1'b1) begin
@@ -2629,23 +2669,279 @@ module cfe_tb;
     drain_and_check(5000);
   endtask
 
-  // ==========================================================================
-  // Run
-  // ==========================================================================
-  initial begin
-    rst_n                = 1'b0;
-    in_valid             = 1'b0;
-    in_data              = '0;
-    foreach (cred_valid[r]) begin
-      cred_valid[r] = 1'b0;
-      cred_sub[r]   = '0;
+  // --------------------------------------------------------------------------
+  // Output latency beside an unselected lane result
+  // --------------------------------------------------------------------------
+  // Both lanes of reader 3 read each update of 0x101 in one cycle. Lane 0's
+  // result is not selected, so it must not delay lane 1's record past the
+  // uncontended figure. The last probes run with subscriber 48 disabled.
+  localparam int SKIP_SELECTED   = 63;
+  localparam int SKIP_UNSELECTED = 48;
+  localparam int SKIP_KEY        = 12'h101;
+  localparam int SKIP_OTHER_KEY  = 12'h102;
+
+  task automatic test_output_skip();
+    localparam int PROBES       = 6;
+    localparam int ALONE_PROBES = 2;
+    logic [MAP_ROW_W-1:0] bits;
+    int worst = 0;
+    int late  = 0;
+
+    bits = '0;
+    bits[SKIP_KEY % MAP_ROW_W] = 1'b1;
+    map_row(SKIP_SELECTED, SKIP_KEY / MAP_ROW_W, bits);
+    bits = '0;
+    bits[SKIP_OTHER_KEY % MAP_ROW_W] = 1'b1;
+    map_row(SKIP_UNSELECTED, SKIP_OTHER_KEY / MAP_ROW_W, bits);
+    subscribe(SKIP_SELECTED, 4, 3);
+    subscribe(SKIP_UNSELECTED, 4, 3);
+    drain_input();
+    run(30);
+
+    // Both lanes at the head
+    for (int i = 0; i < PROBES; i++)
+      skip_probe("beside an unselected lane 0 result", i, worst, late);
+
+    // Lane 0 idle
+    enable_sub(SKIP_UNSELECTED, 0);
+    drain_input();
+    run(30);
+    for (int i = 0; i < ALONE_PROBES; i++)
+      skip_probe("alone in its reader", i, worst, late);
+
+    expect_true(model.subs[SKIP_UNSELECTED].records == 0 && model.subs[SKIP_UNSELECTED].markers == 0,
+                SKIP_UNSELECTED, "output skip", "output for a subscriber that selects no updated key");
+    $display("FIGURE output_skip_worst_cycles %0d", worst);
+    $display("FIGURE output_skip_late_probes %0d", late);
+  endtask
+
+  // One update, record due after exactly the uncontended figure
+  task automatic skip_probe(string phase, int index, inout int worst, inout int late);
+    int     n;
+    longint sent;
+    int     latency;
+
+    book(SKIP_KEY);
+    drain_input();
+    n = model.log.count() - 1;
+    run(40 + index % 2);
+    if (!model.subs[SKIP_SELECTED].record_cycle.exists(n)) begin
+      late++;
+      model.fail(cycle, SKIP_SELECTED, n % POS_SPAN, "output skip",
+                 $sformatf("%s: update %0d transferred in cycle %0d not output within 40 cycles", phase, n,
+                           model.log.cycle[n]));
+      return;
     end
+    sent    = model.subs[SKIP_SELECTED].record_cycle[n];
+    latency = int'(sent - model.log.cycle[n]);
+    $display("output_skip: %s, update %0d transferred in cycle %0d, record in cycle %0d, %0d cycles", phase, n,
+             model.log.cycle[n], sent, latency);
+    if (latency > worst)
+      worst = latency;
+    if (latency != UNCONTENDED_CYCLES) begin
+      late++;
+      model.fail(sent, SKIP_SELECTED, n % POS_SPAN, "output skip",
+                 $sformatf("%s: record %0d cycles after the transfer in cycle %0d, expected %0d", phase, latency,
+                           model.log.cycle[n], UNCONTENDED_CYCLES));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output rate beside an unselected lane
+  // --------------------------------------------------------------------------
+  // Lane 1 of reader 3 has a record in every cycle while lane 0 reads the
+  // same entries and selects none, so rec3 must not idle in the middle of
+  // the burst.
+  task automatic test_output_rate();
+    localparam int READER        = 3;
+    localparam int IDLE_SUB      = 48;
+    localparam int UPDATES       = 1200;
+    localparam int FIRST_COUNTED = 200;
+    localparam int LAST_COUNTED  = 2200;
+    int     busy[2] = '{49, 51};
+    int     base;
+    int     counted   = 0;
+    int     others    = 0;
+    int     idle      = 0;
+    int     measured  = 0;
+    longint first_at   = -1;
+    longint last_at    = -1;
+    longint first_idle = -1;
+    longint limit;
+
+    foreach (busy[i]) begin
+      for (int row = 0; row < MAP_ROWS; row++)
+        map_row(busy[i], row, '1);
+      subscribe(busy[i], 255, 1, 1);
+    end
+    // Subscriber 48 keeps the empty map of reset
+    subscribe(IDLE_SUB, 255, 1, 1);
+    drain_input();
+    run(20);
+
+    base = model.log.count();
+    for (int k = 0; k < UPDATES; k++)
+      book(k);
+
+    // Count records and idle cycles
+    limit = cycle + 2 * UPDATES + 3000;
+    while (counted < 2 * UPDATES && cycle < limit) begin
+      step();
+      // Input rate over the burst
+      if (measured == 0 && model.log.count() >= base + 20) begin
+        start_measure();
+        measured = 1;
+      end else if (measured == 1 && model.log.count() >= base + UPDATES - 20) begin
+        void'(stop_measure("output rate input"));
+        measured = 2;
+      end
+      if (rec_valid[READER] === 1'b1) begin
+        if ((int'(rec_sub[READER]) == busy[0] % SUBS || int'(rec_sub[READER]) == busy[1] % SUBS) &&
+            rec_data[READER][TYPE_LSB +: TYPE_W] == TYPE_BOOK) begin
+          counted++;
+          if (counted == FIRST_COUNTED)
+            first_at = cycle;
+          if (counted == LAST_COUNTED)
+            last_at = cycle;
+        end else begin
+          others++;
+        end
+      end else if (first_at >= 0 && last_at < 0) begin
+        idle++;
+        if (first_idle < 0)
+          first_idle = cycle;
+      end
+    end
+
+    $display("output_rate: record %0d in cycle %0d, record %0d in cycle %0d, %0d idle cycles on rec%0d between them",
+             FIRST_COUNTED, first_at, LAST_COUNTED, last_at, idle, READER);
+    $display("FIGURE output_rate_idle_cycles %0d", idle);
+    if (first_at >= 0 && last_at >= 0)
+      $display("FIGURE output_rate_window_cycles %0d", last_at - first_at + 1);
+    expect_true(last_at >= 0, busy[0], "output rate",
+                $sformatf("%0d of %0d records of subscribers %0d and %0d by cycle %0d", counted, 2 * UPDATES,
+                          busy[0], busy[1], cycle));
+    if (idle > 0)
+      model.fail(first_idle, busy[0], -1, "output rate",
+                 $sformatf("rec%0d_valid low in %0d cycles between record %0d (cycle %0d) and record %0d (cycle %0d) of subscribers %0d and %0d, first in cycle %0d",
+                           READER, idle, FIRST_COUNTED, first_at, LAST_COUNTED, last_at, busy[0], busy[1],
+                           first_idle));
+    expect_true(others == 0, IDLE_SUB, "output rate",
+                $sformatf("%0d other outputs on rec%0d", others, READER));
+    expect_true(measured == 2, -1, "output rate", "input window not measured");
+    drain_and_check(2000);
+    foreach (busy[i])
+      expect_true(model.subs[busy[i]].records == UPDATES && model.subs[busy[i]].markers == 0, busy[i],
+                  "output rate", $sformatf("%0d of %0d records, %0d markers", model.subs[busy[i]].records,
+                                           UPDATES, model.subs[busy[i]].markers));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shift from the cycle after two updates of one table word
+  // --------------------------------------------------------------------------
+  // A shift can start in any cycle, here while the table bypass is in use.
+  // The design's assertions stay on, and a failed one fails the run.
+  localparam int SHIFT_KEY    = 12'h6a4;
+  localparam int SHIFT_CYCLES = 40;
+
+  task automatic test_shift_start();
+    int second[2] = '{SHIFT_KEY, SHIFT_KEY ^ 1};
+
+    for (int variant = 0; variant < 2; variant++) begin
+      int     n;
+      longint started;
+
+      shift_traffic(variant);
+
+      // Two updates of one table word
+      book(SHIFT_KEY);
+      book(second[variant]);
+      drain_input();
+      n = model.log.count() - 2;
+      expect_true(model.log.key[n] == KEY_W'(SHIFT_KEY) && model.log.key[n + 1] == KEY_W'(second[variant]) &&
+                  model.log.cycle[n + 1] - model.log.cycle[n] == 2 && last_transfer == cycle, -1, "shift start",
+                  $sformatf("updates %0d and %0d not transferred two cycles apart", n, n + 1));
+
+      // Shift, then reset
+      started     = cycle + 1;
+      shift_from  = started;
+      shift_until = started + SHIFT_CYCLES;
+      $display("shift_start: keys %h and %h transferred in cycles %0d and %0d, scan_en high in cycles %0d to %0d",
+               SHIFT_KEY, second[variant], model.log.cycle[n], model.log.cycle[n + 1], shift_from,
+               shift_until - 1);
+      while (cycle < shift_until)
+        step();
+      reset_engine(20);
+      shift_from  = FOREVER;
+      shift_until = FOREVER;
+      expect_true(!state_lost, -1, "shift start", "bench still standing down after the reset");
+    end
+    shift_traffic(2);
+  endtask
+
+  // Traffic on the key's row, one subscriber a lane
+  task automatic shift_traffic(int phase);
+    int watchers[8] = '{2, 5, 20, 23, 38, 41, 56, 59};
+    int row = SHIFT_KEY / MAP_ROW_W;
+    int base[8];
+
+    foreach (watchers[i]) begin
+      map_row(watchers[i], row, '1);
+      subscribe(watchers[i], 8, 2, 2);
+      base[i] = model.subs[watchers[i]].records;
+    end
+    drain_input();
+    run(20);
+    for (int i = 0; i < 40; i++)
+      book(row * MAP_ROW_W + rng.below(MAP_ROW_W));
+    for (int i = 0; i < 8; i++)
+      book(SHIFT_KEY);
+    for (int i = 0; i < 8; i++)
+      book(SHIFT_KEY ^ (i % 2));
+    for (int i = 0; i < 40; i++)
+      book(row * MAP_ROW_W + rng.below(MAP_ROW_W), rng.below(3));
+    drain_and_check(1000);
+    foreach (watchers[i])
+      expect_true(model.subs[watchers[i]].records > base[i], watchers[i], "shift start",
+                  $sformatf("no record in traffic phase %0d", phase));
+  endtask
+
+  // ==========================================================================
+  // Test list
+  // ==========================================================================
+  function automatic void split_tests(string list);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_list.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Counted from the start of the test's power-on reset
+  function automatic longint cycle_limit(string name);
+    case (name)
+      "lap":         return 100000;
+      "alias_burst": return 80000;
+      "clear_race":  return 60000;
+      "lane_marker": return 16000;
+      default:       return 12000;
+    endcase
+  endfunction
+
+  // Bench state at power-on
+  function automatic void clear_bench();
+    input_words.delete();
+    input_gaps.delete();
     presenting           = 0;
     presented_since      = 0;
     last_transfer        = -100;
     last_transfer_type   = TYPE_BOOK;
     last_config_transfer = -100;
     transfer_total       = 0;
+    shift_from           = FOREVER;
+    shift_until          = FOREVER;
+    state_lost           = 0;
     measuring            = 0;
     measure_cycles       = 0;
     measure_valid        = 0;
@@ -2653,43 +2949,23 @@ module cfe_tb;
     reset_request        = 0;
     release_edge         = -1;
     ready_cycle          = -1;
+    foreach (credit_queue[r]) begin
+      credit_queue[r].delete();
+      spurious_credit[r].delete();
+    end
     foreach (credit_delay[s]) begin
       credit_delay[s]  = 2;
       credit_jitter[s] = 0;
       credit_hold[s]   = 0;
     end
+    foreach (planned_latest[k])
+      planned_latest[k] = 0;
+    planned_key.delete();
+    planned_count = 0;
+  endfunction
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    trace = $test$plusargs("trace");
-    rng   = new(seed);
-    model = new();
-    case (test_name)
-      "lap":         max_cycles = 100000;
-      "alias_burst": max_cycles = 80000;
-      "clear_race":  max_cycles = 60000;
-      "lane_marker": max_cycles = 16000;
-      default:       max_cycles = 12000;
-    endcase
-
-    // Power-on reset, rst_n low from time zero, so it is first sampled low
-    // at edge 1. A book update waits for the first cycle of in_ready. The
-    // design's assertions are off until then, since a netlist run from a
-    // random start state holds arbitrary registers before its reset acts.
-    $assertoff;
-    startup    = 1;
-    resetting  = 1;
-    reset_edge = 1;
-    reset_low  = 20;
-    book(rng.below(1 << KEY_W));
-    while (resetting)
-      step();
-    $asserton;
-    expect_true(last_transfer == ready_cycle, -1, "reset", "first book update not taken with in_ready");
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":    test_workload();
       "bypass":      test_bypass();
       "at_head":     test_at_head();
@@ -2701,8 +2977,100 @@ module cfe_tb;
       "credit":      test_credit();
       "reset":       test_reset();
       "random":      test_random();
-      default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", test_name));
+      "output_skip": test_output_skip();
+      "output_rate": test_output_rate();
+      "shift_start": test_shift_start();
+      default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // rst_n low from the next edge for 20 cycles. A book update waits for the
+  // first cycle of in_ready.
+  task automatic power_on_reset();
+    rst_n      = 1'b0;
+    startup    = 1;
+    resetting  = 1;
+    reset_edge = cycle + 1;
+    reset_low  = POWER_ON_LOW;
+    book(rng.below(1 << KEY_W));
+    while (resetting)
+      step();
+    expect_true(last_transfer == ready_cycle, -1, "reset", "first book update not taken with in_ready");
+  endtask
+
+  // A later test of a list starts as from power-on, with a fresh model,
+  // generator and bench state, so it draws the stimulus it draws when run
+  // alone. Only the count of failed checks is carried over. Records in the
+  // cycles before the reset acts go unchecked, as at power-on, but the
+  // design's assertions stay on because the engine's state is known.
+  task automatic restart_for(string name);
+    int failed = model.errors;
+
+    model        = new();
+    model.errors = failed;
+    rng          = new(seed);
+    clear_bench();
+    max_cycles = cycle + cycle_limit(name);
+    power_on_reset();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    longint started;
+    int     failed;
+
+    rst_n    = 1'b0;
+    in_valid = 1'b0;
+    in_data  = '0;
+    foreach (cred_valid[r]) begin
+      cred_valid[r] = 1'b0;
+      cred_sub[r]   = '0;
+    end
+    scan_en  = 1'b0;
+    scan_in  = '0;
+    clear_bench();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    split_tests(test_name);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    rng   = new(seed);
+    model = new();
+
+    test_name  = test_list[0];
+    max_cycles = cycle_limit(test_name);
+    run_limit  = 0;
+    foreach (test_list[i])
+      run_limit += cycle_limit(test_list[i]);
+
+    // Power-on reset, rst_n low from time zero, so it is first sampled low
+    // at edge 1. The design's assertions are off until in_ready, since a
+    // netlist run from a random start state holds arbitrary registers before
+    // its reset acts.
+    $assertoff;
+    power_on_reset();
+    $asserton;
+
+    // Tests in order
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      failed    = model.errors;
+      started   = 0;
+      if (i > 0) begin
+        drain_input();
+        started = cycle;
+        restart_for(test_name);
+      end
+      run_test(test_name);
+      if (test_list.size() > 1) begin
+        $display("FIGURE cycles_%s %0d", test_name, cycle - started);
+        $display("test %s: %0d checks failed", test_name, model.errors - failed);
+      end
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0)
@@ -2715,7 +3083,7 @@ module cfe_tb;
   // Backstop in simulated time in case the clock or a wait stalls
   initial begin
     #1;
-    #(period_ns * real'(max_cycles + 2000));
+    #(period_ns * real'(run_limit + 2000));
     model.fail(cycle, -1, -1, "watchdog", "simulated time limit");
     $finish;
   end
