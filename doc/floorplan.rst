@@ -256,15 +256,16 @@ M6 straps. M1 and M2 follow the rows. M5 straps are 0.12 um wide at a
 5.4 um pitch, and M6 straps 0.288 um wide at 10.8 um, half the kit's
 density, so that the log's returns keep their M6 tracks. The header and
 table macros carry their own M5 straps of 0.312 um at 2.7 um. The top
-adds M7 straps of 0.544 um at 10.8 um and M8 and M9 straps of 1.6 um at
-21.6 um. Its own M6 straps, in the channels and bands, stand at the
-log's M6 heights, so that the lane wires beside the log meet no strap
-that the lane slots do not already avoid. Over the partitions its M7
-straps stand at 5.4 um, twice the core grid's density, since each
-partition's whole current passes the V6 cuts where they cross its M6
-pins, and these join the M6 pins from M7. They are 0.608 um wide, the
-widest that the deck allows on M7: no wider than 0.640 um (M7.W.2) and
-no even multiple of the minimum width of 0.032 um (M7.W.3).
+keeps its grid within M7, the top's supply layer. Its own M6 straps, in
+the channels and bands, stand at the log's M6 heights, so that the lane
+wires beside the log meet no strap that the lane slots do not already
+avoid. Its M7 straps run over the whole top, the partitions included,
+at 5.4 um, and carry the top's supply pins. That is twice the density
+that the top's own cells need, since each partition's whole current
+passes the V6 cuts where they cross its M6 pins, which join the M7
+straps above them. They are 0.608 um wide, the widest that the deck
+allows on M7: no wider than 0.640 um (M7.W.2) and no even multiple of the
+minimum width of 0.032 um (M7.W.3).
 
 7. Scan chains
 ==============

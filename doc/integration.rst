@@ -120,7 +120,7 @@ Scan enable              west, M4 or M6, north     north, M5                 eas
 Scan chains              west, M4 or M6, three     north, M5                 east, M4 and M6
 (``scan_in``,            strips (section 6)
 ``scan_out``)
-Supply (``VDD``,         M9 straps                 M6 straps                 M6 straps
+Supply (``VDD``,         M7 straps                 M6 straps                 M6 straps
 ``VSS``)
 =======================  ========================  ========================  ====================
 
@@ -145,8 +145,8 @@ the reader pin that it serves. The records and credits of the north
 readers cross the south readers on M7, with one BUFx6f below each record
 pin in the channel between the readers and one BUFx12f at each credit
 port. The partitions' views block M1 to M6, so the top routes its
-signals over them on M7 alone. It routes signals on M2 to M7 and uses M8
-and M9 for its supply grid only.
+signals over them on M7 alone. It routes signals on M2 to M7, keeps its
+supply grid and pins on M1 to M7, and leaves M8 and M9 free.
 
 3. Supply
 =========
@@ -154,9 +154,9 @@ and M9 for its supply grid only.
 The block has one supply pair, ``VDD`` and ``VSS``, and one voltage
 domain. The partitions carry their grid on M1 to M6 and bring out their
 supply pins on the M6 straps, which run to both side edges. The top
-builds its grid on M1 to M9, joins every partition's M6 pins from M7 and
-brings out its own supply pins on the M9 straps, where the chip's grid
-connects.
+builds its grid on M1 to M7, joins every partition's M6 pins from M7 and
+brings out its own supply pins on every M7 strap, those over the
+partitions included, where the chip's grid connects from M8.
 
 The partition grid of ``flow/scripts/pdn.tcl`` is given in the following
 table. VDD and VSS straps stand in pairs. The strap counts were read
@@ -194,17 +194,15 @@ M1 and M2 rails             0.018        0.54           along the rows of the to
 M5                          0.12         5.4            offset 0.3 um
 M6                          0.288        10.8           at the heights of the log's M6
                                                         straps
-M7                          0.544        10.8           offset 2.0 um
-M7 over the partitions      0.608        5.4            joined to the partitions' M6
-                                                        pins by V6 cuts at a pitch of
-                                                        0.34 by 0.08 um
-M8                          1.6          21.6           offset 4.0 um
-M9, supply pins             1.6          21.6           offset 4.0 um
+M7, supply pins             0.608        5.4            offset 2.0 um, over the whole
+                                                        top, joined to the partitions'
+                                                        M6 pins by V6 cuts at a pitch
+                                                        of 0.34 by 0.08 um
 ==========================  ===========  =============  ===============================
 
-The M7 straps over the partitions stand at twice the density of the
-rest, because every partition's whole current passes the V6 cuts where
-they cross its M6 pins. The floorplan document (*Floorplan*, section 6)
+The M7 straps stand at twice the density that the top's own cells need,
+because every partition's whole current passes the V6 cuts where they
+cross its M6 pins. The floorplan document (*Floorplan*, section 6)
 gives 5.4 um for the M5 straps of both partitions, but the log's
 settings and its DEF have 2.7 um.
 

@@ -389,7 +389,8 @@ grid and 0.8% inside each partition, because the drops add. At 0.7 V the
 partition share is 5.6 mV. The partitions have their grid on M1 to M6 with
 supply pins on M6. The log's M6 straps are kept at half the stock density
 to leave tracks for the crossbar, with wider M5 straps over the header and
-table macros. The top adds M7 to M9.
+table macros. The top adds M7 and keeps its grid and supply pins within
+M7.
 
 The macro power taken for IR drop is 2.5, 1.8 and 1.2 mW per 256x128,
 256x64 and 256x32 macro, which gives 104 mW of macro power in the log and

@@ -30,7 +30,7 @@ set pin_layers_h   {M4 M6}
 set pin_layers_v   {M7}
 
 # Power grid
-set grid_top_layer M9
+set grid_top_layer M7
 
 # Placement
 set place_density  0.60

@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Drop of each supply, fed at the top's M9 pins
+# Drop of each supply, fed at the top's M7 supply pins
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.7 : 0.0}]
   analyze_power_grid -net $net -voltage_file $dir/$mode.$net.csv
