@@ -22,8 +22,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch
 # area). The straps are 0.608 um wide: the deck allows M7 no wider than
 # 0.640 um (M7.W.2) and no even multiple of 0.032 um (M7.W.3), and straps
 # of 0.884 um broke the first 491 times in the top's sign-off drc on run
-# 82.
-add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.256 -pitch 5.4 -offset 2.0
+# 82. At an offset of 2.0 um a VSS strap stood 0.19 um inside the west
+# readers' east edge, and its V6 cuts and M6 ends broke spacing with the
+# readers' M6 pin wires; at 3.1 um every pair stands 1.3 um or
+# more from each edge of the two side channels.
+add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.256 -pitch 5.4 -offset 3.1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
