@@ -253,7 +253,7 @@ period of section 4.
 
 The partitions carry their grid on M1 to M6, with the supply pins on the
 M6 straps. M1 and M2 follow the rows. M5 straps are 0.12 um wide at a
-5.4 um pitch, and M6 straps 0.288 um wide at 10.8 um, half the kit's
+2.7 um pitch, and M6 straps 0.288 um wide at 10.8 um, half the kit's
 density, so that the log's returns keep their M6 tracks. The header and
 table macros carry their own M5 straps of 0.312 um at 2.7 um. The top
 keeps its grid within M7, the top's supply layer. Its own M6 straps, in

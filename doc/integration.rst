@@ -166,8 +166,8 @@ from the final DEFs of runs 96 and 93.
 Straps                      Width (um)   Pitch (um)     Placement
 ==========================  ===========  =============  ===============================
 M1 and M2 rails             0.018        0.54           along the rows
-M5                          0.12         2.7 (log),     pairs 0.072 um apart, offset
-                                         5.4 (reader)   0.3 um
+M5                          0.12         2.7            pairs 0.072 um apart, offset
+                                                        0.3 um
 M5 over the log's header    0.312        2.7            pairs 0.12 um apart, offset
 and table macros                                        0.6 um
 M6, supply pins             0.288        10.8           pairs 0.096 um apart, offset
@@ -202,9 +202,7 @@ M7, supply pins             0.608        5.4            offset 2.0 um, over the 
 
 The M7 straps stand at twice the density that the top's own cells need,
 because every partition's whole current passes the V6 cuts where they
-cross its M6 pins. The floorplan document (*Floorplan*, section 6)
-gives 5.4 um for the M5 straps of both partitions, but the log's
-settings and its DEF have 2.7 um.
+cross its M6 pins.
 
 The static drop limit of 2% per rail is split into 1.2% for the top's
 grid and 0.8% inside each partition, because the drops add

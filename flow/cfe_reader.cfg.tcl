@@ -24,7 +24,11 @@ set grid_top_layer M6
 # With the first pair at 0.513 um, the cells along the top edge were 5.7
 # um from the last pair, and the static drop there was 0.89% against 0.8%.
 set m6_offset      [dict get $partitions cfe_reader m6_offset]
-set m5_pitch       5.4
+# M5 straps at 5.4 um dropped 0.85% on VSS once the map macros' clock and
+# the output arbitration changed, with the worst rows beside the macros
+# and at the port buffers on the east edge; at 2.7 um, the log's pitch,
+# they keep the reader inside its 0.8%.
+set m5_pitch       2.7
 set m5_width_macro 0.12
 
 # Placement
