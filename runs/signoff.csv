@@ -35,13 +35,22 @@ cfe_log,setup_slack_ns,0.008916
 cfe_log,synth_cells,31500
 cfe_log,timed_endpoints,42240
 cfe_log,wire_length_um,1.78256e+06
-cfe_reader,bench_alias_burst_updates,312
+cfe_reader,bench_alias_burst_updates,532
 cfe_reader,bench_alias_burst_updates_per_kcycle,500
 cfe_reader,bench_at_head_spaced_worst_cycles,29
 cfe_reader,bench_bank_burst_updates_per_kcycle,500
+cfe_reader,bench_bound_burst_misses,200
+cfe_reader,bench_bound_burst_updates_per_kcycle,501
+cfe_reader,bench_bound_burst_writes,292
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
 cfe_reader,bench_cycles,8178
+cfe_reader,bench_cycles_bypass,3531
+cfe_reader,bench_cycles_lane_marker,13361
+cfe_reader,bench_cycles_output_rate,2938
+cfe_reader,bench_cycles_output_skip,693
+cfe_reader,bench_cycles_reset,5780
+cfe_reader,bench_cycles_shift_start,1973
 cfe_reader,bench_deep_bank6_burst_updates,291
 cfe_reader,bench_deep_burst_updates,292
 cfe_reader,bench_deep_burst_updates_per_kcycle,500
@@ -51,35 +60,39 @@ cfe_reader,bench_lane_marker_conflict_cycles,116
 cfe_reader,bench_lane_marker_records_per_kcycle,482
 cfe_reader,bench_lane_pair_records_min,16
 cfe_reader,bench_lane_pair_windows,8
-cfe_reader,bench_lane_slots_per_kcycle,271
-cfe_reader,bench_lane_slots_per_kcycle_min,156
-cfe_reader,bench_lap_slot_15_after_reuse,3
-cfe_reader,bench_lap_slot_15_markers,13
-cfe_reader,bench_lap_slot_15_records,3
+cfe_reader,bench_lane_slots_per_kcycle,305
+cfe_reader,bench_lane_slots_per_kcycle_min,195
+cfe_reader,bench_lap_slot_15_after_reuse,1
+cfe_reader,bench_lap_slot_15_markers,15
+cfe_reader,bench_lap_slot_15_records,1
 cfe_reader,bench_lone_backlog_worst_cycles,48
-cfe_reader,bench_reader_records_per_kcycle,96
-cfe_reader,bench_reader_records_per_kcycle_min,83
-cfe_reader,bench_records,4041
+cfe_reader,bench_output_rate_idle_cycles,0
+cfe_reader,bench_output_rate_window_cycles,2001
+cfe_reader,bench_output_skip_late_probes,0
+cfe_reader,bench_output_skip_worst_cycles,14
+cfe_reader,bench_reader_records_per_kcycle,99
+cfe_reader,bench_reader_records_per_kcycle_min,93
+cfe_reader,bench_records,4109
 cfe_reader,bench_resync_markers,64
-cfe_reader,bench_superseded_output_worst_cycles,13
+cfe_reader,bench_superseded_output_worst_cycles,12
 cfe_reader,bench_two_lane_lane_records_min,32
 cfe_reader,bench_two_lane_records_per_kcycle,1000
 cfe_reader,bench_two_lane_records_per_kcycle_min,1000
 cfe_reader,bench_two_lane_subscriber_records_min,16
 cfe_reader,bench_two_lane_windows_min,29
 cfe_reader,bench_updates_per_kcycle,500
-cfe_reader,cell_area_um2,7611.21
+cfe_reader,cell_area_um2,7731.86
 cfe_reader,core_area_um2,19525.4
 cfe_reader,die_area_um2,20184.8
 cfe_reader,excepted_endpoints,0
 cfe_reader,exceptions,2
-cfe_reader,hold_slack_ns,0.00394
+cfe_reader,hold_slack_ns,0.003947
 cfe_reader,period_ns,0.694
-cfe_reader,power_mw,43.5615
-cfe_reader,setup_slack_ns,0.003466
-cfe_reader,synth_cells,28974
+cfe_reader,power_mw,43.5181
+cfe_reader,setup_slack_ns,0.003506
+cfe_reader,synth_cells,29269
 cfe_reader,timed_endpoints,53180
-cfe_reader,wire_length_um,345334
+cfe_reader,wire_length_um,354541
 cfe_top,bench_alias_burst_updates,312
 cfe_top,bench_bank_burst_updates_per_kcycle,500
 cfe_top,bench_burst_updates,295
