@@ -56,6 +56,13 @@ sdc  = ["constraints/cfe_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/cfe_top.shift.sdc"]
 
+# Power of the log for the drop item, from the log's own power item on
+# run 100 (signoff run signoff/cfe_log.toml --only power), since its whole
+# run was not made on that database. The readers' comes from their own
+# whole run.
+[power]
+macro_mw.cfe_log = 429.3
+
 # Hardened partitions, with their views from their own layouts
 
 [[macro]]
