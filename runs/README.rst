@@ -115,6 +115,12 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 95   cfe_top     8b163a2  routed, GDS     -620.8   -52,620   1.6   42 edges      6       none
 96   cfe_log     8ea471d  routed, GDS     -931.8   -619,671  -23   3,753 edges   63,695  67,644
 97   cfe_top     8ea471d  routed, GDS     -764.4   -68,510   2.9   130 edges     4       199,933
+98   cfe_reader  72123b2  clock tree      -89.6    -87,224   1.2   none          none    none
+99   cfe_reader  fc369e7  routed, GDS     1.0      0         4.2   none          0       13,430
+100  cfe_log     22e5d23  routed, GDS     -931.8   -619,671  -23   3,753 edges   63,695  67,644
+101  cfe_top     e2ba891  detailed route  -709.9   -89,034   -21   not read      28      none
+102  cfe_reader  e5c9d68  routed, GDS     5.1      0         4.3   none          0       13,429
+103  cfe_top     e5c9d68  routed, GDS     -757.8   -69,735   6.3   47 edges      4       199,873
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -236,6 +242,17 @@ clock-raise ECO (``eco.rst``).
 Run 97 is the top on run 96's views and the reader's, on the flow of
 commit 81edd4c, whose routed ECO leaves hold to its own repair on the
 router's wires.
+Runs 98 to 103 carry the reader's output arbitration, the assertions'
+stand-down in shift mode and the top's grid within M7
+(``output_supply.rst``). Run 98 is the reader on the new RTL, read at its
+clock tree and not carried further; run 99 clocks the map macros two tree
+levels higher, and run 102 adds M5 straps at 2.7 um. Run 100 is the log
+on the same netlist and gives run 96's figures. Run 101 is the top with
+its M7 strap pairs at an offset of 2.0 um, stopped in its routed ECO,
+with its slack read before repair at global route and its router
+violations at the end of detailed route; run 103 is the top at 3.1 um
+on the views of runs 100 and 102. Their global route figure is the last
+before repair.
 
 2. Records
 ==========
@@ -271,6 +288,10 @@ Record                      Decision
 ``log_floorplan.rst``       the log's row of record macros at two lanes: three
                             arrangements at global route, the quarter one
                             chosen
+``eco.rst``                 the clock-raise ECO rounds on the reader
+``output_supply.rst``       the reader's output arbitration and map macro
+                            clock, assertions in shift mode, the top's grid
+                            within M7 and the reader's M5 pitch
 ==========================  =====================================================
 
 3. Pictures
@@ -279,8 +300,8 @@ Record                      Decision
 ``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
 show each level after detailed placement, and ``cfe_log.route.png``,
 ``cfe_reader.route.png`` and ``cfe_top.route.png`` each level routed, on
-runs 80, 81 and 85, made by the flow's picture targets from the final
-DEFs. The routed log is covered by its M6 returns.
+runs 100, 102 and 103, made by the flow's picture targets from the
+placed and final DEFs. The routed log is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
 near half, yellow to red at and over capacity, macros darkened.

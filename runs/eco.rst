@@ -85,7 +85,34 @@ input buffers at its east edge. The record item fails because the
 revision's figures were not recorded (``--record`` was not run on a
 failing revision).
 
-4. Not run
+4. Round on run 102
+===================
+
+Run 102's base clocks the map macros two tree levels above the register
+leaves, as section 2 asks, and has M5 straps at 2.7 um, which gives the
+grid the margin of section 3. It also carries the new output
+arbitration, whose late map bit chooses the output winner, so the map
+read paths are longer than on run 93. The following table gives round 1
+on that base (commit e5c9d68, ``make eco-cfe_reader`` at 4 threads).
+
+==================  ==========  ==========
+Figure              Round 1     Round 1
+                    before      after
+==================  ==========  ==========
+Setup WNS           -19.05      -1.72
+Setup TNS           none        -1.77
+Hold                +4.62       +3.83
+SLVT share (cells)  6.53%       9.24%
+Touched             none        2,320 of 43,298 (5.36%)
+Equivalence         none        EQUIVALENT
+==================  ==========  ==========
+
+The round is kept, but it touches 223 added, 367 resized, 999 swapped
+and 731 moved instances, over the 4% that the revision may touch, and
+``eco/touched.py`` fails it. Setup stops 1.7 ps short. The revision's
+whole sign-off run was not repeated on this round.
+
+5. Not run
 ==========
 
 The log and the top have no ECO round, for the reasons of section 1.
