@@ -17,19 +17,19 @@ budgets change in picoseconds only, because they are shares of the
 period.
 
 The block is not signed off. Of its levels only the reader is, on run
-93, and only at 694 ps. The log does not route in its outline at two
+102, and only at 694 ps. The log does not route in its outline at two
 lanes a reader. Its database was carried through the flow and sign-off
-on run 94 and through the flow again with 13 scan chains on run 96, with
-its misses listed in ``signoff/pending``. The top was built on the log's
-views of run 96 (run 97) and has had no whole sign-off run. Every figure
-of the log below, and every top figure on a path through the log, is
-therefore of a database that is not signed off. Run numbers refer to the
-table of runs (*Runs*, section 1).
+on run 94 and through the flow again with 13 scan chains on run 96 and
+on run 100, which gives run 96's figures, with its misses listed in
+``signoff/pending``. The top was built on the views of runs 100 and 102
+(run 103). Its whole sign-off run on run 103 is recorded in *Sign-off of
+the pass*, section 8. Every figure of the log below, and every top
+figure on a path through the log, is therefore of a database that is not
+signed off. Run numbers refer to the table of runs (*Runs*, section 1).
 
 The figures read from the flow's databases in ``build/`` are those of
-runs 93 (the reader, rebuilt on the flow of commit 9a21d2d with the same
-figures), 96 (the log) and 97 (the top). The own checks in
-``build/checks/`` read those three databases together.
+runs 102 (the reader), 100 (the log) and 103 (the top). The own checks
+in ``build/checks/`` read those three databases together.
 
 1. Outline
 ==========
@@ -38,7 +38,7 @@ The sizes of the three levels are given in the following table. The die
 sizes are the flow settings (``flow/platform.cfg.tcl`` for the
 partitions, ``flow/cfe_top.cfg.tcl`` for the top), and every level keeps
 a core margin of 1.08 um on each side. The cores are the span of the
-rows in the final DEFs of runs 97, 96 and 93.
+rows in the final DEFs of runs 103, 100 and 102.
 
 ==========  =================  =====================
 Level       Die (um)           Core (um)
@@ -53,7 +53,7 @@ The top's die area of 221,341 um2 is held under the sign-off goal of
 
 The partitions stand in the top as the following table gives, in the
 top's coordinates. The lower left corners are the placements in the
-final DEF of run 97 (``build/cfe_top/final.def``), and the upper right
+final DEF of run 103 (``build/cfe_top/final.def``), and the upper right
 corners add the partitions' LEF sizes. The heights are the platform
 settings (``partition_y``). ``flow/scripts/macros.tcl`` puts the readers
 at the ends of the core and centres the log between them.
@@ -71,11 +71,11 @@ Instance       Place       Orientation  Lower left (um)      Upper right (um)
 The east readers are mirrored, so every reader faces the log with its
 east edge. The channels between the log and the readers are 4.82 um wide
 on the west and 4.81 um on the east, and the channel between the south
-and the north readers is 6.14 um. The channel check on run 97 reads
+and the north readers is 6.14 um. The channel check on run 103 reads
 these six channels with the widest at 6.14 um against the limit of 12 um
 and passes. The channel between the core's south edge and the south
 readers is 6.024 um. The four router violations left after the top's ECO
-on run 97 lie in the east channel of 4.81 um, at x 838.4 to 839.0 um,
+on run 103 lie in the east channel of 4.81 um, at x 838.4 to 839.0 um,
 and are listed in ``signoff/pending``. The north band above the log, up
 to the core's edge at 209.25 um, holds the top's input register, decoder
 and clock trunk. Every partition's lower edge lies on a multiple of
@@ -93,7 +93,7 @@ Every level puts its horizontal pins on M4 and M6 and its vertical pins
 on one layer, M5 in the partitions and M7 at the top (``pin_layers_h``
 and ``pin_layers_v`` in ``flow/*.cfg.tcl``). The sides are set by
 interface in ``flow/scripts/pins.tcl`` and are given in the following
-table, as read from the final DEFs of runs 97, 96 and 93.
+table, as read from the final DEFs of runs 103, 100 and 102.
 
 =======================  ========================  ========================  ====================
 Interface                cfe_top                   cfe_log                   cfe_reader
@@ -103,7 +103,7 @@ Update input             north, M7, ``in_data``    north, M5,                non
                          Sk, the rest above the    above group Sk, the rest
                          header group              above the header group
 Head (``head``)          inside                    north, M5                 east, M4 and M6
-Configuration            inside                    none                      east, M6
+Configuration            inside                    none                      east, M4 and M6
 (``cfg_*``, ``ready``)
 Lane requests and        inside                    west (lanes 0 to 3) and   east, M4 and M6
 returns (``req_*``,                                east (lanes 4 to 7), M4
@@ -126,15 +126,17 @@ Supply (``VDD``,         M7 straps                 M6 straps                 M6 
 
 In the reader the two lanes take the east edge from y 1.5 to 82.4 um,
 lane 0 above lane 1, one bit to a slot on every other M4 or M6 track.
-The head lies above them, from 82.6 to 86.7 um, and the configuration
-bus, clock, reset and scan enable stand on M6 within lane 0's band. The
-records and credits lie on the south edge from x 84.8 to 211.3 um. In
+The head stands from 69.5 to 83.8 um and the configuration bus from 46.5
+to 83.3 um, among the pins of lane 0 and just above them. The head takes
+M4 and M6, and the configuration bus M6 but for two bits on M4. The
+clock, reset and scan enable stand on M6 within lane 0's band. The
+records and credits lie on the south edge from x 99.6 to 211.6 um. In
 the log, lanes 0 to 3 stand on the west edge at the heights of readers 0
 and 1, and lanes 4 to 7 on the east edge at those of readers 2 and 3.
 Each lane pin of the log and the reader pin of the same bit stand at one
 height in the top and on one layer, so the top joins them by a straight
 wire across the channel. The own check ``lane-pins`` fails on any pair
-that does not (*Floorplan*, section 4). On run 97 it reads the 4,640
+that does not (*Floorplan*, section 4). On run 103 it reads the 4,640
 lane pins of the log against their readers' pins, with the widest gap at
 5.22 um, and passes.
 
@@ -160,7 +162,7 @@ partitions included, where the chip's grid connects from M8.
 
 The partition grid of ``flow/scripts/pdn.tcl`` is given in the following
 table. VDD and VSS straps stand in pairs. The strap counts were read
-from the final DEFs of runs 96 and 93.
+from the final DEFs of runs 100 and 102.
 
 ==========================  ===========  =============  ===============================
 Straps                      Width (um)   Pitch (um)     Placement
@@ -194,7 +196,7 @@ M1 and M2 rails             0.018        0.54           along the rows of the to
 M5                          0.12         5.4            offset 0.3 um
 M6                          0.288        10.8           at the heights of the log's M6
                                                         straps
-M7, supply pins             0.608        5.4            offset 2.0 um, over the whole
+M7, supply pins             0.608        5.4            offset 3.1 um, over the whole
                                                         top, joined to the partitions'
                                                         M6 pins by V6 cuts at a pitch
                                                         of 0.34 by 0.08 um
@@ -207,15 +209,18 @@ cross its M6 pins.
 The static drop limit of 2% per rail is split into 1.2% for the top's
 grid and 0.8% inside each partition, because the drops add
 (*Spoonsful-CFE design specification*, section 10). The reader reads
-0.79% in its sign-off drop item on run 93. At 666.7 ps its revision
-reads 0.82% on VSS and fails the item, and the revision may not change
-the grid (*Clock-raise ECO at 666.7 ps*, section 3). The drop of the log
-and of the top at two lanes is not measured, because the sign-off run of
-the log on run 94 did not finish and the top (run 97) has had no whole
-sign-off run. The drop item of the sign-off command at the top joins
-each partition's whole power at one node. This is listed as a tool fault
-in ``signoff/pending``, with the own check ``top-ir`` standing in for
-it.
+0.349% on VSS and 0.309% on VDD in its sign-off drop item on run 102. At
+666.7 ps its revision on the base of run 93 reads 0.82% on VSS and fails
+the item, and the revision may not change the grid (*Clock-raise ECO at
+666.7 ps*, section 3). The revision's whole sign-off run was not
+repeated on run 102. The drop of the log at two lanes is not measured,
+because its sign-off run on run 94 did not finish, the one on run 96 was
+stopped after its drc, lvs and electrical items failed, and none was
+made on run 100. The top's whole run on run 103 is recorded in
+*Sign-off of the pass*, section 8. The drop item of the sign-off command
+at the top joins each partition's whole power at one node. This is
+listed as a tool fault in ``signoff/pending``, with the own check
+``top-ir`` standing in for it.
 
 4. Clock
 ========
@@ -235,9 +240,11 @@ delay, and the top's tree builder balances the partition pins by it.
 
 Each partition builds its own tree from its ``clk`` pin with BUFx12f,
 BUFx8 and BUFx4 buffers and a skew target of 25 ps. Each SRAM clock pin
-is driven by a BUFx8 of its own, hung on the register tree beside the
-nearest leaf, so that the macro is clocked with the flip-flops around
-it.
+is driven by a BUFx8 of its own. In the log it hangs on the register
+tree beside the nearest leaf, so that the macro is clocked with the
+flip-flops around it. In the reader it takes its clock two tree levels
+above the nearest leaf, so that the map macros are clocked ahead of the
+registers that capture their read data.
 
 4.2 Insertion delay
 -------------------
@@ -254,48 +261,49 @@ macros included, with the early and late derates applied.
 Level       Mean, slow   Mean, fast   Range (ps)       Source
             (ps)         (ps)
 ==========  ===========  ===========  ===============  ======================================
-cfe_reader  213.1        122.2        106.5 to 244.4   run 93
-cfe_log     557.1        355.1        307.2 to 791.2   run 96, on a detailed route stopped
+cfe_reader  200.3        116.5        91.1 to 229.5    run 102
+cfe_log     557.1        355.1        307.2 to 791.2   run 100, on a detailed route stopped
                                                        with 63,695 router violations, not
                                                        signed off
-cfe_top     889.4        540.3        177.3 to 967.4   run 97, on the log's views of run 96,
-                                                       not signed off
+cfe_top     901.6        548.7        177.7 to 975.3   run 103, on the views of runs 100 and
+                                                       102, not signed off
 ==========  ===========  ===========  ===============  ======================================
 
-The latest arrival in the reader is at a map macro's clock pin, in the
-log at a header register and in the top at a register of the
-configuration decoder. The earliest in the top is at the log's ``clk``
-pin. At the slow corner the mean arrival at the top's own registers lies
-more than a period after its ``clk`` port.
+The latest arrival is in the reader at a configuration register, in
+the log at a header register and in the top at a register of the
+configuration decoder. The earliest in the reader is at a map macro's
+clock pin, and in the top at the log's ``clk`` pin. At the slow corner
+the mean arrival at the top's own registers lies more than a period
+after its ``clk`` port.
 
 The clock reaches each partition's registers through the top's tree, as
 the following table gives. The arrivals were read by the own check
-``clock-skew`` on runs 93, 96 and 97 (``build/checks/flat/clock_skew.txt``)
+``clock-skew`` on runs 102, 100 and 103 (``build/checks/flat/clock_skew.txt``)
 at the first loads inside each partition, midway between early and late
 arrival.
 
 =============  ==========  ==========
 Partition      Slow (ps)   Fast (ps)
 =============  ==========  ==========
-``u_log``      301.5       192.9
-``u_reader0``  719.2       441.6
-``u_reader1``  724.3       446.2
-``u_reader2``  716.9       449.1
-``u_reader3``  723.2       455.1
+``u_log``      319.9       206.6
+``u_reader0``  758.9       471.2
+``u_reader1``  764.5       476.6
+``u_reader2``  756.7       480.2
+``u_reader3``  756.5       483.4
 =============  ==========  ==========
 
-The final stage of run 97 lists 680.0 ps at the log's ``clk`` pin and
-1,152.7 to 1,164.0 ps at the readers' (``build/cfe_top/final_clock.txt``).
-Those lines exceed the check's arrivals by 378.5 to 439.7 ps, more than
+The final stage of run 103 lists 680.8 ps at the log's ``clk`` pin and
+1,159.9 to 1,186.0 ps at the readers' (``build/cfe_top/final_clock.txt``).
+Those lines exceed the check's arrivals by 360.9 to 421.5 ps, more than
 half a period (347 ps), and fit the latest arrival of the falling edge
 rather than the rising one, so they are not used as insertion delays.
 
 Across the hierarchy the top's tree must bring every port register of
 the engine within 5% of the period (34.7 ps) of the mean arrival over
 all its registers (*Spoonsful-CFE project checks*, section 2.7). On runs
-93, 96 and 97 this check reads port registers up to 138.2 ps from the
-mean at the fast corner and 127.9 ps at the slow one, the worst a header
-register of the log (``u_log/u_header.seq_q``), and 5,030 port registers
+102, 100 and 103 this check reads port registers up to 123.6 ps from the
+mean at the fast corner and 117.7 ps at the slow one, the worst a header
+register of the log (``u_log/u_header.seq_q``), and 5,215 port registers
 over the limit at the slow corner. The log's tree stands on an
 unfinished route, and the top's tree was balanced for the insertion
 delay of the one-lane log. This miss is open in ``signoff/pending``.
@@ -303,11 +311,15 @@ delay of the one-lane log. This miss is open in ``signoff/pending``.
 The clock-raise revision keeps each level's clock tree as the base built
 it (*Spoonsful-CFE design specification*, section 13), so it presents
 the same insertion delays. Its clock figures in this document are
-budgets, not met figures. Only the reader was run at 666.7 ps, and its
-setup misses by 16.7 ps at sign-off on the map macros' read data, whose
-clock arrives 52 ps after that of the capturing registers. The revision
-may not change the tree, and its ECO round was undone with no cell
-touched (*Clock-raise ECO at 666.7 ps*, sections 1 to 3).
+budgets, not met figures. Only the reader was run at 666.7 ps. On the
+base of run 93 its setup misses by 16.7 ps at sign-off on the map
+macros' read data, whose clock arrived 52 ps after that of the capturing
+registers, and its ECO round was undone with no cell touched. The
+revision may not change the tree. On run 102, whose map macros are
+clocked two tree levels above the register leaves, the ECO round takes
+setup from -19.05 ps to -1.72 ps but touches 5.36% of the instances
+against 4%, so the revision is not made (*Clock-raise ECO at 666.7 ps*,
+sections 1 to 4).
 
 4.3 Uncertainty and variation
 -----------------------------
@@ -399,14 +411,14 @@ Level          Chains  Top bits     West edge strip                     Longest 
 top            2       93 and 94    north band                          330
 =============  ======  ===========  ==================================  ======================
 
-The chain lengths were read from the flow's stitch of runs 96, 93 and
-97 (``build/LEVEL/scan_chains.txt``). The log's 12,235 flip-flops fill 13
-chains of 931 to 942, the reader's 12,694 fill 20 chains of 629 to 635,
-and the top's own 660 fill its two chains with 330 each. The own check
-``scan-shift`` shifts all 95 chains of run 97, 63,671 flip-flops, and
-passes. The strips are those that open to the east: the north band above
-``u_reader0``, which also holds ``rst_n`` and ``scan_en``, the channel
-between ``u_reader0`` and ``u_reader1``, and the channel under
+The chain lengths were read from the flow's stitch of runs 100, 102 and
+103 (``build/LEVEL/scan_chains.txt``). The log's 12,235 flip-flops fill
+13 chains of 931 to 942, the reader's 12,694 fill 20 chains of 629 to
+635, and the top's own 660 fill its two chains with 330 each. The own
+check ``scan-shift`` shifts all 95 chains of run 103, 63,671 flip-flops,
+and passes. The strips are those that open to the east: the north band
+above ``u_reader0``, which also holds ``rst_n`` and ``scan_en``, the
+channel between ``u_reader0`` and ``u_reader1``, and the channel under
 ``u_reader1``. The SDFH cell has only a QN output, so a chain of odd
 length returns its bits inverted (*Spoonsful-CFE project checks*,
 section 2.1).
@@ -504,13 +516,13 @@ Scan inputs        both    ``scan_in``                          in    50%     34
 Scan outputs       both    ``scan_out``                         out   50%     347.0     333.4     0         0
 =================  ======  ===================================  ====  ======  ========  ========  ========  ========
 
-The reader is signed off against the 694 ps budgets on run 93. The log
-misses the output budget of its returns by up to 660.2 ps at sign-off on
-run 94, and its setup on extracted wires reads -931.8 ps on run 96. The
-top's setup on extracted wires reads -764.4 ps on the same returns into
-the readers on run 97 (``u_reader0/ret_record[820]``).
+The reader is signed off against the 694 ps budgets on run 102. The
+log misses the output budget of its returns by up to 660.2 ps at
+sign-off on run 94, and its setup on extracted wires reads -931.8 ps on
+run 100. The top's setup on extracted wires reads -757.8 ps on the same
+returns into the readers on run 103 (``u_reader0/ret_record[820]``).
 
-The own check ``flat-timing`` times runs 93, 96 and 97 as one netlist
+The own check ``flat-timing`` times runs 102, 100 and 103 as one netlist
 (``build/checks/flat/result.txt``), with the results of the following
 table. It judges 694 ps and fails there. At 666.7 ps it times the same
 base databases with the period changed and reports the figures only.
@@ -518,22 +530,25 @@ base databases with the period changed and reports the figures only.
 ========  ======  ==========  ==========
 Period    Corner  Setup (ps)  Hold (ps)
 ========  ======  ==========  ==========
-694 ps    slow    -936.3      -16.1
-694 ps    fast    -649.7      -18.6
-666.7 ps  slow    -963.3      -16.1
-666.7 ps  fast    -676.7      -18.6
+694 ps    slow    -931.9      -23.3
+694 ps    fast    -640.1      -19.8
+666.7 ps  slow    -958.9      -23.3
+666.7 ps  fast    -667.1      -19.8
 ========  ======  ==========  ==========
 
 The worst setup path lies inside the log, from a lane register to a
 return register, and the worst across a partition pin is the log's
-returns into the readers at -763.2 ps (694 ps, slow corner). The miss is
+returns into the readers at -748.8 ps (694 ps, slow corner). The miss is
 listed in ``signoff/pending``.
 
 The 666.7 ps columns are budgets, not met figures. Only the reader was
-run at 666.7 ps. Its ECO round was undone with no cell touched, and its
-sign-off fails slack at -16.7 ps and the static drop at 0.82% on VSS
-against 0.8% (*Clock-raise ECO at 666.7 ps*, sections 1 and 3). The log
-and the top have no revision.
+run at 666.7 ps. On the base of run 93 its ECO round was undone with no
+cell touched, and its sign-off fails slack at -16.7 ps and the static
+drop at 0.82% on VSS against 0.8%. On run 102 its round reaches -1.72 ps
+but touches 5.36% of the instances against 4%, so the revision is not
+made, and its whole sign-off run exists only on the base of run 93
+(*Clock-raise ECO at 666.7 ps*, sections 1, 3 and 4). The log and the
+top have no revision.
 
 7.4 Exceptions
 --------------

@@ -24,7 +24,9 @@ their clock pins. Commit fc369e7 takes their clock two tree levels higher
 in the flow. Its whole sign-off run failed only the drop item, 0.852% on
 VSS against 0.8% (5.96 mV at the rows beside the map macros and at the
 east port buffers). Commit e5c9d68 gives the reader's M5 straps the log's
-pitch of 2.7 um (run 102).
+pitch of 2.7 um (run 102). Its whole sign-off run ends in SIGNOFF PASS
+with 27 items, setup +3.5 ps, hold +3.9 ps and 0.35% of static drop on
+VSS (``signoff.rst``, section 8).
 
 The following table gives the reader's figures at 694 ps, at the slow
 corner, with hold at the fast corner. Slack is in ps. Run 93's column is
@@ -38,7 +40,7 @@ Clock tree, setup           -28.5      -89.6      -27.5      -33.9
 Global route, before repair -17.0      -91.3      -30.7      -43.8
 Final, setup                -0.25      none       +1.01      +5.05
 Final, hold                 +3.52      none       +4.21      +4.34
-Sign-off drop, VSS          0.79%      none       0.852%     see 3
+Sign-off drop, VSS          0.79%      none       0.852%     0.349%
 ==========================  =========  =========  =========  =========
 
 Run 98 was not carried past the tree. The placement slack moved with the
