@@ -32,16 +32,16 @@ The following table gives the reader's figures at 694 ps, at the slow
 corner, with hold at the fast corner. Slack is in ps. Run 93's column is
 its database rebuilt on commit f295a74, which gives run 93's figures.
 
-==========================  =========  =========  =========  =========
-Figure                      Run 93     Run 98     Run 99     Run 102
-==========================  =========  =========  =========  =========
-Placement, setup            +12.9      -43.1      -43.1      -43.1
-Clock tree, setup           -28.5      -89.6      -27.5      -33.9
-Global route, before repair -17.0      -91.3      -30.7      -43.8
-Final, setup                -0.25      none       +1.01      +5.05
-Final, hold                 +3.52      none       +4.21      +4.34
-Sign-off drop, VSS          0.79%      none       0.852%     0.349%
-==========================  =========  =========  =========  =========
+============================  =========  =========  =========  =========
+Figure                        Run 93     Run 98     Run 99     Run 102
+============================  =========  =========  =========  =========
+Placement, setup              +12.9      -43.1      -43.1      -43.1
+Clock tree, setup             -28.5      -89.6      -27.5      -33.9
+Global route, before repair   -17.0      -91.3      -30.7      -43.8
+Final, setup                  -0.25      none       +1.01      +5.05
+Final, hold                   +3.52      none       +4.21      +4.34
+Sign-off drop, VSS            0.79%      none       0.852%     0.349%
+============================  =========  =========  =========  =========
 
 Run 98 was not carried past the tree. The placement slack moved with the
 new netlist, on the configuration's ready flag into the credit flags and

@@ -389,3 +389,52 @@ passed with every partition at 0 W and 9.99 mW in all, because no
 partition's own whole run was at hand, which is no pass. At one lane the
 top's whole run took 44 minutes and fitted in memory (section 1). The run
 was not repeated with fewer jobs for want of time.
+
+8. Runs on the output and supply repair
+=======================================
+
+The reader's database of run 99 was run whole on commit fc369e7 and failed
+only its drop item::
+
+  FAIL  ir    1 of 2 items passed
+        fail drop/VSS: 0.85157 % (at most 0.8), 5.96 mV at sram_clock_buffer_3 (70.794, 93.96)
+
+Run 102, with the reader's M5 straps at 2.7 um, was run whole on commit
+e5c9d68 (``signoff run signoff/cfe_reader.toml -j 6 --record``, 44
+minutes) and ended in SIGNOFF PASS with 27 items::
+
+  PASS  slack   setup/func/SS: 0.003506 ns, ret_record[793] to g_lane[1].u_lane.in_record_q[281]
+                hold/func/SS: 0.005175 ns; min_period/func/SS: 0.537 ns at the map macro's clock
+  PASS  ir      drop/VSS: 0.34929 %, 2.45 mV; drop/VDD: 0.30943 %, 2.17 mV
+  PASS  bench   15 of 15 items; bench_output_rate_idle_cycles=0, bench_output_skip_worst_cycles=14
+  SIGNOFF PASS cfe_reader: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+               faults, record
+
+The log's whole run was not repeated on run 100, whose flow figures are
+run 96's. Its power item alone (``--only power``) gave 429.3 mW, which the
+top's configuration names for the drop item.
+
+The top's database of run 103 was run whole on commit 7fa1f17
+(``signoff run signoff/cfe_top.toml -j 4``), with the log's power of
+429.3 mW named for the drop item. After 24 items, 75 minutes in, the
+command's own process was killed by the kernel for want of memory, at
+29.7 GB resident while a CI run of the project shared the machine. The
+drc, lvs, mutants, levels, goals and record items were not reached. The
+items it had judged are given below::
+
+  PASS  lock, size, structure, design, equiv, placement, crossings, parasitics,
+        electrical, corners, grid, clocks, exceptions, rtl, constrained, coverage,
+        bench, sdc, power, gatesim, macros
+  OPEN  slack    setup/func/SS: -0.75019 ns, u_log/ret_record[820] to u_reader0/ret_record[820];
+                 435 of 7003 endpoints miss; min_period/func/SS: -0.93183 ns, u_log/clk
+  OPEN  routing  rules/Short/M6: 3 and rules/Short/M7: 2 at x 838.4 to 839.0 um;
+                 shorts: VSS to net5135 on M6, net15876 to net4410 on M7
+  OPEN  ir       drop/VDD: 5.68 %, 39.8 mV at u_log (526.024, 94.929);
+                 drop/VSS: 5.4354 %, 38 mV at u_log (526.024, 94.545)
+
+Each OPEN item is named in ``signoff/pending``. The drop item now reads
+the top's grid within M7, fed over its 194 M7 supply pins of each net,
+and still joins the log's whole power at one node (the ``tool:`` row);
+the own check ``top-ir`` reads 1.00% on VDD and 0.93% on VSS against
+1.2% on the same database. The run was not repeated for want of time.
+
