@@ -1,14 +1,18 @@
 # ============================================================================
 # cfe_reader.tcl : the reader's settings for the clock-raise ECO
 # ============================================================================
-# Read after the base's settings (flow/cfe_reader.cfg.tcl), whose
-# eco_setup_margin (8 ps) and exact extraction hold here too.
+# Read after the base's settings (flow/cfe_reader.cfg.tcl), whose exact
+# extraction holds here too.
 
-# The base meets hold by 3.5 ps at the fast corner (run 93). The base's
-# margin of 5 ps had the first trial's hold repair spend 1,035 cells, a
-# quarter of the 4% that the revision may touch, for no gain; the limit
-# is 0 ps on top of the constraints' 8 ps of hold uncertainty.
-set eco_hold_margin 2
+# Setup aims 3 ps over the limit. At the base's 8 ps the repair took on
+# 1,495 ends, stopped at -1.7 ps and touched 5.36% of the instances; at
+# 3 ps it meets setup and touches 3.0% (runs/eco.rst, section 5).
+set eco_setup_margin 3
+
+# Hold is repaired only where it fails. A margin of 0 or more also pads
+# the ends that meet hold narrowly, which no limit asks for: at 2 ps that
+# took 45 buffers and 38 resized cells on run 102.
+set eco_hold_margin -0.001
 
 # Cell area counts for little in the ECO, whose bound is the share of
 # instances touched: at -17.8 ps the repair priced 1% of the period at
