@@ -33,11 +33,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand 34 nm apart, under the deck's 45
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Partitions join the M7 straps above them from their M6 supply pins.
-# The top's M6 straps and rails stop 1 um short of each partition's west
-# and east edges, as its own cells do. Ended 0.11 um from a reader, an M6
-# strap stood on the same track as a reader's configuration or scan pin
-# there, which the router could then reach only from M7 through the
-# pin's 0.4 um, and 4 shorts stayed in the east channel (run 103).
-define_pdn_grid -name partitions -macro -cells {cfe_log cfe_reader} -halo {1.0 0 1.0 0}
+# Partitions join the M7 straps above them from their M6 supply pins
+define_pdn_grid -name partitions -macro -cells {cfe_log cfe_reader} -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
