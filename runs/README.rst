@@ -121,6 +121,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 101  cfe_top     e2ba891  detailed route  -709.9   -89,034   -21   not read      28      none
 102  cfe_reader  e5c9d68  routed, GDS     5.1      0         4.3   none          0       13,429
 103  cfe_top     e5c9d68  routed, GDS     -757.8   -69,735   6.3   47 edges      4       199,873
+104  cfe_top     492fdca  routed, GDS     -726.8   -65,237   5.6   7,808 edges   72,673  200,488
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -253,6 +254,12 @@ with its slack read before repair at global route and its router
 violations at the end of detailed route; run 103 is the top at 3.1 um
 on the views of runs 100 and 102. Their global route figure is the last
 before repair.
+Run 104 is the top with its M6 straps kept 1 um off the partitions' west
+and east edges, a try at the shorts of run 103's east channel. Its tree
+met twice the hold misses of run 103, and its hold buffers crowded the
+east readers' channel, so it was not kept (``output_supply.rst``,
+section 5). The reader's clock-raise rounds are not flow runs and are in
+``eco.rst``.
 
 2. Records
 ==========

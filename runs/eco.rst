@@ -112,7 +112,33 @@ and 731 moved instances, over the 4% that the revision may touch, and
 ``eco/touched.py`` fails it. Setup stops 1.7 ps short. The revision's
 whole sign-off run was not repeated on this round.
 
-5. Not run
+5. Round on run 102 with a 3 ps aim
+====================================
+
+The round of section 4 aimed at 8 ps, the base's ECO margin. It took on
+1,495 ends below that aim, resized 1,182 cells (925 of them in threshold
+alone), added 170 buffers and still stopped at -1.72 ps, and its hold
+repair padded 711 ends that met hold, which no limit asks for. The
+revision now aims at 3 ps and repairs hold only where it fails
+(``eco/cfe_reader.tcl``, commit 6f99666). Aims of 4 and 5 ps, tried on
+the same base, ended at -0.64 and -0.67 ps and touched 3.50% and 4.47%.
+The following table gives round 1 on run 102's base at 3 ps.
+
+==================  ==========  ==========
+Figure              Round 1     Round 1
+                    before      after
+==================  ==========  ==========
+Setup WNS           -19.05      +0.93
+Hold                +4.62       +4.16
+SLVT share (cells)  6.53%       8.52%
+Touched             none        1,302 of 43,298 (3.01%)
+Equivalence         none        EQUIVALENT
+==================  ==========  ==========
+
+The round added 8 buffers, resized 244 cells, changed 834 in threshold
+alone and moved 216.
+
+6. Not run
 ==========
 
 The log and the top have no ECO round, for the reasons of section 1.

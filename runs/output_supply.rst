@@ -74,7 +74,62 @@ most at x 213 um and 838 um, where the readers' M6 pin wires meet the
 strap's V6 cuts. Commit c03ac85 offsets the pairs to 3.1 um, 1.3 um or
 more from each side channel's edges (run 103).
 
-4. Not run
+4. East channel shorts
+======================
+
+Run 103's router leaves 4 violations (10 before its routed ECO), all at
+the west edge of the east readers, in the 4.81 um channel beside the log.
+The following lines condense ``eco_drc_check.rpt``::
+
+  Short  net:VSS net:net5135     (838.389, 67.520) - (838.440, 67.552) on M6
+  Short  net:net4389 u_reader3   (838.554, 89.152) - (838.955, 89.184) on M6
+  Short  net:net5586 u_reader2   (838.554, 186.112) - (838.955, 186.144) on M6
+  Short  net:net4410 net:net15876 (838.656, 89.269) - (838.688, 102.315) on M7
+
+Each net reaches a reader's configuration or scan pin (``cfg_data[19]``,
+``scan_out[1]``, ``cfg_data[46]``, ``scan_out[2]``, ``cfg_data[54]``), an
+M6 rectangle of 0.4 um at the reader's edge. These pins are placed by the
+pin placer in the part of the edge that the lane pins leave, and unlike
+the lane pins they do not keep clear of the top's channel straps. Each
+overlaps one of the top's M6 straps in the channel in height, or lies
+within 0.1 um of it, and those straps end 0.114 um from the reader, beside an M5 strap that the grid adds at
+x 838.32 um for the channel's rails. The router can then reach such a
+pin only from M7, through a V6 cut inside the pin's 0.4 um, and the cut's
+M6 landing meets the reader's blockage or the strap's end.
+
+5. Tries on the east channel
+============================
+
+Run 104 (commit 492fdca) kept the top's M6 straps 1 um off every
+partition's west and east edge by a halo on the partitions' grid. The
+grid moved only a few strap ends, but the placement, the scan order and
+the tree's reference register moved with them. The clock tree stage met
+3,024 hold misses, worst -118.8 ps on the input registers, and added
+13,699 hold buffers (6,105 on run 103), 747 of them at the west mouth of
+the channel between the east readers. The following table compares it
+with run 103.
+
+=====================================  ============  ============
+Figure                                 Run 103       Run 104
+=====================================  ============  ============
+Hold buffers at the clock tree stage   6,105         13,699
+Global route, gcell edges short        47            7,808
+Router violations after the ECO        4             72,673
+Setup on extracted wires (ps)          -757.8        -726.8
+=====================================  ============  ============
+
+Commit c6fe8f8 takes the grid back to run 103's. A routed ECO was then
+tried on run 103's database, outside the flow: it cut back the 14 strap
+ends in the channels that lie on a partition pin's track, with their 28
+cuts, and routed the 56 nets of those pins again. The router ended with
+no violation in 6 s, but VSS fell into 14 pieces (``PSM-0069``), since
+the cut ends held the only V5 cuts to the M5 strap at x 838.32 um that
+feeds the channel's rails. The ECO was not landed. A lasting repair
+keeps the readers' configuration and scan pins off the top's strap
+tracks, as the lane pins are, which changes the reader's layout and
+needs every level laid out and signed off again.
+
+6. Not run
 ==========
 
 The log (run 100) reproduces run 96 in every flow figure, since its
