@@ -438,3 +438,27 @@ and still joins the log's whole power at one node (the ``tool:`` row);
 the own check ``top-ir`` reads 1.00% on VDD and 0.93% on VSS against
 1.2% on the same database. The run was not repeated for want of time.
 
+
+9. The reader's revision at 666.7 ps
+====================================
+
+The reader's revision of commit 6f99666 (round 1 on run 102 at a 3 ps
+aim, ``eco.rst``, section 5) was run whole on commit 21633c5
+(``signoff run signoff/cfe_reader_eco.toml -j 6 --record``, 60 minutes
+beside a CI run) and ended in SIGNOFF PASS with 29 items::
+
+  PASS  slack   setup/func/SS: 0.000809 ns, ret_record[506] to g_lane[0].u_lane.in_record_q[506]
+                hold/func/FF: 0.004148 ns, ret_record[1014] to g_lane[1].u_lane.in_record_q[502]
+                min_period/func/SS: 0.5097 ns at the map macro's clock
+  PASS  frozen  6 of 6 items passed
+  PASS  ir      drop/VSS: 0.36414 %, 2.55 mV; drop/VDD: 0.32257 %, 2.26 mV
+  PASS  goals   1 of 1 items passed (period_ns 0.6667)
+  SIGNOFF PASS cfe_reader_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The setup slack is 0.8 ps at
+the slow corner, on a return input, so the revision has almost nothing
+in hand. The same database gives the hand-off views of ``make handoff``,
+whose functional SDC counts from the same reference register as the
+final timing (``same_reference.sh``). An earlier start of the same run,
+with the revision's four rows still in ``signoff/pending``, failed its
+slack item on the row alone and was stopped.
