@@ -317,9 +317,9 @@ macros' read data, whose clock arrived 52 ps after that of the capturing
 registers, and its ECO round was undone with no cell touched. The
 revision may not change the tree. On run 102, whose map macros are
 clocked two tree levels above the register leaves, the ECO round takes
-setup from -19.05 ps to -1.72 ps but touches 5.36% of the instances
-against 4%, so the revision is not made (*Clock-raise ECO at 666.7 ps*,
-sections 1 to 4).
+setup from -19.05 ps to +0.93 ps and touches 3.01% of the instances, and
+the revision signs off with setup +0.8 ps and hold +4.1 ps
+(*Clock-raise ECO at 666.7 ps*, sections 1 to 5).
 
 4.3 Uncertainty and variation
 -----------------------------
@@ -544,11 +544,11 @@ listed in ``signoff/pending``.
 The 666.7 ps columns are budgets, not met figures. Only the reader was
 run at 666.7 ps. On the base of run 93 its ECO round was undone with no
 cell touched, and its sign-off fails slack at -16.7 ps and the static
-drop at 0.82% on VSS against 0.8%. On run 102 its round reaches -1.72 ps
-but touches 5.36% of the instances against 4%, so the revision is not
-made, and its whole sign-off run exists only on the base of run 93
-(*Clock-raise ECO at 666.7 ps*, sections 1, 3 and 4). The log and the
-top have no revision.
+drop at 0.82% on VSS against 0.8%. On run 102 its round reaches +0.93
+ps and touches 3.01% of the instances, and its whole sign-off run passes
+(*Clock-raise ECO at 666.7 ps*, sections 1, 3 and 5). The log and the
+top have no revision, so flat timing at 666.7 ps has no revised views to
+read.
 
 7.4 Exceptions
 --------------
