@@ -462,3 +462,39 @@ whose functional SDC counts from the same reference register as the
 final timing (``same_reference.sh``). An earlier start of the same run,
 with the revision's four rows still in ``signoff/pending``, failed its
 slack item on the row alone and was stopped.
+
+10. The top's whole run on run 103, again
+=========================================
+
+The top's database of run 103 was run whole a second time, alone on the
+machine, on commit 1901f81 (``signoff run signoff/cfe_top.toml -j 4
+--record``), with the log's power of 429.3 mW named for the drop item.
+It judged 28 items in 95 minutes, given below::
+
+  PASS  lock, size, structure, design, equiv, placement, parasitics, electrical,
+        corners, crossings, grid, rtl, clocks, exceptions, constrained, sdc,
+        macros, coverage, bench, power, gatesim, mutants
+  OPEN  slack    30 of 36 items passed: setup/func/SS: -0.75019 ns, u_log/ret_record[820]
+                 to u_reader0/ret_record[820], 435 of 7003 endpoints miss; TT -0.58058 ns;
+                 FF -0.4767 ns; min_period -0.93183 ns at u_log/clk; hold passes at
+                 every corner
+  OPEN  routing  rules/Short/M6: 3 and rules/Short/M7: 2 at x 838.4 to 839.0 um;
+                 shorts: VSS to net5135 on M6, net15876 to net4410 on M7
+  OPEN  ir       drop/VDD: 5.68 %, 39.8 mV at u_log (526.024, 94.929);
+                 drop/VSS: 5.4354 %, 38 mV at u_log (526.024, 94.545)
+
+The drop item gives the same figures as the first run, so the ``tool:``
+row stands, with the own check ``top-ir`` (1.00% and 0.93%) in its
+place. The mutants item passed with the known survivors 26, 104, 108
+and 110 (*Spoonsful-CFE verification plan*, section 7).
+
+The drc item then ran for 100 minutes and had finished 271 of its 467
+windows, while the command's own process grew to 43 GB resident and
+48 GB of swap on a machine of 47 GB. A second swap file, added by hand
+to keep the run alive, filled the disk, and the command's process ended
+without a verdict. The drc, lvs, levels, goals and record items were not
+judged, and the whole run was not repeated for want of time. On run 97
+the drc item had finished within 48 minutes, before the command's
+process was killed at 49 GB. The figures of run 97 stand for drc
+(``cfe_top:drc``). The lvs item was then run on
+its own (``--only lvs``), as section 11 gives.
