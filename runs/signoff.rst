@@ -498,3 +498,34 @@ the drc item had finished within 48 minutes, before the command's
 process was killed at 49 GB. The figures of run 97 stand for drc
 (``cfe_top:drc``). The lvs item was then run on
 its own (``--only lvs``), as section 11 gives.
+
+11. Partial runs after the top's second run
+===========================================
+
+The top's lvs item was run alone on run 103 (``signoff run
+signoff/cfe_top.toml --only lvs``, commit 1901f81's database, 4 jobs).
+After 115 minutes it had given no verdict, with the command's own process
+at about 40 GB resident and 35 GB of swap, and it was stopped so that
+this pass could land. The top's lvs item is therefore not judged on the
+two-lane engine.
+
+Beside it, the log's items that its whole run on run 96 had not reached
+were run on run 100 (``--only
+slack,parasitics,clocks,ir,routing,sdc,constrained,electrical``, commit
+4ab614a). Three items were judged in 86 minutes, and the run was stopped
+at 100 minutes with clocks, ir, routing, sdc and constrained still
+running::
+
+  OPEN  parasitics  SS: 1 of 107704 loaded nets have no or partial parasitics: net91264
+  OPEN  electrical  slew/func/SS: 1036 pins over; worst rebuffer5706/A 2.518 ns (at most 0.32)
+                    capacitance/func/SS: 1 pins over; worst _089778_/Y 94.99 fF (at most 92.16)
+  OPEN  slack       setup/func/SS: -0.93632 ns, g_slice[0].u_slice.g_lane[4].lane_q[10] to
+                    g_slice[0].u_slice.g_lane[4].return_q[10]; 3527 of 29740 endpoints miss
+                    output_setup/func/SS: -0.86759 ns, return_q[99] of g_slice[2] lane 1 to ret_record[867]
+                    hold/func/FF: -0.018564 ns, u_table.bypass_index[1] to a lane register's SI;
+                    62 of 29740 endpoints miss
+
+Every miss lies on the log's unfinished route (``log_floorplan.rst``,
+section 6). The net without parasitics is the router's one open, and the
+hold misses are scan inputs of lane registers, which the log's routed
+ECO does not repair while its route leaves violations.
