@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bypass,output_skip",
-      "+test=at_head",
+      "+test=at_head,skip_rate",
       "+test=lane_marker,output_rate",
       "+test=lap",
       "+test=clear_race",

@@ -404,6 +404,15 @@ Plusargs                   Stimulus and run checks                             C
                            of 49 and 51. The run prints the idle cycles and
                            fails on any. The input keeps 500 in 1,000 cycles,
                            and 49 and 51 get 1,200 records each.
+``+test=skip_rate``        Subscriber 60 (reader 3, lane 0) selects key 0xFFF  reader partition 5,  5,813
+                           alone and waits at limit 0 from position 1 behind   6 and 12, case
+                           1,800 updates of keys 0 to 1,799 and one of 0xFFF   skip_rate
+                           at position 1,801. A limit of 1 in cycle t starts
+                           the scan with the log idle. The lane must pick in
+                           every cycle, so the record of 0xFFF is due by
+                           cycle t+1,812. The run prints its cycles after t
+                           and fails on a later record, on none, and on any
+                           other record of 60.
 ``+test=shift_start``      Traffic on row 6 for one subscriber on each lane    interface 8, case    1,973
                            of every reader, then updates of key 0x6A4 in       shift_start
                            cycles t and t+2, scan_en high from t+3 for 40
@@ -678,6 +687,41 @@ the same entries are never selected. The check sees the output only, so a
 design whose lane 1 fell behind for another reason would fail it too. The
 run also measures the input rate over the burst.
 
+``skip_rate`` is a directed case of the *Spoonsful-CFE reader partition*
+specification, sections 5, 6 and 12, written from it and not from the
+RTL, with a case file of the same name. A lane whose returns come back
+without delay holds seven reservations while it picks in every cycle, and
+a result that its subscriber does not select leaves the buffer head in its
+first cycle there, so the lane scans one slot a cycle. Subscriber 60 waits
+at limit 0 from position 1 behind 1,801 entries, of which only the last
+(key 0xFFF) is selected, and a limit of 1 transferred in cycle t starts
+the scan. The limit applies to outputs driven from cycle t+5, so the first
+pick is made in cycle t+4 and the pick of position 1,801 in cycle t+1,804.
+Its record is due after the lane path of 8 cycles, in cycle t+1,812. The
+run prints ``FIGURE skip_rate_record_cycles`` (cycles from t to the
+record) and fails on a later record, on none, and on any other record or
+marker of subscriber 60.
+
+The run fails on the RTL of commit 7efd416 on the project's simulator,
+with the record 2,037 cycles after the limit, 225 cycles over the bound
+or one for every eight of the 1,801 slots::
+
+    BENCH FAIL cycle 5968 sub 60 pos 1801 skip rate: record 2037 cycles after the limit in cycle 3931, bound 1812 for 1801 slots
+
+There a result whose map bit arrives late as 0 is skipped only in its
+second cycle at the head, so its reservation lasts a cycle longer and the
+lane picks nothing in one cycle of nine. On the RTL of the working tree
+the record leaves 1,812 cycles after the limit and the run passes. The
+cycles of ``skip_rate`` in the table of section 3 are from that run on the
+project's simulator, alone and as the second test of
+``+test=at_head,skip_rate``. A build of the bench by the sign-off
+simulator with ``--binary --timing``, made outside the sign-off command,
+gives the same cycles on both RTLs and stops at the line above on the RTL
+of commit 7efd416. The sign-off command has not run the test. The
+checks for a missing record and for another record were seen to fail on
+copies of the bench outside the repository, the first with a limit of 0
+instead of 1 and the second with row 7 of subscriber 60 selected as well.
+
 ``shift_start`` is the one test that drives ``scan_en``. Updates of one key
 are transferred in cycles t and t+2, the second with the same key and
 then, after a reset, with its table partner (key xor 1), and ``scan_en``
@@ -754,8 +798,8 @@ follows most closely. ``output_skip`` repeats the uncontended probes of
 ``output_rate`` checks the sharing of a reader's output among its lanes,
 which ``lane_marker`` checks between a lane and the marker source.
 ``shift_start`` ends each shift with a reset in mid-traffic, as ``reset``
-does. The list of ``designs/cfe_reader_eco.json`` keeps the twelve runs of
-one test each that the other lists held before.
+does. ``skip_rate`` follows ``at_head``, whose last part checks the pick
+order of a lane. The list of ``designs/cfe_reader_eco.json`` is the same.
 
 Cycles are counted for each test from the start of its own power-on reset,
 on the RTL of commit 22e5d23. They are from the runs of the list on the
@@ -770,7 +814,7 @@ Plusargs                           Project's simulator  Sign-off
 =================================  ===================  ===============
 ``+test=workload``                 8,178                8,178
 ``+test=bypass,output_skip``       3,531 and 693        3,531 and 693
-``+test=at_head``                  2,971                2,971
+``+test=at_head,skip_rate``        2,971 and 5,813      2,971, not run
 ``+test=lane_marker,output_rate``  13,361 and 2,938     13,361 and 2,938
 ``+test=lap``                      87,526               87,526
 ``+test=clear_race``               32,048               32,048
@@ -782,7 +826,9 @@ Plusargs                           Project's simulator  Sign-off
 ``+test=random +seed=3``           2,491                2,414
 =================================  ===================  ===============
 
-Every run passes on both simulators, and each test of section 3.5 passes
+The second figure of ``+test=at_head,skip_rate`` is from the RTL of the
+working tree, and the sign-off command has not run that list entry. Every
+other run passes on both simulators, and each test of section 3.5 passes
 alone on the project's simulator. Each first test takes the cycles that
 its run of one test took before the test lists, on both simulators. On the
 project's simulator the ``+trace`` output of ``bypass``, ``lane_marker``

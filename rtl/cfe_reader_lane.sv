@@ -330,8 +330,12 @@ module cfe_reader_lane
   // Everything but the map bit of an entry written in the previous cycle
   // comes from registers. That bit arrives late from the macro, so a fresh
   // entry requests the output before its bit is known and the arbiter
-  // grants it only if the bit is 1. A fresh entry that is not granted
-  // waits a cycle for its bit to settle, and is skipped then if it is 0.
+  // grants it only if the bit is 1. A fresh entry whose late bit is 0 is
+  // skipped in the same cycle, so that it leaves the head as a settled one
+  // would and its reservation ends in its first cycle at the head. Only a
+  // restart waits for the settled bit: a fresh entry with bit 1 and no
+  // credit restarts its subscriber a cycle later, which keeps the late bit
+  // out of the restart and the stale flags that it sets.
   logic [SUB_W-1:0] head_sub;
   logic             settled;
   logic             head_stale;
@@ -357,7 +361,7 @@ module cfe_reader_lane
   assign drop_action    = head_valid && head_stale;
   assign lap_action     = usable && head.lapped;
   assign restart_action = (usable && !head.lapped && head.cancel) || (wanted && settled && head_bit && !head_credit);
-  assign skip_action    = classify && (!head.valid || (settled && !head_bit));
+  assign skip_action    = classify && (!head.valid || (settled ? !head_bit : !map_bit));
   assign send_action    = out_grant;
 
   assign pop = drop_action || lap_action || restart_action || skip_action || out_grant;

@@ -34,26 +34,49 @@ module cfe_reader_output
   // ==========================================================================
   // A fresh head requests before its map bit is known. Only heads whose bit
   // is 1 or already settled take part, so a result that turns out
-  // unselected never takes the slot from another requester. The late bit
-  // enters only the three-way choice and the word select below.
-  logic [LANE_COUNT:0] request;
-  logic [LANE_COUNT:0] grant;
-  logic           any_request;
-  logic           any_grant;
+  // unselected never takes the slot from another requester. The late bits
+  // arrive through lane_confirm, so the round-robin is resolved for every
+  // value of those bits from early signals and the bits only select among
+  // the results. They then pass one select on their way to the winner's
+  // word, the pointer and the heads' pops.
+  localparam int CHOICES = 2 ** LANE_COUNT;
+  localparam int REQ_W   = LANE_COUNT + 1;
 
-  assign request     = {marker_request, lane_request & lane_confirm};
+  logic [LANE_COUNT:0] priority_q;
+  logic [LANE_COUNT:0] grant_for [CHOICES];
+  logic [LANE_COUNT:0] grant;
+  logic [LANE_COUNT:0] above_grant;
+  logic                any_request;
+  logic                any_grant;
+
+  // First requester at or above the pointer, else the first of all
+  function automatic logic [LANE_COUNT:0] round_robin(input logic [LANE_COUNT:0] request,
+                                                      input logic [LANE_COUNT:0] pointer);
+    logic [LANE_COUNT:0] masked;
+    masked = request & pointer;
+    if (masked != '0)
+      return masked & (~masked + REQ_W'(1));
+    return request & (~request + REQ_W'(1));
+  endfunction
+
+  for (genvar c = 0; c < CHOICES; c++) begin : g_choice
+    assign grant_for[c] = round_robin({marker_request, lane_request & LANE_COUNT'(c)}, priority_q);
+  end
+
+  assign grant       = grant_for[lane_confirm];
   assign any_request = marker_request || lane_request != '0;
   assign any_grant   = grant != '0;
 
-  cfe_reader_arbiter #(
-    .WIDTH (LANE_COUNT + 1)
-  ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (request),
-    .advance (any_grant),
-    .grant   (grant)
-  );
+  // Next search starts just above the winner; past the top bit the mask
+  // is empty and the search wraps to bit 0.
+  assign above_grant = ~((grant << 1) - REQ_W'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      priority_q <= '1;
+    else if (any_grant)
+      priority_q <= above_grant;
+  end
 
   assign lane_grant   = grant[LANE_COUNT-1:0];
   assign marker_grant = grant[LANE_COUNT];
@@ -146,7 +169,7 @@ module cfe_reader_output
 
   a_slot_used : assert property (
     @(posedge clk) disable iff (checks_off)
-    request != '0 |-> valid_next
+    (marker_request || (lane_request & lane_confirm) != '0) |-> valid_next
   );
 
 endmodule

@@ -2837,6 +2837,78 @@ module cfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan rate over unselected entries
+  // --------------------------------------------------------------------------
+  // Subscriber 60 (reader 3, lane 0) waits at limit 0 behind 1,800 updates
+  // that it does not select and one of key 0xFFF that it does. Limit 1 then
+  // starts the scan. The log is idle and no other lane reads, so every
+  // return comes back at once, and every result but the last has map bit 0
+  // and must leave the head in its first cycle there. The lane must then
+  // pick in every cycle.
+  task automatic test_skip_rate();
+    localparam int SUB        = 60;
+    localparam int KEY        = 12'hFFF;
+    localparam int UPDATES    = 1800;
+    localparam int FIRST_PICK = 4;
+    localparam int LANE_PATH  = 8;
+    logic [MAP_ROW_W-1:0] bits = '0;
+    int     first;
+    int     n;
+    longint t;
+    longint bound;
+    longint window;
+    longint sent = -1;
+
+    bits[KEY % MAP_ROW_W] = 1'b1;
+    map_row(SUB, KEY / MAP_ROW_W, bits);
+    enable_sub(SUB, 1);
+    set_credit(SUB, 2);
+    drain_input();
+    run(20);
+
+    // Cursor at the head, then the backlog
+    first = model.log.count();
+    for (int k = 0; k < UPDATES; k++)
+      book(k);
+    book(KEY);
+    drain_input();
+    n = model.log.count() - 1;
+    run(20);
+
+    limit_sub(SUB, 1);
+    drain_input();
+    t = last_config_transfer;
+
+    // Limit 1 applies to outputs driven from t+5, so the credit flag is set
+    // and the first pick made in t+4. One pick a cycle from the cursor
+    // picks update n in t+4+(n-first), and its record is driven after the
+    // lane path of 8 cycles.
+    bound  = t + FIRST_PICK + (n - first) + LANE_PATH;
+    window = t + 2 * (n - first) + 200;
+    while (cycle < window && !model.subs[SUB].record_cycle.exists(n))
+      step();
+    if (model.subs[SUB].record_cycle.exists(n))
+      sent = model.subs[SUB].record_cycle[n];
+    run(20);
+
+    $display("skip_rate: limit in cycle %0d, cursor %0d, update %0d (pos %0d) in cycle %0d, bound %0d",
+             t, first, n, n % POS_SPAN, sent, bound);
+    if (sent >= 0)
+      $display("FIGURE skip_rate_record_cycles %0d", sent - t);
+    if (sent < 0)
+      model.fail(cycle, SUB, n % POS_SPAN, "skip rate",
+                 $sformatf("update %0d not output by cycle %0d, limit transferred in cycle %0d", n, window, t));
+    else if (sent > bound)
+      model.fail(sent, SUB, n % POS_SPAN, "skip rate",
+                 $sformatf("record %0d cycles after the limit in cycle %0d, bound %0d for %0d slots", sent - t, t,
+                           bound - t, n - first + 1));
+    expect_true(model.subs[SUB].records == (sent >= 0 ? 1 : 0) && model.subs[SUB].markers == 0, SUB,
+                "skip rate", $sformatf("%0d records and %0d markers, expected only update %0d",
+                                       model.subs[SUB].records, model.subs[SUB].markers, n));
+    drain_and_check(200);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Shift from the cycle after two updates of one table word
   // --------------------------------------------------------------------------
   // A shift can start in any cycle, here while the table bypass is in use.
@@ -2979,6 +3051,7 @@ module cfe_tb;
       "random":      test_random();
       "output_skip": test_output_skip();
       "output_rate": test_output_rate();
+      "skip_rate":   test_skip_rate();
       "shift_start": test_shift_start();
       default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", name));
     endcase

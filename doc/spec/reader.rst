@@ -163,8 +163,13 @@ A reservation is counted from the pick in cycle 0 until the result leaves
 the head at the end of cycle 7. While a lane issues every cycle and the
 log returns without delay, the count that gates the pick stands at seven,
 so a lane with 8 entries can issue one request every cycle with one entry
-to spare. Fewer entries would stall the lane, and more are used only when
-the log delays returns. The buffer never overflows, because a result
+to spare. That holds because every result that the lane can resolve alone
+leaves the head in its first cycle there, whether its map bit turns out 1
+or 0 (section 6). A result that waits at the head holds its reservation
+a cycle longer for each cycle it waits, and the lane picks nothing in a
+cycle in which the count stands at eight. Fewer entries would stall the
+lane, and more are used only when the log delays returns or the output
+is contended. The buffer never overflows, because a result
 can only return for a request that holds a reservation.
 
 6 Head action
@@ -180,20 +185,27 @@ Head result                                              Action
 stale                                                    dropped
 lapped                                                   subscriber lapped (section 9)
 cancelled by a map write (section 11)                    subscriber restarts
-entry invalid, or map bit 0 and not fresh                skip: send cursor advances
+entry invalid, or map bit 0                              skip: send cursor advances
 map bit 1, not fresh, no credit                          subscriber restarts
+map bit 1, fresh, no credit                              waits one cycle for its map bit to settle
 map bit 1 or fresh, with credit                          requests the output
 granted, map bit 1                                       record output, send cursor advances,
                                                          outstanding increments
-fresh and not granted                                    waits one cycle for its map bit to settle
+map bit 1, not granted                                   waits and requests again
 =======================================================  ==========================================
 
 A fresh result requests the output before its map bit is known, because
 the bit arrives from the macro about 400 ps into cycle 7. The arbiter
 counts that request only when the bit is 1 (section 7). A fresh result
 whose bit is 0 is therefore never granted and never takes the output from
-another requester, and it is skipped in the next cycle. A restart in the
-cycle of a skip keeps the send cursor, so the skipped entry is read again.
+another requester. It is skipped in the same cycle on the late bit, which
+then reaches the skip, the head pointer, the reservation count and the
+send cursor, as the grant already does. A restart waits for the settled
+bit instead, which keeps the late bit out of the subscriber's restart and
+the stale flags that it sets. That wait costs one pick at most, once for
+each time the subscriber runs out of credit, whose results in flight the
+restart then drops. A restart in the cycle of a skip keeps the send
+cursor, so the skipped entry is read again.
 
 7 Output arbitration
 ====================
@@ -205,8 +217,11 @@ of the rotation. A lane head takes part when it requests (section 6) and
 is settled or has map bit 1, so every winner is output and ``rec_valid``
 is high in every cycle in which a record or marker waits at a head. The
 map bits of fresh heads arrive late and select the winner, its word and
-``rec_valid``. The winner's word and subscriber are loaded into the output
-register, which has a clock gate. The register loads in every cycle with a
+``rec_valid``. The round-robin is therefore resolved from the requests
+and the pointer for each of the four values of the two lanes' late bits,
+and the bits only select one of those four results. The winner's word
+and subscriber are loaded into the output register, which has a clock
+gate. The register loads in every cycle with a
 request, with zeros when no request takes part (``rec_valid`` then stays
 low), and holds its value otherwise. A head that loses stays in its
 buffer and competes again in the next cycle, so an output conflict never
