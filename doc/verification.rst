@@ -710,7 +710,7 @@ or one for every eight of the 1,801 slots::
 
 There a result whose map bit arrives late as 0 is skipped only in its
 second cycle at the head, so its reservation lasts a cycle longer and the
-lane picks nothing in one cycle of nine. On the RTL of the working tree
+lane picks nothing in one cycle of nine. On the RTL of commit 0d06ee1
 the record leaves 1,812 cycles after the limit and the run passes. The
 cycles of ``skip_rate`` in the table of section 3 are from that run on the
 project's simulator, alone and as the second test of
@@ -826,8 +826,8 @@ Plusargs                           Project's simulator  Sign-off
 ``+test=random +seed=3``           2,491                2,414
 =================================  ===================  ===============
 
-The second figure of ``+test=at_head,skip_rate`` is from the RTL of the
-working tree, and the sign-off command has not run that list entry. Every
+The second figure of ``+test=at_head,skip_rate`` is from the RTL of
+commit 0d06ee1, and the sign-off command has not run that list entry. Every
 other run passes on both simulators, and each test of section 3.5 passes
 alone on the project's simulator. Each first test takes the cycles that
 its run of one test took before the test lists, on both simulators. On the
