@@ -17,6 +17,7 @@
 ECO        := $(BUILD)/eco
 ECO_LEVELS := cfe_reader
 ECO_LIMIT  := 4
+ECO_ROUNDS := 2
 
 .PHONY: eco $(foreach level,$(LEVELS),eco-$(level) eco-equiv-$(level)) case-eco-touched case-eco-equiv eco-equiv-bad
 
@@ -25,17 +26,28 @@ eco_inputs = $(BUILD)/$(1)/final.odb eco/round.tcl eco/$(1).tcl tools/hooks/eco_
              constraints/cfe_clock.sdc constraints/$(1).ports.sdc $(call SETTINGS,$(1)) \
              $(VIEWS_$(1))
 
-$(ECO)/%/round1.stamp: $(BUILD)/%/final.odb FORCE
+$(ECO_LEVELS:%=$(ECO)/%/round1.stamp): $(ECO)/%/round1.stamp: $(BUILD)/%/final.odb FORCE
 	@scripts/stamp.sh $@ $(call eco_inputs,$*)
 
-$(ECO)/%/round1.odb: $(ECO)/%/round1.stamp
+$(ECO_LEVELS:%=$(ECO)/%/round1.odb): $(ECO)/%/round1.odb: $(ECO)/%/round1.stamp
 	$(call eco_round,$*,1,$(BUILD)/$*/final.odb)
 
+# A second round starts from the first. The register that the port
+# budgets count from is chosen again on each round's extraction, and the
+# reader's first round moved it from an output register to a buffer
+# register, which took 18 ps of common clock path from the record outputs:
+# the second round repairs them against that choice.
+$(ECO_LEVELS:%=$(ECO)/%/round2.stamp): $(ECO)/%/round2.stamp: $(ECO)/%/round1.odb FORCE
+	@scripts/stamp.sh $@ $(ECO)/$*/round1.odb $(call eco_inputs,$*)
+
+$(ECO_LEVELS:%=$(ECO)/%/round2.odb): $(ECO)/%/round2.odb: $(ECO)/%/round2.stamp
+	$(call eco_round,$*,2,$(ECO)/$*/round1.odb)
+
 # The revision's database is its last round's
-$(ECO)/%/final.def: $(ECO)/%/round1.odb
-	cp $(ECO)/$*/round1.def $@
-	cp $(ECO)/$*/round1.v $(ECO)/$*/final.v
-	cp $(ECO)/$*/round1.odb $(ECO)/$*/final.odb
+$(ECO_LEVELS:%=$(ECO)/%/final.def): $(ECO)/%/final.def: $(ECO)/%/round$(ECO_ROUNDS).odb
+	cp $(ECO)/$*/round$(ECO_ROUNDS).def $@
+	cp $(ECO)/$*/round$(ECO_ROUNDS).v $(ECO)/$*/final.v
+	cp $(ECO)/$*/round$(ECO_ROUNDS).odb $(ECO)/$*/final.odb
 	cp $(ECO)/$*/round.after.spef $(ECO)/$*/final.spef
 	cp $(ECO)/$*/round.after.reference.txt $(ECO)/$*/final_reference.txt
 

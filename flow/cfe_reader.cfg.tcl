@@ -60,6 +60,9 @@ set eco_exact        1
 set eco_setup_margin 8
 set eco_trim_hold    16
 set eco_vt_swap      3
+# The swaps move the register that the port budgets count from, so the
+# rounds are taken once more after them (eco_close_round)
+set eco_close_round  1
 
 # The scan enable tree is repaired again on the routed wires
 set eco_case_ports   1

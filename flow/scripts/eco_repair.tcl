@@ -238,3 +238,20 @@ if {$swap_hold || $case_ports} {
   detailed_route -droute_time_limit $route_time_limit
   read_constraints
 }
+
+# Closing round
+# A threshold swap changes a register's clock pin load, and with it the
+# register that the constraints take as the port budgets' reference. On
+# the reader that moved the common clock path of its output registers by
+# up to 18 ps, and the final timing read two outputs short that the swaps
+# had seen with 13.8 ps in hand. A level with eco_close_round set takes
+# the rounds once more, on fresh extraction with the constraints read again.
+if {[info exists eco_close_round] && $eco_close_round} {
+  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+  write_spef $run_dir/eco_close.spef
+  read_spef $run_dir/eco_close.spef
+  read_constraints
+  puts "closing round: worst setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  routed_eco
+  read_constraints
+}

@@ -48,6 +48,8 @@ if {$grid_top_layer eq "M6"} {
   }
 }
 
+if {[llength [info procs pin_exclusions_$level]]} { lappend exclusions {*}[pin_exclusions_$level] }
+
 place_pins_$level
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v {*}$exclusions
 if {[llength [info procs align_pins_$level]]} { align_pins_$level }

@@ -147,6 +147,27 @@ proc place_pins_cfe_reader {} {
   pins_on [concat rec_valid [bits rec_sub*] [bits rec_data*] cred_valid [bits cred_sub*]] bottom:*
 }
 
+# Reader: the pin placer keeps the rest of the east edge's pins 0.4 um off
+# the top's M6 strap pairs in the channel, which stand at the log's
+# heights as seen from a north and from a south reader. A pin beside a
+# strap end could be reached only from M7, and the router shorted there.
+proc pin_exclusions_cfe_reader {} {
+  global partitions partition_y m6_pitch die_height
+  set log_y [dict get $partition_y u_log]
+  set exclusions {}
+  foreach reader {u_reader0 u_reader1} {
+    set first [expr {$log_y - [dict get $partition_y $reader] + \
+      [dict get $partitions cfe_log core_margin] + [dict get $partitions cfe_log m6_offset]}]
+    set first [expr {$first - $m6_pitch * ceil($first / $m6_pitch)}]
+    for {set centre $first} {$centre - 0.544 < $die_height} {set centre [expr {$centre + $m6_pitch}]} {
+      set low  [expr {max(0.0, $centre - 0.144 - 0.4)}]
+      set high [expr {min($die_height, $centre + 0.384 + 0.144 + 0.4)}]
+      if {$high > $low} { lappend exclusions -exclude right:[format %.3f $low]-[format %.3f $high] }
+    }
+  }
+  return $exclusions
+}
+
 # Top: update input on the north edge above the log, with record level k
 # above log group k; records and credits of reader N on the south edge
 # below reader N; clock, reset and scan on the west end
