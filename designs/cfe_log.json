@@ -50,7 +50,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bypass,output_skip",
+      "+test=bypass,output_skip,output_hold",
       "+test=at_head,skip_rate",
       "+test=lane_marker,output_rate",
       "+test=lap",

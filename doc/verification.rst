@@ -413,6 +413,16 @@ Plusargs                   Stimulus and run checks                             C
                            cycle t+1,812. The run prints its cycles after t
                            and fails on a later record, on none, and on any
                            other record of 60.
+``+test=output_hold``      Subscriber 18 (reader 1, lane 0) selects every key  reader partition 7,  547
+                           of row 3, limit 8, credit back after 2 cycles, and  case output_hold
+                           no other subscriber is enabled. Six updates of
+                           distinct keys of row 3, about 30 cycles apart.
+                           From the cycle after each record until the next,
+                           rec1_valid must be low and rec1_sub and rec1_data
+                           must keep the record, since no head and no marker
+                           requests the output. The run prints the records
+                           and idle cycles and fails once for each record
+                           that is not held.
 ``+test=shift_start``      Traffic on row 6 for one subscriber on each lane    interface 8, case    1,973
                            of every reader, then updates of key 0x6A4 in       shift_start
                            cycles t and t+2, scan_en high from t+3 for 40
@@ -813,8 +823,9 @@ passed both items, the design item with ``bench/runs: 12 runs (at most
 Plusargs                           Project's simulator  Sign-off
 =================================  ===================  ===============
 ``+test=workload``                 8,178                8,178
-``+test=bypass,output_skip``       3,531 and 693        3,531 and 693
-``+test=at_head,skip_rate``        2,971 and 5,813      2,971, not run
+``+test=bypass,output_skip,``      3,531, 693 and 547   3,531 and 693,
+``output_hold``                                         not run
+``+test=at_head,skip_rate``        2,971 and 5,813      2,971 and 5,813
 ``+test=lane_marker,output_rate``  13,361 and 2,938     13,361 and 2,938
 ``+test=lap``                      87,526               87,526
 ``+test=clear_race``               32,048               32,048
@@ -826,9 +837,11 @@ Plusargs                           Project's simulator  Sign-off
 ``+test=random +seed=3``           2,491                2,414
 =================================  ===================  ===============
 
-The second figure of ``+test=at_head,skip_rate`` is from the RTL of
-commit 0d06ee1, and the sign-off command has not run that list entry. Every
-other run passes on both simulators, and each test of section 3.5 passes
+The figures of ``skip_rate`` are from the RTL of commit 0d06ee1, in the
+sign-off command's whole run of the reader on commit cd7522d. That run
+used the list before ``output_hold`` joined it, and the sign-off command
+has not run ``output_hold``; its figure is from the project's simulator
+on the RTL of commit cd7522d. Every run passes on both simulators, and each test of section 3.5 passes
 alone on the project's simulator. Each first test takes the cycles that
 its run of one test took before the test lists, on both simulators. On the
 project's simulator the ``+trace`` output of ``bypass``, ``lane_marker``
@@ -1730,6 +1743,86 @@ by hand to a copy of the RTL, passed it as well. A link left unwritten
 keeps the pointer of entry 6's last link, which names the right successor
 whenever the free entries come round in the same order. That was not
 probed. The sequence was not kept, and the mutant stays open (section 8).
+
+7.6 The reader's draw on commit cd7522d
+---------------------------------------
+
+The mutant item of the reader partition ``cfe_reader`` ran on the RTL of
+commit cd7522d in a whole run of the sign-off command and passed its bars.
+One mutant of the draw over all modules and two of the control draw
+survived. Each was put by hand into a copy of the RTL outside the
+repository and run on the project's simulator with seed 1, and the
+outcome is given in the following table.
+
+======  ==========================================  ======================================================
+Mutant  Change                                      Result
+======  ==========================================  ======================================================
+21      the reset write of one entry of lane 0's    Survives. The reason given for mutant 17 in section
+        subscriber table beside the result buffer   7.1, with the runs below.
+        goes to its neighbour (index xor 1), so
+        that entry keeps its subscriber through
+        reset
+99      entry 6 of lane 1's result buffer is not    Survives. Reason below.
+        loaded by reset and keeps its value
+        through reset
+105     the output register's clock gate is         Caught by ``output_hold`` on a copy of the RTL with the
+        enabled in every cycle, so with no request  change put in by hand, in cycle 327 of the test alone
+        the register takes zeros instead of         and in cycle 4,551 of ``+test=bypass,output_skip,
+        holding                                     output_hold``. The sign-off command has not run it.
+======  ==========================================  ======================================================
+
+Synthesis gives the subscriber table two write cells per entry, one for
+the reset write of zero and one for the write of a returning result, so
+mutant 21 is one of 16 cells. Moving the result write of any of the eight
+entries to its neighbour fails ``workload`` with 175 to 338 failed checks,
+the first a marker without a lap, a record out of order or a key that the
+map does not select, between cycles 789 and 825. Mutant 21 is therefore
+one of the eight reset writes. With the reset write of any one entry
+moved, the copy passes ``workload``,
+``+test=bypass,output_skip,output_hold``, ``+test=reset,shift_start``,
+``config``, ``random`` with seed 2 (which
+resets in mid-traffic) and the four-state reset run. For entries 0 to 2
+the other runs of the list pass as well. An entry's subscriber is read
+only at the buffer head, where it counts while the buffer holds that
+entry, and for its stale flag, which the write of the entry replaces
+together with the subscriber. The *Spoonsful-CFE reader partition*
+specification, section 5, gives "A result takes its flag from the
+in-flight record as it is written, so the head reads one flag", and the
+*Spoonsful-CFE interface specification*, section 5, gives "Data registers
+that are read only with a valid have no reset term."
+
+Under mutant 99 the reset still clears the head, tail and count of lane
+1's buffer. An entry is at a valid head only after the tail has written
+it, and the tail reaches entry 6 only by writing entries 0 to 5 first, so
+the value that entry 6 keeps through reset is never read. Section 5 of
+the reader partition specification reads "Each lane buffers every result
+in order in eight entries", and its section 14 enables each entry's clock
+gate with reset "so that the gated flip-flops take their reset value".
+The mutant breaks that second rule inside the partition, and no port can
+see it.
+The copy passes the twelve runs of the list, with ``output_hold`` in the
+second, and the four-state reset run.
+
+Mutant 105 changes ports that the interface specification leaves open.
+It gives ``recN_sub`` and ``recN_data`` no value while ``recN_valid`` is
+low, and the top connects the reader's output register straight to them.
+The reader partition specification, section 7, does fix them: "The
+register loads in every cycle with a request, with zeros when no request
+takes part (``rec_valid`` then stays low), and holds its value
+otherwise." ``output_hold`` enables subscriber 18 alone, so no head and
+no marker requests the output between its six records, and it requires
+``rec1_sub`` and ``rec1_data`` to keep each record until the next one.
+On the unchanged RTL the six records leave in cycles 326 to 481 and are
+held through 166 idle cycles. With the mutant each record is followed by
+zeros, and the first of six failures is the following::
+
+    BENCH FAIL cycle 327 sub 18 pos 1 output hold: rec1 changed with rec1_valid low, 1 cycles after the record of cycle 326: sub 0 pos 0 key 000, was sub 2 pos 1 key 30e
+
+The run's checks of the record count and the idle cycles were seen to
+fail on a copy of the bench outside the repository that gives subscriber
+18 limit 0. The cycles of ``output_hold`` are from the project's simulator
+on the RTL of commit cd7522d. The sign-off simulator has not built the
+bench with this test.
 
 8 Results
 =========

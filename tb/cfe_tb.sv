@@ -2909,6 +2909,72 @@ module cfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Output register hold between records
+  // --------------------------------------------------------------------------
+  // Subscriber 18 (reader 1, lane 0) selects every key of row 3 and is the
+  // only subscriber enabled. Each record is followed by idle cycles in which
+  // no lane head and no marker requests the output, and the reader's output
+  // register then holds, so rec1_sub and rec1_data keep the last record
+  // while rec1_valid is low.
+  localparam int HOLD_SUB     = 18;
+  localparam int HOLD_ROW     = 3;
+  localparam int HOLD_RECORDS = 6;
+  localparam int HOLD_GAP     = 30;
+
+  task automatic test_output_hold();
+    int                reader   = HOLD_SUB / SUBS;
+    int                seen     = 0;
+    int                idle     = 0;
+    int                broken   = 0;
+    bit                started  = 0;
+    bit                watching = 0;
+    logic [SUB_W-1:0]  last_sub;
+    logic [WORD_W-1:0] last_data;
+    longint            last_at;
+
+    map_row(HOLD_SUB, HOLD_ROW, '1);
+    subscribe(HOLD_SUB, 8, 2);
+    drain_input();
+    run(20);
+
+    // Distinct keys, one record at a time
+    for (int i = 0; i < HOLD_RECORDS; i++)
+      book(HOLD_ROW * MAP_ROW_W + 16 * i + rng.below(16), i == 0 ? 0 : HOLD_GAP);
+
+    while (input_words.size() > 0 || presenting || cycle < last_transfer + HOLD_GAP) begin
+      step();
+      if (rec_valid[reader] === 1'b1) begin
+        last_sub  = rec_sub[reader];
+        last_data = rec_data[reader];
+        last_at   = cycle;
+        started   = 1;
+        watching  = 1;
+        seen++;
+      end else if (started) begin
+        idle++;
+        if (watching && (rec_sub[reader] !== last_sub || rec_data[reader] !== last_data)) begin
+          broken++;
+          watching = 0;
+          model.fail(cycle, HOLD_SUB, int'(last_data[TAG_LSB +: POS_W]), "output hold",
+                     $sformatf("rec%0d changed with rec%0d_valid low, %0d cycles after the record of cycle %0d: sub %0d pos %0d key %h, was sub %0d pos %0d key %h",
+                               reader, reader, cycle - last_at, last_at, rec_sub[reader],
+                               rec_data[reader][TAG_LSB +: POS_W], rec_data[reader][KEY_LSB +: KEY_W], last_sub,
+                               last_data[TAG_LSB +: POS_W], last_data[KEY_LSB +: KEY_W]));
+        end
+      end
+    end
+
+    $display("output_hold: %0d records on rec%0d, %0d idle cycles after them, %0d records not held", seen,
+             reader, idle, broken);
+    expect_true(seen == HOLD_RECORDS && model.subs[HOLD_SUB].records == HOLD_RECORDS, HOLD_SUB, "output hold",
+                $sformatf("%0d records seen on rec%0d, %0d counted by the model, expected %0d", seen, reader,
+                          model.subs[HOLD_SUB].records, HOLD_RECORDS));
+    expect_true(idle >= HOLD_RECORDS * (HOLD_GAP / 2), HOLD_SUB, "output hold",
+                $sformatf("only %0d idle cycles after the records", idle));
+    drain_and_check(200);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Shift from the cycle after two updates of one table word
   // --------------------------------------------------------------------------
   // A shift can start in any cycle, here while the table bypass is in use.
@@ -3052,6 +3118,7 @@ module cfe_tb;
       "output_skip": test_output_skip();
       "output_rate": test_output_rate();
       "skip_rate":   test_skip_rate();
+      "output_hold": test_output_hold();
       "shift_start": test_shift_start();
       default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", name));
     endcase
