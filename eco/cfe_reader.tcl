@@ -11,8 +11,15 @@ set eco_setup_margin 3
 
 # Hold is repaired only where it fails. A margin of 0 or more also pads
 # the ends that meet hold narrowly, which no limit asks for: at 2 ps that
-# took 45 buffers and 38 resized cells on run 102.
+# took 45 buffers and 38 resized cells on run 102, and 484 buffers on run
+# 109, mostly for the fast corner, which took the revision over its 4%.
 set eco_hold_margin -0.001
+
+# Sign-off read a return input of run 109's revision 1.4 ps worse in hold
+# at the slow corner than the round did (-0.34 ps), behind an SLVT input
+# buffer with 43 ps of setup in hand. Ends under 3 ps of hold at the slow
+# corner give such cells back their RVT threshold (eco_slow_hold_guard).
+set eco_slow_hold_guard 3
 
 # Cell area counts for little in the ECO, whose bound is the share of
 # instances touched: at -17.8 ps the repair priced 1% of the period at

@@ -130,6 +130,43 @@ if {[info exists eco_exact] && $eco_exact} { lappend extract -exact }
 source tools/hooks/eco_round.tcl
 eco_repair_round $margin $extract
 
+# Slow-corner hold guard
+# A level with eco_slow_hold_guard (ps) takes each end whose hold slack at
+# the slow corner is under it, and gives the SLVT data cells on its
+# shortest path their RVT twins where every pin of the cell keeps 10 ps
+# of setup over the round's aim. The twin has the same footprint and
+# pins, so no wire changes.
+if {[info exists eco_slow_hold_guard]} {
+  extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+  write_spef $run_dir/round.guard.spef
+  read_spef $run_dir/round.guard.spef
+  read_constraints
+  set guarded 0
+  foreach path_end [find_timing_paths -path_delay min -corner slow -slack_max $eco_slow_hold_guard \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    set end [get_full_name [$path_end pin]]
+    with_output_to_variable text [list report_checks -path_delay min -corner slow -to [$path_end pin] -format full]
+    foreach line [split $text "\n"] {
+      if {![regexp {\s(\S+)/\S+ \((\S+)_ASAP7_75t_SL\)$} $line -> name cell]} continue
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} continue
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+      if {$twin eq "NULL"} continue
+      set room 1e30
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { set room [expr {min($room, $slack)}] }
+      }
+      if {$room < $margin + 10} continue
+      $inst swapMaster $twin
+      incr guarded
+      puts "eco: slow hold guard, $name to ${cell}_ASAP7_75t_R for $end"
+    }
+  }
+  puts "eco: slow hold guard, $guarded cells to RVT"
+}
+
 # ----------------------------------------------------------------------------
 # Fillers, checks and the round's database
 # ----------------------------------------------------------------------------
