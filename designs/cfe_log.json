@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=bypass,output_skip,output_hold",
       "+test=at_head,skip_rate",
-      "+test=lane_marker,output_rate",
+      "+test=lane_marker,output_rate,marker_wrap",
       "+test=lap",
       "+test=clear_race",
       "+test=config",

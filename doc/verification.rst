@@ -423,6 +423,17 @@ Plusargs                   Stimulus and run checks                             C
                            requests the output. The run prints the records
                            and idle cycles and fails once for each record
                            that is not held.
+``+test=marker_wrap``      Subscribers 8 to 11 (reader 0) are lapped at limit  reader partition 7,  5,014
+                           0 by 2,064 updates. Subscribers 2 (lane 0) and 3    9 and 12, case
+                           (lane 1) then wait at limit 0 behind 100 updates    marker_wrap
+                           that neither selects. Each marker is let out alone
+                           by a limit of 1, the second while both lanes scan
+                           the backlog. A lane 0 record, a lane 1 record and
+                           records of both lanes follow, each after a marker.
+                           Every marker must leave 5 cycles after its limit
+                           and every record 14 cycles after its transfer
+                           (lane 1 beside lane 0 in 15), and rec0 must carry
+                           the eight outputs in that order.
 ``+test=shift_start``      Traffic on row 6 for one subscriber on each lane    interface 8, case    1,973
                            of every reader, then updates of key 0x6A4 in       shift_start
                            cycles t and t+2, scan_en high from t+3 for 40
@@ -807,6 +818,8 @@ follows most closely. ``output_skip`` repeats the uncontended probes of
 ``bypass`` with the reader's other lane reading the same update.
 ``output_rate`` checks the sharing of a reader's output among its lanes,
 which ``lane_marker`` checks between a lane and the marker source.
+``marker_wrap`` is the third test of that run and checks the arbiter's
+choice of the next winner after a marker (section 7.7).
 ``shift_start`` ends each shift with a reset in mid-traffic, as ``reset``
 does. ``skip_rate`` follows ``at_head``, whose last part checks the pick
 order of a lane. The list of ``designs/cfe_reader_eco.json`` is the same.
@@ -826,7 +839,8 @@ Plusargs                           Project's simulator  Sign-off
 ``+test=bypass,output_skip,``      3,531, 693 and 547   3,531 and 693,
 ``output_hold``                                         not run
 ``+test=at_head,skip_rate``        2,971 and 5,813      2,971 and 5,813
-``+test=lane_marker,output_rate``  13,361 and 2,938     13,361 and 2,938
+``+test=lane_marker,``             13,361, 2,938 and    13,361 and 2,938,
+``output_rate,marker_wrap``        5,014                not run
 ``+test=lap``                      87,526               87,526
 ``+test=clear_race``               32,048               32,048
 ``+test=config``                   7,105                7,082
@@ -841,8 +855,12 @@ The figures of ``skip_rate`` are from the RTL of commit 0d06ee1, in the
 sign-off command's whole run of the reader on commit cd7522d. That run
 used the list before ``output_hold`` joined it, and the sign-off command
 has not run ``output_hold``; its figure is from the project's simulator
-on the RTL of commit cd7522d. Every run passes on both simulators, and each test of section 3.5 passes
-alone on the project's simulator. Each first test takes the cycles that
+on the RTL of commit cd7522d. Nor has it run ``marker_wrap``, whose
+figure is from the project's simulator with seed 1 on the RTL of commit
+1f6be8f, alone and as the third test of its run, where ``lane_marker``
+and ``output_rate`` keep their cycles. Every run passes on both
+simulators, ``marker_wrap`` on the project's simulator only, and each
+test of section 3.5 passes alone on the project's simulator. Each first test takes the cycles that
 its run of one test took before the test lists, on both simulators. On the
 project's simulator the ``+trace`` output of ``bypass``, ``lane_marker``
 and ``reset`` is the same line for line, and that of each second test is
@@ -1824,6 +1842,94 @@ fail on a copy of the bench outside the repository that gives subscriber
 on the RTL of commit cd7522d. The sign-off simulator has not built the
 bench with this test.
 
+7.7 The top's draw on commit 1f6be8f
+------------------------------------
+
+The mutant item of the top ``cfe_top`` ran on the RTL of commit 1f6be8f
+in the sign-off command and passed its bars. Mutant 9 of the draw over
+all modules is new, and the other survivors are those of section 7.5.
+Mutant 9 was put by hand into copies of the RTL outside the repository
+and run on the project's simulator with seed 1, and the outcome is given
+in the following table.
+
+======  ==========================================  ======================================================
+Mutant  Change                                      Result
+======  ==========================================  ======================================================
+9       bit 0 of the constant 1 in the fallback of  Caught by ``marker_wrap`` on four copies of the RTL,
+        the output round-robin is inverted in one   one for each result, with the change put in by hand.
+        of the four results of reader 0, which      The sign-off command has not run the test.
+        then grants nothing when no requester lies
+        at or above the pointer
+26      the reset write of one clear-queue entry's  Survives. Reason (d) of section 7.4.
+        key goes to another entry
+104,    the entries of lane queues 1 and 7 keep     Survives. Reason (f) of section 7.4.
+110     their values through reset
+108     the link of one clear-queue entry as the    Survives. Reason (i) of section 7.5.
+        last of bank 1's chain is never written
+======  ==========================================  ======================================================
+
+The output arbiter of a reader resolves its round-robin once for each
+value of the two lanes' late map bits (lane 1, lane 0), and the bits
+select one of the four results. A lane that is idle or whose head is
+settled gives bit 1, and only a fresh head whose bit is 0 gives 0. The
+fallback, the first requester of all, is needed whenever no requester
+lies at or above the pointer, which after a marker's grant is every
+requester. The draw does not say which of the four results carries the
+mutant, so each was mutated in a copy of its own. In result 00 the lane
+requests are masked out, and the fallback matters only for a marker that
+asks for the output while both lanes skip fresh unselected heads. Two
+markers with the lanes idle go through result 11.
+
+``marker_wrap`` laps subscribers 8 to 11 of reader 0 at limit 0 and
+lets out their markers one at a time with a limit of 1, each due 5
+cycles after its limit (*Spoonsful-CFE reader partition* specification,
+section 12). The second marker asks for the output while subscribers 2
+and 3 scan a backlog of 100 unselected entries on both lanes, one slot a
+cycle. Then an update selected only by 2, one selected only by 3 and one
+selected by both follow, the last two each after a marker, with every
+record due 14 cycles after its transfer (lane 1's a cycle later in the
+last). A probe of the unchanged RTL saw the second marker granted in
+cycle 4,785 with both lanes' heads fresh and unselected and the pointer
+at 0, and each later case in the result it was built for. On that RTL,
+in the test alone, the markers leave in cycles 4,747, 4,786, 4,907 and
+4,928 and the records in 4,901, 4,922, 4,943 and 4,944, each in its due
+cycle. The test passes alone and as the third test of
+``+test=lane_marker,output_rate,marker_wrap``.
+
+With the design's assertions dropped from the build, as in the mutant
+check's netlist, the four copies fail with the following first lines, in
+the order 00, 01, 10 and 11::
+
+    BENCH FAIL cycle 4826 sub 9 pos -1 marker wrap: marker not output by cycle 4826, limit in cycle 4781, due in cycle 4786
+    BENCH FAIL cycle 4902 sub 2 pos 2165 marker wrap: record 15 cycles after the transfer in cycle 4887, due after 14
+    BENCH FAIL cycle 4923 sub 3 pos 2166 marker wrap: record 15 cycles after the transfer in cycle 4908, due after 14
+    BENCH FAIL cycle 4984 sub 2 pos 2167 marker wrap: record not output by cycle 4984, transfer in cycle 4929, due in cycle 4943
+
+Under result 00 the marker waits until lane 0 ends its scan and leaves
+in cycle 4,860. Under 01 and 10 the record loses one cycle, because the
+other lane's unselected head leaves in that cycle and the record is then
+granted through result 11. Under 11 both records stay at their heads to
+the end of the run, which fails 8 checks, among them the order and count
+on ``rec0`` and the drain. The copies for 00, 01 and 10 fail in the same
+way in the third test of ``+test=lane_marker,output_rate,marker_wrap``,
+at the same cycles counted from its reset. With the assertions built in,
+``a_slot_used`` fires in each copy before the bench's line. The check of
+one marker for each lapped subscriber was seen to fail on a copy of the
+bench that leaves out the limit of subscriber 11.
+
+With the assertions dropped, the copies for 00, 01 and 10 pass the
+twelve runs of the list as it was before ``marker_wrap`` joined it. The
+copy for 11 fails ``lane_marker`` in cycle 2,040 with reader 0's
+two-lane check (0 records in 64 cycles with both lanes busy), and that
+run then stops at its time limit before ``marker_wrap``. The surviving
+mutant is therefore likely in one of the first three results, but that
+is reasoning from these runs, not from the draw.
+
+The bench cannot see the late bits, so each phase reaches its result
+only with the lanes' present timing, which the probe above showed. A
+change of that timing can leave a phase passing without reaching its
+result, as for the clear-stage sequences of ``lap``.
+
 8 Results
 =========
 
@@ -1883,6 +1989,11 @@ design. The following items are open.
   1's chain, survives. It is visible at the ports in principle, but no
   run reaches it, and the deep bank-1 burst that was tried did not catch
   it (section 7.5).
+- Mutant 9 of the top's draw on commit 1f6be8f is caught by
+  ``marker_wrap`` only on copies of the RTL with the change put in by
+  hand. The sign-off command has not run the test, and which of the
+  four results of reader 0 carries the drawn mutant is not known
+  (section 7.7).
 - Mutant 25 of the top's draw is caught only because a clear is stuck in
   bank 3's stage when the closing burst of ``lap`` ends, which rests on
   that one run. The same change on bank 2 passes the bench.

@@ -2975,6 +2975,207 @@ module cfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Output round-robin wrapping after a marker
+  // --------------------------------------------------------------------------
+  // Four subscribers of reader 0 are lapped at limit 0, and a limit of 1
+  // then lets out one marker at a time. After a marker wins, no requester
+  // lies at or above the output arbiter's pointer, so the next winner comes
+  // from the wrapped search. The arbiter resolves that search for each
+  // value of the two lanes' late map bits, and an idle or settled lane
+  // counts as bit 1. The phases take the next winner through each value:
+  // a marker while both lanes skip unselected heads (00), a lane 0 record
+  // beside an unselected lane 1 head (01), the reverse (10), and records of
+  // both lanes in one cycle (11). Nothing else takes part, so every output
+  // is due at its uncontended figure and a lost cycle fails the run.
+  localparam int WRAP_EVEN          = 2;
+  localparam int WRAP_ODD           = 3;
+  localparam int WRAP_ROW           = 5;
+  localparam int WRAP_EVEN_KEY      = 12'h520;
+  localparam int WRAP_ODD_KEY       = 12'h521;
+  localparam int WRAP_BOTH_KEY      = 12'h522;
+  localparam int WRAP_BACKLOG       = 100;
+  localparam int WRAP_SCAN_LEAD     = 30;
+  localparam int WRAP_MARKER_CYCLES = 5;
+  localparam int WRAP_SLACK         = 40;
+  int            wrap_lapped[4]     = '{8, 9, 10, 11};
+  string         wrap_order[$];
+
+  typedef struct {
+    int     sub;
+    int     update;
+    longint from;
+    longint due;
+  } wrap_output_t;
+
+  task automatic test_marker_wrap();
+    logic [MAP_ROW_W-1:0] bits;
+    string                expected[$];
+
+    // Lapped subscribers wait at limit 0 with no map. Their credit is held
+    // after the marker, so they never read again and their lanes stay free.
+    foreach (wrap_lapped[i]) begin
+      subscribe(wrap_lapped[i], 0, 2);
+      hold_credit(wrap_lapped[i]);
+    end
+    drain_input();
+    run(20);
+    for (int i = 0; i < LAP_SPAN + 16; i++)
+      book(12'h800 + i % 1021);
+    drain_input();
+    run(40);
+
+    // One subscriber on each lane at the head, limit 0
+    bits = '0;
+    bits[WRAP_EVEN_KEY % MAP_ROW_W] = 1'b1;
+    bits[WRAP_BOTH_KEY % MAP_ROW_W] = 1'b1;
+    map_row(WRAP_EVEN, WRAP_ROW, bits);
+    bits = '0;
+    bits[WRAP_ODD_KEY % MAP_ROW_W]  = 1'b1;
+    bits[WRAP_BOTH_KEY % MAP_ROW_W] = 1'b1;
+    map_row(WRAP_ODD, WRAP_ROW, bits);
+    subscribe(WRAP_EVEN, 0, 2);
+    subscribe(WRAP_ODD, 0, 2);
+    drain_input();
+    run(20);
+
+    // Backlog that neither selects
+    for (int i = 0; i < WRAP_BACKLOG; i++)
+      book(12'h900 + i);
+    drain_input();
+    run(20);
+    wrap_order.delete();
+
+    // Marker after a marker, both lanes skipping. The two limits start
+    // both scans at one slot a cycle, and the second marker asks for the
+    // output about 30 cycles into them.
+    wrap_marker(wrap_lapped[0]);
+    limit_sub(WRAP_EVEN, 8);
+    limit_sub(WRAP_ODD, 8);
+    wrap_marker(wrap_lapped[1], WRAP_SCAN_LEAD);
+    repeat (WRAP_BACKLOG)
+      wrap_step();
+
+    // Lane 0 after a marker
+    wrap_update(WRAP_EVEN_KEY, 1, 0);
+
+    // Lane 1 after a marker
+    wrap_marker(wrap_lapped[2]);
+    wrap_update(WRAP_ODD_KEY, 0, 1);
+
+    // Both lanes after a marker
+    wrap_marker(wrap_lapped[3]);
+    wrap_update(WRAP_BOTH_KEY, 1, 1);
+    run(20);
+
+    // Order and count on rec0
+    expected = '{"marker 8", "marker 9", "record 2", "marker 10", "record 3", "marker 11", "record 2",
+                 "record 3"};
+    $display("marker_wrap: rec0 order %p", wrap_order);
+    foreach (expected[i])
+      if (i >= wrap_order.size() || wrap_order[i] != expected[i]) begin
+        model.fail(cycle, -1, -1, "marker wrap",
+                   $sformatf("rec0 output %0d is %s, expected %s", i,
+                             i < wrap_order.size() ? wrap_order[i] : "missing", expected[i]));
+        break;
+      end
+    expect_true(wrap_order.size() == expected.size(), -1, "marker wrap",
+                $sformatf("%0d outputs on rec0, expected %0d", wrap_order.size(), expected.size()));
+    foreach (wrap_lapped[i])
+      expect_true(model.subs[wrap_lapped[i]].markers == 1 && model.subs[wrap_lapped[i]].records == 0,
+                  wrap_lapped[i], "marker wrap",
+                  $sformatf("%0d markers and %0d records, expected one marker",
+                            model.subs[wrap_lapped[i]].markers, model.subs[wrap_lapped[i]].records));
+    expect_true(model.subs[WRAP_EVEN].records == 2 && model.subs[WRAP_EVEN].markers == 0, WRAP_EVEN,
+                "marker wrap", $sformatf("%0d records and %0d markers, expected two records",
+                                         model.subs[WRAP_EVEN].records, model.subs[WRAP_EVEN].markers));
+    expect_true(model.subs[WRAP_ODD].records == 2 && model.subs[WRAP_ODD].markers == 0, WRAP_ODD,
+                "marker wrap", $sformatf("%0d records and %0d markers, expected two records",
+                                         model.subs[WRAP_ODD].records, model.subs[WRAP_ODD].markers));
+    drain_and_check(200);
+  endtask
+
+  task automatic wrap_step();
+    step();
+    if (rec_valid[0] === 1'b1)
+      wrap_order.push_back($sformatf("%s %0d", rec_data[0][TYPE_LSB +: TYPE_W] == TYPE_RESYNC ? "marker" : "record",
+                                     rec_sub[0]));
+  endtask
+
+  task automatic wrap_drain();
+    while (input_words.size() > 0 || presenting)
+      wrap_step();
+  endtask
+
+  // A limit transferred in cycle t applies from outputs of cycle t+5, and a
+  // marker waiting only for credit is output then.
+  task automatic wrap_marker(int s, int gap = 0);
+    wrap_output_t expected[$];
+    limit_sub(s, 1, gap);
+    wrap_drain();
+    expected.push_back('{sub: s, update: -1, from: last_config_transfer,
+                         due: last_config_transfer + WRAP_MARKER_CYCLES});
+    wrap_await(expected);
+  endtask
+
+  // Records at the uncontended figure. With both lanes selecting the update
+  // the round-robin serves lane 0 first, so lane 1 is a cycle later.
+  task automatic wrap_update(int key, bit even, bit odd);
+    wrap_output_t expected[$];
+    int           n;
+    book(key);
+    wrap_drain();
+    n = model.log.count() - 1;
+    if (even)
+      expected.push_back('{sub: WRAP_EVEN, update: n, from: last_transfer,
+                           due: last_transfer + UNCONTENDED_CYCLES});
+    if (odd)
+      expected.push_back('{sub: WRAP_ODD, update: n, from: last_transfer,
+                           due: last_transfer + UNCONTENDED_CYCLES + even});
+    wrap_await(expected);
+  endtask
+
+  function automatic longint wrap_out_cycle(wrap_output_t item);
+    if (item.update < 0)
+      return model.subs[item.sub].markers > 0 ? model.subs[item.sub].marker_cycle : -1;
+    return model.subs[item.sub].record_cycle.exists(item.update) ?
+           model.subs[item.sub].record_cycle[item.update] : -1;
+  endfunction
+
+  task automatic wrap_await(wrap_output_t expected[$]);
+    longint deadline = 0;
+    bit     done     = 0;
+
+    foreach (expected[i])
+      if (expected[i].due + WRAP_SLACK > deadline)
+        deadline = expected[i].due + WRAP_SLACK;
+    while (cycle < deadline && !done) begin
+      wrap_step();
+      done = 1;
+      foreach (expected[i])
+        if (wrap_out_cycle(expected[i]) < 0)
+          done = 0;
+    end
+
+    foreach (expected[i]) begin
+      wrap_output_t item     = expected[i];
+      longint       at       = wrap_out_cycle(item);
+      string        kind     = item.update < 0 ? "marker" : "record";
+      string        cause    = item.update < 0 ? "limit" : "transfer";
+      int           position = item.update < 0 ? -1 : item.update % POS_SPAN;
+      $display("marker_wrap: %s of subscriber %0d in cycle %0d, %s in cycle %0d, due in cycle %0d", kind,
+               item.sub, at, cause, item.from, item.due);
+      if (at < 0)
+        model.fail(cycle, item.sub, position, "marker wrap",
+                   $sformatf("%s not output by cycle %0d, %s in cycle %0d, due in cycle %0d", kind, cycle, cause,
+                             item.from, item.due));
+      else if (at > item.due)
+        model.fail(at, item.sub, position, "marker wrap",
+                   $sformatf("%s %0d cycles after the %s in cycle %0d, due after %0d", kind, at - item.from,
+                             cause, item.from, item.due - item.from));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Shift from the cycle after two updates of one table word
   // --------------------------------------------------------------------------
   // A shift can start in any cycle, here while the table bypass is in use.
@@ -3119,6 +3320,7 @@ module cfe_tb;
       "output_rate": test_output_rate();
       "skip_rate":   test_skip_rate();
       "output_hold": test_output_hold();
+      "marker_wrap": test_marker_wrap();
       "shift_start": test_shift_start();
       default:       model.fail(cycle, -1, -1, "bench", $sformatf("unknown test %s", name));
     endcase
