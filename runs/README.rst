@@ -122,6 +122,12 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 102  cfe_reader  e5c9d68  routed, GDS     5.1      0         4.3   none          0       13,429
 103  cfe_top     e5c9d68  routed, GDS     -757.8   -69,735   6.3   47 edges      4       199,873
 104  cfe_top     492fdca  routed, GDS     -726.8   -65,237   5.6   7,808 edges   72,673  200,488
+105  cfe_reader  7efd416  routed, GDS     -0.9     -0.9      3.2   none          0       13,614
+106  cfe_reader  7efd416  routed, GDS     -4.5     -5.3      3.2   none          0       not read
+107  cfe_reader  7efd416  routed, GDS     2.5      0         3.2   none          0       13,616
+108  cfe_top     7efd416  routed, GDS     -738.8   -66,178   1.2   166 edges     0       not read
+109  cfe_reader  0d06ee1  routed, GDS     4.2      0         5.4   none          0       13,248
+110  cfe_top     0d06ee1  routed, GDS     -713.4   -70,979   0.7   929 edges     5,701   200,429
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -260,6 +266,18 @@ met twice the hold misses of run 103, and its hold buffers crowded the
 east readers' channel, so it was not kept (``output_supply.rst``,
 section 5). The reader's clock-raise rounds are not flow runs and are in
 ``eco.rst``.
+Runs 105 to 110 carry the lane's skip on the late map bit and the reader
+pins kept off the top's channel straps (``output_supply.rst``, section 7).
+Runs 105 to 108 had the skip alone in the RTL of their working tree, on
+top of commit 7efd416; it landed with the output arbiter's change in
+commit 0d06ee1. Run 105 is the reader with three threshold swap passes in
+its routed ECO, and run 106 with five, whose swaps moved the port
+budgets' reference register and left the record and request outputs
+short. Run 107 adds the closing round of commit cd7522d, and run 108 is
+the top on its views. Run 109 is the reader on commit 0d06ee1 with the
+flow of commit cd7522d, and run 110 the top on its views, whose tree
+clocks the readers about 70 ps later than run 103's against the log;
+its hold buffers on the log's returns crowd the east channel.
 
 2. Records
 ==========

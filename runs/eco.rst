@@ -138,7 +138,46 @@ Equivalence         none        EQUIVALENT
 The round added 8 buffers, resized 244 cells, changed 834 in threshold
 alone and moved 216.
 
-6. Not run
+6. Rounds on runs 107 and 109
+=============================
+
+Run 107 carries the lane's skip on the late map bit. Its round 1 ended
+at -20.4 ps on ``u_output.word_q``, the path from the map macro through
+the output arbiter into the record word, and touched 1.67% of the
+instances: the repair found no step worth its cost. Run 109 resolves the
+arbiter for each value of the late bits (commit 0d06ee1), and its
+round 1 reached +1.9 ps inside the repair. The round's own extraction
+then chose another register as the port budgets' reference, a buffer
+register in place of an output register, and read the record outputs at
+-8.15 ps, since their common clock path with the new reference is 18 ps
+shorter. A second round from the first (``eco.mk``, commit cd7522d)
+repairs them against that choice. The following table gives both
+rounds on run 109, from their own extraction at 666.7 ps.
+
+==================  ==========  ==========  ==========
+Figure              Before      Round 1     Round 2
+==================  ==========  ==========  ==========
+Setup WNS           -15.89      -8.15       +2.19
+Hold                +5.43       +3.32       +3.56
+SLVT share (cells)  9.47%       10.82%      10.85%
+Touched             none        3.38%       3.65%
+==================  ==========  ==========  ==========
+
+After round 2 the revision has 72 added, 294 resized, 471 threshold
+swaps and 671 moved of 41,270 instances, the router reports no violation,
+and the equivalence check with the base netlist passes.
+
+The first whole sign-off run of these rounds failed hold at the slow
+corner by 0.34 ps on one return input (``ret_record[237]``), which the
+round had read at +1.02 ps and which has 43.6 ps of setup. A hold margin
+of 2 ps in round 2 padded 484 ends, mostly for the fast corner, and took
+the revision to 5.14% touched, so it was not kept. Each round now gives
+the SLVT cells on the shortest path of every end under 3 ps of hold at
+the slow corner their RVT twins, where their setup allows it
+(``eco_slow_hold_guard``, commit 1f6be8f). Round 1 swapped four input
+buffers, and the table gives the rounds with that step.
+
+7. Not run
 ==========
 
 The log and the top have no ECO round, for the reasons of section 1.

@@ -135,3 +135,54 @@ needs every level laid out and signed off again.
 The log (run 100) reproduces run 96 in every flow figure, since its
 netlist and scripts gave the same databases: it still does not route in
 its outline.
+
+7. Lane skip and reader pins (runs 105 to 110)
+==============================================
+
+A fresh head whose late map bit was 0 used to wait a cycle before it was
+skipped, so a lane scanning unselected entries picked in 8 cycles of 9
+(testbench case ``skip_rate``: 2,037 cycles against a bound of 1,812 on
+commit 7efd416). The lane now skips it in its first cycle on the late
+bit. The same runs keep the reader's configuration, head and scan pins
+0.4 um off the top's M6 strap pairs in the channels, which caused the
+four shorts of section 4.
+
+The skip put one more load on the macro's late bit. Run 107 met 694 ps
+with a closing ECO round, but the clock-raise round ended 20.4 ps short
+behind the output arbiter (``eco.rst``, section 6). Commit 0d06ee1
+therefore resolves the round-robin for each value of the lanes' late
+bits and lets the bits select the result. The following table compares
+the reader on both netlists.
+
+================================  ===========  ===========
+Figure                            Run 107      Run 109
+================================  ===========  ===========
+Setup at placement (ps)           -41.6        -19.4
+TNS at placement (ps)             -20,356      -2,300
+Setup, flow, extracted (ps)       +2.5         +4.2
+Hold, flow, extracted (ps)        +3.2         +5.4
+Sign-off slack item, setup (ps)   +0.4         +2.9
+Sign-off slack item, hold (ps)    +0.5         +5.3
+Revision round 1 at 666.7 ps      -20.4        -8.2
+================================  ===========  ===========
+
+Runs 105 and 106 show why the closing round is needed. Threshold swaps
+change the registers' clock pin loads, and the constraints then take
+another register as the port budgets' reference. In run 106 that took
+18 ps of common clock path from the request outputs (``req_pos[21]``,
++13.8 ps in the swap pass, -4.5 ps in the final timing).
+
+On the top, the pins cured the east channel. Run 108 (top on run 107's
+views) ends its route with no router violation and no wiring fault.
+Run 110 (top on run 109's views) ends with 5,701, all at x 800 to 850 um
+in the east channel, on M3, M5 and M7. Its clock tree delivers the
+readers' clock pins at 1,213 to 1,251 ps at the slow corner, against
+1,160 to 1,186 ps on run 103, while the log's pin stays at 684 ps. The
+reader's view of run 109 gives a minimum clock tree path about 48 ps
+shorter than run 107's (147 against 195 ps at the first load point of
+the slow view), which probably moved the pins; that was not tested. The
+log's returns into the readers then miss hold by more, and the hold
+repairs put 16,981 buffers into the top, 5,287 of them in the east
+channel on ``ret_record`` alone. The channel's global route ends 929
+gcell edges short. Run 110 is kept as the top on the signed-off reader,
+and its routing stays open (``cfe_top_route_drc``).

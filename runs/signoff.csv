@@ -45,12 +45,14 @@ cfe_reader,bench_bound_burst_writes,292
 cfe_reader,bench_burst_updates,295
 cfe_reader,bench_burst_updates_per_kcycle,500
 cfe_reader,bench_cycles,8178
+cfe_reader,bench_cycles_at_head,2971
 cfe_reader,bench_cycles_bypass,3531
 cfe_reader,bench_cycles_lane_marker,13361
 cfe_reader,bench_cycles_output_rate,2938
 cfe_reader,bench_cycles_output_skip,693
 cfe_reader,bench_cycles_reset,5780
 cfe_reader,bench_cycles_shift_start,1973
+cfe_reader,bench_cycles_skip_rate,5813
 cfe_reader,bench_deep_bank6_burst_updates,291
 cfe_reader,bench_deep_burst_updates,292
 cfe_reader,bench_deep_burst_updates_per_kcycle,500
@@ -60,8 +62,8 @@ cfe_reader,bench_lane_marker_conflict_cycles,116
 cfe_reader,bench_lane_marker_records_per_kcycle,482
 cfe_reader,bench_lane_pair_records_min,16
 cfe_reader,bench_lane_pair_windows,8
-cfe_reader,bench_lane_slots_per_kcycle,305
-cfe_reader,bench_lane_slots_per_kcycle_min,195
+cfe_reader,bench_lane_slots_per_kcycle,306
+cfe_reader,bench_lane_slots_per_kcycle_min,181
 cfe_reader,bench_lap_slot_15_after_reuse,1
 cfe_reader,bench_lap_slot_15_markers,15
 cfe_reader,bench_lap_slot_15_records,1
@@ -71,28 +73,29 @@ cfe_reader,bench_output_rate_window_cycles,2001
 cfe_reader,bench_output_skip_late_probes,0
 cfe_reader,bench_output_skip_worst_cycles,14
 cfe_reader,bench_reader_records_per_kcycle,99
-cfe_reader,bench_reader_records_per_kcycle_min,93
-cfe_reader,bench_records,4109
+cfe_reader,bench_reader_records_per_kcycle_min,92
+cfe_reader,bench_records,4093
 cfe_reader,bench_resync_markers,64
-cfe_reader,bench_superseded_output_worst_cycles,12
+cfe_reader,bench_skip_rate_record_cycles,1812
+cfe_reader,bench_superseded_output_worst_cycles,13
 cfe_reader,bench_two_lane_lane_records_min,32
 cfe_reader,bench_two_lane_records_per_kcycle,1000
 cfe_reader,bench_two_lane_records_per_kcycle_min,1000
 cfe_reader,bench_two_lane_subscriber_records_min,16
 cfe_reader,bench_two_lane_windows_min,29
 cfe_reader,bench_updates_per_kcycle,500
-cfe_reader,cell_area_um2,7731.86
+cfe_reader,cell_area_um2,7551.07
 cfe_reader,core_area_um2,19525.4
 cfe_reader,die_area_um2,20184.8
 cfe_reader,excepted_endpoints,0
 cfe_reader,exceptions,2
-cfe_reader,hold_slack_ns,0.003947
+cfe_reader,hold_slack_ns,0.005259
 cfe_reader,period_ns,0.694
-cfe_reader,power_mw,43.5181
-cfe_reader,setup_slack_ns,0.003506
-cfe_reader,synth_cells,29269
+cfe_reader,power_mw,43.8057
+cfe_reader,setup_slack_ns,0.002935
+cfe_reader,synth_cells,29159
 cfe_reader,timed_endpoints,53180
-cfe_reader,wire_length_um,354541
+cfe_reader,wire_length_um,351418
 cfe_reader_eco,bench_alias_burst_updates,532
 cfe_reader_eco,bench_alias_burst_updates_per_kcycle,500
 cfe_reader_eco,bench_at_head_spaced_worst_cycles,29
@@ -103,12 +106,15 @@ cfe_reader_eco,bench_bound_burst_writes,292
 cfe_reader_eco,bench_burst_updates,295
 cfe_reader_eco,bench_burst_updates_per_kcycle,500
 cfe_reader_eco,bench_cycles,8178
+cfe_reader_eco,bench_cycles_at_head,2971
 cfe_reader_eco,bench_cycles_bypass,3531
 cfe_reader_eco,bench_cycles_lane_marker,13361
+cfe_reader_eco,bench_cycles_output_hold,547
 cfe_reader_eco,bench_cycles_output_rate,2938
 cfe_reader_eco,bench_cycles_output_skip,693
 cfe_reader_eco,bench_cycles_reset,5780
 cfe_reader_eco,bench_cycles_shift_start,1973
+cfe_reader_eco,bench_cycles_skip_rate,5813
 cfe_reader_eco,bench_deep_bank6_burst_updates,291
 cfe_reader_eco,bench_deep_burst_updates,292
 cfe_reader_eco,bench_deep_burst_updates_per_kcycle,500
@@ -118,8 +124,8 @@ cfe_reader_eco,bench_lane_marker_conflict_cycles,116
 cfe_reader_eco,bench_lane_marker_records_per_kcycle,482
 cfe_reader_eco,bench_lane_pair_records_min,16
 cfe_reader_eco,bench_lane_pair_windows,8
-cfe_reader_eco,bench_lane_slots_per_kcycle,305
-cfe_reader_eco,bench_lane_slots_per_kcycle_min,195
+cfe_reader_eco,bench_lane_slots_per_kcycle,306
+cfe_reader_eco,bench_lane_slots_per_kcycle_min,181
 cfe_reader_eco,bench_lap_slot_15_after_reuse,1
 cfe_reader_eco,bench_lap_slot_15_markers,15
 cfe_reader_eco,bench_lap_slot_15_records,1
@@ -129,28 +135,29 @@ cfe_reader_eco,bench_output_rate_window_cycles,2001
 cfe_reader_eco,bench_output_skip_late_probes,0
 cfe_reader_eco,bench_output_skip_worst_cycles,14
 cfe_reader_eco,bench_reader_records_per_kcycle,99
-cfe_reader_eco,bench_reader_records_per_kcycle_min,93
-cfe_reader_eco,bench_records,4109
+cfe_reader_eco,bench_reader_records_per_kcycle_min,92
+cfe_reader_eco,bench_records,4093
 cfe_reader_eco,bench_resync_markers,64
-cfe_reader_eco,bench_superseded_output_worst_cycles,12
+cfe_reader_eco,bench_skip_rate_record_cycles,1812
+cfe_reader_eco,bench_superseded_output_worst_cycles,13
 cfe_reader_eco,bench_two_lane_lane_records_min,32
 cfe_reader_eco,bench_two_lane_records_per_kcycle,1000
 cfe_reader_eco,bench_two_lane_records_per_kcycle_min,1000
 cfe_reader_eco,bench_two_lane_subscriber_records_min,16
 cfe_reader_eco,bench_two_lane_windows_min,29
 cfe_reader_eco,bench_updates_per_kcycle,500
-cfe_reader_eco,cell_area_um2,7733.58
+cfe_reader_eco,cell_area_um2,7563.27
 cfe_reader_eco,core_area_um2,19525.4
 cfe_reader_eco,die_area_um2,20184.8
 cfe_reader_eco,excepted_endpoints,0
 cfe_reader_eco,exceptions,2
-cfe_reader_eco,hold_slack_ns,0.004148
+cfe_reader_eco,hold_slack_ns,0.002413
 cfe_reader_eco,period_ns,0.6667
-cfe_reader_eco,power_mw,44.9352
-cfe_reader_eco,setup_slack_ns,0.000809
-cfe_reader_eco,synth_cells,29269
+cfe_reader_eco,power_mw,45.2494
+cfe_reader_eco,setup_slack_ns,0.00126
+cfe_reader_eco,synth_cells,29159
 cfe_reader_eco,timed_endpoints,53180
-cfe_reader_eco,wire_length_um,354845
+cfe_reader_eco,wire_length_um,352256
 cfe_top,bench_alias_burst_updates,312
 cfe_top,bench_bank_burst_updates_per_kcycle,500
 cfe_top,bench_burst_updates,295

@@ -529,3 +529,87 @@ Every miss lies on the log's unfinished route (``log_floorplan.rst``,
 section 6). The net without parasitics is the router's one open, and the
 hold misses are scan inputs of lane registers, which the log's routed
 ECO does not repair while its route leaves violations.
+
+
+12. The reader on run 109
+=========================
+
+The reader of run 109 (commit 0d06ee1, flow of commit cd7522d) was run
+whole on commit cd7522d (``signoff run signoff/cfe_reader.toml -j 6
+--record``, 41 minutes, beside the top's flow and the own
+checks' flat timing) and ended in SIGNOFF PASS with 27 items::
+
+  PASS  slack     setup/func/SS: 0.002935 ns, ret_record[985] to g_lane[1].u_lane.in_record_q[473]
+                  output_setup/func/SS: 0.028535 ns, u_output.word_q[18] to rec_data[18]
+                  hold/func/FF: 0.005259 ns, ret_record[673] to g_lane[1].u_lane.in_record_q[161]
+  PASS  ir        drop 0.33%, 2.30 mV
+  PASS  bench     15 of 15 items passed (skip_rate: record 1,812 cycles after the limit)
+  PASS  mutants   96.7% of the draw over all modules, 90% of the control draw;
+                  survivors 21, 99 and 105 (verification plan, section 7.6)
+  SIGNOFF PASS cfe_reader: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``. The output arbitration of
+commit 0d06ee1 keeps the record outputs 28.5 ps clear at the slow
+corner, where run 102 had its worst end. The worst end is now a return
+input with 2.9 ps in hand.
+
+
+13. The top on run 110
+======================
+
+The top of run 110 (on the reader's views of run 109) was judged in two
+partial runs, beside the reader's revision runs: every item but drc,
+lvs and slack (``--only``, -j 4, 36 minutes, started on commit cd7522d,
+while the bench list gained ``output_hold``), then slack alone on commit
+1f6be8f (4 minutes). drc and lvs were left out, since on the
+two-lane top neither finished on this machine's 47 GB (sections 10 and
+11). The results are given below::
+
+  PASS  lock, design, size, structure, equiv, placement, crossings, grid, electrical,
+        parasitics, corners, rtl, clocks, exceptions, constrained, sdc, power, bench,
+        coverage, macros, gatesim, mutants, goals
+  OPEN  slack    setup/func/SS: -0.71771 ns, in_reg_data[556] to u_log/upd_valid, 723 of 7003 ends;
+                 TT -0.53596 ns, FF -0.4396 ns, u_log/ret_record[867] to u_reader0/ret_record[867];
+                 hold/func/FF: -0.004026 ns, cred2_valid to u_reader2/cred_valid, 23 ends
+  OPEN  routing  38 of 42 rules fail, every marker in the east channel (x 833 to 839 um)
+  OPEN  ir       drop/VDD: 5.68 %, drop/VSS: 5.4354 % at u_log (the tool row)
+  FAIL  levels   cfe_log: no run of its own has judged this GDS
+  FAIL  record   25 figures not in runs/signoff.csv, which holds run 103's top figures
+  SIGNOFF FAIL cfe_top (not signed off)
+
+The mutants item passed at 93.3% and 85%, with a new survivor, 9, in the
+round-robin of ``u_reader0.u_output`` (verification plan, section 7.7),
+beside the known 26, 104, 108 and 110. The own check ``top-ir`` on run
+110 with the power reports of these runs (the log's from its partial run
+on run 100) reads 0.71% on VDD and 0.67% on VSS against 1.2%. The hold
+miss at the credit inputs is new with run 110's tree, and the flow had
+read +0.7 ps there. The top on run 108 (the reader's views of run 107)
+had been judged by its slack item alone: setup -729.4 ps, hold met at
+every corner (+1.3 ps).
+
+
+14. The reader's revision on run 109
+====================================
+
+The revision of run 109 (rounds 1 and 2 with the slow-corner hold
+guard, ``eco.rst``, section 6) was run whole on commit 1f6be8f
+(``signoff run signoff/cfe_reader_eco.toml -j 6 --record``, 55 minutes,
+beside the top's partial runs) and ended in SIGNOFF PASS with 29 items::
+
+  PASS  slack    setup/func/SS: 0.00126 ns, ret_record[60] to g_lane[0].u_lane.in_record_q[60]
+                 output_setup/func/SS: 0.030986 ns, u_output.word_q[2] to rec_data[2]
+                 hold/func/SS: 0.002413 ns, ret_key[11] to g_lane[0].u_lane.in_key_q[11]
+                 hold/func/FF: 0.005297 ns, ret_record[1020] to g_lane[1].u_lane.in_record_q[508]
+  PASS  ir       drop 0.34%
+  PASS  mutants  96.7% and 95%; survivors 21 and 99 (verification plan, section 7.6)
+  PASS  goals    1 of 1 items passed (period_ns 0.6667)
+  SIGNOFF PASS cfe_reader_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The bench of that run held
+``output_hold`` and not yet ``marker_wrap``. A first whole run of the
+same rounds without the hold guard, on commit cd7522d, failed its slack
+item on one end (hold/func/SS: -0.000341 ns, ret_record[237] to
+g_lane[0].u_lane.in_record_q[237]) and was stopped there. The hand-off
+views of ``make handoff`` count from the same reference register as the
+revision's final timing (``same_reference.sh``). The revision has 1.3 ps
+of setup in hand.
