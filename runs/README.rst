@@ -325,7 +325,7 @@ Record                      Decision
 ``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
 show each level after detailed placement, and ``cfe_log.route.png``,
 ``cfe_reader.route.png`` and ``cfe_top.route.png`` each level routed, on
-runs 100, 102 and 103, made by the flow's picture targets from the
+runs 100, 109 and 110, made by the flow's picture targets from the
 placed and final DEFs. The routed log is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green
