@@ -165,7 +165,8 @@ log returns without delay, the count that gates the pick stands at seven,
 so a lane with 8 entries can issue one request every cycle with one entry
 to spare. That holds because every result that the lane can resolve alone
 leaves the head in its first cycle there, whether its map bit turns out 1
-or 0 (section 6). A result that waits at the head holds its reservation
+or 0, except a fresh result with map bit 1 whose subscriber has no credit,
+which waits one cycle (section 6). A result that waits at the head holds its reservation
 a cycle longer for each cycle it waits, and the lane picks nothing in a
 cycle in which the count stands at eight. Fewer entries would stall the
 lane, and more are used only when the log delays returns or the output
