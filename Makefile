@@ -29,6 +29,7 @@ SETTINGS    = flow/platform.cfg.tcl flow/$(1).cfg.tcl flow/scripts/load.tcl
 VIEWS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
                   $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block).$(corner).lib)) \
                 $(BUILD)/cfe_log/group_span.tcl
+CLOCK_FEEDS_cfe_top = $(BUILD)/cfe_log/final_clock.txt
 
 STAGE_synth       = $(RTL) tools/synth.tcl tools/tools.mk
 STAGE_floorplan   = synth.v flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl
@@ -46,7 +47,8 @@ STAGE_final        = 11_eco.odb flow/scripts/final.tcl
 
 # Files of a stage: those of the level's folder get its path
 stage_inputs = $(foreach file,$(STAGE_$(2)),$(if $(findstring /,$(file)),$(file),$(BUILD)/$(1)/$(file))) \
-               $(call CONSTRAINTS,$(1)) $(call SETTINGS,$(1)) $(if $(filter synth,$(2)),,$(VIEWS_$(1)))
+               $(call CONSTRAINTS,$(1)) $(call SETTINGS,$(1)) $(if $(filter synth,$(2)),,$(VIEWS_$(1))) \
+               $(if $(filter cts,$(2)),$(CLOCK_FEEDS_$(1)))
 
 $(BUILD)/%/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(call stage_inputs,$*,synth)
@@ -75,6 +77,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
 
 $(BUILD)/%/place.def: $(BUILD)/%/7_place.odb ;
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final_clock.txt: $(BUILD)/%/final.odb ;
 
 $(BUILD)/cfe_log/group_span.tcl: $(BUILD)/cfe_log/1_floorplan.odb ;
 

@@ -99,6 +99,18 @@ set hold_buffer_percent 100
 # run 51 against +3.7 ps in the flow), so the top keeps a margin of 10 ps.
 set hold_margin 10
 
+# Clock feeds
+# Each level counts its port budgets from the mean clock arrival at its
+# own registers, which lies 557 ps behind the log's pin at the slow corner
+# and 211 ps behind a reader's (runs 100 and 109). The tree builder
+# balances a partition by its latest register instead, 751 ps into the
+# log, so it clocked the log about 150 ps ahead of the readers' and the
+# top's mean, and the top took 5,287 hold buffers on the log's returns in
+# the east channel (run 110). The log is therefore fed from the trunk by a
+# chain of its own that meets the top's mean at the slow corner.
+set clock_fed_blocks  {u_log}
+set clock_feed_buffer BUFx4_ASAP7_75t_L
+
 # Clock trunk
 # Buffer places (um) along the north band, from the west pin to the die
 # centre, where the balanced tree to the log and the reader pairs starts.

@@ -26,6 +26,16 @@ foreach inst [[block] getInsts] {
   lappend sram_clocks $pin
 }
 
+# Partitions fed from the trunk, off the balanced tree
+set fed_pins {}
+if {[info exists clock_fed_blocks]} {
+  foreach name $clock_fed_blocks {
+    set pin [[[block] findInst $name] findITerm clk]
+    $pin disconnect
+    lappend fed_pins $pin
+  }
+}
+
 # Trunk and tree
 # The top's trunk is built first from its own buffers, and the tree then
 # starts at the trunk's end.
@@ -33,7 +43,8 @@ set tree_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40]
 if {[info exists trunk_points]} {
   source flow/scripts/trunk.tcl
-  lappend tree_args -clk_nets [build_trunk $clock_net $trunk_points]
+  set trunk_nets [build_trunk $clock_net $trunk_points]
+  lappend tree_args -clk_nets $trunk_nets
 }
 clock_tree_synthesis {*}$tree_args
 
@@ -114,6 +125,27 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Feeds of the partitions kept off the tree
+if {[llength $fed_pins]} {
+  set feed_cells [feed_partition_clocks $fed_pins [lindex $trunk_nets 0]]
+  detailed_placement
+  foreach name $feed_cells {
+    set inst [[block] findInst $name]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+  read_constraints
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  foreach pin $fed_pins {
+    set inst [$pin getInst]
+    puts [format "clock feed: %s at %.1f ps slow and %.1f ps fast, the top's mean %.1f and %.1f" [$inst getName] \
+      [clock_midpoint [get_pins [$inst getName]/clk] slow] [clock_midpoint [get_pins [$inst getName]/clk] fast] \
+      [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
+  }
+}
 
 # Repair behind the tree
 # Setup keeps the clock-raise revision's margin, 694 less 666 ps, so that
