@@ -76,6 +76,10 @@ set eco_hold       1
 # ps) and its chip inputs' hold up to 4 ps worse (run 51). At 8 ps the
 # credit inputs kept +9.6 ps of setup and +2.6 ps of hold in the flow.
 set eco_setup_margin 6
+# Port buffers that the setup repairs took out come back in the ECO. Hold
+# buffers had stood in for them at every input until the log's clock feed
+# (run 111), which left in_data[243] and in_data[562] straight on logic.
+set eco_port_buffers 1
 # Threshold swaps on the last few ends short of setup, within the scope
 set eco_vt_swap    3
 # No design rule repair there either: on the global routes it found 3,317

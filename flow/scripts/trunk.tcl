@@ -71,9 +71,9 @@ proc partition_depth {master corner} {
   return $depth
 }
 
-proc new_clock_buffer {name master source x y} {
+proc new_clock_buffer {name net_name master source x y} {
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] $net_name]
   $net setSigType CLOCK
   set held [$source isDoNotTouch]
   $source setDoNotTouch 0
@@ -109,7 +109,7 @@ proc feed_partition_clocks {pins trunk_end} {
 
     # Common delay ahead of the balanced tree, until the partition can be
     # fed from the trunk with at least two buffers
-    set chain [new_clock_buffer ${name}_clock_feed_0 $clock_feed_buffer $source $x [expr {$y + 2.0}]]
+    set chain [new_clock_buffer ${name}_clock_feed_0 ${name}_clock_0 $clock_feed_buffer $source $x [expr {$y + 2.0}]]
     $pin connect $chain
     lappend added ${name}_clock_feed_0
     estimate_parasitics -placement
@@ -121,7 +121,7 @@ proc feed_partition_clocks {pins trunk_end} {
       $driver setDoNotTouch 0
       set buffer [insert_buffer -buffer_cell $clock_root_buffer -net $trunk_end \
         -location [list [expr {[microns $end_x] + 2.0}] [microns $end_y]] \
-        -buffer_name clock_delay_$common -net_name clock_delay_$common]
+        -buffer_name clock_delay_$common -net_name clock_delayed_$common]
       $driver setDoNotTouch 1
       set buffer [[block] findInst [get_full_name $buffer]]
       lappend added [$buffer getName]
@@ -139,7 +139,7 @@ proc feed_partition_clocks {pins trunk_end} {
     while {$target - $arrival > $increment / 2.0} {
       set buffer [insert_buffer -buffer_cell $clock_feed_buffer -load_pins [list [get_pins [$inst getName]/clk]] \
         -location [list [expr {$x + 1.0 * $count}] [expr {$y + 2.0}]] \
-        -buffer_name ${name}_clock_feed_$count -net_name ${name}_clock_feed_$count]
+        -buffer_name ${name}_clock_feed_$count -net_name ${name}_clock_$count]
       lappend added [get_full_name $buffer]
       incr count
       estimate_parasitics -placement
