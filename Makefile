@@ -29,7 +29,7 @@ SETTINGS    = flow/platform.cfg.tcl flow/$(1).cfg.tcl flow/scripts/load.tcl
 VIEWS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
                   $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block).$(corner).lib)) \
                 $(BUILD)/cfe_log/group_span.tcl
-CLOCK_FEEDS_cfe_top = $(BUILD)/cfe_log/final_clock.txt
+CLOCK_FEEDS_cfe_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).SS.mean)
 
 STAGE_synth       = $(RTL) tools/synth.tcl tools/tools.mk
 STAGE_floorplan   = synth.v flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl
@@ -77,7 +77,6 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
 
 $(BUILD)/%/place.def: $(BUILD)/%/7_place.odb ;
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
-$(BUILD)/%/final_clock.txt: $(BUILD)/%/final.odb ;
 
 $(BUILD)/cfe_log/group_span.tcl: $(BUILD)/cfe_log/1_floorplan.odb ;
 
@@ -96,6 +95,8 @@ flow: $(foreach level,$(LEVELS),gds-$(level))
 # ----------------------------------------------------------------------------
 
 $(foreach block,$(PARTITIONS),$(eval $(BUILD)/$(block)/$(block).lef: $(BUILD)/$(block)/$(block).SS.lib ;))
+$(foreach block,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval \
+  $(BUILD)/$(block)/$(block).$(corner).mean: $(BUILD)/$(block)/$(block).$(corner).lib ;)))
 
 views: $(VIEWS_cfe_top)
 

@@ -116,9 +116,13 @@ set clock_fed_blocks  {u_log}
 set clock_feed_buffer BUFx4_ASAP7_75t_L
 
 # Clock trunk
-# Buffer places (um) along the north band, from the west pin to the die
-# centre, where the balanced tree to the log and the reader pairs starts.
-set trunk_points {{60 202.5} {150 202.5} {240 202.5} {330 202.5} {420 202.5} {510 202.5}}
+# Buffer places (um) along the north band, from the west pin to above the
+# log's clock pin, where the log's feed and the balanced tree to the top's
+# registers and the readers both start. Ended at the die centre instead,
+# the trunk left the log's feed 155 um to run back, and the common delay
+# that the feed then called for put the top's mean arrival 215 ps later
+# at the tree stage (run 113).
+set trunk_points {{60 202.5} {150 202.5} {240 202.5} {330 202.5}}
 
 # Detailed route
 # Stopped after 25 minutes, so that CI stays within its time with the

@@ -30,3 +30,10 @@ if {$source eq "final.odb"} {
 
 if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $run_dir/$level.lef }
 write_timing_model -library_name ${level}_$corner $run_dir/$level.$corner.lib
+
+# Mean clock arrival at the registers behind the view's clock pin, which
+# the top's clock feeds count from: 0 for a view of the placed database,
+# whose clock is ideal
+set file [open $run_dir/$level.$corner.mean w]
+puts $file [format %.1f [mean_clock_arrival core_clk]]
+close $file

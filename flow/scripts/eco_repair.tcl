@@ -20,6 +20,12 @@ if {[info exists eco_port_buffers] && $eco_port_buffers} {
   global_route -end_incremental
   if {$restored} { detailed_route -droute_time_limit $route_time_limit }
 }
+# Partition clock feeds, trimmed on the extraction
+if {[info exists clock_fed_blocks]} {
+  source flow/scripts/trunk.tcl
+  trim_partition_feeds
+}
+
 # Hold buffers on inputs short of setup
 # A level with eco_trim_hold set takes out the hold buffer nearest to each
 # register input that an input port feeds through a chain of buffers
