@@ -140,10 +140,13 @@ if {[llength $fed_pins]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   foreach pin $fed_pins {
-    set inst [$pin getInst]
-    puts [format "clock feed: %s at %.1f ps slow and %.1f ps fast, the top's mean %.1f and %.1f" [$inst getName] \
-      [clock_midpoint [get_pins [$inst getName]/clk] slow] [clock_midpoint [get_pins [$inst getName]/clk] fast] \
-      [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
+    set name [[$pin getInst] getName]
+    set master [[[$pin getInst] getMaster] getName]
+    foreach {corner tag} {slow SS fast FF} {
+      puts [format "clock feed: %s registers at %.1f ps %s, the other partitions' at %.1f, the top's at %.1f" $name \
+        [expr {[clock_midpoint [get_pins $name/clk] $corner] + [partition_depth $master $tag]}] $corner \
+        [partner_arrival $clock_fed_blocks $corner] [mean_clock_arrival core_clk $corner]]
+    }
   }
 }
 
