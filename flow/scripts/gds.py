@@ -123,5 +123,9 @@ if missing:
     sys.exit(f"gds: no layout for {', '.join(missing)}")
 print(f"gds: left as black boxes: {', '.join(name for name in empty if name in used) or 'none'}")
 
-layout.write(gds_path)
+# Without the writer's timestamps, so that the same layout gives the same
+# bytes and a rebuild keeps the GDS that sign-off judged
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_path, options)
 print(f"gds: wrote {gds_path}")
