@@ -442,3 +442,45 @@ F8    The return is 565 bits and the group gap        Not a fault: a return carr
       2.18 um (low).                                  bits (512 + 32 + 12 + 4 + 3 = 563).
                                                       The gap figure was corrected.
 ====  ==============================================  ========================================  ===========================
+
+10 Review of the log's clock feed
+=================================
+
+The top's tree builder balanced each partition's clock pin by the latest
+register of its view, which in the log lies about 200 ps after the mean
+arrival that the log's port budgets count from. The log's clock pin was
+therefore taken off the balanced tree and fed by a chain of its own
+(*Spoonsful-CFE design specification*, section 9). Its first form, on
+run 112, was reviewed against the requirements and the flow's reports
+alone. The following table gives each fault that the review could show
+and what became of it. The runs are those of *Top routing*, section 11.
+
+====  ==============================================  ========================================  ===========================
+No.   Failing case                                    Fix or reason                             Covered by
+====  ==============================================  ========================================  ===========================
+C1    The feed was set on the tree stage's placement  The trunk ends above the log's pin,       runs 114 and 115
+      estimate, which prices the trunk's 90 um        where the feed and the tree both start,
+      wires about 20 ps a stage over the              and the routed ECO measures the feed
+      extraction. The log branched at the trunk's     again on the extraction and trims it by
+      fourth buffer, so the last two stages' error    whole buffers.
+      fell on the readers' side alone: on the
+      extraction the log's registers came 39 to 46
+      ps after the readers' (medium).
+C2    The log's depth came from its final clock       Each view session writes its mean         run 114
+      report, while in a build from a clean           arrival beside the view (0 for a placed
+      checkout its view could come from its placed    view), and the feed reads that file.
+      database, whose clock is ideal, and the log's
+      pin would then be fed 557 ps ahead (medium).
+C3    The feed aimed at the mean over the top's 660   The feed aims at the readers' mean.       runs 114 and 115
+      registers, while every crossing of the log
+      meets a reader, and the readers' registers
+      sat 15 to 22 ps later (low).
+C4    Branching at the trunk's fourth buffer moved    As C1: the whole trunk is common.         run 114
+      the common point of every crossing of the log
+      upstream, which took 8.2 ps of setup and 5.6
+      ps of hold from the reconvergence credit
+      (low).
+C5    The trunk script is an input of every level's   None: each stage's output is compared     runs 112 to 115
+      tree stage, so an edit of the feed reran the    by content, and the partitions' tree
+      partitions' tree stages (low).                  stages gave their earlier databases.
+====  ==============================================  ========================================  ===========================

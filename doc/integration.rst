@@ -230,13 +230,26 @@ listed as a tool fault in ``signoff/pending``, with the own check
 
 There is one clock, port ``clk``, named ``core_clk`` in the constraints,
 active on the rising edge. It enters the top on the west edge in the
-north band above ``u_reader0``. A trunk of six BUFx12f buffers runs
-unbranched from the pin along the north band to the die centre, and from
-there one balanced tree reaches the top's registers, the log's ``clk``
-pin on its north edge and each reader's on its east edge. The top keeps
-its clock nets on M4 to M7. The partitions' timing views are written
-with their clocks propagated, so they carry each partition's insertion
-delay, and the top's tree builder balances the partition pins by it.
+north band above ``u_reader0``. A trunk of four BUFx12f buffers runs
+unbranched from the pin along the north band to x 330 um, above the
+log's ``clk`` pin on its north edge. From there one balanced tree
+reaches the top's registers and each reader's ``clk`` pin on its east
+edge, and a chain of BUFx4 buffers of its own reaches the log's. The top
+keeps its clock nets on M4 to M7. The partitions' timing views are
+written with their clocks propagated, so they carry each partition's
+insertion delay, and the top's tree builder balances the reader pins by
+it.
+
+The tree builder balances a partition by its latest register, which in
+the log lies about 200 ps after the mean arrival that the log's port
+budgets count from (section 4.2), so a balanced log would be clocked that
+much ahead of the readers. The log is therefore kept off the tree. BUFx12f
+buffers behind the trunk's end delay the balanced tree until the log's
+chain can place the mean arrival at the log's registers on the readers'
+at the slow corner, and the routed ECO trims the chain again by whole
+buffers on the extraction. Each partition's view session writes the mean
+arrival behind its clock pin beside the view (``LEVEL.CORNER.mean``, 0
+for a view of the placed database), and the feed reads it there.
 
 Each partition builds its own tree from its ``clk`` pin with BUFx12f,
 BUFx8 and BUFx4 buffers and a skew target of 25 ps. Each SRAM clock pin
@@ -251,62 +264,67 @@ registers that capture their read data.
 
 Every level counts its port budgets from the mean clock arrival at its
 own registers (section 7.1), so the insertion delay that a level
-presents is that mean. The following table gives it as the flow's final
-stage writes it to ``build/LEVEL/final_clock.txt``, midway between early
-and late arrival at each corner, over the flip-flops alone. The range is
-the earliest and the latest arrival at any clock pin of the level,
-macros included, with the early and late derates applied.
+presents is that mean. The following table gives it midway between early
+and late arrival at each corner, over the flip-flops alone, as the flow's
+final stage writes it to ``build/LEVEL/final_clock.txt``. For a
+partition it also gives the mean that its view session writes beside the
+view (``LEVEL.CORNER.mean``), which the top's clock feed counts from. The
+view is timed without the driving cell of the clock port, which the
+top's own buffers replace, and its mean is 26 to 29 ps lower at the slow
+corner. The range is the earliest and the latest arrival at any clock
+pin of the level, macros included, with the early and late derates
+applied.
 
-==========  ===========  ===========  ===============  ======================================
-Level       Mean, slow   Mean, fast   Range (ps)       Source
-            (ps)         (ps)
-==========  ===========  ===========  ===============  ======================================
-cfe_reader  200.3        116.5        91.1 to 229.5    run 102
-cfe_log     557.1        355.1        307.2 to 791.2   run 100, on a detailed route stopped
-                                                       with 63,695 router violations, not
-                                                       signed off
-cfe_top     901.6        548.7        177.7 to 975.3   run 103, on the views of runs 100 and
-                                                       102, not signed off
-==========  ===========  ===========  ===============  ======================================
+==========  =============  =============  ===============  ======================================
+Level       Mean, slow     Mean, fast     Range (ps)       Source
+            (view) (ps)    (view) (ps)
+==========  =============  =============  ===============  ======================================
+cfe_reader  211.3 (182.8)  121.1 (110.1)  100.7 to 248.3   run 109
+cfe_log     557.1 (531.5)  355.1 (345.6)  307.2 to 791.2   run 100, on a detailed route stopped
+                                                           with 63,695 router violations, not
+                                                           signed off
+cfe_top     740.8          464.0          121.4 to 794.4   run 115, on the views of runs 100 and
+                                                           109, not signed off
+==========  =============  =============  ===============  ======================================
 
 The latest arrival is in the reader at a configuration register, in
-the log at a header register and in the top at a register of the
-configuration decoder. The earliest in the reader is at a map macro's
-clock pin, and in the top at the log's ``clk`` pin. At the slow corner
-the mean arrival at the top's own registers lies more than a period
-after its ``clk`` port.
+the log at a header register and in the top at an input register. The
+earliest in the reader is at a map macro's clock pin, and in the top at
+the log's ``clk`` pin. At the slow corner the mean arrival at the top's
+own registers lies more than a period after its ``clk`` port.
 
 The clock reaches each partition's registers through the top's tree, as
 the following table gives. The arrivals were read by the own check
-``clock-skew`` on runs 102, 100 and 103 (``build/checks/flat/clock_skew.txt``)
+``clock-skew`` on runs 100, 109 and 115 (``build/checks/flat/clock_skew.txt``)
 at the first loads inside each partition, midway between early and late
 arrival.
 
 =============  ==========  ==========
 Partition      Slow (ps)   Fast (ps)
 =============  ==========  ==========
-``u_log``      319.9       206.6
-``u_reader0``  758.9       471.2
-``u_reader1``  764.5       476.6
-``u_reader2``  756.7       480.2
-``u_reader3``  756.5       483.4
+``u_log``      229.3       141.2
+``u_reader0``  574.6       365.6
+``u_reader1``  583.3       375.6
+``u_reader2``  574.4       364.6
+``u_reader3``  578.5       371.9
 =============  ==========  ==========
 
-The final stage of run 103 lists 680.8 ps at the log's ``clk`` pin and
-1,159.9 to 1,186.0 ps at the readers' (``build/cfe_top/final_clock.txt``).
-Those lines exceed the check's arrivals by 360.9 to 421.5 ps, more than
-half a period (347 ps), and fit the latest arrival of the falling edge
-rather than the rising one, so they are not used as insertion delays.
+With each partition's view mean added, the log's registers come 14.7 ps
+after the readers' on average at the slow corner and 19.1 ps at the fast
+one, in the top's final timing on extracted wires (run 115). The pin
+lines of ``build/cfe_top/final_clock.txt`` read the latest arrival of
+either edge and are not insertion delays.
 
 Across the hierarchy the top's tree must bring every port register of
 the engine within 5% of the period (34.7 ps) of the mean arrival over
 all its registers (*Spoonsful-CFE project checks*, section 2.7). On runs
-102, 100 and 103 this check reads port registers up to 123.6 ps from the
-mean at the fast corner and 117.7 ps at the slow one, the worst a header
-register of the log (``u_log/u_header.seq_q``), and 5,215 port registers
-over the limit at the slow corner. The log's tree stands on an
-unfinished route, and the top's tree was balanced for the insertion
-delay of the one-lane log. This miss is open in ``signoff/pending``.
+100, 109 and 115 this check reads 456 port registers over the limit at
+the slow corner and 81 at the fast one, the worst a header register of
+the log (``u_log/u_header.seq_q[10]``, 189.7 ps after the mean at the
+slow corner and 157.4 ps at the fast one), against 6,419 and 5,483 with
+the log on the balanced tree (run 110). The log's own tree spreads its
+clock pins over 484 ps at the slow corner, and it stands on an
+unfinished route. This miss is open in ``signoff/pending``.
 
 The clock-raise revision keeps each level's clock tree as the base built
 it (*Spoonsful-CFE design specification*, section 13), so it presents

@@ -374,12 +374,16 @@ run.
 ============
 
 Each partition builds its own tree from its ``clk`` pin. The top's trunk
-runs unbranched from the west pin along the north band to the die centre,
-and from there a balanced tree reaches the log's ``clk`` pin and the two
-reader pairs, allowing for the partitions' insertion delays from their
-timing views. This keeps the unshared clock on a log-to-reader path to
-about 300 ps a side, about 30 ps of derate at 5%. Registers on paths
-between partitions are timed flat across the hierarchy.
+runs unbranched from the west pin along the north band to above the log's
+``clk`` pin, and from there a balanced tree reaches the top's registers
+and the two reader pairs, allowing for the readers' insertion delays from
+their timing views. The log is fed from the trunk's end by a chain of its
+own, timed so that the mean clock arrival at its registers equals the
+readers' at the slow corner, because every level counts its port budgets
+from its own mean arrival and the log's tree is several times deeper than
+the others'. The whole trunk is then common to every path between the
+log and a reader. Registers on paths between partitions are timed flat
+across the hierarchy.
 
 10 Power grid and IR drop
 =========================

@@ -836,11 +836,11 @@ passed both items, the design item with ``bench/runs: 12 runs (at most
 Plusargs                           Project's simulator  Sign-off
 =================================  ===================  ===============
 ``+test=workload``                 8,178                8,178
-``+test=bypass,output_skip,``      3,531, 693 and 547   3,531 and 693,
-``output_hold``                                         not run
+``+test=bypass,output_skip,``      3,531, 693 and 547   3,531, 693 and
+``output_hold``                                         547
 ``+test=at_head,skip_rate``        2,971 and 5,813      2,971 and 5,813
-``+test=lane_marker,``             13,361, 2,938 and    13,361 and 2,938,
-``output_rate,marker_wrap``        5,014                not run
+``+test=lane_marker,``             13,361, 2,938 and    13,361, 2,938 and
+``output_rate,marker_wrap``        5,014                5,014
 ``+test=lap``                      87,526               87,526
 ``+test=clear_race``               32,048               32,048
 ``+test=config``                   7,105                7,082
@@ -852,15 +852,13 @@ Plusargs                           Project's simulator  Sign-off
 =================================  ===================  ===============
 
 The figures of ``skip_rate`` are from the RTL of commit 0d06ee1, in the
-sign-off command's whole run of the reader on commit cd7522d. That run
-used the list before ``output_hold`` joined it, and the sign-off command
-has not run ``output_hold``; its figure is from the project's simulator
-on the RTL of commit cd7522d. Nor has it run ``marker_wrap``, whose
-figure is from the project's simulator with seed 1 on the RTL of commit
-1f6be8f, alone and as the third test of its run, where ``lane_marker``
-and ``output_rate`` keep their cycles. Every run passes on both
-simulators, ``marker_wrap`` on the project's simulator only, and each
-test of section 3.5 passes alone on the project's simulator. Each first test takes the cycles that
+sign-off command's whole run of the reader on commit cd7522d. The
+sign-off figures of ``output_hold`` and ``marker_wrap`` are from the
+bench item of the top's partial run on run 115 (commit d5eb8db), the
+first sign-off run with both in the list, and equal the project's
+simulator's with seed 1, where ``lane_marker`` and ``output_rate`` keep
+their cycles. Every run passes on both simulators, and each test of
+section 3.5 passes alone on the project's simulator. Each first test takes the cycles that
 its run of one test took before the test lists, on both simulators. On the
 project's simulator the ``+trace`` output of ``bypass``, ``lane_marker``
 and ``reset`` is the same line for line, and that of each second test is
@@ -1848,6 +1846,9 @@ bench with this test.
 The mutant item of the top ``cfe_top`` ran on the RTL of commit 1f6be8f
 in the sign-off command and passed its bars. Mutant 9 of the draw over
 all modules is new, and the other survivors are those of section 7.5.
+On run 115 (commit d5eb8db), whose bench item runs ``marker_wrap``, the
+same item caught mutant 9 there and read 96.7% of the draw over all
+modules and 85% of the control draw, with survivors 26, 104, 108 and 110.
 Mutant 9 was put by hand into copies of the RTL outside the repository
 and run on the project's simulator with seed 1, and the outcome is given
 in the following table.
@@ -1856,9 +1857,9 @@ in the following table.
 Mutant  Change                                      Result
 ======  ==========================================  ======================================================
 9       bit 0 of the constant 1 in the fallback of  Caught by ``marker_wrap`` on four copies of the RTL,
-        the output round-robin is inverted in one   one for each result, with the change put in by hand.
-        of the four results of reader 0, which      The sign-off command has not run the test.
-        then grants nothing when no requester lies
+        the output round-robin is inverted in one   one for each result, with the change put in by hand,
+        of the four results of reader 0, which      and by the sign-off command's mutants item on run
+        then grants nothing when no requester lies  115, through ``lane_marker,output_rate,marker_wrap``.
         at or above the pointer
 26      the reset write of one clear-queue entry's  Survives. Reason (d) of section 7.4.
         key goes to another entry

@@ -128,6 +128,11 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 108  cfe_top     7efd416  routed, GDS     -738.8   -66,178   1.2   166 edges     0       not read
 109  cfe_reader  0d06ee1  routed, GDS     4.2      0         5.4   none          0       13,248
 110  cfe_top     0d06ee1  routed, GDS     -713.4   -70,979   0.7   929 edges     5,701   200,429
+111  cfe_top     0d06ee1  routed, GDS     -890.3   -128,401  1.7   664 edges     0       199,786
+112  cfe_top     0d06ee1  routed, GDS     -890.3   -128,400  1.7   664 edges     0       199,787
+113  cfe_top     0d06ee1  routed, GDS     -860.8   -118,851  0.8   674 edges     0       not read
+114  cfe_top     0d06ee1  routed, GDS     -878.0   -119,701  1.2   619 edges     0       not read
+115  cfe_top     0d06ee1  routed, GDS     -852.7   -103,232  1.2   619 edges     0       199,871
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -278,6 +283,13 @@ the top on its views. Run 109 is the reader on commit 0d06ee1 with the
 flow of commit cd7522d, and run 110 the top on its views, whose tree
 clocks the readers about 70 ps later than run 103's against the log;
 its hold buffers on the log's returns crowd the east channel.
+Runs 111 to 115 are the top on the same views with the log's clock pin
+fed from the trunk by a chain of its own (``top_routing.rst``, section
+11): run 111 on commit 5d91654, run 112 with distinct net names and the
+port buffers restored (commit aeff162), run 113 with the feed from the
+trunk's end at the die centre, run 114 with the trunk ended above the
+log's pin, and run 115 with the feed trimmed on the extraction in the
+routed ECO (commit 358b02c). Runs 113 and 114 were read and not kept.
 
 2. Records
 ==========
@@ -305,8 +317,9 @@ Record                      Decision
                             the readers, south channel and 12 um channels;
                             aligned lane pins tried and not landed, then
                             landed on the one-lane partitions; M7 straps
-                            within the deck's width, and the routed hold
-                            repair kept to a setup target
+                            within the deck's width, the routed hold
+                            repair kept to a setup target, and the log's
+                            clock fed apart from the balanced tree
 ``reader_signoff.rst``      the reader's strap offset, record, credit and
                             return hold budgets, exact extraction in the ECO,
                             and the useful-skew trial taken out
@@ -325,7 +338,7 @@ Record                      Decision
 ``cfe_log.place.png``, ``cfe_reader.place.png`` and ``cfe_top.place.png``
 show each level after detailed placement, and ``cfe_log.route.png``,
 ``cfe_reader.route.png`` and ``cfe_top.route.png`` each level routed, on
-runs 100, 109 and 110, made by the flow's picture targets from the
+runs 100, 109 and 115, made by the flow's picture targets from the
 placed and final DEFs. The routed log is covered by its M6 returns.
 ``cfe_log.congestion.png`` shows the log's routing demand over capacity
 by 5.4 um tile at its first global route (run 7): blue under half, green

@@ -184,5 +184,6 @@ the slow view), which probably moved the pins; that was not tested. The
 log's returns into the readers then miss hold by more, and the hold
 repairs put 16,981 buffers into the top, 5,287 of them in the east
 channel on ``ret_record`` alone. The channel's global route ends 929
-gcell edges short. Run 110 is kept as the top on the signed-off reader,
-and its routing stays open (``cfe_top_route_drc``).
+gcell edges short. The cause, the log's clock pin balanced by the log's
+latest register, and the feed that replaced it are in
+``top_routing.rst``, section 11.

@@ -613,3 +613,49 @@ g_lane[0].u_lane.in_record_q[237]) and was stopped there. The hand-off
 views of ``make handoff`` count from the same reference register as the
 revision's final timing (``same_reference.sh``). The revision has 1.3 ps
 of setup in hand.
+
+
+15. The top on run 115
+======================
+
+The top of run 115, whose log is fed by a clock chain of its own
+(``top_routing.rst``, section 11), was judged in one partial run of
+every item but drc and lvs on commit d5eb8db (``--only``, -j 6,
+``--record``, 23 minutes). The results are given below::
+
+  PASS  lock, size, structure, design, equiv, parasitics, electrical, corners, rtl,
+        placement, crossings, clocks, constrained, exceptions, sdc, grid, bench,
+        power, coverage, macros, gatesim, mutants, goals
+  OPEN  slack    setup/func/SS: -0.84 ns, u_log/ret_record[867] to u_reader0/ret_record[867],
+                 596 of 7003 ends; TT -0.6395 ns, FF -0.51595 ns;
+                 min_period/func/SS: -0.93183 ns, u_log/clk
+  FAIL  routing  pending/*: nothing fails under the pending row cfe_top:routing: remove the row
+  OPEN  ir       drop/VDD: 5.68 %, drop/VSS: 5.4354 % at u_log (the tool row)
+  OPEN  levels   cfe_log: no run of its own has judged this GDS
+                 cfe_reader: no run of its own has judged this GDS
+  FAIL  record   pending/*: nothing fails under the pending row cfe_top:record: remove the row
+  SIGNOFF FAIL cfe_top (not signed off): 23 passed; failed: routing, record; open: ir, slack, levels;
+               not applicable: frozen, antenna, rebuilt, faults; not run: drc, lvs
+
+Hold is met at every corner, by 4.2 ps at the fast corner on a credit
+input (``cred1_sub[3]`` into ``u_reader1``) and by 28.9 ps at the slow
+one, where run 110 missed by 4.0 ps on 23 credit inputs. The router's
+rules and the trace of every net pass, and the two pending rows that
+the routing and record items named were removed. The run's figures are
+in ``runs/signoff.csv``. The bench item ran ``output_hold`` and
+``marker_wrap`` for the first time in the sign-off command, and the
+mutants item caught mutant 9 with ``marker_wrap`` and read 96.7% and
+85% (*Spoonsful-CFE verification plan*, section 7.7).
+
+A first partial run on run 111 stopped in its netlist items: the feed's
+first buffer and its net shared one name (``u_log_clock_feed_0``),
+which the netlist reader refused, and two chip inputs had lost their
+port buffers once the hold buffers no longer stood in for them. Both
+were mended in commit aeff162.
+
+The reader's GDS had been merged again on this checkout, because the
+merge script's file was newer than the GDS, and its bytes differed from
+those that the reader's whole run judged in the library's date alone.
+That is why the levels item found no run of the reader's own. The GDS
+is now written without dates (commit 5bfae1b), and the reader was run
+whole again on it (section 16).

@@ -464,3 +464,87 @@ Gcell edges short of free tracks       0                    13
 Setup and hold, flow final             +18.5 / +10.4 ps     +6.0 / +4.9 ps
 Router violations                      0                    0
 =====================================  ===================  ===================
+
+11. The log's clock feed
+========================
+
+On run 110 the top's tree clocked the readers' pins 1,213 to 1,251 ps
+after the clock port at the slow corner and the log's at 684 ps, and the
+hold repairs put 16,981 buffers into the top, 5,287 of them on the log's
+returns in the east channel, where the router left 5,701 violations. The
+tree builder balances a hardened partition by the latest register of its
+view, 751 ps behind the log's pin at the slow corner, while every level
+counts its port budgets from the mean arrival at its own registers, 557
+ps behind the log's pin and 211 ps behind a reader's. The log was
+therefore clocked about 150 ps ahead of the readers, and its chain of
+26 buffer levels put the top's own registers 1,140 ps behind the port at
+the tree stage. The credit inputs into the readers, whose window between
+setup at the slow corner and hold at the fast one had been about 12 ps,
+then needed five hold buffers a bit and missed setup by 77.9 ps in the
+flow, and sign-off read their hold 4.0 ps short.
+
+The log's clock pin is now kept off the balanced tree and fed by a chain
+of BUFx4 buffers of its own (commit 5d91654). Runs 111 to 115 tried where
+the feed starts and what it aims at. A review of run 112 showed that the
+tree stage's placement estimate prices the trunk's 90 um wires about 20
+ps a stage over the extraction (*Spoonsful-CFE design review*, section
+10). The following table gives the runs on extracted wires, with the log's
+mean register arrival less the readers' at the slow corner.
+
+====  ==========================================  ===========  =========  ================  ========
+Run   Feed                                        Log less     Top's      Credits, setup    Hold
+                                                  readers      mean       slow / hold fast  buffers
+====  ==========================================  ===========  =========  ================  ========
+110   none, the log on the balanced tree          about -150   1,140 (1)  -77.9 / +0.7      16,981
+112   from the trunk's fourth buffer, aimed at    +39 to +46   767        +1.4 / +1.7       7,119
+      the top's own mean
+113   from the trunk's end at the die centre,     +8.1         929        -44.1 / +0.8      10,791
+      aimed at the readers' mean
+114   trunk ended above the log's pin             +38.8        741        +3.3 / +1.2       7,973
+115   as 114, trimmed on the extraction in the    +14.7        741        +3.3 / +1.2       8,815
+      routed ECO
+====  ==========================================  ===========  =========  ================  ========
+
+(1) At the tree stage, on the placement estimate; the other figures of
+that column are extracted.
+
+With the feed, the log's returns meet hold at the fast corner by 60.2 ps
+or more on run 115, where 837 hold buffers stand on them, against 5,287
+on run 110, and the router leaves no violation on any of the runs. The whole trunk is common
+to the log and the readers only when the feed starts at the trunk's end
+(runs 113 to 115). Ended at the die centre, the trunk left the feed 155
+um to run back west, the common delay that it then called for put the
+top's registers 188 ps later on the extraction, and the credit inputs
+missed setup by 44.1 ps (run 113). The trunk now ends above the log's
+pin at x 330 um, where the feed and the balanced tree both start
+(run 114). The tree's long branches to the east readers are then priced
+over their extraction at the tree stage, and the log came out 38.8 ps
+after the readers. The routed ECO measures the feed again on its
+extraction and takes out or adds chain buffers to the nearest whole one
+(run 115, one taken out)::
+
+  feed trim: u_log registers 38.8 ps from the other partitions' at the slow corner, 39.2 ps a buffer, -1 buffers
+
+The worst setup is now on the log's returns into the readers, which the
+log's own output budget misses by 867.6 ps (``cfe_log:slack``), and no
+longer on the top's update inputs into the log. The following table
+compares run 115 with run 110 in the flow's figures.
+
+=====================================  ===================  ===================
+Figure                                 Run 110              Run 115
+=====================================  ===================  ===================
+Setup, slow corner                     -713.4 ps            -852.7 ps
+Total negative slack                   -70,979 ps           -103,232 ps
+Hold                                   +0.7 ps              +1.2 ps
+Edges short at global route            929                  619
+Router violations                      5,701                0
+Hold buffers                           16,981               8,815
+Log's registers less the readers'      about -150 ps        +14.7 ps slow,
+                                                            +19.1 ps fast
+=====================================  ===================  ===================
+
+The worse setup and total negative slack are the log's own misses, which
+reach the top in full once its registers are clocked with the readers'.
+The feed is aimed at the slow corner alone. The trunk and the tree stages
+remain inputs of every level's tree stage, so an edit of the feed reruns
+the partitions' tree stages, whose outputs were unchanged on every run.
