@@ -1768,7 +1768,10 @@ commit cd7522d in a whole run of the sign-off command and passed its bars.
 One mutant of the draw over all modules and two of the control draw
 survived. Each was put by hand into a copy of the RTL outside the
 repository and run on the project's simulator with seed 1, and the
-outcome is given in the following table.
+outcome is given in the following table. The reader's whole run on
+commit 5bfae1b, whose bench item runs ``output_hold``, drew the same
+mutants, caught mutant 105 and read 96.7% and 95%, with survivors 21
+and 99.
 
 ======  ==========================================  ======================================================
 Mutant  Change                                      Result
@@ -1784,7 +1787,8 @@ Mutant  Change                                      Result
 105     the output register's clock gate is         Caught by ``output_hold`` on a copy of the RTL with the
         enabled in every cycle, so with no request  change put in by hand, in cycle 327 of the test alone
         the register takes zeros instead of         and in cycle 4,551 of ``+test=bypass,output_skip,
-        holding                                     output_hold``. The sign-off command has not run it.
+        holding                                     output_hold``, and by the sign-off command's mutants
+                                                    item in the reader's whole run on commit 5bfae1b.
 ======  ==========================================  ======================================================
 
 Synthesis gives the subscriber table two write cells per entry, one for

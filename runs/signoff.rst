@@ -659,3 +659,24 @@ those that the reader's whole run judged in the library's date alone.
 That is why the levels item found no run of the reader's own. The GDS
 is now written without dates (commit 5bfae1b), and the reader was run
 whole again on it (section 16).
+
+
+16. The reader again, on its GDS written without dates
+=====================================================
+
+The reader of run 109, with its GDS merged again without the writer's
+dates (commit 5bfae1b), was run whole on commit 5bfae1b (``signoff run
+signoff/cfe_reader.toml -j 6 --record``, 42 minutes, beside the top's
+hand-off views) and ended in SIGNOFF PASS with 27 items::
+
+  PASS  slack     setup/func/SS: 0.002935 ns, hold/func/FF: 0.005259 ns
+  PASS  ir        drop 0.33%, 2.30 mV
+  PASS  bench     15 of 15 items passed, output_hold and marker_wrap among them
+  PASS  mutants   96.7% of the draw over all modules, 95% of the control draw;
+                  survivors 21 and 99 (verification plan, section 7.6)
+  SIGNOFF PASS cfe_reader: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Slack, drop and every bench figure are those of section 12, and mutant
+105 is now caught by ``output_hold``. The top's levels item, run alone
+afterwards on commit 5bfae1b, passes for the reader and stays open for
+the log, whose GDS of run 100 has no run of its own that judged it.
