@@ -662,7 +662,7 @@ whole again on it (section 16).
 
 
 16. The reader again, on its GDS written without dates
-=====================================================
+======================================================
 
 The reader of run 109, with its GDS merged again without the writer's
 dates (commit 5bfae1b), was run whole on commit 5bfae1b (``signoff run
