@@ -169,8 +169,22 @@ ci-full:
 # Simulation, models and sign-off
 # ----------------------------------------------------------------------------
 
+# The testbench cannot see the design's own assertions, which the simulator
+# reports only in its exit status, so the verdict takes both.
+SIM_FILES ?= tb/cfe_tb.f
+SIM_TOP   ?= cfe_tb
+SIM_DIR   ?= $(BUILD)/sim
+
 sim:
-	$(call simulate,tb/cfe_tb.f,cfe_tb,1)
+	@mkdir -p $(SIM_DIR)
+	@$(call simulate,$(SIM_FILES),$(SIM_TOP),1) > $(SIM_DIR)/run.log 2>&1; status=$$?; \
+	  cat $(SIM_DIR)/run.log; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/run.log; then \
+	    echo "BENCH CHECK PASS"; \
+	  else \
+	    echo "BENCH CHECK FAIL: simulator exit $$status, see $(SIM_DIR)/run.log"; \
+	    exit 1; \
+	  fi
 
 # Shift at the log alone. A failed assertion shows only in the simulator's
 # exit status, since the testbench cannot see it.

@@ -9,7 +9,7 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-cases check-cases-signoff scan-shift scan-structure reset-x slvt slvt-eco utilization channels lane-pins \
+.PHONY: checks check-cases check-cases-signoff case-bench-verdict scan-shift scan-structure reset-x slvt slvt-eco utilization channels lane-pins \
         clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log case-cut-table \
         case-constraints-report
 
@@ -239,7 +239,7 @@ clock-skew: flat-sessions
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utilization case-channels \
-             case-lane-pins case-clock-skew case-flat-missing case-sram-pin-markers
+             case-lane-pins case-clock-skew case-flat-missing case-sram-pin-markers case-bench-verdict
 
 # Cases that read the reports of whole sign-off runs, which CI does not make
 check-cases-signoff: case-top-ir
@@ -309,6 +309,12 @@ case-clock-skew:
 	  $(CHECK_PYTHON) checks/targets/clock_skew.py 694 tests/cases/clock_skew_apart.txt
 
 # The placed files of every level, but for the one the case leaves out
+case-bench-verdict:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/bench_assertion.txt $(CASES)/bench_verdict.txt \
+	  $(MAKE) --no-print-directory sim SIM_FILES=tests/cases/bench_assertion.f SIM_TOP=bench_assertion_tb \
+	  SIM_DIR=$(CASES)/bench_verdict
+
 case-flat-missing:
 	@rm -rf $(CASES)/flat_build $(CASES)/flat
 	@for level in $(LEVELS); do \

@@ -758,7 +758,11 @@ any reset. The design's assertions stay on, and the run fails when one
 fires. The bench's own closing line does not see them. On the sign-off
 simulator a failed assertion stops the run before that line, and on the
 project's simulator the run exits with 1 while the bench may still print
-``BENCH PASS``.
+``BENCH PASS``. ``make sim`` therefore ends with ``BENCH CHECK PASS``
+only if the simulator exits with 0 and the bench's pass line is there,
+and with ``BENCH CHECK FAIL`` and exit status 1 otherwise. Its bad case
+(``make case-bench-verdict``, in ``check-cases``) is a bench that prints
+its pass line after one of its own assertions has failed.
 
 The same case at the log alone is ``tb/cfe_log_shift_tb.sv``, from the
 file list ``tb/cfe_log_shift_tb.f``, run by ``make sim-log-shift`` on the

@@ -1,0 +1,1 @@
+tests/cases/bench_assertion_tb.sv
