@@ -312,8 +312,10 @@ Partition      Slow (ps)   Fast (ps)
 With each partition's view mean added, the log's registers come 14.7 ps
 after the readers' on average at the slow corner and 19.1 ps at the fast
 one, in the top's final timing on extracted wires (run 115). The pin
-lines of ``build/cfe_top/final_clock.txt`` read the latest arrival of
-either edge and are not insertion delays.
+lines of ``build/cfe_top/final_clock.txt`` give the late arrival of the
+rising edge at each partition's ``clk`` pin, the latest over both
+corners: 229.0 ps at ``u_log`` and 581.0 to 590.6 ps at the readers on
+run 115.
 
 Across the hierarchy the top's tree must bring every port register of
 the engine within 5% of the period (34.7 ps) of the mean arrival over

@@ -32,7 +32,8 @@ report_checks -path_delay min -group_path_count 3 >> $report
 report_design_area > $run_dir/final_area.txt
 
 # Clock insertion delay, at the level's own registers and at each
-# hardened block's clock pin
+# hardened block's clock pin. The pin's own arrival property takes the
+# later edge, which is the falling one, so the rising edge is named.
 set file [open $run_dir/final_clock.txt w]
 foreach corner {slow fast} {
   puts $file "mean clock arrival $corner [format %.1f [mean_clock_arrival core_clk $corner]]"
@@ -40,7 +41,7 @@ foreach corner {slow fast} {
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [get_pins [$inst getName]/clk]
-  puts $file "[$inst getName]/clk [format %.1f [get_property $pin arrival_max]]"
+  puts $file "[$inst getName]/clk rise [format %.1f [get_property $pin arrival_max_rise]]"
 }
 close $file
 report_clock_latency >> $run_dir/final_clock.txt
