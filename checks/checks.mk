@@ -10,11 +10,11 @@ CHECK_PYTHON  ?= python3 -B
 KIT           := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: checks check-cases check-cases-signoff case-bench-verdict scan-shift scan-structure reset-x slvt slvt-eco utilization channels lane-pins \
-        clock-skew flat-timing flat-sessions top-ir sram-pin-markers cut-table-cfe_log case-cut-table \
-        case-constraints-report
+        clock-skew flat-timing flat-sessions top-ir top-drc case-top-drc sram-pin-markers cut-table-cfe_log case-cut-table \
+        case-constraints-report top-connectivity case-top-connectivity
 
 checks: scan-shift scan-structure reset-x slvt utilization channels lane-pins clock-skew flat-timing top-ir \
-        sram-pin-markers
+        sram-pin-markers top-drc top-connectivity
 
 # ----------------------------------------------------------------------------
 # Inputs: the latest layout of each level, and the views that read it
@@ -171,6 +171,35 @@ sram-pin-markers:
 	  $(DRC_MARKERS) $(call latest,cfe_top,def) $(foreach block,$(PARTITIONS),$(call latest,$(block),def)) -- $(MACRO_LEFS))
 
 # ----------------------------------------------------------------------------
+# The kit's DRC deck over the whole top
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off command's drc item at the top, which does not
+# fit this machine. The deck runs on the wiring layers alone, because with
+# the cells' front-end layers and V0 it spent over 20 minutes and 19 GB on
+# one fin rule. Stock rules are those that the reader's own passing run
+# lists, and V6.M7.AUX.2, the same via rule as V5.M6.AUX.2 one layer up,
+# on the top's strap vias. A case clips the die to a window and adds
+# shapes.
+
+TOP_DRC        ?= $(CHECKS)/top_drc
+DRC_READER_RUN ?= $(BUILD)/signoff/cfe_reader
+DRC_STOCK_MORE := V6.M7.AUX.2
+DRC_LAYERS     := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+DRC_CASE       ?=
+
+top-drc:
+	@mkdir -p $(TOP_DRC)
+	@$(CHECK_PYTHON) checks/targets/drc_layout.py $(KIT)/KLayout/asap7.lyt $(BUILD)/cfe_top/final.gds \
+	  $(abspath $(TOP_DRC))/top.gds --layers $(DRC_LAYERS) $(if $(DRC_CASE),--case $(DRC_CASE)) -- $(MACRO_LEFS) \
+	  > $(TOP_DRC)/layout.log 2>&1 || \
+	  { cat $(TOP_DRC)/layout.log; echo "top drc: FAIL, no layout for the deck"; exit 1; }
+	@klayout -b -r $(KIT)/drc/asap7.lydrc -rd in_gds=$(abspath $(TOP_DRC))/top.gds \
+	  -rd report_file=$(abspath $(TOP_DRC))/top.lyrdb > $(TOP_DRC)/deck.log 2>&1 || \
+	  { tail -5 $(TOP_DRC)/deck.log; echo "top drc: FAIL, the deck stopped"; exit 1; }
+	@$(call keep_result,$(TOP_DRC)/result.txt,$(CHECK_PYTHON) checks/targets/drc_markers.py $(TOP_DRC)/top.lyrdb \
+	  cfe_top $(DRC_READER_RUN) $(DRC_STOCK_MORE) $(DRC_LAYERS))
+
+# ----------------------------------------------------------------------------
 # Cut table of the log at global route
 # ----------------------------------------------------------------------------
 # A floorplan report with no verdict, outside checks and CI. The guides
@@ -211,6 +240,22 @@ top-ir:
 	@$(call keep_result,$(DROP)/result.txt,$(CHECK_PYTHON) checks/power/drop_result.py $(DROP)/spread.log spread)
 
 # ----------------------------------------------------------------------------
+# Connectivity of the top's own interconnect
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off command's lvs item at the top, which does not
+# finish on this machine. Reads the top's routed DEF and the GDS that the
+# flow writes from it, so neither the placed DEF nor a GDS of another DEF
+# will do; the check holds the GDS's instances to the DEF's.
+
+CONNECTIVITY_INPUTS = $(KIT)/KLayout/asap7.lyt $(BUILD)/cfe_top/final.gds $(BUILD)/cfe_top/final.def \
+                      -- $(call LEFS,cfe_top)
+
+top-connectivity:
+	@mkdir -p $(CHECKS)/targets
+	@$(call keep_result,$(CHECKS)/targets/top_connectivity.txt,$(CHECK_PYTHON) checks/targets/top_connectivity.py \
+	  --threads $(CHECK_THREADS) $(CONNECTIVITY_INPUTS))
+
+# ----------------------------------------------------------------------------
 # Flat timing and clock skew across the hierarchy
 # ----------------------------------------------------------------------------
 # Both checks read the same two sessions, one a corner, which never fail
@@ -242,7 +287,7 @@ check-cases: case-scan-chain case-scan-enable case-reset-x case-slvt case-utiliz
              case-lane-pins case-clock-skew case-flat-missing case-sram-pin-markers case-bench-verdict
 
 # Cases that read the reports of whole sign-off runs, which CI does not make
-check-cases-signoff: case-top-ir
+check-cases-signoff: case-top-ir case-top-drc case-top-connectivity
 
 case-scan-chain: $(CHECKS)/models/stamp
 	@rm -rf $(CASES)/scan_chain
@@ -355,6 +400,12 @@ case-cut-table:
 	  $(CHECK_PYTHON) scripts/cut_table.py tests/cases/cut_table_bad/log.txt tests/cases/cut_table_bad/route.guide \
 	  $(CASES)/cut_table_bad.txt $(CASES)/cut_table_bad.png
 
+# A window of the top with a sliver added
+case-top-drc:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/top_drc_sliver.txt $(CASES)/top_drc.txt \
+	  $(MAKE) --no-print-directory top-drc TOP_DRC=$(CASES)/top_drc DRC_CASE=tests/cases/top_drc_sliver.txt
+
 # The same layout and loads with the partitions' power scaled up
 case-top-ir:
 	@mkdir -p $(CASES)/drop
@@ -363,3 +414,10 @@ case-top-ir:
 	@$(call top_drop,$(CASES)/drop,spread,$(call latest,cfe_top,def),$(DROP_LEFS),$(CASES)/drop/spread.log,$$(sed -n 's/^scale *//p' tests/cases/top_ir_doubled.txt))
 	@checks/expect_failure.sh tests/cases/top_ir_doubled.txt $(CASES)/top_ir.txt \
 	  $(CHECK_PYTHON) checks/power/drop_result.py $(CASES)/drop/spread.log spread
+
+# The top's layout with the case's rectangles added and its via taken away
+case-top-connectivity:
+	@mkdir -p $(CASES)
+	@checks/expect_failure.sh tests/cases/top_connectivity_short.txt $(CASES)/top_connectivity.txt \
+	  $(CHECK_PYTHON) checks/targets/top_connectivity.py --threads $(CHECK_THREADS) \
+	  --case tests/cases/top_connectivity_short.txt $(CONNECTIVITY_INPUTS)
