@@ -174,70 +174,23 @@ sram-pin-markers:
 # The kit's DRC deck over the whole top
 # ----------------------------------------------------------------------------
 # Stands in for the sign-off command's drc item at the top, which does not
-# fit this machine. The deck runs on the wiring layers alone, because with
-# the cells' front-end layers and V0 it spent over 20 minutes and 19 GB on
-# one fin rule. Stock rules are those that the reader's own passing run
-# lists, and V6.M7.AUX.2, the same via rule as V5.M6.AUX.2 one layer up,
-# on the top's strap vias. A case clips the die to a window and adds
-# shapes.
+# fit this machine. The deck runs twice side by side on the wiring layers
+# alone: on M1 to M2 with the partitions taken out, and on M2 to M7 over
+# the whole die. With the front-end layers it spent over 20 minutes and
+# 19 GB on one fin rule, and M1 over the whole die took 15 minutes a rule.
+# Stock rules are those that the reader's own passing run lists, and
+# V6.M7.AUX.2, the same via rule as V5.M6.AUX.2 one layer up, on the top's
+# strap vias. A case clips the die to a window and adds shapes.
 
 TOP_DRC        ?= $(CHECKS)/top_drc
 DRC_READER_RUN ?= $(BUILD)/signoff/cfe_reader
 DRC_STOCK_MORE := V6.M7.AUX.2
-DRC_LAYERS     := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
-DRC_CASE       ?=
+DRC_CASE       ?= -
 
 top-drc:
-	@mkdir -p $(TOP_DRC)
-	@$(CHECK_PYTHON) checks/targets/drc_layout.py $(KIT)/KLayout/asap7.lyt $(BUILD)/cfe_top/final.gds \
-	  $(abspath $(TOP_DRC))/top.gds --layers $(DRC_LAYERS) $(if $(DRC_CASE),--case $(DRC_CASE)) -- $(MACRO_LEFS) \
-	  > $(TOP_DRC)/layout.log 2>&1 || \
-	  { cat $(TOP_DRC)/layout.log; echo "top drc: FAIL, no layout for the deck"; exit 1; }
-	@klayout -b -r $(KIT)/drc/asap7.lydrc -rd in_gds=$(abspath $(TOP_DRC))/top.gds \
-	  -rd report_file=$(abspath $(TOP_DRC))/top.lyrdb > $(TOP_DRC)/deck.log 2>&1 || \
-	  { tail -5 $(TOP_DRC)/deck.log; echo "top drc: FAIL, the deck stopped"; exit 1; }
-	@$(call keep_result,$(TOP_DRC)/result.txt,$(CHECK_PYTHON) checks/targets/drc_markers.py $(TOP_DRC)/top.lyrdb \
-	  cfe_top $(DRC_READER_RUN) $(DRC_STOCK_MORE) $(DRC_LAYERS))
-
-# ----------------------------------------------------------------------------
-# Cut table of the log at global route
-# ----------------------------------------------------------------------------
-# A floorplan report with no verdict, outside checks and CI. The guides
-# and the checkpoint are copied together, since the guides must be of the
-# checkpoint's nets, and the table and picture go beside the log's files.
-
-CUT_CHECKPOINT ?= $(BUILD)/cfe_log/9_global_route.odb
-CUT_GUIDES     ?= $(BUILD)/cfe_log/route.guide
-CUT_OUT        ?= $(BUILD)/cfe_log
-CUT_DIR         = $(CHECKS)/cut_table
-
-cut-table-cfe_log:
-	@rm -rf $(CUT_DIR)/inputs
-	@$(call snapshot,cut table cfe_log,$(CUT_DIR)/inputs,$(CUT_CHECKPOINT)=route.odb $(CUT_GUIDES)=route.guide)
-	@( $(call checkpoint_def,$(CUT_DIR)/inputs/route.odb,$(CUT_DIR)/inputs/route.def,$(CUT_DIR)/write_def.log) ) || \
-	  { echo "cut table cfe_log: FAIL, the checkpoint was not written as DEF, see $(CUT_DIR)/write_def.log"; exit 1; }
-	@mkdir -p $(CUT_OUT)
-	@$(CHECK_PYTHON) scripts/cut_table.py $(CUT_DIR)/inputs/route.def $(CUT_DIR)/inputs/route.guide \
-	  $(CUT_OUT)/cut_table.txt $(CUT_OUT)/cut_table.png
-
-# ----------------------------------------------------------------------------
-# Static drop of the top's grid
-# ----------------------------------------------------------------------------
-# Each level's power comes from its last whole sign-off run, which must be
-# of the layouts read here.
-
-DROP_POWER ?= $(BUILD)/signoff
-DROP        = $(CHECKS)/drop
-DROP_INPUTS = $(call latest,cfe_top,def) $(DROP_POWER)/cfe_top/power/instances.tsv \
-              $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.def $(DROP_POWER)/$(block)/power/instances.tsv)
-DROP_LEFS   = $(KIT)/lef/asap7_tech_1x_201209.lef $(call LEFS,cfe_top)
-
-top-ir:
-	@mkdir -p $(DROP)
-	@$(CHECK_PYTHON) checks/power/drop_inputs.py $(DROP) $(DROP_INPUTS) -- $(DROP_LEFS) > $(DROP)/inputs.txt || \
-	  { cat $(DROP)/inputs.txt; exit 1; }
-	@$(call top_drop,$(DROP),spread,$(call latest,cfe_top,def),$(DROP_LEFS),$(DROP)/spread.log,1.0)
-	@$(call keep_result,$(DROP)/result.txt,$(CHECK_PYTHON) checks/power/drop_result.py $(DROP)/spread.log spread)
+	@rm -rf $(TOP_DRC)
+	@$(call keep_result,$(TOP_DRC).txt,checks/targets/top_drc.sh $(abspath $(TOP_DRC)) $(BUILD)/cfe_top/final.gds \
+	  $(BUILD)/cfe_top/final.def $(KIT)/KLayout/asap7.lyt $(KIT)/drc/asap7.lydrc $(DRC_READER_RUN) $(DRC_STOCK_MORE) $(DRC_CASE) -- $(MACRO_LEFS))
 
 # ----------------------------------------------------------------------------
 # Connectivity of the top's own interconnect

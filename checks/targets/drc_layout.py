@@ -7,7 +7,8 @@ import sys
 
 import klayout.db as db
 
-usage = "drc_layout.py LAYER_MAP_LYT IN.gds OUT.gds [--case FILE] [--layers NAME,...] -- MACRO.lef ..."
+usage = ("drc_layout.py LAYER_MAP_LYT IN.gds OUT.gds [--case FILE] [--layers NAME,...] [--without CELL,...] "
+         "[--window X1,Y1,X2,Y2] -- MACRO.lef ...")
 if "--" not in sys.argv or len(sys.argv) < 5:
     sys.exit(f"usage: {usage}")
 split = sys.argv.index("--")
@@ -21,6 +22,16 @@ kept_layers = None
 if "--layers" in arguments:
     index = arguments.index("--layers")
     kept_layers = arguments[index + 1].split(",")
+    del arguments[index:index + 2]
+removed_cells = []
+if "--without" in arguments:
+    index = arguments.index("--without")
+    removed_cells = arguments[index + 1].split(",")
+    del arguments[index:index + 2]
+strip = None
+if "--window" in arguments:
+    index = arguments.index("--window")
+    strip = [float(value) for value in arguments[index + 1].split(",")]
     del arguments[index:index + 2]
 if len(arguments) != 3 or not lef_paths:
     sys.exit(f"usage: {usage}")
@@ -39,14 +50,15 @@ layout.read(in_path)
 top = layout.top_cell()
 dbu = layout.dbu
 
-# Black-box macros as their LEF pins
-# The kit's SRAMs have no layout, so their cells are empty in the GDS and
-# the grid's via landings on their supply pins would stand alone.
-def lef_pin_shapes(path):
+# Black-box macros as their LEF pins and obstructions
+# The kit's SRAMs have no layout, so their cells are empty in the GDS. A
+# black box is its pins and its metal: drawn alone, the pins stand 24 nm
+# from the supply stripes (M4.S.2) and the grid's via landings on those
+# stripes stand alone (M4.W.3).
+def lef_shapes(path):
     macros = {}
     name = None
     layer = None
-    in_pin = False
     with open(path) as file:
         for line in file:
             words = line.replace(";", " ").split()
@@ -57,19 +69,15 @@ def lef_pin_shapes(path):
                 macros[name] = []
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-            elif name and words[0] == "PIN":
-                in_pin = True
-            elif name and words[0] == "OBS":
-                in_pin = False
-            elif name and in_pin and words[0] == "LAYER":
+            elif name and words[0] == "LAYER":
                 layer = words[1]
-            elif name and in_pin and words[0] == "RECT":
+            elif name and words[0] == "RECT":
                 macros[name].append((layer, [float(value) for value in words[1:5]]))
     return macros
 
 filled = []
 for path in lef_paths:
-    for name, shapes in lef_pin_shapes(path).items():
+    for name, shapes in lef_shapes(path).items():
         cell = layout.cell(name)
         if cell is None or not cell.is_empty():
             continue
@@ -81,9 +89,20 @@ for path in lef_paths:
         filled.append(f"{name} ({len(shapes)} shapes)")
 print(f"drc layout: macros drawn from their LEF: {', '.join(filled) or 'none'}")
 
-# A bad case clips the die to one window and adds its shapes
+# The top's own cells alone, with the partitions' instances taken out
+for name in removed_cells:
+    cell = layout.cell(name)
+    if cell is None:
+        sys.exit(f"drc layout: no cell {name} in {in_path}")
+    instances = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    for instance in instances:
+        instance.delete()
+    print(f"drc layout: {len(instances)} instances of {name} taken out of {top.name}")
+
+# A bad case clips the die to one window and adds its shapes, and a run
+# in strips clips it to one strip
+window = db.Box(*[round(value / dbu) for value in strip]) if strip else None
 if case_path:
-    window = None
     added = 0
     with open(case_path) as file:
         for line in file:
@@ -100,12 +119,14 @@ if case_path:
                 sys.exit(f"drc layout: unread line in {case_path}: {line.strip()}")
     if window is None:
         sys.exit(f"drc layout: {case_path} gives no window")
+    print(f"drc layout: {added} shapes added")
+if window is not None:
     clipped = layout.cell(layout.clip(top.cell_index(), window))
     name = top.name
     top.name = f"{name}_whole"
     clipped.name = name
     top = clipped
-    print(f"drc layout: clipped to {window.to_dtype(dbu)} with {added} shapes added")
+    print(f"drc layout: clipped to {window.to_dtype(dbu)}")
 
 # Only the named layers, when the deck is run on the wiring alone
 if kept_layers:
