@@ -64,11 +64,36 @@ def marker_box(value):
             return shape if getter == "box" else shape.bbox()
     return None
 
+# Outlines of the black-box macros, from the layout beside each report.
+# A marker on the macros' own layers, M1 to M4, that lies within 5 nm of
+# one is the macro's own, since its obstruction is drawn there as one
+# piece of metal: M4.W.2 on the whole macro, and M4.AUX.3 where a wire
+# meets a pin at its edge.
+MACRO_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3"}
+MACRO_MARGIN_UM = 0.005
+
+def macro_outlines(gds_path):
+    layout = klayout.db.Layout()
+    layout.read(gds_path)
+    outlines = klayout.db.Region()
+    iterator = layout.top_cell().begin_instances_rec()
+    while not iterator.at_end():
+        cell = layout.cell(iterator.inst_cell().cell_index())
+        if cell.name.split("$")[0].startswith("fakeram"):
+            outlines.insert((iterator.trans() * iterator.inst_trans()) * cell.bbox())
+        iterator.next()
+    return outlines.merged().sized(round(MACRO_MARGIN_UM / layout.dbu)), layout.dbu
+
 counts = collections.defaultdict(collections.Counter)
 examples = {}
 seen = set()
 outside_share = 0
 for report_path, layers, share in reports:
+    layout_path = report_path[:-len(".lyrdb")] + ".gds"
+    if not report_path.endswith(".lyrdb") or not os.path.isfile(layout_path):
+        print(f"top drc: FAIL, no layout {layout_path} beside {report_path}")
+        sys.exit(2)
+    outlines, dbu = macro_outlines(layout_path)
     database = rdb.ReportDatabase("")
     database.load(report_path)
     cells = {cell.rdb_id(): cell for cell in database.each_cell()}
@@ -121,6 +146,11 @@ for report_path, layers, share in reports:
             if share and not share[0] <= where.center().x <= share[1]:
                 outside_share += 1
                 continue
+            marker = klayout.db.Region(klayout.db.Box(round(where.left / dbu), round(where.bottom / dbu),
+                                                      round(where.right / dbu), round(where.top / dbu)))
+            if rule_layers(rule) <= MACRO_LAYERS and not outlines.is_empty() and (marker - outlines).is_empty():
+                counts["in macros"][rule] += 1
+                continue
             key = (rule, owner, f"{where}")
             if key in seen:
                 continue
@@ -135,6 +165,8 @@ for report_path, layers, share in reports:
 # Markers inside the log's own cells are the log's, which its own run
 # judges. Anything else outside the stock rules is a miss of the top.
 print(f"top drc: {len(reports)} reports, {outside_share} markers outside their strip's share left to its neighbour")
+print(f"top drc: {sum(counts['in macros'].values())} markers on M1 to M4 inside the SRAMs' outlines, the black boxes' own: "
+      f"{', '.join(f'{rule} {count}' for rule, count in sorted(counts['in macros'].items())) or 'none'}")
 print(f"top drc: {sum(counts['stock'].values())} markers in {len(counts['stock'])} stock rules")
 print(f"top drc: {sum(counts['left out'].values())} markers in {len(counts['left out'])} rules on layers "
       f"that a report's layout does not carry, left out: {', '.join(sorted(counts['left out'])) or 'none'}")
