@@ -680,3 +680,66 @@ Slack, drop and every bench figure are those of section 12, and mutant
 105 is now caught by ``output_hold``. The top's levels item, run alone
 afterwards on commit 5bfae1b, passes for the reader and stays open for
 the log, whose GDS of run 100 has no run of its own that judged it.
+
+
+17. The top's drc, lvs and drop items on this machine
+=====================================================
+
+The top's drc and lvs items read its GDS with both partitions merged in,
+about 290,000 cells flat, and neither finished within this machine's
+47 GB (sections 10 and 11). The machine now has no swap. Both items are
+``tool:`` rows in ``signoff/pending``, and two own checks stand in for
+them on run 115 (``checks/README.rst``, sections 2.13 and 2.14, commits
+ede073d, d6945ad and e29a453).
+
+``top-connectivity`` traces every wire and via of the top cell to the
+LEF pins of every instance and port, placed as ``final.def`` gives them.
+It passed in about 3.5 minutes at 3.1 GB::
+
+  top connectivity: PASS, 0 opens, 0 shorts, 0 in obstructions, 0 unfound; 26,647 nets of two pins or more in 26,647 pieces, 0 floating
+
+``top-drc`` runs the flow's KLayout deck over the whole die. With every
+layer of the GDS, the deck spent over 20 minutes and 19 GB on the first
+fin rule and had reached only the 64th of its statements after 40
+minutes, so it was stopped. On the wiring layers alone, M1 to M7 and V1
+to V6 in one run, each M1 rule took about 15 minutes, since M1 holds the
+inside of every standard cell, and M2 and M3 about 35 minutes each, on
+one or two cores. The check therefore runs the deck on M1, V1 and M2
+over the top's own cells, with the partitions taken out, and on M2 to
+M7 over the whole die in seven strips with 4 um of overlap, all side by
+side (commits d6945ad and e29a453). The kit's SRAMs are drawn as their
+LEF pins and obstructions. A first set of strips with the pins alone
+read 536 M4.S.2 marker edges in each reader, where each signal pin stands
+24 nm from a supply stripe of its own macro, and was stopped.
+
+On run 115 the seven strips finished in 16 to 65 minutes at up to 2.4 GB
+each. The run over the top's own cells had not finished after 80
+minutes, still at the V1 enclosure rules, when this pass ended, so the
+check gave no verdict (``signoff/pending``, ``cfe_top:drc``). The strips'
+reports, judged by the check's own script, give the following lines::
+
+  top drc: 63178 markers on M1 to M4 inside the SRAMs' outlines, the black boxes' own
+  top drc: 23378 markers in 5 stock rules
+  top drc: top        M6.S.4                     32  first at (299.173,57.472;299.173,57.488)
+  top drc: cfe_log    M5.S.2                   4578  first at (271.728,130.357;271.752,130.357)
+  top drc: cfe_log    M6.S.2                   1580  first at (280.693,136.576;280.693,136.608)
+  top drc: cfe_log    V5.S.1-2-3               5165  first at (273.024,130.72;273.048,130.752)
+  top drc: FAIL, 32 markers outside the stock rules at the top and in the readers, 11951 in the log's own cells
+
+No marker outside the stock rules lies in a reader. The 32 markers at
+the top are M6 tip-to-tip spacings, every one within 0.2 um of an M6
+marker in the log's own cells, so they lie at the log's router
+violations. Why the deck reports them in the top cell was not traced.
+The log's own markers are its router's violations (``cfe_log_route_drc``).
+The same rule on M4 (M4.S.3 and M4.S.4) is among the reader's stock
+rules, and M6.S.3 and M6.S.4 are not, so they are judged.
+
+The drop item was run again on run 115 with signoff 1.6d (``--only
+power,ir``, commit 3a2f550) and read what runs 103 and 110 read::
+
+  OPEN  ir  drop/VDD: 5.68 % (at most 1.2), 39.8 mV at u_log (526.024, 94.929)
+            drop/VSS: 5.4354 % (at most 1.2), 38 mV at u_log (526.024, 94.545)
+
+The command still joins the log's whole power at one node in the middle
+of its supply pins, and the own check ``top-ir`` reads 0.69% on VDD and
+0.65% on VSS against 1.2% on the same layout.
