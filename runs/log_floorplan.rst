@@ -218,3 +218,98 @@ The difference between runs 94 and 96 lies in how far an unfinished route
 gets, not in the floorplan, whose demand is the same at global route.
 Run 96 is the log's database of record, since it carries the RTL of
 record.
+
+7. Repairs at global route and lane registers at their group (runs 116 to 118)
+==============================================================================
+
+Run 100 adds about 20,000 buffers on the global routes: 5,170 for slew
+and capacitance, 8,956 for setup and 5,995 for hold. The router's own
+estimate of what detailed routing cannot fill rose with them from 1,086
+gcell edges to 4,428, so the repairs were suspected of making the route
+fail. Runs 116 and 117 repeat the global route of run 100 from its clock
+tree database (commit 55df12f, 8 threads) with fewer repairs. That
+database already holds the 6,731 hold buffers of the tree stage. Run 116
+keeps only the slew and capacitance repair (``route_repair`` empty), and
+run 117 takes none (``route_design_repair`` 0 as well) and goes on to
+detailed route. The following table gives the figures.
+
+==========================================  ==========  ==========  ==========
+Figure                                      Run 100     Run 116     Run 117
+==========================================  ==========  ==========  ==========
+Buffers added at global route               20,121      5,170       0
+Edges short of tracks, first routes         3,753       3,753       3,753
+Edges short of free tracks after repair     4,428       3,666       1,086
+Overflow of the incremental route (tracks)  154,150     111,484     none
+Setup on the global routes (ps)             -1,052.6    -1,295.9    -1,104.2
+Router violations after iteration 0         205,581     not run     150,925
+Router violations after iteration 1         235,301     not run     66,546
+Router violations after iteration 3         93,236      not run     42,024
+Router violations at the stop               63,695      not run     31,845
+Setup on extracted wires (ps)               -931.8      not run     -975.5
+Hold on extracted wires (ps)                -23.4       not run     -97.0
+==========================================  ==========  ==========  ==========
+
+The router stopped run 117 itself after five iterations (14 minutes)::
+
+  [WARNING DRT-9910] 31844 violations are left after 5 rounds; this layout does not close.
+
+Without the repairs the route ends with half the violations of run 96,
+but it does not converge, so the repairs are not the cause. Its
+extracted setup (-975.5 ps, TNS -623,067 ps) is near run 100's, and
+without hold repair on the global routes its hold misses by 97.0 ps. The
+violations gather in three places, as the following table gives from
+the router's check report of run 117.
+
+=================================================  ==========  =======
+Place                                              Violations  Share
+=================================================  ==========  =======
+x 200 to 260 um, y 100 to 200 um: the header's     20,906      66%
+east end, where the gap between the header and
+the record row opens into the north corridor
+x 360 to 440 um, y 0 to 80 um: the table's west    3,772       12%
+end, the same gap in the south corridor
+Within 100 um of the west edge, at the top and     4,324       14%
+bottom of the record row (the west readers' pins)
+Elsewhere                                          2,843       9%
+=================================================  ==========  =======
+
+The header's east end is where the header's read data, group S1's read
+data and the returns meet. Its nets by function
+are header read data (3,169 violation references), S1's read data
+(2,890), returns (2,821) and other nets (2,513). In run 100's global
+route database the same box holds 7,588 cells, among them about 1,450 multiplexer
+cells (AO33, AO32, OR3) and 2,052 hold buffers. The east half of the log
+is nearly clean.
+
+The lane registers were then read from run 100's placement. The
+timing-driven placer pulls many of them out of their group towards the
+lane's pins: group S1's lane 1 registers stand at a median of x = 83.6
+um, 75 um west of S1, its lane 5 registers at 396.3 um, inside S2, and
+the header's east lane registers at about 430 um, 200 um east of the
+header. Where a lane register leaves its group, the unselected read data
+of eight banks can follow it. Run 118 (same commit, 8 threads, the
+patch ``runs/log_group_fences.patch``) therefore fenced every record
+group's 1,024 lane registers into a band at the far edge of the corridor
+that the group's read pins face, over the group's own span (7 um high),
+so that the multiplexers stand between the read pins and the band. It
+took no repair at global route, as run 117.
+
+==========================================  ==========  ==========
+Figure                                      Run 100     Run 118
+==========================================  ==========  ==========
+Setup at placement (ps)                     -336.7      -202.2
+TNS at placement (ps)                       -46,731     -31,639
+Wire length of the global routes (um)       4,139,662   4,923,681
+Edges short of tracks, first routes         3,753       6,339
+Overflow, first routes (tracks)             60,612      179,468
+Edges short of free tracks                  1,086       1,680
+Setup on the global routes (ps)             -1,104.2    -1,264.3
+==========================================  ==========  ==========
+
+Placement slack improves by 134 ps, because the read data no longer
+travels to registers far from the macros. But every return now starts
+at the die's edge band of its group's corridor, and the wire length
+grows by 19%, so the route overflows three times as much. Run 118 was
+stopped at global route and the fences were not kept. The global route
+of the three arrangements of sections 2 to 4 and of runs 116 to 118 all
+leave more than 3,700 edges short, and the log stays on run 100.
