@@ -219,8 +219,8 @@ gets, not in the floorplan, whose demand is the same at global route.
 Run 96 is the log's database of record, since it carries the RTL of
 record.
 
-7. Repairs at global route and lane registers at their group (runs 116 to 118)
-==============================================================================
+7. Repairs at global route, lane registers and SRAM clocks (runs 116 to 119)
+============================================================================
 
 Run 100 adds about 20,000 buffers on the global routes: 5,170 for slew
 and capacitance, 8,956 for setup and 5,995 for hold. The router's own
@@ -313,3 +313,26 @@ grows by 19%, so the route overflows three times as much. Run 118 was
 stopped at global route and the fences were not kept. The global route
 of the three arrangements of sections 2 to 4 and of runs 116 to 118 all
 leave more than 3,700 edges short, and the log stays on run 100.
+
+The same box of run 100 holds 2,052 hold buffers, and the tree stage
+alone adds 6,731 against 2,181 ends, the worst at the header macros'
+write data (-45.2 ps). The header macros are clocked about 65 ps after
+the lane registers at the slow corner on the tree stage's estimate (a
+median of 647.4 ps against 582.2 ps). Run 119 (same commit, 6 threads)
+therefore hung the log's SRAM clocks two tree levels higher
+(``sram_clock_lift`` 2, as the reader does) from run 100's placement,
+and took no repair at global route. The following table gives the
+result against run 117, which started from the same placement.
+
+==========================================  ==========  ==========
+Figure                                      Run 117     Run 119
+==========================================  ==========  ==========
+Hold buffers of the tree stage              6,731       7,037
+Setup behind the tree (ps)                  -218.7      -205.1
+Edges short of tracks, first routes         3,753       5,642
+Edges short of free tracks                  1,086       1,911
+Setup on the global routes (ps)             -1,104.2    -951.8
+==========================================  ==========  ==========
+
+The hold buffers do not come from the macros' late clock, and the route
+overflows more, so the lift was not kept.
