@@ -335,4 +335,14 @@ Setup on the global routes (ps)             -1,104.2    -951.8
 ==========================================  ==========  ==========
 
 The hold buffers do not come from the macros' late clock, and the route
-overflows more, so the lift was not kept.
+overflows more, so the lift was not kept. Followed along their chains,
+the 2,052 hold buffers of the header's east end in run 100 end at the
+write data of S1's record macros (511 buffers), S1's update register
+from its input pins (464), scan inputs (532, 406 of them of lane and
+return registers), the header's own write data and addresses (156) and
+repeaters (about 620), a buffer with loads of several kinds counted at
+each. The record macros' write data and address pins lie on the half of
+their pin edge away from the read pins, so S1's write path enters the
+row from the north corridor, and the only part of that corridor above
+S1 that the header leaves free is x 233 to 308 um, where the route
+fails.
