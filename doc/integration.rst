@@ -325,8 +325,9 @@ the slow corner and 81 at the fast one, the worst a header register of
 the log (``u_log/u_header.seq_q[10]``, 189.7 ps after the mean at the
 slow corner and 157.4 ps at the fast one), against 6,419 and 5,483 with
 the log on the balanced tree (run 110). The log's own tree spreads its
-clock pins over 484 ps at the slow corner, and it stands on an
-unfinished route. This miss is open in ``signoff/pending``.
+clock pins over 306 ps at the slow corner and 231 ps at the fast one,
+derates included, and it stands on an unfinished route. This miss is
+open in ``signoff/pending``.
 
 The clock-raise revision keeps each level's clock tree as the base built
 it (*Spoonsful-CFE design specification*, section 13), so it presents
