@@ -44,5 +44,13 @@ foreach inst [[block] getInsts] {
   puts $file "[$inst getName]/clk rise [format %.1f [get_property $pin arrival_max_rise]]"
 }
 close $file
-report_clock_latency >> $run_dir/final_clock.txt
-report_clock_skew    >> $run_dir/final_clock.txt
+
+# Latency and skew a corner at a time, since over both corners the early
+# end is a fast-corner pin and the late end a slow-corner one
+foreach corner {slow fast} {
+  set file [open $run_dir/final_clock.txt a]
+  puts $file "\ncorner $corner"
+  close $file
+  report_clock_latency -corner $corner >> $run_dir/final_clock.txt
+  report_clock_skew -corner $corner    >> $run_dir/final_clock.txt
+}
