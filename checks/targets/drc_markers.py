@@ -130,7 +130,7 @@ for report_path, layers, share in reports:
         # One output of the deck has a blank name, and its description
         # gives the rule (M1.S.2).
         category = database.category_by_id(item.category_id())
-        rule = category.name().strip("' ") or category.description().split(" : ")[0].strip()
+        rule = category.name().strip("' ") or category.description.split(" : ")[0].strip()
         if not rule_layers(rule) or not rule_layers(rule) <= layers:
             counts["left out"][rule] += 1
             continue

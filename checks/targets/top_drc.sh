@@ -10,9 +10,10 @@ shift 9
 macro_lefs=("$@")
 
 # The top's own cells on M1 and V1, whose standard cells make M1 the
-# slowest layer by far, and the whole die above M1 in vertical strips.
-# Each strip overlaps its neighbours, and only markers whose centre lies
-# in its own share are kept, so that cuts at its edges count nowhere.
+# slowest layer by far, and the whole die above M1, each in vertical
+# strips. Each strip overlaps its neighbours, and only markers whose
+# centre lies in its own share are kept, so that cuts at its edges count
+# nowhere.
 cell_layers=M1,V1,M2
 whole_layers=M2,M3,M4,M5,M6,M7,V2,V3,V4,V5,V6
 strips=7
@@ -38,30 +39,38 @@ prepare() {
   runs+=("$run")
 }
 
-prepare cells --layers "$cell_layers" --without cfe_log,cfe_reader
-reports+=("$out/cells.lyrdb=$cell_layers")
 if [ "$case_file" != "-" ]; then
+  prepare cells --layers "$cell_layers" --without cfe_log,cfe_reader
+  reports+=("$out/cells.lyrdb=$cell_layers")
   prepare whole --layers "$whole_layers"
   reports+=("$out/whole.lyrdb=$whole_layers")
 else
   for ((index = 0; index < strips; index++)); do
     left=$(echo "$die_width * $index / $strips" | bc -l)
     right=$(echo "$die_width * ($index + 1) / $strips" | bc -l)
-    prepare "strip$index" --layers "$whole_layers" \
-      --window "$(echo "$left - $overlap" | bc -l),0,$(echo "$right + $overlap" | bc -l),$die_height"
+    window="$(echo "$left - $overlap" | bc -l),0,$(echo "$right + $overlap" | bc -l),$die_height"
+    prepare "cells$index" --layers "$cell_layers" --without cfe_log,cfe_reader --window "$window"
+    reports+=("$out/cells$index.lyrdb=$cell_layers@$left:$right")
+    prepare "strip$index" --layers "$whole_layers" --window "$window"
     reports+=("$out/strip$index.lyrdb=$whole_layers@$left:$right")
   done
 fi
 
-# Every run side by side
-declare -A pids
+# Eight runs side by side, each with the deck's own threads
+side_by_side=8
 for run in "${runs[@]}"; do
-  klayout -b -r "$deck" -rd in_gds="$out/$run.gds" -rd report_file="$out/$run.lyrdb" > "$out/$run.deck.log" 2>&1 &
-  pids[$run]=$!
+  while [ "$(jobs -rp | wc -l)" -ge $side_by_side ]; do wait -n; done
+  ( klayout -b -r "$deck" -rd in_gds="$out/$run.gds" -rd report_file="$out/$run.lyrdb" > "$out/$run.deck.log" 2>&1
+    echo $? > "$out/$run.status" ) &
 done
+wait
 status=0
 for run in "${runs[@]}"; do
-  wait "${pids[$run]}" || { tail -5 "$out/$run.deck.log"; echo "top drc: FAIL, the deck stopped on $run"; status=2; }
+  if [ "$(cat "$out/$run.status" 2>/dev/null)" != "0" ]; then
+    tail -5 "$out/$run.deck.log"
+    echo "top drc: FAIL, the deck stopped on $run"
+    status=2
+  fi
 done
 [ $status -eq 0 ] || exit $status
 
