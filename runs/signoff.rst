@@ -743,3 +743,33 @@ power,ir``, commit 3a2f550) and read what runs 103 and 110 read::
 The command still joins the log's whole power at one node in the middle
 of its supply pins, and the own check ``top-ir`` reads 0.69% on VDD and
 0.65% on VSS against 1.2% on the same layout.
+
+18. The top's drc stand-in with its cells in strips
+===================================================
+
+The run of ``top-drc`` over the top's own cells (M1, V1 and M2, with the
+partitions taken out) now runs in the same seven strips as the wiring
+layers, and the fourteen deck runs go eight at a time. On run 115 the
+strips over the cells took 57 to 94 minutes each and the strips over the
+wiring 15 to 48 minutes, at up to 3.0 GB each, about 2 hours 10 minutes
+in all. In each strip over the cells the four enclosure steps of
+V1.M1.EN.1 took about 13 minutes each, as they had over the whole die
+for much longer.
+
+The report of one strip over the cells then held markers of the deck's
+one output with a blank name (M1.S.2), whose rule the judging script
+takes from the description, and the script stopped on the way it read
+that description. It was mended and run again on the same fourteen
+reports, and it gives the following lines::
+
+  top drc: 14 reports, 10501 markers outside their strip's share left to its neighbour
+  top drc: 63178 markers on M1 to M4 inside the SRAMs' outlines, the black boxes' own
+  top drc: 23405 markers in 6 stock rules
+  top drc: top        M6.S.4                     32  first at (299.173,57.472;299.173,57.488)
+  top drc: FAIL, 32 markers outside the stock rules at the top and in the readers, 11951 in the log's own cells
+
+The top's own cells on M1, V1 and M2 add 27 markers, all in stock
+rules (M1.S.2 among them), and nothing outside them. The check's verdict
+on run 115 is FAIL on the same 32 M6 tip-to-tip markers at the log's
+router violations as section 17 gives, and no marker outside the stock
+rules lies at the top's own cells or in a reader.
