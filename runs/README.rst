@@ -137,6 +137,7 @@ Run  Level       RTL      Stage reached   WNS      TNS       Hold  Overflow     
 117  cfe_log     55df12f  detailed route  -975.5   -623,067  -97   3,753 edges   31,845  not read
 118  cfe_log     55df12f  global route    -1264.3  -1.15M    -49   6,339 edges   none    not read
 119  cfe_log     55df12f  global route    -951.8   -681,716  -45   5,642 edges   none    not read
+120  cfe_log     55df12f  detailed route  -2147.7  -657,845  -12   7,039 edges   12,242  not read
 ===  ==========  =======  ==============  =======  ========  ====  ============  ======  =======
 
 Runs 10 to 13 followed a setup uncertainty of exactly 21 ps (3% of the
@@ -294,11 +295,12 @@ port buffers restored (commit aeff162), run 113 with the feed from the
 trunk's end at the die centre, run 114 with the trunk ended above the
 log's pin, and run 115 with the feed trimmed on the extraction in the
 routed ECO (commit 358b02c). Runs 113 and 114 were read and not kept.
-Runs 116 to 119 repeat the log's global route of run 100, with fewer
+Runs 116 to 120 repeat the log's global route of run 100, with fewer
 repairs on the global routes (116 and 117), with the lane registers
-fenced at their own group (118) and with the SRAMs clocked two tree
-levels higher (119), and none was kept (``log_floorplan.rst``,
-section 7). Run 117 alone went on to detailed route.
+fenced at their own group (118), with the SRAMs clocked two tree
+levels higher (119) and with the quarter arrangement turned over
+(120), and none was kept (``log_floorplan.rst``, section 7). Runs 117
+and 120 went on to detailed route.
 
 2. Records
 ==========

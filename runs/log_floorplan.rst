@@ -219,8 +219,8 @@ gets, not in the floorplan, whose demand is the same at global route.
 Run 96 is the log's database of record, since it carries the RTL of
 record.
 
-7. Repairs at global route, lane registers and SRAM clocks (runs 116 to 119)
-============================================================================
+7. Repairs at global route, lane registers, SRAM clocks and the quarter turned over (runs 116 to 120)
+=====================================================================================================
 
 Run 100 adds about 20,000 buffers on the global routes: 5,170 for slew
 and capacitance, 8,956 for setup and 5,995 for hold. The router's own
@@ -346,3 +346,45 @@ their pin edge away from the read pins, so S1's write path enters the
 row from the north corridor, and the only part of that corridor above
 S1 that the header leaves free is x 233 to 308 um, where the route
 fails.
+
+Run 120 (same commit, 8 threads, the patch
+``runs/log_mirror_quarter.patch``) therefore turned the quarter
+arrangement over: S0 and S1 read north and S2 and S3 south, the header
+stands at the south edge under the S0 and S1 boundary, reading north,
+and the table at the north edge over the S2 and S3 boundary, reading
+south, so that the header's corridor is no longer the one through which
+S1's write data comes down from the north pins. The run was placed from
+synthesis and took no repair at global route, as run 117. The following table compares them.
+
+==========================================  ==========  ==========
+Figure                                      Run 117     Run 120
+==========================================  ==========  ==========
+Setup at placement (ps)                     -336.7      -155.8
+TNS at placement (ps)                       -46,731     -18,075
+Hold buffers of the tree stage              6,731       7,905
+Wire length of the global routes (um)       4,139,662   4,094,542
+Edges short of tracks, first routes         3,753       7,039
+Edges short of free tracks                  1,086       9
+Tightest area at global route               212%        163%
+Router violations after iteration 0         150,925     114,320
+Router violations after iteration 2         47,050      23,187
+Router violations at the stop               31,845      12,242
+Wiring faults                               80          269
+TNS on extracted wires (ps)                 -623,067    -657,845
+Hold on extracted wires (ps)                -97.0       -11.7
+==========================================  ==========  ==========
+
+The router again stopped after five iterations::
+
+  [WARNING DRT-9910] 12242 violations are left after 5 rounds; this call does not close the route.
+
+The turned arrangement meets placement 181 ps better, and its route
+ends with 38% of run 117's violations. It does not close either.
+9,167 of its violations (75%) lie at the header's east end again, now
+at the south edge (x 180 to 260 um, y 0 to 100 um), and 1,903 at the
+table's west end. Its worst setup on extracted wires, -2,147.7 ps, is
+one multiplexer cell (AO32x1) driving a long header read net, which the
+design rule repair that the run left out would have buffered, so the
+table gives TNS instead. It is the best of the log's routes so far, but
+it was not carried on, since it was not reviewed as a candidate and
+does not route.
