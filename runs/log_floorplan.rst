@@ -378,6 +378,11 @@ The router again stopped after five iterations::
 
   [WARNING DRT-9910] 12242 violations are left after 5 rounds; this call does not close the route.
 
+A second call of the router on run 120's routed database read 5,377
+violations after its first pass over the changed windows, then 10,500 to
+12,200 on every later iteration but one small-window pass (4,807), and
+was stopped after eleven iterations (11 minutes) at 11,746.
+
 The turned arrangement meets placement 181 ps better, and its route
 ends with 38% of run 117's violations. It does not close either.
 9,167 of its violations (75%) lie at the header's east end again, now
