@@ -336,7 +336,9 @@ Record                      Decision
                             and the useful-skew trial taken out
 ``log_floorplan.rst``       the log's row of record macros at two lanes: three
                             arrangements at global route, the quarter one
-                            chosen
+                            chosen; routes without the repairs on the global
+                            routes, lane register fences, SRAM clocks and the
+                            quarter turned over tried and not kept
 ``eco.rst``                 the clock-raise ECO rounds on the reader
 ``output_supply.rst``       the reader's output arbitration and map macro
                             clock, assertions in shift mode, the top's grid
