@@ -100,12 +100,25 @@ $(foreach block,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval \
 
 views: $(VIEWS_cfe_top)
 
-# Views come from the routed database once the partition has one, and
-# from the placed one until then
-VIEW_FROM = $(if $(wildcard $(BUILD)/$(1)/final.odb),final.odb,7_place.odb)
+# Views come from the routed database (VIEW_STAGE=final, the default), so
+# that the top is laid out against the partitions' routed timing, or from
+# the placed one (VIEW_STAGE=place), which the placement run of CI takes
+# without routing the partitions. The choice is made here, not by the files
+# that happen to exist, and the view stamp holds the source's content, so
+# that a view is redone when its source or stage changes.
+VIEW_STAGE ?= final
+VIEW_FROM  = $(if $(filter place,$(VIEW_STAGE)),7_place.odb,$(if $(filter final,$(VIEW_STAGE)),final.odb,$(error VIEW_STAGE must be place or final, not $(VIEW_STAGE))))
+VIEW_INPUTS = $(BUILD)/$(1)/$(call VIEW_FROM,$(1)) $(if $(filter final,$(VIEW_STAGE)),$(BUILD)/$(1)/final.spef) \
+              flow/scripts/abstract.tcl $(call CONSTRAINTS,$(1)) $(call SETTINGS,$(1))
+
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+$(foreach block,$(PARTITIONS),$(eval \
+  $(BUILD)/$(block)/view.stamp: $(call build_files,$(call VIEW_INPUTS,$(block))) FORCE ; \
+	@scripts/stamp.sh $$@ $(call VIEW_INPUTS,$(block))))
 
 $(foreach block,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval \
-  $(BUILD)/$(block)/$(block).$(corner).lib: $(BUILD)/$(block)/$(call VIEW_FROM,$(block)) flow/scripts/abstract.tcl ; \
+  $(BUILD)/$(block)/$(block).$(corner).lib: $(BUILD)/$(block)/view.stamp ; \
 	$$(call layout_view,$(block),$(corner),$(call VIEW_FROM,$(block))))))
 
 # ----------------------------------------------------------------------------

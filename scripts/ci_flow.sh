@@ -15,15 +15,13 @@ levels="cfe_log cfe_reader cfe_top"
 build=build
 logs=$build/ci
 lefs="$FLOW_HOME/platforms/asap7/lef"
-# Thread counts are pinned, since a run repeats exactly only at the same
-# count: the log at eight beside the reader at four, then the top at eight
-threads_log=8
-threads_reader=4
-threads_top=8
+# The thread count of each level is pinned in tools/tools.mk; the log
+# and the reader run side by side (eight and four threads), then the top
 failed=0
 depth=${CI_DEPTH:-place}
 case "$depth" in
-  place|full) ;;
+  place) export VIEW_STAGE=place ;;
+  full) export VIEW_STAGE=final ;;
   *) echo "ci-flow: CI_DEPTH must be place or full, not $depth"; exit 2 ;;
 esac
 mkdir -p $logs
@@ -61,21 +59,21 @@ done < $case/expected.txt
 # ----------------------------------------------------------------------------
 
 flow_level() {
-  local level=$1 threads=$2 log=$logs/$1.flow.log
+  local level=$1 log=$logs/$1.flow.log
   : > "$log"
-  make THREADS="$threads" place-"$level" >> "$log" 2>&1 || { echo "stops before placement" > $logs/$level.reached; return; }
-  make THREADS="$threads" check-"$level" >> "$log" 2>&1 || echo "checks did not run" > $logs/$level.checks
+  make place-"$level" >> "$log" 2>&1 || { echo "stops before placement" > $logs/$level.reached; return; }
+  make check-"$level" >> "$log" 2>&1 || echo "checks did not run" > $logs/$level.checks
   if [ "$depth" = place ]; then echo "placement" > $logs/$level.reached; return; fi
-  make THREADS="$threads" global-route-"$level" >> "$log" 2>&1 || { echo "placement" > $logs/$level.reached; return; }
-  make THREADS="$threads" route-"$level" >> "$log" 2>&1 || { echo "global route" > $logs/$level.reached; return; }
-  make THREADS="$threads" gds-"$level" >> "$log" 2>&1 || { echo "detailed route" > $logs/$level.reached; return; }
+  make global-route-"$level" >> "$log" 2>&1 || { echo "placement" > $logs/$level.reached; return; }
+  make route-"$level" >> "$log" 2>&1 || { echo "global route" > $logs/$level.reached; return; }
+  make gds-"$level" >> "$log" 2>&1 || { echo "detailed route" > $logs/$level.reached; return; }
   echo "GDS" > $logs/$level.reached
 }
 
 rm -f $logs/*.reached $logs/*.checks
 stamp "partitions start, depth $depth"
-flow_level cfe_log $threads_log &
-flow_level cfe_reader $threads_reader &
+flow_level cfe_log &
+flow_level cfe_reader &
 wait
 stamp "partitions end"
 
@@ -95,7 +93,7 @@ fi
 # The top's RTL sign-off items read the partitions' views, so they start
 # here, beside the top's flow, and ci.sh reads their verdict
 rm -f $logs/signoff.cfe_top.status
-if make THREADS=$threads_top views > $logs/views.log 2>&1; then
+if make views > $logs/views.log 2>&1; then
   ( signoff run signoff/cfe_top.toml --only lock,design,bench,coverage,mutants \
       --out $logs/signoff.cfe_top > $logs/signoff.cfe_top.log 2>&1
     echo $? > $logs/signoff.cfe_top.status ) &
@@ -103,7 +101,7 @@ else
   fail "the partitions' views were not made"
   echo "no views" > $logs/signoff.cfe_top.status
 fi
-flow_level cfe_top $threads_top
+flow_level cfe_top
 stamp "top end"
 
 # ----------------------------------------------------------------------------
@@ -227,7 +225,7 @@ stamp "early sign-off end"
 # ----------------------------------------------------------------------------
 
 for level in $levels; do
-  if ! make THREADS=$threads_top equiv-"$level" > $logs/$level.equiv.log 2>&1; then
+  if ! make equiv-"$level" > $logs/$level.equiv.log 2>&1; then
     pending "${level}_equiv" || fail "$level: the netlist is not proved equal to the RTL"
     tail -5 $logs/$level.equiv.log
   fi
