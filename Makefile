@@ -219,12 +219,32 @@ include model/murphi/model.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-# Every level's whole run at each revision, then the own checks, which
-# read its reports; the target fails if any of them fails
+# Every level's whole run at each revision, one at a time, the partitions
+# before the top, whose levels item reads their runs; then the own checks,
+# which read those reports. The target fails if any of them fails.
+#
+# The top's run leaves out its drc and lvs items, whose rows in
+# signoff/pending start with 'tool:': each reads the top's GDS with both
+# partitions merged in, flat, and outgrows this machine's 47 GB, so a
+# whole run is killed for want of memory before it gives any verdict. The
+# own checks top-drc and top-connectivity stand in for them (make checks).
+# A run with items left out is no sign-off, so the top's run always fails
+# the target; TOP_SIGNOFF_ITEMS=all runs the top whole, on a machine that
+# holds it.
+SIGNOFF_JOBS      ?= 6
+TOP_SIGNOFF_ITEMS ?= lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+
 signoff: flow eco
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	for level in $(ECO_LEVELS); do signoff run signoff/$${level}_eco.toml || status=1; done; \
+	for level in $(PARTITIONS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	for level in $(ECO_LEVELS); do signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	if [ "$(TOP_SIGNOFF_ITEMS)" = all ]; then \
+	  signoff run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	else \
+	  signoff run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) --only $(TOP_SIGNOFF_ITEMS) || true; \
+	  echo "signoff: cfe_top ran without drc and lvs (tool rows in signoff/pending), so it is not signed off"; \
+	  status=1; \
+	fi; \
 	$(MAKE) -k checks check-cases check-cases-signoff || status=1; \
 	exit $$status
 
