@@ -13,6 +13,13 @@ logs=build/ci
 mkdir -p $logs
 failed=0
 export CI_DEPTH=${CI_DEPTH:-place}
+# Every make call below takes the partitions' views from the stage that
+# this depth reaches, so that no target of the placement run routes them
+case "$CI_DEPTH" in
+  place) export VIEW_STAGE=place ;;
+  full) export VIEW_STAGE=final ;;
+  *) echo "ci: CI_DEPTH must be place or full, not $CI_DEPTH"; exit 2 ;;
+esac
 
 stamp() {
   echo "ci: $(date -u +%H:%M:%S) $*"
