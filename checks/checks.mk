@@ -30,7 +30,7 @@ LEFS        = $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter cfe_top,$(1)),$(BLOCK_LEF
 
 # Result lines go to the screen and to a file, and the check's status is kept
 define keep_result
-	$(2) > $(1).tmp; status=$$?; mv $(1).tmp $(1); cat $(1); exit $$status
+	mkdir -p $(dir $(1)); $(2) > $(1).tmp; status=$$?; mv $(1).tmp $(1); cat $(1); exit $$status
 endef
 
 # Copies of the flow's files, taken together before a check reads them:
