@@ -300,7 +300,10 @@ repairs on the global routes (116 and 117), with the lane registers
 fenced at their own group (118), with the SRAMs clocked two tree
 levels higher (119) and with the quarter arrangement turned over
 (120), and none was kept (``log_floorplan.rst``, section 7). Runs 117
-and 120 went on to detailed route.
+and 120 went on to detailed route. Runs 100, 109 and 115, with the
+reader's ECO rounds, were built again together from a clean checkout by
+``make`` (commit a6f7224) and gave the same flow figures
+(``signoff.rst``, section 19).
 
 2. Records
 ==========

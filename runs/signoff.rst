@@ -773,3 +773,58 @@ rules (M1.S.2 among them), and nothing outside them. The check's verdict
 on run 115 is FAIL on the same 32 M6 tip-to-tip markers at the log's
 router violations as section 17 gives, and no marker outside the stock
 rules lies at the top's own cells or in a reader.
+
+19. A clean rebuild and the log's first whole run to its end
+=============================================================
+
+``make`` runs every stage of a level at the thread count that
+``tools/tools.mk`` pins for it (log 8, reader 4, top 8), and lays the top
+out against the partitions' views of their routed databases
+(``VIEW_STAGE``, ``README.rst``, section 2). On a clean clone of commit
+a6f7224 with an empty build folder, ``make -j2 flow eco`` took 27 minutes
+on this machine's 15 cores (21:29 to 21:56 UTC) and gave the flow
+figures of runs 100, 109 and 115 and of the reader's two ECO rounds::
+
+  cfe_log     placement -336.65 ps (TNS -46,731); global route 3,753 edges short;
+              63,695 router violations, 145 wiring faults; final -931.83 ps, hold -23.37 ps
+  cfe_reader  placement -19.38 ps (TNS -2,300); 0 router violations; final +4.17 ps, hold +5.43 ps
+  eco         reader round 2 +2.19 ps, hold +3.56 ps; 3.65% of the instances touched
+  cfe_top     placement -572.57 ps (TNS -26,593); 3,408 hold buffers at the tree stage;
+              0 router violations; final -852.65 ps (TNS -103,232), hold +1.16 ps
+
+``make -j2 signoff`` was then started on commit e3eb517 over that build,
+found every stage up to date, and ran the log's whole sign-off run. It
+is the first whole run of the two-lane log that reached its end, in 3
+hours 23 minutes (``-j 6``)::
+
+  PASS  lock, design, size, structure, equiv, coverage, bench, rtl, grid, placement,
+        gatesim, crossings, mutants, corners, power, exceptions, constrained, sdc, macros
+  OPEN  lvs          584 shorts and 1 open of 107,813 nets
+  OPEN  drc          6,407 markers in 7 rules, M4.S.2 2,465, V5.S.1-2-3 1,660, M5.S.2 1,504
+  OPEN  parasitics   net91264 at every corner
+  OPEN  electrical   slew/func/SS: 1,036 pins over, worst rebuffer5706/A 2.518 ns
+  OPEN  slack        setup/func/SS: -0.93632 ns, 3,527 of 29,740 ends;
+                     output_setup/func/SS: -0.86759 ns; hold/func/FF: -0.018564 ns, 62 ends
+  OPEN  clocks       port_skew/func/SS: 0.18714 ns (at most 0.0347), 280 of 5,549 over
+  FAIL  ir           drop/VDD: 0.82871 % (at most 0.8), 5.8 mV at load_slew49060 (235.332, 182.25)
+  FAIL  routing      1 open (net91264), 19,824 shorts, 56,507 rule markers on M2 to M6, V2 to V5
+  FAIL  record       18 of 38 items fail: runs/signoff.csv holds the one-lane log's figures
+  SIGNOFF FAIL cfe_log (not signed off): 19 passed; failed: routing, ir, record;
+               open: drc, lvs, parasitics, slack, clocks, electrical
+
+The drc, lvs, parasitics, electrical and slack items give the figures of
+runs 96 and 100 (sections 7 and 11). The clocks, ir, routing, sdc,
+constrained and exceptions items had not been reached on the two-lane
+log before. The routing, ir and record items fail, and
+``signoff/pending`` now lists them (``cfe_log:routing``, ``cfe_log:ir``,
+``cfe_log:record``) with these figures. The drop on VDD lies at the
+header's east end, where the route is most crowded. The record item
+compares the run with figures of the one-lane log, and the run was not
+made with ``--record``.
+
+The reader's whole run (``signoff run signoff/cfe_reader.toml -j 6``) was
+first run on the clean clone itself, from 21:47 to 22:19 UTC, before the
+make target reached it, and ended in SIGNOFF PASS with 27 items, setup
++2.935 ps and hold +5.259 ps, record 65 of 65, the figures of section
+16. Its lock item read N/A there, since the clone stands where no locked
+copy is found.
