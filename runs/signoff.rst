@@ -828,3 +828,35 @@ make target reached it, and ended in SIGNOFF PASS with 27 items, setup
 +2.935 ps and hold +5.259 ps, record 65 of 65, the figures of section
 16. Its lock item read N/A there, since the clone stands where no locked
 copy is found.
+
+The own check ``top-drc`` was run on the rebuilt top beside the log's
+run (``make top-drc``, with the reader's run of 21:47 copied aside as
+its list of stock rules, since the make target would empty that folder
+when it ran the reader again). Its fourteen deck runs took 1 hour 34
+minutes and gave the verdict of section 18 again: FAIL, on the 32 M6.S.4
+markers at the top level at the log's violations, 11,951 in the log's
+own cells, 23,405 in 6 stock rules, and none in a reader. Run alone on
+the clean build it had first stopped at once, since no earlier check had
+made ``build/checks``; each check now makes its result's folder.
+
+The top's run was started beside the make target, with its own output
+folder and the items that the target runs (``signoff run
+signoff/cfe_top.toml -j 6 --only`` every item but drc and lvs, commit
+3d04463, 23 minutes). It gives the figures of section 15, with record
+66 of 66::
+
+  PASS  lock, size, structure, design, placement, rtl, equiv, crossings, parasitics,
+        electrical, corners, clocks, exceptions, constrained, sdc, routing, grid, macros,
+        bench, power, coverage, gatesim, mutants, goals, record
+  OPEN  slack    setup/func/SS: -0.84 ns, u_log/ret_record[867] to u_reader0/ret_record[867],
+                 596 of 7,003 ends; TT -0.6395 ns, FF -0.51595 ns;
+                 min_period/func/SS: -0.93183 ns at u_log/clk; hold met at every corner
+  OPEN  ir       drop/VDD: 5.68 %, drop/VSS: 5.4354 % at u_log (the tool row)
+  OPEN  levels   cfe_log and cfe_reader: no run of its own has judged this GDS
+  SIGNOFF PARTIAL cfe_top (not signed off): 25 passed; open: ir, slack, levels;
+                  not applicable: frozen, antenna, rebuilt, faults; not run: drc, lvs
+
+When its levels item ran, the make target's own run of the reader had
+emptied the reader's run folder and not yet finished, so the item found
+no run of the reader's there. The log's whole run above ends in SIGNOFF FAIL, and the levels item
+finds no passing run of the log's own on its GDS (``cfe_top:levels``).
