@@ -827,7 +827,9 @@ first run on the clean clone itself, from 21:47 to 22:19 UTC, before the
 make target reached it, and ended in SIGNOFF PASS with 27 items, setup
 +2.935 ps and hold +5.259 ps, record 65 of 65, the figures of section
 16. Its lock item read N/A there, since the clone stands where no locked
-copy is found.
+copy is found. The make target then ran it again (01:44 to 02:28 UTC),
+with the same figures and SIGNOFF PASS with 28 items, its lock item
+passing, and went on to the reader's revision.
 
 The own check ``top-drc`` was run on the rebuilt top beside the log's
 run (``make top-drc``, with the reader's run of 21:47 copied aside as
