@@ -111,6 +111,7 @@ cfe_reader_eco,bench_cycles,8178
 cfe_reader_eco,bench_cycles_at_head,2971
 cfe_reader_eco,bench_cycles_bypass,3531
 cfe_reader_eco,bench_cycles_lane_marker,13361
+cfe_reader_eco,bench_cycles_marker_wrap,5014
 cfe_reader_eco,bench_cycles_output_hold,547
 cfe_reader_eco,bench_cycles_output_rate,2938
 cfe_reader_eco,bench_cycles_output_skip,693

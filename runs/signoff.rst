@@ -862,3 +862,13 @@ When its levels item ran, the make target's own run of the reader had
 emptied the reader's run folder and not yet finished, so the item found
 no run of the reader's there. The log's whole run above ends in SIGNOFF FAIL, and the levels item
 finds no passing run of the log's own on its GDS (``cfe_top:levels``).
+
+The make target's run of the reader's revision (02:28 to 03:08 UTC)
+passed 29 items and failed record alone: ``bench_cycles_marker_wrap``,
+a figure of the bench run added after the revision's figures were
+recorded, was not in ``runs/signoff.csv``. The bench item alone was then
+run with ``--record`` (``signoff run signoff/cfe_reader_eco.toml -j 4
+--only bench --record``, 3 minutes, 15 of 15 items), which added that
+one figure, 5014, and changed no other row. The revision's whole run was
+not repeated after it. When this pass ended, the make target was in the
+top's run, and its own-checks phase had not started.
